@@ -1,0 +1,110 @@
+// Automatic gain control loop
+
+module rdc_agc (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        soft_rst_n,
+    input  logic        read_active,
+    input  logic        agc_enable,
+    input  logic        preset_valid,
+    input  logic [4:0]  preset_index,
+    input  logic [31:0] preset_data,
+    input  logic        sample_valid,
+    input  logic [7:0]  sample0,
+    input  logic [7:0]  sample1,
+    output logic [7:0]  gain_code
+);
+
+    localparam logic [4:0] AGC_WORD = 5'd22;
+    localparam logic [24:0] ACCUMULATOR_MAX = 25'h0ff_ffff;
+
+    logic [7:0]  target;
+    logic [3:0]  shift;
+    logic [7:0]  initial_gain;
+    logic        read_active_last;
+    logic        restart;
+    logic [7:0]  magnitude0;
+    logic [7:0]  magnitude1;
+    logic [1:0]  raise;
+    logic [1:0]  lower;
+    logic        compare_valid;
+    logic [23:0] accumulator;
+    logic [23:0] increment;
+    logic [24:0] amount;
+    logic [24:0] accumulator_up;
+    logic [24:0] accumulator_down;
+    logic [2:0]  raise_count;
+    logic [2:0]  lower_count;
+
+    // Latch the zone's gain word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            target       <= 8'd64;
+            shift        <= 4'd8;
+            initial_gain <= 8'd128;
+        end else if (preset_valid && preset_index == AGC_WORD) begin
+            target       <= preset_data[7:0];
+            shift        <= preset_data[11:8];
+            initial_gain <= preset_data[23:16];
+        end
+    end
+
+    assign restart = ~soft_rst_n | (read_active & ~read_active_last);
+
+    // Compare magnitudes with the target
+    assign magnitude0 = sample0[7] ? 8'(-sample0) : sample0;
+    assign magnitude1 = sample1[7] ? 8'(-sample1) : sample1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            raise         <= 2'b00;
+            lower         <= 2'b00;
+            compare_valid <= 1'b0;
+        end else if (restart) begin
+            raise         <= 2'b00;
+            lower         <= 2'b00;
+            compare_valid <= 1'b0;
+        end else begin
+            compare_valid <= sample_valid & read_active & agc_enable;
+            raise         <= {magnitude1 < target, magnitude0 < target};
+            lower         <= {magnitude1 > target, magnitude0 > target};
+        end
+    end
+
+    // Step the accumulator by the net count of the two samples
+    assign raise_count = 3'(raise[0]) + 3'(raise[1]);
+    assign lower_count = 3'(lower[0]) + 3'(lower[1]);
+    assign increment   = 24'h01_0000 >> shift;
+
+    always_comb begin
+        if (raise_count == lower_count) begin
+            amount = '0;
+        end else if (raise_count == 3'd2 || lower_count == 3'd2) begin
+            amount = {increment, 1'b0};
+        end else begin
+            amount = {1'b0, increment};
+        end
+    end
+
+    assign accumulator_up   = {1'b0, accumulator} + amount;
+    assign accumulator_down = {1'b0, accumulator} - amount;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_active_last <= 1'b0;
+            accumulator      <= 24'h80_0000;
+        end else begin
+            read_active_last <= read_active;
+            if (restart) begin
+                accumulator <= {initial_gain, 16'h0000};
+            end else if (compare_valid && raise_count > lower_count) begin
+                accumulator <= accumulator_up > ACCUMULATOR_MAX ? ACCUMULATOR_MAX[23:0] : accumulator_up[23:0];
+            end else if (compare_valid && raise_count < lower_count) begin
+                accumulator <= accumulator_down[24] ? 24'h00_0000 : accumulator_down[23:0];
+            end
+        end
+    end
+
+    assign gain_code = accumulator[23:16];
+
+endmodule
