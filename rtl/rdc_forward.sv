@@ -47,4 +47,8 @@ module rdc_forward (
 
   assign byte_taken = divider && byte_ready;
 
+  // Hold port registers while dec_clk rises
+  // The forwarded outputs' hold check is relaxed by one clk period in the constraints because of this.
+  assert property (@(posedge clk_free) disable iff (!rst_n) divider |-> $stable({dec_data, dec_valid, vga_gain, status}));
+
 endmodule
