@@ -1,0 +1,482 @@
+#!/usr/bin/env python3
+# Holmium-RDC channel and receiver model
+
+import math
+import sys
+
+import numpy as np
+
+ADC_RATE = 200e6
+TAPS = 7
+MAIN = TAPS - 3
+ZONES = 16
+NOMINAL_LEVELS = [-96, -72, -48, -24, 0, 24, 48, 72, 96]
+STEP_FRACTION = 22
+
+# Loop scaling of this model. The timing error is shifted left by
+# TIMING_ERROR_SHIFT into NCO step units before the kp and ki shifts, and one
+# gain code is 2**AGC_CODE_SHIFT accumulator units.
+TIMING_ERROR_SHIFT = 12
+AGC_CODE_SHIFT = 16
+LMS_EXTRA_BITS = 8
+
+# Loop settings shared by every zone
+KP_SHIFT = 6
+KI_SHIFT = 13
+AGC_STEP_SHIFT = 3
+AGC_INITIAL_GAIN = 128
+# The estimate's arithmetic shift rounds down, which biases it by about
+# 2**(shift-7) LSB, so the shift stays at 7.
+BASELINE_SHIFT = 7
+BASELINE_INITIAL = 0
+MU_SHIFT = 4
+
+# Channel
+SIGNAL_PEAK = 96.0
+NOISE_RMS = 1.0
+RUN_MIN = 2
+RUN_MAX = 8
+
+
+def zone_rate(zone):
+    """Channel bit rate of a zone in Mb/s."""
+    return 100.0 + 6.0 * zone
+
+
+def zone_width(zone):
+    """Optical spot width (Gaussian sigma) in bit periods of a zone."""
+    return 1.36 + 0.02 * (zone % 5)
+
+
+def nominal_step(rate_mbps):
+    return int(round(ADC_RATE / (rate_mbps * 1e6) * (1 << STEP_FRACTION)))
+
+
+# d=1 run-length-limited NRZ source with running digital sum control
+def rll_bits(count, rng, dsv_limit=10):
+    runs = np.arange(RUN_MIN, RUN_MAX + 1)
+    weights = 0.62 ** (runs - RUN_MIN)
+    weights /= weights.sum()
+    bits = []
+    level = int(rng.integers(0, 2))
+    dsv = 0
+    while len(bits) < count:
+        run = int(rng.choice(runs, p=weights))
+        sign = 1 if level else -1
+
+        # Shorten a run that would push the sum past its limit
+        if abs(dsv + sign * run) > dsv_limit:
+            run = RUN_MIN
+        dsv += sign * run
+        bits.extend([level] * run)
+        level ^= 1
+    return np.array(bits[:count], dtype=np.int8)
+
+
+# Acquisition pattern: 2T 2T 4T 4T repeated. Decision-directed timing
+# recovery on random data has a stable false lock near half a bit, and this
+# pattern has none, while its median magnitude is close to that of data.
+PREAMBLE_RUNS = [2, 2, 4, 4]
+
+
+def preamble_bits(count):
+    bits = []
+    level = 1
+    index = 0
+    while len(bits) < count:
+        bits.extend([level] * PREAMBLE_RUNS[index % len(PREAMBLE_RUNS)])
+        level ^= 1
+        index += 1
+    return np.array(bits[:count], dtype=np.int8)
+
+
+def sector_bits(preamble, data, rng):
+    """Preamble, then data starting with the opposite level of its last run."""
+    head = preamble_bits(preamble)
+    body = rll_bits(data + 16, rng)
+    if head[-1] == body[0]:
+        body = 1 - body
+    # Keep the junction free of an isolated bit
+    joined = np.concatenate([head, body])
+    for k in range(1, len(joined) - 1):
+        if joined[k] != joined[k - 1] and joined[k] != joined[k + 1]:
+            joined[k] = joined[k - 1]
+    return joined[:preamble + data].astype(np.int8)
+
+
+def check_rll(bits):
+    """Return the number of isolated bits (runs shorter than two)."""
+    b = np.asarray(bits, dtype=np.int8)
+    isolated = (b[1:-1] != b[:-2]) & (b[1:-1] != b[2:])
+    return int(isolated.sum())
+
+
+# Read-back pulse: a mark of one bit period seen through a Gaussian spot
+class Pulse:
+    def __init__(self, width):
+        self.span = 8.0
+        self.grid = np.arange(-self.span, self.span, 1.0 / 512.0)
+        erf = np.frompyfunc(math.erf, 1, 1)
+        scale = math.sqrt(2.0) * width
+        upper = erf((self.grid + 0.5) / scale).astype(float)
+        lower = erf((self.grid - 0.5) / scale).astype(float)
+        self.table = 0.5 * (upper - lower)
+
+    def __call__(self, t):
+        return np.interp(t, self.grid, self.table, left=0.0, right=0.0)
+
+
+def dc_gain(pulse):
+    return float(sum(pulse(np.array([float(k)]))[0] for k in range(-8, 9)))
+
+
+def analog_samples(bits, rate_mbps, pulse, count, rng, amplitude=1.0,
+                   frequency_ppm=0.0, phase_bits=0.0, noise=NOISE_RMS):
+    """ADC-rate samples before the VGA, in ADC LSBs at gain code 128."""
+    nrz = 2.0 * np.asarray(bits, dtype=float) - 1.0
+    bits_per_sample = rate_mbps * 1e6 * (1.0 + frequency_ppm * 1e-6) / ADC_RATE
+    position = np.arange(count) * bits_per_sample - phase_bits
+    scale = SIGNAL_PEAK / dc_gain(pulse)
+    out = np.zeros(count)
+    reach = int(pulse.span)
+    centre = np.floor(position).astype(int)
+    for offset in range(-reach, reach + 1):
+        index = centre + offset
+        valid = (index >= 0) & (index < len(nrz))
+        symbol = np.where(valid, nrz[np.clip(index, 0, len(nrz) - 1)], -1.0)
+        out += symbol * pulse(position - index)
+    out = amplitude * (scale * out + rng.normal(0.0, noise, count))
+    return out
+
+
+def quantize(value):
+    return int(max(-128, min(127, math.floor(value + 0.5))))
+
+
+def saturate8(value):
+    return max(-128, min(127, value))
+
+
+# Equalizer preset fit
+def target_response():
+    return np.array([1.0, 2.0, 2.0, 2.0, 1.0]) * 12.0
+
+
+def fit_taps(pulse, rate_mbps):
+    """Least-squares FIR toward PR(1,2,2,2,1), quantized to 6 fraction bits."""
+    rng = np.random.default_rng(7)
+    bits = rll_bits(6000, rng)
+    step = ADC_RATE / (rate_mbps * 1e6)
+    samples = analog_samples(bits, rate_mbps, pulse, int(len(bits) * step) - 20,
+                             rng, noise=0.0)
+    nrz = 2.0 * bits - 1.0
+    ideal = np.convolve(nrz, target_response())[2:2 + len(bits)]
+    positions = np.arange(len(bits)) * step
+    count = int((len(samples) - 4) / step) - 1
+    bit_samples = np.array([interpolate(samples, positions[k]) for k in range(count)])
+    rows = []
+    goals = []
+    for k in range(20, count - 20):
+        rows.append(bit_samples[k - MAIN:k - MAIN + TAPS])
+        goals.append(ideal[k])
+    rows = np.array(rows)
+    goals = np.array(goals)
+    taps, *_ = np.linalg.lstsq(rows, goals, rcond=None)
+    quantized = np.clip(np.round(taps * 64.0), -128, 127).astype(int)
+    return quantized, bit_samples
+
+
+def fit_levels(taps, bit_samples, bits):
+    """Mean equalizer output for each of the nine level indices."""
+    count = len(bit_samples)
+    sums = np.zeros(9)
+    counts = np.zeros(9)
+    for k in range(20, count - 20):
+        window = bit_samples[k - MAIN:k - MAIN + TAPS]
+        y = saturate8(int(np.floor(np.dot(taps, np.round(window)) / 64.0)))
+        index = level_index(bits, k)
+        sums[index] += y
+        counts[index] += 1
+    levels = list(NOMINAL_LEVELS)
+    for index in range(9):
+        if counts[index] > 50:
+            levels[index] = int(round(sums[index] / counts[index]))
+    return levels
+
+
+def level_index(bits, k):
+    return int(bits[k - 2] + 2 * bits[k - 1] + 2 * bits[k] + 2 * bits[k + 1] + bits[k + 2])
+
+
+def interpolate(samples, position):
+    m = int(math.floor(position))
+    mu = position - m
+    x = samples[m - 1:m + 3]
+    if m < 1 or len(x) < 4:
+        return 0.0
+    c0 = -mu * (mu - 1.0) * (mu - 2.0) / 6.0
+    c1 = (mu + 1.0) * (mu - 1.0) * (mu - 2.0) / 2.0
+    c2 = -(mu + 1.0) * mu * (mu - 2.0) / 2.0
+    c3 = (mu + 1.0) * mu * (mu - 1.0) / 6.0
+    return c0 * x[0] + c1 * x[1] + c2 * x[2] + c3 * x[3]
+
+
+def agc_target(pulse, rate_mbps):
+    """Median sample magnitude at the ADC rate, used as the AGC target."""
+    rng = np.random.default_rng(11)
+    bits = rll_bits(8000, rng)
+    step = ADC_RATE / (rate_mbps * 1e6)
+    samples = analog_samples(bits, rate_mbps, pulse, int(len(bits) * step) - 20, rng)
+    return int(round(np.median(np.abs(np.round(samples[50:])))))
+
+
+# Preset records
+class Zone:
+    def __init__(self, zone):
+        self.zone = zone
+        self.rate = zone_rate(zone)
+        self.pulse = Pulse(zone_width(zone))
+        self.step = nominal_step(self.rate)
+        self.taps, bit_samples = fit_taps(self.pulse, self.rate)
+        rng = np.random.default_rng(7)
+        bits = rll_bits(6000, rng)
+        self.levels = fit_levels(self.taps, bit_samples, bits)
+        self.agc_target = agc_target(self.pulse, self.rate)
+
+    def record(self):
+        words = [0] * 32
+        for i in range(11):
+            words[i] = (int(self.taps[i]) & 0xFF) if i < TAPS else 0
+        for i in range(9):
+            words[11 + i] = self.levels[i] & 0xFF
+        words[20] = self.step & 0xFFFFFF
+        words[21] = (KP_SHIFT & 0x1F) | ((KI_SHIFT & 0x1F) << 8)
+        words[22] = (self.agc_target & 0xFF) | ((AGC_STEP_SHIFT & 0xF) << 8) | ((AGC_INITIAL_GAIN & 0xFF) << 16)
+        words[23] = (BASELINE_SHIFT & 0xF) | ((BASELINE_INITIAL & 0xFF) << 8)
+        words[24] = MU_SHIFT & 0xF
+        return words
+
+
+def preset_image():
+    zones = [Zone(z) for z in range(ZONES)]
+    image = []
+    for zone in zones:
+        image.extend(zone.record())
+    return zones, image
+
+
+def signed8(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def decode_record(words):
+    return {
+        "taps": [signed8(words[i]) for i in range(TAPS)],
+        "levels": [signed8(words[11 + i]) for i in range(9)],
+        "step": words[20] & 0xFFFFFF,
+        "kp": words[21] & 0x1F,
+        "ki": (words[21] >> 8) & 0x1F,
+        "agc_target": words[22] & 0xFF,
+        "agc_shift": (words[22] >> 8) & 0xF,
+        "agc_initial": (words[22] >> 16) & 0xFF,
+        "baseline_shift": words[23] & 0xF,
+        "baseline_initial": signed8(words[23] >> 8),
+        "mu": words[24] & 0xF,
+    }
+
+
+# Behavioural receiver
+class Receiver:
+    """Capture, interpolator, FIR, slicer, timing loop, LMS and Viterbi.
+
+    The loop delays stand for the pipeline: the timing correction reaches the
+    NCO ten bit samples late and the LMS update uses decisions 800 bit samples
+    old, as the detector's traceback latency is about that long.
+    """
+
+    def __init__(self, words, adapt=True, agc=True, baseline=True, timing=True,
+                 tap_override=None):
+        self.preset = decode_record(words)
+        if tap_override is not None:
+            self.preset["taps"] = list(tap_override)
+        self.adapt = adapt
+        self.agc = agc
+        self.baseline = baseline
+        self.timing = timing
+        self.timing_delay = 10
+        self.lms_delay = 800
+
+    def capture(self, analog, offset):
+        p = self.preset
+        gain_acc = p["agc_initial"] << AGC_CODE_SHIFT
+        estimate = p["baseline_initial"] << 6
+        out = np.zeros(len(analog), dtype=int)
+        gains = np.zeros(len(analog), dtype=int)
+        for n, value in enumerate(analog):
+            code = gain_acc >> AGC_CODE_SHIFT
+            gains[n] = code
+            x = quantize(value * 2.0 ** ((code - 128) / 64.0) + offset)
+            corrected = saturate8(x - (estimate >> 6))
+            out[n] = corrected
+            if self.baseline:
+                estimate += ((x << 6) - estimate) >> p["baseline_shift"]
+            if self.agc:
+                direction = 1 if p["agc_target"] > abs(corrected) else (-1 if p["agc_target"] < abs(corrected) else 0)
+                gain_acc += direction * ((1 << AGC_CODE_SHIFT) >> p["agc_shift"])
+                gain_acc = max(0, min((256 << AGC_CODE_SHIFT) - 1, gain_acc))
+        return out, gains
+
+    def equalize(self, samples, start_phase=1.5):
+        p = self.preset
+        taps = np.array(p["taps"], dtype=np.int64) << LMS_EXTRA_BITS
+        levels = np.array(p["levels"])
+        position = start_phase
+        frequency = 0
+        pending = [0] * self.timing_delay
+        z = []
+        y = []
+        decisions = []
+        frequency_trace = []
+        self.positions = []
+        lms_queue = []
+        while position + 3 < len(samples):
+            value = interpolate(samples.astype(float), position)
+            z.append(saturate8(int(math.floor(value + 0.5))))
+            self.positions.append(position)
+            correction = pending.pop(0)
+            position += (p["step"] + correction) / float(1 << STEP_FRACTION)
+            k = len(z) - 3
+            if k < MAIN:
+                pending.append(0)
+                continue
+            window = np.array(z[k - MAIN:k - MAIN + TAPS], dtype=np.int64)
+            active = taps >> LMS_EXTRA_BITS
+            out = saturate8(int(np.dot(active, window)) >> 6)
+            decision = int(levels[np.argmin(np.abs(levels - out))])
+            if y and self.timing:
+                error = out * decisions[-1] - y[-1] * decision
+                scaled = error << TIMING_ERROR_SHIFT
+                frequency += scaled >> p["ki"]
+                pending.append((scaled >> p["kp"]) + frequency)
+            else:
+                pending.append(0)
+            y.append(out)
+            decisions.append(decision)
+            frequency_trace.append(frequency)
+            if self.adapt:
+                lms_queue.append((window, out, decision, len(y) % 2 == 1))
+                if len(lms_queue) > self.lms_delay:
+                    window_old, _, decision_old, lane0 = lms_queue.pop(0)
+                    if lane0:
+                        replica = int(np.dot(taps >> LMS_EXTRA_BITS, window_old)) >> 6
+                        sign = np.sign(replica - decision_old)
+                        update = (sign * window_old) >> p["mu"]
+                        update[MAIN + 1] = 0
+                        taps = taps - update
+        self.final_taps = taps >> LMS_EXTRA_BITS
+        self.frequency = frequency_trace
+        return np.array(y)
+
+    def run(self, analog, offset=0.0, start_phase=1.5):
+        samples, self.gains = self.capture(analog, offset)
+        y = self.equalize(samples, start_phase)
+        return viterbi(y, self.preset["levels"])
+
+
+# Viterbi detector on the d=1 trellis (states are 4-bit NRZ histories)
+def valid_history(bits):
+    text = "".join(str(b) for b in bits)
+    return "010" not in text and "101" not in text
+
+
+STATES = [s for s in range(16) if valid_history([(s >> i) & 1 for i in (3, 2, 1, 0)])]
+
+
+def viterbi(y, levels):
+    levels = np.asarray(levels, dtype=float)
+    state_index = {s: i for i, s in enumerate(STATES)}
+    transitions = []
+    for s in STATES:
+        for b in (0, 1):
+            history = [(s >> i) & 1 for i in (3, 2, 1, 0)] + [b]
+            if not valid_history(history):
+                continue
+            nxt = ((s << 1) | b) & 0xF
+            index = history[0] + 2 * history[1] + 2 * history[2] + 2 * history[3] + history[4]
+            transitions.append((state_index[s], state_index[nxt], index))
+    source = np.array([t[0] for t in transitions])
+    target = np.array([t[1] for t in transitions])
+    label = levels[np.array([t[2] for t in transitions])]
+    count = len(y)
+    metric = np.zeros(len(STATES))
+    choice = np.zeros((count, len(STATES)), dtype=int)
+    for k in range(count):
+        candidate = metric[source] + (y[k] - label) ** 2
+        best = np.full(len(STATES), np.inf)
+        pick = np.zeros(len(STATES), dtype=int)
+        for t in range(len(transitions)):
+            if candidate[t] < best[target[t]]:
+                best[target[t]] = candidate[t]
+                pick[target[t]] = t
+        metric = best - best.min()
+        choice[k] = pick
+    state = int(np.argmin(metric))
+    bits = np.zeros(count, dtype=np.int8)
+    for k in range(count - 1, -1, -1):
+        t = choice[k][state]
+        bits[k] = STATES[target[t]] & 1
+        state = source[t]
+    # The branch into step k carries the sample of bit k-2.
+    return bits
+
+
+def align(decoded, sent, start, length=64):
+    """Offsets o with decoded[start+i] == sent[start+o+i] for a window."""
+    window = decoded[start:start + length]
+    hits = []
+    for offset in range(-start, len(sent) - start - length):
+        if np.array_equal(sent[start + offset:start + offset + length], window):
+            hits.append(offset)
+    return hits
+
+
+def count_errors(decoded, sent, start, stop):
+    hits = align(decoded, sent, start)
+    if len(hits) != 1:
+        return None, hits
+    offset = hits[0]
+    last = min(stop, len(decoded), len(sent) - offset)
+    errors = int(np.sum(decoded[start:last] != sent[start + offset:last + offset]))
+    return errors, offset
+
+
+def self_check(zones_to_run=None, preamble=1024, data=2048, verbose=True):
+    """Read one sector in every zone with amplitude, offset and timing errors."""
+    zones, image = preset_image()
+    failures = 0
+    for zone in zones:
+        if zones_to_run is not None and zone.zone not in zones_to_run:
+            continue
+        rng = np.random.default_rng(100 + zone.zone)
+        sent = sector_bits(preamble, data, rng)
+        step = ADC_RATE / (zone.rate * 1e6)
+        analog = analog_samples(sent, zone.rate, zone.pulse, int(len(sent) * step), rng,
+                                amplitude=0.9, frequency_ppm=300.0, phase_bits=0.3)
+        receiver = Receiver(image[zone.zone * 32:zone.zone * 32 + 32])
+        decoded = receiver.run(analog, offset=6.0)
+        errors, offset = count_errors(decoded, sent, preamble + 64, len(sent) - 40)
+        if errors != 0:
+            failures += 1
+        if verbose:
+            print(f"zone {zone.zone:2d} rate {zone.rate:5.1f} step 0x{zone.step:06x} "
+                  f"taps {[int(t) for t in zone.taps]} levels {zone.levels} "
+                  f"agc {zone.agc_target} gain {receiver.gains[-1]} errors {errors}")
+    return failures
+
+
+if __name__ == "__main__":
+    selected = [int(a) for a in sys.argv[1:]] or None
+    failed = self_check(selected)
+    print("model check", "FAIL" if failed else "PASS")
+    sys.exit(1 if failed else 0)

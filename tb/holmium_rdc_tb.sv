@@ -1,0 +1,954 @@
+// Holmium-RDC top-level testbench
+
+`timescale 1ns / 1ps
+
+module holmium_rdc_tb;
+
+  // Register map
+  localparam logic [6:0] ID = 7'h00;
+  localparam logic [6:0] CONTROL = 7'h01;
+  localparam logic [6:0] STATUS = 7'h02;
+  localparam logic [6:0] COMMAND = 7'h03;
+  localparam logic [6:0] ZONE = 7'h04;
+  localparam logic [6:0] PRESET_ADDR = 7'h05;
+  localparam logic [6:0] PRESET_DATA_LO = 7'h06;
+  localparam logic [6:0] PRESET_DATA_HI = 7'h07;
+  localparam logic [6:0] BIST_RESULT = 7'h08;
+  localparam logic [6:0] GAIN = 7'h09;
+  localparam logic [6:0] BASELINE = 7'h0A;
+  localparam logic [6:0] FREQUENCY = 7'h0B;
+  localparam logic [6:0] TAP0 = 7'h10;
+  localparam logic [6:0] WORK0 = 7'h20;
+
+  // STATUS bits
+  localparam int READ_ACTIVE = 0;
+  localparam int DRAIN_ACTIVE = 1;
+  localparam int LOAD_BUSY = 2;
+  localparam int BIST_BUSY = 3;
+  localparam int BIST_DONE = 4;
+  localparam int BIST_FAIL = 5;
+  localparam int PRESETS_VALID = 6;
+  localparam int LOAD_REFUSED = 7;
+  localparam int BIST_REFUSED = 8;
+  localparam int FIFO_OVERFLOW = 9;
+  localparam int READ_DEFERRED = 10;
+  localparam int ACCESS_REFUSED = 11;
+
+  // CONTROL fields
+  localparam logic [15:0] CONTROL_DEFAULT = 16'h003C;
+  localparam logic [15:0] CAPTURE_RESET = 16'h0001;
+  localparam logic [15:0] DATAPATH_RESET = 16'h0002;
+  localparam logic [15:0] CONTROL_MASK = 16'h0F3F;
+
+  localparam string CASES = "tests/cases/";
+  localparam real ADC_PERIOD = 10.0;
+  localparam real RESET_LOW = 100.0;
+
+  // Pads
+  logic clk;
+  logic rst_n;
+  logic read_gate;
+  logic [7:0] vga_gain;
+  logic adc_clk;
+  logic [15:0] adc_data;
+  logic dec_clk;
+  logic [7:0] dec_data;
+  logic dec_valid;
+  logic [3:0] scan_out;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  logic spi_miso;
+  logic status;
+  logic test_mode;
+  logic scan_en;
+  logic [3:0] scan_in;
+
+  logic gain_valid;
+
+  holmium_rdc dut (
+      .clk(clk),
+      .rst_n(rst_n),
+      .read_gate(read_gate),
+      .vga_gain(vga_gain),
+      .adc_clk(adc_clk),
+      .adc_data(adc_data),
+      .dec_clk(dec_clk),
+      .dec_data(dec_data),
+      .dec_valid(dec_valid),
+      .scan_out(scan_out),
+      .spi_sclk(spi_sclk),
+      .spi_cs_n(spi_cs_n),
+      .spi_mosi(spi_mosi),
+      .spi_miso(spi_miso),
+      .status(status),
+      .test_mode(test_mode),
+      .scan_en(scan_en),
+      .scan_in(scan_in)
+  );
+
+  rdc_tb_spi u_spi (
+      .spi_sclk(spi_sclk),
+      .spi_cs_n(spi_cs_n),
+      .spi_mosi(spi_mosi),
+      .spi_miso(spi_miso)
+  );
+
+  rdc_tb_adc u_adc (
+      .adc_clk(adc_clk),
+      .vga_gain(vga_gain),
+      .gain_valid(gain_valid),
+      .adc_data(adc_data)
+  );
+
+  rdc_tb_monitor u_monitor (
+      .clk(clk),
+      .dec_clk(dec_clk),
+      .dec_data(dec_data),
+      .dec_valid(dec_valid),
+      .vga_gain(vga_gain),
+      .status(status)
+  );
+
+  // Run settings
+  string test_name;
+  int seed;
+  real period;
+  real adc_phase;
+  int failures;
+  longint clk_cycles;
+
+  // Preset image and the current case
+  logic [31:0] image [0:511];
+  logic [31:0] image_info [0:7];
+  logic [31:0] info [0:15];
+  logic [31:0] sent_words [0:4095];
+  int taps;
+  int sent_count;
+  int preamble;
+  int postamble;
+  int segments;
+  int segment_bits;
+  int segment_samples;
+  int fall_bytes;
+  realtime read_start_time;
+  realtime read_end_time;
+
+  // Clocks
+  initial begin
+    clk = 1'b0;
+    forever #(period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    adc_clk = 1'b0;
+    #(adc_phase);
+    forever #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
+  end
+
+  always @(posedge clk) clk_cycles++;
+
+  // Reporting
+  task automatic fail(input string message);
+    failures++;
+    $display("%0t ERROR %s", $time, message);
+  endtask
+
+  task automatic finish_run();
+    failures += u_monitor.errors;
+    $display("FIGURE cycles %0d", clk_cycles);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", failures, test_name);
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("%0t %s: %s", $time, test_name, message);
+  endtask
+
+  // SPI access
+  task automatic write_register(input logic [6:0] address, input logic [15:0] value);
+    u_spi.write(address, value);
+  endtask
+
+  task automatic read_register(input logic [6:0] address, output logic [15:0] value);
+    u_spi.read(address, value);
+  endtask
+
+  task automatic expect_register(input logic [6:0] address, input logic [15:0] expected,
+                                 input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02x reads 0x%04x, expected 0x%04x (mask 0x%04x)", what, address,
+                     value, expected, mask));
+  endtask
+
+  task automatic expect_status(input int position, input logic expected, input string what);
+    logic [15:0] value;
+    read_register(STATUS, value);
+    if (value[position] !== expected)
+      fail($sformatf("%s: STATUS bit %0d is %b (STATUS 0x%04x)", what, position, value[position], value));
+  endtask
+
+  task automatic clear_status();
+    write_register(STATUS, 16'h0FFF);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Poll until no read, drain, load or BIST runs
+  task automatic wait_idle(input int limit_us, input string what);
+    logic [15:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      read_register(STATUS, value);
+      if ((value & 16'h000F) == 16'h0000) break;
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("%s: still busy after %0d us (STATUS 0x%04x)", what, limit_us, value));
+        break;
+      end
+    end
+  endtask
+
+  // Pad reset at a given phase, with the monitor held off until the divider
+  // runs again
+  task automatic pad_reset(input real low_time);
+    u_monitor.armed = 1'b0;
+    gain_valid = 1'b0;
+    rst_n = 1'b0;
+    #(low_time / 2.0);
+    if (dec_valid !== 1'b0) fail("dec_valid is not 0 during the pad reset");
+    #(low_time / 2.0);
+    rst_n = 1'b1;
+    fork
+      begin
+        wait_cycles(6);
+        u_monitor.armed = 1'b1;
+        gain_valid = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Case files
+  function automatic logic sent_bit(input int index);
+    return sent_words[index>>5][index&31];
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    base = {CASES, name};
+    $readmemh({base, ".info.hex"}, info);
+    $readmemh({base, ".bits.hex"}, sent_words);
+    sent_count = int'(info[1]);
+    preamble = int'(info[2]);
+    postamble = int'(info[5]);
+    segments = int'(info[6]);
+    segment_bits = int'(info[7]);
+    segment_samples = int'(info[8]);
+    u_adc.load(base, int'(info[0]), real'($signed(info[4])));
+  endtask
+
+  // Zone record of the image with the step of the current case
+  function automatic logic [31:0] record_word(input int zone, input int word);
+    if (word == 20) return info[9];
+    return image[zone*32+word];
+  endfunction
+
+  // Write the working registers directly, restaging the upper half only
+  // when it changes
+  task automatic configure_working(input int zone);
+    logic [15:0] staged;
+    staged = 16'hFFFF;
+    for (int word = 0; word < 32; word++) begin
+      logic [31:0] value;
+      value = record_word(zone, word);
+      if (value[31:16] !== staged) begin
+        write_register(PRESET_DATA_HI, value[31:16]);
+        staged = value[31:16];
+      end
+      write_register(WORK0 + 7'(word), value[15:0]);
+    end
+  endtask
+
+  // Write the whole preset image from address 0 upward
+  task automatic write_image();
+    logic [15:0] staged;
+    staged = 16'hFFFF;
+    note("writing the preset image");
+    write_register(PRESET_ADDR, 16'h0000);
+    for (int address = 0; address < 512; address++) begin
+      if (image[address][31:16] !== staged) begin
+        write_register(PRESET_DATA_HI, image[address][31:16]);
+        staged = image[address][31:16];
+      end
+      if (address == 511) expect_status(PRESETS_VALID, 1'b0, "before the last preset word");
+      write_register(PRESET_DATA_LO, image[address][15:0]);
+    end
+    expect_status(PRESETS_VALID, 1'b1, "after a complete preset image");
+  endtask
+
+  task automatic load_zone(input int zone);
+    logic [15:0] value;
+    write_register(ZONE, 16'(zone));
+    write_register(COMMAND, 16'h0001);
+    wait_idle(20, "zone load");
+    read_register(STATUS, value);
+    if (value[LOAD_REFUSED]) fail($sformatf("zone load %0d refused (STATUS 0x%04x)", zone, value));
+  endtask
+
+  // Current taps against a zone record
+  task automatic expect_taps(input int zone, input string what);
+    for (int index = 0; index < 11; index++) begin
+      logic [15:0] expected;
+      expected = index < taps ? 16'($signed(image[zone*32+index][7:0])) : 16'h0000;
+      expect_register(TAP0 + 7'(index), expected, 16'hFFFF, $sformatf("%s, tap %0d", what, index));
+    end
+  endtask
+
+  // Read one sector: raise read_gate, stream the case, drop read_gate
+  // fall_delay after the last word, and wait for the drain to end. With
+  // start_on_status the stream starts when the status pin (set to
+  // read_active) shows the read, for reads that are deferred.
+  task automatic read_sector(input string name, input real fall_delay, input bit start_on_status = 1'b0);
+    load_case(name);
+    u_monitor.clear();
+    read_gate = 1'b1;
+    if (start_on_status) begin
+      fork
+        begin
+          wait (u_monitor.status_now == 1'b1);
+        end
+        begin
+          #(200000.0);
+          fail("deferred read never started");
+        end
+      join_any
+      disable fork;
+    end
+    u_adc.start();
+    read_start_time = $realtime;
+    wait (u_adc.done);
+    @(posedge adc_clk);
+    #(fall_delay);
+    read_gate = 1'b0;
+    read_end_time = $realtime;
+    fall_bytes = u_monitor.byte_count;
+    wait_idle(100, {name, " drain"});
+    u_adc.stop();
+  endtask
+
+  // Alignment of a 64-bit window of decoded bits within sent bits lo..hi
+  function automatic int align(input int first, input int lo, input int hi, output int position);
+    logic [63:0] window;
+    logic [63:0] shift;
+    int hit_count;
+    hit_count = 0;
+    position = -1;
+    if (first + 64 > u_monitor.bit_count || lo + 64 > hi) return 0;
+    for (int index = 0; index < 64; index++) window[63-index] = u_monitor.decoded[first+index];
+    for (int index = 0; index < 64; index++) shift[63-index] = sent_bit(lo + index);
+    for (int start = lo; start + 64 <= hi; start++) begin
+      if (shift == window) begin
+        hit_count++;
+        if (position < 0) position = start;
+      end
+      if (start + 64 < hi) shift = {shift[62:0], sent_bit(start + 64)};
+    end
+    return hit_count;
+  endfunction
+
+  // Every decoded bit from first_decoded on must equal the sent bits, up to
+  // the end of the data. Where resyncs > 0, a mismatch is allowed once per
+  // reset, and the check picks up again in the data of the next segment.
+  task automatic check_bits(input int first_decoded, input int resyncs, input string what);
+    int decoded_index;
+    int sent_index;
+    int last;
+    int segment;
+    int lo;
+    int matched;
+    decoded_index = first_decoded;
+    segment = 0;
+    lo = 0;
+    last = sent_count - (postamble > 64 ? postamble : 64);
+    matched = 0;
+    forever begin
+      int position;
+      int hits;
+      hits = align(decoded_index, lo, sent_count, position);
+      if (hits != 1) begin
+        fail($sformatf("%s: decoded bits from %0d match the sent bits at %0d places (%0d decoded)", what,
+                       decoded_index, hits, u_monitor.bit_count));
+        return;
+      end
+      if (segment > 0 && position > lo + 64) begin
+        fail($sformatf("%s: segment %0d acquired only at sent bit %0d", what, segment, position));
+        return;
+      end
+      sent_index = position;
+      while (decoded_index < u_monitor.bit_count && sent_index < last
+             && u_monitor.decoded[decoded_index] == sent_bit(sent_index)) begin
+        decoded_index++;
+        sent_index++;
+        matched++;
+      end
+      if (sent_index >= last) begin
+        note($sformatf("%s: %0d bits match, to sent bit %0d", what, matched, last));
+        return;
+      end
+      if (decoded_index >= u_monitor.bit_count) begin
+        fail($sformatf("%s: sector tail missing, decoding stops at sent bit %0d of %0d", what, sent_index,
+                       last));
+        return;
+      end
+      if (segment + 1 > resyncs) begin
+        fail($sformatf("%s: decoded bit %0d differs from sent bit %0d", what, decoded_index, sent_index));
+        return;
+      end
+
+      // Find the data of the next segment
+      segment++;
+      lo = segment * segment_bits + preamble;
+      note($sformatf("%s: stream breaks at sent bit %0d, looking for segment %0d", what, sent_index, segment));
+      begin
+        int found;
+        found = 0;
+        for (int candidate = decoded_index; candidate + 64 <= u_monitor.bit_count; candidate += 8) begin
+          int where;
+          if (align(candidate, lo, lo + segment_bits, where) == 1) begin
+            decoded_index = candidate;
+            found = 1;
+            break;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("%s: no decoded bits match segment %0d", what, segment));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Throughput over whole traceback blocks of 32 bytes, away from the start
+  // and the drain
+  task automatic report_throughput(input string figure);
+    int first;
+    int bytes;
+    longint cycles;
+    real rate;
+    first = 64;
+    bytes = ((fall_bytes - 1 - first) / 32) * 32;
+    if (bytes < 64) begin
+      fail($sformatf("only %0d bytes before read_gate fell", fall_bytes));
+      return;
+    end
+    cycles = u_monitor.byte_cycle[first+bytes] - u_monitor.byte_cycle[first];
+    rate = 8.0 * bytes / real'(cycles);
+    $display("FIGURE %s %0.4f", figure, rate);
+    note($sformatf("%0d bits in %0d cycles", 8 * bytes, cycles));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    load_case("workload");
+    configure_working(15);
+    note("sustained read at 190 Mb/s with every loop on");
+    read_sector("workload", 3.0);
+    $display("FIGURE read_start_ns %0.0f", read_start_time);
+    $display("FIGURE read_end_ns %0.0f", read_end_time);
+    report_throughput("bits_per_cycle");
+    check_bits(preamble + 64, 0, "workload");
+    expect_status(FIFO_OVERFLOW, 1'b0, "workload");
+  endtask
+
+  task automatic test_acquire();
+    logic [15:0] value;
+    int expected_gain;
+    load_case("acquire");
+    configure_working(15);
+    note($sformatf("acquisition from amplitude %0d/1000, offset %0d, phase %0d/1000 bit, %0d ppm; bits checked after %0d bits",
+                   info[10], $signed(info[4]), info[11], $signed(info[12]), preamble + 64));
+    read_sector("acquire", 6.0);
+    check_bits(preamble + 64, 0, "acquire");
+
+    // The AGC settles near the inverse of the amplitude, and the baseline
+    // near the offset
+    expected_gain = 128 + int'(64.0 * $ln(1000.0 / real'(info[10])) / $ln(2.0));
+    read_register(GAIN, value);
+    if (int'(value[7:0]) < expected_gain - 16 || int'(value[7:0]) > expected_gain + 16)
+      fail($sformatf("gain code %0d after acquisition, expected about %0d", value[7:0], expected_gain));
+    read_register(BASELINE, value);
+    if ($signed(value[7:0]) < $signed(info[4]) - 5 || $signed(value[7:0]) > $signed(info[4]) + 5)
+      fail($sformatf("baseline offset %0d after acquisition, expected about %0d", $signed(value[7:0]),
+                     $signed(info[4])));
+  endtask
+
+  task automatic test_idle();
+    load_case("sector");
+    configure_working(15);
+    read_sector("sector", 1.0);
+    check_bits(preamble + 64, 0, "read before idle");
+
+    // Idle: read gate low, clocks running
+    u_monitor.quiet = 1'b1;
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    wait_cycles(4000);
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    if (u_monitor.byte_count != 0) fail("bytes left the chip in idle");
+
+    // Status changes in idle show at dec_clk
+    write_register(CONTROL, CONTROL_DEFAULT | 16'h0800);
+    wait_cycles(8);
+    if (u_monitor.status_now !== 1'b0) fail("status select 8 does not give 0");
+    write_register(CONTROL, CONTROL_DEFAULT | 16'h0100);
+    wait_cycles(8);
+    if (u_monitor.status_now !== 1'b0) fail("bist_done on status before any BIST");
+    write_register(COMMAND, 16'h0002);
+    fork
+      begin
+        wait (u_monitor.status_now == 1'b1);
+        note("status shows bist_done at dec_clk");
+      end
+      begin
+        #(400000.0);
+        fail("status never showed bist_done");
+      end
+    join_any
+    disable fork;
+    expect_status(BIST_DONE, 1'b1, "BIST in idle");
+    expect_status(BIST_FAIL, 1'b0, "BIST in idle");
+    wait_cycles(200);
+    u_monitor.quiet = 1'b0;
+    write_register(CONTROL, CONTROL_DEFAULT);
+  endtask
+
+  task automatic test_zone();
+    logic [15:0] value;
+    write_image();
+
+    // Each load changes the next read
+    load_case("zone_a");
+    load_zone(4);
+    expect_taps(4, "zone 4");
+    read_sector("zone_a", 2.0);
+    check_bits(preamble + 64, 0, "zone 4 read");
+
+    load_case("zone_b");
+    load_zone(13);
+    expect_taps(13, "zone 13");
+    read_sector("zone_b", 4.0);
+    check_bits(preamble + 64, 0, "zone 13 read");
+
+    // Loads are refused during a read and during the drain
+    load_case("sector");
+    load_zone(15);
+    clear_status();
+    u_monitor.clear();
+    read_gate = 1'b1;
+    u_adc.start();
+    wait_cycles(300);
+    write_register(ZONE, 16'd4);
+    write_register(COMMAND, 16'h0001);
+    read_register(STATUS, value);
+    if (!value[LOAD_REFUSED] || value[LOAD_BUSY]) fail($sformatf("zone load during a read: STATUS 0x%04x", value));
+    write_register(STATUS, 16'h0001 << LOAD_REFUSED);
+    expect_status(LOAD_REFUSED, 1'b0, "load_refused cleared");
+    wait (u_adc.done);
+    fork
+      begin
+        // Drop the read gate 60 ns before the command's last edge
+        #(20.0 + 31.0 * 40.0 - 60.0 + 40.0);
+        read_gate = 1'b0;
+        fall_bytes = u_monitor.byte_count;
+      end
+      write_register(COMMAND, 16'h0001);
+    join
+    wait_idle(100, "drain after refused load");
+    expect_status(LOAD_REFUSED, 1'b1, "zone load during the drain");
+    u_adc.stop();
+    check_bits(preamble + 64, 0, "zone 15 read with refused loads");
+
+    // A read gate rising during a load waits for it
+    clear_status();
+    load_case("zone_a");
+    write_register(ZONE, 16'd4);
+    write_register(COMMAND, 16'h0001);
+    wait_cycles(10);
+    read_sector("zone_a", 2.0, 1'b1);
+    expect_status(READ_DEFERRED, 1'b1, "read gate rising during a load");
+    check_bits(preamble + 64, 0, "zone 4 read after a deferred start");
+  endtask
+
+  task automatic test_spi();
+    logic [15:0] value;
+    logic [15:0] unused;
+    logic [31:0] command;
+
+    // First frame at the first clk edge after a pad reset
+    pad_reset(RESET_LOW);
+    @(posedge clk);
+    expect_register(ID, 16'h4852, 16'hFFFF, "first frame after reset");
+
+    // Reset values
+    expect_register(CONTROL, CONTROL_DEFAULT, 16'hFFFF, "CONTROL reset value");
+    expect_register(STATUS, 16'h0000, 16'hFFFF, "STATUS reset value");
+    expect_register(COMMAND, 16'h0000, 16'hFFFF, "COMMAND reads 0");
+    expect_register(ZONE, 16'h0000, 16'hFFFF, "ZONE reset value");
+    expect_register(PRESET_ADDR, 16'h0000, 16'hFFFF, "PRESET_ADDR reset value");
+    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, "BIST_RESULT reset value");
+
+    // Read-write fields
+    write_register(CONTROL, 16'hFFFC);
+    expect_register(CONTROL, 16'hFFFC & CONTROL_MASK, 16'hFFFF, "CONTROL all ones");
+    write_register(CONTROL, 16'h0003);
+    expect_register(CONTROL, 16'h0003, 16'hFFFF, "CONTROL soft resets");
+    write_register(CONTROL, CONTROL_DEFAULT);
+    expect_register(CONTROL, CONTROL_DEFAULT, 16'hFFFF, "CONTROL restored");
+    write_register(ZONE, 16'hFFFF);
+    expect_register(ZONE, 16'h000F, 16'hFFFF, "ZONE all ones");
+    write_register(PRESET_ADDR, 16'hFFFF);
+    expect_register(PRESET_ADDR, 16'h01FF, 16'hFFFF, "PRESET_ADDR all ones");
+
+    // Preset words and address increment
+    write_register(PRESET_ADDR, 16'd37);
+    write_register(PRESET_DATA_HI, 16'hA5C3);
+    write_register(PRESET_DATA_LO, 16'h1234);
+    expect_register(PRESET_ADDR, 16'd38, 16'hFFFF, "PRESET_ADDR after a data write");
+    write_register(PRESET_DATA_HI, 16'h0001);
+    write_register(PRESET_DATA_LO, 16'hFFFF);
+    write_register(PRESET_ADDR, 16'd37);
+    expect_register(PRESET_DATA_LO, 16'h1234, 16'hFFFF, "preset word 37 low");
+    expect_register(PRESET_DATA_HI, 16'hA5C3, 16'hFFFF, "preset word 37 high");
+    expect_register(PRESET_ADDR, 16'd37, 16'hFFFF, "PRESET_ADDR after reads");
+    write_register(PRESET_ADDR, 16'd38);
+    expect_register(PRESET_DATA_HI, 16'h0001, 16'hFFFF, "preset word 38 high");
+    expect_register(PRESET_DATA_LO, 16'hFFFF, 16'hFFFF, "preset word 38 low");
+
+    // An incomplete image leaves presets_valid clear, so a load is refused
+    write_register(PRESET_ADDR, 16'd0);
+    write_register(PRESET_DATA_LO, 16'h0001);
+    write_register(PRESET_DATA_LO, 16'h0002);
+    write_register(PRESET_ADDR, 16'd511);
+    write_register(PRESET_DATA_LO, 16'h0003);
+    expect_status(PRESETS_VALID, 1'b0, "after a partial image");
+    write_register(COMMAND, 16'h0001);
+    wait_cycles(20);
+    expect_status(LOAD_REFUSED, 1'b1, "zone load without presets");
+    write_register(STATUS, 16'h0000);
+    expect_status(LOAD_REFUSED, 1'b1, "writing 0 to a sticky bit");
+    write_register(STATUS, 16'h0001 << LOAD_REFUSED);
+    expect_register(STATUS, 16'h0000, 16'hFFFF, "STATUS after write 1 to clear");
+
+    // Working registers reach the taps
+    write_register(PRESET_DATA_HI, 16'h0000);
+    for (int index = 0; index < 11; index++) write_register(WORK0 + 7'(index), 16'((index * 37 + 8'h81) & 8'hFF));
+    for (int index = 0; index < 11; index++) begin
+      logic [7:0] tap;
+      tap = 8'((index * 37 + 8'h81) & 8'hFF);
+      expect_register(TAP0 + 7'(index), index < taps ? 16'($signed(tap)) : 16'h0000, 16'hFFFF,
+                      $sformatf("TAP%0d after WORK%0d", index, index));
+    end
+
+    // Read-only registers ignore writes
+    write_register(ID, 16'h0000);
+    expect_register(ID, 16'h4852, 16'hFFFF, "ID after a write");
+    write_register(BIST_RESULT, 16'hFFFF);
+    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, "BIST_RESULT after a write");
+    write_register(TAP0, 16'h0055);
+    expect_register(TAP0, 16'hFF81, 16'hFFFF, "TAP0 after a write");
+
+    // Back-to-back frames at the shortest gap
+    for (int index = 0; index < 8; index++) begin
+      write_register(ZONE, 16'(index * 5 % 16));
+      expect_register(ZONE, 16'(index * 5 % 16), 16'hFFFF, "back-to-back write and read");
+    end
+
+    // Short frames write nothing, and bits after 32 are ignored
+    write_register(ZONE, 16'd3);
+    command = {1'b1, ZONE, 8'h00, 16'h000A};
+    u_spi.frame({32'h0, command} >> 1, 31, unused);
+    u_spi.frame({32'h0, command} >> 16, 16, unused);
+    u_spi.frame({32'h0, command} >> 24, 8, unused);
+    u_spi.frame(64'h0, 0, unused);
+    expect_register(ZONE, 16'd3, 16'hFFFF, "after short frames");
+    u_spi.frame({24'h0, command, 8'hFF}, 40, unused);
+    expect_register(ZONE, 16'h000A, 16'hFFFF, "after a 40-bit frame");
+    u_spi.frame({24'h0, 1'b0, ID, 8'h00, 16'h0000, 8'hFF}, 40, value);
+    if (value !== 16'h4852) fail($sformatf("40-bit read of ID gives 0x%04x", value));
+
+    // Status pin selects
+    for (int select = 0; select < 16; select++) begin
+      write_register(CONTROL, CONTROL_DEFAULT | 16'(select << 8));
+      wait_cycles(8);
+      if (u_monitor.status_now !== 1'b0) fail($sformatf("status select %0d is not 0 in idle after reset", select));
+    end
+    write_register(CONTROL, CONTROL_DEFAULT);
+  endtask
+
+  task automatic test_bist();
+    logic [15:0] value;
+    load_case("sector");
+    configure_working(15);
+    write_image();
+
+    // BIST in idle, with refused requests while it runs
+    clear_status();
+    write_register(COMMAND, 16'h0002);
+    expect_status(BIST_BUSY, 1'b1, "BIST started");
+    write_register(ZONE, 16'd15);
+    write_register(COMMAND, 16'h0001);
+    read_register(PRESET_DATA_LO, value);
+    if (value !== 16'h0000) fail($sformatf("preset read during BIST gives 0x%04x", value));
+    write_register(PRESET_DATA_LO, 16'h5555);
+    write_register(WORK0 + 7'd20, 16'h0000);
+    read_register(STATUS, value);
+    if (!value[BIST_BUSY]) fail("BIST ended before the refused requests were checked");
+    if (!value[LOAD_REFUSED]) fail("zone load during BIST was not refused");
+    if (!value[ACCESS_REFUSED]) fail("preset and working register access during BIST was not refused");
+
+    // A read gate rising during BIST starts the read after it
+    read_sector("sector", 2.0, 1'b1);
+    read_register(STATUS, value);
+    if (!value[READ_DEFERRED]) fail("read gate rising during BIST was not deferred");
+    if (!value[BIST_DONE] || value[BIST_FAIL] || value[PRESETS_VALID])
+      fail($sformatf("after BIST: STATUS 0x%04x", value));
+    expect_register(BIST_RESULT, 16'h0000, 16'hFFFF, "BIST_RESULT");
+    check_bits(preamble + 64, 0, "read deferred by BIST");
+
+    // BIST start is refused during a read and during the drain
+    clear_status();
+    u_monitor.clear();
+    read_gate = 1'b1;
+    u_adc.start();
+    wait_cycles(300);
+    write_register(COMMAND, 16'h0002);
+    read_register(STATUS, value);
+    if (!value[BIST_REFUSED] || value[BIST_BUSY]) fail($sformatf("BIST start during a read: STATUS 0x%04x", value));
+    if (!value[BIST_DONE]) fail("a refused BIST start cleared bist_done");
+    write_register(STATUS, 16'h0001 << BIST_REFUSED);
+    wait (u_adc.done);
+    fork
+      begin
+        #(20.0 + 31.0 * 40.0 - 60.0 + 40.0);
+        read_gate = 1'b0;
+        fall_bytes = u_monitor.byte_count;
+      end
+      write_register(COMMAND, 16'h0002);
+    join
+    wait_idle(100, "drain after refused BIST");
+    expect_status(BIST_REFUSED, 1'b1, "BIST start during the drain");
+    u_adc.stop();
+    check_bits(preamble + 64, 0, "read with refused BIST starts");
+
+    // The next start clears bist_done
+    write_register(COMMAND, 16'h0002);
+    read_register(STATUS, value);
+    if (value[BIST_DONE] || !value[BIST_BUSY]) fail($sformatf("second BIST start: STATUS 0x%04x", value));
+    wait_idle(200, "second BIST");
+    expect_status(BIST_DONE, 1'b1, "second BIST");
+
+    // Presets written again, then a zone load works
+    write_image();
+    load_zone(15);
+    expect_taps(15, "zone 15 after BIST");
+    read_sector("sector", 3.0);
+    check_bits(preamble + 64, 0, "read after BIST and zone load");
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    logic [15:0] unused;
+    int target;
+    logic [15:0] kinds [0:2];
+    kinds[0] = CAPTURE_RESET;
+    kinds[1] = DATAPATH_RESET;
+    kinds[2] = CAPTURE_RESET | DATAPATH_RESET;
+
+    // Soft resets in mid-read, each one frame long
+    load_case("resets");
+    configure_working(15);
+    u_monitor.clear();
+    read_gate = 1'b1;
+    u_adc.start();
+    for (int event_index = 0; event_index < 3; event_index++) begin
+      target = event_index * segment_samples + (segment_samples * (preamble + 500)) / segment_bits;
+      wait (u_adc.index >= target);
+      #(2.5 * event_index);
+      note($sformatf("soft reset 0x%0h at sample %0d", kinds[event_index], u_adc.index));
+      write_register(CONTROL, CONTROL_DEFAULT | kinds[event_index]);
+
+      // Hold dec_valid at 0 from a few cycles after the reset takes effect
+      // until the releasing frame ends
+      if (kinds[event_index] & DATAPATH_RESET)
+        fork
+          begin
+            wait_cycles(10);
+            u_monitor.quiet = 1'b1;
+          end
+        join_none
+      write_register(CONTROL, CONTROL_DEFAULT);
+      u_monitor.quiet = 1'b0;
+      read_register(STATUS, value);
+      if (!value[READ_ACTIVE]) fail($sformatf("first access after soft reset: STATUS 0x%04x", value));
+    end
+    wait (u_adc.done);
+    @(posedge adc_clk);
+    read_gate = 1'b0;
+    wait_idle(100, "drain after soft resets");
+    u_adc.stop();
+    check_bits(preamble + 64, 3, "soft resets");
+    clear_status();
+
+    // Pad reset in mid-read at its minimum length
+    load_case("sector");
+    u_monitor.clear();
+    read_gate = 1'b1;
+    u_adc.start();
+    wait_cycles(600);
+    @(posedge adc_clk);
+    #(3.7);
+    note("pad reset in mid-read");
+    pad_reset(RESET_LOW);
+    @(posedge clk);
+    expect_register(ID, 16'h4852, 16'hFFFF, "first frame after the pad reset");
+    expect_register(CONTROL, CONTROL_DEFAULT, 16'hFFFF, "CONTROL after the pad reset");
+    expect_status(PRESETS_VALID, 1'b0, "after the pad reset");
+    read_gate = 1'b0;
+    wait_idle(100, "drain after the pad reset");
+    u_adc.stop();
+    configure_working(15);
+    read_sector("sector", 1.0);
+    check_bits(preamble + 64, 0, "read after the pad reset");
+
+    // Pad reset that ends within a frame: the frame logic stays clear until
+    // spi_cs_n rises, so the frame writes nothing
+    write_register(ZONE, 16'd0);
+    fork
+      u_spi.frame({16'h0, 8'h00, 1'b1, ZONE, 8'h00, 16'h0005, 8'h00}, 48, unused);
+      begin
+        #(20.0 + 3.5 * 40.0);
+        pad_reset(RESET_LOW + 50.0);
+      end
+    join
+    expect_register(ZONE, 16'd0, 16'hFFFF, "frame cut by a pad reset");
+    write_register(ZONE, 16'd6);
+    expect_register(ZONE, 16'd6, 16'hFFFF, "frame after a cut frame");
+  endtask
+
+  task automatic test_drain();
+    real fall_delay;
+    load_case("sector");
+    configure_working(15);
+    write_register(CONTROL, CONTROL_DEFAULT);
+    clear_status();
+    read_gate = 1'b1;
+    for (int sector = 0; sector < 6; sector++) begin
+      fall_delay = 0.4 + 1.6 * sector;
+      load_case("sector");
+      u_monitor.clear();
+      fork
+        begin
+          wait (u_monitor.status_now == 1'b1);
+        end
+        begin
+          #(200000.0);
+          fail("read never started");
+        end
+      join_any
+      disable fork;
+      u_adc.start();
+      wait (u_adc.done);
+      @(posedge adc_clk);
+      #(fall_delay);
+      read_gate = 1'b0;
+      fall_bytes = u_monitor.byte_count;
+
+      // Ask for the next sector during the drain
+      #(40.0);
+      wait (u_monitor.status_now == 1'b0);
+      if (sector < 5) begin
+        read_gate = 1'b1;
+        fork
+          begin
+            wait (u_monitor.status_now == 1'b1);
+          end
+          begin
+            #(200000.0);
+            fail("deferred read never started");
+          end
+        join_any
+        disable fork;
+      end else begin
+        wait_idle(100, "last drain");
+      end
+      u_adc.stop();
+      note($sformatf("sector %0d, read gate fell %0.1f ns after an adc_clk edge", sector, fall_delay));
+      check_bits(preamble + 64, 0, $sformatf("sector %0d", sector));
+    end
+    expect_status(READ_DEFERRED, 1'b1, "read gate rising during the drain");
+  endtask
+
+  task automatic test_capacity();
+    load_case("capacity");
+    configure_working(15);
+    note("read at 200 Mb/s");
+    read_sector("capacity", 2.0);
+    report_throughput("capacity_bits_per_cycle");
+    check_bits(preamble + 64, 0, "capacity");
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us)) limit_us = 3000.0;
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.0f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  initial begin
+    failures = 0;
+    clk_cycles = 0;
+    if (!$value$plusargs("period_ns=%f", period)) period = 7.5;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    adc_phase = 1.3 + 2.1 * (seed % 4);
+    u_monitor.sample_delay = period / 4.0;
+    rst_n = 1'b0;
+    read_gate = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 4'h0;
+    gain_valid = 1'b0;
+    $readmemh({CASES, "presets.hex"}, image);
+    $readmemh({CASES, "presets.info.hex"}, image_info);
+    taps = int'(image_info[0]);
+    $display("test %s, seed %0d, clk %0.3f ns, adc_clk phase %0.1f ns", test_name, seed, period, adc_phase);
+
+    // Power-up reset
+    #(4.0 * RESET_LOW);
+    rst_n = 1'b1;
+    wait_cycles(6);
+    u_monitor.armed = 1'b1;
+    gain_valid = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "acquire": test_acquire();
+      "idle": test_idle();
+      "zone": test_zone();
+      "spi": test_spi();
+      "bist": test_bist();
+      "resets": test_resets();
+      "drain": test_drain();
+      "capacity": test_capacity();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
