@@ -21,3 +21,9 @@ SIM_RUN = $(SIM) sim
 # Equivalence checking
 EQUIV := eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# Gate-level simulation
+# The kit's specify blocks hold only zero delays and timing checks, so netlists run without them.
+# Arguments: top, then sources and plusargs.
+SIM_THREADS ?= 2
+SIM_NETLIST = $(SIM_RUN) -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
