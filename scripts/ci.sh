@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Check the lock, the design description and the bench, with mutants
+step function make function
+
+# Run the flow through global placement
+step place make place
+
+# Prove the placed netlist equal to the RTL
+step equivalence make equivalence
+
+# Hold the placed design's constraints and taps to the limits
+step early make early
+
+# Hold the placed design to the floorplan and scan targets
+step floorplan make check-floorplan
+
+# See the floorplan check fail on a bad input
+step floorplan-bad make check-floorplan-fails
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
