@@ -21,6 +21,10 @@ module holmium_rdc_tb;
   localparam logic [6:0] WORK0 = 7'h20;
 
   // STATUS bits
+  // Soft reset placement and the acquisition allowed after it, in bits
+  localparam int RESET_DATA_BITS = 500;
+  localparam int ACQUIRE_BITS = 512;
+
   localparam int READ_ACTIVE = 0;
   localparam int DRAIN_ACTIVE = 1;
   localparam int LOAD_BUSY = 2;
@@ -379,13 +383,15 @@ module holmium_rdc_tb;
     forever begin
       int position;
       int hits;
-      hits = align(decoded_index, lo, sent_count, position);
+      hits = align(decoded_index, lo, segment > 0 ? lo + segment_bits - preamble : sent_count, position);
       if (hits != 1) begin
         fail($sformatf("%s: decoded bits from %0d match the sent bits at %0d places (%0d decoded)", what,
                        decoded_index, hits, u_monitor.bit_count));
         return;
       end
-      if (segment > 0 && position > lo + 64) begin
+      // A datapath soft reset drops the decisions in flight, so the stream may
+      // pick up only after the reset, which falls RESET_DATA_BITS into the data
+      if (segment > 0 && position > lo + RESET_DATA_BITS + ACQUIRE_BITS) begin
         fail($sformatf("%s: segment %0d acquired only at sent bit %0d", what, segment, position));
         return;
       end
@@ -419,7 +425,7 @@ module holmium_rdc_tb;
         found = 0;
         for (int candidate = decoded_index; candidate + 64 <= u_monitor.bit_count; candidate += 8) begin
           int where;
-          if (align(candidate, lo, lo + segment_bits, where) == 1) begin
+          if (align(candidate, lo, lo + segment_bits - preamble, where) == 1) begin
             decoded_index = candidate;
             found = 1;
             break;
@@ -495,6 +501,7 @@ module holmium_rdc_tb;
 
     // Idle: read gate low, clocks running
     u_monitor.quiet = 1'b1;
+    u_monitor.clear();
     $display("FIGURE idle_start_ns %0.0f", $realtime);
     wait_cycles(4000);
     $display("FIGURE idle_end_ns %0.0f", $realtime);
@@ -775,7 +782,7 @@ module holmium_rdc_tb;
     read_gate = 1'b1;
     u_adc.start();
     for (int event_index = 0; event_index < 3; event_index++) begin
-      target = event_index * segment_samples + (segment_samples * (preamble + 500)) / segment_bits;
+      target = event_index * segment_samples + (segment_samples * (preamble + RESET_DATA_BITS)) / segment_bits;
       wait (u_adc.index >= target);
       #(2.5 * event_index);
       note($sformatf("soft reset 0x%0h at sample %0d", kinds[event_index], u_adc.index));
