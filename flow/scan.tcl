@@ -8,6 +8,18 @@ set scan_flop_map {
 }
 
 # Net on the core side of a pad, made if the pad pin is open
+# Tell whether a scan flop's reset pin is driven by logic rather than a tie cell
+proc scan_flop_has_reset {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL"} { return 0 }
+    set net [$pin getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match *tie* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 proc pad_core_net {port pin_name} {
     set block [ord::get_db_block]
     foreach pin [[[$block findBTerm $port] getNet] getITerms] {
@@ -89,13 +101,15 @@ proc stitch_scan_chains {chain_count band_height} {
         }]
         set order [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $item 0 }]
 
-        # Keep a synchronizer's first stage off the chain end
-        # Its output would reach a scan port in shift, which the crossing check forbids.
+        # Keep a synchronizer's first stage and a flop without reset off the chain end
+        # A first stage would reach a scan port in shift, which the crossing check forbids, and a
+        # flop without reset would leave the scan output unknown after reset in function mode.
         set last [expr {[llength $order] - 1}]
         for {set index $last} {$index >= 0} {incr index -1} {
-            if {![string match *stage1* [[lindex $order $index] getName]]} break
+            set candidate [lindex $order $index]
+            if {![string match *stage1* [$candidate getName]] && [scan_flop_has_reset $candidate]} break
         }
-        if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+        if {$index < 0} { error "scan: chain $chain has no flop with a reset outside synchronizer first stages" }
         if {$index != $last} {
             set end_flop [lindex $order $index]
             set order [lreplace $order $index $index]
