@@ -7,7 +7,7 @@ import sys
 import numpy as np
 
 ADC_RATE = 200e6
-TAPS = 7
+TAPS = 5
 MAIN = TAPS - 3
 ZONES = 16
 NOMINAL_LEVELS = [-96, -72, -48, -24, 0, 24, 48, 72, 96]

@@ -1,7 +1,7 @@
 // Read-channel core
 
 module rdc_core #(
-    parameter int TAPS = 7
+    parameter int TAPS = 5
 ) (
     input  logic        clk,
     input  logic        rst_n,
