@@ -15,14 +15,17 @@ foreach macro $macro_cells {
 }
 
 # Read the layout views, or the database of an earlier stage
-# The bond pad is not part of the kit's libraries, so its abstract is read from the kit's flow platform.
-set bondpad_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+# The technology, cell, pad and bond pad abstracts are the kit's flow platform copies, which the sign-off
+# also reads. The kit's own technology LEF has via rules for the top metals that the platform's lacks, and
+# a DEF whose grid vias name them can't be read back by the sign-off.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set bondpad_lef $platform_lef/bondpad_70x70.lef
 if {[info exists stage_input]} {
     read_db $stage_input
 } else {
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-    read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-    read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+    read_lef $platform_lef/sg13g2_tech.lef
+    read_lef $platform_lef/sg13g2_stdcell.lef
+    read_lef $platform_lef/sg13g2_io.lef
     read_lef $bondpad_lef
     foreach macro $macro_cells {
         read_lef $kit/sg13g2_sram/lef/$macro.lef
