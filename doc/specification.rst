@@ -65,11 +65,14 @@ clock gates, clock muxes and synchronizers are used only through their wrappers
 (``rdc_sram_2p256x32``, ``rdc_sram_2p256x16``, ``rdc_sram_1p256x32``,
 ``rdc_clock_gate``, ``rdc_clock_mux``, ``rdc_sync2``, ``rdc_reset_sync``). Each
 SRAM wrapper registers every macro input and the read data, so read data is
-valid two cycles after the read enable.
+valid three cycles after the cycle in which the read enable is given (input
+register, macro, read register).
 
-``TAPS`` is the sizing parameter of ``rdc_equalizer`` and ``rdc_core``. It is 7
-as planned, and 5 to 11 are accepted. It is set once, at the first synthesis,
-to bring the instance count nearest 31,000. Throughput does not depend on it.
+``TAPS`` is the sizing parameter of ``rdc_equalizer`` and ``rdc_core``. It was
+planned at 7, and 5 to 11 are accepted. The first synthesis at 7 gave 35,254
+standard cells, so ``rdc_core`` sets it to 5, which comes nearest 31,000. The
+reference model reads every bench case without error at 5 taps. Throughput does
+not depend on it.
 
 Data path
 =========

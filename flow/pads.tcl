@@ -44,8 +44,9 @@ proc find_pad {name} {
 }
 
 # Make the pad rows inside the bond pads and seal ring
+# The platform's pad abstracts give the corner cell the pad site, not a corner site of its own.
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-    -corner_site sg13g2_cornerSite -offset $io_offset
+    -corner_site sg13g2_ioSite -offset $io_offset
 
 # Place the pads evenly along each side
 foreach {side row} {north IO_NORTH east IO_EAST south IO_SOUTH west IO_WEST} {
