@@ -17,14 +17,16 @@ proc rtl_files {} {
         close $handle
         return $files
     }
+    # Take the top-level "files" list of design.json
+    # The synthesis shell has no JSON package, and that list holds plain quoted paths.
     if {[file exists design.json]} {
-        package require json
         set handle [open design.json]
-        set design [json::json2dict [read $handle]]
+        set text [read $handle]
         close $handle
-        foreach key {rtl files sources} {
-            if {[dict exists $design $key]} { return [dict get $design $key] }
+        if {[regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> list_text]} {
+            return [regexp -all -inline {[^",\s]+} $list_text]
         }
+        error "synthesis: design.json has no files list"
     }
     return [lsort [glob rtl/*.sv]]
 }
