@@ -21,7 +21,8 @@ set_output_delay -clock dec_clk -min -1.0 $forwarded_ports
 
 # Relax hold by one clk period on the forwarded outputs.
 # Their port registers load only on the clk edge at which dec_clk falls, so the data launched at a rising
-# edge of dec_clk is the value already held, and the next change comes one clk period later.
+# edge of dec_clk is the value already held, and the next change comes one clk period later. An assertion
+# in rdc_forward checks this in every simulation.
 set_multicycle_path -hold 1 -start -from [get_clocks clk] -to $forwarded_ports
 
 # Scan ports

@@ -32,6 +32,48 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan capture: test_mode 1 and scan_en 0, with clk at the shift rate driving every domain
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SPI frame start
+# One flop takes the falling edge of spi_cs_n, so that a pad reset ending inside a frame keeps the frame
+# logic clear until chip select next rises; chip select changes at most once per SPI clock period.
+[[timing.clock]]
+name = ["spi_cs_n"]
+modes = ["func", "bist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+# scan capture at the shift rate
+# Capture pulses come from the tester at 25 MHz, like the shift clock.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
+
+# scan ports outside shift
+# They carry no function in these modes; the budgets are the constraints' own, one core period less the pads.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 1.0]
+
+# every port in shift, against the 40 ns shift clock
+# The specification gives shift no port budgets; a quarter of the shift period is kept on each side.
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # kit memories
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
