@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+Each row is one flow run that decided something. Slack figures are at the slow
+corner in func (bist gives the same worst paths) unless the record says
+otherwise. Placement figures use estimated parasitics and ideal clocks, so the
+forwarded-clock outputs read about 4.5 ns short there until the clock tree is
+built; the clk column excludes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS clk (ns)
+     - WNS all (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - :doc:`r01_first_place`
+     - 9dda61c
+     - global placement
+     - -0.02
+     - -4.48
+     - -72.0
+     - -0.55
+     - not routed
+     - not routed
+     - 35,333
+     - 57.2%
+   * - :doc:`r02_taps5_place`
+     - 2ce61cd
+     - global placement
+     - -0.38
+     - -4.48
+     - -73.5
+     - -0.53
+     - not routed
+     - not routed
+     - 30,517
+     - 57.2%
