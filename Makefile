@@ -8,6 +8,7 @@ PYTHON    ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include tests/netlist.mk
+include tests/unit.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff clean
 

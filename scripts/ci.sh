@@ -26,6 +26,11 @@ step() {
 # Check the lock, the design description and the bench, with mutants
 step function make function
 
+# Run the unit benches and hold the timing loop to its latency limit
+step unit make unit-tests
+step loop-latency make check-loop-latency
+step loop-latency-bad make check-loop-latency-fails
+
 # Run the flow through global placement
 step place make place
 

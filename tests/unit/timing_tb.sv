@@ -222,6 +222,7 @@ module timing_tb;
     // Loop latency, measured beside the assertion in the timing unit
     int latency_checks;
     int latency_worst;
+    int latency_limit;
 
     always @(posedge clk) begin
         if (rst_n && dut.kick_valid) begin
@@ -231,8 +232,8 @@ module timing_tb;
             if (latency > latency_worst) begin
                 latency_worst = latency;
             end
-            if (latency > 10) begin
-                fail($sformatf("loop latency %0d cycles", latency));
+            if (latency > latency_limit) begin
+                fail($sformatf("loop latency %0d cycles, limit %0d", latency, latency_limit));
             end
         end
     end
@@ -376,6 +377,10 @@ module timing_tb;
         end
         latency_checks = 0;
         latency_worst = 0;
+        latency_limit = 10;
+        if ($value$plusargs("latency_limit=%d", latency_limit)) begin
+            $display("timing_tb: latency limit %0d from the command line", latency_limit);
+        end
         rst_n = 1'b0;
         soft_rst_n = 1'b1;
         read_active = 1'b0;
