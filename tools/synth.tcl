@@ -66,7 +66,13 @@ set_dont_touch [get_cells -hierarchical *u_mux]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high
+# Keep the inner stages for the equivalence check
+# They only guide the checker, and the netlist is the same with or without them.
+set options {-effort high}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    lappend options -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$options
 report_results
 write_netlist -flat $out/$top.v
 write_cell_counts -netlist $out/$top.v -top $top $out/cell_counts.txt
