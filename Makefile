@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/netlist.mk
 include tests/unit.mk
+include tools/equivalence.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff clean
 
