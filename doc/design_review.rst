@@ -26,7 +26,7 @@ named by their ``+test=`` argument to the top-level testbench.
        with lane valids, pairing follows the slicer, and the main tap has two
        taps ahead of it. The loop is counted per sample (recounted in C4).
      - loop-latency assertion in ``rdc_timing`` in every bench run,
-       ``scripts/check_loop_latency.py``, +test=workload, +test=acquire
+       ``make check-loop-latency``, +test=workload, +test=acquire
    * - R2
      - After a drain the root gates stop. A zone load then writes taps and
        the NCO step into unclocked registers, and a BIST finds its own gate
@@ -85,7 +85,7 @@ named by their ``+test=`` argument to the top-level testbench.
      - Every forwarded-clock port register sits beside its pad on the
        ungated branch, within 0.15 ns of the divider's clock arrival.
      - sign-off timing, mode func, at both corners,
-       ``scripts/check_clock_insertion.py``
+       ``make check-clock-insertion``
    * - R9
      - Testing the two-port memories as written on port B and read on port A
        needs about 550 test-only flops.
@@ -145,15 +145,13 @@ named by their ``+test=`` argument to the top-level testbench.
        sample, and the FIFO reader pops only with two words visible, so
        there is at most one empty cycle in a row.
      - loop-latency assertion in every bench run, +test=acquire at
-       100 Mb/s, +test=capacity, ``scripts/check_loop_latency.py``
+       100 Mb/s, +test=capacity, ``make check-loop-latency``
    * - C5
      - With test_mode 1 and scan_en 0 the muxes drive the adc_clk and
        spi_sclk trees from clk, and no mode times scan capture, so a slow or
        hold-failing capture path gives false scan fails.
      - serious
      - A fourth mode, capture (test_mode 1, scan_en 0, clk at 40 ns driving
-       every domain), timed without the functional crossing exceptions. It
-       is added to the sign-off configuration as an extra mode, or timed by
-       ``scripts/check_capture_timing.tcl`` if the sign-off does not accept
-       it.
+       every domain), timed without the functional crossing exceptions, is
+       a mode of the sign-off configuration.
      - sign-off timing, mode capture

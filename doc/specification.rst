@@ -600,10 +600,8 @@ synchronizers are bypassed so ``rst_n`` controls every register, and the clock
 gates are opened by their test pin. Scan capture is therefore a single-clock
 design at 40 ns, and the crossings that func bounds by set_max_delay become
 ordinary paths. func, bist and shift are the modes of the locked sign-off
-limits. capture is a mode of the project's own, added to the sign-off
-configuration as an extra mode with its own SDC, or, if the sign-off does not
-accept it, timed by ``scripts/check_capture_timing.tcl`` at the slow and fast
-corners.
+limits. capture is a mode of the project's own, with its own SDC, in the
+sign-off configuration beside them.
 
 The four scan chains are balanced to within one flop, stitched by placement
 order after a first global placement, and no chain ends on a synchronizer's
@@ -807,28 +805,29 @@ The project's own scripts check the rest:
 
    * - Script
      - Checks
-   * - ``scripts/check_loop_latency.py``
-     - the timing loop's assertion ran and passed in every bench run, and the
-       largest latency seen
-   * - ``scripts/check_clock_insertion.py``
-     - insertion at most 3.5 ns at slow, trunk width at least twice minimum,
-       port-register arrivals within 0.15 ns of the divider's
+   * - ``make check-loop-latency``
+     - the timing unit with the equalizer at 190 and 110 Mb/s, every sample's
+       loop latency at most 10 cycles, and the largest seen
+   * - ``make check-clock-insertion``
+     - insertion at most 3.5 ns at slow, port-register arrivals within 0.15 ns
+       of the divider's
+   * - ``make check-trunk-width``
+     - the routed clk trunk at least twice minimum width from pad to root gates
    * - ``scripts/check_em.py``
      - every core supply wire and via within the derated limits above
    * - ``scripts/check_power.py``
      - idle and read power from the testbench's activity, idle at most 15% of
        the read's
-   * - ``scripts/check_floorplan.py``
+   * - ``make check-floorplan``
      - utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers of the placed design and the flow's settings
-   * - ``scripts/check_scan_shift.py``
+   * - ``make check-scan-shift``
      - a shift simulation through every chain on the final netlist
-   * - ``scripts/check_x_after_reset.py``
+   * - ``make check-x-reset``
      - a four-state simulation in which no control output is unknown after
        reset
-   * - ``scripts/check_capture_timing.tcl``
-     - capture-mode timing, only if the sign-off configuration can't carry the
-       mode
+   * - ``make check-bist-netlist``
+     - the memory BIST over SPI on the final netlist
 
 The testbench's workload run reads at 190 Mb/s, prints ``FIGURE
 bits_per_cycle`` and gives the activity for power. The bench runs and what
