@@ -92,7 +92,10 @@
       "+test=bist",
       "+test=resets",
       "+test=drain",
-      "+test=capacity"
+      "+test=capacity",
+      "+test=flags",
+      "+test=adapt",
+      "+test=testmode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -908,6 +908,252 @@ module holmium_rdc_tb;
     check_bits(preamble + 64, 0, "capacity");
   endtask
 
+
+  // Read the current taps into a list
+  task automatic read_taps(output int values [0:10]);
+    for (int index = 0; index < 11; index++) begin
+      logic [15:0] value;
+      read_register(TAP0 + 7'(index), value);
+      values[index] = int'($signed(value));
+    end
+  endtask
+
+  // Raise the read gate on a held ADC level for a time, then wait for the drain
+  task automatic read_held(input int level, input real length_ns, input string what);
+    u_adc.hold(level);
+    u_monitor.clear();
+    read_gate = 1'b1;
+    #(length_ns);
+    read_gate = 1'b0;
+    wait_idle(100, what);
+  endtask
+
+  task automatic test_flags();
+    logic [15:0] value;
+    real clk_period;
+    int expected;
+    int start_taps [0:10];
+    int end_taps [0:10];
+    load_case("sector");
+    configure_working(15);
+
+    // Timing loop and adaptation off: the frequency word and the taps hold
+    write_register(CONTROL, 16'h0018);
+    read_taps(start_taps);
+    note("read with the timing loop and adaptation off");
+    read_sector("sector", 2.0);
+    expect_register(FREQUENCY, 16'h0000, 16'hFFFF, "frequency word with the timing loop off");
+    read_taps(end_taps);
+    for (int index = 0; index < 11; index++)
+      if (end_taps[index] != start_taps[index])
+        fail($sformatf("tap %0d moved from %0d to %0d with adaptation off", index, start_taps[index], end_taps[index]));
+
+    // A zone's own read moves the frequency word away from 0 again
+    write_register(CONTROL, CONTROL_DEFAULT);
+    load_case("acquire");
+    read_sector("acquire", 2.0);
+    // The integrator settles near the step error, here in 2^-14 samples per bit
+    expected = int'(-real'(info[9]) * real'($signed(info[12])) * 1.0e-6 / 256.0);
+    read_register(FREQUENCY, value);
+    note($sformatf("frequency word %0d after a read at %0d ppm, expected about %0d", $signed(value),
+                   $signed(info[12]), expected));
+    if ($signed(value) < expected / 2 || $signed(value) > expected * 3 / 2)
+      fail($sformatf("frequency word %0d after a read at %0d ppm", $signed(value), $signed(info[12])));
+
+    // A capture soft reset returns the gain to the zone's initial code
+    read_register(GAIN, value);
+    if (value[7:0] == record_word(15, 22)[23:16]) fail("gain still at its initial code after the read");
+    write_register(CONTROL, CONTROL_DEFAULT | CAPTURE_RESET);
+    write_register(CONTROL, CONTROL_DEFAULT);
+    expect_register(GAIN, 16'(record_word(15, 22)[23:16]), 16'hFFFF, "gain after a capture soft reset");
+    wait_cycles(4);
+    if (vga_gain !== record_word(15, 22)[23:16])
+      fail($sformatf("vga_gain %0d after a capture soft reset", vga_gain));
+
+    // Stretch clk in mid-read so that the FIFO fills and drops words
+    clear_status();
+    write_register(CONTROL, CONTROL_DEFAULT | 16'h0700);
+    load_case("sector");
+    u_monitor.clear();
+    read_gate = 1'b1;
+    u_adc.start();
+    wait_cycles(400);
+    if (u_monitor.status_now !== 1'b0) fail("status shows fifo_overflow before any overflow");
+    note("clk slowed to 15 ns for 2 us");
+    clk_period = period;
+    period = 15.0;
+    #(2000.0);
+    period = clk_period;
+    wait (u_adc.done);
+    @(posedge adc_clk);
+    read_gate = 1'b0;
+    wait_idle(100, "drain after an overflow");
+    u_adc.stop();
+    expect_status(FIFO_OVERFLOW, 1'b1, "after words were dropped");
+    wait_cycles(8);
+    if (u_monitor.status_now !== 1'b1) fail("status select 7 does not show fifo_overflow");
+    write_register(STATUS, 16'h0001 << FIFO_OVERFLOW);
+    expect_status(FIFO_OVERFLOW, 1'b0, "fifo_overflow cleared");
+    wait_cycles(8);
+    if (u_monitor.status_now !== 1'b0) fail("status select 7 still high after the clear");
+    write_register(CONTROL, CONTROL_DEFAULT);
+
+    // A clean read after the overflow sets nothing
+    read_sector("sector", 2.0);
+    check_bits(preamble + 64, 0, "read after an overflow");
+    expect_status(FIFO_OVERFLOW, 1'b0, "clean read after an overflow");
+  endtask
+
+  // With a constant equalizer input every adapted tap sees the same sample,
+  // so every adapted tap moves by the same amount
+  task automatic test_adapt();
+    int main_tap;
+    int start_taps [0:10];
+    int end_taps [0:10];
+    int delta;
+    load_case("sector");
+    configure_working(15);
+    main_tap = taps - 3;
+    write_register(PRESET_DATA_HI, 16'h0000);
+    for (int index = 0; index < 11; index++)
+      write_register(WORK0 + 7'(index), index == main_tap ? 16'h0040 : index == main_tap + 1 ? 16'h00FD : 16'h0000);
+    write_register(WORK0 + 7'd23, 16'h0008);
+    write_register(WORK0 + 7'd24, 16'h0000);
+    write_register(CONTROL, 16'h0004);
+    read_taps(start_taps);
+
+    note("adaptation on a held level of 8");
+    read_held(8, 40000.0, "held-level read");
+    read_taps(end_taps);
+    if (end_taps[main_tap+1] != start_taps[main_tap+1])
+      fail($sformatf("tap %0d adapted from %0d to %0d", main_tap + 1, start_taps[main_tap+1], end_taps[main_tap+1]));
+    delta = end_taps[0] - start_taps[0];
+    note($sformatf("tap 0 moved by %0d", delta));
+    if (delta > -4) fail($sformatf("taps moved by only %0d on a level the targets do not hold", delta));
+    for (int index = 0; index < 11; index++) begin
+      if (index >= taps) begin
+        if (end_taps[index] != 0) fail($sformatf("tap %0d reads %0d", index, end_taps[index]));
+      end else if (index != main_tap + 1 && (end_taps[index] - start_taps[index] > delta + 1
+                                              || end_taps[index] - start_taps[index] < delta - 1)) begin
+        fail($sformatf("tap %0d moved by %0d, tap 0 by %0d", index, end_taps[index] - start_taps[index], delta));
+      end
+    end
+
+    // AGC alone on a held level saturates the gain code at both ends
+    write_register(PRESET_DATA_HI, 16'h0080);
+    write_register(WORK0 + 7'd22, 16'h0040);
+    write_register(CONTROL, 16'h0008);
+    read_held(0, 30000.0, "AGC on a zero level");
+    expect_register(GAIN, 16'h00FF, 16'hFFFF, "gain code on a zero level");
+    if (vga_gain !== 8'hFF) fail($sformatf("vga_gain 0x%02x with the gain code at 255", vga_gain));
+    read_held(120, 30000.0, "AGC on a full level");
+    expect_register(GAIN, 16'h0000, 16'hFFFF, "gain code on a full level");
+    if (vga_gain !== 8'h00) fail($sformatf("vga_gain 0x%02x with the gain code at 0", vga_gain));
+    write_register(CONTROL, CONTROL_DEFAULT);
+    check_phase_ties();
+  endtask
+
+
+  // One frame in test mode, where clk replaces spi_sclk and only the pad
+  // reset clears the frame logic: the frame starts at the first clk edge
+  // after rst_n rises, and MISO is sampled half a period before each edge.
+  task automatic test_mode_frame(input logic [31:0] data, output logic [15:0] miso_word);
+    logic [31:0] sampled;
+    sampled = '0;
+    rst_n = 1'b0;
+    u_spi.spi_cs_n = 1'b0;
+    u_spi.spi_mosi = data[31];
+    #(RESET_LOW);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (bit_index > 0) @(negedge clk);
+      u_spi.spi_mosi = data[31-bit_index];
+      sampled[31-bit_index] = spi_miso;
+      @(posedge clk);
+    end
+    @(negedge clk);
+    u_spi.spi_cs_n = 1'b1;
+    u_spi.spi_mosi = 1'b0;
+    miso_word = sampled[15:0];
+  endtask
+
+  task automatic test_test_mode();
+    logic [15:0] value;
+    logic [15:0] written;
+    written = 16'h052C;
+
+    // Enter test mode with the pad reset held
+    u_monitor.armed = 1'b0;
+    gain_valid = 1'b0;
+    rst_n = 1'b0;
+    #(RESET_LOW);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+
+    note("read of ID in test mode");
+    test_mode_frame({1'b0, ID, 8'h00, 16'h0000}, value);
+    if (value !== 16'h4852) fail($sformatf("ID read in test mode gives 0x%04x", value));
+
+    note("write of CONTROL in test mode");
+    test_mode_frame({1'b1, CONTROL, 8'h00, written}, value);
+    wait_cycles(10);
+
+    // Back to function mode without a reset, then read the write back
+    @(negedge clk);
+    test_mode = 1'b0;
+    wait_cycles(10);
+    u_monitor.armed = 1'b1;
+    gain_valid = 1'b1;
+    expect_register(CONTROL, written, 16'hFFFF, "CONTROL written in test mode");
+    expect_register(ID, 16'h4852, 16'hFFFF, "ID after test mode");
+
+    // A pad reset in function mode restores the defaults, and a read runs
+    pad_reset(RESET_LOW);
+    wait_cycles(10);
+    expect_register(CONTROL, CONTROL_DEFAULT, 16'hFFFF, "CONTROL after the pad reset");
+    load_case("sector");
+    configure_working(15);
+    read_sector("sector", 2.0);
+    check_bits(preamble + 64, 0, "read after test mode");
+  endtask
+
+
+  // Working taps that pass the interpolated samples through unchanged
+  task automatic write_unit_taps();
+    write_register(PRESET_DATA_HI, 16'h0000);
+    for (int index = 0; index < 11; index++)
+      write_register(WORK0 + 7'(index), index == taps - 3 ? 16'h0040 : 16'h0000);
+  endtask
+
+  // A held level between L3 and L5, with L4 moved near it, costs the same on
+  // the four phases of the period-4 pattern 0011 and far more elsewhere. The
+  // states of those phases (2, 3, 6 and 7) then tie at every step, so every
+  // traceback starts from state 7 and each decoded step reads 00 or 11.
+  task automatic check_phase_ties();
+    int levels [0:7];
+    int odd_steps;
+    levels = '{11, 13, 1, -1, 11, 13, 1, -1};
+    load_case("sector");
+    configure_working(15);
+    write_unit_taps();
+    write_register(WORK0 + 7'd15, 16'h0006);
+    write_register(CONTROL, 16'h0000);
+    foreach (levels[index]) begin
+      note($sformatf("held level %0d with L4 at 6", levels[index]));
+      read_held(levels[index], 6000.0 + 10.0 * index, "held-level read");
+      if (u_monitor.bit_count < 512)
+        fail($sformatf("held level %0d: only %0d bits decoded", levels[index], u_monitor.bit_count));
+      odd_steps = 0;
+      for (int step = 0; 2 * step + 1 < u_monitor.bit_count; step++)
+        if (u_monitor.decoded[2*step] != u_monitor.decoded[2*step+1]) odd_steps++;
+      if (odd_steps != 0)
+        fail($sformatf("held level %0d: %0d of %0d decoded steps are 01 or 10", levels[index], odd_steps,
+                       u_monitor.bit_count / 2));
+    end
+    write_register(CONTROL, CONTROL_DEFAULT);
+  endtask
+
   // Watchdog
   initial begin
     real limit_us;
@@ -953,6 +1199,9 @@ module holmium_rdc_tb;
       "resets": test_resets();
       "drain": test_drain();
       "capacity": test_capacity();
+      "flags": test_flags();
+      "adapt": test_adapt();
+      "testmode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

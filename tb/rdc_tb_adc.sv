@@ -49,6 +49,15 @@ module rdc_tb_adc (
     running = 1'b0;
   endtask
 
+  // Hold both samples of every word at one level, outside the VGA
+  task automatic hold(input int level);
+    running = 1'b0;
+    count = 0;
+    index = 0;
+    done = 1'b0;
+    offset = real'(level);
+  endtask
+
 
   // Apply the VGA gain 2**((code - 128) / 64), the DC offset and the 8-bit
   // quantizer with saturation
