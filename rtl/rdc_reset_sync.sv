@@ -22,6 +22,13 @@ module rdc_reset_sync (
     end
 
     // Bypass in test mode so the pad reset reaches every register
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // A kit multiplexer keeps the raw reset behind the select, because logic built from gates let it
+    // reach every register's reset pin beside the synchronizer in function mode.
+    sg13g2_mux2_1 u_mux (
+        .A0 (stage2),
+        .A1 (rst_n_in),
+        .S  (test_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule
