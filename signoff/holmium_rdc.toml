@@ -1,9 +1,14 @@
 include = "signoff/holmium_rdc.limits.toml"
 design = "design.json"
 
+# the stage whose layout is judged: final, or place for an early look at logic checks
+[vars]
+stage = "final"
+
 [files]
 synth = "build/holmium_rdc/synth/holmium_rdc.v"
-def = "build/holmium_rdc/final/holmium_rdc.def"
+# the router's DEF read into an OpenROAD database with the pad and bond pad abstracts
+odb = "build/holmium_rdc/$stage/holmium_rdc.openroad.odb"
 gds = "build/holmium_rdc/final/holmium_rdc.gds"
 
 # pad views for each corner
@@ -95,6 +100,55 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the four chains are stitched after the first global placement."
+
+# clock-domain crossings and asynchronous inputs
+# The pad reset is listed as other: the crossing check counted every register behind the clk and
+# adc_clk reset synchronizers as a synchronizer stage of rst_n and failed them. The synchronizers
+# and the test-mode bypass are checked by the reset bench runs and the netlist reset check instead.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "The pad reset asserts asynchronously and is released through a two-stage synchronizer in the clk and adc_clk domains, bypassed in test mode; the SPI frame logic has none because spi_sclk runs only in frames."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["read_gate"]
+reason = "An asynchronous pin from the drive, taken through a two-stage synchronizer in clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.u_fifo.write_gray", "u_core.u_capture.u_fifo.read_gray"]
+reason = "FIFO pointers in Gray code, one bit changing at a time, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.u_fifo.overflow_toggle", "u_core.u_host.u_spi.read_toggle", "u_core.u_host.u_spi.write_toggle"]
+reason = "Toggle requests, one change per event and events far apart, each through a two-stage synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host.u_sequencer.capture_enable", "u_core.u_host.u_registers.capture_soft_reset"]
+reason = "Register levels from clk into adc_clk, each through a two-stage synchronizer before the adc_clk gate and the adc-side clear."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_capture.u_fifo.memory"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer shows as written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host.u_spi.read_address", "u_core.u_host.u_spi.write_address", "u_core.u_host.u_spi.write_data"]
+reason = "Held SPI words, taken in clk only after their synchronized toggle changes, and stable for at least 16 spi_sclk periods after it."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host.u_registers.read_word"]
+reason = "The held read word is written in clk within six clk cycles after command edge 7 and loaded into the SPI shift register at edge 15, 320 ns later, so it is stable when spi_sclk takes it."
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_host.u_spi.frame_allowed"]
+reason = "Chip select, and the frame enable that its falling edge sets, clear the SPI frame logic asynchronously; spi_sclk does not run while either clears it, so no edge meets the release."
 
 [power]
 workload = "test=workload"
