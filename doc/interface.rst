@@ -200,6 +200,10 @@ that includes every write of the frames before it, because the earlier write
 is applied within 6 clk cycles of its edge 31 and the read samples no earlier
 than 8 spi_sclk periods later.
 
+In test mode (``test_mode`` = 1) ``clk`` replaces ``spi_sclk`` and the frame
+logic is cleared by ``rst_n`` alone, so ``spi_cs_n`` does not end a frame. Only
+one frame is taken after each pad reset there.
+
 Registers
 =========
 
