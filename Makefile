@@ -24,7 +24,7 @@ bench:
 	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Hold constraints and taps of the placed design to the limits
 early: $(BUILD)/place/$(TOP).def
