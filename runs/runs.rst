@@ -44,3 +44,14 @@ built; the clk column excludes them.
      - not routed
      - 30,517
      - 57.2%
+   * - :doc:`r03_logic_checks_placed`
+     - d4d979d
+     - global placement, logic sign-off checks
+     - -0.38
+     - -4.48
+     - -73.5
+     - -0.53
+     - not routed
+     - not routed
+     - 30,322
+     - 57.2%
