@@ -27,3 +27,7 @@ EQUIV_RUN = $(EQUIV) --config
 # Arguments: top, then sources and plusargs.
 SIM_THREADS ?= 2
 SIM_NETLIST = $(SIM_RUN) -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
+
+# Netlist runs for activity
+# Registers start at 0, because from an unknown start dec_clk and status stay unknown in a four-state run.
+SIM_ZERO_START = --x-initial 0
