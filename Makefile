@@ -8,6 +8,7 @@ PYTHON    ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include tests/netlist.mk
+include tests/power.mk
 include tests/unit.mk
 include tools/equivalence.mk
 

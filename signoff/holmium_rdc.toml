@@ -153,3 +153,6 @@ reason = "Chip select, and the frame enable that its falling edge sets, clear th
 [power]
 workload = "test=workload"
 mode = "func"
+# the sustained read alone, without reset, programming and drain
+from_ns = "read_start_ns"
+to_ns = "read_end_ns"
