@@ -95,7 +95,7 @@
       "+test=capacity",
       "+test=flags",
       "+test=adapt",
-      "+test=testmode"
+      "+test=longread"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,14 @@ CASES = {
     "sector": (15, None, 1024, 512, 64, 1, 1.00, 1.0, 0.10, 50.0, 5),
     "resets": (15, None, 1024, 1536, 0, 5, 1.00, 2.0, 0.35, 200.0, 6),
     "capacity": (15, 200.0, 1024, 8192, 64, 1, 1.00, 0.0, 0.25, 100.0, 7),
+    "lowrate": (0, None, 2048, 3072, 64, 1, 1.15, 6.0, 0.35, 400.0, 8),
+    "longread": (15, None, 2048, 48000, 64, 1, 1.00, 2.0, 0.30, 120.0, 12),
+}
+
+# Cases read with taps fitted for bit samples this many bits late instead of
+# the zone's own
+TAP_PHASE = {
+    "longread": 0.25,
 }
 
 
@@ -70,6 +78,11 @@ def build_case(name, zones, image, outdir, check):
     record = list(image[zone_number * 32:zone_number * 32 + 32])
     step_word = model.nominal_step(rate)
     record[20] = step_word
+    if name in TAP_PHASE:
+        shifted, _ = model.fit_taps(zone.pulse, rate, TAP_PHASE[name])
+        for i in range(model.TAPS):
+            record[i] = int(shifted[i]) & 0xFF
+        print(f"  {name}: taps {[int(t) for t in shifted]} for samples {TAP_PHASE[name]} bit late")
     segment_bits = preamble + data
     info = [count, len(sent), preamble, zone_number, int(round(offset)), postamble, segments,
             segment_bits, int(round(segment_bits * step)), step_word, int(round(amplitude * 1000)),
@@ -79,6 +92,7 @@ def build_case(name, zones, image, outdir, check):
     write_words(base + ".samples.hex", quantized, 16)
     write_words(base + ".bits.hex", pack_bits(sent), 32)
     write_words(base + ".info.hex", info, 32)
+    write_words(base + ".record.hex", record, 32)
     print(f"  {name}: zone {zone_number}, {rate:.0f} Mb/s, {len(sent)} bits, {count} samples")
 
     # Read the first segment with the behavioural receiver

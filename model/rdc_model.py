@@ -162,8 +162,12 @@ def target_response():
     return np.array([1.0, 2.0, 2.0, 2.0, 1.0]) * 12.0
 
 
-def fit_taps(pulse, rate_mbps):
-    """Least-squares FIR toward PR(1,2,2,2,1), quantized to 6 fraction bits."""
+def fit_taps(pulse, rate_mbps, phase_bits=0.0):
+    """Least-squares FIR toward PR(1,2,2,2,1), quantized to 6 fraction bits.
+
+    With phase_bits the taps suit bit samples taken that far after the bit
+    centres.
+    """
     rng = np.random.default_rng(7)
     bits = rll_bits(6000, rng)
     step = ADC_RATE / (rate_mbps * 1e6)
@@ -171,7 +175,7 @@ def fit_taps(pulse, rate_mbps):
                              rng, noise=0.0)
     nrz = 2.0 * bits - 1.0
     ideal = np.convolve(nrz, target_response())[2:2 + len(bits)]
-    positions = np.arange(len(bits)) * step
+    positions = (np.arange(len(bits)) + phase_bits) * step
     count = int((len(samples) - 4) / step) - 1
     bit_samples = np.array([interpolate(samples, positions[k]) for k in range(count)])
     rows = []

@@ -127,6 +127,7 @@ module holmium_rdc_tb;
   logic [31:0] image_info [0:7];
   logic [31:0] info [0:15];
   logic [31:0] sent_words [0:4095];
+  logic [31:0] case_record [0:31];
   int taps;
   int sent_count;
   int preamble;
@@ -247,6 +248,7 @@ module holmium_rdc_tb;
     base = {CASES, name};
     $readmemh({base, ".info.hex"}, info);
     $readmemh({base, ".bits.hex"}, sent_words);
+    $readmemh({base, ".record.hex"}, case_record);
     sent_count = int'(info[1]);
     preamble = int'(info[2]);
     postamble = int'(info[5]);
@@ -275,6 +277,19 @@ module holmium_rdc_tb;
         staged = value[31:16];
       end
       write_register(WORK0 + 7'(word), value[15:0]);
+    end
+  endtask
+
+  // Write the case's own record into the working registers
+  task automatic configure_case();
+    logic [15:0] staged;
+    staged = 16'hFFFF;
+    for (int word = 0; word < 32; word++) begin
+      if (case_record[word][31:16] !== staged) begin
+        write_register(PRESET_DATA_HI, case_record[word][31:16]);
+        staged = case_record[word][31:16];
+      end
+      write_register(WORK0 + 7'(word), case_record[word][15:0]);
     end
   endtask
 
@@ -491,6 +506,15 @@ module holmium_rdc_tb;
     if ($signed(value[7:0]) < $signed(info[4]) - 5 || $signed(value[7:0]) > $signed(info[4]) + 5)
       fail($sformatf("baseline offset %0d after acquisition, expected about %0d", $signed(value[7:0]),
                      $signed(info[4])));
+
+    // Zone 0 at step 2.0, where each ADC word gives one bit sample and one
+    // cycle in four has no word, so the timing loop waits longest
+    load_case("lowrate");
+    configure_working(0);
+    note($sformatf("acquisition at 100 Mb/s (step 0x%06x), %0d ppm; bits checked from the end of the preamble",
+                   info[9], $signed(info[12])));
+    read_sector("lowrate", 4.0);
+    check_bits(preamble, 0, "zone 0 at 100 Mb/s");
   endtask
 
   task automatic test_idle();
@@ -764,6 +788,27 @@ module holmium_rdc_tb;
     expect_taps(15, "zone 15 after BIST");
     read_sector("sector", 3.0);
     check_bits(preamble + 64, 0, "read after BIST and zone load");
+
+    // A pad reset stops the March test and keeps what it has written. After
+    // about 960 to 1,000 operations, (r0,w1 up) has set every word to ones and
+    // (r1,w0 up) has cleared only the words below 96 to 116, so the preset
+    // words at memory address 0 read zeros and those at 255 read ones.
+    write_register(COMMAND, 16'h0002);
+    #(1000.0 * period);
+    note("pad reset 1,000 cycles into the BIST");
+    pad_reset(RESET_LOW);
+    @(posedge clk);
+    expect_status(BIST_BUSY, 1'b0, "after a pad reset during BIST");
+    check_preset_word(0, 32'h00000000, "P0 word 0 after a stopped BIST");
+    check_preset_word(16, 32'h00000000, "P1 word 0 after a stopped BIST");
+    check_preset_word(495, 32'hFFFFFFFF, "P0 word 255 after a stopped BIST");
+    check_preset_word(511, 32'hFFFFFFFF, "P1 word 255 after a stopped BIST");
+  endtask
+
+  task automatic check_preset_word(input int address, input logic [31:0] expected, input string what);
+    write_register(PRESET_ADDR, 16'(address));
+    expect_register(PRESET_DATA_LO, expected[15:0], 16'hFFFF, what);
+    expect_register(PRESET_DATA_HI, expected[31:16], 16'hFFFF, what);
   endtask
 
   task automatic test_resets();
@@ -1007,6 +1052,7 @@ module holmium_rdc_tb;
   // With a constant equalizer input every adapted tap sees the same sample,
   // so every adapted tap moves by the same amount
   task automatic test_adapt();
+    logic [15:0] value;
     int main_tap;
     int start_taps [0:10];
     int end_taps [0:10];
@@ -1039,6 +1085,19 @@ module holmium_rdc_tb;
       end
     end
 
+    // Adaptation stops when READ ends. Tap 0 is sampled about 45 cycles after
+    // the read gate falls, before the last traceback sends its 128 to 255
+    // steps, and must not move through the rest of the drain.
+    u_adc.hold(8);
+    u_monitor.clear();
+    read_gate = 1'b1;
+    #(10000.0);
+    read_gate = 1'b0;
+    read_register(TAP0, value);
+    wait_idle(100, "drain of a held-level read");
+    note($sformatf("tap 0 at %0d after the read gate fell", $signed(value)));
+    expect_register(TAP0, value, 16'hFFFF, "tap 0 after the drain");
+
     // AGC alone on a held level saturates the gain code at both ends
     write_register(PRESET_DATA_HI, 16'h0080);
     write_register(WORK0 + 7'd22, 16'h0040);
@@ -1051,6 +1110,8 @@ module holmium_rdc_tb;
     if (vga_gain !== 8'h00) fail($sformatf("vga_gain 0x%02x with the gain code at 0", vga_gain));
     write_register(CONTROL, CONTROL_DEFAULT);
     check_phase_ties();
+    check_pattern_ties();
+    check_frequency_hold();
   endtask
 
 
@@ -1154,6 +1215,172 @@ module holmium_rdc_tb;
     write_register(CONTROL, CONTROL_DEFAULT);
   endtask
 
+  // Levels L1, L3, L5 and L7 at one value and the even levels far from it
+  // leave the 4T pattern 11110000 as the only sequence whose samples all
+  // take an odd level. On a held level near that value its eight phases cost
+  // the same at every step: four pass through states 9, 7, 0 and 2, the
+  // other four through 8, 5, 1 and 4, and any other path costs over 240
+  // more. Every traceback, the last one included, then starts from state 9,
+  // the highest on a tie, so each decoded step reads 00 or 11 and the read
+  // ends with the steps 00 00 11 before the zero padding. The held level is
+  // placed 0 and 4 from the odd levels, for sample metrics of 0 and 1, so
+  // the tied path metrics stay at 0 or grow by 2 a step.
+  task automatic check_pattern_ties();
+    int offsets [0:1];
+    int odd_steps;
+    int last_one;
+    offsets = '{0, 4};
+    load_case("sector");
+    configure_working(15);
+    write_unit_taps();
+    for (int index = 0; index < 9; index++)
+      write_register(WORK0 + 7'd11 + 7'(index), index % 2 == 1 ? 16'd40 : 16'h00D8);
+    write_register(CONTROL, 16'h0000);
+    foreach (offsets[choice]) begin
+      for (int length = 0; length < 3; length++) begin
+        note($sformatf("held level %0d with the odd levels at 40 and the even levels at -40", 40 + offsets[choice]));
+        read_held(40 + offsets[choice], 6000.0 + 10.0 * length, "held-level read");
+        if (u_monitor.bit_count < 512)
+          fail($sformatf("held level %0d: only %0d bits decoded", 40 + offsets[choice], u_monitor.bit_count));
+        odd_steps = 0;
+        for (int step = 0; 2 * step + 1 < u_monitor.bit_count; step++)
+          if (u_monitor.decoded[2*step] != u_monitor.decoded[2*step+1]) odd_steps++;
+        if (odd_steps != 0)
+          fail($sformatf("held level %0d: %0d of %0d decoded steps are 01 or 10", 40 + offsets[choice], odd_steps,
+                         u_monitor.bit_count / 2));
+        last_one = u_monitor.bit_count - 1;
+        while (last_one > 0 && u_monitor.decoded[last_one] == 1'b0) last_one--;
+        if (last_one < 5 || u_monitor.bit_count - 1 - last_one > 6 || u_monitor.decoded[last_one-1] != 1'b1
+            || {u_monitor.decoded[last_one-5], u_monitor.decoded[last_one-4], u_monitor.decoded[last_one-3],
+                u_monitor.decoded[last_one-2]} != 4'b0000)
+          fail($sformatf("held level %0d: the read does not end with the steps 00 00 11 (last 1 at bit %0d of %0d)",
+                         40 + offsets[choice], last_one, u_monitor.bit_count));
+      end
+    end
+    write_register(CONTROL, CONTROL_DEFAULT);
+  endtask
+
+  // On a held level every equalized sample and its decision stay the same
+  // once the interpolator and equalizer windows have filled, so every
+  // Mueller-Muller error is zero and the frequency word holds whatever the
+  // first samples of the read left in it. A ki_shift of 4 makes one error of
+  // y times one level LSB move the word by y, and a kp_shift of 31 keeps the
+  // phase kicks out. All nine levels are odd here, and at a step of 1.5 the
+  // input pairs give one and two samples in turn, so lane 1's decisions
+  // enter the error in every other cycle.
+  task automatic check_frequency_hold();
+    logic [15:0] first;
+    logic [15:0] value;
+    int levels [0:8];
+    int changed;
+    levels = '{-95, -71, -47, -23, 1, 25, 49, 73, 97};
+    load_case("sector");
+    configure_working(15);
+    write_unit_taps();
+    foreach (levels[index]) write_register(WORK0 + 7'd11 + 7'(index), 16'(levels[index]) & 16'h00FF);
+    write_register(WORK0 + 7'd21, 16'h041F);
+    write_register(PRESET_DATA_HI, 16'h0060);
+    write_register(WORK0 + 7'd20, 16'h0000);
+    write_register(CONTROL, 16'h0020);
+    foreach (levels[index]) begin
+      u_adc.hold(levels[index]);
+      u_monitor.clear();
+      read_gate = 1'b1;
+      wait_cycles(200);
+      read_register(FREQUENCY, first);
+      changed = 0;
+      for (int reading = 0; reading < 12; reading++) begin
+        read_register(FREQUENCY, value);
+        if (value !== first) changed++;
+      end
+      read_gate = 1'b0;
+      wait_idle(100, "held-level read");
+      read_register(FREQUENCY, value);
+      note($sformatf("held level %0d: frequency word %0d, changed in %0d of 12 readings, %0d after the read",
+                     levels[index], $signed(first), changed, $signed(value)));
+      if (changed != 0 || value !== first)
+        fail($sformatf("held level %0d: frequency word moved from %0d in %0d of 12 readings, %0d after the read",
+                       levels[index], $signed(first), changed, $signed(value)));
+    end
+    write_register(CONTROL, CONTROL_DEFAULT);
+  endtask
+
+  // Long read from taps fitted for samples a quarter bit late, with every
+  // loop and adaptation on. Tap MAIN+1 must keep its preset, which pins the
+  // equalizer's delay, so the adapted taps and the timing loop have nothing
+  // to drift along. The bounds:
+  // - every adapted tap within TAP_BOUND of its preset. Zone 15's taps fitted
+  //   a quarter bit apart differ by 6 on tap 1 and 12 on tap 3, so 4 keeps
+  //   the equalizer's delay within about a sixth of a bit of its start.
+  // - every FREQUENCY reading within FREQUENCY_BOUND (2^-10 samples a bit)
+  //   of the case's step error, to allow for the loop's jitter, and their
+  //   mean within MEAN_BOUND. A mean error of 4 held over the read would slip
+  //   the sampling phase by about 11 input samples.
+  localparam int TAP_BOUND = 4;
+  localparam int FREQUENCY_BOUND = 16;
+  localparam int MEAN_BOUND = 4;
+
+  task automatic check_long_state(input int preset_taps [0:10], input real expected, input string what,
+                                  output int frequency);
+    logic [15:0] value;
+    int now_taps [0:10];
+    read_taps(now_taps);
+    read_register(FREQUENCY, value);
+    frequency = int'($signed(value));
+    note($sformatf("%s: taps %0d %0d %0d %0d %0d, frequency word %0d", what, now_taps[0], now_taps[1], now_taps[2],
+                   now_taps[3], now_taps[4], frequency));
+    for (int index = 0; index < taps; index++) begin
+      if (index == taps - 2) begin
+        if (now_taps[index] != preset_taps[index])
+          fail($sformatf("%s: tap %0d adapted from %0d to %0d", what, index, preset_taps[index], now_taps[index]));
+      end else if (now_taps[index] > preset_taps[index] + TAP_BOUND
+                   || now_taps[index] < preset_taps[index] - TAP_BOUND) begin
+        fail($sformatf("%s: tap %0d at %0d, preset %0d", what, index, now_taps[index], preset_taps[index]));
+      end
+    end
+    if (real'(frequency) > expected + FREQUENCY_BOUND || real'(frequency) < expected - FREQUENCY_BOUND)
+      fail($sformatf("%s: frequency word %0d, expected %0.1f", what, frequency, expected));
+  endtask
+
+  task automatic test_longread();
+    int preset_taps [0:10];
+    int frequency;
+    int readings;
+    int sum;
+    real expected;
+    load_case("longread");
+    configure_case();
+    write_register(CONTROL, CONTROL_DEFAULT);
+    read_taps(preset_taps);
+    for (int index = 0; index < taps; index++)
+      if (preset_taps[index] != int'($signed(case_record[index][7:0])))
+        fail($sformatf("tap %0d reads %0d before the read, preset %0d", index, preset_taps[index],
+                       $signed(case_record[index][7:0])));
+
+    // Step error of the case in 2^-14 input samples a bit
+    expected = -real'(info[9]) * real'($signed(info[12])) * 1.0e-6 / 256.0;
+    note($sformatf("%0d data bits at %0d ppm, frequency word expected near %0.1f", segment_bits - preamble,
+                   $signed(info[12]), expected));
+    readings = 0;
+    sum = 0;
+    fork
+      read_sector("longread", 2.0);
+      begin
+        for (int position = preamble; position + 4096 < sent_count; position += 4096) begin
+          wait (u_adc.running && u_adc.index >= position * segment_samples / segment_bits);
+          check_long_state(preset_taps, expected, $sformatf("sent bit %0d", position), frequency);
+          readings++;
+          sum += frequency;
+        end
+      end
+    join
+    check_bits(preamble, 0, "long read");
+    check_long_state(preset_taps, expected, "after the read", frequency);
+    note($sformatf("mean frequency word %0.2f over %0d readings", real'(sum) / readings, readings));
+    if (real'(sum) / readings > expected + MEAN_BOUND || real'(sum) / readings < expected - MEAN_BOUND)
+      fail($sformatf("mean frequency word %0.2f, expected %0.1f", real'(sum) / readings, expected));
+  endtask
+
   // Watchdog
   initial begin
     real limit_us;
@@ -1194,14 +1421,17 @@ module holmium_rdc_tb;
       "acquire": test_acquire();
       "idle": test_idle();
       "zone": test_zone();
-      "spi": test_spi();
+      "spi": begin
+        test_spi();
+        test_test_mode();
+      end
       "bist": test_bist();
       "resets": test_resets();
       "drain": test_drain();
       "capacity": test_capacity();
       "flags": test_flags();
       "adapt": test_adapt();
-      "testmode": test_test_mode();
+      "longread": test_longread();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -9,7 +9,7 @@ module rdc_tb_adc (
     output logic [15:0] adc_data
 );
 
-  localparam int MAX_SAMPLES = 32768;
+  localparam int MAX_SAMPLES = 65536;
 
   // Samples before the VGA, in LSBs with 6 fraction bits
   logic [15:0] analog [0:MAX_SAMPLES-1];
