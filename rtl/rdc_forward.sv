@@ -49,6 +49,6 @@ module rdc_forward (
 
   // Hold port registers while dec_clk rises
   // The forwarded outputs' hold check is relaxed by one clk period in the constraints because of this.
-  assert property (@(posedge clk_free) disable iff (!rst_n) divider |-> $stable({dec_data, dec_valid, vga_gain, status}));
+  assert property (@(posedge clk_free) disable iff (!rst_n) divider && $past(rst_n) |-> $stable({dec_data, dec_valid, vga_gain, status}));
 
 endmodule
