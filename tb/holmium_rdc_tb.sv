@@ -1410,9 +1410,12 @@ module holmium_rdc_tb;
     $display("test %s, seed %0d, clk %0.3f ns, adc_clk phase %0.1f ns", test_name, seed, period, adc_phase);
 
     // Power-up reset
+    // The empty chip-select pulse gives the frame logic's asynchronous clear an edge. The chip clears that
+    // logic at the level, but a two-state simulation from a random start clears a flop only on the edge.
     #(4.0 * RESET_LOW);
     rst_n = 1'b1;
     wait_cycles(6);
+    u_spi.select_pulse();
     u_monitor.armed = 1'b1;
     gain_valid = 1'b1;
 

@@ -52,6 +52,15 @@ module rdc_tb_spi (
     miso_word = sampled[15:0];
   endtask
 
+  // Open and close chip select without clocking a bit
+  task automatic select_pulse();
+    #(2.0 * HALF_PERIOD);
+    spi_cs_n = 1'b0;
+    #(2.0 * HALF_PERIOD);
+    spi_cs_n = 1'b1;
+    frame_end = $realtime;
+  endtask
+
   // The earliest chip select: spi_cs_n rises with the last falling edge,
   // half a period after the last rising edge.
   task automatic write(input logic [6:0] address, input logic [15:0] value);
