@@ -39,6 +39,7 @@ module rdc_lms #(
     logic [1:0] bits_back1;
     logic [1:0] bits_back2;
     logic       continuous;
+    logic       first_step;
     logic [2:0] run_next;
     logic [3:0] level_index;
 
@@ -70,10 +71,23 @@ module rdc_lms #(
         end
     end
 
+    // Mark step 0 of a read
+    // It would read pair -1, which this read has not written, and its bits come from the
+    // trellis start, so no run begins with it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_step <= 1'b1;
+        end else if (restart) begin
+            first_step <= 1'b1;
+        end else if (final_valid) begin
+            first_step <= 1'b0;
+        end
+    end
+
     // Track consecutive final steps and their bits
     // The count starts again whenever adaptation stops, because the delay line is then not read.
     assign continuous = run_length != 3'd0 && final_step == last_step + 9'd1;
-    assign run_next   = !continuous ? 3'd1 : (run_length == 3'd7) ? 3'd7 : run_length + 3'd1;
+    assign run_next   = first_step ? 3'd0 : !continuous ? 3'd1 : (run_length == 3'd7) ? 3'd7 : run_length + 3'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,7 +110,7 @@ module rdc_lms #(
                        + {3'b000, bits_back1[1]} * 4'd2 + 4'(final_bits[0]);
 
     // Read the pair that ends the previous step's lane 0 window
-    assign read_valid   = final_valid & adapt_active & ~restart;
+    assign read_valid   = final_valid & adapt_active & ~restart & ~first_step;
     assign read_address = final_step - 9'd1;
 
     // Wait for the delay line with the index

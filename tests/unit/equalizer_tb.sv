@@ -353,7 +353,8 @@ module equalizer_tb;
 
     always @(negedge clk) begin
         if (rst_n && read_active) begin
-            if (final_valid) begin
+            // Step 0 of a read issues no delay-line read
+            if (final_valid && dut.read_valid) begin
                 issued_steps.push_back(int'(final_step));
             end
             if (dut.u_delay_line.read_data_valid) begin
