@@ -436,7 +436,11 @@ Bits 0 to 3 are 1 in READ, DRAIN, LOAD and BIST and for a unit whose soft reset
 is active, and bit 4 only in BIST. The host, the synchronizers and the
 detector's output branch run on ungated clk. The capture gates its own adc_clk
 (``u_gate_adc``) with a two-stage synchronized copy of ``capture_enable``, and
-keeps that gate open while its own soft reset is active.
+keeps that gate open while its own soft reset is active. While ``rst_n`` is
+asserted every gate is open, and the gates take their state at the first clk
+edge after the reset ends. The registers behind them then see clock edges
+during reset, so a reset that starts without an edge (power-up in a two-state
+simulation) still clears them.
 
 Idle behaviour
 --------------

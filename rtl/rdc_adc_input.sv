@@ -36,7 +36,8 @@ module rdc_adc_input (
         end
     end
 
-    assign gate_enable = enable_sync | enable_last | clear_sync;
+    // Open the ADC clock gate during reset too, as the root gates are
+    assign gate_enable = enable_sync | enable_last | clear_sync | ~adc_rst_n;
     assign write_clear = clear_sync;
 
     // Register ADC words

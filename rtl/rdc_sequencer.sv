@@ -101,6 +101,9 @@ module rdc_sequencer (
     // Keep unit clocks running while busy, in soft reset and for working register writes
     assign units_open = state_next != IDLE || work_write;
 
+    // Open every unit clock while reset is asserted
+    // The registers behind the root gates then also see clock edges during reset, so a reset that
+    // starts without an edge (power-up in simulation) still clears them.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state             <= IDLE;
@@ -112,7 +115,7 @@ module rdc_sequencer (
             capture_enable    <= 1'b0;
             load_start        <= 1'b0;
             bist_start        <= 1'b0;
-            unit_clock_enable <= 5'b00000;
+            unit_clock_enable <= 5'b11111;
             load_refused      <= 1'b0;
             bist_refused      <= 1'b0;
             read_deferred     <= 1'b0;

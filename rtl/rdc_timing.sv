@@ -168,10 +168,8 @@ module rdc_timing (
     // Check the loop latency
     // The tag is the cycle count while the sample sat in the interpolator output register, and the
     // NCO takes the kick at the end of this cycle, so the edges in between are the count difference plus one.
-    always_ff @(posedge clk) begin
-        if (rst_n && kick_valid) begin
-            loop_latency : assert (5'(4'(cycle_count - kick_tag)) + 5'd1 <= 5'(LOOP_LIMIT));
-        end
-    end
+    // The check starts one edge after reset is seen released, so a random power-up state is not judged.
+    loop_latency : assert property (@(posedge clk) disable iff (!rst_n)
+        $past(rst_n) && kick_valid |-> 5'(4'(cycle_count - kick_tag)) + 5'd1 <= 5'(LOOP_LIMIT));
 
 endmodule

@@ -225,6 +225,12 @@ module host_tb;
     int  bist_cycles = 0;
     int  read_cycles = 0;
     logic read_during_activity = 1'b0;
+    logic reset_released = 1'b0;
+
+    // The gates are open through reset and take their state one edge after it ends
+    always @(negedge clk) begin
+        reset_released <= core_rst_n;
+    end
 
     always @(negedge clk) begin
         if (dut.load_busy) begin
@@ -239,10 +245,10 @@ module host_tb;
         if (read_active && (dut.load_busy || dut.bist_busy || drain_active)) begin
             read_during_activity = 1'b1;
         end
-        if (core_rst_n && unit_clock_enable[4] !== dut.bist_busy) begin
+        if (core_rst_n && reset_released && unit_clock_enable[4] !== dut.bist_busy) begin
             fail("test clock enable differs from the test state");
         end
-        if (core_rst_n && dut.u_sequencer.state != 3'd0 && unit_clock_enable[3:0] !== 4'hf) begin
+        if (core_rst_n && reset_released && dut.u_sequencer.state != 3'd0 && unit_clock_enable[3:0] !== 4'hf) begin
             fail("unit clocks stopped while the host is busy");
         end
         if (core_rst_n && capture_enable && !read_active) begin
