@@ -8,7 +8,14 @@ SYNTH_RUN = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl
 # Place and route
 PNR := laypnr
 PNR_THREADS ?= 4
-PNR_RUN = FLOW_THREADS=$(PNR_THREADS) $(PNR) -exit
+# Options of the router's own that the flow passes to its clock tree and detailed routing steps
+# The tree builder spends skew on timing unless -max_skew bounds it, and the forwarded-clock port registers
+# must stay within 0.15 ns of the divider. -no_gate_clones keeps the five root clock gates whole. A detailed
+# route that does not close stops after the time limit instead of running on.
+PNR_CTS_OPTIONS ?= -max_skew 0.15 -no_gate_clones
+PNR_ROUTE_OPTIONS ?= -droute_time_limit 1800
+PNR_RUN = FLOW_THREADS=$(PNR_THREADS) FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_ROUTE_OPTIONS="$(PNR_ROUTE_OPTIONS)" \
+	$(PNR) -exit
 
 # Stop on a constraint that matches nothing
 # The router only warns when an SDC query finds no object or an exception has an empty list.
