@@ -1,4 +1,4 @@
-# Physical flow: synthesis, floorplan and placement
+# Physical flow: synthesis, floorplan, placement, clock tree, routing and finishing
 
 FLOW_RTL := $(wildcard rtl/*.sv)
 FLOW_SDC := $(wildcard constraints/*.sdc)
@@ -8,11 +8,17 @@ FLOW_MODES := func bist shift capture
 # Drop a stage output that a failed run left behind
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place place-timing check-floorplan-fails
+.PHONY: synth floorplan place place-timing check-floorplan-fails cts route eco finish gds \
+	check-clock-insertion check-clock-insertion-fails check-trunk-width check-trunk-width-fails
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).def
 place: $(BUILD)/place/$(TOP).def
+cts: $(BUILD)/cts/$(TOP).def
+route: $(BUILD)/route/$(TOP).def
+eco: $(BUILD)/eco/$(TOP).def
+finish: $(BUILD)/final/$(TOP).def
+gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/layout.png
 
 # Each stage writes its database and DEF together, and its log beside them
 $(BUILD)/synth/$(TOP).v: $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
@@ -53,4 +59,114 @@ check-floorplan-fails:
 		echo "flow: the floorplan check passed a bad floorplan"; exit 1; \
 	else \
 		echo "flow: the floorplan check failed as expected"; \
+	fi
+
+# Build the clock trees and repair timing behind them
+$(BUILD)/cts/$(TOP).def: $(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl
+	@mkdir -p $(@D)
+	@echo "flow: clock tree"
+	@FLOW_RESULTS=$(BUILD) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/cts.log)
+	@cat $(@D)/reports/cts_slack.rpt
+
+# Route, with a stop after global routing if it is not worth routing in detail
+$(BUILD)/route/$(TOP).def: $(BUILD)/cts/$(TOP).def $(FLOW_COMMON) flow/route.tcl
+	@mkdir -p $(@D)
+	@echo "flow: routing"
+	@FLOW_RESULTS=$(BUILD) $(PNR_RUN) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -30 $(@D)/route.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/route.log)
+	@cat $(@D)/reports/route_slack.rpt
+
+# Repair the routed design on extracted wires and route the changes
+$(BUILD)/eco/$(TOP).def: $(BUILD)/route/$(TOP).def $(FLOW_COMMON) flow/eco.tcl
+	@mkdir -p $(@D)
+	@echo "flow: engineering change"
+	@FLOW_RESULTS=$(BUILD) $(PNR_RUN) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/eco.log)
+	@cat $(@D)/reports/eco_slack.rpt
+
+# Fill the rows and write the final design
+FINISH_FROM ?= eco
+$(BUILD)/final/$(TOP).def: $(BUILD)/$(FINISH_FROM)/$(TOP).def $(FLOW_COMMON) flow/finish.tcl
+	@mkdir -p $(@D)
+	@echo "flow: finishing from $(FINISH_FROM)"
+	@FLOW_RESULTS=$(BUILD) FLOW_STAGE=$(FINISH_FROM) $(PNR_RUN) flow/finish.tcl > $(@D)/finish.log 2>&1 \
+		|| { tail -30 $(@D)/finish.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
+	@cat $(@D)/reports/final_slack.rpt
+
+# Layout views and kit scripts for the GDS
+KLAYOUT ?= klayout
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_SCRIPTS := $(KIT)/libs.tech/klayout/tech/scripts
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+	$(PLATFORM)/lef/bondpad_70x70.lef $(foreach macro,$(GDS_MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+	$(foreach macro,$(GDS_MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+
+# Merge the cells, then add the seal ring and the kit's fill
+# The seal ring takes the die from the DEF, and the kit's fill stays inside the seal ring.
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
+	@echo "flow: GDS merge"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd out=$(@D)/$(TOP)_merged.gds -rd lefs="$(GDS_LEFS)" \
+		-rd cells="$(GDS_CELLS)" -rd map=$(PLATFORM)/sg13g2.map > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@echo "flow: seal ring"
+	@die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' $<); \
+		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd input=$(@D)/$(TOP)_merged.gds \
+		-rd output=$(@D)/$(TOP)_sealed.gds >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@echo "flow: fill (about 15 minutes)"
+	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/$(TOP)_filled.gds $(@D)/$(TOP)_sealed.gds \
+		>> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@mv $(@D)/$(TOP)_filled.gds $@
+	@rm -f $(@D)/$(TOP)_sealed.gds
+	@ls -l $@
+
+# Picture of the layout without fill
+$(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).gds scripts/layout_image.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$(@D)/$(TOP)_merged.gds -rd png=$@ \
+		-rd lyp=$(KIT)/libs.tech/klayout/tech/sg13g2.lyp
+
+# Clock insertion at the slow corner and the forwarded-clock arrivals at both corners
+CLOCK_STAGE ?= final
+CLOCK_INSERTION_LIMIT ?= 3.5
+check-clock-insertion: $(BUILD)/$(CLOCK_STAGE)/$(TOP).def
+	@for corner in slow fast; do \
+		limit=$$(if [ $$corner = slow ]; then echo $(CLOCK_INSERTION_LIMIT); fi); \
+		log=$(BUILD)/$(CLOCK_STAGE)/check_clock_$$corner.log; \
+		FLOW_RESULTS=$(BUILD) FLOW_STAGE=$(CLOCK_STAGE) CHECK_CORNER=$$corner CHECK_INSERTION_LIMIT=$$limit \
+			$(PNR_RUN) scripts/check_clock_insertion.tcl > $$log 2>&1; status=$$?; \
+		grep -E "check_clock_insertion|Error" $$log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# The insertion check must reject a limit that the tree does not meet
+check-clock-insertion-fails: $(BUILD)/$(CLOCK_STAGE)/$(TOP).def
+	@echo "flow: the clock insertion check must fail with a limit of 1.0 ns"
+	@if FLOW_RESULTS=$(BUILD) FLOW_STAGE=$(CLOCK_STAGE) CHECK_INSERTION_LIMIT=1.0 $(PNR_RUN) \
+		scripts/check_clock_insertion.tcl > $(BUILD)/$(CLOCK_STAGE)/check_clock_tight.log 2>&1; then \
+		echo "flow: the clock insertion check passed a limit of 1.0 ns"; exit 1; \
+	elif grep -E "FAIL insertion" $(BUILD)/$(CLOCK_STAGE)/check_clock_tight.log; then \
+		echo "flow: the clock insertion check failed as expected"; \
+	else \
+		tail -5 $(BUILD)/$(CLOCK_STAGE)/check_clock_tight.log; echo "flow: the clock insertion check failed for another reason"; exit 1; \
+	fi
+
+# The clk trunk at twice the least width, from the pad to the root clock gates
+TRUNK_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef
+check-trunk-width: $(BUILD)/final/$(TOP).def
+	$(PYTHON) scripts/check_trunk_width.py --def $< --lef $(TRUNK_LEFS) --settings flow/settings.tcl
+
+# The trunk check must reject a hand-made trunk with a narrow wire
+check-trunk-width-fails:
+	@echo "flow: the trunk check must fail on tests/cases/trunk_bad.def"
+	@log=$$(mktemp); \
+	if $(PYTHON) scripts/check_trunk_width.py --def tests/cases/trunk_bad.def --lef $(TRUNK_LEFS) --settings flow/settings.tcl > $$log; then \
+		cat $$log; echo "flow: the trunk check passed a bad trunk"; rm -f $$log; exit 1; \
+	elif grep -E "FAIL net clknet_0__00462_" $$log | head -3 | grep .; then \
+		echo "flow: the trunk check failed as expected"; rm -f $$log; \
+	else \
+		cat $$log; echo "flow: the trunk check failed for another reason"; rm -f $$log; exit 1; \
 	fi

@@ -7,6 +7,9 @@ set results [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "b
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$results/synth/$design.v"}]
 set sdc_func constraints/func.sdc
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
+# Options of the tool at hand for the clock tree and detailed routing steps, from the tool include
+set cts_options [expr {[info exists ::env(FLOW_CTS_OPTIONS)] ? $::env(FLOW_CTS_OPTIONS) : ""}]
+set route_options [expr {[info exists ::env(FLOW_ROUTE_OPTIONS)] ? $::env(FLOW_ROUTE_OPTIONS) : ""}]
 
 # Floorplan
 set core_utilization 0.52
@@ -55,3 +58,51 @@ set scan_exclude {*u_spi.frame_allowed*}
 
 # Placement
 set place_density 0.62
+set root_gates {
+    u_core.u_gate_capture.u_icg u_core.u_gate_timing.u_icg u_core.u_gate_equalizer.u_icg
+    u_core.u_gate_detector.u_icg u_core.u_gate_bist.u_icg
+}
+set root_gate_pitch 20.0
+set port_registers u_core.u_detector.u_forward.*
+set port_register_inset 8.0
+# Strip in front of each memory's pins that stays free of cells
+set pin_edge_keepout 10.0
+set pin_edge_density 5
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too.
+set cts_cluster_size 8
+set trunk_rule clock_trunk
+# Sites kept free on each side of the trunk buffers and root gates
+set trunk_padding 8
+set cts_setup_margin 0.05
+# Hold into the memories needs this much margin at sign-off
+set hold_margin 0.1
+
+# Wire values
+# Estimates take the kit flow's layer values, and routed timing its extraction rules, as sign-off does.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set wire_values $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
+
+# Routing
+# Metal2 carries most pin access, so its global capacity is cut furthest.
+set clock_layers Metal2-Metal3
+set route_adjustments {Metal2 0.3 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+set route_congestion_iterations 100
+set route_overflow_limit 200
+set route_setup_limit 0.1
+set route_setup_margin 0.05
+set route_iterations 64
+set route_calls 4
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# Finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Engineering change
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+# Sign-off extracts a little more load than the router's own extraction
+set eco_cap_margin 10
+set eco_slew_margin 10

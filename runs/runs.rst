@@ -55,3 +55,47 @@ built; the clk column excludes them.
      - not routed
      - 30,322
      - 57.2%
+   * - :doc:`r04_route_grid_walls`
+     - 2ce61cd
+     - global route, stopped
+     - +0.05
+     - +0.05
+     - 0.0
+     - +0.10
+     - 13,581 markers
+     - not routed
+     - 30,517
+     - 58%
+   * - :doc:`r05_memory_channels`
+     - 2ce61cd
+     - detailed route
+     - +0.64
+     - +0.64
+     - 0.0
+     - +0.10
+     - 43 markers
+     - 0
+     - 30,517
+     - 58%
+   * - :doc:`r06_clock_trunk`
+     - e0346de
+     - final DEF, trunk checked
+     - +0.55
+     - +0.55
+     - 0.0
+     - +0.14
+     - 63 markers
+     - 0
+     - 30,322
+     - 57.7%
+   * - :doc:`r07_routed_gds`
+     - e0346de
+     - filled GDS with seal ring
+     - +0.52
+     - +0.52
+     - 0.0
+     - +0.04
+     - 63 markers
+     - 0
+     - 30,322
+     - 57.7%

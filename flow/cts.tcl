@@ -1,0 +1,83 @@
+# Clock tree stage
+
+source flow/settings.tcl
+set stage_input $results/place/$design.odb
+source flow/setup.tcl
+source $wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $results/cts/reports
+file mkdir $reports
+
+# Build the trees
+# The tree builder's own wide rules are left off, and the trunk gets its rule below.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$cts_options
+
+# Make the trunk rule
+create_ndr -name $trunk_rule -width *2 -spacing *2
+
+# Walk up from each root gate to the clk pad
+set trunk_nets {}
+foreach name $root_gates {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    while {1} {
+        if {$net ni $trunk_nets} { lappend trunk_nets $net }
+        set driver NULL
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+        if {$driver eq "NULL" || [[$driver getMaster] isPad]} break
+        set inputs [lmap pin [$driver getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+        if {[llength $inputs] != 1} { error "cts: [$driver getName] on the trunk is no buffer" }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+
+# Give the trunk its rule
+foreach net $trunk_nets { assign_ndr -ndr $trunk_rule -net [$net getName] }
+puts "cts: [llength $trunk_nets] trunk nets on $trunk_rule"
+
+# Keep room beside the trunk's cells for the wider rule
+set trunk_cells {}
+foreach net $trunk_nets {
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $trunk_cells} continue
+        lappend trunk_cells [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $trunk_cells] -left $trunk_padding -right $trunk_padding
+
+# Read the constraints again on the built tree
+# Port delays then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max > $reports/cts_slack_before.rpt
+report_worst_slack -min >> $reports/cts_slack_before.rpt
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+set handle [open $reports/cts_slack.rpt w]
+foreach corner {slow fast} {
+    puts $handle "$corner setup_wns [format %.3f [worst_slack -max -corner $corner]]"
+    puts $handle "$corner setup_tns [format %.3f [total_negative_slack -max -corner $corner]]"
+    puts $handle "$corner hold_wns [format %.3f [worst_slack -min -corner $corner]]"
+    puts $handle "$corner hold_tns [format %.3f [total_negative_slack -min -corner $corner]]"
+}
+close $handle
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.rpt
+report_design_area
+
+# Write the tree
+write_db $results/cts/$design.odb
+write_def $results/cts/$design.def
