@@ -36,9 +36,8 @@ foreach {upper region} $pair_channels {
 }
 
 # Connect the core layers
-# The Metal5 straps lie over rails of their own net and join them along their length.
-# Join rails and straps with one Via1 to Via3 stack every 4.8 um
-# A joint along the whole strap draws Metal2 to Metal4 bars under it that no vertical wire can cross.
+# The Metal5 straps lie over rails of their own net. They join them with one Via1 to Via3 stack every
+# 4.8 um, because a joint along the whole strap draws Metal2 to Metal4 bars that no vertical wire can cross.
 add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
