@@ -12,7 +12,7 @@ include tests/power.mk
 include tests/unit.mk
 include tools/equivalence.mk
 
-.PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff clean
+.PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks check-signal-layers check-signal-layers-fails clean
 
 all: place
 
@@ -41,8 +41,29 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 ci:
 	scripts/ci.sh
 
+# Hold every routed signal net to Metal1 to Metal5, the port shapes on the bond pads aside
+check-signal-layers: $(BUILD)/final/$(TOP).def
+	$(PYTHON) scripts/check_signal_layers.py --def $<
+
+check-signal-layers-fails:
+	@echo "flow: the signal layer check must fail on tests/cases/signal_layers_bad.def"
+	@if $(PYTHON) scripts/check_signal_layers.py --def tests/cases/signal_layers_bad.def; then \
+		echo "flow: the signal layer check passed a net on TopMetal1"; exit 1; \
+	else echo "flow: the signal layer check failed as expected"; fi
+
+# Sign off the final layout, then run the project's own checks on it
+OWN_CHECKS := check-clock-insertion check-trunk-width check-em check-ir check-power check-netlist \
+	check-loop-latency check-floorplan check-signal-layers
+OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-fails check-ir-fails \
+	check-power-fails check-netlist-fails check-loop-latency-fails check-floorplan-fails check-signal-layers-fails
+
 signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds
-	signoff run $(SIGNOFF)
+	@signoff run $(SIGNOFF); status=$$?; \
+		$(MAKE) -k own-checks; own=$$?; \
+		echo "signoff: sign-off command exit $$status, own checks exit $$own"; \
+		[ $$status -eq 0 ] && [ $$own -eq 0 ]
+
+own-checks: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 
 clean:
 	rm -rf build/*
