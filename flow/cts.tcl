@@ -36,16 +36,42 @@ foreach name $root_gates {
 foreach net $trunk_nets { assign_ndr -ndr $trunk_rule -net [$net getName] }
 puts "cts: [llength $trunk_nets] trunk nets on $trunk_rule"
 
-# Keep room beside the trunk's cells for the wider rule
+# Legalize the tree
+detailed_placement
+
+# Clear the rows around each trunk cell
+# Padding keeps only the cell's own row free, and pins in the rows above and below left the trunk no room
+# for its wide wires, so the router wrote them at default width. The blockages frame each cell and stay in
+# the database for every later legalization, and the cells are fixed, because a frame that a legalizer has
+# moved its cell out of keeps nothing free.
+set core [$block getCoreArea]
+set first_row [lindex [$block getRows] 0]
+set margin_x [expr {$trunk_padding * [[$first_row getSite] getWidth]}]
+set margin_y [expr {$trunk_keepout_rows * [[$first_row getSite] getHeight]}]
 set trunk_cells {}
 foreach net $trunk_nets {
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
-        if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $trunk_cells} continue
-        lappend trunk_cells [$inst getName]
+        if {[[$inst getMaster] isPad] || $inst in $trunk_cells} continue
+        lappend trunk_cells $inst
+        set box [$inst getBBox]
+        set left [expr {max([$box xMin] - $margin_x, [$core xMin])}]
+        set right [expr {min([$box xMax] + $margin_x, [$core xMax])}]
+        set bottom [expr {max([$box yMin] - $margin_y, [$core yMin])}]
+        set top [expr {min([$box yMax] + $margin_y, [$core yMax])}]
+        set frame [list \
+            $left $bottom $right [$box yMin] \
+            $left [$box yMax] $right $top \
+            $left [$box yMin] [$box xMin] [$box yMax] \
+            [$box xMax] [$box yMin] $right [$box yMax]]
+        foreach {x0 y0 x1 y1} $frame {
+            if {$x1 <= $x0 || $y1 <= $y0} continue
+            create_blockage -region [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($dbu)} }]
+        }
+        $inst setPlacementStatus FIRM
     }
 }
-set_placement_padding -instances [get_cells $trunk_cells] -left $trunk_padding -right $trunk_padding
+puts "cts: [llength $trunk_cells] trunk cells fixed in cleared rows"
 
 # Read the constraints again on the built tree
 # Port delays then count from the registers' mean clock arrival.

@@ -64,6 +64,11 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# Drop the placement blockages
+# They keep cells off the clock trunk up to this last legalization, and the filler placement leaves the
+# rows under them empty.
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+
 # Rip up the wires of every net whose pins changed or moved
 set after [net_pins $block]
 set touched 0

@@ -83,20 +83,86 @@ for {set call 2} {$call <= $route_calls && $violations > 0} {incr call} {
     if {$violations > 0.9 * $previous} break
 }
 
-# Route the trunk again among the finished wires
-# Routed with everything else, the trunk loses its wider rule beside crowded pins. Routed alone among the
-# finished wires, it keeps the rule.
-global_route -start_incremental
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr trunk_nets
+# Find trunk wire that the router narrowed
+# A piece narrower than its rule counts unless it lies within a cell of its own net, grown by the reach of
+# a pin stub, or is a joint no longer than half the rule's width.
+proc narrowed_trunk {block reach} {
+    set found {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+        set cells [lmap pin [$net getITerms] { [$pin getInst] getBBox }]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer_rule [$rule getLayerRule [$shape getTechLayer]]
+            if {$layer_rule eq "NULL"} continue
+            set wide [$layer_rule getWidth]
+            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+            set narrow [expr {min($x1 - $x0, $y1 - $y0)}]
+            set length [expr {max($x1 - $x0, $y1 - $y0) - ([$shapes isPatch] ? 0 : $narrow)}]
+            if {$narrow >= $wide || $length <= $wide / 2} continue
+            set stub 0
+            foreach cell $cells {
+                if {$x0 >= [$cell xMin] - $reach && $y0 >= [$cell yMin] - $reach &&
+                    $x1 <= [$cell xMax] + $reach && $y1 <= [$cell yMax] + $reach} { set stub 1; break }
+            }
+            if {!$stub} { lappend found [list $x0 $y0 $x1 $y1] }
+        }
+    }
+    return $found
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations {*}$route_options
-set violations [count_markers $reports/route_drc.rpt]
-puts "route: $trunk_nets trunk nets routed again, detailed route violations $violations"
+
+# Clear the cells under narrowed trunk wire and route the trunk again
+# The trunk crosses the rows on Metal2, and over a packed row the pins below leave no room for the rule.
+# The cells there are moved aside under a blockage, and the trunk and the moved cells' nets are routed again.
+set core [$block getCoreArea]
+set first_row [lindex [$block getRows] 0]
+set margin_x [expr {$trunk_padding * [[$first_row getSite] getWidth]}]
+set narrowed [narrowed_trunk $block $dbu]
+for {set round 1} {$round <= $trunk_route_rounds && [llength $narrowed] > 0} {incr round} {
+    global_route -start_incremental
+    foreach piece $narrowed {
+        lassign $piece x0 y0 x1 y1
+        set x0 [expr {max($x0 - $margin_x, [$core xMin])}]
+        set x1 [expr {min($x1 + $margin_x, [$core xMax])}]
+        set centre [expr {([lindex $piece 0] + [lindex $piece 2]) / 2}]
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] in {PLACED NONE UNPLACED} || [[$inst getMaster] getType] ni {CORE BLOCK}} continue
+            set box [$inst getBBox]
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+            if {[$box xMax] <= $centre} { set x0 [$box xMax] } else { set x1 [$box xMin] }
+        }
+        create_blockage -region [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($dbu)} }]
+    }
+    set places {}
+    foreach inst [$block getInsts] { dict set places $inst [$inst getLocation] }
+    detailed_placement
+    set ripped 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $places $inst] && [dict get $places $inst] eq [$inst getLocation]} continue
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_iterations {*}$route_options
+    set violations [count_markers $reports/route_drc.rpt]
+    puts "route: round $round cleared [llength $narrowed] narrowed trunk pieces, routed $ripped nets again, $violations violations"
+    set narrowed [narrowed_trunk $block $dbu]
+}
+puts "route: [llength $narrowed] narrowed trunk pieces left"
+check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
 
 # Write the routed design

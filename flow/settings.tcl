@@ -73,8 +73,9 @@ set pin_edge_density 5
 # The kit's fanout limit of 8 holds on clock nets too.
 set cts_cluster_size 8
 set trunk_rule clock_trunk
-# Sites kept free on each side of the trunk buffers and root gates
+# Sites kept free on each side of the trunk buffers and root gates, and rows kept free above and below them
 set trunk_padding 8
+set trunk_keepout_rows 1
 set cts_setup_margin 0.05
 # Hold into the memories needs this much margin at sign-off
 set hold_margin 0.1
@@ -95,6 +96,7 @@ set route_setup_limit 0.1
 set route_setup_margin 0.05
 set route_iterations 64
 set route_calls 4
+set trunk_route_rounds 5
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 

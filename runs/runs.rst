@@ -99,3 +99,14 @@ built; the clk column excludes them.
      - 0
      - 30,322
      - 57.7%
+   * - :doc:`r08_trunk_taper`
+     - 3729640
+     - final DEF, trunk checked
+     - +0.76
+     - +0.76
+     - 0.0
+     - +0.13
+     - 42 markers
+     - 0
+     - 37,003 components
+     - 58%
