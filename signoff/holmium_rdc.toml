@@ -150,6 +150,10 @@ scheme = "other"
 from = ["spi_cs_n", "u_core.u_host.u_spi.frame_allowed"]
 reason = "Chip select, and the frame enable that its falling edge sets, clear the SPI frame logic asynchronously; spi_sclk does not run while either clears it, so no edge meets the release."
 
+# the kit's extra DRC rules run on one core; a release of this size leaves them out too
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"
 mode = "func"
