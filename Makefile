@@ -36,7 +36,7 @@ $(BUILD)/%/$(TOP).openroad.odb: $(BUILD)/%/$(TOP).def scripts/export_odb.tcl
 	EXPORT_DEF=$< EXPORT_ODB=$@ openroad -exit -no_init scripts/export_odb.tcl > $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
 
 check-floorplan: $(BUILD)/place/$(TOP).def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --floorplan-def $(BUILD)/floorplan/$(TOP).def --settings flow/settings.tcl
 
 ci:
 	scripts/ci.sh

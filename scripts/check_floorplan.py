@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--floorplan-def", dest="floorplan_def", default=None)
     arguments = parser.parse_args()
 
     print(f"check_floorplan: reading {arguments.def_file} and {arguments.settings}")
@@ -125,6 +126,11 @@ def main():
         f"{kit}/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"]
     sizes = lef_sizes(lefs)
     design = read_def(arguments.def_file)
+
+    # Count channel keep-outs in the floorplan
+    # Placement drops the blockages before legalizing, so the placed DEF no longer holds them.
+    if arguments.floorplan_def:
+        design["blockages"] = read_def(arguments.floorplan_def)["blockages"]
     units = design["units"]
     components = design["components"]
     check = Check()
@@ -209,13 +215,13 @@ def main():
     check.expect(len(pad_of) == 53 and not wrong, f"{len(pad_of)} signal pads on their planned sides",
                  f"pads off their planned sides or missing ({len(pad_of)} of 53): {', '.join(wrong[:8])}")
 
-    # Scan chains, followed through any buffers that repair put on them
+    # Scan chains, followed through any buffers and inverter pairs that repair put on them
     chain_count = int(settings.get("scan_chain_count", "4"))
     loads_of, output_of = defaultdict(list), {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
             loads_of[net].append((inst, pin))
-            if pin in ("Q", "X", "p2c"):
+            if pin in ("Q", "X", "Y", "p2c"):
                 output_of[(inst, pin)] = net
 
     def next_stop(net):
@@ -228,12 +234,17 @@ def main():
             for inst, pin in loads_of.get(current, []):
                 if pin in ("SCD", "c2p"):
                     stops.append((inst, pin))
-                if pin == "A" and components.get(inst, {}).get("master", "").startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                master = components.get(inst, {}).get("master", "")
+                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
                     frontier.append(output_of.get((inst, "X")))
+                if pin == "A" and master.startswith("sg13g2_inv"):
+                    frontier.append(output_of.get((inst, "Y")))
         scan_stops = [stop for stop in stops if stop[1] == "SCD"]
         if len(scan_stops) > 1:
             return None, "fork"
-        return (scan_stops or stops or [(None, None)])[0]
+        # Prefer a scan output pad where a chain's last flop also drives a functional pad
+        pads = sorted(stops, key=lambda stop: not str(stop[0]).startswith("u_pad_scan_out"))
+        return (scan_stops or pads or [(None, None)])[0]
 
     lengths = []
     for chain in range(chain_count):
