@@ -1,14 +1,14 @@
 # Port budgets in function and memory test
-
-source /opt/signoff/sdc.tcl
+# Every port has a pad, so its budget counts from the clock's edge at the clock pad, not from the
+# registers' mean clock arrival.
 
 # ADC bus
-set adc_outside [at_mean_arrival adc_clk]
+set adc_outside [list -clock adc_clk]
 set_input_delay {*}$adc_outside -max 4.5 [get_ports {adc_data[*]}]
 set_input_delay {*}$adc_outside -min 1.0 [get_ports {adc_data[*]}]
 
 # SPI
-set spi_outside [at_mean_arrival spi_sclk]
+set spi_outside [list -clock spi_sclk]
 set_input_delay {*}$spi_outside -max 18.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_outside -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_outside -max 18.0 [get_ports spi_miso]
@@ -28,7 +28,7 @@ set_multicycle_path -hold 1 -start -from [get_clocks clk] -to $forwarded_ports
 # Scan ports
 # They carry the chains only in shift, but every port keeps a budget on clk. The scan outputs leave
 # through the same 10 pF pads as the decision bus, so their budget is what a core period leaves.
-set core_outside [at_mean_arrival clk]
+set core_outside [list -clock clk]
 set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]

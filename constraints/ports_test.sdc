@@ -1,11 +1,9 @@
 # Port budgets in test modes
 
-source /opt/signoff/sdc.tcl
-
 # Every port on the test clock
 # The test clock reaches every register through the clock muxes, so each input and output is timed
 # against it, the reset and the read gate included.
-set core_outside [at_mean_arrival clk]
+set core_outside [list -clock clk]
 set test_inputs [get_ports {rst_n read_gate adc_data[*] spi_cs_n spi_mosi scan_in[*]}]
 set test_outputs [get_ports {vga_gain[*] dec_clk dec_data[*] dec_valid spi_miso status scan_out[*]}]
 set_input_delay {*}$core_outside -max 10.0 $test_inputs
