@@ -15,7 +15,9 @@ file mkdir $reports
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -apply_ndr none {*}$cts_options
 
 # Make the trunk rule
-create_ndr -name $trunk_rule -width *2 -spacing *2
+# Only the width is doubled. With doubled spacing as well, the router kept tapering the trunk beside
+# crowded pins and five clearing rounds did not converge; the specification asks for width alone.
+create_ndr -name $trunk_rule -width *2 -spacing *1
 
 # Walk up from each root gate to the clk pad
 set trunk_nets {}
