@@ -107,9 +107,10 @@ GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(
 	$(foreach macro,$(GDS_MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 
-# Merge the cells, then add the seal ring and the kit's fill
-# The seal ring takes the die from the DEF, and the kit's fill stays inside the seal ring.
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
+# Merge the cells, then add the seal ring, the kit's fill and the metal fill
+# The seal ring takes the die from the DEF, and all fill stays inside the seal ring. The kit's
+# Metal1 to Metal5 fill leaves the core's windows under 25%, so metal_fill.py replaces it.
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py flow/metal_fill.py
 	@echo "flow: GDS merge"
 	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd out=$(@D)/$(TOP)_merged.gds -rd lefs="$(GDS_LEFS)" \
 		-rd cells="$(GDS_CELLS)" -rd map=$(PLATFORM)/sg13g2.map > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
@@ -118,10 +119,14 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py
 		$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die -rd input=$(@D)/$(TOP)_merged.gds \
 		-rd output=$(@D)/$(TOP)_sealed.gds >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	@echo "flow: fill (about 15 minutes)"
-	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/$(TOP)_filled.gds $(@D)/$(TOP)_sealed.gds \
-		>> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
-	@mv $(@D)/$(TOP)_filled.gds $@
-	@rm -f $(@D)/$(TOP)_sealed.gds
+	@$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(@D)/$(TOP)_filled.gds -rd no_metal \
+		$(@D)/$(TOP)_sealed.gds >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@echo "flow: metal fill (about 3 minutes)"
+	@$(KLAYOUT) -zz -r flow/metal_fill.py -rd input=$(@D)/$(TOP)_filled.gds -rd output=$(@D)/$(TOP)_metal.gds \
+		-rd keepout="$(GDS_MACROS)" >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@grep '^metal_fill: Metal' $(@D)/gds.log | tail -5
+	@mv $(@D)/$(TOP)_metal.gds $@
+	@rm -f $(@D)/$(TOP)_sealed.gds $(@D)/$(TOP)_filled.gds
 	@ls -l $@
 
 # Picture of the layout without fill

@@ -110,3 +110,14 @@ built; the clk column excludes them.
      - 0
      - 37,003 components
      - 58%
+   * - :doc:`r09_metal_fill`
+     - b569a46
+     - filled GDS, kit's DRC
+     - +0.76
+     - +0.76
+     - 0.0
+     - +0.13
+     - 42 markers
+     - 0, density met
+     - 37,003 components
+     - 58%
