@@ -121,3 +121,14 @@ built; the clk column excludes them.
      - 0, density met
      - 37,003 components
      - 58%
+   * - :doc:`r10_first_signoff`
+     - b569a46
+     - whole sign-off
+     - +0.825
+     - +0.825
+     - 0.0
+     - +0.033
+     - 39 markers
+     - 17 density windows
+     - 37,005 components
+     - 57.9%
