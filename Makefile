@@ -12,7 +12,7 @@ include tests/power.mk
 include tests/unit.mk
 include tools/equivalence.mk
 
-.PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks check-signal-layers check-signal-layers-fails clean
+.PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails clean
 
 all: place
 
@@ -40,6 +40,11 @@ check-floorplan: $(BUILD)/place/$(TOP).def
 
 ci:
 	scripts/ci.sh
+
+# Draw the README's picture of the routed layout, without fill
+picture: $(BUILD)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD)/final/$(TOP)_merged.gds \
+		-rd png=doc/layout.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 # Hold every routed signal net to Metal1 to Metal5, the port shapes on the bond pads aside
 check-signal-layers: $(BUILD)/final/$(TOP).def
