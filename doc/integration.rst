@@ -148,7 +148,9 @@ adc_clk and spi_sclk domains, the clock gates open and ``rst_n`` reaches every
 register directly, so keep it high except in reset patterns. Shift with
 ``scan_en`` at 1 and clk at 25 MHz through the four chains, ``scan_in[3:0]``
 on the south side to ``scan_out[3:0]`` on the east side. Each chain holds
-about 1,125 flops (estimate). Capture with ``scan_en`` at 0 and clk at 40 ns.
+1,070 or 1,071 flops in the final netlist. Capture with ``scan_en`` at 0 and
+clk at 40 ns. In both, change every input between 2.5 and 10 ns after the clk
+edge at its pad, and read the outputs from 10 ns before the next edge.
 The SRAMs are not on the chains, so your pattern generator must treat the
 wrappers' read-data registers as unknown after a capture.
 

@@ -71,12 +71,13 @@ name = ["scan_out*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 1.0]
 
-# every port in shift, against the 40 ns shift clock
-# The specification gives shift no port budgets; a quarter of the shift period is kept on each side.
+# every port in shift and capture, against the 40 ns test clock
+# The specification gives the test modes no port budgets. Inputs change from 2.5 to 10 ns after the test
+# clock's edge at its pad, clear of the clock insertion, and outputs are read 10 ns before the next edge.
 [[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
-input_ns = [0.0, 10.0]
+input_ns = [2.5, 10.0]
 output_ns = [0.0, 10.0]
 
 # kit memories
