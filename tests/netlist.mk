@@ -101,14 +101,17 @@ check-scan-shift-fails: $(NETLIST_SIM_DIR)/bondpad.v
 	@$(call netlist_tie,$(NETLIST),$(NETLIST_SIM_DIR)/scan_cut.v,$(SCAN_CUT_FLOP),SCD,1'b0)
 	@$(call netlist_fail,tests/scan/scan_shift_tb.sv,scan_shift_tb,$(NETLIST_SIM_DIR)/scan_cut.v,$(NETLIST_SIM_DIR)/scan_cut.log,$(SCAN_LENGTHS),chain 1 bit)
 
+# Find a register's cell in the netlist by its register name, whatever suffix synthesis gave it
+netlist_flop = $(shell grep -o '$(1)\$$[A-Za-z0-9_]*' $(NETLIST) | head -1)
+
 # The reset check must fail with the dec_clk divider left without its reset
 check-x-reset-fails: $(NETLIST_SIM_DIR)/bondpad.v
 	@$(netlist_inputs)
-	@$(call netlist_tie,$(NETLIST),$(NETLIST_SIM_DIR)/divider_unreset.v,u_core.u_detector.u_forward.divider$$_DFF_PP0_,RESET_B,1'b1)
+	@$(call netlist_tie,$(NETLIST),$(NETLIST_SIM_DIR)/divider_unreset.v,$(call netlist_flop,u_core[.]u_detector[.]u_forward[.]divider),RESET_B,1'b1)
 	@$(call netlist_fail,tests/netlist/x_after_reset_tb.sv,x_after_reset_tb,$(NETLIST_SIM_DIR)/divider_unreset.v,$(NETLIST_SIM_DIR)/x_after_reset_bad.log,,dec_clk is)
 
 # The BIST must fail with bit 31 of the P1 write data stuck at 0
 check-bist-netlist-fails: $(NETLIST_SIM_DIR)/bondpad.v
 	@$(netlist_inputs)
-	@$(call netlist_tie,$(NETLIST),$(NETLIST_SIM_DIR)/preset1_stuck.v,u_core.u_host.u_preset1.data_q[31]$$_DFFE_PP0P_,D,1'b0)
+	@$(call netlist_tie,$(NETLIST),$(NETLIST_SIM_DIR)/preset1_stuck.v,$(call netlist_flop,u_core[.]u_host[.]u_preset1[.]data_q\[31\]),D,1'b0)
 	@$(call netlist_fail,tests/netlist/bist_tb.sv,bist_tb,$(NETLIST_SIM_DIR)/preset1_stuck.v,$(NETLIST_SIM_DIR)/bist_bad.log,,BIST_RESULT reads 0x0080)
