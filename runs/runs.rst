@@ -132,3 +132,14 @@ built; the clk column excludes them.
      - 17 density windows
      - 37,005 components
      - 57.9%
+   * - :doc:`r11_signoff_open`
+     - 7c00df6
+     - whole sign-off, OPEN
+     - +0.891
+     - +0.891
+     - 0.0
+     - +0.119
+     - 43 markers
+     - 0
+     - 36,584 components
+     - 57.6%
