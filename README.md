@@ -6,69 +6,99 @@ timing with an interpolating loop, equalizes toward a PR(1,2,2,2,1) target with
 an LMS-adapted FIR, detects the bits with a radix-4 Viterbi detector on the
 10-state d=1 trellis and sends them out as bytes with a forwarded 66.67 MHz
 clock. The core runs at 133.33 MHz. It is one flat level, `holmium_rdc`, with a
-71-pad ring, eight SRAMs and about 30,500 instances.
+71-pad ring, eight SRAMs and about 30,600 instances.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the plan
 review is in [doc/design_review.rst](doc/design_review.rst) and board-level use
-is in [doc/integration.rst](doc/integration.rst). Flow runs are recorded in
-[runs/](runs/runs.rst).
+is in [doc/integration.rst](doc/integration.rst). Flow and sign-off runs are
+recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-This design is **not signed off**. It has reached global placement; clock
-tree, routing, GDS and the whole sign-off run are open. The figures below come
-from commit `a97b62e` and the runs named beside them.
+This design is **not signed off**. The last whole sign-off run ended in
+SIGNOFF OPEN: 28 checks passed and one item is open, the routing check's top
+layer, which counts the port shapes on the bond pads as nets above Metal5 (a
+fault of the check, listed in [signoff/pending](signoff/pending); the
+project's signal layer check stands in and passes). The figures below come
+from the layout and constraints of commit `7c00df6`, sign-off run r11 and the
+own checks run on it, unless the table names another source.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained read | 1.42 bits a cycle or more | 1.4252 | bench `+test=workload`, RTL |
-| Capacity | 2 bits a cycle (1.5 at 200 MS/s in) | 1.4996 at 200 Mb/s | bench `+test=capacity`, RTL |
-| Instances | about 31,000 | 30,517 (30,438 cells, 8 SRAMs, 71 pads), `TAPS` = 5 | r02 synthesis |
-| Core clock | 7.5 ns at slow, 1.08 V, 125 C | clk -0.38 ns (memory read), placed, ideal clocks | r02 |
-| Add-compare-select in one cycle | slack 0 or more | +0.61 ns placed | r02 |
-| Timing loop latency | 10 cycles or fewer | assertion holds in every bench run; worst seen 10 in the unit bench | RTL |
-| Utilization | 52% at the floorplan | 51.9% floorplan, 57.2% placed | r02 |
-| Die | square, seal ring and fill | 2,280 um square, core 1,424 um | r02 floorplan |
-| Clock insertion | 3.5 ns or less | not built yet | open |
-| Clock trunk | twice minimum width | not built yet | open |
-| Idle standard-cell power | 15% of the read or less | not measured yet | open |
-| Static IR drop | 1.6% at the workload (2% at 1.25x) | not measured yet | open |
-| Supply EM | half the LEF DC limit at 1.25x | not measured yet | open |
-| DRC and LVS | clean, no waiver | not run yet | open |
-| Scan shift, four chains | passes on the final netlist | passes on the placed netlist | `make check-scan-shift` |
-| Memory BIST | passes on the final netlist | passes on the placed netlist | `make check-bist-netlist` |
-| No unknown control output after reset | four-state | passes on the placed netlist | `make check-x-reset` |
-| Mutants | 26 of 30, 14 of 20 control | 19 of 30, 17 of 20 | sign-off `mutants` |
+| Sustained read | 1.42 bits a cycle or more | 1.4252 | bench `+test=workload` |
+| Capacity | 2 bits a cycle; 1.5 at 200 MS/s in | 1.4996 at 200 Mb/s | bench `+test=capacity` |
+| Instances | about 31,000 | 30,626 synthesized (8 SRAMs, 71 pads), 36,584 placed | synthesis, r11 |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 0.2 ns uncertainty, 5% OCV | +0.891 ns worst over func, bist, shift and capture | r11 |
+| Hold, slow and fast | 0.05 ns uncertainty | +0.119 ns worst | r11 |
+| Add-compare-select in one cycle | slack 0 or more | +0.61 ns at placement; no path below +0.891 ns after routing | r02, r11 |
+| Timing loop latency | 10 cycles or fewer | 10 cycles worst in the unit bench; the assertion holds in every bench run | `make check-loop-latency` |
+| Clock insertion from the pad | 3.5 ns or less | 1.64 to 1.77 ns | `make check-clock-insertion` |
+| Forwarded port registers | within 0.15 ns of the divider | 0.077 ns | `make check-clock-insertion` |
+| Clock trunk | twice minimum width | every trunk wire at 2.0 times or more | `make check-trunk-width` |
+| Idle standard-cell power | 15% of the read or less | 7.4% (3.42 of 46.02 mW) | `make check-power` |
+| Workload power | reported | 81.38 mW (3.57 macros, 31.79 pads) | r11 |
+| Static IR drop | 2% per rail at 1.25 times | 0.59% VDD, 0.56% VSS | r11, `make check-ir` |
+| Supply EM | half the LEF DC limit at 1.25 times | no wire or via over; worst TopMetal1 at 27% of the derated limit | `make check-em` |
+| Utilization | 52% at the floorplan | 52.0% floorplan, 57.6% final | flow, r11 |
+| DRC and LVS | clean, no waiver | 0 DRC markers with density rules; LVS clean | r11 |
+| Die | square, seal ring and fill | 2,280 um square (5.198 mm2), core 1,424 by 1,425 um | r11 |
+| Scan shift, four chains | passes on the final netlist | passes, chains of 1,071, 1,071, 1,070, 1,070 flops | `make check-scan-shift` |
+| Memory BIST | passes on the final netlist | passes | `make check-bist-netlist` |
+| No unknown control output after reset | four-state simulation | passes | `make check-x-reset` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 | r11 |
+| Coverage | 90% of lines and branches | 97.3% lines, 96.4% branches | r11 |
+
+## RTL freeze
+
+The RTL is frozen at commit `7c00df6`, with `TAPS` = 5. Synthesis gives
+30,626 instances (30,547 standard cells, 8 SRAMs, 71 pads) and 4,283
+registers. The die is 2,280 um square (5.198 mm2) and the core 1,424.2 by
+1,425.1 um. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/.
 
 ## Closed and open
 
-Closed: the specification and review table, the RTL of all five units, the
-testbench (nine runs pass on the RTL), constraints for func, bist, shift and
-capture (the early sign-off run passes `sdc`, `constrained` and `exceptions`
-in all four), the floorplan, pad ring, macro placement, power grid, scan
-insertion and global placement.
+Closed: the specification, interface and review table; all five units and
+the testbench (12 runs, passing on the RTL, the synthesized and the final
+netlists from random starts); constraints for func, bist, shift and capture;
+the floorplan, pad ring, memories, power grid, scan, clock tree, routing, ECO,
+GDS with seal ring and fill; DRC and LVS; timing in every mode and corner; and
+every own check above, each seen to fail on its bad input.
 
-Open, each listed in [signoff/pending](signoff/pending) with its figure: the
-mutant bar, coverage, the clock tree and everything after it, and the project's
-own power, IR, EM, insertion and trunk checks.
+Open, and known weaknesses:
+
+* The routing check's `top_layer` item (pending, a fault of the check).
+* The timing loop's margin is thin on the long read's data. After the LMS
+  start fix, 3 of 80 random start states of the RTL still slipped by one bit.
+  With the clock gates open during reset, all 12 runs pass from the default
+  start and 30 random starts each, which does not rule out a slip from other
+  starts. A smaller integral gain (ki_shift 15) removed the slips but lost the
+  soft-reset run's re-acquisition, so the zone presets keep ki_shift 13.
+* Two mutants survive that no port-level test can reach (a read-data register
+  enable and a 7.6 ppm bit of the nominal step).
+* The crossing check takes the pad reset, the held SPI read word and chip
+  select as "other", on their written reasons, not verified by structure.
+* The reference model's own 16-zone check still reads 5 zones with errors at
+  the largest combined offsets; the bench cases it generates read cleanly.
+* The kit's extra DRC rules are left out, as a release of this size does.
 
 ## Building
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, the sign-off command `signoff`,
-and the synthesis, place-and-route, simulation and equivalence tools named in
+the open tools OpenROAD, KLayout and Verilator, and the synthesis,
+place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also says which tool runs each
 step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants, the flow through global placement, equivalence of the placed netlist, the early sign-off run, and the floorplan check with its bad input |
-| `make place` | synthesis, floorplan, scan insertion and global placement into `build/holmium_rdc/` |
-| `make place-timing` | timing of the placed design in every mode at both corners |
-| `make check-netlist NETLIST=...` | scan shift, reset and BIST simulations on a netlist |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the unit benches and the loop latency check, the flow through global placement, equivalence of the placed netlist, the early sign-off run, and the floorplan check with its bad input |
+| `make place`, `make finish`, `make gds` | the flow to placement, to the final database, and to the GDS with seal ring and fill, in `build/holmium_rdc/` |
+| `make signoff` | the whole sign-off run on the final layout, then every own check and its bad-input twin |
+| `make check-netlist` | scan shift, reset and memory BIST simulations on the final netlist |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the whole sign-off run |
 
 `build/` holds every result and is never committed.
