@@ -451,8 +451,9 @@ enabled except the preset memory that an SPI preset access addresses, for one
 cycle. Only the host, the synchronizers and the output branch keep their clock.
 dec_clk keeps running, ``vga_gain`` holds the last gain code, and ``status``
 follows its selected signal. About 450 of the 4,500 flops stay clocked, and
-none of their data switches, so idle standard-cell power is estimated at under
-10% of the sustained read's (estimate). The limit is 15%.
+none of their data switches. On the final layout of sign-off run r11 idle
+standard-cell power is 3.42 mW against 46.02 mW in the sustained read, 7.4%
+(``make check-power``). The limit is 15%.
 
 Resets
 ======
@@ -690,6 +691,13 @@ structure, so 45 um is kept per side. The die is 1,960 + 2 x 45 = 2,050 um
 square. The other sides have spare ring length (80 um west, 240 um north,
 400 um south) for pad fillers. The outline is recomputed from the first
 synthesis, and the core and die grow if the cell area does.
+
+As built, the 70 um bond pads sit outside the pad cells, with a 70 um margin
+for the seal ring beyond them, so the die is 2,280 um square (5.198 mm2). The
+first synthesis at ``TAPS`` = 5 gave 0.455 mm2 of standard cells, which with
+the memories sizes the core at 52% to 1,424 by 1,425 um (run r02). Placement,
+scan, the clock tree and repair bring the final utilization to 57.6% (run
+r11).
 
 The SRAMs keep their kit orientation or its mirror, so their Metal4 supply pins
 run upright and Metal5 straps cross them. Every memory has its pins on one long

@@ -205,7 +205,7 @@ module detector_tb;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   task automatic cycles(int count);
     repeat (count) @(negedge clk_free);
   endtask
