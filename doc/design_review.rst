@@ -32,9 +32,9 @@ named by their ``+test=`` argument to the top-level testbench.
        the NCO step into unclocked registers, and a BIST finds its own gate
        closed.
      - serious
-     - Root gates are open in READ, DRAIN, LOAD and BIST. A WORK write in
-       idle passes through LOAD. Loads and BIST start only from IDLE, and
-       are otherwise refused and flagged.
+     - Root gates are open in READ, DRAIN, LOAD and BIST, and a WORK write
+       in idle opens them for its word. Loads and BIST start only from IDLE,
+       and are otherwise refused and flagged.
      - +test=zone, +test=bist, +test=idle
    * - R3
      - rst_n rises while spi_sclk is idle. A reset synchronizer on spi_sclk

@@ -491,7 +491,8 @@ the current address, or a BIST start, ends it. Later single-word writes leave
 ``presets_valid`` set.
 
 A zone load reads the 32 words and sends them to the units' working registers.
-A WORK write sends one word the same way. After reset the working registers
+A WORK write sends one word the same way, with the unit clocks opened for it
+but without entering LOAD, so ``load_busy`` stays 0. After reset the working registers
 hold the values in the Reset column, a nominal 190 Mb/s zone. Levels, the
 nominal step, the loop shifts and the AGC target and step take effect when
 written, and a written tap is loaded into the equalizer at once. The taps, the
