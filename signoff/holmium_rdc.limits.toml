@@ -109,3 +109,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_bits_per_cycle"
 min = 1.42
+
+# outline at RTL freeze: core at 52% starting utilization inside a 71-pad ring, 2,280 um square
+[[goal]]
+figure = "die_area_um2"
+max = 5198400
