@@ -103,13 +103,28 @@ stage = "layout"
 reason = "Scan flops are swapped in after the floorplan and the four chains are stitched after the first global placement."
 
 # clock-domain crossings and asynchronous inputs
-# The pad reset is listed as other: the crossing check counted every register behind the clk and
-# adc_clk reset synchronizers as a synchronizer stage of rst_n and failed them. The synchronizers
-# and the test-mode bypass are checked by the reset bench runs and the netlist reset check instead.
+# pad reset in the function modes
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync.stage1", "u_core.u_reset_sync.stage2", "u_core.u_capture.u_adc_reset_sync.stage1", "u_core.u_capture.u_adc_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "The pad reset asserts asynchronously and is released through a two-stage synchronizer in clk and one in adc_clk; case analysis on test_mode holds the bypass multiplexer on the synchronized reset."
+
+# pad reset into the SPI frame logic
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "The pad reset asserts asynchronously and is released through a two-stage synchronizer in the clk and adc_clk domains, bypassed in test mode; the SPI frame logic has none because spi_sclk runs only in frames."
+to = ["u_core.u_host.u_spi.*"]
+modes = ["func", "bist"]
+reason = "The SPI frame logic has no reset synchronizer because spi_sclk runs only inside a frame, and a frame that is open when the pad reset ends is ignored until chip select next falls."
+
+# pad reset in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "In test mode the bypass multiplexer takes the pad reset straight to every register, so the tester holds it steady through shift and capture."
 
 [[crossing]]
 scheme = "synchroniser"
