@@ -38,3 +38,9 @@ SIM_NETLIST = $(SIM_RUN) -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) 
 # Netlist runs for activity
 # Registers start at 0, because from an unknown start dec_clk and status stay unknown in a four-state run.
 SIM_ZERO_START = --x-initial 0
+
+# Drop the router's stamp from a written file
+# The router heads every LEF, Liberty, SDC and SPEF that it writes with its name and version. The
+# hand-off views leave the stamp out, so that they change with the design alone.
+PNR_UNSTAMP = sed -e 's/^\*VERSION "generated-by: [^"]*"/*VERSION ""/' -e 's/^\*PROGRAM "$(PNR)"/*PROGRAM ""/' \
+	-e '/generated-by: $(PNR) /d'
