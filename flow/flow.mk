@@ -175,3 +175,5 @@ check-trunk-width-fails:
 	else \
 		cat $$log; echo "flow: the trunk check failed for another reason"; rm -f $$log; exit 1; \
 	fi
+
+include flow/views.mk

@@ -108,3 +108,14 @@ set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_S
 # Sign-off extracts a little more load than the router's own extraction
 set eco_cap_margin 10
 set eco_slew_margin 10
+
+# Hand-off views
+set views_modes {func bist shift capture}
+# Library names of each corner
+set view_corners {
+    slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+    typ {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
+    fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+}
+# Capacitance scale of each corner's extraction against the kit's one set of rules, as at sign-off
+set rc_corners {slow 1.12 typ 1 fast 0.88}
