@@ -62,7 +62,8 @@ OWN_CHECKS := check-clock-insertion check-trunk-width check-em check-ir check-po
 OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-fails check-ir-fails \
 	check-power-fails check-netlist-fails check-loop-latency-fails check-floorplan-fails check-signal-layers-fails
 
-signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds
+# The hand-off views come first, because the sign-off holds the committed ones to them
+signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views
 	@signoff run $(SIGNOFF); status=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
 		echo "signoff: sign-off command exit $$status, own checks exit $$own"; \

@@ -151,6 +151,23 @@ scheme = "other"
 from = ["spi_cs_n", "u_core.u_host.u_spi.frame_allowed"]
 reason = "Chip select, and the frame enable that its falling edge sets, clear the SPI frame logic asynchronously; spi_sclk does not run while either clears it, so no edge meets the release."
 
+# hand-off views kept in the repository, held to the ones that make views rebuilds from the final layout
+[[rebuilt]]
+committed = "views/holmium_rdc.lef"
+built = "build/holmium_rdc/views/holmium_rdc.lef"
+
+[[rebuilt]]
+committed = "views/holmium_rdc_slow.lib"
+built = "build/holmium_rdc/views/holmium_rdc_slow.lib"
+
+[[rebuilt]]
+committed = "views/holmium_rdc_typ.lib"
+built = "build/holmium_rdc/views/holmium_rdc_typ.lib"
+
+[[rebuilt]]
+committed = "views/holmium_rdc_fast.lib"
+built = "build/holmium_rdc/views/holmium_rdc_fast.lib"
+
 # the kit's extra DRC rules run on one core; a release of this size leaves them out too
 [decks]
 extra_rules = false
