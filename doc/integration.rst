@@ -164,24 +164,129 @@ again afterwards.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout (``make handoff``). The
-README's results table states which sign-off checks they have passed.
+``make views`` writes the hand-off views into ``build/holmium_rdc/views/``
+from the final layout database in about 20 seconds. It needs only the final
+stage, that is ``holmium_rdc.odb`` and the GDS beside it, and it refuses a GDS
+that is older than the database. Two builds from the same database are equal
+byte for byte. The LEF and the three Liberty files are also kept in ``views/``
+in the repository, and every whole sign-off run compares them with the rebuilt
+ones, so after a change of the layout you run ``make update-views`` and commit
+the result. The committed views were built from the final layout of run r11
+(commit 1c4e540), and ``make check-views`` checks them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 12 22 36 30
 
    * - View
-     - Contents
+     - File
+     - How it is made
+     - What is checked
    * - GDS
-     - the die with pad ring, seal ring and fill
+     - ``holmium_rdc.gds``
+     - the flow's final GDS with seal ring and fill, copied
+     - DRC and LVS of the sign-off (run r11)
    * - LEF
-     - the die's abstract with its pad pins and blockages
+     - ``holmium_rdc.lef``
+     - the router's abstract of the die, 2,280 um square, with 57 pins on the
+       71 bond pads (TopMetal2) and every layer in use blocked over the die
+     - size equal to the die, each bond pad exactly one pin shape on its own
+       net, a blockage inside the seal ring on Metal1 to TopMetal2
    * - Liberty
-     - the chip's pin timing at the slow, typical and fast corners
+     - ``holmium_rdc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - a timing model of the chip, written in a session that holds only that
+       corner's libraries, from the func constraints and that corner's SPEF
+     - slack at ten ports against the flat timing of the corner, and the
+       sign-off's comparison with the committed copy
    * - Netlist
-     - the final Verilog netlist with pads and stitched scan chains
+     - ``holmium_rdc.v``, ``holmium_rdc_pg.v``
+     - the final netlist, without and with supply connections
+     - equal, apart from its header line, to the final stage's netlist, on
+       which the netlist simulations run
    * - SPEF
-     - the extracted parasitics at each corner
+     - ``holmium_rdc_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - one extraction of the routed wires with the kit's rules and the
+       technology LEF's via resistances, with capacitance scaled by 1.12, 1
+       and 0.88 as at sign-off
+     - read by the flat timing of the view check
    * - SDC
-     - the constraints of each mode: func, bist, shift and capture
+     - ``holmium_rdc_func.sdc``, ``_bist``, ``_shift``, ``_capture``
+     - each mode's constraints read on the final database and written out
+       again by the timer, with the clocks propagated
+     - read by OpenSTA with the netlist and the slow SPEF
+
+The SDC files are written out rather than copied, because the files in
+``constraints/`` source one another by relative path and find the memory test
+select with a Tcl query. The written files hold plain SDC on ports and on one
+register pin, and they describe the routed netlist, so their clocks are
+propagated. OpenSTA read the func SDC with the netlist and the slow SPEF and
+found the router's worst slack (0.72 ns setup, 0.35 ns hold).
+
+Timing models
+-------------
+
+Load one corner's model at a time. The model's arcs hold no on-chip derate,
+so set the 5% early and late derates on cells and nets of
+``constraints/electrical.sdc`` at the board too. Without them the forwarded
+outputs read 0.5 to 0.7 ns too much slack at the slow corner. The model leaves
+out the exceptions that end at ports, so take the hold multicycle of the
+forwarded outputs and the false path to ``scan_out`` from the func SDC.
+
+A model can't hold the credit for the clock path that the launch and the
+forwarded clock share, so ``dec_data``, ``dec_valid``, ``status`` and
+``vga_gain`` read 0.08 to 0.22 ns less slack than the flat timing at the slow
+corner. The setup arcs of the inputs hold their pad path without the derate
+and read 18 to 22 ps more slack. ``make check-views`` allows 0.03 ns between
+the model and the flat timing without the shared-path credit. The figures
+below are from that check on the r11 layout (commit 845fc14), in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port, check
+     - Flat
+     - Flat without credit
+     - Model
+   * - slow
+     - ``dec_valid``, setup
+     - 2.335
+     - 2.176
+     - 2.174
+   * - slow
+     - ``dec_valid``, hold
+     - 3.851
+     - 3.691
+     - 3.683
+   * - slow
+     - ``adc_data[0]``, setup
+     - 4.096
+     - 4.096
+     - 4.118
+   * - slow
+     - ``adc_data[0]``, hold
+     - 0.744
+     - 0.744
+     - 0.744
+   * - typ
+     - ``dec_valid``, setup
+     - 1.847
+     - 1.737
+     - 1.734
+   * - fast
+     - ``dec_valid``, setup
+     - 1.516
+     - 1.435
+     - 1.434
+   * - fast
+     - ``adc_data[0]``, hold
+     - 0.890
+     - 0.890
+     - 0.890
+
+The views' parasitics come from the router's extraction, which gives about 4%
+more wire capacitance than the sign-off's extraction at the same corner. The
+flat port slacks of the views are therefore 35 to 150 ps below those of the
+sign-off report (``dec_data[3]`` setup at the slow corner 2.224 ns against
+2.294 ns, ``adc_data[3]`` 3.742 ns against 3.891 ns), and the models err on
+the safe side of the signed-off timing.

@@ -97,7 +97,8 @@ step.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the unit benches and the loop latency check, the flow through global placement, equivalence of the placed netlist, the early sign-off run, and the floorplan check with its bad input |
 | `make place`, `make finish`, `make gds` | the flow to placement, to the final database, and to the GDS with seal ring and fill, in `build/holmium_rdc/` |
-| `make signoff` | the whole sign-off run on the final layout, then every own check and its bad-input twin |
+| `make signoff` | the hand-off views, the whole sign-off run on the final layout, then every own check and its bad-input twin |
+| `make views` | the hand-off views of the final layout in `build/holmium_rdc/views/` (see the integration notes); `make update-views` copies the LEF and Liberty files into `views/`, and `make check-views` checks them |
 | `make check-netlist` | scan shift, reset and memory BIST simulations on the final netlist |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
