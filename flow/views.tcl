@@ -28,7 +28,7 @@ if {$part eq "layout"} {
         set_mode $mode
         read_sdc constraints/$mode.sdc
         set_propagated_clock [all_clocks]
-        write_sdc -mode $mode $views/${design}_$mode.sdc
+        write_sdc $views/${design}_$mode.sdc
         puts "views: $mode constraints written"
     }
     exit
