@@ -12,6 +12,32 @@ def say(text):
     print(f"ir: {text}", flush=True)
 
 
+class CheckError(Exception):
+    pass
+
+
+def read_drops(report_path):
+    """Each rail's drop in % of the supply, from the sign-off's ir check."""
+    path = Path(report_path)
+    if not path.is_file():
+        raise CheckError(f"{path} is missing")
+    check = json.loads(path.read_text()).get("checks", {}).get("ir")
+    if not check or check.get("status") not in ("pass", "fail"):
+        raise CheckError(f"the sign-off's ir check has no result in {path}")
+    rails = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*([\d.]+) %", item.get("text", ""))
+        if not match:
+            raise CheckError(f"unread item {name}: {item.get('text')}")
+        rails[name.split("/", 1)[1]] = float(match.group(1))
+    if not rails:
+        raise CheckError(f"no rail's drop in {path}")
+    return rails
+
+
 def main():
     parser = argparse.ArgumentParser(description="Each rail's static drop scaled from the workload to the peak")
     parser.add_argument("--report", required=True, help="the sign-off's report.json")
@@ -20,27 +46,10 @@ def main():
     options = parser.parse_args()
 
     path = Path(options.report)
-    if not path.is_file():
-        say(f"FAIL: {path} is missing")
-        return 1
-    check = json.loads(path.read_text()).get("checks", {}).get("ir")
-    if not check or check.get("status") not in ("pass", "fail"):
-        say(f"FAIL: the sign-off's ir check has no result in {path}")
-        return 1
-
-    # Read each rail's drop from the check's items
-    rails = {}
-    for item in check.get("items", []):
-        name = item.get("name", "")
-        if not name.startswith("drop/"):
-            continue
-        match = re.match(r"\s*([\d.]+) %", item.get("text", ""))
-        if not match:
-            say(f"FAIL: unread item {name}: {item.get('text')}")
-            return 1
-        rails[name.split("/", 1)[1]] = float(match.group(1))
-    if not rails:
-        say(f"FAIL: no rail's drop in {path}")
+    try:
+        rails = read_drops(path)
+    except CheckError as error:
+        say(f"FAIL: {error}")
         return 1
 
     say(f"drop scaled by {options.scale} from the workload's current ({path})")
