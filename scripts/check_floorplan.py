@@ -89,6 +89,63 @@ def read_def(path):
     return design
 
 
+def pads_of_ports(design):
+    pads = {}
+    for port, net in design["pins"].items():
+        for inst, pin in design["nets"].get(net, []):
+            if inst in design["components"] and design["components"][inst]["master"].startswith("sg13g2_IOPad"):
+                pads[port] = inst
+    return pads
+
+
+def trace_scan_chains(design, pad_of, chain_count):
+    """Length, last flop and end pad of each chain from its scan input pad."""
+    components = design["components"]
+    loads_of, output_of = defaultdict(list), {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            loads_of[net].append((inst, pin))
+            if pin in ("Q", "X", "Y", "p2c"):
+                output_of[(inst, pin)] = net
+
+    def next_stop(net):
+        seen, frontier, stops = set(), [net], []
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads_of.get(current, []):
+                if pin in ("SCD", "c2p"):
+                    stops.append((inst, pin))
+                master = components.get(inst, {}).get("master", "")
+                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
+                    frontier.append(output_of.get((inst, "X")))
+                if pin == "A" and master.startswith("sg13g2_inv"):
+                    frontier.append(output_of.get((inst, "Y")))
+        scan_stops = [stop for stop in stops if stop[1] == "SCD"]
+        if len(scan_stops) > 1:
+            return None, "fork"
+        # Prefer a scan output pad where a chain's last flop also drives a functional pad
+        pads = sorted(stops, key=lambda stop: not str(stop[0]).startswith("u_pad_scan_out"))
+        return (scan_stops or pads or [(None, None)])[0]
+
+    chains = []
+    for chain in range(chain_count):
+        net = output_of.get((pad_of.get(f"scan_in[{chain}]"), "p2c"))
+        length, last, end = 0, None, None
+        while net is not None and length <= len(components):
+            inst, pin = next_stop(net)
+            if pin != "SCD":
+                end = inst
+                break
+            last = inst
+            length += 1
+            net = output_of.get((inst, "Q"))
+        chains.append((length, last, end))
+    return chains
+
+
 class Check:
     def __init__(self):
         self.misses = 0
@@ -188,11 +245,7 @@ def main():
                  f"{design['blockages']} placement blockages, fewer than the {len(FACING_PAIRS)} pair channels")
 
     # Pad sides
-    pad_of = {}
-    for port, net in design["pins"].items():
-        for inst, pin in design["nets"].get(net, []):
-            if inst in components and components[inst]["master"].startswith("sg13g2_IOPad"):
-                pad_of[port] = inst
+    pad_of = pads_of_ports(design)
 
     def side_of(inst):
         item = components[inst]
@@ -217,47 +270,8 @@ def main():
 
     # Scan chains, followed through any buffers and inverter pairs that repair put on them
     chain_count = int(settings.get("scan_chain_count", "4"))
-    loads_of, output_of = defaultdict(list), {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            loads_of[net].append((inst, pin))
-            if pin in ("Q", "X", "Y", "p2c"):
-                output_of[(inst, pin)] = net
-
-    def next_stop(net):
-        seen, frontier, stops = set(), [net], []
-        while frontier:
-            current = frontier.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in loads_of.get(current, []):
-                if pin in ("SCD", "c2p"):
-                    stops.append((inst, pin))
-                master = components.get(inst, {}).get("master", "")
-                if pin == "A" and master.startswith(("sg13g2_buf", "sg13g2_dlygate")):
-                    frontier.append(output_of.get((inst, "X")))
-                if pin == "A" and master.startswith("sg13g2_inv"):
-                    frontier.append(output_of.get((inst, "Y")))
-        scan_stops = [stop for stop in stops if stop[1] == "SCD"]
-        if len(scan_stops) > 1:
-            return None, "fork"
-        # Prefer a scan output pad where a chain's last flop also drives a functional pad
-        pads = sorted(stops, key=lambda stop: not str(stop[0]).startswith("u_pad_scan_out"))
-        return (scan_stops or pads or [(None, None)])[0]
-
     lengths = []
-    for chain in range(chain_count):
-        net = output_of.get((pad_of.get(f"scan_in[{chain}]"), "p2c"))
-        length, last, end = 0, None, None
-        while net is not None and length <= len(components):
-            inst, pin = next_stop(net)
-            if pin != "SCD":
-                end = inst
-                break
-            last = inst
-            length += 1
-            net = output_of.get((inst, "Q"))
+    for chain, (length, last, end) in enumerate(trace_scan_chains(design, pad_of, chain_count)):
         lengths.append(length)
         check.expect(end is not None and end == pad_of.get(f"scan_out[{chain}]"),
                      f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}] through {length} flops",
