@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/netlist.mk
 include tests/power.mk
+include doc/doc.mk
 include tests/unit.mk
 include tools/equivalence.mk
 
