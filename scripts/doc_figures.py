@@ -553,10 +553,10 @@ def timing_tables(signoff, writer):
         if needed not in modes:
             raise FigureError(f"no timing reports for mode {needed}")
 
-    parts = []
-    for title, interfaces, chosen in ((f"Board timing in function, {writer.source()}", BOARD_INTERFACES, FUNCTION_MODES),
-                                      (f"Tester timing in scan shift and capture, {writer.source()}", TEST_INTERFACES,
-                                       TEST_MODES)):
+    for file, title, interfaces, chosen in (
+            ("timing_board.rst", f"Board timing in function, {writer.source()}", BOARD_INTERFACES, FUNCTION_MODES),
+            ("timing_test.rst", f"Tester timing in scan shift and capture, {writer.source()}", TEST_INTERFACES,
+             TEST_MODES)):
         table = Table(title, ["Interface", "Clock", "Window the constraints assume", "Set-up slack", "Hold slack"],
                       [18, 12, 34, 18, 18])
         subset = {key: timing for key, timing in timings.items() if key[0] in chosen}
@@ -569,7 +569,7 @@ def timing_tables(signoff, writer):
             ports = ", ".join(f"``{port}``" for port in group)
             table.add(f"{name} ({ports})", f"{clock}, {period:g} ns", window,
                       worst_slack(subset, group, direction, "max"), worst_slack(subset, group, direction, "min"))
-        parts.append(table.text())
+        writer.write(file, table.text())
 
     report = json.loads(need(signoff / "report.json").read_text())
     items = report.get("checks", {}).get("slack", {}).get("items", [])
@@ -591,8 +591,7 @@ def timing_tables(signoff, writer):
         period = next(timing["periods"]["clk"] for key, timing in timings.items() if key[0] == mode)
         table.add(mode, f"{period:g} ns", *(f"{ns(worst[kind][0])} ns ({corner_name(worst[kind][1])})"
                                             for kind in ("setup", "hold")))
-    parts.append(table.text())
-    writer.write("timing.rst", *parts)
+    writer.write("timing_modes.rst", table.text())
     return timings
 
 
