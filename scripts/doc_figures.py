@@ -231,24 +231,15 @@ def grid_table(layout, def_path, writer, nets):
         net, layer, width, _, x0, y0, x1, y1 = wire
         horizontal = y0 == y1
         key = (layer, kind(wire), width, "horizontal" if horizontal else "vertical")
-        groups[key][net].append(y0 if horizontal else x0)
+        groups[key][net].append((y0, min(x0, x1), max(x0, x1)) if horizontal else (x0, min(y0, y1), max(y0, y1)))
 
-    # Name the wider core straps of a layer, and find the bands they cover
-    bands = []
+    # Name the wider core straps of a layer
+    widened = None
     for key in list(groups):
         layer, part, width, direction = key
-        narrower = [other for other in groups if other[:2] == (layer, part) and other[2] < width]
-        if part == "core straps" and narrower:
-            groups[(layer, "widened straps", width, direction)] = groups.pop(key)
-            tracks = sorted(set(value for values in groups[(layer, "widened straps", width, direction)].values()
-                                for value in values))
-            band = [tracks[0], tracks[0]]
-            for value in tracks[1:]:
-                if value - band[1] > 4 * check_floorplan.ROW_HEIGHT:
-                    bands.append((layer, direction, *band))
-                    band = [value, value]
-                band[1] = value
-            bands.append((layer, direction, *band))
+        if part == "core straps" and any(other[:2] == (layer, part) and other[2] < width for other in groups):
+            widened = (layer, "widened straps", width, direction)
+            groups[widened] = groups.pop(key)
 
     if not groups:
         raise FigureError(f"no ring, rail or strap of {', '.join(nets)} in {def_path}")
@@ -261,19 +252,24 @@ def grid_table(layout, def_path, writer, nets):
         layer, part, width, direction = key
         counts, gaps = [], collections.Counter()
         for net in nets:
-            tracks = sorted(set(round(value, 3) for value in groups[key].get(net, [])))
+            tracks = sorted(set(round(wire[0], 3) for wire in groups[key].get(net, [])))
             counts.append(str(len(tracks)))
             gaps.update(round(after - before, 2) for before, after in zip(tracks, tracks[1:]))
         pitch = f"{gaps.most_common(1)[0][0]:g}" if gaps and part not in ("core ring", "pad feeds") else "-"
         table.add(layer, part, direction, f"{width:g}", ", ".join(counts), pitch)
-    note = ""
-    if bands:
-        axis = "y" if bands[0][1] == "horizontal" else "x"
-        spans = [f"{low:.1f} to {high:.1f} um" for _, _, low, high in sorted(bands, key=lambda band: band[2])]
-        channels = sorted((layout.macros[lower][3], layout.macros[upper][1]) for upper, lower in FACING_PAIRS[:2]
-                          if upper in layout.macros and lower in layout.macros)
-        note = (f"The widened straps lie at {axis} = {' and '.join(spans)}, and the survivor channels between the "
-                f"memories' edges run from {' and from '.join(f'{low:.1f} to {high:.1f} um' for low, high in channels)}.\n")
+    # Compare the widened straps that cross each survivor pair with the channel between its memories
+    notes = []
+    for upper, lower in sorted(FACING_PAIRS[:2], key=lambda pair: layout.macros.get(pair[1], (0, 0))[1]):
+        if widened is None or widened[3] != "horizontal" or upper not in layout.macros or lower not in layout.macros:
+            continue
+        top, bottom = layout.macros[upper], layout.macros[lower]
+        left, right = max(top[0], bottom[0]), min(top[2], bottom[2])
+        crossing = [wire[0] for wires in groups[widened].values() for wire in wires
+                    if wire[1] <= left and right <= wire[2] and bottom[1] <= wire[0] <= top[3]]
+        span = f"y = {min(crossing):.1f} to {max(crossing):.1f} um" if crossing else "nowhere"
+        notes.append(f"Across {upper} and {lower} the widened straps cover {span}, and the channel between the "
+                     f"memories' edges runs from {bottom[3]:.1f} to {top[1]:.1f} um.")
+    note = " ".join(notes) + "\n" if notes else ""
     writer.write("grid.rst", table.text(), note)
 
 

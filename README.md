@@ -12,9 +12,10 @@ clock. The core runs at 133.33 MHz. It is one flat level, `holmium_rdc`, with a
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the plan
-review is in [doc/design_review.rst](doc/design_review.rst) and board-level use
-is in [doc/integration.rst](doc/integration.rst). Flow and sign-off runs are
-recorded in [runs/](runs/runs.rst).
+review is in [doc/design_review.rst](doc/design_review.rst), board-level use
+is in [doc/integration.rst](doc/integration.rst), and the supply grid, power,
+IR drop and current density are in [doc/power.rst](doc/power.rst). Flow and
+sign-off runs are recorded in [runs/](runs/runs.rst).
 
 ## Status
 
