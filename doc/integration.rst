@@ -6,14 +6,14 @@ Holmium-RDC sits between the drive's ADC and its sector logic. You feed it the
 ADC's 100 MHz clock and two samples per edge, a 133.33 MHz core clock and an
 SPI port. It drives the VGA's gain code and returns the detected bits on an
 8-bit bus with a forwarded clock. The pin budgets, the SPI frame and the
-registers are in the interface specification.
+registers are in the interface specification. Every figure below names the
+sign-off run and commit that it comes from.
 
 Supplies and pads
 =================
 
 The core runs at 1.2 V (1.08 V to 1.32 V across the corners) and the I/O ring
-at 3.3 V (3.0 V to 3.6 V). The ring has 71 pads on a die of about 2,050 um
-square, which is recomputed from the first synthesis.
+at 3.3 V (3.0 V to 3.6 V). The ring has 71 pads:
 
 .. list-table::
    :header-rows: 1
@@ -50,13 +50,43 @@ square, which is recomputed from the first synthesis.
      - 15
      - SPI, status, test and scan in
 
-Connect every supply pad. The chip's own static drop is held to 1.6% per rail
-at the workload's power, which is 2% at 1.25 times that power. The drop between
-your regulator and the pads comes on top of it. If you need the nominal
-voltage at the pads, raise the regulator's set point by the delivery path's
-resistance times the peak current, as described in Robust Self-Calibrated
-Dynamic Voltage Scaling in FPGAs with Thermal and IR-Drop Compensation
-(Section III).
+Pads and bond pads
+------------------
+
+Each pad cell has a 70 um bond pad outside it, toward the die edge, and the
+bond pad carries the port. The table gives each bond pad's centre in the die's
+coordinates, with the origin at the die's lower left corner. North and south
+pads are numbered from west to east, east and west pads from south to north.
+
+.. include:: figures/pins.rst
+
+Supply current
+--------------
+
+Connect every supply pad. The static analysis feeds each core net at its five
+bond pads with ideal sources, so the split below follows the on-chip grid
+alone. In run r11 the east pads, nearest the detector and the survivor
+memories, carry the largest share, and ``vdd_s0`` carries almost none. The
+resistance of your package and board in
+each pad's path will move current between pads, so size every core supply
+pad's path for the largest share in the table at 1.25 times, not for the
+average.
+
+.. include:: figures/supply_pads.rst
+
+IOVDD and IOVSS are not part of the analysis. The I/O figure is an upper bound
+from the power analysis, which takes the pads' whole power in the sustained
+read at 3.3 V. Most of that power drives the 10 pF board loads. The I/O supply
+pads share one rail that abuts through every pad cell, so no per-pad split is
+given.
+
+The chip's own static drop is held to 1.6% per rail at the workload's power,
+which is 2% at 1.25 times that power. The drop between your regulator and the
+pads comes on top of it. If you need the nominal voltage at the pads, raise
+the regulator's set point by the delivery path's resistance times the peak
+current, as described in Robust Self-Calibrated Dynamic Voltage Scaling in
+FPGAs with Thermal and IR-Drop Compensation (Section III). The power and
+supply grid guide gives the drop on each rail and the power behind it.
 
 Board load
 ==========
@@ -69,6 +99,28 @@ onto a shared one. Route ``dec_clk`` with the same length as ``dec_data`` and
 setup and hold window. ``vga_gain`` and ``status`` are timed against
 ``dec_clk`` too, so latch them with it, or accept that a code may be seen
 mid-change if your VGA samples it on its own clock.
+
+Board timing
+============
+
+The constraints give every interface a window at the pins, counted from the
+clock's edge at its own pad. An input may change anywhere inside its window
+and must be stable outside it. An output is guaranteed valid for the time the
+window states before and after the edge. The sign-off's slack is the margin by
+which the layout beats that window at its worst mode and corner, so the
+window the chip really delivers is wider by the slack, and an input may also
+change up to the slack later or earlier than its window states.
+
+.. include:: figures/timing_board.rst
+
+The forwarded outputs change on the clk edge at which ``dec_clk`` falls, so
+each value is centred on the rising edge of ``dec_clk``, where you sample it.
+Their hold check is moved one clk period for that reason, and an assertion in
+every simulation checks the update edge. ``rst_n`` and ``read_gate`` are
+asynchronous. Each passes a two-stage synchronizer, and the constraints only
+bound their paths to one core period, so they have no window at the pins.
+
+.. include:: figures/timing_modes.rst
 
 Clocks
 ======
@@ -87,18 +139,29 @@ adc_clk may stop in idle, because the capture gates it there. It must run
 during a read and during a capture soft reset. clk must run whenever you use
 the SPI port.
 
-Reset sequencing
-================
+Start-up sequence
+=================
 
-1. Bring up both supplies with ``rst_n`` low, ``read_gate`` low and
-   ``spi_cs_n`` high.
+1. Bring up both supplies with ``rst_n`` low, ``read_gate`` low,
+   ``spi_cs_n`` high, and ``test_mode`` and ``scan_en`` low.
 2. Start clk and adc_clk.
-3. Hold ``rst_n`` low for at least 100 ns, then raise it.
-4. Keep ``read_gate`` low until the disc's zone is loaded. The reset working
-   values are a nominal 190 Mb/s zone, not a calibrated one.
+3. Hold ``rst_n`` low for at least 100 ns, then raise it. The reset acts
+   asynchronously and is released through synchronizers in clk and
+   adc_clk, as the Resets section of the specification describes.
+4. Read ID and check 0x4852.
+5. If you test the memories at start-up, run the BIST now (see Memory BIST
+   below), because it leaves every memory at zero.
+6. Write the preset image and load the disc's zone, as in the programming
+   sequence below. Keep ``read_gate`` low until the zone is loaded, because
+   the chip starts a read gate that is high with the reset working values, a
+   nominal 190 Mb/s zone rather than a calibrated one.
 
 A frame that is open when ``rst_n`` rises is ignored until ``spi_cs_n`` next
-rises, so start the first frame after the release.
+rises, so start the first frame after the release. The soft resets need no
+step at start-up, because ``rst_n`` clears CONTROL. If you use one later, hold
+it for at least the length that the specification's reset table gives, which
+two SPI writes always exceed. The interface specification's table of resets at
+the ports shows what every pin does during and after each reset.
 
 Programming sequence
 ====================
@@ -129,6 +192,29 @@ moves to the zone's initial gain code when the read starts, so the VGA's
 settling time counts against the sector's preamble. Write 1 to a STATUS flag
 to clear it.
 
+Status flags
+============
+
+The host reads STATUS (address 0x02) for the chip's state and its sticky
+flags. The STATUS table of the interface specification lists every bit, and
+its table of where requests meet says which event sets each flag.
+
+- After writing the preset image, ``presets_valid`` must be 1. A BIST or a
+  reset clears it.
+- After a zone load or a BIST start, ``load_refused`` or ``bist_refused`` at 1
+  means the command came outside IDLE or, for a load, without valid presets.
+- After a BIST, ``bist_done`` is 1 and ``bist_fail`` is the OR of
+  BIST_RESULT.
+- After a sector, ``fifo_overflow`` at 1 means ADC words were dropped, so read
+  the sector again, and ``read_deferred`` at 1 means the read gate rose
+  during a load, drain or BIST, so the read started late.
+- ``access_refused`` at 1 means a preset or WORK access came during a BIST
+  and had no effect.
+
+Clear each sticky flag by writing 1 to it before the step that it guards. To
+watch one signal without SPI traffic, set CONTROL's ``status_select`` and
+latch the ``status`` pin with ``dec_clk``.
+
 Idle power
 ==========
 
@@ -137,22 +223,53 @@ no load or BIST runs, the chip closes the clock gates of the capture, timing,
 equalizer, detector and BIST and of the capture's adc_clk branch, and it
 enables no memory. Only the host, the synchronizers and the output branch keep
 their clock, so dec_clk runs and the registers stay readable. The limit for
-idle standard-cell power is 15% of the sustained read's, and
-``scripts/check_power.py`` reports both figures from the testbench's activity.
+idle standard-cell power is 15% of the sustained read's, and the power and
+supply grid guide gives both figures from the testbench's activity.
 
-Scan and BIST
-=============
+Tester procedures
+=================
+
+Scan shift and capture
+----------------------
 
 For scan, hold ``test_mode`` at 1. The clock muxes then take clk for the
 adc_clk and spi_sclk domains, the clock gates open and ``rst_n`` reaches every
-register directly, so keep it high except in reset patterns. Shift with
-``scan_en`` at 1 and clk at 25 MHz through the four chains, ``scan_in[3:0]``
-on the south side to ``scan_out[3:0]`` on the east side. Each chain holds
-1,070 or 1,071 flops in the final netlist. Capture with ``scan_en`` at 0 and
-clk at 40 ns. In both, change every input between 2.5 and 10 ns after the clk
-edge at its pad, and read the outputs from 10 ns before the next edge.
-The SRAMs are not on the chains, so your pattern generator must treat the
+register directly, so keep it high except in reset patterns. Hold
+``spi_cs_n`` at 1 throughout, because the SPI frame enable flop is outside the
+chains and the constraints time both modes with chip select inactive. The
+scan inputs enter on the south side and the scan outputs leave on the east
+side.
+
+.. include:: figures/scan.rst
+
+1. Shift with ``scan_en`` at 1 and clk at 40 ns (25 MHz) for the longest
+   chain's length. Change ``scan_in[3:0]`` inside the window of the tester
+   timing table and strobe ``scan_out[3:0]`` from 10 ns before the next
+   rising edge of clk at its pad.
+2. Capture with ``scan_en`` at 0 and one clk pulse at 40 ns, with the other
+   inputs inside the same window.
+3. Unload while the next pattern loads.
+
+Both modes are timed with ``test_mode`` and ``scan_en`` held constant, so
+their changes are not checked by the sign-off. Change ``scan_en`` at least one
+whole 40 ns period before the rising clk edge that first uses its new value.
+``make check-scan-shift`` shifts every chain of the final netlist in
+simulation, without cell delays, and passed on the layout of run r11. The
+SRAMs are not on the chains, so your pattern generator must treat the
 wrappers' read-data registers as unknown after a capture.
+
+.. include:: figures/timing_test.rst
+
+Memory BIST
+-----------
+
+The memory BIST is timed as the function mode with the test multiplexers of
+the memory wrappers held on their BIST side. Hold ``test_mode`` and
+``scan_en`` at 0, run clk at 7.5 ns and spi_sclk at up to 25 MHz, and keep
+every input inside the board timing windows above. adc_clk may stop. Start
+the test with the frame 0x8300_0002, and read BIST_RESULT with 0x0800_0000.
+``make check-bist-netlist`` runs the test over SPI on the final netlist in
+simulation, and passed on the layout of run r11.
 
 For the memories, write 1 to COMMAND bit 1 in idle. The BIST runs March C- at
 the core clock on all eight memories and ends within 19.5 us. Poll STATUS until

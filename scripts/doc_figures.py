@@ -307,7 +307,7 @@ def power_tables(report, idle_report, writer):
             f"({mw(idle_cells)} of {mw(cells)} mW), against the 15% limit. "
             f"{share * 100:.1f}% of the idle window's pins have activity from the simulation.\n")
     writer.write("power.rst", table.text(), note)
-    return cells + macros
+    return cells + macros, pads
 
 
 # Static IR drop
@@ -408,7 +408,7 @@ def pad_currents(path, boxes):
     return currents
 
 
-def supply_table(signoff, layout, writer, nets, core_mw, scale, supply):
+def supply_table(signoff, layout, writer, nets, core_mw, scale, supply, io_nets, pad_mw, io_supply):
     table = Table(f"Core supply pads, {writer.source()}",
                   ["Pad", "Net", "Side", "Read (mA)", f"At {scale:g} times (mA)", "Share"], [14, 8, 10, 12, 14, 10])
     expected = core_mw / supply
@@ -431,6 +431,13 @@ def supply_table(signoff, layout, writer, nets, core_mw, scale, supply):
             table.add(pad.replace("u_pad_", ""), net, layout.side(pad), f"{amps:.2f}", f"{amps * scale:.2f}",
                       f"{amps / total * 100:.1f}%")
         table.add(f"**{net} in all**", net, "", f"**{total:.2f}**", f"**{total * scale:.2f}**", "100%")
+    for net in io_nets:
+        count = len(layout.supply_pads(net))
+        if count == 0:
+            raise FigureError(f"no {net} pad in the DEF")
+        amps = pad_mw / io_supply
+        table.add(f"{count} {net.lower()} pads", net, "all", f"at most {amps:.2f}", f"at most {amps * scale:.2f}",
+                  "not analysed")
     writer.write("supply_pads.rst", table.text())
 
 
@@ -627,6 +634,8 @@ def main():
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--derate", type=float, default=0.5)
     parser.add_argument("--supply", type=float, default=1.2)
+    parser.add_argument("--io-nets", nargs="*", default=["IOVDD"])
+    parser.add_argument("--io-supply", type=float, default=3.3)
     parser.add_argument("--limit-pct", type=float, default=2.0)
     options = parser.parse_args()
 
@@ -648,7 +657,7 @@ def main():
         settings = check_floorplan.read_settings(str(need(options.settings)))
 
         say("power")
-        core_mw = power_tables(need(signoff / "report.json"), need(options.idle_report), writer)
+        core_mw, pad_mw = power_tables(need(signoff / "report.json"), need(options.idle_report), writer)
         say("grid")
         grid_table(layout, def_path, writer, options.nets)
         say("IR drop")
@@ -656,7 +665,8 @@ def main():
         say("current density")
         em_table(signoff, def_path, options.tech_lef, layout, writer, options.nets, options.scale, options.derate)
         say("supply pads")
-        supply_table(signoff, layout, writer, options.nets, core_mw, options.scale, options.supply)
+        supply_table(signoff, layout, writer, options.nets, core_mw, options.scale, options.supply,
+                     options.io_nets, pad_mw, options.io_supply)
         say("pads")
         pin_table(layout, writer)
         say("timing")
