@@ -46,6 +46,11 @@ step floorplan make check-floorplan
 # See the floorplan check fail on a bad input
 step floorplan-bad make check-floorplan-fails
 
+# Build the documents, and see a broken page and a bare sign-off folder fail
+step docs make doc-check
+step docs-bad make doc-check-fails
+step doc-figures-bad make doc-figures-fails
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
