@@ -20,12 +20,13 @@ Supply grid
 
 The parts of the grid and the reasons for them are:
 
-- **Core ring.** Two rings of each net, 5 um apart and 4 um outside the core,
-  with the vertical sides on TopMetal1 and the horizontal sides on TopMetal2.
+- **Core ring.** One ring of each net, the two 5 um apart and the inner one
+  4 um outside the core, with the vertical sides on TopMetal1 and the
+  horizontal sides on TopMetal2.
   The ring takes the current of every core supply pad and hands it to the
   straps.
-- **Pad feeds.** An 8 um TopMetal2 wire joins the ring to every pad cell of
-  the ring, not only to the core supply pads. The pad cells carry the core
+- **Pad feeds.** 8 um TopMetal2 wires join the ring to the pad cells all
+  along each side, not only to the core supply pads. The pad cells carry the core
   supply on rails of their own, which abut from cell to cell, so each supply
   pad's current reaches the core ring at many points along its side.
 - **Rails.** Metal1 follows the power and ground pins of every row.
