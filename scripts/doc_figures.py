@@ -343,7 +343,7 @@ def ir_table(signoff, layout, writer, nets, scale, supply, limit_pct):
     except check_ir.CheckError as error:
         raise FigureError(str(error))
     table = Table(f"Static IR drop, {writer.source()}",
-                  ["Rail", "Read (mV)", "Read (%)", f"At {scale:g} times (%)", "Limit (%)", "Worst node (um)",
+                  ["Rail", "Read (mV)", "Read (%)", f"At {scale:g} times (%)", f"Limit at {scale:g} times (%)", "Worst node (um)",
                    "What is there"], [8, 10, 10, 12, 8, 16, 36])
     for net in nets:
         if net not in drops:
@@ -377,7 +377,7 @@ def em_table(signoff, def_path, tech_lef, layout, writer, nets, scale, derate):
         raise FigureError(str(error))
 
     table = Table(f"Supply current density at {scale:g} times the read's current, {writer.source()}",
-                  ["Layer", "Records", "Worst density", "Limit", "Use", "Net", "Worst place (um)", "What is there"],
+                  ["Layer", "Records", "Worst density", "Half the LEF limit", "Use", "Net", "Worst place (um)", "What is there"],
                   [10, 8, 12, 8, 7, 6, 20, 29])
     for kind, unit in (("wire", "mA/um"), ("via", "mA/cut")):
         for layer in [name for name in limits if any(item[1] == kind and item[2] == name for item in results)]:
