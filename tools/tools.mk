@@ -38,3 +38,10 @@ SIM_NETLIST = $(SIM_RUN) -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) 
 # Netlist runs for activity
 # Registers start at 0, because from an unknown start dec_clk and status stay unknown in a four-state run.
 SIM_ZERO_START = --x-initial 0
+
+# Runs from a random start state
+# Every register and memory word of the design starts from a value drawn from the seed, so only the reset
+# clears it. The runner puts the start's number in place of {seed}. Arguments: the design's top, then the
+# bench's tops.
+SIM_START_STATE = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	--two-state=random:{seed} --two-state-module $(1) $(foreach top,$(2),--top $(top))
