@@ -820,6 +820,9 @@ The project's own scripts check the rest:
    * - ``make check-loop-latency``
      - the timing unit with the equalizer at 190 and 110 Mb/s, every sample's
        loop latency at most 10 cycles, and the largest seen
+   * - ``make check-start-states``
+     - the long read on the RTL from 200 random start states of every
+       register and memory word, with no bit in error from any of them
    * - ``make check-clock-insertion``
      - insertion at most 3.5 ns at slow, port-register arrivals within 0.15 ns
        of the divider's

@@ -143,3 +143,14 @@ built; the clk column excludes them.
      - 0
      - 36,584 components
      - 57.6%
+   * - :doc:`r13_start_states`
+     - c547907
+     - RTL long read from 200 random start states, 200 clean
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -71,12 +71,13 @@ every own check above, each seen to fail on its bad input.
 Open, and known weaknesses:
 
 * The routing check's `top_layer` item (pending, a fault of the check).
-* The timing loop's margin is thin on the long read's data. After the LMS
-  start fix, 3 of 80 random start states of the RTL still slipped by one bit.
-  With the clock gates open during reset, all 12 runs pass from the default
-  start and 30 random starts each, which does not rule out a slip from other
-  starts. A smaller integral gain (ki_shift 15) removed the slips but lost the
-  soft-reset run's re-acquisition, so the zone presets keep ki_shift 13.
+* The timing loop's margin on the long read is not measured beyond the
+  case's 120 ppm. The one-bit slips from random start states were seen
+  before the clock gates were opened during reset. The long read now reads
+  cleanly from 200 random start states of the RTL, all with the same log
+  (run r13). A smaller integral gain (ki_shift 15) had removed those slips
+  but lost the soft-reset run's re-acquisition, so the zone presets keep
+  ki_shift 13.
 * Two mutants survive that no port-level test can reach (a read-data register
   enable and a 7.6 ppm bit of the nominal step).
 * The crossing check takes the pad reset, the held SPI read word and chip
@@ -98,6 +99,7 @@ step.
 | `make ci` | the test command: lock, design, bench, coverage and mutants, the unit benches and the loop latency check, the flow through global placement, equivalence of the placed netlist, the early sign-off run, and the floorplan check with its bad input |
 | `make place`, `make finish`, `make gds` | the flow to placement, to the final database, and to the GDS with seal ring and fill, in `build/holmium_rdc/` |
 | `make signoff` | the whole sign-off run on the final layout, then every own check and its bad-input twin |
+| `make check-start-states` | the long read on the RTL from 200 random start states, four at a time, with one line for each start |
 | `make check-netlist` | scan shift, reset and memory BIST simulations on the final netlist |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
