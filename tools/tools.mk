@@ -44,3 +44,10 @@ SIM_ZERO_START = --x-initial 0
 # hand-off views leave the stamp out, so that they change with the design alone.
 PNR_UNSTAMP = sed -e 's/^\*VERSION "generated-by: [^"]*"/*VERSION ""/' -e 's/^\*PROGRAM "$(PNR)"/*PROGRAM ""/' \
 	-e '/generated-by: $(PNR) /d'
+
+# Runs from a random start state
+# Every register and memory word of the design starts from a value drawn from the seed, so only the reset
+# clears it. The runner puts the start's number in place of {seed}. Arguments: the design's top, then the
+# bench's tops.
+SIM_START_STATE = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	--two-state=random:{seed} --two-state-module $(1) $(foreach top,$(2),--top $(top))
