@@ -33,16 +33,24 @@ set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
 
 # Size the die from the core, or from the longest pad side if that is larger
+source flow/pad_order.tcl
 set io_offset [expr {$bondpad_size + $sealring_offset}]
 set ring_depth [expr {$io_offset + $pad_depth}]
-set pads_per_side 20
+set pad_side_length 0.0
+foreach side {north east south west} {
+    set length [expr {[llength $pad_sides($side)] * $pad_width}]
+    foreach gap [pad_gaps $pad_sides($side)] { set length [expr {$length + $gap}] }
+    set pad_side_length [expr {max($pad_side_length, $length)}]
+}
 set die_from_core [expr {max($core_width, $core_height) + 2 * ($core_to_pads + $ring_depth)}]
-set die_from_pads [expr {$pads_per_side * ($pad_width + 2.0) + 2 * ($pad_depth + $io_offset)}]
+set die_from_pads [expr {$pad_side_length + 2 * $ring_depth}]
 set die_side [expr {ceil(max($die_from_core, $die_from_pads))}]
 set core_x0 [expr {round(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y0 [expr {round(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um" \
     $cell_area $macro_area $core_width $core_height $die_side]
+puts [format "floorplan: die %.1f um from the core, %.1f um from the longest pad side of %.0f um" \
+    $die_from_core $die_from_pads $pad_side_length]
 
 initialize_floorplan -site $core_site \
     -die_area [list 0 0 $die_side $die_side] \
@@ -80,5 +88,7 @@ puts $handle "macro_area_um2 [format %.1f $macro_area]"
 puts $handle "core_width_um [format %.2f $core_width]"
 puts $handle "core_height_um [format %.2f $core_height]"
 puts $handle "die_side_um [format %.0f $die_side]"
+puts $handle "die_area_um2 [format %.0f [expr {$die_side * $die_side}]]"
+puts $handle "pad_side_um [format %.0f $pad_side_length]"
 puts $handle "utilization [format %.4f $utilization]"
 close $handle

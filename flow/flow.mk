@@ -27,7 +27,7 @@ $(BUILD)/synth/$(TOP).v: $(FLOW_RTL) $(FLOW_SDC) tools/synth.tcl
 	@SYNTH_OUT=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
 
-$(BUILD)/floorplan/$(TOP).def: $(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl \
+$(BUILD)/floorplan/$(TOP).def: $(BUILD)/synth/$(TOP).v $(FLOW_COMMON) flow/floorplan.tcl flow/pad_order.tcl flow/pads.tcl \
 		flow/macros.tcl flow/pdn.tcl flow/scan.tcl
 	@mkdir -p $(@D)
 	@echo "flow: floorplan"

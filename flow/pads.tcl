@@ -6,28 +6,6 @@ add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
-# Pad order on each side
-# North and south run from west to east, east and west from south to north. The clk pad sits over
-# the gap between the delay memories and S0, and the SPI pads under the gap between the presets and S3.
-set pad_sides(north) {
-    vdd_n0 vss_n0 iovdd_n0 iovss_n0 rst_n read_gate clk vdd_n1 vss_n1
-    vga_gain[0] vga_gain[1] vga_gain[2] vga_gain[3] vga_gain[4] vga_gain[5] vga_gain[6] vga_gain[7]
-}
-set pad_sides(west) {
-    vdd_w0 adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]
-    adc_clk adc_data[8] adc_data[9] adc_data[10] adc_data[11] adc_data[12] adc_data[13] adc_data[14]
-    adc_data[15] vss_w0
-}
-set pad_sides(east) {
-    vdd_e0 vss_e0 iovdd_e0 iovss_e0 dec_clk dec_data[0] dec_data[1] dec_data[2] dec_data[3] dec_data[4]
-    dec_data[5] dec_data[6] dec_data[7] dec_valid iovdd_e1 iovss_e1 scan_out[0] scan_out[1] scan_out[2]
-    scan_out[3]
-}
-set pad_sides(south) {
-    vdd_s0 iovdd_s0 iovss_s0 test_mode spi_sclk spi_cs_n spi_mosi spi_miso status scan_en
-    scan_in[0] scan_in[1] scan_in[2] scan_in[3] vss_s0
-}
-
 # Find a pad by its port, or a supply pad by its instance name
 proc find_pad {name} {
     set block [ord::get_db_block]
@@ -48,11 +26,31 @@ proc find_pad {name} {
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
     -corner_site sg13g2_ioSite -offset $io_offset
 
-# Place the pads evenly along each side
+# Place the pads along each side
+# Every gap takes an equal share of the spare row length in whole microns, on top of the filler it needs.
+set io_rows {}
+foreach io_row [[ord::get_db_block] getRows] { dict set io_rows [$io_row getName] [$io_row getBBox] }
 foreach {side row} {north IO_NORTH east IO_EAST south IO_SOUTH west IO_WEST} {
     set names [lmap name $pad_sides($side) { find_pad $name }]
-    puts "pads: [llength $names] on the $side side"
-    place_pads -row $row $names
+    set gaps [pad_gaps $pad_sides($side)]
+    set box [dict get $io_rows $row]
+    if {$side in {east west}} {
+        set start [expr {[$box yMin] / double($dbu)}]
+        set length [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    } else {
+        set start [expr {[$box xMin] / double($dbu)}]
+        set length [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    }
+    set spare [expr {$length - [llength $names] * $pad_width - [tcl::mathop::+ {*}$gaps]}]
+    if {$spare < 0} { error "pads: the $side side is [format %.1f [expr {-$spare}]] um short" }
+    set share [expr {floor($spare / [llength $gaps])}]
+    set position [expr {$start + floor(($spare - $share * [llength $gaps]) / 2)}]
+    foreach name $names gap [lrange $gaps 0 end-1] {
+        set position [expr {$position + $gap + $share}]
+        place_pad -row $row -location $position $name
+        set position [expr {$position + $pad_width}]
+    }
+    puts [format "pads: %d on the %s side, %.0f um spare, %.0f um added to each gap" [llength $names] $side $spare $share]
 }
 
 # Fill the corners and gaps

@@ -14,13 +14,16 @@ set route_options [expr {[info exists ::env(FLOW_ROUTE_OPTIONS)] ? $::env(FLOW_R
 # Floorplan
 set core_utilization 0.52
 set core_site CoreSite
-# Gap from the core edge to the inner edge of the pads, for the core ring and the pad wires
-set core_to_pads 60.0
+# Least gap from the core edge to the inner edge of the pads, for the core ring and its spacing to the pads
+set core_to_pads 34.0
 # Bond pad and seal ring outside the pad cells
+# The offset runs from the die edge to the bond pad, and keeps its passivation opening 25 um from the seal ring.
 set bondpad_size 70.0
-set sealring_offset 70.0
+set sealring_offset 59.5
 set pad_depth 180.0
 set pad_width 80.0
+# One I/O filler, the smallest, beside each supply pad and at each corner
+set pad_gap 1.0
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
