@@ -45,7 +45,8 @@ detailed_placement
 # Padding keeps only the cell's own row free, and pins in the rows above and below left the trunk no room
 # for its wide wires, so the router wrote them at default width. The blockages frame each cell and stay in
 # the database for every later legalization, and the cells are fixed, because a frame that a legalizer has
-# moved its cell out of keeps nothing free.
+# moved its cell out of keeps nothing free. Frames are cut around the other trunk cells, because a fixed
+# cell under a blockage fails the placement check.
 set core [$block getCoreArea]
 set first_row [lindex [$block getRows] 0]
 set margin_x [expr {$trunk_padding * [[$first_row getSite] getWidth]}]
@@ -56,22 +57,48 @@ foreach net $trunk_nets {
         set inst [$pin getInst]
         if {[[$inst getMaster] isPad] || $inst in $trunk_cells} continue
         lappend trunk_cells $inst
-        set box [$inst getBBox]
-        set left [expr {max([$box xMin] - $margin_x, [$core xMin])}]
-        set right [expr {min([$box xMax] + $margin_x, [$core xMax])}]
-        set bottom [expr {max([$box yMin] - $margin_y, [$core yMin])}]
-        set top [expr {min([$box yMax] + $margin_y, [$core yMax])}]
-        set frame [list \
-            $left $bottom $right [$box yMin] \
-            $left [$box yMax] $right $top \
-            $left [$box yMin] [$box xMin] [$box yMax] \
-            [$box xMax] [$box yMin] $right [$box yMax]]
-        foreach {x0 y0 x1 y1} $frame {
-            if {$x1 <= $x0 || $y1 <= $y0} continue
-            create_blockage -region [lmap value [list $x0 $y0 $x1 $y1] { expr {$value / double($dbu)} }]
-        }
-        $inst setPlacementStatus FIRM
     }
+}
+
+# Cut a rectangle around a box
+proc cut_around {rect box} {
+    lassign $rect x0 y0 x1 y1
+    lassign $box bx0 by0 bx1 by1
+    if {$bx1 <= $x0 || $x1 <= $bx0 || $by1 <= $y0 || $y1 <= $by0} { return [list $rect] }
+    set pieces {}
+    if {$x0 < $bx0} { lappend pieces [list $x0 $y0 $bx0 $y1] }
+    if {$bx1 < $x1} { lappend pieces [list $bx1 $y0 $x1 $y1] }
+    set left [expr {max($x0, $bx0)}]
+    set right [expr {min($x1, $bx1)}]
+    if {$y0 < $by0} { lappend pieces [list $left $y0 $right $by0] }
+    if {$by1 < $y1} { lappend pieces [list $left $by1 $right $y1] }
+    return $pieces
+}
+
+set trunk_boxes [lmap inst $trunk_cells {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+foreach inst $trunk_cells {
+    set box [$inst getBBox]
+    set left [expr {max([$box xMin] - $margin_x, [$core xMin])}]
+    set right [expr {min([$box xMax] + $margin_x, [$core xMax])}]
+    set bottom [expr {max([$box yMin] - $margin_y, [$core yMin])}]
+    set top [expr {min([$box yMax] + $margin_y, [$core yMax])}]
+    set frame [list \
+        [list $left $bottom $right [$box yMin]] \
+        [list $left [$box yMax] $right $top] \
+        [list $left [$box yMin] [$box xMin] [$box yMax]] \
+        [list [$box xMax] [$box yMin] $right [$box yMax]]]
+    foreach other $trunk_boxes {
+        set frame [concat {*}[lmap rect $frame { cut_around $rect $other }]]
+    }
+    foreach rect $frame {
+        lassign $rect x0 y0 x1 y1
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        create_blockage -region [lmap value $rect { expr {$value / double($dbu)} }]
+    }
+    $inst setPlacementStatus FIRM
 }
 puts "cts: [llength $trunk_cells] trunk cells fixed in cleared rows"
 
