@@ -107,7 +107,9 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Engineering change
-set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+# Setup is repaired up to 1 ns of slack, because the slew and capacitance repair before it can put
+# chains of small buffers on a memory's read data and take a quarter of a nanosecond from the worst path.
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 1.0}]
 # Sign-off extracts a little more load than the router's own extraction
 set eco_cap_margin 10
 set eco_slew_margin 10
