@@ -60,6 +60,9 @@ check-floorplan-fails:
 	else \
 		echo "flow: the floorplan check failed as expected"; \
 	fi
+	@echo "flow: the floorplan check must reject the seal ring offset of tests/cases/settings_bad.tcl"
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings tests/cases/settings_bad.tcl \
+		| grep "MISS  seal ring offset" || { echo "flow: the floorplan check passed a seal ring offset of 40 um"; exit 1; }
 
 # Build the clock trees and repair timing behind them
 $(BUILD)/cts/$(TOP).def: $(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl

@@ -2,6 +2,7 @@
 # Floorplan and scan check
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -20,6 +21,11 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_BELOW = 0.02
 UTILIZATION_ABOVE = 0.10
 ROW_HEIGHT = 3.78
+# Seal ring and bond pad figures of the kit
+SEAL_RING_INNER = 36.4
+PAD_OPENING_INSET = 2.135
+PAD_TO_SEAL = 25.0
+SUPPLY_PAD = re.compile(r"u_pad_(?:io)?v(?:dd|ss)_[nswe]\d+$")
 
 
 def read_settings(path):
@@ -214,6 +220,69 @@ def main():
             wrong.append(f"{inst} on the {side_of(inst)}")
     check.expect(len(pad_of) == 53 and not wrong, f"{len(pad_of)} signal pads on their planned sides",
                  f"pads off their planned sides or missing ({len(pad_of)} of 53): {', '.join(wrong[:8])}")
+
+    # Outline: bond pads clear of the seal ring, supply pads clear of their neighbours, core clear of the pads
+    bondpad_size = float(settings.get("bondpad_size", "0"))
+    sealring_offset = float(settings.get("sealring_offset", "0"))
+    pad_depth = float(settings.get("pad_depth", "0"))
+    pad_width = float(settings.get("pad_width", "0"))
+    pad_gap = float(settings.get("pad_gap", "0"))
+    core_to_pads = float(settings.get("core_to_pads", "0"))
+    least_offset = SEAL_RING_INNER + PAD_TO_SEAL - PAD_OPENING_INSET
+    check.expect(sealring_offset >= least_offset - 1e-6,
+                 f"seal ring offset {sealring_offset:g} um keeps the pad openings {PAD_TO_SEAL:g} um from the seal ring",
+                 f"seal ring offset {sealring_offset:g} um is below the {least_offset:.3f} um that the pad openings need")
+
+    def box_of(item):
+        width, height = footprint(item, sizes)
+        return (item["x"] / units, item["y"] / units, item["x"] / units + width, item["y"] / units + height)
+
+    def edge_distance(box):
+        return min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3])
+
+    bond_pads = [item for item in components.values() if item["master"].startswith("bondpad_")]
+    sizes.setdefault("bondpad_70x70", (bondpad_size, bondpad_size))
+    if bond_pads:
+        nearest = min(edge_distance(box_of(item)) for item in bond_pads)
+        check.expect(nearest >= sealring_offset - 1e-6, f"{len(bond_pads)} bond pads at least {nearest:.3f} um from the die edge",
+                     f"a bond pad lies {nearest:.3f} um from the die edge, inside the {sealring_offset:g} um seal ring offset")
+    else:
+        check.expect(False, "", "the DEF has no bond pads")
+
+    pads = {name: item for name, item in components.items() if item["master"].startswith("sg13g2_IOPad") and item["placed"]}
+    pad_boxes = {name: box_of(item) for name, item in pads.items()}
+    abutting = []
+    for name, box in pad_boxes.items():
+        if not SUPPLY_PAD.match(name):
+            continue
+        for other, other_box in pad_boxes.items():
+            touch_x = (box[2] == other_box[0] or box[0] == other_box[2]) and box[1] < other_box[3] and other_box[1] < box[3]
+            touch_y = (box[3] == other_box[1] or box[1] == other_box[3]) and box[0] < other_box[2] and other_box[0] < box[2]
+            if other != name and (touch_x or touch_y):
+                abutting.append(f"{name} and {other}")
+    check.expect(pads and not abutting, f"no supply pad abuts another pad ({len(pads)} pads)",
+                 f"supply pads abut other pads or no pads are placed: {', '.join(sorted(abutting)[:6])}")
+
+    if pad_boxes:
+        gap = min(max(box[0] - core[2], core[0] - box[2], box[1] - core[3], core[1] - box[3]) for box in pad_boxes.values())
+        check.expect(gap >= core_to_pads - 1e-6, f"core {gap:.1f} um from the nearest pad, at least {core_to_pads:g} um",
+                     f"core {gap:.1f} um from the nearest pad, under the {core_to_pads:g} um for the core ring")
+
+    # Outline: the die is no larger than its longest pad side needs
+    sides = defaultdict(list)
+    for name, box in pad_boxes.items():
+        gaps = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+        side = min(gaps, key=gaps.get)
+        sides[side].append((box[1] if side in ("east", "west") else box[0], name))
+    longest = 0.0
+    for side, entries in sides.items():
+        supply = [bool(SUPPLY_PAD.match(name)) for _, name in sorted(entries)]
+        gaps = 2 + sum(1 for before, after in zip(supply, supply[1:]) if before or after)
+        longest = max(longest, len(supply) * pad_width + gaps * pad_gap)
+    least_die = math.ceil(longest + 2 * (pad_depth + bondpad_size + sealring_offset) - 1e-6)
+    side = die[2] - die[0]
+    check.expect(pad_boxes and side <= least_die, f"die {side:g} um, the least for its longest pad side of {longest:g} um",
+                 f"die {side:g} um, larger than the {least_die} um that its longest pad side of {longest:g} um needs")
 
     # Scan chains, followed through any buffers and inverter pairs that repair put on them
     chain_count = int(settings.get("scan_chain_count", "4"))
