@@ -132,6 +132,29 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py flow/metal_fill
 	@rm -f $(@D)/$(TOP)_sealed.gds $(@D)/$(TOP)_filled.gds
 	@ls -l $@
 
+# Abut the kit's pads in pairs, then with a filler, and run the kit's DRC on them
+# The deck exits 1 on the abutted pairs that break its rules, so its log, not its exit, tells that it ran.
+PAD_PAIRS := $(BUILD)/pad_pairs
+.PHONY: pad-pairs
+pad-pairs: scripts/pad_pairs.py scripts/pad_pair_faults.py
+	@rm -rf $(PAD_PAIRS) && mkdir -p $(PAD_PAIRS)
+	@echo "flow: pad pairs"
+	@$(KLAYOUT) -zz -r scripts/pad_pairs.py -rd out=$(PAD_PAIRS)/pad_pairs.gds > $(PAD_PAIRS)/pairs.log 2>&1 \
+		|| { tail -20 $(PAD_PAIRS)/pairs.log; exit 1; }
+	@echo "flow: kit DRC on the pad pairs"
+	@$(PYTHON) $(KIT)/libs.tech/klayout/tech/drc/run_drc.py --path=$(PAD_PAIRS)/pad_pairs.gds --topcell=pad_pairs \
+		--run_dir=$(PAD_PAIRS)/drc --mp=3 --no_density --disable_extra_rules --no_recommended --no_offgrid \
+		> $(PAD_PAIRS)/drc.log 2>&1; grep -q "Total DRC Run time" $(PAD_PAIRS)/drc.log || { tail -20 $(PAD_PAIRS)/drc.log; exit 1; }
+	@$(PYTHON) scripts/pad_pair_faults.py --pairs $(PAD_PAIRS)/pairs.log --reports $(PAD_PAIRS)/drc
+
+# The pair check must reject the abutted pairs
+.PHONY: pad-pairs-fails
+pad-pairs-fails: pad-pairs
+	@echo "flow: the pad pair check must fail on the abutted pairs"
+	@if $(PYTHON) scripts/pad_pair_faults.py --pairs $(PAD_PAIRS)/pairs.log --reports $(PAD_PAIRS)/drc --gap 0; then \
+		echo "flow: the pad pair check passed the abutted pairs"; exit 1; \
+	else echo "flow: the pad pair check failed as expected"; fi
+
 # Picture of the layout without fill
 $(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).gds scripts/layout_image.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r scripts/layout_image.py -rd gds=$(@D)/$(TOP)_merged.gds -rd png=$@ \
