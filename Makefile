@@ -12,7 +12,8 @@ include tests/power.mk
 include tests/unit.mk
 include tools/equivalence.mk
 
-.PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails clean
+.PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails \
+	check-seal-clearance check-seal-clearance-fails clean
 
 all: place
 
@@ -56,11 +57,24 @@ check-signal-layers-fails:
 		echo "flow: the signal layer check passed a net on TopMetal1"; exit 1; \
 	else echo "flow: the signal layer check failed as expected"; fi
 
+# Hold the bond pad openings and the pad ring's active area clear of the seal ring
+check-seal-clearance: $(BUILD)/final/$(TOP).gds
+	$(PYTHON) scripts/check_seal_clearance.py --gds $<
+
+check-seal-clearance-fails:
+	@echo "flow: the seal ring clearance check must fail on the layout of tests/cases/seal_clearance_bad.py"
+	@mkdir -p $(BUILD)/cases
+	@$(PYTHON) tests/cases/seal_clearance_bad.py $(BUILD)/cases/seal_clearance_bad.gds
+	@if $(PYTHON) scripts/check_seal_clearance.py --gds $(BUILD)/cases/seal_clearance_bad.gds; then \
+		echo "flow: the seal ring clearance check passed a pad 10 um from the seal ring"; exit 1; \
+	else echo "flow: the seal ring clearance check failed as expected"; fi
+
 # Sign off the final layout, then run the project's own checks on it
 OWN_CHECKS := check-clock-insertion check-trunk-width check-em check-ir check-power check-netlist \
-	check-loop-latency check-floorplan check-signal-layers
+	check-loop-latency check-floorplan check-signal-layers check-seal-clearance
 OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-fails check-ir-fails \
-	check-power-fails check-netlist-fails check-loop-latency-fails check-floorplan-fails check-signal-layers-fails
+	check-power-fails check-netlist-fails check-loop-latency-fails check-floorplan-fails check-signal-layers-fails \
+	check-seal-clearance-fails
 
 signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds
 	@signoff run $(SIGNOFF); status=$$?; \

@@ -46,6 +46,9 @@ step floorplan make check-floorplan
 # See the floorplan check fail on a bad input
 step floorplan-bad make check-floorplan-fails
 
+# See the seal ring clearance check fail on a bad layout
+step seal-clearance-bad make check-seal-clearance-fails
+
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
