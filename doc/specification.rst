@@ -681,23 +681,11 @@ Floorplan
      - 2.267 mm2, 1,506 um square
 
 The cell estimate takes the scan flops at 69 um2 (``sg13g2_sdfrbp_1``) and the
-rest at about 10 um2. The die is set by the pad ring. The east side carries 20
-pads of 80 um between two 180 um corners, 1,960 um, and the pads are 180 um
-deep, so the ring leaves a 1,600 um square inside. The core needs 1,506 um, and
-the remaining 47 um per side holds the core ring (two 10 um rings, 5 um apart,
-5 um from the core) and the gap to the pads. The kit's seal ring takes 36.4 um
-from the die edge to its inner edge, and 4.9 um more of spacing to any active
-structure, so 45 um is kept per side. The die is 1,960 + 2 x 45 = 2,050 um
-square. The other sides have spare ring length (80 um west, 240 um north,
-400 um south) for pad fillers. The outline is recomputed from the first
-synthesis, and the core and die grow if the cell area does.
-
-As built, the 70 um bond pads sit outside the pad cells, with a 70 um margin
-for the seal ring beyond them, so the die is 2,280 um square (5.198 mm2). The
-first synthesis at ``TAPS`` = 5 gave 0.455 mm2 of standard cells, which with
-the memories sizes the core at 52% to 1,424 by 1,425 um (run r02). Placement,
-scan, the clock tree and repair bring the final utilization to 57.6% (run
-r11).
+rest at about 10 um2. The first synthesis at ``TAPS`` = 5 gave 0.455 mm2 of
+standard cells, which with the memories sizes the core at 52% to 1,424.16 by
+1,425.06 um (run r02). Placement, scan, the clock tree and repair bring the
+final utilization to about 58% (runs r11 and r14). The core is recomputed from
+the synthesized area, and the core and die grow if the cell area does.
 
 The SRAMs keep their kit orientation or its mirror, so their Metal4 supply pins
 run upright and Metal5 straps cross them. Every memory has its pins on one long
@@ -720,6 +708,90 @@ edge, and that edge faces the logic that uses it. Each macro has a 10 um halo
   and the clk pad and its trunk sit in that gap. The host sits in the south gap
   between the preset pair and S3, at the SPI pads.
 - Each forwarded-clock port register sits beside its pad.
+
+Die outline
+-----------
+
+The die is set by the pad ring, not by the core. The figures of the ring come
+from the SG13G2 Layout Rules (Rev. 0.4), from the kit's seal ring generator
+(the ``sealring`` cell of the kit's device library) and from the kit's pad and
+bond pad cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - Figure
+     - Value
+     - Source
+   * - Pad cell, every ``sg13g2_IOPad*``
+     - 80 x 180 um
+     - I/O cell library
+   * - Corner cell
+     - 180 x 180 um
+     - I/O cell library
+   * - Bond pad, outside the pad cell
+     - 70 x 70 um, with its passivation opening 2.135 um inside the TopMetal2
+     - ``bondpad_70x70``
+   * - Die edge to the inner edge of the seal ring
+     - 36.4 um (25 um edge box, 4.2 um passivation ring, 3 um space, 4.2 um
+       metal ring)
+     - seal ring generator, and Seal.a (3.5 um), Seal.e (4.2 um) and Seal.f in
+       Layout Rules 6.10 Sealring
+   * - Pad opening to the seal ring
+     - 25 um
+     - Pad.dR in Layout Rules 6.9 Pad Dimensions (Pad.d gives 7.5 um)
+   * - Die edge to the bond pad (seal ring offset)
+     - 36.4 + 25 - 2.135 = 59.265 um, taken as 59.5 um
+     - the three rows above
+   * - Depth of the pad ring
+     - 59.5 + 70 + 180 = 309.5 um
+     -
+   * - Pad pitch
+     - 80 um, with a 1 um I/O filler beside every supply pad and at every
+       corner
+     - Cnt.b and TV2.b in Layout Rules 5.14 and 5.24, see below
+   * - Space between bond pads at 80 um
+     - 10 um of TopMetal2, 14.3 um between openings
+     - TM2.bR (5 um) in Layout Rules 5.25, Pad.bR (8.4 um) in 6.9
+   * - Core ring
+     - 29 um (4 um offset, two 10 um rings 5 um apart)
+     - power grid settings
+   * - Least gap from the core to the pads
+     - 29 + 5 = 34 um
+     - TM2.bR between the ring's TopMetal2 and any other wide TopMetal2
+
+The seal ring offset runs from the die edge to the outer edge of the bond pads.
+The pads are wire-bonded, so the openings keep the 25 um that the rules
+recommend for wedge bonding (Pad.dR) rather than the 7.5 um minimum (Pad.d).
+Pad.d alone would allow an offset of 41.8 um and a die 35 um smaller, for an
+assembly that accepts it. Note that the kit's DRC deck checks neither rule, so
+``make check-floorplan`` holds the offset in the DEF and ``make
+check-seal-clearance`` measures the openings in the final GDS, 25.235 um from
+the seal ring (run r14). Seal.b asks 4.9 um from the seal ring to any active
+area, and the nearest active area, in the pad cells, lies 99.1 um from it.
+
+Pads are placed at their own width and abut where both are signal pads. Some
+supply pads break the kit's rules where they abut. A DRC run on abutted pad
+pairs found contact and TopVia2 spacing faults (Cnt.b, TV2.b) where IOVdd abuts
+IOVss and where Vdd abuts Vdd, and none with a 1 um filler
+(``sg13g2_Filler200``) between them or where signal pads abut (``make
+pad-pairs``, run r14). The sign-off's DRC does not count markers inside the
+kit's cells, so it can't see such a fault in the ring. Every supply pad
+therefore keeps a 1 um filler to each neighbour. Every side keeps 1 um to its
+corners as well, because only one edge of the corner cell was tried. The east
+side carries 20 pads with nine such gaps, 1,609 um, and it is the longest side,
+so the die is::
+
+    1,609 + 2 x 309.5 = 2,228 um square, 4.964 mm2
+
+against the goal of at most 5.198 mm2. From the core alone the die would be
+1,425.06 + 2 x (34 + 309.5) = 2,112 um, so the core sits centered in the ring,
+91 um from the nearest pad (run r14). The other sides have spare ring length
+(240 um north, 403 um south, 85 um west), which is shared evenly among their
+gaps. Every side keeps its pads in the order of the pin table, and the east
+side can't lose a pad without moving a pin to another side, so the east side
+sets the die while the pin table stands.
 
 Power grid
 ==========
