@@ -9,10 +9,17 @@ set block [ord::get_db_block]
 set reports $results/eco/reports
 file mkdir $reports
 
-# Time the routed design on extracted wires
+# Time the routed design on extracted wires, in func and in scan shift at the fast corner
+# The chains are stitched by placement, and no earlier stage times their hops for hold.
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $results/eco/${design}_before.spef
 read_spef $results/eco/${design}_before.spef
@@ -45,6 +52,10 @@ global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+set_mode shift
+repair_timing -hold -hold_margin $hold_margin
+puts "eco: shift hold after repair [format %.3f [worst_slack -min]]"
+set_mode func
 
 # Legalize new and resized cells around the others, which are locked meanwhile
 set locked {}
