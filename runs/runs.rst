@@ -143,3 +143,14 @@ built; the clk column excludes them.
      - 0
      - 36,584 components
      - 57.6%
+   * - :doc:`r14_die_outline`
+     - dccdb08
+     - filled GDS, sign-off DRC and slack
+     - +0.939
+     - +0.939
+     - 0.0
+     - +0.142
+     - 4 markers
+     - 0, density met
+     - 36,839 components
+     - 57.8%
