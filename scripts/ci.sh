@@ -50,6 +50,8 @@ step floorplan-bad make check-floorplan-fails
 step docs make doc-check
 step docs-bad make doc-check-fails
 step doc-figures-bad make doc-figures-fails
+# See the seal ring clearance check fail on a bad layout
+step seal-clearance-bad make check-seal-clearance-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
