@@ -68,7 +68,7 @@ check-seal-clearance-fails:
 	@mkdir -p $(BUILD)/cases
 	@$(PYTHON) tests/cases/seal_clearance_bad.py $(BUILD)/cases/seal_clearance_bad.gds
 	@if $(PYTHON) scripts/check_seal_clearance.py --gds $(BUILD)/cases/seal_clearance_bad.gds; then \
-		echo "flow: the seal ring clearance check passed a pad 10 um from the seal ring"; exit 1; \
+		echo "flow: the seal ring clearance check passed a pad 5 um from the seal ring"; exit 1; \
 	else echo "flow: the seal ring clearance check failed as expected"; fi
 
 # Sign off the final layout, then run the project's own checks on it

@@ -13,8 +13,8 @@ Supplies and pads
 =================
 
 The core runs at 1.2 V (1.08 V to 1.32 V across the corners) and the I/O ring
-at 3.3 V (3.0 V to 3.6 V). The ring has 71 pads on a die of 2,228 um square
-(run r14), with 70 um bond pads.
+at 3.3 V (3.0 V to 3.6 V). The ring has 71 pads on a die of 2,193 um square
+(run r15), with 70 um bond pads.
 
 .. list-table::
    :header-rows: 1

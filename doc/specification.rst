@@ -739,13 +739,14 @@ bond pad cells.
      - seal ring generator, and Seal.a (3.5 um), Seal.e (4.2 um) and Seal.f in
        Layout Rules 6.10 Sealring
    * - Pad opening to the seal ring
-     - 25 um
-     - Pad.dR in Layout Rules 6.9 Pad Dimensions (Pad.d gives 7.5 um)
+     - 7.5 um
+     - Pad.d in Layout Rules 6.9 Pad Dimensions (Pad.dR recommends 25 um for
+       wedge bonding)
    * - Die edge to the bond pad (seal ring offset)
-     - 36.4 + 25 - 2.135 = 59.265 um, taken as 59.5 um
+     - 36.4 + 7.5 - 2.135 = 41.765 um, taken as 42 um
      - the three rows above
    * - Depth of the pad ring
-     - 59.5 + 70 + 180 = 309.5 um
+     - 42 + 70 + 180 = 292 um
      -
    * - Pad pitch
      - 80 um, with a 1 um I/O filler beside every supply pad and at every
@@ -762,14 +763,16 @@ bond pad cells.
      - TM2.bR between the ring's TopMetal2 and any other wide TopMetal2
 
 The seal ring offset runs from the die edge to the outer edge of the bond pads.
-The pads are wire-bonded, so the openings keep the 25 um that the rules
-recommend for wedge bonding (Pad.dR) rather than the 7.5 um minimum (Pad.d).
-Pad.d alone would allow an offset of 41.8 um and a die 35 um smaller, for an
-assembly that accepts it. Note that the kit's DRC deck checks neither rule, so
+The openings keep the 7.5 um minimum of Pad.d, which is the smallest legal
+figure and suits ball bonding. If your assembly uses wedge bonding, the rules
+recommend 25 um (Pad.dR). That needs a seal ring offset of 59.5 um
+(``sealring_offset`` in the flow settings) and gives a die of 2,228 um. Note
+that the kit's DRC deck checks neither rule, so
 ``make check-floorplan`` holds the offset in the DEF and ``make
-check-seal-clearance`` measures the openings in the final GDS, 25.235 um from
-the seal ring (run r14). Seal.b asks 4.9 um from the seal ring to any active
-area, and the nearest active area, in the pad cells, lies 99.1 um from it.
+check-seal-clearance`` measures the openings in the final GDS, 7.735 um from
+the seal ring (run r15). Seal.b asks 4.9 um from the seal ring to any active
+area, and the nearest active area, in the pad cells, lies 81.6 um from it
+(run r15).
 
 Pads are placed at their own width and abut where both are signal pads. Some
 supply pads break the kit's rules where they abut. A DRC run on abutted pad
@@ -783,10 +786,10 @@ corners as well, because only one edge of the corner cell was tried. The east
 side carries 20 pads with nine such gaps, 1,609 um, and it is the longest side,
 so the die is::
 
-    1,609 + 2 x 309.5 = 2,228 um square, 4.964 mm2
+    1,609 + 2 x 292 = 2,193 um square, 4.809 mm2
 
 against the goal of at most 5.198 mm2. From the core alone the die would be
-1,425.06 + 2 x (34 + 309.5) = 2,112 um, so the core sits centered in the ring,
+1,425.06 + 2 x (34 + 292) = 2,077 um, so the core sits centered in the ring,
 91 um from the nearest pad (run r14). The other sides have spare ring length
 (240 um north, 403 um south, 85 um west), which is shared evenly among their
 gaps. Every side keeps its pads in the order of the pin table, and the east

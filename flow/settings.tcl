@@ -17,9 +17,9 @@ set core_site CoreSite
 # Least gap from the core edge to the inner edge of the pads, for the core ring and its spacing to the pads
 set core_to_pads 34.0
 # Bond pad and seal ring outside the pad cells
-# The offset runs from the die edge to the bond pad, and keeps its passivation opening 25 um from the seal ring.
+# The offset runs from the die edge to the bond pad, and keeps its passivation opening 7.5 um from the seal ring.
 set bondpad_size 70.0
-set sealring_offset 59.5
+set sealring_offset 42.0
 set pad_depth 180.0
 set pad_width 80.0
 # One I/O filler, the smallest, beside each supply pad and at each corner

@@ -24,7 +24,7 @@ ROW_HEIGHT = 3.78
 # Seal ring and bond pad figures of the kit
 SEAL_RING_INNER = 36.4
 PAD_OPENING_INSET = 2.135
-PAD_TO_SEAL = 25.0
+PAD_TO_SEAL = 7.5
 SUPPLY_PAD = re.compile(r"u_pad_(?:io)?v(?:dd|ss)_[nswe]\d+$")
 
 

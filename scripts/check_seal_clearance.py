@@ -9,7 +9,7 @@ import klayout.db as db
 EDGE_SEAL = (39, 0)
 PASSIV = (9, 0)
 ACTIV = (1, 0)
-PAD_TO_SEAL = 25.0
+PAD_TO_SEAL = 7.5
 ACTIV_TO_SEAL = 4.9
 SEARCH = 200.0
 

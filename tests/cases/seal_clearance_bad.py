@@ -15,8 +15,8 @@ top = layout.create_cell("seal_clearance_bad")
 seal = db.Region(db.Box(32200, 32200, 367800, 367800)) - db.Region(db.Box(36400, 36400, 363600, 363600))
 top.shapes(layout.layer(39, 0)).insert(seal)
 
-# Open a pad 10 um inside the seal ring, and put active area 3 um inside it
-top.shapes(layout.layer(9, 0)).insert(db.Box(46400, 100000, 106400, 160000))
+# Open a pad 5 um inside the seal ring, and put active area 3 um inside it
+top.shapes(layout.layer(9, 0)).insert(db.Box(41400, 100000, 101400, 160000))
 top.shapes(layout.layer(1, 0)).insert(db.Box(39400, 200000, 45000, 210000))
 layout.write(output)
 print(f"seal_clearance_bad: wrote {output}")
