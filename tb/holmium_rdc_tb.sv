@@ -559,6 +559,7 @@ module holmium_rdc_tb;
 
   task automatic test_zone();
     logic [15:0] value;
+    for (int index = 0; index < 3; index++) place_step_record(STEP_ZONES[index], STEP_WORDS[index]);
     write_image();
 
     // Each load changes the next read
@@ -612,6 +613,88 @@ module holmium_rdc_tb;
     read_sector("zone_a", 2.0, 1'b1);
     expect_status(READ_DEFERRED, 1'b1, "read gate rising during a load");
     check_bits(preamble + 64, 0, "zone 4 read after a deferred start");
+    check_step_bits();
+  endtask
+
+  // Steps whose low bits the interpolator sees only through carries
+  // The interpolator takes bits 21:16 of each position n * step. Low bits of
+  // 0x5570 and 0x5590 give the same bits there for the first 373 positions,
+  // while 0x5550 borrows from bit 16 at every third position from the third
+  // on. A read whose samples change within that span must therefore leave the
+  // same frequency word at the first two steps, and some read a different one
+  // at the third. Only the first step has bit 5 set.
+  localparam int STEP_ZONES [0:2] = '{1, 2, 3};
+  localparam logic [23:0] STEP_WORDS [0:2] = '{24'h5F5570, 24'h5F5590, 24'h5F5550};
+  localparam int STEP_LEVELS [0:8] = '{-95, -71, -47, -23, 1, 25, 49, 73, 97};
+  localparam int EDGE_WORDS [0:5] = '{40, 53, 67, 80, 91, 104};
+  localparam int EDGE_LEVELS [0:2] = '{97, -47, 49};
+
+  // Fill a zone of the image with unit taps, odd levels and the given step
+  // The loop shifts are those of the frequency hold check, and the other
+  // loops keep their reset settings.
+  task automatic place_step_record(input int zone, input logic [23:0] step);
+    for (int word = 0; word < 32; word++) image[zone*32+word] = 32'h0;
+    for (int index = 0; index < taps; index++) image[zone*32+index] = index == taps - 3 ? 32'h40 : 32'h0;
+    foreach (STEP_LEVELS[index]) image[zone*32+11+index] = 32'(STEP_LEVELS[index]) & 32'hFF;
+    image[zone*32+20] = {8'h00, step};
+    image[zone*32+21] = 32'h041F;
+    image[zone*32+22] = 32'h0080_0840;
+    image[zone*32+23] = 32'h0000_0008;
+    image[zone*32+24] = 32'h0000_0007;
+  endtask
+
+  // Read a held level of 1, which leaves the frequency word at 0, and step to
+  // another level a number of ADC words after the read gate rises. The errors
+  // of the samples across the edge set the word, which then holds.
+  task automatic step_read(input int edge_words, input int level, output logic [15:0] word);
+    int edges;
+    u_adc.hold(1);
+    u_monitor.clear();
+
+    // Start on the same phase of clk and adc_clk every time
+    do begin
+      @(posedge adc_clk);
+      edges = int'(($realtime - adc_phase) / ADC_PERIOD + 0.5);
+    end while (edges % 3 != 0);
+    #(1.0);
+    read_gate = 1'b1;
+    repeat (edge_words) @(posedge adc_clk);
+    #(1.0);
+    u_adc.hold(level);
+    wait_cycles(300);
+    read_register(FREQUENCY, word);
+    read_gate = 1'b0;
+    wait_idle(100, "step read");
+  endtask
+
+  // Compare the frequency words of the three step zones, loaded from the
+  // preset memories, with the timing loop alone running
+  task automatic check_step_bits();
+    logic [15:0] words [0:2][0:5][0:2];
+    int apart;
+    foreach (STEP_ZONES[choice]) begin
+      load_zone(STEP_ZONES[choice]);
+      write_register(CONTROL, 16'h0020);
+      foreach (EDGE_WORDS[delay])
+        foreach (EDGE_LEVELS[index]) step_read(EDGE_WORDS[delay], EDGE_LEVELS[index], words[choice][delay][index]);
+      write_register(CONTROL, CONTROL_DEFAULT);
+    end
+    apart = 0;
+    foreach (EDGE_WORDS[delay])
+      foreach (EDGE_LEVELS[index]) begin
+        note($sformatf("edge after %0d words to level %0d: frequency words %0d, %0d and %0d", EDGE_WORDS[delay],
+                       EDGE_LEVELS[index], $signed(words[0][delay][index]), $signed(words[1][delay][index]),
+                       $signed(words[2][delay][index])));
+        if (words[0][delay][index] !== words[1][delay][index])
+          fail($sformatf("edge after %0d words to level %0d: step 0x%06x gives frequency word %0d, step 0x%06x %0d",
+                         EDGE_WORDS[delay], EDGE_LEVELS[index], STEP_WORDS[0], $signed(words[0][delay][index]),
+                         STEP_WORDS[1], $signed(words[1][delay][index])));
+        if (words[0][delay][index] !== words[2][delay][index]) apart++;
+      end
+    note($sformatf("steps 0x%06x and 0x%06x give different words in %0d of 18 reads", STEP_WORDS[0],
+                   STEP_WORDS[2], apart));
+    if (apart == 0)
+      fail($sformatf("no read tells step 0x%06x from 0x%06x", STEP_WORDS[0], STEP_WORDS[2]));
   endtask
 
   task automatic test_spi();
