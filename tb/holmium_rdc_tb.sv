@@ -153,6 +153,49 @@ module holmium_rdc_tb;
 
   always @(posedge clk) clk_cycles++;
 
+  // Chip select at the pads
+  // In function mode spi_sclk rises only while spi_cs_n is low and at least
+  // 22 ns after it fell, and spi_cs_n changes only while spi_sclk is low and
+  // at least 20 ns after a rising edge. So no edge reaches the frame logic
+  // while chip select clears it, nor near the release. Test mode is not
+  // judged, because clk then clocks the frame logic.
+  localparam real SELECT_SETUP = 22.0;
+  localparam real SELECT_HOLD = 20.0;
+
+  int select_frames;
+  int select_edges;
+  realtime select_fall_time;
+  realtime sclk_rise_time;
+
+  initial begin
+    select_frames = 0;
+    select_edges = 0;
+    select_fall_time = -1.0e9;
+    sclk_rise_time = -1.0e9;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (test_mode === 1'b0) begin
+      select_edges++;
+      sclk_rise_time = $realtime;
+      if (spi_cs_n !== 1'b0) fail("spi_sclk rises while spi_cs_n is high");
+      else if ($realtime - select_fall_time < SELECT_SETUP)
+        fail($sformatf("spi_sclk rises %0.1f ns after spi_cs_n fell", $realtime - select_fall_time));
+    end
+  end
+
+  always @(spi_cs_n) begin
+    if (test_mode === 1'b0 && $time > 0) begin
+      if (spi_sclk !== 1'b0) fail("spi_cs_n changes while spi_sclk is high");
+      if ($realtime - sclk_rise_time < SELECT_HOLD)
+        fail($sformatf("spi_cs_n changes %0.1f ns after a rising spi_sclk edge", $realtime - sclk_rise_time));
+      if (spi_cs_n === 1'b0) begin
+        select_frames++;
+        select_fall_time = $realtime;
+      end
+    end
+  end
+
   // Reporting
   task automatic fail(input string message);
     failures++;
@@ -161,6 +204,8 @@ module holmium_rdc_tb;
 
   task automatic finish_run();
     failures += u_monitor.errors;
+    note($sformatf("%0d frames and %0d spi_sclk edges checked against chip select", select_frames, select_edges));
+    if (select_edges == 0) fail("no spi_sclk edge was checked against chip select");
     $display("FIGURE cycles %0d", clk_cycles);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", failures, test_name);
@@ -557,6 +602,19 @@ module holmium_rdc_tb;
     write_register(CONTROL, CONTROL_DEFAULT);
   endtask
 
+  // Steps whose low bits the interpolator sees only through carries
+  // The interpolator takes bits 21:16 of each position n * step. Low bits of
+  // 0x5570 and 0x5590 give the same bits there for the first 373 positions,
+  // while 0x5550 borrows from bit 16 at every third position from the third
+  // on. A read whose samples change within that span must therefore leave the
+  // same frequency word at the first two steps, and some read a different one
+  // at the third. Only the first step has bit 5 set.
+  localparam int STEP_ZONES [0:2] = '{1, 2, 3};
+  localparam logic [23:0] STEP_WORDS [0:2] = '{24'h5F5570, 24'h5F5590, 24'h5F5550};
+  localparam int STEP_LEVELS [0:8] = '{-95, -71, -47, -23, 1, 25, 49, 73, 97};
+  localparam int EDGE_WORDS [0:5] = '{40, 53, 67, 80, 91, 104};
+  localparam int EDGE_LEVELS [0:2] = '{97, -47, 49};
+
   task automatic test_zone();
     logic [15:0] value;
     for (int index = 0; index < 3; index++) place_step_record(STEP_ZONES[index], STEP_WORDS[index]);
@@ -593,7 +651,7 @@ module holmium_rdc_tb;
     fork
       begin
         // Drop the read gate 60 ns before the command's last edge
-        #(20.0 + 31.0 * 40.0 - 60.0 + 40.0);
+        #(22.0 + 31.0 * 40.0 - 60.0 + 40.0);
         read_gate = 1'b0;
         fall_bytes = u_monitor.byte_count;
       end
@@ -615,19 +673,6 @@ module holmium_rdc_tb;
     check_bits(preamble + 64, 0, "zone 4 read after a deferred start");
     check_step_bits();
   endtask
-
-  // Steps whose low bits the interpolator sees only through carries
-  // The interpolator takes bits 21:16 of each position n * step. Low bits of
-  // 0x5570 and 0x5590 give the same bits there for the first 373 positions,
-  // while 0x5550 borrows from bit 16 at every third position from the third
-  // on. A read whose samples change within that span must therefore leave the
-  // same frequency word at the first two steps, and some read a different one
-  // at the third. Only the first step has bit 5 set.
-  localparam int STEP_ZONES [0:2] = '{1, 2, 3};
-  localparam logic [23:0] STEP_WORDS [0:2] = '{24'h5F5570, 24'h5F5590, 24'h5F5550};
-  localparam int STEP_LEVELS [0:8] = '{-95, -71, -47, -23, 1, 25, 49, 73, 97};
-  localparam int EDGE_WORDS [0:5] = '{40, 53, 67, 80, 91, 104};
-  localparam int EDGE_LEVELS [0:2] = '{97, -47, 49};
 
   // Fill a zone of the image with unit taps, odd levels and the given step
   // The loop shifts are those of the frequency hold check, and the other
@@ -847,7 +892,7 @@ module holmium_rdc_tb;
     wait (u_adc.done);
     fork
       begin
-        #(20.0 + 31.0 * 40.0 - 60.0 + 40.0);
+        #(22.0 + 31.0 * 40.0 - 60.0 + 40.0);
         read_gate = 1'b0;
         fall_bytes = u_monitor.byte_count;
       end
@@ -965,7 +1010,7 @@ module holmium_rdc_tb;
     fork
       u_spi.frame({16'h0, 8'h00, 1'b1, ZONE, 8'h00, 16'h0005, 8'h00}, 48, unused);
       begin
-        #(20.0 + 3.5 * 40.0);
+        #(22.0 + 3.5 * 40.0);
         pad_reset(RESET_LOW + 50.0);
       end
     join
@@ -1263,6 +1308,21 @@ module holmium_rdc_tb;
   endtask
 
 
+  // Bad SPI inputs that the crossing checks must fail, on request only
+  task automatic test_spi_fault();
+    string fault;
+    logic [15:0] value;
+    if (!$value$plusargs("spi_fault=%s", fault)) return;
+    note({"bad SPI input: ", fault});
+    case (fault)
+      "edge": u_spi.stray_edge();
+      "fast": u_spi.fast_read(ID, value);
+      default: fail({"unknown SPI fault ", fault});
+    endcase
+    expect_register(ID, 16'h4852, 16'hFFFF, "ID after a bad SPI input");
+  endtask
+
+
   // Working taps that pass the interpolated samples through unchanged
   task automatic write_unit_taps();
     write_register(PRESET_DATA_HI, 16'h0000);
@@ -1510,6 +1570,7 @@ module holmium_rdc_tb;
       "spi": begin
         test_spi();
         test_test_mode();
+        test_spi_fault();
       end
       "bist": test_bist();
       "resets": test_resets();
