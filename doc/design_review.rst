@@ -44,7 +44,8 @@ named by their ``+test=`` argument to the top-level testbench.
      - No synchronizer on spi_sclk. The frame logic is cleared while rst_n
        is low or spi_cs_n is high, and a frame open at release is ignored
        until spi_cs_n rises.
-     - +test=spi, +test=resets
+     - +test=spi, +test=resets, the chip-select check at the pads in every
+       bench run, the frame clear check of ``make bench-crossings``
    * - R4
      - spi_cs_n rises 20 ns after the last bit, and its clear wipes the held
        word and request before the clk side has taken them.
@@ -52,7 +53,8 @@ named by their ``+test=`` argument to the top-level testbench.
      - The held word and the toggle are reset only by rst_n. The toggle
        crosses through a two-stage synchronizer, without acknowledge, because
        the next write is at least 1.32 us later.
-     - +test=spi
+     - +test=spi, the held read word check of ``make bench-crossings`` in
+       every read of the twelve bench runs
    * - R5
      - The dec_clk divider sat in the gated, soft-reset detector, so dec_clk
        stopped in idle, status could not show BIST done, and a datapath soft

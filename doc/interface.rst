@@ -181,7 +181,8 @@ Rising edges of ``spi_sclk`` are counted from 0 at the first bit, so edge
      - the command byte is complete, and a read request is taken
    * - 7 to 15
      - the chip samples the addressed register at one clk edge within
-       6 clk cycles after edge 7
+       6 clk cycles after edge 7, or within 8 for PRESET_DATA_LO and
+       PRESET_DATA_HI, which read a preset memory first
    * - 15 + j (j = 0..15)
      - ``spi_miso`` changes to read bit ``15 - j`` and holds it until after
        edge ``16 + j``, where you sample it
@@ -190,6 +191,11 @@ Rising edges of ``spi_sclk`` are counted from 0 at the first bit, so edge
        cycles
    * - after 31
      - ``spi_miso`` returns to 0, and ``spi_cs_n`` may rise at once
+
+Between frames ``spi_sclk`` stays low. It must not rise while ``spi_cs_n`` is
+high, and ``spi_cs_n`` must change no sooner than 20 ns (half the fastest
+period) after a rising edge, so that no edge reaches the frame logic while chip
+select clears it or near its release.
 
 Outside edges 15 to 31, and while ``spi_cs_n`` is high, ``spi_miso`` is 0. A
 frame that ends before edge 31 writes nothing, and bits after the 32nd are

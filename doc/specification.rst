@@ -840,6 +840,11 @@ The project's own scripts check the rest:
        reset
    * - ``make check-bist-netlist``
      - the memory BIST over SPI on the final netlist
+   * - ``make bench-crossings``
+     - the twelve bench runs with two checks bound into the host: the held
+       SPI read word does not change from its write in clk to its load at
+       edge 15, which comes at least 40 ns later, and no spi_sclk edge reaches
+       the frame logic while spi_cs_n is high or near its changes
 
 The testbench's workload run reads at 190 Mb/s, prints ``FIGURE
 bits_per_cycle`` and gives the activity for power. The bench runs and what

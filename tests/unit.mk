@@ -37,3 +37,52 @@ check-loop-latency-fails: $(UNIT_DIR)/timing/bench
 		&& grep -q "timing_tb: PASS" $(UNIT_DIR)/timing/latency_bad.log; then \
 		echo "unit: the latency check passed a 9-cycle limit"; exit 1; \
 	else grep -m1 "loop latency" $(UNIT_DIR)/timing/latency_bad.log; echo "unit: the latency check failed as expected"; fi
+
+# Bench runs with the SPI crossing checks bound into the host
+# The sign-off runs the bench without them, because its bench may not reach
+# inside the design, so these runs repeat its twelve runs with the binds, in
+# the simulator with the kit's cell, pad and memory models.
+CROSSING_DIR ?= build/crossings
+CROSSING_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CROSSING_MODELS = \
+	$(CROSSING_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CROSSING_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CROSSING_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CROSSING_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	tb/rdc_tb_crossings.sv
+CROSSING_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+crossing_run = $(call SIM_NETLIST,holmium_rdc_tb,$(CROSSING_MODELS) $(CROSSING_SOURCES) $(1) +period_ns=7.5) > $(2) 2>&1
+
+.PHONY: bench-crossings bench-crossings-fails
+
+# Every run must pass with both checks, and each check must have judged something
+bench-crossings:
+	@mkdir -p $(CROSSING_DIR)
+	@status=0; for run in $(CROSSING_RUNS); do \
+		log=$(CROSSING_DIR)/run.$$run.log; start=$$(date +%s); \
+		$(call crossing_run,$$(echo +$$run | sed 's/,/ +/g'),$$log); code=$$?; \
+		if [ $$code -eq 0 ] && [ "$$(grep -c '^CROSSING' $$log)" -eq 2 ] && grep -q '^BENCH PASS' $$log \
+			&& ! grep -qE 'BENCH FAIL|check:' $$log; then \
+			echo "crossings: $$run passed in $$(( $$(date +%s) - start )) s"; \
+		else echo "crossings: $$run FAILED (exit $$code), see $$log"; status=1; fi; \
+		grep '^CROSSING' $$log | sed 's/^/    /'; \
+	done; exit $$status
+
+# Bad SPI inputs from the bench: a stray edge with chip select high, and a read
+# whose edge 15 comes too soon after the held word is written
+bench-crossings-fails:
+	@mkdir -p $(CROSSING_DIR)
+	@for fault in edge:'frame check: spi_sclk rises while spi_cs_n is high' \
+		fast:'read word check: held word written only'; do \
+		name=$${fault%%:*}; message=$${fault#*:}; log=$(CROSSING_DIR)/fault.$$name.log; \
+		echo "crossings: +spi_fault=$$name must fail with '$$message'"; \
+		$(call crossing_run,+test=spi +spi_fault=$$name,$$log); code=$$?; \
+		if [ $$code -ne 0 ] && grep -q "$$message" $$log; then grep -m1 "$$message" $$log | sed 's/^/    /'; \
+			echo "crossings: +spi_fault=$$name failed as expected (exit $$code)"; \
+		else echo "crossings: +spi_fault=$$name was not caught (exit $$code), see $$log"; exit 1; fi; \
+	done
