@@ -28,6 +28,10 @@ step function make function
 
 # Run the unit benches and hold the timing loop to its latency limit
 step unit make unit-tests
+# Check the SPI crossings in every bench run, and see them fail on a stray edge and a fast read
+step crossings make bench-crossings
+step crossings-bad make bench-crossings-fails
+
 step loop-latency make check-loop-latency
 step loop-latency-bad make check-loop-latency-fails
 

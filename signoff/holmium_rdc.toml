@@ -159,7 +159,7 @@ reason = "Held SPI words, taken in clk only after their synchronized toggle chan
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_host.u_registers.read_word"]
-reason = "The held read word is written in clk within six clk cycles after command edge 7 and loaded into the SPI shift register at edge 15, 320 ns later, so it is stable when spi_sclk takes it."
+reason = "The held read word is written in clk within eight clk cycles (60 ns) after command edge 7 and loaded into the SPI shift register at edge 15, 320 ns later, so it is stable when spi_sclk takes it; the bench-crossings assertion checks that it does not change between its write and the load in every read at 40 ns."
 
 [[crossing]]
 scheme = "other"
