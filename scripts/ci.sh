@@ -28,12 +28,12 @@ step function make function
 
 # Run the unit benches and hold the timing loop to its latency limit
 step unit make unit-tests
+step loop-latency make check-loop-latency
+step loop-latency-bad make check-loop-latency-fails
+
 # Check the SPI crossings in every bench run, and see them fail on a stray edge and a fast read
 step crossings make bench-crossings
 step crossings-bad make bench-crossings-fails
-
-step loop-latency make check-loop-latency
-step loop-latency-bad make check-loop-latency-fails
 
 # Run the flow through global placement
 step place make place
