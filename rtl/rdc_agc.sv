@@ -16,11 +16,19 @@ module rdc_agc (
 );
 
     localparam logic [4:0] AGC_WORD = 5'd22;
+    localparam logic [4:0] ACQUIRE_WORD = 5'd25;
     localparam logic [24:0] ACCUMULATOR_MAX = 25'h0ff_ffff;
 
     logic [7:0]  target;
     logic [3:0]  shift;
     logic [7:0]  initial_gain;
+    logic [7:0]  acquire_target;
+    logic [3:0]  acquire_shift;
+    logic [11:0] acquire_words;
+    logic [11:0] acquire_count;
+    logic        acquiring;
+    logic [7:0]  active_target;
+    logic [3:0]  active_shift;
     logic        read_active_last;
     logic        restart;
     logic [7:0]  magnitude0;
@@ -49,7 +57,37 @@ module rdc_agc (
         end
     end
 
+    // Latch the zone's acquisition word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acquire_target <= 8'd64;
+            acquire_shift  <= 4'd8;
+            acquire_words  <= 12'd0;
+        end else if (preset_valid && preset_index == ACQUIRE_WORD) begin
+            acquire_target <= preset_data[7:0];
+            acquire_shift  <= preset_data[11:8];
+            acquire_words  <= preset_data[27:16];
+        end
+    end
+
     assign restart = ~soft_rst_n | (read_active & ~read_active_last);
+
+    // Count the words of the acquisition phase
+    // The preamble's median magnitude differs from the data's, and a step fast enough to
+    // settle within the preamble lets the gain wander on data, so a read starts on its own target and step.
+    assign acquiring     = acquire_count < acquire_words;
+    assign active_target = acquiring ? acquire_target : target;
+    assign active_shift  = acquiring ? acquire_shift : shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acquire_count <= '0;
+        end else if (restart) begin
+            acquire_count <= '0;
+        end else if (compare_valid && acquiring) begin
+            acquire_count <= acquire_count + 12'd1;
+        end
+    end
 
     // Compare magnitudes with the target
     assign magnitude0 = sample0[7] ? 8'(-sample0) : sample0;
@@ -66,15 +104,15 @@ module rdc_agc (
             compare_valid <= 1'b0;
         end else begin
             compare_valid <= sample_valid & read_active & agc_enable;
-            raise         <= {magnitude1 < target, magnitude0 < target};
-            lower         <= {magnitude1 > target, magnitude0 > target};
+            raise         <= {magnitude1 < active_target, magnitude0 < active_target};
+            lower         <= {magnitude1 > active_target, magnitude0 > active_target};
         end
     end
 
     // Step the accumulator by the net count of the two samples
     assign raise_count = 3'(raise[0]) + 3'(raise[1]);
     assign lower_count = 3'(lower[0]) + 3'(lower[1]);
-    assign increment   = 24'h01_0000 >> shift;
+    assign increment   = 24'h01_0000 >> active_shift;
 
     always_comb begin
         if (raise_count == lower_count) begin
