@@ -13,6 +13,12 @@ ZONES = 16
 NOMINAL_LEVELS = [-96, -72, -48, -24, 0, 24, 48, 72, 96]
 STEP_FRACTION = 22
 
+# The NCO clamps the step to one to two input samples per bit, and the
+# proportional kick to under one sample.
+STEP_LOW = 1 << STEP_FRACTION
+STEP_HIGH = 2 << STEP_FRACTION
+KICK_LIMIT = (1 << STEP_FRACTION) - 1
+
 # Loop scaling of this model. The timing error is shifted left by
 # TIMING_ERROR_SHIFT into NCO step units before the kp and ki shifts, and one
 # gain code is 2**AGC_CODE_SHIFT accumulator units.
@@ -21,10 +27,15 @@ AGC_CODE_SHIFT = 16
 LMS_EXTRA_BITS = 8
 
 # Loop settings shared by every zone
-KP_SHIFT = 6
+KP_SHIFT = 5
 KI_SHIFT = 13
-AGC_STEP_SHIFT = 3
+AGC_STEP_SHIFT = 4
 AGC_INITIAL_GAIN = 128
+# A read starts with a fast AGC toward the preamble's own median for
+# AGC_ACQUIRE_WORDS ADC words, then tracks the data with the slower step.
+# The preamble of 1,024 bits lasts at least 539 words (190 Mb/s).
+AGC_ACQUIRE_SHIFT = 0
+AGC_ACQUIRE_WORDS = 512
 # The estimate's arithmetic shift rounds down, which biases it by about
 # 2**(shift-7) LSB, so the shift stays at 7.
 BASELINE_SHIFT = 7
@@ -39,8 +50,12 @@ RUN_MAX = 8
 
 
 def zone_rate(zone):
-    """Channel bit rate of a zone in Mb/s."""
-    return 100.0 + 6.0 * zone
+    """Channel bit rate of a zone in Mb/s.
+
+    Zone 0 stays 3% above 100 Mb/s, where the NCO clamps the step at 2.0, so
+    the loop can follow a disc that runs slow.
+    """
+    return 103.0 + 5.8 * zone
 
 
 def zone_width(zone):
@@ -225,10 +240,10 @@ def interpolate(samples, position):
     return c0 * x[0] + c1 * x[1] + c2 * x[2] + c3 * x[3]
 
 
-def agc_target(pulse, rate_mbps):
+def agc_target(pulse, rate_mbps, preamble=False):
     """Median sample magnitude at the ADC rate, used as the AGC target."""
     rng = np.random.default_rng(11)
-    bits = rll_bits(8000, rng)
+    bits = preamble_bits(8000) if preamble else rll_bits(8000, rng)
     step = ADC_RATE / (rate_mbps * 1e6)
     samples = analog_samples(bits, rate_mbps, pulse, int(len(bits) * step) - 20, rng)
     return int(round(np.median(np.abs(np.round(samples[50:])))))
@@ -246,6 +261,7 @@ class Zone:
         bits = rll_bits(6000, rng)
         self.levels = fit_levels(self.taps, bit_samples, bits)
         self.agc_target = agc_target(self.pulse, self.rate)
+        self.agc_acquire_target = agc_target(self.pulse, self.rate, preamble=True)
 
     def record(self):
         words = [0] * 32
@@ -258,6 +274,8 @@ class Zone:
         words[22] = (self.agc_target & 0xFF) | ((AGC_STEP_SHIFT & 0xF) << 8) | ((AGC_INITIAL_GAIN & 0xFF) << 16)
         words[23] = (BASELINE_SHIFT & 0xF) | ((BASELINE_INITIAL & 0xFF) << 8)
         words[24] = MU_SHIFT & 0xF
+        words[25] = ((self.agc_acquire_target & 0xFF) | ((AGC_ACQUIRE_SHIFT & 0xF) << 8)
+                     | ((AGC_ACQUIRE_WORDS & 0xFFF) << 16))
         return words
 
 
@@ -287,6 +305,9 @@ def decode_record(words):
         "baseline_shift": words[23] & 0xF,
         "baseline_initial": signed8(words[23] >> 8),
         "mu": words[24] & 0xF,
+        "acquire_target": words[25] & 0xFF,
+        "acquire_shift": (words[25] >> 8) & 0xF,
+        "acquire_words": (words[25] >> 16) & 0xFFF,
     }
 
 
@@ -326,8 +347,11 @@ class Receiver:
             if self.baseline:
                 estimate += ((x << 6) - estimate) >> p["baseline_shift"]
             if self.agc:
-                direction = 1 if p["agc_target"] > abs(corrected) else (-1 if p["agc_target"] < abs(corrected) else 0)
-                gain_acc += direction * ((1 << AGC_CODE_SHIFT) >> p["agc_shift"])
+                acquiring = n < 2 * p["acquire_words"]
+                target = p["acquire_target"] if acquiring else p["agc_target"]
+                shift = p["acquire_shift"] if acquiring else p["agc_shift"]
+                direction = 1 if target > abs(corrected) else (-1 if target < abs(corrected) else 0)
+                gain_acc += direction * ((1 << AGC_CODE_SHIFT) >> shift)
                 gain_acc = max(0, min((256 << AGC_CODE_SHIFT) - 1, gain_acc))
         return out, gains
 
@@ -337,7 +361,7 @@ class Receiver:
         levels = np.array(p["levels"])
         position = start_phase
         frequency = 0
-        pending = [0] * self.timing_delay
+        pending = [(0, 0)] * self.timing_delay
         z = []
         y = []
         decisions = []
@@ -348,11 +372,12 @@ class Receiver:
             value = interpolate(samples.astype(float), position)
             z.append(saturate8(int(math.floor(value + 0.5))))
             self.positions.append(position)
-            correction = pending.pop(0)
-            position += (p["step"] + correction) / float(1 << STEP_FRACTION)
+            kick, step_frequency = pending.pop(0)
+            step = min(STEP_HIGH, max(STEP_LOW, p["step"] + step_frequency))
+            position += (step + kick) / float(1 << STEP_FRACTION)
             k = len(z) - 3
             if k < MAIN:
-                pending.append(0)
+                pending.append((0, 0))
                 continue
             window = np.array(z[k - MAIN:k - MAIN + TAPS], dtype=np.int64)
             active = taps >> LMS_EXTRA_BITS
@@ -362,9 +387,10 @@ class Receiver:
                 error = out * decisions[-1] - y[-1] * decision
                 scaled = error << TIMING_ERROR_SHIFT
                 frequency += scaled >> p["ki"]
-                pending.append((scaled >> p["kp"]) + frequency)
+                kick = max(-KICK_LIMIT - 1, min(KICK_LIMIT, scaled >> p["kp"]))
+                pending.append((kick, frequency))
             else:
-                pending.append(0)
+                pending.append((0, frequency))
             y.append(out)
             decisions.append(decision)
             frequency_trace.append(frequency)

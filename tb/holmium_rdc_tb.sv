@@ -507,14 +507,22 @@ module holmium_rdc_tb;
       fail($sformatf("baseline offset %0d after acquisition, expected about %0d", $signed(value[7:0]),
                      $signed(info[4])));
 
-    // Zone 0 at step 2.0, where each ADC word gives one bit sample and one
-    // cycle in four has no word, so the timing loop waits longest
+    // Zone 0 near step 2.0, where nearly every ADC word gives one bit sample
+    // and one cycle in four has no word, so the timing loop waits longest
     load_case("lowrate");
     configure_working(0);
-    note($sformatf("acquisition at 100 Mb/s (step 0x%06x), %0d ppm; bits checked from the end of the preamble",
-                   info[9], $signed(info[12])));
+    note($sformatf("zone 0 (step 0x%06x) from amplitude %0d/1000, offset %0d, %0d ppm; bits checked from the end of the preamble",
+                   info[9], info[10], $signed(info[4]), $signed(info[12])));
     read_sector("lowrate", 4.0);
-    check_bits(preamble, 0, "zone 0 at 100 Mb/s");
+    check_bits(preamble, 0, "zone 0 at the envelope corner");
+
+    // The zone with the least margin in the model's envelope sweep
+    load_case("weakzone");
+    configure_working(7);
+    note($sformatf("zone 7 from amplitude %0d/1000, offset %0d, phase %0d/1000 bit, %0d ppm",
+                   info[10], $signed(info[4]), info[11], $signed(info[12])));
+    read_sector("weakzone", 4.0);
+    check_bits(preamble, 0, "zone 7 at the envelope corner");
   endtask
 
   task automatic test_idle();
