@@ -11,6 +11,7 @@ include tests/netlist.mk
 include tests/power.mk
 include tests/unit.mk
 include tools/equivalence.mk
+include tests/envelope.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails clean
 
