@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--zones", type=int, nargs="+", default=list(range(model.ZONES)))
     parser.add_argument("--presets", help="preset image to read with instead of the model's own fit")
     parser.add_argument("--processes", type=int, default=3)
+    parser.add_argument("--seed", type=int, default=0, help="added to every corner's seed")
     parser.add_argument("--verbose", action="store_true", help="print every corner")
     args = parser.parse_args()
 
@@ -75,10 +76,10 @@ def main():
     jobs = []
     for zone in args.zones:
         for index, (amplitude, offset, ppm, phase) in enumerate(corners):
-            jobs.append((zone, amplitude, offset, ppm, phase, 1000 * (zone + 1) + index, image))
+            jobs.append((zone, amplitude, offset, ppm, phase, args.seed + 1000 * (zone + 1) + index, image))
     print(f"envelope: {len(args.zones)} zones x {len(corners)} corners on {args.processes} processes, "
           f"amplitude {args.amplitude}, offset {args.offset} LSB, {args.ppm} ppm, phase {args.phase} bit, "
-          f"noise {model.NOISE_RMS} LSB rms, preamble {PREAMBLE}, data {DATA} bits"
+          f"noise {model.NOISE_RMS} LSB rms, preamble {PREAMBLE}, data {DATA} bits, seed {args.seed}"
           + (f", presets from {args.presets}" if args.presets else ""), flush=True)
 
     # Run the corners, zone by zone in the order they finish

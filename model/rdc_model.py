@@ -30,15 +30,20 @@ LMS_EXTRA_BITS = 8
 KP_SHIFT = 5
 KI_SHIFT = 13
 AGC_STEP_SHIFT = 4
-AGC_INITIAL_GAIN = 128
+# The preamble has a stable false lock near half a bit when the amplitude
+# reads low, so a read starts 9 codes (0.84 dB) above nominal gain.
+AGC_INITIAL_GAIN = 137
 # A read starts with a fast AGC toward the preamble's own median for
 # AGC_ACQUIRE_WORDS ADC words, then tracks the data with the slower step.
 # The preamble of 1,024 bits lasts at least 539 words (190 Mb/s).
 AGC_ACQUIRE_SHIFT = 0
 AGC_ACQUIRE_WORDS = 512
+AGC_ACQUIRE_SCALE = 1.0
 # The estimate's arithmetic shift rounds down, which biases it by about
-# 2**(shift-7) LSB, so the shift stays at 7.
-BASELINE_SHIFT = 7
+# 2**(shift-7) LSB. The AGC targets and levels are fitted behind the loop, so
+# they carry that offset. At a shift of 7 the estimate follows the data's own
+# low frequencies and swings by about 10 LSB.
+BASELINE_SHIFT = 8
 BASELINE_INITIAL = 0
 MU_SHIFT = 4
 
@@ -205,6 +210,34 @@ def fit_taps(pulse, rate_mbps, phase_bits=0.0):
     return quantized, bit_samples
 
 
+def baseline_corrected(samples, shift=None):
+    """ADC samples after the capture's baseline loop, at gain code 128."""
+    shift = BASELINE_SHIFT if shift is None else shift
+    estimate = BASELINE_INITIAL << 6
+    out = np.zeros(len(samples))
+    for n, value in enumerate(samples):
+        x = quantize(value)
+        out[n] = saturate8(x - (estimate >> 6))
+        estimate += ((x << 6) - estimate) >> shift
+    return out
+
+
+def level_samples(pulse, rate_mbps):
+    """Bit samples for the level fit, taken after the baseline loop.
+
+    The loop's estimate rounds down and sits about 2**(shift-7) LSB below the
+    mean, so levels fitted behind it carry that offset.
+    """
+    rng = np.random.default_rng(7)
+    bits = rll_bits(6000, rng)
+    step = ADC_RATE / (rate_mbps * 1e6)
+    samples = analog_samples(bits, rate_mbps, pulse, int(len(bits) * step) - 20, rng, noise=0.0)
+    samples = baseline_corrected(samples)
+    positions = np.arange(len(bits)) * step
+    count = int((len(samples) - 4) / step) - 1
+    return np.array([interpolate(samples, positions[k]) for k in range(count)])
+
+
 def fit_levels(taps, bit_samples, bits):
     """Mean equalizer output for each of the nine level indices."""
     count = len(bit_samples)
@@ -240,13 +273,14 @@ def interpolate(samples, position):
     return c0 * x[0] + c1 * x[1] + c2 * x[2] + c3 * x[3]
 
 
-def agc_target(pulse, rate_mbps, preamble=False):
+def agc_target(pulse, rate_mbps, preamble=False, scale=1.0):
     """Median sample magnitude at the ADC rate, used as the AGC target."""
     rng = np.random.default_rng(11)
     bits = preamble_bits(8000) if preamble else rll_bits(8000, rng)
     step = ADC_RATE / (rate_mbps * 1e6)
     samples = analog_samples(bits, rate_mbps, pulse, int(len(bits) * step) - 20, rng)
-    return int(round(np.median(np.abs(np.round(samples[50:])))))
+    samples = baseline_corrected(samples)
+    return int(round(scale * np.median(np.abs(samples[2000:]))))
 
 
 # Preset records
@@ -259,9 +293,9 @@ class Zone:
         self.taps, bit_samples = fit_taps(self.pulse, self.rate)
         rng = np.random.default_rng(7)
         bits = rll_bits(6000, rng)
-        self.levels = fit_levels(self.taps, bit_samples, bits)
+        self.levels = fit_levels(self.taps, level_samples(self.pulse, self.rate), bits)
         self.agc_target = agc_target(self.pulse, self.rate)
-        self.agc_acquire_target = agc_target(self.pulse, self.rate, preamble=True)
+        self.agc_acquire_target = agc_target(self.pulse, self.rate, preamble=True, scale=AGC_ACQUIRE_SCALE)
 
     def record(self):
         words = [0] * 32

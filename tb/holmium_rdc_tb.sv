@@ -518,11 +518,11 @@ module holmium_rdc_tb;
 
     // The zone with the least margin in the model's envelope sweep
     load_case("weakzone");
-    configure_working(7);
-    note($sformatf("zone 7 from amplitude %0d/1000, offset %0d, phase %0d/1000 bit, %0d ppm",
+    configure_working(8);
+    note($sformatf("zone 8 from amplitude %0d/1000, offset %0d, phase %0d/1000 bit, %0d ppm",
                    info[10], $signed(info[4]), info[11], $signed(info[12])));
     read_sector("weakzone", 4.0);
-    check_bits(preamble, 0, "zone 7 at the envelope corner");
+    check_bits(preamble, 0, "zone 8 at the envelope corner");
   endtask
 
   task automatic test_idle();
