@@ -488,6 +488,7 @@ module holmium_rdc_tb;
 
   task automatic test_acquire();
     logic [15:0] value;
+    logic [7:0] acquire_gain;
     int expected_gain;
     load_case("acquire");
     configure_working(15);
@@ -523,6 +524,25 @@ module holmium_rdc_tb;
                    info[10], $signed(info[4]), info[11], $signed(info[12])));
     read_sector("weakzone", 4.0);
     check_bits(preamble, 0, "zone 8 at the envelope corner");
+
+    // The acquisition phase takes its own target and step: aim it at three
+    // times the data's median and see the gain climb within its 256 words
+    load_case("sector");
+    configure_working(15);
+    write_register(PRESET_DATA_HI, 16'h0100);
+    write_register(WORK0 + 7'd25, 16'h0060);
+    fork
+      begin
+        wait (read_gate === 1'b1);
+        #(2000.0);
+        acquire_gain = vga_gain;
+      end
+    join_none
+    read_sector("sector", 1.0);
+    note($sformatf("gain code %0d after 2 us of acquisition toward target 96, from %0d", acquire_gain,
+                   record_word(15, 22)[23:16]));
+    if (int'(acquire_gain) < int'(record_word(15, 22)[23:16]) + 30)
+      fail($sformatf("gain code %0d after 2 us of acquisition toward target 96", acquire_gain));
   endtask
 
   task automatic test_idle();
