@@ -75,10 +75,12 @@ bench-crossings:
 
 # Bad SPI inputs from the bench: a stray edge with chip select high, and a read
 # whose edge 15 comes too soon after the held word is written
+# The fast read's load can land just before or just after the write, depending on the clk phase of
+# the request, so either of the read word check's messages is taken.
 bench-crossings-fails:
 	@mkdir -p $(CROSSING_DIR)
 	@for fault in edge:'frame check: spi_sclk rises while spi_cs_n is high' \
-		fast:'read word check: held word written only'; do \
+		fast:'read word check: \(held word written only\|read word loaded before\)'; do \
 		name=$${fault%%:*}; message=$${fault#*:}; log=$(CROSSING_DIR)/fault.$$name.log; \
 		echo "crossings: +spi_fault=$$name must fail with '$$message'"; \
 		$(call crossing_run,+test=spi +spi_fault=$$name,$$log); code=$$?; \
