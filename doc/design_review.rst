@@ -4,7 +4,10 @@ Holmium-RDC design review
 
 Each row is a fault shown in the plan by a concrete failing case, with its
 fix and the run that covers it. R1 to R11 were found in the plan before design
-work, and C1 to C5 in later cases worked through the plan. Bench runs are
+work, and C1 to C5 in later cases worked through the plan. A1 to A8 were
+found in a review of the AGC acquisition phase, the zone plan and the
+operating envelope, with only the requirements and those parts of the plan
+to hand. Bench runs are
 named by their ``+test=`` argument to the top-level testbench.
 
 .. list-table::
@@ -157,3 +160,83 @@ named by their ``+test=`` argument to the top-level testbench.
        every domain), timed without the functional crossing exceptions, is
        a mode of the sign-off configuration.
      - sign-off timing, mode capture
+   * - A1
+     - The operating envelope asks every zone to read without a bit error,
+       but two more sets of data and noise seeds (1,024 reads of the
+       model) gave one failed read in zone 8. Only the seed set of run r12
+       reads every corner.
+     - serious
+     - Open. The margin at the envelope's corners is small, and the README
+       lists it. Refitting the presets over several seed sets was not done.
+     - ``make check-envelope`` (one seed set), and on the RTL +test=acquire
+       (zone 15) and the zone 0 and zone 8 corners of +test=acquire
+   * - A2
+     - The acquisition length (record word 25) is not tied to the preamble.
+       In zone 15 at +500 ppm the 1,024-bit preamble is 538 ADC words, so a
+       length of 512 leaves 26 words if the read gate rises on time, and a
+       read gate 200 bits late runs the acquisition target about 125 bits
+       into data. The largest length, 4,095 words, never ends in a sector.
+     - serious
+     - The length must not exceed the preamble's ADC words at +500 ppm less
+       the read gate's delay after the preamble starts. The presets use
+       512 words, which holds for a read gate at the preamble's start in
+       every zone. A late read gate is outside the stated envelope and is
+       not tested.
+     - ``make check-envelope``, +test=acquire
+   * - A3
+     - Restarts, resets and preset writes during the acquisition phase were
+       not defined.
+     - serious
+     - Already handled by the RTL, now stated here. Each rise of the read
+       gate and each soft reset of the capture restarts the count and
+       reloads the initial gain code. A falling read gate stops the count.
+       Word 25 reaches the AGC only through a zone load, so a preset
+       memory write changes nothing until the next load. With the adc_clk
+       reset alone no words arrive, so the count waits and the phase
+       resumes after the release. Only the read gate restart is covered by
+       a test.
+     - +test=resets, +test=acquire, +test=zone
+   * - A4
+     - A large proportional kick could owe three samples in one input pair
+       in zone 15, where the interpolator has two lanes.
+     - serious
+     - Already handled. The kick is clamped to under one input sample, and
+       the NCO holds each pair's first position in [-1, 2), so a pair gives
+       one or two samples and the rest falls to the next pair.
+     - loop-latency assertion in every bench run, ``make
+       check-loop-latency``, +test=acquire at 103 Mb/s
+   * - A5
+     - The AGC round trip through the gain code port, the VGA and the ADC
+       is not in the reference model. A sign-sign loop at step shift 0
+       with a 10-word round trip hunts by about 20 codes.
+     - moderate
+     - Open. The presets use an acquisition step shift of 0 for 512 words.
+       The bench's ADC model applies the gain code that the port shows when
+       it converts a word, so the bench adds no VGA settling or ADC pipeline
+       delay either.
+     - not covered
+   * - A6
+     - The loop budget assumes two samples ahead of the main tap. A centred
+       11-tap filter would take 15 cycles against 10.
+     - moderate
+     - Already handled for this design. TAPS is 5 with the main tap at
+       index 2, and the RTL is frozen at that count. A longer filter would
+       need its taps after the main tap.
+     - ``make check-loop-latency``
+   * - A7
+     - The envelope did not state the nominal amplitude, where noise and
+       DC offset enter, the channel response or the bit counting window.
+     - moderate
+     - The reference model defines them: a 96 LSB nominal peak at gain code
+       128, white noise of 1.0 LSB rms added before the amplitude scale, the
+       DC offset added after the VGA, the Gaussian spot of each zone, and
+       bits counted from 64 bits after the preamble to 40 bits before the
+       sector's end.
+     - ``make check-envelope``
+   * - A8
+     - An AGC target above 127 can't be reached by a saturated sample, and
+       drives the gain code to 255.
+     - minor
+     - Targets above 127 are not supported. Every preset target lies below
+       64.
+     - not covered by a test
