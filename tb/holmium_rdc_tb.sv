@@ -121,6 +121,7 @@ module holmium_rdc_tb;
   real adc_phase;
   int failures;
   longint clk_cycles;
+  real read_delay;
 
   // Preset image and the current case
   logic [31:0] image [0:511];
@@ -380,6 +381,9 @@ module holmium_rdc_tb;
   task automatic read_sector(input string name, input real fall_delay, input bit start_on_status = 1'b0);
     load_case(name);
     u_monitor.clear();
+
+    // Shift the read gate and the stream together against clk and adc_clk
+    if (read_delay > 0.0) #(read_delay);
     read_gate = 1'b1;
     if (start_on_status) begin
       fork
@@ -1542,12 +1546,16 @@ module holmium_rdc_tb;
   end
 
   initial begin
+    int read_delay_ps;
     failures = 0;
     clk_cycles = 0;
     if (!$value$plusargs("period_ns=%f", period)) period = 7.5;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     adc_phase = 1.3 + 2.1 * (seed % 4);
+    if (!$value$plusargs("read_delay_ps=%d", read_delay_ps)) read_delay_ps = 0;
+    if (read_delay_ps < 0) fail($sformatf("read start delay %0d ps is negative", read_delay_ps));
+    read_delay = read_delay_ps / 1000.0;
     u_monitor.sample_delay = period / 4.0;
     rst_n = 1'b0;
     read_gate = 1'b0;
@@ -1559,6 +1567,7 @@ module holmium_rdc_tb;
     $readmemh({CASES, "presets.info.hex"}, image_info);
     taps = int'(image_info[0]);
     $display("test %s, seed %0d, clk %0.3f ns, adc_clk phase %0.1f ns", test_name, seed, period, adc_phase);
+    if (read_delay != 0.0) $display("read start delayed by %0.3f ns", read_delay);
 
     // Power-up reset
     // The empty chip-select pulse gives the frame logic's asynchronous clear an edge. The chip clears that
