@@ -51,3 +51,8 @@ PNR_UNSTAMP = sed -e 's/^\*VERSION "generated-by: [^"]*"/*VERSION ""/' -e 's/^\*
 # bench's tops.
 SIM_START_STATE = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 1 \
 	--two-state=random:{seed} --two-state-module $(1) $(foreach top,$(2),--top $(top))
+
+# Bench runs at shifted read starts
+# One thread to a run, so that four runs fill four cores. Arguments: the bench's tops.
+SIM_READ_PHASES = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	$(foreach top,$(1),--top $(top))
