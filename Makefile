@@ -14,6 +14,7 @@ include tests/unit.mk
 include tools/equivalence.mk
 include tests/start_states.mk
 include tests/envelope.mk
+include tests/read_phases.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails \
 	check-seal-clearance check-seal-clearance-fails clean
