@@ -2,7 +2,12 @@
 
 READ_PHASE_DIR ?= build/read_phases
 READ_PHASE_DELAYS ?= 0:59500:500
-READ_PHASE_JOBS ?= 4
+
+# Run two at a time to stay within four cores
+# Each run keeps a second thread of the simulator busy beside its one simulation thread, about 1.7
+# cores a run in all.
+READ_PHASE_JOBS ?= 2
+
 READ_PHASE_TESTS ?= workload:1 acquire:3 longread:1
 READ_PHASE_PLUSARGS ?= +period_ns=7.5
 
