@@ -39,7 +39,7 @@ module read_errors;
   // Count the errors of the read in the monitor
   // The count starts 64 bits into the data, as the bench's workload check does, so that bits
   // decoded while the loops still acquire are left out for every case alike.
-  task automatic count_read();
+  function automatic void count_read();
     int first;
     int last;
     int count;
@@ -71,7 +71,7 @@ module read_errors;
         $display("READ %0d: %0d bits in error from sent bit %0d to %0d, first at %0d", reads, errors, position,
                  last, first_error);
     end
-  endtask
+  endfunction
 
   // Keep the case at the start of each read
   // The bench loads the next case before it next waits, so by the time the block below runs the
