@@ -165,3 +165,14 @@ built; the clk column excludes them.
      - 0, density met
      - 36,839 components
      - 57.8%
+   * - :doc:`r16_read_phases`
+     - 9ba9383
+     - RTL workload, acquire and long reads at 120 read start delays, 360 clean
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
