@@ -27,17 +27,18 @@ READ_PHASE_SOURCES = $(READ_PHASE_MODELS) \
 READ_PHASE_TOPS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') read_errors
 
 READ_PHASE_RUN = $(PYTHON) scripts/check_read_phases.py --jobs $(READ_PHASE_JOBS) --delays $(READ_PHASE_DELAYS) \
-	--tests $(READ_PHASE_TESTS) --plusargs $(READ_PHASE_PLUSARGS) --simulator "$(call SIM_READ_PHASES,$(READ_PHASE_TOPS))" --sources $(READ_PHASE_SOURCES)
+	--plusargs $(READ_PHASE_PLUSARGS) --simulator "$(call SIM_READ_PHASES,$(READ_PHASE_TOPS))" \
+	--sources $(READ_PHASE_SOURCES)
 
 .PHONY: check-read-phases check-read-phases-fails
 
 # Every read of the three tests must pass at every start delay over one 30 ns cycle of clk and adc_clk
 check-read-phases:
-	@$(READ_PHASE_RUN) --work $(READ_PHASE_DIR)
+	@$(READ_PHASE_RUN) --tests $(READ_PHASE_TESTS) --work $(READ_PHASE_DIR)
 
 # The sweep must fail on the preset image of commit db0ea43
-# With that image the workload read slips near sent bit 14317 at a third of the start delays, so the
-# target also needs some delays to pass, to show that the failure follows the phase.
+# With that image the workload read goes wrong at sent bit 14317 at a third of the start delays, so
+# the target also needs some delays to pass, to show that the failure follows the phase.
 READ_PHASE_BAD_DIR ?= build/read_phases_bad
 
 check-read-phases-fails:
