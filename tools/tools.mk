@@ -53,6 +53,7 @@ SIM_START_STATE = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 
 	--two-state=random:{seed} --two-state-module $(1) $(foreach top,$(2),--top $(top))
 
 # Bench runs at shifted read starts
-# One thread to a run, so that four runs fill four cores. Arguments: the bench's tops.
+# One simulation thread to a run, though poppy keeps a second thread busy beside it. Arguments: the
+# bench's tops.
 SIM_READ_PHASES = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --build-threads 1 \
 	$(foreach top,$(1),--top $(top))
