@@ -898,6 +898,10 @@ The project's own scripts check the rest:
    * - ``make check-start-states``
      - the long read on the RTL from 200 random start states of every
        register and memory word, with no bit in error from any of them
+   * - ``make check-read-phases``
+     - the workload, acquire and long reads on the RTL with the read gate and
+       ADC stream delayed by 0 to 59.5 ns in 0.5 ns steps, two 30 ns cycles of
+       clk and adc_clk, with no bit in error at any delay
    * - ``make check-clock-insertion``
      - insertion at most 3.5 ns at slow, port-register arrivals within 0.15 ns
        of the divider's

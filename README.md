@@ -102,6 +102,7 @@ step.
 | `make signoff` | the hand-off views, the whole sign-off run on the final layout, then every own check and its bad-input twin |
 | `make views` | the hand-off views of the final layout in `build/holmium_rdc/views/` (see the integration notes); `make update-views` copies the LEF and Liberty files into `views/`, and `make check-views` checks them |
 | `make check-start-states` | the long read on the RTL from 200 random start states, four at a time, with one line for each start |
+| `make check-read-phases` | the workload, acquire and long reads on the RTL with their start delayed by 0 to 59.5 ns in 0.5 ns steps, two at a time, with one line for each run and a table by test |
 | `make check-netlist` | scan shift, reset and memory BIST simulations on the final netlist |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 
