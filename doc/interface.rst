@@ -474,13 +474,20 @@ in P0 at ``zone * 16 + word``, and words 16 to 31 are in P1 at
      - LMS: [3:0] mu_shift
      - unsigned
      - 7
-   * - 25 to 31
+   * - 25
+     - AGC acquisition: [7:0] target amplitude, [11:8] step shift, [27:16]
+       length in ADC words
+     - unsigned. A length of 0 leaves out the acquisition phase
+     - 64, 8, 0
+   * - 26 to 31
      - reserved
      - 0
      - 0
 
 A step outside 1.0 to 2.0 is not supported, and the step used is clamped to
-that range. Tap ``TAPS - 2`` (the tap after the main tap) is never adapted and
+that range. The zone plan runs from 0x7C4598 (103 Mb/s, zone 0) to 0x435E51
+(190 Mb/s, zone 15), which leaves the loop room for a disc that runs slow in
+zone 0. Tap ``TAPS - 2`` (the tap after the main tap) is never adapted and
 keeps its preset value.
 
 ``presets_valid`` is 0 after reset and is cleared when a BIST starts. It is set

@@ -94,7 +94,10 @@ state.
 The baseline estimate has 14 bits (8 integer and 6 fraction bits). It starts
 from the zone's initial offset and moves once per word by the sum over both
 samples of ``((x << 6) - estimate) >>> baseline_shift``. Its integer part is
-subtracted from each sample and the result is saturated to 8 bits.
+subtracted from each sample and the result is saturated to 8 bits. The shift
+rounds down, so the estimate settles about 2\ :sup:`(baseline_shift - 7)` LSB
+below the mean, and the zone presets fit their levels and AGC targets behind
+the loop to absorb that offset.
 
 The AGC compares each baseline-corrected magnitude ``|x|`` with the zone's
 target amplitude. A 24-bit unsigned accumulator, saturating at both ends, moves
@@ -104,6 +107,13 @@ with a step shift of 0 each sample moves the gain by one code. The accumulator
 starts from the zone's initial gain code. A higher code is more gain, and
 64 codes are 6 dB at the external VGA.
 
+A read starts in an acquisition phase, which uses the acquisition target and
+step shift of record word 25 for that word's count of ADC words, and then
+tracks with the target and step of word 22. The preamble's median magnitude
+lies about 10% below that of data, and a step fast enough to settle within the
+preamble lets the gain wander by about 13 codes on data, so the two phases
+need their own settings. A count of 0 leaves out the acquisition phase.
+
 Timing recovery
 ---------------
 
@@ -112,7 +122,7 @@ The step used for each bit is the zone's nominal step plus the loop's frequency
 word, clamped to 1.0..2.0 samples per bit (200 to 100 Mb/s). Because the step
 never exceeds 2.0, every input pair gives one or two bit-rate samples. A zone
 whose nominal step lies at either end of the range leaves the loop no room on
-that side.
+that side, so the zone plan keeps inside it (see Zones).
 
 The interpolator is a 4-point cubic Lagrange filter in Farrow form on the input
 sample stream. It gives zero, one or two samples per cycle, each with its own
@@ -249,6 +259,49 @@ of ``dec_data``, ``dec_valid``, ``vga_gain`` and ``status`` update only on the
 clk edge at which dec_clk falls, so data is centred on the rising edge of
 dec_clk. The divider and the port registers are reset only by ``rst_n``.
 
+Zones
+=====
+
+The drive reads 16 zones, from 103 Mb/s in zone 0 to 190 Mb/s in zone 15 in
+steps of 5.8 Mb/s (zone ``z`` runs at 103 + 5.8 z Mb/s). Each zone has its own
+preset record, fitted by the reference model. Zone 0 lies 3% above 100 Mb/s,
+where the NCO clamps the step at 2.0, so that the loop can follow a disc that
+runs slow. The clamp stays at 2.0 to hold the timing loop budget below, and the
+largest frequency word of the envelope sweep, 0.0031 samples per bit in zone 0,
+is far inside the 0.058 of room that the zone plan leaves.
+
+Every zone must read a sector of a 1,024-bit preamble (the 2T 2T 4T 4T
+acquisition pattern) and 2,048 data bits without a bit error anywhere within
+this envelope:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Parameter
+     - Range
+   * - Amplitude at the ADC, relative to nominal
+     - 0.85 to 1.15
+   * - DC offset
+     - -10 to +10 LSB
+   * - Bit rate offset
+     - -500 to +500 ppm
+   * - Start phase
+     - any, 0 to 1 bit
+   * - Noise
+     - 1.0 LSB rms at nominal amplitude
+
+Bits are counted from 64 bits after the end of the preamble. ``make
+check-envelope`` reads every zone at the 32 corners of the envelope (both ends
+of amplitude, offset and bit rate offset, and start phases of 0, 0.25, 0.5 and
+0.75 bit) with the reference model, and ``make check-envelope-fails`` shows it
+failing on the presets of an earlier commit. With the presets of commit
+e31face every zone reads all 32 corners without error (run r12). Two more sets
+of data and noise seeds gave one failed read in 1,024 (zone 8), so the margin
+at the corners is small. The testbench reads three corners on the RTL: zone 15
+in the acquire case, and zones 0 and 8 at amplitude 0.85, -10 LSB and
+-500 ppm.
+
 Timing loop budget
 ==================
 
@@ -281,8 +334,9 @@ take at most 10 cycles.
    * - Total
      - 10
 
-The wait is worst at 100 Mb/s (step 2.0), where each input pair gives exactly
-one bit sample. Sample ``k`` leaves the interpolator in cycle ``t``. The next
+The wait is worst at step 2.0 (100 Mb/s), where each input pair gives exactly
+one bit sample. The zone plan stops at 103 Mb/s, but the bench reads zone 0
+near that step. Sample ``k`` leaves the interpolator in cycle ``t``. The next
 word may be one FIFO-empty cycle late, so ``k+1`` comes in cycle ``t+2``, and
 the word after it in ``t+3``. At 100 MHz into 133.33 MHz the empty cycles come
 every fourth cycle, and the reader's rule of two visible words keeps a word in
