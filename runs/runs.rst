@@ -143,3 +143,14 @@ built; the clk column excludes them.
      - 0
      - 36,584 components
      - 57.6%
+   * - :doc:`r12_zone_envelope`
+     - e31face
+     - model envelope sweep and bench, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

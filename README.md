@@ -81,8 +81,13 @@ Open, and known weaknesses:
   enable and a 7.6 ppm bit of the nominal step).
 * The crossing check takes the pad reset, the held SPI read word and chip
   select as "other", on their written reasons, not verified by structure.
-* The reference model's own 16-zone check still reads 5 zones with errors at
-  the largest combined offsets; the bench cases it generates read cleanly.
+* The AGC acquisition phase (`rdc_agc`, run r12) changed the RTL after the
+  freeze. Bench, coverage and mutants pass on it, but synthesis, gate
+  simulation, equivalence and the layout have not been rerun, so the netlists
+  of r11 lack it. One bit of its word count survives as a mutant.
+* The model reads every zone at every corner of the specified envelope
+  (`make check-envelope`, run r12), with a small margin: one corner failed in
+  1,536 reads over three seed sets.
 * The kit's extra DRC rules are left out, as a release of this size does.
 
 ## Building
@@ -100,5 +105,6 @@ step.
 | `make signoff` | the whole sign-off run on the final layout, then every own check and its bad-input twin |
 | `make check-netlist` | scan shift, reset and memory BIST simulations on the final netlist |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make check-envelope` | reads all 16 zones at the corners of the operating envelope with the reference model, on three processes (`check-envelope-fails` shows it failing on old presets) |
 
 `build/` holds every result and is never committed.
