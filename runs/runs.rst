@@ -143,6 +143,9 @@ built; the clk column excludes them.
      - 0
      - 36,584 components
      - 57.6%
+   * - :doc:`r12_zone_envelope`
+     - e31face
+     - model envelope sweep and bench, no layout
    * - :doc:`r13_start_states`
      - c547907
      - RTL long read from 200 random start states, 200 clean
