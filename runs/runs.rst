@@ -146,6 +146,14 @@ built; the clk column excludes them.
    * - :doc:`r12_zone_envelope`
      - e31face
      - model envelope sweep and bench, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - :doc:`r13_start_states`
      - c547907
      - RTL long read from 200 random start states, 200 clean
