@@ -496,6 +496,15 @@ that range. The zone plan runs from 0x7C4598 (103 Mb/s, zone 0) to 0x435E51
 zone 0. Tap ``TAPS - 2`` (the tap after the main tap) is never adapted and
 keeps its preset value.
 
+The AGC acquisition phase restarts at each rise of the read gate and at each
+capture soft reset, which also reload the initial gain code. A falling read
+gate stops its count, and with the adc_clk reset alone the count waits for
+the next ADC word. Word 25 reaches the AGC only through a zone load. Its
+length must not exceed the preamble's ADC words at +500 ppm less the read
+gate's delay after the preamble starts (538 words for a 1,024-bit preamble
+at 190 Mb/s with the read gate at its start). AGC targets above 127 are not
+supported, because a saturated sample never exceeds 128.
+
 ``presets_valid`` is 0 after reset and is cleared when a BIST starts. It is set
 by the PRESET_DATA_LO write to address 511 that completes a sequence. A
 PRESET_ADDR write of 0 starts the sequence, and PRESET_DATA_LO writes continue
