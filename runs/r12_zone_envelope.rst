@@ -205,14 +205,15 @@ bench``). Each run's own wall time, from its simulator log:
      - pass
      - 0.31
 
-Coverage and mutants (``make function``, before the acquisition check was
-added to the bench) passed at 96.8% of lines and 96.0% of branches, 26 of 30
-mutants and 17 of 20 in control, against 28 of 30 and 20 of 20 in r11. Two of
-the new survivors were in ``rdc_agc``: the inverted acquisition flag, which the
-bench's new acquisition check now catches (seen by hand on the inverted RTL,
-gain code 136 against the 229 it reaches), and one bit of the acquisition
-count, which changes the phase's length by a few words and which no port-level
-test here reaches. The unit benches and ``make check-loop-latency`` (worst 10
+Coverage and mutants (``make function``) first ran at e31face: 96.8% of lines
+and 96.0% of branches, 26 of 30 mutants and 17 of 20 in control, against 28 of
+30 and 20 of 20 in r11. Two new survivors were in ``rdc_agc``. The inverted
+acquisition flag is now caught by the bench's acquisition check (seen by hand
+on the inverted RTL, gain code 136 against the 229 it reaches). One bit of the
+acquisition count, which changes the phase's length by a few words, still
+survives, because no port-level test here reaches it. At ec38d66 ``make
+function`` passes with 97.1% of lines, 96.3% of branches, 27 of 30 mutants and
+17 of 20 in control. The unit benches and ``make check-loop-latency`` (worst 10
 cycles) pass.
 
 Unchecked: the margin at the corners is small (1 failed read in 1,536 over
