@@ -588,6 +588,47 @@ module holmium_rdc_tb;
                    record_word(15, 22)[23:16]));
     if (int'(acquire_gain) < int'(record_word(15, 22)[23:16]) + 30)
       fail($sformatf("gain code %0d after 2 us of acquisition toward target 96", acquire_gain));
+
+    foreach (ACQUIRE_LENGTHS[index]) check_acquire_length(ACQUIRE_LENGTHS[index]);
+  endtask
+
+  // Acquisition lengths in ADC words that an off-by-some word count would
+  // change, none a multiple of 8
+  localparam int ACQUIRE_LENGTHS [0:1] = '{21, 6};
+  localparam int ACQUIRE_INITIAL_GAIN = 100;
+  localparam real ACQUIRE_READ_NS = 3000.0;
+
+  // Count the acquisition words through the gain code
+  // Both targets are 127 and the held level is 0, so every sample asks for
+  // more gain. Step shift 0 moves one code a sample, two a word, while the
+  // tracking shift of 15 moves 4/65536 of a code a word, which cannot carry
+  // into the code within the read. The gain code after the read is then
+  // exactly the initial code plus twice the acquisition length.
+  task automatic check_acquire_length(input int length);
+    logic [31:0] gain_word;
+    logic [31:0] acquire_word;
+    logic [15:0] value;
+    int expected;
+    int words;
+    gain_word = {8'h00, 8'(ACQUIRE_INITIAL_GAIN), 4'h0, 4'd15, 8'd127};
+    acquire_word = {4'h0, 12'(length), 4'h0, 4'd0, 8'd127};
+    words = int'(ACQUIRE_READ_NS / ADC_PERIOD);
+    expected = int'(gain_word[23:16]) + 2 * int'(acquire_word[27:16]);
+    if (expected > 255 || words < length + 16 || 4 * words >= 65536)
+      fail($sformatf("acquisition length %0d does not suit the exact gain check", length));
+
+    configure_working(15);
+    write_register(PRESET_DATA_HI, gain_word[31:16]);
+    write_register(WORK0 + 7'd22, gain_word[15:0]);
+    write_register(PRESET_DATA_HI, acquire_word[31:16]);
+    write_register(WORK0 + 7'd25, acquire_word[15:0]);
+    read_held(0, ACQUIRE_READ_NS, $sformatf("acquisition of %0d words", length));
+    read_register(GAIN, value);
+    note($sformatf("gain code %0d after an acquisition of %0d words from %0d, expected %0d", value[7:0], length,
+                   gain_word[23:16], expected));
+    if (int'(value[7:0]) != expected)
+      fail($sformatf("gain code %0d after an acquisition of %0d words from %0d, expected %0d", value[7:0], length,
+                     gain_word[23:16], expected));
   endtask
 
   task automatic test_idle();
@@ -1107,6 +1148,36 @@ module holmium_rdc_tb;
     read_sector("capacity", 2.0);
     report_throughput("capacity_bits_per_cycle");
     check_bits(preamble + 64, 0, "capacity");
+    check_full_capacity();
+  endtask
+
+  // Read at two bits per cycle, the detector's capacity
+  // With clk slowed to the ADC period, each ADC word at step 1.0 gives one
+  // step per cycle, so a traceback request comes every 128 cycles, in the
+  // last cycle of the 128-cycle traceback before it. Every request must be
+  // taken at once, because a request held over to the next cycle meets the
+  // following one inside a running traceback.
+  task automatic check_full_capacity();
+    real clk_period;
+    realtime clk_rise;
+    realtime offset;
+    load_case("capacity");
+    configure_working(15);
+    clk_period = period;
+    @(posedge clk);
+    period = ADC_PERIOD;
+    wait_cycles(4);
+    clk_rise = $realtime;
+    @(posedge adc_clk);
+    offset = $realtime - clk_rise;
+    while (offset >= ADC_PERIOD) offset -= ADC_PERIOD;
+    note($sformatf("clk slowed to %0.1f ns, adc_clk rises %0.2f ns after clk", period, offset));
+    if (offset < 1.0 || offset > ADC_PERIOD - 1.0) fail("clk and adc_clk edges too close for the capacity read");
+    read_sector("capacity", 2.0);
+    report_throughput("full_capacity_bits_per_cycle");
+    check_bits(preamble + 64, 0, "capacity at two bits per cycle");
+    period = clk_period;
+    wait_cycles(4);
   endtask
 
 
