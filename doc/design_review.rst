@@ -182,7 +182,9 @@ named by their ``+test=`` argument to the top-level testbench.
        512 words, which holds for a read gate at the preamble's start in
        every zone. A late read gate is outside the stated envelope and is
        not tested.
-     - ``make check-envelope``, +test=acquire
+     - ``make check-envelope``, +test=acquire, which also reads the gain
+       code after acquisitions of 21 and 6 words and compares it exactly
+       with the initial code plus two codes a word
    * - A3
      - Restarts, resets and preset writes during the acquisition phase were
        not defined.

@@ -925,5 +925,9 @@ The project's own scripts check the rest:
        the frame logic while spi_cs_n is high or near its changes
 
 The testbench's workload run reads at 190 Mb/s, prints ``FIGURE
-bits_per_cycle`` and gives the activity for power. The bench runs and what
-covers each known hazard are listed in the design review.
+bits_per_cycle`` and gives the activity for power. The capacity run reads once
+more with clk slowed to the ADC period, so that one step arrives every cycle
+and each traceback request comes in the last cycle of the traceback before it.
+The detector must take every request at once to decode that read without an
+error. The bench runs and what covers each known hazard are listed in the
+design review.
