@@ -36,8 +36,10 @@ def parse_delays(text):
 def parse_tests(words):
     tests = {}
     for word in words:
-        name, _, reads = word.partition(":")
-        tests[name] = int(reads or 1)
+        name, *counts = word.split(":")
+        reads = int(counts[0]) if counts else 1
+        checked = int(counts[1]) if len(counts) > 1 else reads
+        tests[name] = (reads, checked)
     return tests
 
 
@@ -48,7 +50,8 @@ def nanoseconds(delay):
 # Run one test at one delay and judge its log
 # A run passes only with a clean exit, the bench's PASS line and every read counted without a bit in
 # error. A run whose verdict or counts are missing or can't be read did not run.
-def run_one(test, delay, reads, options, root, work):
+def run_one(test, delay, read_counts, options, root, work):
+    reads, checked = read_counts
     log_path = work / f"{test}_{delay}.log"
     command = shlex.split(options.simulator) + options.sources + [f"+test={test}", f"+read_delay_ps={delay}"] \
         + options.plusargs
@@ -75,6 +78,10 @@ def run_one(test, delay, reads, options, root, work):
     if len(counts) != reads:
         return "not run", None, f"exit {status}, {len(counts)} of {reads} reads counted in {log_path}", seconds
 
+    # Judge only the sector reads
+    # A test may end with reads that the bench sets up to go wrong on purpose (the acquire run's
+    # read toward a wrong AGC target), and whose bits it doesn't check.
+    counts = counts[:checked]
     errors = sum(int(match.group("errors")) for match in counts)
     firsts = [f"read {match.group('read')} at {match.group('first')}" for match in counts if match.group("first")]
     detail = f"{errors} bits in error"
@@ -105,8 +112,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run bench tests at a range of read start delays")
     parser.add_argument("--simulator", required=True, help="simulator command ahead of the sources")
     parser.add_argument("--sources", nargs="+", required=True, help="cell models, RTL and bench files")
-    parser.add_argument("--tests", nargs="+", default=["workload:1", "acquire:3", "longread:1"],
-                        help="tests with the number of sector reads each makes, as workload:1")
+    parser.add_argument("--tests", nargs="+", default=["workload:1", "acquire:4:3", "longread:1"],
+                        help="tests with the number of reads each makes, and optionally how many of the first are sector reads to judge, as acquire:4:3")
     parser.add_argument("--delays", default="0:59000:1000", help="start:stop:step in ps, stop included")
     parser.add_argument("--plusargs", nargs="*", default=["+period_ns=7.5"])
     parser.add_argument("--cases", help="case folder in place of tests/cases")
