@@ -176,6 +176,17 @@ built; the clk column excludes them.
      - 0, density met
      - 36,839 components
      - 57.8%
+   * - :doc:`r15_rebuild_signoff`
+     - a68f2a9
+     - rebuilt from empty, whole sign-off with --record, SIGNOFF OPEN
+     - +0.777
+     - +0.485
+     - 0.0
+     - +0.091
+     - 1 marker
+     - 0, density met
+     - 38,107 components
+     - 58.4%
    * - :doc:`r16_read_phases`
      - 9ba9383
      - RTL workload, acquire and long reads at 120 read start delays, 360 clean
