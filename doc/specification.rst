@@ -737,8 +737,10 @@ Floorplan
 The cell estimate takes the scan flops at 69 um2 (``sg13g2_sdfrbp_1``) and the
 rest at about 10 um2. The first synthesis at ``TAPS`` = 5 gave 0.455 mm2 of
 standard cells, which with the memories sizes the core at 52% to 1,424.16 by
-1,425.06 um (run r02). Placement, scan, the clock tree and repair bring the
-final utilization to about 58% (runs r11 and r14). The core is recomputed from
+1,425.06 um (run r02). With the AGC acquisition phase synthesis gives
+0.458 mm2, and the core is 1,426.08 by 1,428.84 um (run r15). Placement, scan,
+the clock tree and repair bring the final utilization to about 58% (runs r11,
+r14 and r15). The core is recomputed from
 the synthesized area, and the core and die grow if the cell area does.
 
 The SRAMs keep their kit orientation or its mirror, so their Metal4 supply pins
@@ -843,8 +845,8 @@ so the die is::
     1,609 + 2 x 292 = 2,193 um square, 4.809 mm2
 
 against the goal of at most 5.198 mm2. From the core alone the die would be
-1,425.06 + 2 x (34 + 292) = 2,077 um, so the core sits centered in the ring,
-91 um from the nearest pad (run r14). The other sides have spare ring length
+1,428.84 + 2 x (34 + 292) = 2,081 um, so the core sits centered in the ring,
+90 um from the nearest pad (run r15). The other sides have spare ring length
 (240 um north, 403 um south, 85 um west), which is shared evenly among their
 gaps. Every side keeps its pads in the order of the pin table, and the east
 side can't lose a pad without moving a pin to another side, so the east side

@@ -198,3 +198,14 @@ built; the clk column excludes them.
      - not run
      - not run
      - not run
+   * - :doc:`r17_release_candidate`
+     - 2a2eb8e
+     - make signoff from empty, SIGNOFF FAIL on record, extra DRC rules
+     - +0.777
+     - +0.485
+     - 0.0
+     - +0.091
+     - 1 marker
+     - 0, density met; extra rules listed
+     - 38,107 components
+     - 58.4%

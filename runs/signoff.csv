@@ -2,6 +2,7 @@ name,figure,value
 holmium_rdc,bench_bits_per_cycle,1.4252
 holmium_rdc,bench_capacity_bits_per_cycle,1.5002
 holmium_rdc,bench_cycles,20076
+holmium_rdc,bench_full_capacity_bits_per_cycle,2
 holmium_rdc,bench_idle_end_ns,95708
 holmium_rdc,bench_idle_start_ns,65714
 holmium_rdc,bench_read_end_ns,143998
