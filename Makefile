@@ -78,7 +78,8 @@ OWN_CHECKS := check-clock-insertion check-trunk-width check-em check-ir check-po
 	check-loop-latency check-floorplan check-signal-layers check-views check-start-states check-seal-clearance check-read-phases
 OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-fails check-ir-fails \
 	check-power-fails check-netlist-fails check-loop-latency-fails check-floorplan-fails check-signal-layers-fails \
-	check-views-fails check-start-states-fails check-seal-clearance-fails check-read-phases-fails
+	check-views-fails check-start-states-fails check-start-states-integrator-fails check-seal-clearance-fails \
+	check-read-phases-fails
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
 signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views

@@ -24,7 +24,7 @@ START_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 START_RUN = $(PYTHON) scripts/check_start_states.py --jobs $(START_JOBS) --plusargs $(START_PLUSARGS) \
 	--simulator "$(call SIM_START_STATE,$(TOP),$(START_BENCH_TOP) longread_errors)"
 
-.PHONY: check-start-states check-start-states-fails
+.PHONY: check-start-states check-start-states-fails check-start-states-integrator-fails
 
 # Every start must read the long read's case without a bit in error
 check-start-states:
@@ -32,7 +32,9 @@ check-start-states:
 
 # The check must fail on an RTL copy whose LMS reads the delay line at a read's first pair
 # Step 0 then reads address 511, which no write of the read has reached, so the delay line's
-# power-up contents steer the first tap update. From seeds 1 to 8 this slips seeds 2, 3 and 5.
+# power-up contents steer the first tap update. From seeds 1 to 8 this slipped seeds 2, 3 and 5
+# before the AGC acquisition phase and the refitted presets. With them, all eight read cleanly
+# (run r17), so this bad input no longer fails the check: a listed miss, kept in the own checks.
 START_BAD_DIR ?= build/start_states_bad
 START_BAD_SEEDS ?= 1-8
 
@@ -47,5 +49,22 @@ check-start-states-fails:
 		--sources $(START_MODELS) $(addprefix $(START_BAD_DIR)/,$(START_DESIGN)) $(START_BENCH) \
 		> $(START_BAD_DIR)/check.log 2>&1; status=$$?; cat $(START_BAD_DIR)/check.log; \
 	if [ $$status -ne 0 ] && grep -q '^start [0-9]*: slip' $(START_BAD_DIR)/check.log; then \
+		echo "start states: the check failed as expected"; \
+	else echo "start states: the check did not fail on the bad RTL"; exit 1; fi
+
+# The check must fail on an RTL copy whose loop filter integrator has neither reset nor restart
+# The first read then starts from the integrator's power-up frequency. From seeds 1 to 8 every
+# start lost lock when this bad input was added.
+START_INT_DIR ?= build/start_states_integrator
+
+check-start-states-integrator-fails:
+	@rm -rf $(START_INT_DIR) && mkdir -p $(START_INT_DIR)/rtl && cp rtl/*.sv $(START_INT_DIR)/rtl/
+	@$(PYTHON) scripts/drop_lines.py $(START_INT_DIR)/rtl/rdc_loop_filter.sv \
+		"frequency <= '0;" "end else if (restart) begin" "frequency <= '0;"
+	@echo "start states: the check must fail on $(START_INT_DIR)/rtl, loop filter integrator without reset or restart"
+	@$(START_RUN) --seeds $(START_BAD_SEEDS) --work $(START_INT_DIR)/logs \
+		--sources $(START_MODELS) $(addprefix $(START_INT_DIR)/,$(START_DESIGN)) $(START_BENCH) \
+		> $(START_INT_DIR)/check.log 2>&1; status=$$?; cat $(START_INT_DIR)/check.log; \
+	if [ $$status -ne 0 ] && grep -q '^start [0-9]*: slip' $(START_INT_DIR)/check.log; then \
 		echo "start states: the check failed as expected"; \
 	else echo "start states: the check did not fail on the bad RTL"; exit 1; fi
