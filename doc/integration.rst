@@ -66,8 +66,9 @@ Supply current
 
 Connect every supply pad. The static analysis feeds each core net at its five
 bond pads with ideal sources, so the split below follows the on-chip grid
-alone. In run r11 the east pads, nearest the detector and the survivor
-memories, carry the largest share, and ``vdd_s0`` carries almost none. The
+alone. In run r18 the east pads, nearest the detector and the survivor
+memories, carry the largest share (35% of VDD and 44% of VSS), the west pads
+the next, and ``vdd_s0`` carries almost none. The
 resistance of your package and board in
 each pad's path will move current between pads, so size every core supply
 pad's path for the largest share in the table at 1.25 times, not for the
@@ -255,7 +256,7 @@ Both modes are timed with ``test_mode`` and ``scan_en`` held constant, so
 their changes are not checked by the sign-off. Change ``scan_en`` at least one
 whole 40 ns period before the rising clk edge that first uses its new value.
 ``make check-scan-shift`` shifts every chain of the final netlist in
-simulation, without cell delays, and passed on the layout of run r11. The
+simulation, without cell delays, and passed on the layout of run r18. The
 SRAMs are not on the chains, so your pattern generator must treat the
 wrappers' read-data registers as unknown after a capture.
 
@@ -270,7 +271,7 @@ the memory wrappers held on their BIST side. Hold ``test_mode`` and
 every input inside the board timing windows above. adc_clk may stop. Start
 the test with the frame 0x8300_0002, and read BIST_RESULT with 0x0800_0000.
 ``make check-bist-netlist`` runs the test over SPI on the final netlist in
-simulation, and passed on the layout of run r11.
+simulation, and passed on the layout of run r18.
 
 For the memories, write 1 to COMMAND bit 1 in idle. The BIST runs March C- at
 the core clock on all eight memories and ends within 19.5 us. Poll STATUS until
@@ -289,8 +290,10 @@ that is older than the database. Two builds from the same database are equal
 byte for byte. The LEF and the three Liberty files are also kept in ``views/``
 in the repository, and every whole sign-off run compares them with the rebuilt
 ones, so after a change of the layout you run ``make update-views`` and commit
-the result. The committed views were built from the final layout of run r11
-(commit 1c4e540), and ``make check-views`` checks them.
+the result. The committed views were built from the 2,193 um layout of run
+r15, whose DEF run r18 rebuilt unchanged; the whole sign-off run r18 (commit
+5a629aa) found them equal to the rebuilt ones, and ``make check-views``
+checked the rebuilt ones in that run.
 
 .. list-table::
    :header-rows: 1
@@ -303,10 +306,10 @@ the result. The committed views were built from the final layout of run r11
    * - GDS
      - ``holmium_rdc.gds``
      - the flow's final GDS with seal ring and fill, copied
-     - DRC and LVS of the sign-off (run r11)
+     - DRC and LVS of the sign-off (run r18)
    * - LEF
      - ``holmium_rdc.lef``
-     - the router's abstract of the die, 2,280 um square, with 57 pins on the
+     - the router's abstract of the die, 2,193 um square, with 57 pins on the
        71 bond pads (TopMetal2) and every layer in use blocked over the die
      - size equal to the die, each bond pad exactly one pin shape on its own
        net, a blockage inside the seal ring on Metal1 to TopMetal2
@@ -337,8 +340,11 @@ The SDC files are written out rather than copied, because the files in
 ``constraints/`` source one another by relative path and find the memory test
 select with a Tcl query. The written files hold plain SDC on ports and on one
 register pin, and they describe the routed netlist, so their clocks are
-propagated. OpenSTA read the func SDC with the netlist and the slow SPEF and
-found the router's worst slack (0.72 ns setup, 0.35 ns hold).
+propagated. ``make view-sdc-slack`` reads the func SDC with the netlist and
+the slow SPEF in OpenSTA. In run r18 it found 0.741 ns of setup and 0.346 ns
+of hold slack, where the router's session that wrote the slow view found
+0.739 ns and 0.346 ns. OpenSTA makes black boxes of the bond pads, pad
+fillers and corners, which have no Liberty view.
 
 Timing models
 -------------
@@ -352,11 +358,11 @@ forwarded outputs and the false path to ``scan_out`` from the func SDC.
 
 A model can't hold the credit for the clock path that the launch and the
 forwarded clock share, so ``dec_data``, ``dec_valid``, ``status`` and
-``vga_gain`` read 0.08 to 0.22 ns less slack than the flat timing at the slow
+``vga_gain`` read 0.10 to 0.22 ns less slack than the flat timing at the slow
 corner. The setup arcs of the inputs hold their pad path without the derate
 and read 18 to 22 ps more slack. ``make check-views`` allows 0.03 ns between
 the model and the flat timing without the shared-path credit. The figures
-below are from that check on the r11 layout (commit 845fc14), in ns.
+below are from that check in run r18 (commit 5a629aa), in ns.
 
 .. list-table::
    :header-rows: 1
@@ -368,43 +374,43 @@ below are from that check on the r11 layout (commit 845fc14), in ns.
      - Model
    * - slow
      - ``dec_valid``, setup
-     - 2.335
-     - 2.176
-     - 2.174
+     - 1.486
+     - 1.390
+     - 1.389
    * - slow
      - ``dec_valid``, hold
-     - 3.851
-     - 3.691
-     - 3.683
+     - 4.604
+     - 4.508
+     - 4.506
    * - slow
      - ``adc_data[0]``, setup
-     - 4.096
-     - 4.096
+     - 4.097
+     - 4.097
      - 4.118
    * - slow
      - ``adc_data[0]``, hold
-     - 0.744
-     - 0.744
-     - 0.744
+     - 0.716
+     - 0.716
+     - 0.716
    * - typ
      - ``dec_valid``, setup
-     - 1.847
-     - 1.737
-     - 1.734
+     - 1.391
+     - 1.325
+     - 1.322
    * - fast
      - ``dec_valid``, setup
-     - 1.516
-     - 1.435
-     - 1.434
+     - 1.297
+     - 1.251
+     - 1.250
    * - fast
      - ``adc_data[0]``, hold
-     - 0.890
-     - 0.890
-     - 0.890
+     - 0.880
+     - 0.880
+     - 0.880
 
 The views' parasitics come from the router's extraction, which gives about 4%
 more wire capacitance than the sign-off's extraction at the same corner. The
-flat port slacks of the views are therefore 35 to 150 ps below those of the
-sign-off report (``dec_data[3]`` setup at the slow corner 2.224 ns against
-2.294 ns, ``adc_data[3]`` 3.742 ns against 3.891 ns), and the models err on
-the safe side of the signed-off timing.
+flat port slacks of the views are therefore 25 to 155 ps below those of the
+sign-off report in run r18 (``dec_data[3]`` setup at the slow corner 1.672 ns
+against 1.700 ns, ``adc_data[3]`` 3.855 ns against 4.006 ns), and the models
+err on the safe side of the signed-off timing.

@@ -46,9 +46,9 @@ The parts of the grid and the reasons for them are:
 - **Memory grids.** The memories' supply pins run upright on Metal4, so Metal5
   straps cross each memory and join TopMetal1 above it.
 
-Note that over the survivor memories the band covers only the middle 34 to
-38 um of each 60 um channel in run r11, because its northern straps fall into
-the memories' halo and are cut there. Supply current density passes with it
+Note that over the survivor memories the band covers only the middle 37.8 um
+of each 59.6 um channel in run r18, because its northern straps fall into the
+memories' halo and are cut there. Supply current density passes with it
 (see below), but compare the band with the channel in the note under the grid
 table after every rebuild.
 
@@ -111,7 +111,7 @@ The tables and the IR map are written by ``scripts/doc_figures.py`` and
 ``make check-power``, which makes the idle report, you regenerate them and
 check every page with::
 
-    make doc-figures DOC_RUN=r12 DOC_COMMIT=abc1234
+    make doc-figures DOC_RUN=r18 DOC_COMMIT=5a629aa
 
 The run and commit that you give are printed in every table's title. Set
 ``DOC_SIGNOFF`` and ``DOC_IDLE_REPORT`` to use another run's folders.

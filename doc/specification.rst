@@ -505,8 +505,8 @@ enabled except the preset memory that an SPI preset access addresses, for one
 cycle. Only the host, the synchronizers and the output branch keep their clock.
 dec_clk keeps running, ``vga_gain`` holds the last gain code, and ``status``
 follows its selected signal. About 450 of the 4,500 flops stay clocked, and
-none of their data switches. On the final layout of sign-off run r11 idle
-standard-cell power is 3.42 mW against 46.02 mW in the sustained read, 7.4%
+none of their data switches. On the final layout of sign-off run r18 idle
+standard-cell power is 3.62 mW against 49.65 mW in the sustained read, 7.3%
 (``make check-power``). The limit is 15%.
 
 Resets
