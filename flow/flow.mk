@@ -203,3 +203,20 @@ check-trunk-width-fails:
 	fi
 
 include flow/views.mk
+
+# The kit's extra and recommended DRC rules on the final GDS, outside CI and the sign-off
+# A report for the release record: about 90 minutes, the extra rules on one core. Density is left to
+# the sign-off's DRC. Prints each rule with markers; the markers are in $(EXTRA_DRC)/run.
+EXTRA_DRC ?= $(BUILD)/extra_drc
+
+.PHONY: extra-drc
+extra-drc: $(BUILD)/final/$(TOP).gds
+	@rm -rf $(EXTRA_DRC) && mkdir -p $(EXTRA_DRC)
+	@cp $< $(EXTRA_DRC)/$(TOP).gds && sha256sum $< > $(EXTRA_DRC)/gds.sha256
+	@echo "flow: kit DRC with the extra rules on $< (about 90 minutes)"
+	@$(PYTHON) $(KIT)/libs.tech/klayout/tech/drc/run_drc.py --path=$(EXTRA_DRC)/$(TOP).gds --topcell=$(TOP) \
+		--run_dir=$(EXTRA_DRC)/run --mp=4 --no_density > $(EXTRA_DRC)/drc.log 2>&1; \
+		grep -q "Total DRC Run time" $(EXTRA_DRC)/drc.log || { tail -20 $(EXTRA_DRC)/drc.log; exit 1; }
+	@grep -E '^Rule .*: [1-9][0-9]* error' $(EXTRA_DRC)/drc.log | sort | uniq -c > $(EXTRA_DRC)/rules.txt; \
+		if [ -s $(EXTRA_DRC)/rules.txt ]; then cat $(EXTRA_DRC)/rules.txt; else echo "flow: no rule has markers"; fi
+	@grep -E 'Number of DRC errors|Total DRC Run time' $(EXTRA_DRC)/drc.log
