@@ -209,3 +209,14 @@ built; the clk column excludes them.
      - 0, density met; extra rules listed
      - 38,107 components
      - 58.4%
+   * - :doc:`r18_release`
+     - 5a629aa
+     - release 1.0: make signoff from empty (SIGNOFF OPEN), release run (SIGNOFF FAIL on the tool row)
+     - +0.777
+     - +0.485
+     - 0.0
+     - +0.091
+     - 1 marker
+     - 0, density met
+     - 38,107 components
+     - 58.4%

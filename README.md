@@ -21,48 +21,47 @@ sign-off runs are recorded in [runs/](runs/runs.rst).
 
 ## Release 1.0
 
-Release 1.0 is not cut yet. Its candidate is the layout and code of commit
-`2a2eb8e`. The figures below come from run r17, `make signoff` from an empty
-build folder on that commit, and the own checks run with it. The release run
-(`signoff run signoff/holmium_rdc.toml --release`) has not been run. Later
-commits change only documents, run records and the recorded figures.
+Release 1.0 is commit `5a629aa`. The figures below come from run r18 on
+that commit: `make signoff` from an empty build folder, with the own checks
+that it runs, and then the release run `signoff run
+signoff/holmium_rdc.toml --release` on the same build
+([runs/r18_release.rst](runs/r18_release.rst)). Later commits change only
+documents, run records, the picture and report scripts.
 
 This design is **not signed off**. The whole sign-off run ends in SIGNOFF
-FAIL in r17: 29 checks pass, `record` failed because the testbench's new
-figure `bench_full_capacity_bits_per_cycle` was not yet in runs/signoff.csv
-(now recorded with `--only bench,record --record`), and one item is open,
-the routing check's
-`top_layer`. That check counts the 53 signal port shapes on the bond pads as
-nets above Metal5, but a pad ring has to put them on TopMetal2, and no routed
-signal wire lies above Metal5. It is listed in
-[signoff/pending](signoff/pending) as a fault of the check, and the project's
-`make check-signal-layers` stands in for it and passes. The release run does
-not pass with that row open.
+OPEN: 30 checks pass, and one item is open, the routing check's `top_layer`.
+The release run ends in SIGNOFF FAIL on that same item, because a release
+run takes no pending row; its other 30 checks pass. The check counts the 53
+signal port shapes on the bond pads as nets above Metal5, but a pad ring has
+to put them on TopMetal2, and no routed signal wire lies above Metal5. It is
+listed in [signoff/pending](signoff/pending) as a fault of the check (version
+1.6d of the sign-off command still reports it), and the project's
+`make check-signal-layers` stands in for it and passes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained read | 1.42 bits a cycle or more | 1.4252 | bench `+test=workload` |
 | Capacity | 2 bits a cycle; 1.5 at 200 MS/s in | 2.0 at step 1.0; 1.5002 at 200 Mb/s | bench `+test=capacity` |
 | Operating envelope | every zone, amplitude 0.85 to 1.15, offset +-10 LSB, +-500 ppm, any phase | 0 of 512 corners fail in the model; the RTL reads zones 0, 8 and 15 at corners | `make check-envelope` (r12), bench `+test=acquire` |
-| Instances | about 31,000 | 30,618 synthesized (8 SRAMs, 71 pads), 38,107 placed | r17 |
-| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 0.2 ns uncertainty, 5% OCV | +0.485 ns worst (bist), +0.777 ns in func | r17 |
-| Hold, slow and fast | 0.05 ns uncertainty | +0.091 ns worst | r17 |
+| Instances | about 31,000 | 30,618 synthesized (8 SRAMs, 71 pads), 38,107 placed | r18 |
+| Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 0.2 ns uncertainty, 5% OCV | +0.485 ns worst (bist), +0.777 ns in func | r18 |
+| Hold, slow and fast | 0.05 ns uncertainty | +0.091 ns worst | r18 |
 | Timing loop latency | 10 cycles or fewer | 10 cycles worst; the assertion holds in every bench run | `make check-loop-latency` |
 | Start states and read phases | every read clean | 200 of 200 random starts, 360 of 360 start delays | `make check-start-states`, `make check-read-phases` |
 | Clock insertion from the pad | 3.5 ns or less | 1.87 to 1.98 ns | `make check-clock-insertion` |
 | Forwarded port registers | within 0.15 ns of the divider | 0.057 ns | `make check-clock-insertion` |
 | Clock trunk | twice minimum width | every trunk wire at 2.0 times or more | `make check-trunk-width` |
-| Idle standard-cell power | 15% of the read or less | 7.3% (3.62 of 49.66 mW) | `make check-power` |
-| Workload power | reported | 82.74 mW (clock 11.91, macros 3.57, pads 29.52), typical corner | r17 |
-| Static IR drop | 2% per rail at 1.25 times | 0.62% VDD, 0.60% VSS | r17, `make check-ir` |
+| Idle standard-cell power | 15% of the read or less | 7.3% (3.62 of 49.65 mW) | `make check-power` |
+| Workload power | reported | 82.74 mW (clock 11.91, macros 3.57, pads 29.52), typical corner, an estimate | r18 |
+| Static IR drop | 2% per rail at 1.25 times | 0.62% VDD, 0.60% VSS | r18, `make check-ir` |
 | Supply EM | half the LEF DC limit at 1.25 times | no wire or via over; worst Metal1 at 60% of the halved limit | `make check-em` |
-| DRC and LVS | clean, no waiver | 0 DRC markers with density rules; LVS clean | r17 |
-| Die | square, seal ring and fill, at most 5,198,400 um2 | 2,193 um square (4,809,249 um2), core 1,426 by 1,429 um | r17 |
+| DRC and LVS | clean, no waiver | 0 DRC markers with density rules; LVS clean | r18 |
+| Die | square, seal ring and fill, at most 5,198,400 um2 | 2,193 um square (4,809,249 um2), core 1,426 by 1,429 um | r18 |
 | Scan shift, four chains | passes on the final netlist | passes, chains of 1,081, 1,081, 1,080, 1,080 flops | `make check-scan-shift` |
 | Memory BIST, reset to known values | pass on the final netlist | pass | `make check-netlist` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 | r17 |
-| Coverage | 90% of lines and branches | 97.1% lines, 96.3% branches | r17 |
-| Hand-off views | equal to the rebuilt ones | LEF and three Liberty files equal | r17, `make check-views` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 20 of 20 | r18 |
+| Coverage | 90% of lines and branches | 97.1% lines, 96.3% branches | r18 |
+| Hand-off views | equal to the rebuilt ones | LEF and three Liberty files equal | r18, `make check-views` |
 
 ## Closed and open
 
@@ -72,7 +71,8 @@ for func, bist, shift and capture; the floorplan, pad ring, memories, power
 grid, scan, clock tree, routing, ECO, GDS with seal ring and fill; DRC and
 LVS; timing in every mode and corner; the crossings, with the pad reset's
 synchronizer chains checked by structure; the hand-off views; and every own
-check above, each seen to fail on its bad input.
+check above, each seen to fail on a bad input (the start-state check's first
+bad input no longer does, see below).
 
 Open, and known weaknesses:
 
@@ -89,13 +89,20 @@ Open, and known weaknesses:
   time, and the baseline's soft-reset value of `sample0`, which is masked by
   its valid bit (reasoned, not proved).
 * `make check-start-states-fails` no longer fails: its bad RTL (the LMS
-  guard removed) reads cleanly with the new zone presets, so the start-state
-  check has no working bad input (r17). This is a listed miss.
+  guard removed) reads cleanly with the new zone presets (r17, r18). It is a
+  listed miss, kept in the own checks, so `make signoff` exits non-zero. A
+  second bad input, the loop filter's integrator without reset or restart,
+  fails the start-state check as it must
+  (`make check-start-states-integrator-fails`, r18).
+* The sign-off's RTL comparison is not a full proof: 408 of 14,891 compare
+  points (decision bits of the add-compare-select) rest on 20,000 random
+  cycles (r18).
 * The crossing check takes the pad reset into the SPI frame logic and into
   the test modes, the held SPI read word and chip select on their written
   reasons. The read word and chip select have testbench assertions instead
   (`make bench-crossings`).
-* The kit's extra DRC rules, run once on the release GDS (r17), report
+* The kit's extra DRC rules, run once on the release GDS (r17, and again
+  on the r18 GDS with `make extra-drc`), report
   markers only inside the kit's cells (M2.c1 in the SRAM row decoders,
   Pad.kR in the bond pad, off-grid Metal1 pins in the I/O clamps) and for
   recommended rules (Pad.dR, 4, from the 7.5 um pad opening, and Pad.d1R,
@@ -128,5 +135,8 @@ step.
 | `make pad-pairs` | the kit's DRC on abutted and filler-separated pad pairs, which the sign-off can't see inside the pad cells |
 | `make doc-figures DOC_RUN=... DOC_COMMIT=...` | regenerates the figure tables of the power guide and the integration notes from a sign-off folder |
 | `make check-envelope` | reads all 16 zones at the corners of the operating envelope with the reference model, on three processes (`check-envelope-fails` shows it failing on old presets) |
+| `make picture` | draws the README's layout picture from the final GDS |
+| `make view-sdc-slack` | reads the func SDC view with the hand-off netlist and slow SPEF in OpenSTA and prints its worst slacks |
+| `make extra-drc` | the kit's DRC with its extra and recommended rules on the final GDS, outside CI and the sign-off (about 90 minutes) |
 
 `build/` holds every result and is never committed.
