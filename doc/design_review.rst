@@ -162,13 +162,16 @@ named by their ``+test=`` argument to the top-level testbench.
      - sign-off timing, mode capture
    * - A1
      - The operating envelope asks every zone to read without a bit error,
-       but two more sets of data and noise seeds (1,024 reads of the
-       model) gave one failed read in zone 8. Only the seed set of run r12
-       reads every corner.
+       but other sets of data and noise seeds fail some reads. Only the
+       seed set of run r12, on which the presets were fitted, reads every
+       corner. Over 22 more sets, 13 of 11,264 reads failed, all at
+       amplitude 0.85 (runs r12 and r19).
      - serious
-     - Open. The margin at the envelope's corners is small, and the README
-       lists it. Refitting the presets over several seed sets was not done.
-     - ``make check-envelope`` (one seed set), and on the RTL +test=acquire
+     - Open. The low-amplitude corners are not met with margin, and the
+       README lists it. Refitting the presets over several seed sets was
+       not done.
+     - ``make check-envelope`` (one seed set), the 20-set sweep of run r19,
+       and on the RTL +test=acquire
        (zone 15) and the zone 0 and zone 8 corners of +test=acquire
    * - A2
      - The acquisition length (record word 25) is not tied to the preamble.

@@ -296,9 +296,11 @@ check-envelope`` reads every zone at the 32 corners of the envelope (both ends
 of amplitude, offset and bit rate offset, and start phases of 0, 0.25, 0.5 and
 0.75 bit) with the reference model, and ``make check-envelope-fails`` shows it
 failing on the presets of an earlier commit. With the presets of commit
-e31face every zone reads all 32 corners without error (run r12). Two more sets
-of data and noise seeds gave one failed read in 1,024 (zone 8), so the margin
-at the corners is small. The testbench reads three corners on the RTL: zone 15
+e31face every zone reads all 32 corners without error (run r12), but only
+with the seed set that the presets were fitted on. Over 22 more sets of data
+and noise seeds, 13 of 11,264 corner reads failed, every one at amplitude
+0.85 (runs r12 and r19), so the envelope's low-amplitude corners are not met
+with margin. The testbench reads three corners on the RTL: zone 15
 in the acquire case, and zones 0 and 8 at amplitude 0.85, -10 LSB and
 -500 ppm.
 

@@ -220,3 +220,14 @@ built; the clk column excludes them.
      - 0, density met
      - 38,107 components
      - 58.4%
+   * - :doc:`r19_envelope_seeds`
+     - 5a629aa
+     - reference model only, envelope sweep over 20 more seed sets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -42,7 +42,7 @@ listed in [signoff/pending](signoff/pending) as a fault of the check (version
 |---|---|---|---|
 | Sustained read | 1.42 bits a cycle or more | 1.4252 | bench `+test=workload` |
 | Capacity | 2 bits a cycle; 1.5 at 200 MS/s in | 2.0 at step 1.0; 1.5002 at 200 Mb/s | bench `+test=capacity` |
-| Operating envelope | every zone, amplitude 0.85 to 1.15, offset +-10 LSB, +-500 ppm, any phase | 0 of 512 corners fail in the model; the RTL reads zones 0, 8 and 15 at corners | `make check-envelope` (r12), bench `+test=acquire` |
+| Operating envelope | every zone, amplitude 0.85 to 1.15, offset +-10 LSB, +-500 ppm, any phase | not met with margin: 0 of 512 corners fail on the fitted seed set, 13 of 11,264 on 22 others, all at amplitude 0.85; the RTL reads zones 0, 8 and 15 at corners | `make check-envelope` (r12), r19, bench `+test=acquire` |
 | Instances | about 31,000 | 30,618 synthesized (8 SRAMs, 71 pads), 38,107 placed | r18 |
 | Core clock, setup | 7.5 ns at slow, 1.08 V, 125 C, 0.2 ns uncertainty, 5% OCV | +0.485 ns worst (bist), +0.777 ns in func | r18 |
 | Hold, slow and fast | 0.05 ns uncertainty | +0.091 ns worst | r18 |
@@ -78,10 +78,12 @@ Open, and known weaknesses:
 
 * The routing check's `top_layer` item (pending, a fault of the check, with
   `make check-signal-layers` standing in).
-* The envelope's corners have little margin. The model reads every zone at
-  all 32 corners with one set of seeds (r12), but two more sets gave one
-  failed read in 1,024 (zone 8). The AGC round trip through the VGA and the
-  ADC is not modelled (review row A5).
+* The envelope's low-amplitude corners are not met with margin. The model
+  reads every zone at all 32 corners with the seed set that the presets were
+  fitted on (r12), but over 22 more seed sets 13 of 11,264 corner reads
+  failed, every one at amplitude 0.85 (r12, r19): seven one-bit slips and
+  six reads with 109 to 476 bits in error. The AGC round trip through the
+  VGA and the ADC is not modelled (review row A5).
 * The AGC acquisition phase (r12) was added to the RTL after the freeze at
   7c00df6. It passed review with eight rows (A1 to A8), two of them open.
 * Two mutants survive: the preset read-data register enable, which no port
