@@ -72,4 +72,5 @@ reads on seed sets other than the fitted one failed, 0.12%, all at the low
 amplitude end. The envelope is therefore not met
 with margin: ``make check-envelope`` passes only on the seed set that the
 presets were fitted on, and row A1 stays open. Each sweep took 10 to 13 s on
-six processes; the logs are not kept.
+six processes. ``make check-envelope-seeds`` now repeats the sweep over all 22
+seed sets and fails, as a listed miss.

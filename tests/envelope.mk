@@ -2,7 +2,7 @@
 
 ENVELOPE_PROCESSES ?= 3
 
-.PHONY: check-envelope check-envelope-fails
+.PHONY: check-envelope check-envelope-fails check-envelope-seeds
 
 # Read every zone at every corner of the specified envelope
 check-envelope:
@@ -21,3 +21,22 @@ check-envelope-fails:
 	elif grep -q "envelope check FAIL" build/envelope_bad.log; then \
 		grep "corners failed" build/envelope_bad.log; echo "model: the envelope sweep failed as expected"; \
 	else tail -5 build/envelope_bad.log; echo "model: the envelope sweep did not finish"; exit 1; fi
+
+# Read the envelope again with the 22 seed sets that the presets were not fitted on
+# This fails on release 1.0, at amplitude 0.85 (runs r12 and r19), and is a listed miss.
+ENVELOPE_SEEDS ?= $(shell seq 100000 100000 2200000)
+ENVELOPE_SEED_DIR ?= build/envelope_seeds
+
+check-envelope-seeds:
+	@mkdir -p $(ENVELOPE_SEED_DIR)
+	@failed=0; \
+	for seed in $(ENVELOPE_SEEDS); do \
+		log=$(ENVELOPE_SEED_DIR)/seed_$$seed.log; \
+		$(PYTHON) model/check_envelope.py --processes $(ENVELOPE_PROCESSES) --seed $$seed --verbose > $$log 2>&1; \
+		line=$$(grep -E '^envelope: [0-9]+ of [0-9]+ corners failed' $$log) \
+			|| { tail -5 $$log; echo "model: seed $$seed did not finish"; exit 1; }; \
+		echo "model: seed $$seed: $$line"; \
+		failed=$$((failed + $$(echo "$$line" | sed -E 's/^envelope: ([0-9]+) of.*/\1/'))); \
+	done; \
+	echo "model: $$failed failed corner reads over $(words $(ENVELOPE_SEEDS)) seed sets"; \
+	[ $$failed -eq 0 ]

@@ -82,8 +82,9 @@ Open, and known weaknesses:
   reads every zone at all 32 corners with the seed set that the presets were
   fitted on (r12), but over 22 more seed sets 13 of 11,264 corner reads
   failed, every one at amplitude 0.85 (r12, r19): seven one-bit slips and
-  six reads with 109 to 476 bits in error. The AGC round trip through the
-  VGA and the ADC is not modelled (review row A5).
+  six reads with 109 to 476 bits in error. `make check-envelope-seeds`
+  repeats this sweep and fails, a listed miss. The AGC round trip through
+  the VGA and the ADC is not modelled (review row A5).
 * The AGC acquisition phase (r12) was added to the RTL after the freeze at
   7c00df6. It passed review with eight rows (A1 to A8), two of them open.
 * Two mutants survive: the preset read-data register enable, which no port
@@ -137,6 +138,7 @@ step.
 | `make pad-pairs` | the kit's DRC on abutted and filler-separated pad pairs, which the sign-off can't see inside the pad cells |
 | `make doc-figures DOC_RUN=... DOC_COMMIT=...` | regenerates the figure tables of the power guide and the integration notes from a sign-off folder |
 | `make check-envelope` | reads all 16 zones at the corners of the operating envelope with the reference model, on three processes (`check-envelope-fails` shows it failing on old presets) |
+| `make check-envelope-seeds` | the same sweep with the 22 seed sets that the presets were not fitted on; it fails on release 1.0 (a listed miss) |
 | `make picture` | draws the README's layout picture from the final GDS |
 | `make view-sdc-slack` | reads the func SDC view with the hand-off netlist and slow SPEF in OpenSTA and prints its worst slacks |
 | `make extra-drc` | the kit's DRC with its extra and recommended rules on the final GDS, outside CI and the sign-off (about 90 minutes) |
