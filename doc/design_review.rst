@@ -168,8 +168,10 @@ named by their ``+test=`` argument to the top-level testbench.
        amplitude 0.85 (runs r12 and r19).
      - serious
      - Open. The low-amplitude corners are not met with margin, and the
-       README lists it. Refitting the presets over several seed sets was
-       not done.
+       README lists it. The cause is a false timing lock near half a bit in
+       the preamble while the AGC is still low (run r19). An initial gain
+       of 146 halved the failures in the model but no preset removes them;
+       a hang-up detector in the timing loop was not built.
      - ``make check-envelope`` (one seed set), the 20-set sweep of run r19,
        and on the RTL +test=acquire
        (zone 15) and the zone 0 and zone 8 corners of +test=acquire

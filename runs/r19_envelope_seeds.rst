@@ -67,6 +67,53 @@ bits in error:
      - 0.85, -10 LSB, -500, 0.25 bit
      - slip
 
+Cause
+=====
+
+Traces of the model's failing reads show a false timing lock near half a bit
+in the preamble. Eleven of the twelve reads sit 0.35 to 0.49 bit off at the
+preamble's end (bit 1024), and later slip by one bit: in seed 900000, zone 13,
+the sampling phase runs +0.09, +0.35 at bit 200, +0.40 at bit 1000 and +0.50
+at bit 1500, then slips to 0 near bit 1900. The phase leaves early toward the
+side of the offset, because the baseline still reads -7 LSB at bit 200. The
+open-loop timing detector on the preamble (zone 13) has a second stable zero
+near +0.42 bit at effective amplitudes of 0.80 to 0.95 and none at 1.0 or
+above. At amplitude 0.85 the gain starts at code 137 (effective 0.935) and
+needs 143, and the acquisition phase's step of one code a sample pulls too
+slowly: the failing reads average code 140 to 141 over bits 200 to 1000. The
+twelfth read (seed 800000, zone 6) locked correctly and slipped in the data at
+bit 2686.
+
+Two preset changes were tried in the model, judged on 18 seed sets not used
+for the diagnosis (2300000 to 4000000, 9,216 reads, both amplitudes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Presets
+     - Failed reads
+     - False locks at bit 1024
+     - Slips in the data
+   * - release 1.0
+     - 9
+     - 8
+     - 3
+   * - initial gain 146
+     - 4
+     - 2
+     - 1
+   * - acquisition target +2 (6 sets only)
+     - 15
+     - 0
+     - 13
+
+A higher acquisition target ends the false locks but slips in the data, at
+amplitude 1.15 too. An initial gain of 146 halves the failures but leaves two
+false locks, in which the gain wanders low. No preset value removes the second
+lock point; that needs a change to the timing loop, such as a hang-up
+detector. Release 1.0 keeps its presets, and the presets, the model and the
+design are unchanged by this run.
+
 With the two further sets of r12 (0 and 1 failed reads), 13 of 11,264 corner
 reads on seed sets other than the fitted one failed, 0.12%, all at the low
 amplitude end. The envelope is therefore not met

@@ -82,7 +82,9 @@ Open, and known weaknesses:
   reads every zone at all 32 corners with the seed set that the presets were
   fitted on (r12), but over 22 more seed sets 13 of 11,264 corner reads
   failed, every one at amplitude 0.85 (r12, r19): seven one-bit slips and
-  six reads with 109 to 476 bits in error. `make check-envelope-seeds`
+  six reads with 109 to 476 bits in error. The cause is a false timing
+  lock near half a bit in the preamble while the AGC gain is still low
+  (r19); no preset value removes it. `make check-envelope-seeds`
   repeats this sweep and fails, a listed miss. The AGC round trip through
   the VGA and the ADC is not modelled (review row A5).
 * The AGC acquisition phase (r12) was added to the RTL after the freeze at
