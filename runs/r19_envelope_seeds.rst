@@ -112,7 +112,9 @@ amplitude 1.15 too. An initial gain of 146 halves the failures but leaves two
 false locks, in which the gain wanders low. No preset value removes the second
 lock point; that needs a change to the timing loop, such as a hang-up
 detector. Release 1.0 keeps its presets, and the presets, the model and the
-design are unchanged by this run.
+design are unchanged by this run. The traces and trials came from scratch
+scripts around the model that are not kept in the repository, so this
+section records what was seen and cannot be rerun from a make target.
 
 With the two further sets of r12 (0 and 1 failed reads), 13 of 11,264 corner
 reads on seed sets other than the fitted one failed, 0.12%, all at the low
