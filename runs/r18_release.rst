@@ -119,7 +119,57 @@ read the func SDC view in OpenSTA (0.741 ns setup, 0.346 ns hold, against
 Extra DRC rules
 ===============
 
-``make extra-drc``, the kit's DRC with its extra and recommended rules on this
-run's GDS (density left to the sign-off), was started after the release run.
-Its result is added here when it ends; until then the result of r17, on a GDS
-of the same DEF, stands.
+``make extra-drc`` ran the kit's DRC with its extra and recommended rules on
+this run's GDS after the release run (density left to the sign-off; 75
+minutes, four processes). It printed::
+
+    Number of DRC errors for maximum rule set: 703
+    Violated rules are : {'Pad.fR_M3', 'M2.c1', 'Pad.dR', 'Pad.fR_TM2', 'Pad.kR',
+    'Pad.fR_TM1', 'Pad.d1R', 'metal1_pin_Offgrid', 'Pad.fR_M5', 'Pad.fR_M2', 'Pad.fR_M4'}
+
+Unlike r17, this run kept the front-end and back-end tables, which report the
+Pad.fR exit-length markers that the sign-off's own DRC also notes and does not
+count. Every marker is inside a kit cell or from a recommended rule, and none
+is fixed. The markers were read from the report database by rule and place:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 10 50
+
+   * - Rule
+     - Where
+     - Markers
+     - Reason
+   * - M2.c1
+     - SRAM row decoders (kit)
+     - 12
+     - inside the kit's memory, not changed
+   * - metal1_pin_Offgrid
+     - preset SRAMs and output pad cells (kit)
+     - 1,312
+     - the kit's own Metal1 pin shapes lie off the 5 nm grid: 1,024 markers
+       in the two single-port memories, 288 in the 24 output pads
+   * - Pad.kR
+     - bond pad (kit)
+     - 576
+     - recommended; TopVia2 under the opening of the kit's bond pad
+   * - Pad.fR_M2 to Pad.fR_TM2
+     - bond pads and pad cells
+     - 937
+     - recommended 7 um exit length of each metal from a pad, where the kit's
+       bond pad abuts the kit's pad cell
+   * - Pad.d1R
+     - bond pads and pad cells
+     - 111
+     - recommended 11.2 um from an opening to active area, where the bond
+       pads abut the pad cells
+   * - Pad.dR
+     - bond pads
+     - 4
+     - recommended 25 um to the seal ring for wedge bonding; the die keeps
+       the 7.5 um of Pad.d
+
+r17 put all 1,312 off-grid pin markers in the I/O cells. Read by place, 1,024 of
+them lie in the two single-port memories, whose kit GDS holds 385 Metal1 pin
+shapes off the 5 nm grid, and 288 in the output pads, whose kit cell holds
+three.

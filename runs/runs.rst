@@ -217,7 +217,7 @@ built; the clk column excludes them.
      - 0.0
      - +0.091
      - 1 marker
-     - 0, density met
+     - 0, density met; extra rules listed
      - 38,107 components
      - 58.4%
    * - :doc:`r19_envelope_seeds`

@@ -106,12 +106,12 @@ Open, and known weaknesses:
   the test modes, the held SPI read word and chip select on their written
   reasons. The read word and chip select have testbench assertions instead
   (`make bench-crossings`).
-* The kit's extra DRC rules, run once on the release GDS (r17, and again
-  on the r18 GDS with `make extra-drc`), report
-  markers only inside the kit's cells (M2.c1 in the SRAM row decoders,
-  Pad.kR in the bond pad, off-grid Metal1 pins in the I/O clamps) and for
-  recommended rules (Pad.dR, 4, from the 7.5 um pad opening, and Pad.d1R,
-  111, where the bond pads abut the pad cells). None is fixed.
+* The kit's extra DRC rules, run once on the release GDS with
+  `make extra-drc` (r18), report markers only inside the kit's cells (M2.c1
+  in the SRAM row decoders, off-grid Metal1 pins in the preset memories and
+  output pads, Pad.kR in the bond pad) and for recommended rules (Pad.fR exit
+  lengths, 937, and Pad.d1R, 111, where the bond pads abut the pad cells, and
+  Pad.dR, 4, from the 7.5 um pad opening). None is fixed.
 * The pad openings keep the 7.5 um minimum of Pad.d to the seal ring, which
   suits ball bonding. Wedge bonding needs 25 um (Pad.dR) and a 2,228 um die.
 * Power, IR drop and EM rest on the typical corner and the testbench's
