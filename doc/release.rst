@@ -7,8 +7,9 @@ Release 1.0 is the PRML read-channel chip ``holmium_rdc`` in IHP SG13G2 at
 built from commit 5a629aa. Every figure below comes from run r18 on that
 commit unless the text names another run: ``make signoff`` from an empty build
 folder, then ``signoff run signoff/holmium_rdc.toml --release`` on the same
-build. Later commits change only documents, run records, the layout picture
-and report scripts.
+build. Later commits add documents, run records, the layout picture and
+targets that report or check outside ``make signoff``. The design,
+constraints, flow and views are those of the release commit.
 
 Verdict
 =======

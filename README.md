@@ -25,8 +25,11 @@ Release 1.0 is commit `5a629aa`. The figures below come from run r18 on
 that commit: `make signoff` from an empty build folder, with the own checks
 that it runs, and then the release run `signoff run
 signoff/holmium_rdc.toml --release` on the same build
-([runs/r18_release.rst](runs/r18_release.rst)). Later commits change only
-documents, run records, the picture and report scripts.
+([runs/r18_release.rst](runs/r18_release.rst)). Later commits add documents,
+run records (r19, a model-only envelope sweep), the picture and targets that
+report or check outside `make signoff` (`make view-sdc-slack`, `make
+extra-drc`, `make check-envelope-seeds`). The design, constraints, flow and
+views are those of the release commit.
 
 This design is **not signed off**. The whole sign-off run ends in SIGNOFF
 OPEN: 30 checks pass, and one item is open, the routing check's `top_layer`.
