@@ -19,6 +19,7 @@ import rdc_model as model
 
 PREAMBLE = 1024
 DATA = 2048
+ROUND_TRIP = model.ROUND_TRIP_WORDS
 
 
 def read_presets(path):
@@ -45,13 +46,15 @@ def read_corner(job):
         step = model.ADC_RATE / (rate * 1e6)
         analog = model.analog_samples(sent, rate, pulse, int(len(sent) * step), rng,
                                       amplitude=amplitude, frequency_ppm=ppm, phase_bits=phase)
-        receiver = model.Receiver(record)
+        receiver = model.Receiver(record, round_trip=ROUND_TRIP)
         decoded = receiver.run(analog, offset=offset)
         errors, _ = model.count_errors(decoded, sent, PREAMBLE + 64, len(sent) - 40)
         frequency = max(abs(f) for f in receiver.frequency) / float(1 << model.STEP_FRACTION)
-        return job[:6], errors, frequency, None
+        bits_per_sample = rate * 1e6 * (1.0 + ppm * 1e-6) / model.ADC_RATE
+        lock = model.phase_error(receiver.positions[PREAMBLE], bits_per_sample, phase)
+        return job[:6], errors, frequency, lock, None
     except Exception as error:
-        return job[:6], None, 0.0, f"{type(error).__name__}: {error}"
+        return job[:6], None, 0.0, 0.0, f"{type(error).__name__}: {error}"
 
 
 def main():
@@ -65,7 +68,19 @@ def main():
     parser.add_argument("--processes", type=int, default=3)
     parser.add_argument("--seed", type=int, default=0, help="added to every corner's seed")
     parser.add_argument("--verbose", action="store_true", help="print every corner")
+    parser.add_argument("--round-trip", type=int, default=model.ROUND_TRIP_WORDS,
+                        help="gain round trip in ADC words")
+    parser.add_argument("--set", nargs="+", default=[], metavar="NAME=VALUE",
+                        help="override a model setting before the presets are fitted, for trials")
     args = parser.parse_args()
+
+    global ROUND_TRIP
+    ROUND_TRIP = args.round_trip
+    for item in args.set:
+        name, value = item.split("=", 1)
+        if not hasattr(model, name):
+            raise SystemExit(f"envelope: the model has no setting {name}")
+        setattr(model, name, type(getattr(model, name))(float(value)) if "." in value else int(value))
 
     if args.presets:
         image = read_presets(args.presets)
@@ -79,20 +94,22 @@ def main():
             jobs.append((zone, amplitude, offset, ppm, phase, args.seed + 1000 * (zone + 1) + index, image))
     print(f"envelope: {len(args.zones)} zones x {len(corners)} corners on {args.processes} processes, "
           f"amplitude {args.amplitude}, offset {args.offset} LSB, {args.ppm} ppm, phase {args.phase} bit, "
-          f"noise {model.NOISE_RMS} LSB rms, preamble {PREAMBLE}, data {DATA} bits, seed {args.seed}"
+          f"noise {model.NOISE_RMS} LSB rms, preamble {PREAMBLE}, data {DATA} bits, seed {args.seed}, "
+          f"round trip {ROUND_TRIP} words"
           + (f", presets from {args.presets}" if args.presets else ""), flush=True)
 
     # Run the corners, zone by zone in the order they finish
     start = time.time()
     results = {}
     with multiprocessing.Pool(args.processes) as pool:
-        for key, errors, frequency, problem in pool.imap_unordered(read_corner, jobs):
+        for key, errors, frequency, lock, problem in pool.imap_unordered(read_corner, jobs):
             results[key] = (errors, frequency, problem)
             zone = key[0]
             if args.verbose or problem or errors != 0:
                 label = problem or ("not aligned" if errors is None else f"{errors} errors")
                 print(f"  zone {zone:2d} amplitude {key[1]:.2f} offset {key[2]:+5.1f} {key[3]:+6.0f} ppm "
-                      f"phase {key[4]:.2f}: {label}", flush=True)
+                      f"phase {key[4]:.2f} seed {key[5]}: {label}, phase at preamble end {lock:+.2f} bit",
+                      flush=True)
     if len(results) != len(jobs):
         print(f"envelope: {len(jobs) - len(results)} corners gave no result")
         return 1

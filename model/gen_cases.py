@@ -26,6 +26,9 @@ CASES = {
     "lowrate": (0, None, 1024, 3072, 64, 1, 0.85, -10.0, 0.35, -500.0, 8),
     "weakzone": (8, None, 1024, 2048, 64, 1, 0.85, -10.0, 0.00, -500.0, 9),
     "longread": (15, None, 2048, 48000, 64, 1, 1.00, 2.0, 0.30, 120.0, 12),
+    # The envelope sweep's read in zone 13 at seed set 900000, corner 1, which release 1.0 read with a
+    # false half-bit lock (run r19)
+    "hangup": (13, None, 1024, 2048, 0, 1, 0.85, -10.0, 0.25, -500.0, 914001),
 }
 
 # Cases read with taps fitted for bit samples this many bits late instead of

@@ -47,6 +47,38 @@ BASELINE_SHIFT = 8
 BASELINE_INITIAL = 0
 MU_SHIFT = 4
 
+# Gain round trip, in ADC words. The chip takes up to ROUND_TRIP_WORDS from
+# the gain code's port register to the first ADC word converted at the new
+# gain, and AGC_INTERNAL_WORDS from an ADC word at its pad to the gain code
+# that it moves at the port register.
+ROUND_TRIP_WORDS = 12
+AGC_INTERNAL_WORDS = 8
+
+# Windowed AGC. With AGC_WINDOW_WORDS above 0 each zone's window holds a
+# whole number of preamble periods and at least that many ADC words. The AGC
+# sums target - |x| over the window, moves the gain once by the sum shifted
+# right by the step shift, and skips AGC_HOLD_WORDS words while the new gain
+# travels round, which must be at least ROUND_TRIP_WORDS + AGC_INTERNAL_WORDS.
+# The acquisition's shift gives a loop gain of at most AGC_WINDOW_GAIN per
+# window on the preamble's mean magnitude and lasts AGC_ACQUIRE_BLOCKS
+# windows; tracking on the data's mean magnitude shifts AGC_TRACK_SHIFT more.
+# 0 keeps release 1.0's sign loop on each word.
+AGC_WINDOW_WORDS = 48
+AGC_HOLD_WORDS = 22
+AGC_WINDOW_GAIN = 0.8
+AGC_ACQUIRE_BLOCKS = 3
+AGC_TRACK_SHIFT = 5
+
+# Hang-up detector. After the AGC acquisition, for HANGUP_BLOCKS blocks of
+# 2**HANGUP_BLOCK_SHIFT bit samples, a block in which more than
+# HANGUP_THRESHOLD decisions take level L2 or L6 moves the sampling phase by
+# half a bit, and the block after a move is not judged. On the preamble these
+# levels appear only when the phase sits near half a bit. 0 blocks turns it
+# off.
+HANGUP_BLOCKS = 8
+HANGUP_BLOCK_SHIFT = 6
+HANGUP_THRESHOLD = 16
+
 # Channel
 SIGNAL_PEAK = 96.0
 NOISE_RMS = 1.0
@@ -283,6 +315,29 @@ def agc_target(pulse, rate_mbps, preamble=False, scale=1.0):
     return int(round(scale * np.median(np.abs(samples[2000:]))))
 
 
+def agc_mean(pulse, rate_mbps, preamble=True):
+    """Mean sample magnitude at the ADC rate, the windowed AGC's target."""
+    rng = np.random.default_rng(11)
+    bits = preamble_bits(8000) if preamble else rll_bits(8000, rng)
+    step = ADC_RATE / (rate_mbps * 1e6)
+    samples = analog_samples(bits, rate_mbps, pulse, int(len(bits) * step) - 20, rng)
+    samples = baseline_corrected(samples)
+    return int(round(np.mean(np.abs(samples[2000:]))))
+
+
+def preamble_window(rate_mbps):
+    """AGC window in ADC words that holds a whole number of preamble periods."""
+    period = sum(PREAMBLE_RUNS) * ADC_RATE / (rate_mbps * 1e6) / 2.0
+    best = None
+    for periods in range(1, 40):
+        words = int(round(periods * period))
+        if AGC_WINDOW_WORDS <= words <= AGC_WINDOW_WORDS + period:
+            residue = abs(words - periods * period)
+            if best is None or residue < best[0]:
+                best = (residue, words)
+    return best[1]
+
+
 # Preset records
 class Zone:
     def __init__(self, zone):
@@ -296,6 +351,21 @@ class Zone:
         self.levels = fit_levels(self.taps, level_samples(self.pulse, self.rate), bits)
         self.agc_target = agc_target(self.pulse, self.rate)
         self.agc_acquire_target = agc_target(self.pulse, self.rate, preamble=True, scale=AGC_ACQUIRE_SCALE)
+        self.agc_window = AGC_WINDOW_WORDS
+        self.agc_shift = AGC_STEP_SHIFT
+        self.agc_acquire_shift = AGC_ACQUIRE_SHIFT
+        self.agc_acquire_words = AGC_ACQUIRE_WORDS
+        self.hangup_start = 0
+        if AGC_WINDOW_WORDS:
+            self.agc_acquire_target = agc_mean(self.pulse, self.rate)
+            self.agc_target = agc_mean(self.pulse, self.rate, preamble=False)
+            self.agc_window = preamble_window(self.rate)
+            self.agc_acquire_words = AGC_ACQUIRE_BLOCKS * (self.agc_window + AGC_HOLD_WORDS)
+            # The hang-up tests start with the bit sample that the acquisition's last word holds
+            self.hangup_start = int(round(2 * self.agc_acquire_words * self.rate * 1e6 / ADC_RATE))
+            self.agc_acquire_shift = int(math.ceil(math.log2(
+                2 * self.agc_window * self.agc_acquire_target * math.log(2) / 64 / AGC_WINDOW_GAIN)))
+            self.agc_shift = self.agc_acquire_shift + AGC_TRACK_SHIFT
 
     def record(self):
         words = [0] * 32
@@ -305,11 +375,14 @@ class Zone:
             words[11 + i] = self.levels[i] & 0xFF
         words[20] = self.step & 0xFFFFFF
         words[21] = (KP_SHIFT & 0x1F) | ((KI_SHIFT & 0x1F) << 8)
-        words[22] = (self.agc_target & 0xFF) | ((AGC_STEP_SHIFT & 0xF) << 8) | ((AGC_INITIAL_GAIN & 0xFF) << 16)
+        words[22] = (self.agc_target & 0xFF) | ((self.agc_shift & 0xF) << 8) | ((AGC_INITIAL_GAIN & 0xFF) << 16)
         words[23] = (BASELINE_SHIFT & 0xF) | ((BASELINE_INITIAL & 0xFF) << 8)
         words[24] = MU_SHIFT & 0xF
-        words[25] = ((self.agc_acquire_target & 0xFF) | ((AGC_ACQUIRE_SHIFT & 0xF) << 8)
-                     | ((AGC_ACQUIRE_WORDS & 0xFFF) << 16))
+        words[25] = ((self.agc_acquire_target & 0xFF) | ((self.agc_acquire_shift & 0xF) << 8)
+                     | ((self.agc_acquire_words & 0xFFF) << 16))
+        words[26] = (self.agc_window & 0xFF) | ((AGC_HOLD_WORDS & 0xFF) << 8)
+        words[27] = ((HANGUP_THRESHOLD & 0xFF) | ((HANGUP_BLOCK_SHIFT & 0xF) << 8)
+                     | ((HANGUP_BLOCKS & 0xF) << 12) | ((self.hangup_start & 0xFFF) << 16))
         return words
 
 
@@ -342,6 +415,12 @@ def decode_record(words):
         "acquire_target": words[25] & 0xFF,
         "acquire_shift": (words[25] >> 8) & 0xF,
         "acquire_words": (words[25] >> 16) & 0xFFF,
+        "agc_window": words[26] & 0xFF,
+        "agc_hold": (words[26] >> 8) & 0xFF,
+        "hangup_threshold": words[27] & 0xFF,
+        "hangup_shift": (words[27] >> 8) & 0xF,
+        "hangup_blocks": (words[27] >> 12) & 0xF,
+        "hangup_start": (words[27] >> 16) & 0xFFF,
     }
 
 
@@ -355,7 +434,7 @@ class Receiver:
     """
 
     def __init__(self, words, adapt=True, agc=True, baseline=True, timing=True,
-                 tap_override=None):
+                 tap_override=None, round_trip=None):
         self.preset = decode_record(words)
         if tap_override is not None:
             self.preset["taps"] = list(tap_override)
@@ -365,28 +444,53 @@ class Receiver:
         self.timing = timing
         self.timing_delay = 10
         self.lms_delay = 800
+        self.round_trip = ROUND_TRIP_WORDS if round_trip is None else round_trip
 
     def capture(self, analog, offset):
+        """Baseline and AGC loops, a word (two samples) at a time as in the RTL.
+
+        The gain that converts word w is the accumulator's code after word
+        w - delay, where delay is the round trip plus the internal path.
+        """
         p = self.preset
+        delay = self.round_trip + AGC_INTERNAL_WORDS
         gain_acc = p["agc_initial"] << AGC_CODE_SHIFT
         estimate = p["baseline_initial"] << 6
-        out = np.zeros(len(analog), dtype=int)
-        gains = np.zeros(len(analog), dtype=int)
-        for n, value in enumerate(analog):
-            code = gain_acc >> AGC_CODE_SHIFT
-            gains[n] = code
-            x = quantize(value * 2.0 ** ((code - 128) / 64.0) + offset)
-            corrected = saturate8(x - (estimate >> 6))
-            out[n] = corrected
+        count = len(analog) - len(analog) % 2
+        out = np.zeros(count, dtype=int)
+        gains = np.zeros(count, dtype=int)
+        self.baseline_trace = np.zeros(count // 2)
+        codes = []
+        position = 0
+        net = 0
+        for w in range(count // 2):
+            code = codes[w - delay] if w >= delay else p["agc_initial"]
+            xs = [quantize(analog[2 * w + i] * 2.0 ** ((code - 128) / 64.0) + offset) for i in (0, 1)]
+            corrected = [saturate8(x - (estimate >> 6)) for x in xs]
+            out[2 * w:2 * w + 2] = corrected
+            gains[2 * w:2 * w + 2] = code
+            self.baseline_trace[w] = estimate / 64.0
             if self.baseline:
-                estimate += ((x << 6) - estimate) >> p["baseline_shift"]
+                estimate += sum(((x << 6) - estimate) >> p["baseline_shift"] for x in xs)
+                estimate = max(-8192, min(8191, estimate))
             if self.agc:
-                acquiring = n < 2 * p["acquire_words"]
+                acquiring = w < p["acquire_words"]
                 target = p["acquire_target"] if acquiring else p["agc_target"]
                 shift = p["acquire_shift"] if acquiring else p["agc_shift"]
-                direction = 1 if target > abs(corrected) else (-1 if target < abs(corrected) else 0)
-                gain_acc += direction * ((1 << AGC_CODE_SHIFT) >> shift)
+                signs = sum((1 if target > abs(c) else (-1 if target < abs(c) else 0)) for c in corrected)
+                increment = (1 << AGC_CODE_SHIFT) >> shift
+                if p["agc_window"] == 0:
+                    gain_acc += signs * increment
+                else:
+                    # Sum the magnitude error over the window, move once, and wait for the round trip
+                    if position < p["agc_window"]:
+                        net += sum(target - abs(c) for c in corrected)
+                    if position == p["agc_window"] - 1:
+                        gain_acc += (net << AGC_CODE_SHIFT) >> shift
+                        net = 0
+                    position = 0 if position + 1 >= p["agc_window"] + p["agc_hold"] else position + 1
                 gain_acc = max(0, min((256 << AGC_CODE_SHIFT) - 1, gain_acc))
+            codes.append(gain_acc >> AGC_CODE_SHIFT)
         return out, gains
 
     def equalize(self, samples, start_phase=1.5):
@@ -401,6 +505,13 @@ class Receiver:
         decisions = []
         frequency_trace = []
         self.positions = []
+        self.slicer_error = []
+        self.middle_levels = []
+        self.hangups = []
+        hangup_tests = 0
+        hangup_sum = 0
+        hangup_count = 0
+        hangup_skip = False
         lms_queue = []
         while position + 3 < len(samples):
             value = interpolate(samples.astype(float), position)
@@ -421,12 +532,30 @@ class Receiver:
                 error = out * decisions[-1] - y[-1] * decision
                 scaled = error << TIMING_ERROR_SHIFT
                 frequency += scaled >> p["ki"]
-                kick = max(-KICK_LIMIT - 1, min(KICK_LIMIT, scaled >> p["kp"]))
+                proportional = scaled >> p["kp"]
+
+                # Test each block of the loop's first ones for a half-bit lock
+                if hangup_tests < p["hangup_blocks"] and len(y) >= p["hangup_start"]:
+                    hangup_sum += int(decision in (levels[2], levels[6]))
+                    hangup_count += 1
+                    if hangup_count == 1 << p["hangup_shift"]:
+                        if hangup_sum > p["hangup_threshold"] and not hangup_skip:
+                            proportional += p["step"] >> 1
+                            self.hangups.append(len(y))
+                            hangup_skip = True
+                        else:
+                            hangup_skip = False
+                        hangup_tests += 1
+                        hangup_sum = 0
+                        hangup_count = 0
+                kick = max(-KICK_LIMIT - 1, min(KICK_LIMIT, proportional))
                 pending.append((kick, frequency))
             else:
                 pending.append((0, frequency))
             y.append(out)
             decisions.append(decision)
+            self.slicer_error.append(abs(out - decision))
+            self.middle_levels.append(decision in (levels[2], levels[6]))
             frequency_trace.append(frequency)
             if self.adapt:
                 lms_queue.append((window, out, decision, len(y) % 2 == 1))
@@ -493,6 +622,12 @@ def viterbi(y, levels):
         state = source[t]
     # The branch into step k carries the sample of bit k-2.
     return bits
+
+
+def phase_error(position, bits_per_sample, phase_bits):
+    """Sampling phase in bits from the nearest bit centre, at an input position."""
+    t = position * bits_per_sample - phase_bits
+    return float(t - math.floor(t + 0.5))
 
 
 def align(decoded, sent, start, length=64):

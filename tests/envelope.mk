@@ -2,7 +2,15 @@
 
 ENVELOPE_PROCESSES ?= 3
 
-.PHONY: check-envelope check-envelope-fails check-envelope-seeds
+.PHONY: check-envelope check-envelope-fails check-envelope-seeds trace-read
+
+# Print the sampling phase, frequency word, gain code, baseline and slicer
+# statistics of one read of the sweep at chosen bits, for example
+# make trace-read TRACE="--zone 13 --amplitude 0.85 --offset -10 --ppm -500 --phase 0.25 --seed 900000"
+TRACE ?= --zone 13 --amplitude 0.85 --offset -10 --ppm -500 --phase 0.25 --seed 900000
+
+trace-read:
+	$(PYTHON) model/trace_read.py $(TRACE)
 
 # Read every zone at every corner of the specified envelope
 check-envelope:

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# Loop trace of one envelope read
+
+import argparse
+import itertools
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rdc_model as model
+import check_envelope as envelope
+
+
+def corner_seed(seed_set, zone, amplitude, offset, ppm, phase):
+    """The corner's own seed, numbered as the envelope sweep numbers it."""
+    corners = list(itertools.product([0.85, 1.15], [-10.0, 10.0], [-500.0, 500.0], [0.0, 0.25, 0.5, 0.75]))
+    for index, corner in enumerate(corners):
+        if np.allclose(corner, (amplitude, offset, ppm, phase)):
+            return seed_set + 1000 * (zone + 1) + index
+    raise SystemExit("trace: the corner is not one of the sweep's 32; give --corner-seed")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--zone", type=int, required=True)
+    parser.add_argument("--amplitude", type=float, required=True)
+    parser.add_argument("--offset", type=float, required=True)
+    parser.add_argument("--ppm", type=float, required=True)
+    parser.add_argument("--phase", type=float, required=True)
+    parser.add_argument("--seed", type=int, default=0, help="seed set, as the envelope sweep's --seed")
+    parser.add_argument("--corner-seed", type=int, help="the read's own seed, for a corner off the sweep")
+    parser.add_argument("--round-trip", type=int, default=model.ROUND_TRIP_WORDS)
+    parser.add_argument("--presets", help="preset image to read with instead of the model's own fit")
+    parser.add_argument("--bits", type=int, nargs="+",
+                        default=[0, 50, 100, 200, 300, 400, 600, 800, 1000, 1024, 1500, 2000, 2500, 3000])
+    parser.add_argument("--set", nargs="+", default=[], metavar="NAME=VALUE")
+    args = parser.parse_args()
+
+    for item in args.set:
+        name, value = item.split("=", 1)
+        if not hasattr(model, name):
+            raise SystemExit(f"trace: the model has no setting {name}")
+        setattr(model, name, float(value) if "." in value else int(value))
+
+    # Build the read as the sweep does
+    seed = args.corner_seed
+    if seed is None:
+        seed = corner_seed(args.seed, args.zone, args.amplitude, args.offset, args.ppm, args.phase)
+    image = envelope.read_presets(args.presets) if args.presets else model.preset_image()[1]
+    record = image[args.zone * 32:args.zone * 32 + 32]
+    rate = model.zone_rate(args.zone)
+    pulse = model.Pulse(model.zone_width(args.zone))
+    rng = np.random.default_rng(seed)
+    sent = model.sector_bits(envelope.PREAMBLE, envelope.DATA, rng)
+    step = model.ADC_RATE / (rate * 1e6)
+    analog = model.analog_samples(sent, rate, pulse, int(len(sent) * step), rng, amplitude=args.amplitude,
+                                  frequency_ppm=args.ppm, phase_bits=args.phase)
+    receiver = model.Receiver(record, round_trip=args.round_trip)
+    decoded = receiver.run(analog, offset=args.offset)
+    errors, where = model.count_errors(decoded, sent, envelope.PREAMBLE + 64, len(sent) - 40)
+
+    # Print the loops at the chosen bit samples
+    print(f"trace: zone {args.zone} ({rate:.1f} Mb/s), amplitude {args.amplitude}, offset {args.offset:+.0f} LSB, "
+          f"{args.ppm:+.0f} ppm, phase {args.phase} bit, read seed {seed}, round trip {args.round_trip} words")
+    print(f"{'bit':>6} {'phase':>7} {'frequency':>10} {'gain':>5} {'baseline':>9} {'slicer error':>13} {'L2 or L6':>9}")
+    bits_per_sample = rate * 1e6 * (1.0 + args.ppm * 1e-6) / model.ADC_RATE
+    scale = float(1 << model.STEP_FRACTION)
+    for bit in args.bits:
+        if bit >= len(receiver.positions):
+            continue
+        position = receiver.positions[bit]
+        word = min(int(position) // 2, len(receiver.baseline_trace) - 1)
+        frequency = receiver.frequency[max(0, min(bit - 3, len(receiver.frequency) - 1))] / scale
+        print(f"{bit:6d} {model.phase_error(position, bits_per_sample, args.phase):+7.3f} {frequency:+10.5f} "
+              f"{receiver.gains[2 * word]:5d} {receiver.baseline_trace[word]:+9.2f} "
+              f"{np.mean(receiver.slicer_error[max(0, bit - 64):bit + 1]):13.2f} "
+              f"{np.mean(receiver.middle_levels[max(0, bit - 64):bit + 1]):9.3f}")
+    label = "not aligned" if errors is None else f"{errors} errors at offset {where}"
+    if receiver.hangups:
+        print(f"trace: half-bit steps after bit samples {receiver.hangups}")
+    print(f"trace: {label}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
