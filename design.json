@@ -21,6 +21,7 @@
     "rtl/rdc_equalizer.sv",
     "rtl/rdc_fir.sv",
     "rtl/rdc_forward.sv",
+    "rtl/rdc_hangup_detector.sv",
     "rtl/rdc_host.sv",
     "rtl/rdc_interpolator.sv",
     "rtl/rdc_lms.sv",

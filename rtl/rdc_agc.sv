@@ -17,7 +17,9 @@ module rdc_agc (
 
     localparam logic [4:0] AGC_WORD = 5'd22;
     localparam logic [4:0] ACQUIRE_WORD = 5'd25;
+    localparam logic [4:0] WINDOW_WORD = 5'd26;
     localparam logic [24:0] ACCUMULATOR_MAX = 25'h0ff_ffff;
+    localparam logic signed [36:0] WINDOW_MAX = 37'sh0_00ff_ffff;
 
     logic [7:0]  target;
     logic [3:0]  shift;
@@ -43,6 +45,17 @@ module rdc_agc (
     logic [24:0] accumulator_down;
     logic [2:0]  raise_count;
     logic [2:0]  lower_count;
+    logic [7:0]  window_words;
+    logic [7:0]  hold_words;
+    logic        windowed;
+    logic [8:0]  window_position;
+    logic        window_open;
+    logic        window_end;
+    logic signed [10:0] word_error;
+    logic signed [18:0] window_sum;
+    logic signed [18:0] window_total;
+    logic signed [36:0] window_step;
+    logic signed [36:0] window_next;
 
     // Latch the zone's gain word
     always_ff @(posedge clk or negedge rst_n) begin
@@ -67,6 +80,17 @@ module rdc_agc (
             acquire_target <= preset_data[7:0];
             acquire_shift  <= preset_data[11:8];
             acquire_words  <= preset_data[27:16];
+        end
+    end
+
+    // Latch the zone's window word
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_words <= 8'd0;
+            hold_words   <= 8'd0;
+        end else if (preset_valid && preset_index == WINDOW_WORD) begin
+            window_words <= preset_data[7:0];
+            hold_words   <= preset_data[15:8];
         end
     end
 
@@ -97,17 +121,58 @@ module rdc_agc (
         if (!rst_n) begin
             raise         <= 2'b00;
             lower         <= 2'b00;
+            word_error    <= '0;
             compare_valid <= 1'b0;
         end else if (restart) begin
             raise         <= 2'b00;
             lower         <= 2'b00;
+            word_error    <= '0;
             compare_valid <= 1'b0;
         end else begin
             compare_valid <= sample_valid & read_active & agc_enable;
             raise         <= {magnitude1 < active_target, magnitude0 < active_target};
             lower         <= {magnitude1 > active_target, magnitude0 > active_target};
+            word_error    <= 11'({1'b0, active_target}) - 11'({1'b0, magnitude0})
+                           + 11'({1'b0, active_target}) - 11'({1'b0, magnitude1});
         end
     end
+
+    // Step through the windows
+    // A window sums the magnitude error and moves the gain once at its last word. The hold words
+    // after it are skipped, so the next window sees only words converted at the new gain after
+    // the round trip through the VGA and the ADC. A window count of 0 keeps the sign loop.
+    assign windowed    = window_words != 8'd0;
+    assign window_open = window_position < {1'b0, window_words};
+    assign window_end  = compare_valid & windowed & (window_position == {1'b0, window_words} - 9'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_position <= '0;
+        end else if (restart) begin
+            window_position <= '0;
+        end else if (compare_valid && windowed) begin
+            if (window_position + 9'd1 >= {1'b0, window_words} + {1'b0, hold_words}) begin
+                window_position <= '0;
+            end else begin
+                window_position <= window_position + 9'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_sum <= '0;
+        end else if (restart || window_end) begin
+            window_sum <= '0;
+        end else if (compare_valid && windowed && window_open) begin
+            window_sum <= window_total;
+        end
+    end
+
+    // Scale the window's sum into accumulator units
+    assign window_total = window_sum + 19'(word_error);
+    assign window_step  = (37'(window_total) <<< 16) >>> active_shift;
+    assign window_next  = $signed({13'd0, accumulator}) + window_step;
 
     // Step the accumulator by the net count of the two samples
     assign raise_count = 3'(raise[0]) + 3'(raise[1]);
@@ -135,9 +200,17 @@ module rdc_agc (
             read_active_last <= read_active;
             if (restart) begin
                 accumulator <= {initial_gain, 16'h0000};
-            end else if (compare_valid && raise_count > lower_count) begin
+            end else if (window_end) begin
+                if (window_next > WINDOW_MAX) begin
+                    accumulator <= ACCUMULATOR_MAX[23:0];
+                end else if (window_next < 0) begin
+                    accumulator <= 24'h00_0000;
+                end else begin
+                    accumulator <= window_next[23:0];
+                end
+            end else if (compare_valid && !windowed && raise_count > lower_count) begin
                 accumulator <= accumulator_up > ACCUMULATOR_MAX ? ACCUMULATOR_MAX[23:0] : accumulator_up[23:0];
-            end else if (compare_valid && raise_count < lower_count) begin
+            end else if (compare_valid && !windowed && raise_count < lower_count) begin
                 accumulator <= accumulator_down[24] ? 24'h00_0000 : accumulator_down[23:0];
             end
         end

@@ -10,6 +10,8 @@ module rdc_loop_filter (
     input  logic signed [17:0] error,
     input  logic               error_valid,
     input  logic [3:0]         error_tag,
+    input  logic               half_step,
+    input  logic [22:0]        half_step_size,
     output logic signed [23:0] frequency,
     output logic signed [23:0] kick,
     output logic               kick_valid,
@@ -28,12 +30,28 @@ module rdc_loop_filter (
     logic signed [29:0] proportional;
     logic signed [29:0] integral;
     logic signed [29:0] frequency_sum;
+    logic               half_pending;
+    logic signed [29:0] phase_step;
 
     assign update = loop_active & error_valid;
     assign scaled = 30'(error) <<< ERROR_SHIFT;
     assign proportional  = scaled >>> proportional_shift;
     assign integral      = scaled >>> integral_shift;
     assign frequency_sum = 30'(frequency) + integral;
+    assign phase_step    = half_pending ? proportional + 30'($signed({1'b0, half_step_size})) : proportional;
+
+    // Hold a half-bit step from the hang-up detector for the next update
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_pending <= 1'b0;
+        end else if (restart) begin
+            half_pending <= 1'b0;
+        end else if (half_step) begin
+            half_pending <= 1'b1;
+        end else if (update) begin
+            half_pending <= 1'b0;
+        end
+    end
 
     // Integrate the frequency with saturation
     always_ff @(posedge clk or negedge rst_n) begin
@@ -58,12 +76,12 @@ module rdc_loop_filter (
             kick <= '0;
         end else if (restart || !update) begin
             kick <= '0;
-        end else if (proportional > KICK_HIGH) begin
+        end else if (phase_step > KICK_HIGH) begin
             kick <= 24'(KICK_HIGH);
-        end else if (proportional < KICK_LOW) begin
+        end else if (phase_step < KICK_LOW) begin
             kick <= 24'(KICK_LOW);
         end else begin
-            kick <= proportional[23:0];
+            kick <= phase_step[23:0];
         end
     end
 

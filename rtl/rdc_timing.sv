@@ -53,6 +53,7 @@ module rdc_timing (
     logic signed [23:0] kick;
     logic               kick_valid;
     logic [3:0]         kick_tag;
+    logic               half_step;
 
     // Working registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -146,6 +147,21 @@ module rdc_timing (
         .error_tag      (error_tag)
     );
 
+    // Hang-up detector
+    rdc_hangup_detector u_hangup (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .restart       (restart),
+        .loop_active   (read_active & loop_enable),
+        .preset_valid  (preset_valid),
+        .preset_index  (preset_index),
+        .preset_data   (preset_data),
+        .slicer_valid  (slicer_valid),
+        .slicer_level0 (slicer_level0),
+        .slicer_level1 (slicer_level1),
+        .half_step     (half_step)
+    );
+
     // Loop filter
     rdc_loop_filter u_loop_filter (
         .clk                (clk),
@@ -157,6 +173,8 @@ module rdc_timing (
         .error              (error),
         .error_valid        (error_valid),
         .error_tag          (error_tag),
+        .half_step          (half_step),
+        .half_step_size     (step_nominal[23:1]),
         .frequency          (frequency),
         .kick               (kick),
         .kick_valid         (kick_valid),

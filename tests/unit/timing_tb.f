@@ -5,6 +5,7 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behaviora
 rtl/rdc_nco.sv
 rtl/rdc_interpolator.sv
 rtl/rdc_timing_detector.sv
+rtl/rdc_hangup_detector.sv
 rtl/rdc_loop_filter.sv
 rtl/rdc_timing.sv
 rtl/rdc_sram_2p256x16.sv
