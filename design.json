@@ -96,7 +96,8 @@
       "+test=capacity",
       "+test=flags",
       "+test=adapt",
-      "+test=longread"
+      "+test=longread",
+      "+test=hangup"
     ]
   },
   "spec": "doc/specification.rst",

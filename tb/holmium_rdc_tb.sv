@@ -535,6 +535,14 @@ module holmium_rdc_tb;
     expect_status(FIFO_OVERFLOW, 1'b0, "workload");
   endtask
 
+  // Windows of 8 words with 5 held, and acquisition lengths that end just
+  // after and just at the third window's last word
+  localparam int WINDOW_WORDS = 8;
+  localparam int WINDOW_HOLD = 5;
+  localparam int WINDOW_TARGET = 64;
+  localparam int WINDOW_SHIFT = 4;
+  localparam int WINDOW_INITIAL_GAIN = 40;
+
   task automatic test_acquire();
     logic [15:0] value;
     logic [7:0] acquire_gain;
@@ -594,6 +602,52 @@ module holmium_rdc_tb;
       fail($sformatf("gain code %0d after 2 us of acquisition toward target 96", acquire_gain));
 
     foreach (ACQUIRE_LENGTHS[index]) check_acquire_length(ACQUIRE_LENGTHS[index]);
+    check_window_count(2 * (WINDOW_WORDS + WINDOW_HOLD) + WINDOW_WORDS, 3);
+    check_window_count(2 * (WINDOW_WORDS + WINDOW_HOLD) + WINDOW_WORDS - 1, 2);
+  endtask
+
+  // Count the windows of the acquisition through the gain code
+  // The held level is 0, so each word adds 2 x 64 to the window's sum, and a
+  // window of 8 words moves the gain by (1024 << 16) >> 4, exactly 64 codes.
+  // The tracking target is 0, so tracking windows add nothing. A window or
+  // hold one word longer or shorter moves the third window's end across the
+  // end of the acquisition.
+  task automatic check_window_count(input int length, input int windows);
+    logic [31:0] gain_word;
+    logic [31:0] acquire_word;
+    logic [31:0] window_word;
+    logic [15:0] value;
+    int expected;
+    gain_word = {8'h00, 8'(WINDOW_INITIAL_GAIN), 4'h0, 4'd15, 8'd0};
+    acquire_word = {4'h0, 12'(length), 4'h0, 4'(WINDOW_SHIFT), 8'(WINDOW_TARGET)};
+    window_word = {16'h0000, 8'(WINDOW_HOLD), 8'(WINDOW_WORDS)};
+    expected = WINDOW_INITIAL_GAIN + windows * 2 * WINDOW_TARGET * WINDOW_WORDS / (1 << WINDOW_SHIFT);
+
+    configure_working(15);
+    write_register(PRESET_DATA_HI, gain_word[31:16]);
+    write_register(WORK0 + 7'd22, gain_word[15:0]);
+    write_register(PRESET_DATA_HI, acquire_word[31:16]);
+    write_register(WORK0 + 7'd25, acquire_word[15:0]);
+    write_register(PRESET_DATA_HI, window_word[31:16]);
+    write_register(WORK0 + 7'd26, window_word[15:0]);
+    read_held(0, ACQUIRE_READ_NS, $sformatf("windowed acquisition of %0d words", length));
+    read_register(GAIN, value);
+    note($sformatf("gain code %0d after a windowed acquisition of %0d words from %0d, expected %0d",
+                   value[7:0], length, WINDOW_INITIAL_GAIN, expected));
+    if (int'(value[7:0]) != expected)
+      fail($sformatf("gain code %0d after a windowed acquisition of %0d words from %0d, expected %0d",
+                     value[7:0], length, WINDOW_INITIAL_GAIN, expected));
+  endtask
+
+  // Read the envelope corner that release 1.0 read with a false half-bit lock
+  // The ADC model applies each gain code after the round trip of its +round_trip plusarg.
+  task automatic test_hangup();
+    load_case("hangup");
+    configure_working(13);
+    note($sformatf("zone 13 from amplitude %0d/1000, offset %0d, phase %0d/1000 bit, %0d ppm, gain round trip %0d words",
+                   info[10], $signed(info[4]), info[11], $signed(info[12]), u_adc.round_trip_words));
+    read_sector("hangup", 4.0);
+    check_bits(preamble + 64, 0, "zone 13 at the corner of the half-bit lock");
   endtask
 
   // Acquisition lengths in ADC words that an off-by-some word count would
@@ -607,7 +661,8 @@ module holmium_rdc_tb;
   // more gain. Step shift 0 moves one code a sample, two a word, while the
   // tracking shift of 15 moves 4/65536 of a code a word, which cannot carry
   // into the code within the read. The gain code after the read is then
-  // exactly the initial code plus twice the acquisition length.
+  // exactly the initial code plus twice the acquisition length. The window
+  // word is cleared, so the AGC runs its sign loop on every word.
   task automatic check_acquire_length(input int length);
     logic [31:0] gain_word;
     logic [31:0] acquire_word;
@@ -622,6 +677,8 @@ module holmium_rdc_tb;
       fail($sformatf("acquisition length %0d does not suit the exact gain check", length));
 
     configure_working(15);
+    write_register(PRESET_DATA_HI, 16'h0000);
+    write_register(WORK0 + 7'd26, 16'h0000);
     write_register(PRESET_DATA_HI, gain_word[31:16]);
     write_register(WORK0 + 7'd22, gain_word[15:0]);
     write_register(PRESET_DATA_HI, acquire_word[31:16]);
@@ -1687,6 +1744,7 @@ module holmium_rdc_tb;
       "flags": test_flags();
       "adapt": test_adapt();
       "longread": test_longread();
+      "hangup": test_hangup();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

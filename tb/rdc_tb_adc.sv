@@ -10,6 +10,7 @@ module rdc_tb_adc (
 );
 
   localparam int MAX_SAMPLES = 65536;
+  localparam int MAX_ROUND_TRIP = 64;
 
   // Samples before the VGA, in LSBs with 6 fraction bits
   logic [15:0] analog [0:MAX_SAMPLES-1];
@@ -19,6 +20,9 @@ module rdc_tb_adc (
   bit done;
   real offset;
   real output_delay;
+  int round_trip_words;
+  int applied_code;
+  int gain_history [0:MAX_ROUND_TRIP-1];
 
   initial begin
     count = 0;
@@ -28,6 +32,11 @@ module rdc_tb_adc (
     offset = 0.0;
     output_delay = 2.0;
     adc_data = 16'h0000;
+    round_trip_words = 12;
+    if ($value$plusargs("round_trip=%d", round_trip_words)) $display("adc: gain round trip %0d words", round_trip_words);
+    if (round_trip_words < 1 || round_trip_words > MAX_ROUND_TRIP) $fatal(1, "adc: round trip of %0d words is out of range", round_trip_words);
+    for (int i = 0; i < MAX_ROUND_TRIP; i++) gain_history[i] = 128;
+    applied_code = 128;
   end
 
   task automatic load(input string name, input int samples, input real dc_offset);
@@ -61,13 +70,13 @@ module rdc_tb_adc (
 
   // Apply the VGA gain 2**((code - 128) / 64), the DC offset and the 8-bit
   // quantizer with saturation
+  // The code is the one seen at the port round_trip_words edges earlier, which stands for the
+  // VGA's settling and the ADC's pipeline.
   function automatic logic [7:0] convert(input int position);
     real amplitude;
     real value;
     int level;
-    int code;
-    code = gain_valid && !$isunknown(vga_gain) ? int'(vga_gain) : 128;
-    amplitude = 2.0 ** ((real'(code) - 128.0) / 64.0);
+    amplitude = 2.0 ** ((real'(applied_code) - 128.0) / 64.0);
     value = offset;
     if (running && position < count) value += real'($signed(analog[position])) / 64.0 * amplitude;
     level = int'($floor(value + 0.5));
@@ -79,6 +88,9 @@ module rdc_tb_adc (
   // Launch each word 2 ns after the rising edge, inside the input budget
   always @(posedge adc_clk) begin
     logic [15:0] word;
+    for (int i = MAX_ROUND_TRIP - 1; i > 0; i--) gain_history[i] = gain_history[i - 1];
+    gain_history[0] = gain_valid && !$isunknown(vga_gain) ? int'(vga_gain) : 128;
+    applied_code = gain_history[round_trip_words - 1];
     word = {convert(index + 1), convert(index)};
     if (running && index + 2 <= count) index += 2;
     if (running && index + 2 > count) done = 1'b1;
