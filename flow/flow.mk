@@ -8,7 +8,7 @@ FLOW_MODES := func bist shift capture
 # Drop a stage output that a failed run left behind
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place place-timing check-floorplan-fails cts route eco finish gds \
+.PHONY: synth floorplan place place-timing cts-timing check-floorplan-fails cts route eco finish gds \
 	check-clock-insertion check-clock-insertion-fails check-trunk-width check-trunk-width-fails
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -71,6 +71,18 @@ $(BUILD)/cts/$(TOP).def: $(BUILD)/place/$(TOP).def $(FLOW_COMMON) flow/cts.tcl
 	@FLOW_RESULTS=$(BUILD) $(PNR_RUN) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -30 $(@D)/cts.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/cts.log)
 	@cat $(@D)/reports/cts_slack.rpt
+
+# Time the built tree in every mode, one corner to a session
+# With both corners in one session the timer mixes their latencies of the forwarded clock.
+cts-timing: $(BUILD)/cts/$(TOP).def flow/timing.tcl
+	@for mode in $(FLOW_MODES); do for corner in slow fast; do \
+		echo "flow: timing in $$mode at the $$corner corner behind the tree"; \
+		log=$(BUILD)/cts/timing_$${mode}_$$corner.log; \
+		FLOW_RESULTS=$(BUILD) FLOW_STAGE=cts FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR_RUN) flow/timing.tcl > $$log 2>&1 \
+			|| { tail -30 $$log; exit 1; }; \
+		$(call PNR_LOG_CHECK,$$log) || exit 1; \
+		cat $(BUILD)/cts/reports/timing_$${mode}_$$corner.txt; \
+	done; done
 
 # Route, with a stop after global routing if it is not worth routing in detail
 $(BUILD)/route/$(TOP).def: $(BUILD)/cts/$(TOP).def $(FLOW_COMMON) flow/route.tcl
