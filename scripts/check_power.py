@@ -99,6 +99,7 @@ def idle_report(options, work, vcd):
     lines += [f"read_verilog {options.netlist}",
               f"link_design {options.top}",
               f"read_spef {options.spef}"]
+    lines += ["set ::clock_tree_built 1"]
     lines += [f"source {sdc}" for sdc in options.sdc]
     lines += ["foreach clock [all_clocks] { set_propagated_clock $clock }",
               f"read_vcd -scope power_window/bench/dut {vcd}",

@@ -160,7 +160,9 @@ foreach layer [dict get $layout layers] {
 puts "check_views: obstructions inside the seal ring on [lsort -unique $covered]"
 
 # Time the model on the board with the port budgets
-# The model's arcs hold no derates, so the chip's own are set on the board too.
+# The model's arcs hold no derates, so the chip's own are set on the board too. The model is of the
+# routed chip, so the clocks are read as behind the tree, without the estimated latencies.
+set ::clock_tree_built 1
 source constraints/clocks_func.sdc
 set_propagated_clock [all_clocks]
 source constraints/electrical.sdc
