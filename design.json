@@ -96,8 +96,7 @@
       "+test=capacity",
       "+test=flags",
       "+test=adapt",
-      "+test=longread",
-      "+test=hangup"
+      "+test=longread"
     ]
   },
   "spec": "doc/specification.rst",

@@ -485,7 +485,17 @@ in P0 at ``zone * 16 + word``, and words 16 to 31 are in P1 at
        length in ADC words
      - unsigned. A length of 0 leaves out the acquisition phase
      - 64, 8, 0
-   * - 26 to 31
+   * - 26
+     - AGC window: [7:0] window length, [15:8] hold length, both in ADC
+       words
+     - unsigned. A window length of 0 runs the sign loop on every word
+     - 0, 0
+   * - 27
+     - hang-up detector: [7:0] threshold, [11:8] block shift, [15:12]
+       blocks, [27:16] start in bit samples, [31:28] inner limit
+     - unsigned. 0 blocks turns the detector off
+     - 16, 6, 0, 0, 0
+   * - 28 to 31
      - reserved
      - 0
      - 0
@@ -503,7 +513,11 @@ the next ADC word. Word 25 reaches the AGC only through a zone load. Its
 length must not exceed the preamble's ADC words at +500 ppm less the read
 gate's delay after the preamble starts (538 words for a 1,024-bit preamble
 at 190 Mb/s with the read gate at its start). AGC targets above 127 are not
-supported, because a saturated sample never exceeds 128.
+supported, because a saturated sample never exceeds 128. With a window
+length above 0 the hold length must be at least the gain round trip that
+the board gives plus 8 ADC words (see the specification's Capture section).
+The hang-up detector takes L2, L3, L5 and L6 from words 13, 14, 16 and
+17.
 
 ``presets_valid`` is 0 after reset and is cleared when a BIST starts. It is set
 by the PRESET_DATA_LO write to address 511 that completes a sequence. A

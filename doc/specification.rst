@@ -99,20 +99,46 @@ rounds down, so the estimate settles about 2\ :sup:`(baseline_shift - 7)` LSB
 below the mean, and the zone presets fit their levels and AGC targets behind
 the loop to absorb that offset.
 
-The AGC compares each baseline-corrected magnitude ``|x|`` with the zone's
-target amplitude. A 24-bit unsigned accumulator, saturating at both ends, moves
-once per word by the sum of ``sign(target - |x|)`` of both samples, each worth
-``2**(16 - agc_step_shift)`` accumulator units. The gain code is bits 23:16, so
-with a step shift of 0 each sample moves the gain by one code. The accumulator
-starts from the zone's initial gain code. A higher code is more gain, and
-64 codes are 6 dB at the external VGA.
+The AGC works on windows of ADC words. Over each window it sums
+``target - |x|`` for both samples of every word, where ``|x|`` is the
+baseline-corrected magnitude. At the window's last word a 24-bit unsigned
+accumulator, saturating at both ends, moves by ``(sum << 16) >>>
+step_shift``, and the gain code is bits 23:16. The hold words that follow are
+not summed, and then the next window starts. A read, and a capture soft
+reset, start with a hold, because the VGA keeps the code of the read before
+until the initial code has travelled round. The accumulator starts from the
+zone's initial gain code. A higher code is more gain, and 64 codes are 6 dB at
+the external VGA. Record word 26 gives the window and hold lengths. With a
+window length of 0 the AGC runs release 1.0's sign loop instead, which moves
+the accumulator once per word by the sum of ``sign(target - |x|)`` of both
+samples, each worth ``2**(16 - step_shift)`` units.
 
 A read starts in an acquisition phase, which uses the acquisition target and
 step shift of record word 25 for that word's count of ADC words, and then
-tracks with the target and step of word 22. The preamble's median magnitude
-lies about 10% below that of data, and a step fast enough to settle within the
-preamble lets the gain wander by about 13 codes on data, so the two phases
-need their own settings. A count of 0 leaves out the acquisition phase.
+tracks with the target and step of word 22. Window positions run on across the
+change. A count of 0 leaves out the acquisition phase.
+
+The gain code travels a round trip before it acts. The chip tolerates up to
+12 ADC words (120 ns) from the gain code's arrival at the ``vga_gain`` port
+register to the first ADC word converted at the new gain. This covers the wait
+for the falling edge of dec_clk, the output pad, the board, the VGA's settling
+and the ADC's pipeline. Inside the chip an ADC word reaches the accumulator
+within 8 words (input register, FIFO write and pointer synchronizer, the pop's
+wait for a second word, read register, baseline, compare and accumulator).
+The hold must be at least the sum, 20 words, and the presets use 22. A sign
+loop on every word with a round trip of this length hunts by about 20 codes
+at a step shift of 0, which is why release 1.1 uses windows.
+
+The zone presets, fitted by the reference model, set each window to a whole
+number of 12-bit preamble periods of at least 48 words (48 to 58), so that the
+sum of a window does not depend on where in the pattern it starts. The
+preamble's magnitudes crowd at the 4T peaks and near zero, so few lie near
+their median and a sign loop acquires slowly and noisily, while the sum of
+``target - |x|`` follows the gain error linearly. The acquisition target is
+the preamble's mean magnitude (31 to 33), its step shift gives a loop gain of
+at most 0.8 a window, and it lasts a hold and three windows (232 to 262
+words). Tracking
+uses the data's mean magnitude (34 to 36) and a step shift 5 larger.
 
 Timing recovery
 ---------------
@@ -140,6 +166,27 @@ once to the NCO phase. The phase after that kick is held between -1 and 2
 samples, so every input pair still gives at least one bit sample. The
 frequency word starts at 0 with each read and holds while
 ``timing_loop_enable`` is 0.
+
+On the 2T 2T 4T 4T preamble the Mueller-Muller detector has a second stable
+point near half a bit, in some zones at any gain. There the 4T runs are
+sampled between their ideal levels and the slicer takes L2 and L6 (about one
+decision in three), while at the right phase these levels do not occur on the
+preamble, and L3 and L5 nearly vanish at half a bit. At the right phase a
+third of the decisions are L3 or L5, on the preamble and on data, and also
+with the gain 15% off. A hang-up detector counts the L2 or L6 decisions and
+the L3 or L5 decisions of both lanes in blocks of ``2**block_shift`` bit
+samples, for ``blocks`` blocks that start after ``start`` bit samples of the
+read (record word 27). A block closes on the cycle whose valid lanes bring its
+count to the block size or beyond. When a block holds more than ``threshold``
+L2 or L6 decisions and at most ``inner_limit`` L3 or L5 decisions, the next
+phase kick of the loop filter gets half the nominal step added, which moves
+the sampling phase by half a bit, and the block after such a move is not
+judged. The presets test 8 blocks of 64 samples with a threshold of 16 and an
+inner limit of 12, starting at the bit sample that the AGC acquisition's last
+word holds (270 to 458), so the tests end before bit 970 of the preamble. The
+second condition keeps the detector from moving a correct lock on data, for
+example after a soft reset in the middle of a sector. The detector adds
+nothing to the loop's latency.
 
 Equalizer
 ---------

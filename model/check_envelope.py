@@ -20,6 +20,7 @@ import rdc_model as model
 PREAMBLE = 1024
 DATA = 2048
 ROUND_TRIP = model.ROUND_TRIP_WORDS
+PRIOR_GAIN = None
 
 
 def read_presets(path):
@@ -46,7 +47,7 @@ def read_corner(job):
         step = model.ADC_RATE / (rate * 1e6)
         analog = model.analog_samples(sent, rate, pulse, int(len(sent) * step), rng,
                                       amplitude=amplitude, frequency_ppm=ppm, phase_bits=phase)
-        receiver = model.Receiver(record, round_trip=ROUND_TRIP)
+        receiver = model.Receiver(record, round_trip=ROUND_TRIP, prior_gain=PRIOR_GAIN)
         decoded = receiver.run(analog, offset=offset)
         errors, _ = model.count_errors(decoded, sent, PREAMBLE + 64, len(sent) - 40)
         frequency = max(abs(f) for f in receiver.frequency) / float(1 << model.STEP_FRACTION)
@@ -70,12 +71,15 @@ def main():
     parser.add_argument("--verbose", action="store_true", help="print every corner")
     parser.add_argument("--round-trip", type=int, default=model.ROUND_TRIP_WORDS,
                         help="gain round trip in ADC words")
+    parser.add_argument("--prior-gain", type=int,
+                        help="gain code that the VGA holds from the read before, instead of the initial code")
     parser.add_argument("--set", nargs="+", default=[], metavar="NAME=VALUE",
                         help="override a model setting before the presets are fitted, for trials")
     args = parser.parse_args()
 
-    global ROUND_TRIP
+    global ROUND_TRIP, PRIOR_GAIN
     ROUND_TRIP = args.round_trip
+    PRIOR_GAIN = args.prior_gain
     for item in args.set:
         name, value = item.split("=", 1)
         if not hasattr(model, name):
@@ -96,6 +100,7 @@ def main():
           f"amplitude {args.amplitude}, offset {args.offset} LSB, {args.ppm} ppm, phase {args.phase} bit, "
           f"noise {model.NOISE_RMS} LSB rms, preamble {PREAMBLE}, data {DATA} bits, seed {args.seed}, "
           f"round trip {ROUND_TRIP} words"
+          + (f", VGA starting at code {PRIOR_GAIN}" if PRIOR_GAIN is not None else "")
           + (f", presets from {args.presets}" if args.presets else ""), flush=True)
 
     # Run the corners, zone by zone in the order they finish

@@ -71,13 +71,17 @@ AGC_TRACK_SHIFT = 5
 
 # Hang-up detector. After the AGC acquisition, for HANGUP_BLOCKS blocks of
 # 2**HANGUP_BLOCK_SHIFT bit samples, a block in which more than
-# HANGUP_THRESHOLD decisions take level L2 or L6 moves the sampling phase by
-# half a bit, and the block after a move is not judged. On the preamble these
-# levels appear only when the phase sits near half a bit. 0 blocks turns it
-# off.
+# HANGUP_THRESHOLD decisions take level L2 or L6 and at most HANGUP_INNER take
+# L3 or L5 moves the sampling phase by half a bit, and the block after a move
+# is not judged. On the preamble L2 and L6 appear only when the phase sits near
+# half a bit, where L3 and L5 nearly vanish. At the right phase a third of the
+# preamble's decisions and about a third of the data's are L3 or L5, also with
+# the gain well off, so neither a low gain nor data after a restart in the
+# middle of a sector moves a correct lock. 0 blocks turns it off.
 HANGUP_BLOCKS = 8
 HANGUP_BLOCK_SHIFT = 6
 HANGUP_THRESHOLD = 16
+HANGUP_INNER = 12
 
 # Channel
 SIGNAL_PEAK = 96.0
@@ -360,7 +364,7 @@ class Zone:
             self.agc_acquire_target = agc_mean(self.pulse, self.rate)
             self.agc_target = agc_mean(self.pulse, self.rate, preamble=False)
             self.agc_window = preamble_window(self.rate)
-            self.agc_acquire_words = AGC_ACQUIRE_BLOCKS * (self.agc_window + AGC_HOLD_WORDS)
+            self.agc_acquire_words = AGC_ACQUIRE_BLOCKS * (self.agc_window + AGC_HOLD_WORDS) + AGC_HOLD_WORDS
             # The hang-up tests start with the bit sample that the acquisition's last word holds
             self.hangup_start = int(round(2 * self.agc_acquire_words * self.rate * 1e6 / ADC_RATE))
             self.agc_acquire_shift = int(math.ceil(math.log2(
@@ -382,7 +386,8 @@ class Zone:
                      | ((self.agc_acquire_words & 0xFFF) << 16))
         words[26] = (self.agc_window & 0xFF) | ((AGC_HOLD_WORDS & 0xFF) << 8)
         words[27] = ((HANGUP_THRESHOLD & 0xFF) | ((HANGUP_BLOCK_SHIFT & 0xF) << 8)
-                     | ((HANGUP_BLOCKS & 0xF) << 12) | ((self.hangup_start & 0xFFF) << 16))
+                     | ((HANGUP_BLOCKS & 0xF) << 12) | ((self.hangup_start & 0xFFF) << 16)
+                     | ((HANGUP_INNER & 0xF) << 28))
         return words
 
 
@@ -421,6 +426,7 @@ def decode_record(words):
         "hangup_shift": (words[27] >> 8) & 0xF,
         "hangup_blocks": (words[27] >> 12) & 0xF,
         "hangup_start": (words[27] >> 16) & 0xFFF,
+        "hangup_inner": (words[27] >> 28) & 0xF,
     }
 
 
@@ -434,7 +440,7 @@ class Receiver:
     """
 
     def __init__(self, words, adapt=True, agc=True, baseline=True, timing=True,
-                 tap_override=None, round_trip=None):
+                 tap_override=None, round_trip=None, prior_gain=None):
         self.preset = decode_record(words)
         if tap_override is not None:
             self.preset["taps"] = list(tap_override)
@@ -445,6 +451,7 @@ class Receiver:
         self.timing_delay = 10
         self.lms_delay = 800
         self.round_trip = ROUND_TRIP_WORDS if round_trip is None else round_trip
+        self.prior_gain = prior_gain
 
     def capture(self, analog, offset):
         """Baseline and AGC loops, a word (two samples) at a time as in the RTL.
@@ -461,10 +468,12 @@ class Receiver:
         gains = np.zeros(count, dtype=int)
         self.baseline_trace = np.zeros(count // 2)
         codes = []
-        position = 0
+        prior = p["agc_initial"] if self.prior_gain is None else self.prior_gain
+        # A read starts with a hold, so the first window sums only words converted at the initial gain
+        position = p["agc_window"]
         net = 0
         for w in range(count // 2):
-            code = codes[w - delay] if w >= delay else p["agc_initial"]
+            code = codes[w - delay] if w >= delay else prior
             xs = [quantize(analog[2 * w + i] * 2.0 ** ((code - 128) / 64.0) + offset) for i in (0, 1)]
             corrected = [saturate8(x - (estimate >> 6)) for x in xs]
             out[2 * w:2 * w + 2] = corrected
@@ -507,10 +516,13 @@ class Receiver:
         self.positions = []
         self.slicer_error = []
         self.middle_levels = []
+        self.inner_levels = []
+        self.outer_levels = []
         self.hangups = []
         hangup_tests = 0
         hangup_sum = 0
         hangup_count = 0
+        hangup_inner = 0
         hangup_skip = False
         lms_queue = []
         while position + 3 < len(samples):
@@ -537,9 +549,11 @@ class Receiver:
                 # Test each block of the loop's first ones for a half-bit lock
                 if hangup_tests < p["hangup_blocks"] and len(y) >= p["hangup_start"]:
                     hangup_sum += int(decision in (levels[2], levels[6]))
+                    hangup_inner += int(decision in (levels[3], levels[5]))
                     hangup_count += 1
                     if hangup_count == 1 << p["hangup_shift"]:
-                        if hangup_sum > p["hangup_threshold"] and not hangup_skip:
+                        preamble = hangup_inner <= p["hangup_inner"]
+                        if hangup_sum > p["hangup_threshold"] and preamble and not hangup_skip:
                             proportional += p["step"] >> 1
                             self.hangups.append(len(y))
                             hangup_skip = True
@@ -547,6 +561,7 @@ class Receiver:
                             hangup_skip = False
                         hangup_tests += 1
                         hangup_sum = 0
+                        hangup_inner = 0
                         hangup_count = 0
                 kick = max(-KICK_LIMIT - 1, min(KICK_LIMIT, proportional))
                 pending.append((kick, frequency))
@@ -556,6 +571,8 @@ class Receiver:
             decisions.append(decision)
             self.slicer_error.append(abs(out - decision))
             self.middle_levels.append(decision in (levels[2], levels[6]))
+            self.inner_levels.append(decision in (levels[3], levels[5]))
+            self.outer_levels.append(decision in (levels[0], levels[8]))
             frequency_trace.append(frequency)
             if self.adapt:
                 lms_queue.append((window, out, decision, len(y) % 2 == 1))

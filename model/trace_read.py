@@ -32,6 +32,7 @@ def main():
     parser.add_argument("--seed", type=int, default=0, help="seed set, as the envelope sweep's --seed")
     parser.add_argument("--corner-seed", type=int, help="the read's own seed, for a corner off the sweep")
     parser.add_argument("--round-trip", type=int, default=model.ROUND_TRIP_WORDS)
+    parser.add_argument("--prior-gain", type=int, help="gain code that the VGA holds from the read before")
     parser.add_argument("--presets", help="preset image to read with instead of the model's own fit")
     parser.add_argument("--bits", type=int, nargs="+",
                         default=[0, 50, 100, 200, 300, 400, 600, 800, 1000, 1024, 1500, 2000, 2500, 3000])
@@ -57,14 +58,14 @@ def main():
     step = model.ADC_RATE / (rate * 1e6)
     analog = model.analog_samples(sent, rate, pulse, int(len(sent) * step), rng, amplitude=args.amplitude,
                                   frequency_ppm=args.ppm, phase_bits=args.phase)
-    receiver = model.Receiver(record, round_trip=args.round_trip)
+    receiver = model.Receiver(record, round_trip=args.round_trip, prior_gain=args.prior_gain)
     decoded = receiver.run(analog, offset=args.offset)
     errors, where = model.count_errors(decoded, sent, envelope.PREAMBLE + 64, len(sent) - 40)
 
     # Print the loops at the chosen bit samples
     print(f"trace: zone {args.zone} ({rate:.1f} Mb/s), amplitude {args.amplitude}, offset {args.offset:+.0f} LSB, "
           f"{args.ppm:+.0f} ppm, phase {args.phase} bit, read seed {seed}, round trip {args.round_trip} words")
-    print(f"{'bit':>6} {'phase':>7} {'frequency':>10} {'gain':>5} {'baseline':>9} {'slicer error':>13} {'L2 or L6':>9}")
+    print(f"{'bit':>6} {'phase':>7} {'frequency':>10} {'gain':>5} {'baseline':>9} {'slicer error':>13} {'L2 or L6':>9} {'L3 or L5':>9} {'L0 or L8':>9}")
     bits_per_sample = rate * 1e6 * (1.0 + args.ppm * 1e-6) / model.ADC_RATE
     scale = float(1 << model.STEP_FRACTION)
     for bit in args.bits:
@@ -76,7 +77,9 @@ def main():
         print(f"{bit:6d} {model.phase_error(position, bits_per_sample, args.phase):+7.3f} {frequency:+10.5f} "
               f"{receiver.gains[2 * word]:5d} {receiver.baseline_trace[word]:+9.2f} "
               f"{np.mean(receiver.slicer_error[max(0, bit - 64):bit + 1]):13.2f} "
-              f"{np.mean(receiver.middle_levels[max(0, bit - 64):bit + 1]):9.3f}")
+              f"{np.mean(receiver.middle_levels[max(0, bit - 64):bit + 1]):9.3f} "
+              f"{np.mean(receiver.inner_levels[max(0, bit - 64):bit + 1]):9.3f} "
+              f"{np.mean(receiver.outer_levels[max(0, bit - 64):bit + 1]):9.3f}")
     label = "not aligned" if errors is None else f"{errors} errors at offset {where}"
     if receiver.hangups:
         print(f"trace: half-bit steps after bit samples {receiver.hangups}")

@@ -140,7 +140,9 @@ module rdc_agc (
     // Step through the windows
     // A window sums the magnitude error and moves the gain once at its last word. The hold words
     // after it are skipped, so the next window sees only words converted at the new gain after
-    // the round trip through the VGA and the ADC. A window count of 0 keeps the sign loop.
+    // the round trip through the VGA and the ADC. A read starts with a hold, because the VGA still
+    // holds the code of the read before until the initial code has travelled round. A window count of
+    // 0 keeps the sign loop.
     assign windowed    = window_words != 8'd0;
     assign window_open = window_position < {1'b0, window_words};
     assign window_end  = compare_valid & windowed & (window_position == {1'b0, window_words} - 9'd1);
@@ -149,7 +151,7 @@ module rdc_agc (
         if (!rst_n) begin
             window_position <= '0;
         end else if (restart) begin
-            window_position <= '0;
+            window_position <= {1'b0, window_words};
         end else if (compare_valid && windowed) begin
             if (window_position + 9'd1 >= {1'b0, window_words} + {1'b0, hold_words}) begin
                 window_position <= '0;

@@ -14,16 +14,21 @@ module rdc_hangup_detector (
     output logic        half_step
 );
 
+    localparam logic [4:0] LEVEL3_WORD = 5'd14;
     localparam logic [4:0] LEVEL2_WORD = 5'd13;
     localparam logic [4:0] LEVEL6_WORD = 5'd17;
+    localparam logic [4:0] LEVEL5_WORD = 5'd16;
     localparam logic [4:0] HANGUP_WORD = 5'd27;
 
+    logic [7:0]  level3;
     logic [7:0]  level2;
     logic [7:0]  level6;
+    logic [7:0]  level5;
     logic [7:0]  threshold;
     logic [3:0]  block_shift;
     logic [3:0]  blocks;
     logic [11:0] start;
+    logic [3:0]  inner_limit;
 
     logic [11:0] sample_count;
     logic [3:0]  tests;
@@ -32,6 +37,12 @@ module rdc_hangup_detector (
     logic [1:0]  middles;
     logic        middle0;
     logic        middle1;
+    logic [1:0]  inners;
+    logic        inner0;
+    logic        inner1;
+    logic [15:0] inner_count;
+    logic [15:0] inner_total;
+    logic        hangup;
     logic [15:0] block_count;
     logic [15:0] block_total;
     logic [15:0] middle_count;
@@ -40,16 +51,25 @@ module rdc_hangup_detector (
     logic        block_done;
     logic        skip;
 
-    // Latch the two middle levels and the detector word
+    // Latch the middle and outer levels and the detector word
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            level3      <= 8'he8;
             level2      <= 8'hd0;
             level6      <= 8'h30;
+            level5      <= 8'h18;
             threshold   <= 8'd16;
             block_shift <= 4'd6;
             blocks      <= 4'd0;
             start       <= 12'd0;
+            inner_limit <= 4'd0;
         end else if (preset_valid) begin
+            if (preset_index == LEVEL3_WORD) begin
+                level3 <= preset_data[7:0];
+            end
+            if (preset_index == LEVEL5_WORD) begin
+                level5 <= preset_data[7:0];
+            end
             if (preset_index == LEVEL2_WORD) begin
                 level2 <= preset_data[7:0];
             end
@@ -61,6 +81,7 @@ module rdc_hangup_detector (
                 block_shift <= preset_data[11:8];
                 blocks      <= preset_data[15:12];
                 start       <= preset_data[27:16];
+                inner_limit <= preset_data[31:28];
             end
         end
     end
@@ -78,12 +99,19 @@ module rdc_hangup_detector (
         end
     end
 
-    // Count the decisions on L2 or L6 in each block
-    // On the preamble these levels appear only while the phase sits near half a bit.
+    // Count the decisions on L2 or L6, and on L3 or L5, in each block
+    // On the preamble L2 and L6 appear only while the phase sits near half a bit, where L3 and L5 nearly
+    // vanish. At the right phase about a third of the decisions are L3 or L5, on the preamble and on
+    // data and with the gain well off, so such a block never moves the phase.
     assign testing      = loop_active & (sample_count >= start) & (tests < blocks);
     assign middle0      = slicer_valid[0] & ((slicer_level0 == level2) | (slicer_level0 == level6));
     assign middle1      = slicer_valid[1] & ((slicer_level1 == level2) | (slicer_level1 == level6));
     assign middles      = 2'(middle0) + 2'(middle1);
+    assign inner0       = slicer_valid[0] & ((slicer_level0 == level3) | (slicer_level0 == level5));
+    assign inner1       = slicer_valid[1] & ((slicer_level1 == level3) | (slicer_level1 == level5));
+    assign inners       = 2'(inner0) + 2'(inner1);
+    assign inner_total  = inner_count + 16'(inners);
+    assign hangup       = (middle_total > 16'(threshold)) & (inner_total <= 16'(inner_limit));
     assign block_total  = block_count + 16'(lanes);
     assign middle_total = middle_count + 16'(middles);
     assign block_size   = 17'd1 << block_shift;
@@ -93,26 +121,30 @@ module rdc_hangup_detector (
         if (!rst_n) begin
             block_count  <= '0;
             middle_count <= '0;
+            inner_count  <= '0;
             tests        <= '0;
             skip         <= 1'b0;
             half_step    <= 1'b0;
         end else if (restart) begin
             block_count  <= '0;
             middle_count <= '0;
+            inner_count  <= '0;
             tests        <= '0;
             skip         <= 1'b0;
             half_step    <= 1'b0;
         end else if (block_done) begin
             block_count  <= '0;
             middle_count <= '0;
+            inner_count  <= '0;
             tests        <= tests + 4'd1;
-            skip         <= (middle_total > 16'(threshold)) & ~skip;
-            half_step    <= (middle_total > 16'(threshold)) & ~skip;
+            skip         <= hangup & ~skip;
+            half_step    <= hangup & ~skip;
         end else begin
             half_step <= 1'b0;
             if (testing) begin
                 block_count  <= block_total;
                 middle_count <= middle_total;
+                inner_count  <= inner_total;
             end
         end
     end

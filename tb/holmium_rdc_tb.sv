@@ -601,17 +601,20 @@ module holmium_rdc_tb;
     if (int'(acquire_gain) < int'(record_word(15, 22)[23:16]) + 30)
       fail($sformatf("gain code %0d after 2 us of acquisition toward target 96", acquire_gain));
 
+    test_hangup();
+
     foreach (ACQUIRE_LENGTHS[index]) check_acquire_length(ACQUIRE_LENGTHS[index]);
-    check_window_count(2 * (WINDOW_WORDS + WINDOW_HOLD) + WINDOW_WORDS, 3);
-    check_window_count(2 * (WINDOW_WORDS + WINDOW_HOLD) + WINDOW_WORDS - 1, 2);
+    check_window_count(3 * (WINDOW_WORDS + WINDOW_HOLD), 3);
+    check_window_count(3 * (WINDOW_WORDS + WINDOW_HOLD) - 1, 2);
   endtask
 
   // Count the windows of the acquisition through the gain code
   // The held level is 0, so each word adds 2 x 64 to the window's sum, and a
   // window of 8 words moves the gain by (1024 << 16) >> 4, exactly 64 codes.
-  // The tracking target is 0, so tracking windows add nothing. A window or
-  // hold one word longer or shorter moves the third window's end across the
-  // end of the acquisition.
+  // The tracking target is 0, so tracking windows add nothing. The read
+  // starts with a hold, so the third window ends on the last word of the
+  // acquisition at a length of 3 x 13 words. A window or hold one word longer
+  // or shorter moves that end across the end of the acquisition.
   task automatic check_window_count(input int length, input int windows);
     logic [31:0] gain_word;
     logic [31:0] acquire_word;
