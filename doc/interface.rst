@@ -292,6 +292,12 @@ listed read 0 and ignore writes, as do writes to RO registers.
      - 0x0000
      - [15:0] top 16 bits of the 24-bit frequency integrator, signed, LSB
        2\ :sup:`-14` input samples per bit
+   * - 0x0C
+     - HANGUP
+     - RO
+     - 0x0000
+     - [3:0] half-bit moves of the hang-up detector since the read started,
+       saturating at 15
    * - 0x10 to 0x1A
      - TAP0 to TAP10
      - RO

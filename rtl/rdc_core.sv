@@ -76,6 +76,7 @@ module rdc_core #(
     logic [3:0]  timing_tag0;
     logic [3:0]  timing_tag1;
     logic [15:0] frequency_word;
+    logic [3:0]  hangup_moves;
     logic        timing_busy;
 
     // Equalizer to timing
@@ -210,6 +211,7 @@ module rdc_core #(
         .slicer_tag0     (slicer_tag0),
         .slicer_tag1     (slicer_tag1),
         .frequency_word  (frequency_word),
+        .hangup_moves    (hangup_moves),
         .timing_busy     (timing_busy)
     );
 
@@ -321,6 +323,7 @@ module rdc_core #(
         .gain_code          (gain_code),
         .baseline_offset    (baseline_offset),
         .frequency_word     (frequency_word),
+        .hangup_moves       (hangup_moves),
         .tap_select         (tap_select),
         .tap_value          (tap_value),
         .bist_select        (bist_select),

@@ -11,7 +11,8 @@ module rdc_hangup_detector (
     input  logic [1:0]  slicer_valid,
     input  logic [7:0]  slicer_level0,
     input  logic [7:0]  slicer_level1,
-    output logic        half_step
+    output logic        half_step,
+    output logic [3:0]  moves
 );
 
     localparam logic [4:0] LEVEL3_WORD = 5'd14;
@@ -125,6 +126,7 @@ module rdc_hangup_detector (
             tests        <= '0;
             skip         <= 1'b0;
             half_step    <= 1'b0;
+            moves        <= '0;
         end else if (restart) begin
             block_count  <= '0;
             middle_count <= '0;
@@ -132,6 +134,7 @@ module rdc_hangup_detector (
             tests        <= '0;
             skip         <= 1'b0;
             half_step    <= 1'b0;
+            moves        <= '0;
         end else if (block_done) begin
             block_count  <= '0;
             middle_count <= '0;
@@ -139,6 +142,9 @@ module rdc_hangup_detector (
             tests        <= tests + 4'd1;
             skip         <= hangup & ~skip;
             half_step    <= hangup & ~skip;
+            if (hangup && !skip && moves != 4'hf) begin
+                moves <= moves + 4'd1;
+            end
         end else begin
             half_step <= 1'b0;
             if (testing) begin

@@ -36,6 +36,7 @@ module rdc_registers (
     input  logic [7:0]  gain_code,
     input  logic [7:0]  baseline_offset,
     input  logic [15:0] frequency_word,
+    input  logic [3:0]  hangup_moves,
     output logic [3:0]  tap_select,
     input  logic [7:0]  tap_value,
     output logic        memory_enable,
@@ -62,6 +63,7 @@ module rdc_registers (
     localparam logic [6:0]  ADDRESS_GAIN           = 7'h09;
     localparam logic [6:0]  ADDRESS_BASELINE       = 7'h0a;
     localparam logic [6:0]  ADDRESS_FREQUENCY      = 7'h0b;
+    localparam logic [6:0]  ADDRESS_HANGUP         = 7'h0c;
     localparam logic [6:0]  ADDRESS_TAP_LAST       = 7'h1a;
     localparam logic [15:0] CHIP_ID                = 16'h4852;
     localparam logic [8:0]  PRESET_LAST            = 9'd511;
@@ -291,6 +293,7 @@ module rdc_registers (
             ADDRESS_GAIN:           read_value = {8'h00, gain_code};
             ADDRESS_BASELINE:       read_value = {8'h00, baseline_offset};
             ADDRESS_FREQUENCY:      read_value = frequency_word;
+            ADDRESS_HANGUP:         read_value = {12'h000, hangup_moves};
             default: begin
                 if (read_target[6:4] == 3'b001 && read_target <= ADDRESS_TAP_LAST) begin
                     read_value = {{8{tap_value[7]}}, tap_value};

@@ -25,6 +25,7 @@ module rdc_timing (
     input  logic [3:0]  slicer_tag0,
     input  logic [3:0]  slicer_tag1,
     output logic [15:0] frequency_word,
+    output logic [3:0]  hangup_moves,
     output logic        timing_busy
 );
 
@@ -159,7 +160,8 @@ module rdc_timing (
         .slicer_valid  (slicer_valid),
         .slicer_level0 (slicer_level0),
         .slicer_level1 (slicer_level1),
-        .half_step     (half_step)
+        .half_step     (half_step),
+        .moves         (hangup_moves)
     );
 
     // Loop filter

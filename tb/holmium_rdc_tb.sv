@@ -17,6 +17,7 @@ module holmium_rdc_tb;
   localparam logic [6:0] GAIN = 7'h09;
   localparam logic [6:0] BASELINE = 7'h0A;
   localparam logic [6:0] FREQUENCY = 7'h0B;
+  localparam logic [6:0] HANGUP = 7'h0C;
   localparam logic [6:0] TAP0 = 7'h10;
   localparam logic [6:0] WORK0 = 7'h20;
 
@@ -606,6 +607,54 @@ module holmium_rdc_tb;
     foreach (ACQUIRE_LENGTHS[index]) check_acquire_length(ACQUIRE_LENGTHS[index]);
     check_window_count(3 * (WINDOW_WORDS + WINDOW_HOLD), 3);
     check_window_count(3 * (WINDOW_WORDS + WINDOW_HOLD) - 1, 2);
+
+    // Half-bit moves on held levels: every block of L2 decisions moves the
+    // phase but the one after a move, blocks of L3 decisions never move it,
+    // and no block before the start is judged
+    check_hangup_moves(3, 0, 13, 13, 0.0, 2);
+    check_hangup_moves(3, 0, 14, 14, 0.0, 0);
+    check_hangup_moves(1, HANGUP_LATE_START, 14, 13, HANGUP_SWITCH_NS, 1);
+  endtask
+
+  localparam int HANGUP_LATE_START = 300;
+  localparam real HANGUP_SWITCH_NS = 1200.0;
+
+  // Count the hang-up detector's moves in a read of held levels
+  // The level is held outside the VGA and the baseline loop and adaptation
+  // are off, so every decision is the level that the record word holds (L2 in
+  // word 13, L3 in word 14), and the timing error is 0. The level changes from
+  // the first to the second after switch_ns, about 230 bit samples into the
+  // read in zone 15, ahead of a start of 300.
+  task automatic check_hangup_moves(input int blocks, input int start, input int first_word, input int second_word,
+                                    input real switch_ns, input int expected);
+    logic [31:0] hangup_word;
+    logic [15:0] value;
+    int first_level;
+    int second_level;
+    string what;
+    hangup_word = {4'd12, 12'(start), 4'(blocks), 4'd6, 8'd16};
+    first_level = int'($signed(record_word(15, first_word)[7:0]));
+    second_level = int'($signed(record_word(15, second_word)[7:0]));
+    what = $sformatf("held levels %0d then %0d, %0d blocks from bit sample %0d", first_level, second_level, blocks, start);
+
+    configure_working(15);
+    write_register(PRESET_DATA_HI, hangup_word[31:16]);
+    write_register(WORK0 + 7'd27, hangup_word[15:0]);
+    write_register(CONTROL, 16'h0028);
+    if (switch_ns > 0.0)
+      fork
+        begin
+          wait (read_gate === 1'b1);
+          #(switch_ns);
+          u_adc.hold(second_level);
+        end
+      join_none
+    read_held(first_level, ACQUIRE_READ_NS, what);
+    write_register(CONTROL, CONTROL_DEFAULT);
+    read_register(HANGUP, value);
+    note($sformatf("%0d half-bit moves with %s, expected %0d", value[3:0], what, expected));
+    if (int'(value[3:0]) != expected)
+      fail($sformatf("%0d half-bit moves with %s, expected %0d", value[3:0], what, expected));
   endtask
 
   // Count the windows of the acquisition through the gain code
