@@ -7,8 +7,10 @@ fix and the run that covers it. R1 to R11 were found in the plan before design
 work, and C1 to C5 in later cases worked through the plan. A1 to A8 were
 found in a review of the AGC acquisition phase, the zone plan and the
 operating envelope, with only the requirements and those parts of the plan
-to hand. Bench runs are
-named by their ``+test=`` argument to the top-level testbench.
+to hand. B1 to B12 were found the same way in a review of release 1.1's
+changed plan: the gain round trip, the windowed AGC and the hang-up detector.
+Bench runs are named by their ``+test=`` argument to the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +249,111 @@ named by their ``+test=`` argument to the top-level testbench.
      - Targets above 127 are not supported. Every preset target lies below
        64.
      - not covered by a test
+   * - B1
+     - The round trip is counted from the port register, so a board designer
+       cannot see what is left at the pins, and the settling accuracy and
+       the path from the accumulator to the port register were not stated.
+     - moderate
+     - The integration notes now give the budget at the pins: of the
+       12 words (120 ns), the wait for the falling edge of dec_clk takes at
+       most 15 ns and the output pad about 5 ns, which leaves 100 ns from
+       the pin to the first ADC word at the new gain, settled to half a code.
+       The gain code feeds the port register directly, so the internal
+       8 words end at the accumulator and the hold rule holds.
+     - the bench's ADC model at a 12-word round trip in every bench run,
+       ``make check-envelope`` at 12 words
+   * - B2
+     - A read started its first window at once, while the VGA still held
+       the code of the read before, so the first update could be wrong by
+       many codes.
+     - serious
+     - Fixed. A read and a capture soft reset start with a hold of 22
+       words.
+     - +test=acquire counts the windows exactly behind the first hold; the
+       model's sweeps with the VGA starting at code 0 and at 255 (run r20)
+   * - B3
+     - The count of L2 and L6 decisions alone cannot tell a gain 17% low at
+       the right phase from a false lock.
+     - serious
+     - Fixed. A block moves the phase only if it also holds at most 12 L3
+       or L5 decisions, which are a third of the decisions at the right
+       phase at any gain and nearly vanish at the false lock. No RTL test
+       runs the right phase with the gain 17% low.
+     - +test=acquire (held L3 decisions give no move), the model's sweep at
+       amplitude 0.80 (run r20)
+   * - B4
+     - The half step joins the kick before its clamp to under one sample and
+       the NCO's hold of the phase in -1 to 2 samples, so in zone 0 (half a
+       bit is 0.97 samples) the move can be cut short.
+     - moderate
+     - Open. The reference model has neither the clamp nor the hold, and no
+       test forces a move at every NCO phase. A move cut short leaves the
+       phase in the false lock's basin, where the next judged block moves
+       it again.
+     - not covered
+   * - B5
+     - A wrong move in the last blocks is never undone, and no status shows
+       a false lock still present at the end.
+     - moderate
+     - Partly fixed. HANGUP (0x0C) reports the moves of the last read. A
+       block after a move is never judged, and a wrong move at the right
+       phase needs the L3 and L5 decisions to vanish, which they do not on
+       the preamble or on data.
+     - +test=acquire (move counts), run r20
+   * - B6
+     - A read gate that rises late puts judged blocks into the data.
+     - moderate
+     - The tests end before bit 970 of the preamble in zone 15, so the read
+       gate must rise within 54 bits of the preamble's start there for every
+       block to lie in the preamble (the integration notes say so). A block
+       on data needs L3 and L5 to vanish as well, which random data does not
+       do, but a 3T tone could. A late read gate is outside the stated
+       envelope and untested.
+     - not covered
+   * - B7
+     - The outcomes where events meet on the AGC's windows were not stated.
+     - moderate
+     - Stated in the specification. A restart wins over a window's end in
+       the same cycle. A falling read gate holds the position and the sum,
+       and the next restart clears them. Across the change from acquisition
+       to tracking each word's error uses its phase's target and the
+       window's end its phase's shift. A WORK write of word 26 during a
+       read is not supported.
+     - +test=resets (soft resets mid-sector), +test=acquire
+   * - B8
+     - What each reset does to the windows and the detector was not stated.
+     - moderate
+     - Stated in the specification. A capture soft reset restarts the AGC
+       with a hold, and a datapath soft reset restarts the timing loop and
+       the detector. A capture reset alone leaves the detector judging
+       blocks while the gain settles, which the L3 and L5 condition makes
+       safe.
+     - +test=resets
+   * - B9
+     - Tracking has a time constant of about 40 windows (3,000 words), so
+       an amplitude step in the data is still mostly there at the sector's
+       end, and there is no AGC hold input for defects.
+     - moderate
+     - Open. The envelope has no amplitude step, and none was tried. The
+       tracking shift is a preset, so a faster one can be loaded.
+     - not covered
+   * - B10
+     - The envelope was not met on seed sets the presets were not fitted on.
+     - serious
+     - Fixed, see A1.
+     - run r20
+   * - B11
+     - Some figures that verification needs were not given.
+     - minor
+     - The specification gives the widths (a 19-bit signed window sum,
+       a 37-bit shifted step before the 24-bit saturation), that each read
+       opens with a hold, and that a block closing with a second lane counts
+       that lane. LMS adaptation runs from the read's start, also during the
+       hang-up tests.
+     - +test=acquire (exact window counts)
+   * - B12
+     - Bring-up would expect to read the new loops' state.
+     - minor
+     - GAIN shows the gain code and HANGUP the moves of the last read. No
+       saturation flag was added.
+     - +test=acquire reads HANGUP

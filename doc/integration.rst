@@ -194,6 +194,27 @@ moves to the zone's initial gain code when the read starts, so the VGA's
 settling time counts against the sector's preamble. Write 1 to a STATUS flag
 to clear it.
 
+Raise ``read_gate`` at the preamble's start. The AGC's acquisition lasts a
+hold and three windows (232 to 262 ADC words) and the hang-up detector's
+blocks follow it, so in zone 15 the last block ends at bit 970 of the
+1,024-bit preamble. A read gate up to 54 bits late keeps every block in the
+preamble there. HANGUP (0x0C) reports how many half-bit moves the detector
+made in the last read.
+
+Gain round trip
+===============
+
+The AGC tolerates up to 12 ADC words (120 ns) from the gain code's arrival at
+the ``vga_gain`` port register to the first ADC word that the new gain
+converts, settled to within half a code (0.05 dB). Inside that time the port
+register waits up to two clk periods (15 ns) for the falling edge of
+``dec_clk`` and the output pad takes about 5 ns, which leaves you 100 ns from
+the ``vga_gain`` pins through the board, the VGA's settling and the ADC's
+pipeline to the word at the ``adc_data`` pins. Inside the chip an ADC word
+reaches the AGC in at most 8 more words. The zone presets hold the AGC for
+22 words after each update, which covers both. A longer round trip needs a
+longer hold (record word 26, bits 15:8) and a longer acquisition.
+
 Status flags
 ============
 

@@ -138,7 +138,18 @@ their median and a sign loop acquires slowly and noisily, while the sum of
 the preamble's mean magnitude (31 to 33), its step shift gives a loop gain of
 at most 0.8 a window, and it lasts a hold and three windows (232 to 262
 words). Tracking
-uses the data's mean magnitude (34 to 36) and a step shift 5 larger.
+uses the data's mean magnitude (34 to 36) and a step shift 5 larger, a loop
+gain of about 0.025 a window and a time constant of about 3,000 words.
+
+The window sum is 19 bits signed and the shifted step 37 bits before the
+accumulator saturates. A read gate rise and a capture soft reset clear the sum
+and start a hold, and a restart wins over a window's end in the same cycle. A
+falling read gate holds the position and the sum until the next restart. A
+window that spans the change from acquisition to tracking sums each word's
+error against its own phase's target and moves by the tracking shift. Words
+22, 25 and 26 are meant to change between reads. A datapath soft reset does
+not touch the AGC, and a capture soft reset does not touch the timing loop or
+its hang-up detector.
 
 Timing recovery
 ---------------
