@@ -2,7 +2,7 @@
 
 ENVELOPE_PROCESSES ?= 3
 
-.PHONY: check-envelope check-envelope-fails check-envelope-seeds trace-read
+.PHONY: check-envelope check-envelope-fails check-envelope-seeds envelope-margin trace-read
 
 # Print the sampling phase, frequency word, gain code, baseline and slicer
 # statistics of one read of the sweep at chosen bits, for example
@@ -30,17 +30,19 @@ check-envelope-fails:
 		grep "corners failed" build/envelope_bad.log; echo "model: the envelope sweep failed as expected"; \
 	else tail -5 build/envelope_bad.log; echo "model: the envelope sweep did not finish"; exit 1; fi
 
-# Read the envelope again with the 22 seed sets that the presets were not fitted on
-# This fails on release 1.0, at amplitude 0.85 (runs r12 and r19), and is a listed miss.
-ENVELOPE_SEEDS ?= $(shell seq 100000 100000 2200000)
+# Read the envelope on the 40 seed sets that release 1.1 is judged on (run r20)
+# No trial and no fit read these sets. ENVELOPE_OPTIONS adds sweep options,
+# such as the amplitude of the margin figure below.
+ENVELOPE_SEEDS ?= $(shell seq 60000000 100000 63900000)
 ENVELOPE_SEED_DIR ?= build/envelope_seeds
+ENVELOPE_OPTIONS ?=
 
 check-envelope-seeds:
 	@mkdir -p $(ENVELOPE_SEED_DIR)
 	@failed=0; \
 	for seed in $(ENVELOPE_SEEDS); do \
 		log=$(ENVELOPE_SEED_DIR)/seed_$$seed.log; \
-		$(PYTHON) model/check_envelope.py --processes $(ENVELOPE_PROCESSES) --seed $$seed --verbose > $$log 2>&1; \
+		$(PYTHON) model/check_envelope.py --processes $(ENVELOPE_PROCESSES) --seed $$seed --verbose $(ENVELOPE_OPTIONS) > $$log 2>&1; \
 		line=$$(grep -E '^envelope: [0-9]+ of [0-9]+ corners failed' $$log) \
 			|| { tail -5 $$log; echo "model: seed $$seed did not finish"; exit 1; }; \
 		echo "model: seed $$seed: $$line"; \
@@ -48,3 +50,8 @@ check-envelope-seeds:
 	done; \
 	echo "model: $$failed failed corner reads over $(words $(ENVELOPE_SEEDS)) seed sets"; \
 	[ $$failed -eq 0 ]
+
+# Margin beyond the envelope: the same sets at amplitude 0.80, a figure and not a pass condition
+envelope-margin:
+	@$(MAKE) --no-print-directory check-envelope-seeds ENVELOPE_SEED_DIR=build/envelope_margin \
+		ENVELOPE_OPTIONS="--amplitude 0.80" || true
