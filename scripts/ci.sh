@@ -26,6 +26,10 @@ step() {
 # Check the lock, the design description and the bench, with mutants
 step function make function
 
+# Read the envelope with the reference model, and see it fail on old presets
+step envelope make check-envelope
+step envelope-bad make check-envelope-fails
+
 # Run the unit benches and hold the timing loop to its latency limit
 step unit make unit-tests
 step loop-latency make check-loop-latency
