@@ -169,14 +169,18 @@ testbench.
        corner. Over 22 more sets, 13 of 11,264 reads failed, all at
        amplitude 0.85 (runs r12 and r19).
      - serious
-     - Open. The low-amplitude corners are not met with margin, and the
-       README lists it. The cause is a false timing lock near half a bit in
-       the preamble while the AGC is still low (run r19). An initial gain
-       of 146 halved the failures in the model but no preset removes them;
-       a hang-up detector in the timing loop was not built.
-     - ``make check-envelope`` (one seed set), the 20-set sweep of run r19,
-       and on the RTL +test=acquire
-       (zone 15) and the zone 0 and zone 8 corners of +test=acquire
+     - Fixed in release 1.1. The cause was a false timing lock near half a
+       bit in the preamble, stable in some zones even at the right gain, and
+       a sign-loop AGC that is weak on the preamble and hunts with the gain
+       round trip (run r20). The AGC now works on windows of whole preamble
+       periods and a hang-up detector moves a false lock by half a bit. On
+       40 seed sets that no fit or trial had read, used once, 0 of 20,480
+       reads failed with a 12-word round trip, and 0 of 10,240 at amplitude
+       0.80 (run r20). The RTL of release 1.0 did not show the model's false
+       lock at 21 corners where the model fails.
+     - ``make check-envelope-seeds`` and ``make envelope-margin`` (r20),
+       ``make check-envelope``, and on the RTL +test=acquire (zones 0, 8,
+       13 and 15 at amplitude 0.85)
    * - A2
      - The acquisition length (record word 25) is not tied to the preamble.
        In zone 15 at +500 ppm the 1,024-bit preamble is 538 ADC words, so a
@@ -219,11 +223,13 @@ testbench.
        is not in the reference model. A sign-sign loop at step shift 0
        with a 10-word round trip hunts by about 20 codes.
      - moderate
-     - Open. The presets use an acquisition step shift of 0 for 512 words.
-       The bench's ADC model applies the gain code that the port shows when
-       it converts a word, so the bench adds no VGA settling or ADC pipeline
-       delay either.
-     - not covered
+     - Fixed in release 1.1. The specification states a round trip of up to
+       12 ADC words, the model delays every gain code by it plus the 8 words
+       inside the chip, and the bench's ADC model applies each code 12
+       adc_clk edges after the port shows it. The AGC sums over windows and
+       holds for 22 words after each update, so the round trip cannot make
+       it hunt.
+     - every bench run, ``make check-envelope`` (r20)
    * - A6
      - The loop budget assumes two samples ahead of the main tap. A centred
        11-tap filter would take 15 cycles against 10.

@@ -353,13 +353,13 @@ Bits are counted from 64 bits after the end of the preamble. ``make
 check-envelope`` reads every zone at the 32 corners of the envelope (both ends
 of amplitude, offset and bit rate offset, and start phases of 0, 0.25, 0.5 and
 0.75 bit) with the reference model, and ``make check-envelope-fails`` shows it
-failing on the presets of an earlier commit. With the presets of commit
-e31face every zone reads all 32 corners without error (run r12), but only
-with the seed set that the presets were fitted on. Over 22 more sets of data
-and noise seeds, 13 of 11,264 corner reads failed, every one at amplitude
-0.85 (runs r12 and r19), so the envelope's low-amplitude corners are not met
-with margin. The testbench reads three corners on the RTL: zone 15
-in the acquire case, and zones 0 and 8 at amplitude 0.85, -10 LSB and
+failing on the presets of an earlier commit. Every read has the gain round
+trip at its 12-word maximum. With release 1.1's presets every zone reads all
+32 corners without error on the 40 seed sets of ``make
+check-envelope-seeds``, which no fit or trial had read (0 of 20,480, run
+r20), and also at amplitude 0.80, beyond the envelope (0 of 10,240). The
+testbench reads four corners on the RTL with the same round trip: zone 15 in
+the acquire case, and zones 0, 8 and 13 at amplitude 0.85, -10 LSB and
 -500 ppm.
 
 Timing loop budget
