@@ -1,7 +1,7 @@
 # Unit benches and the timing loop latency check
 
 UNIT_DIR ?= build/unit
-UNIT_BENCHES := detector equalizer timing host capture
+UNIT_BENCHES := detector equalizer timing host capture preset_memory
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -j 4
 
 .PHONY: unit-tests check-loop-latency check-loop-latency-fails
