@@ -340,6 +340,9 @@ module capture_tb;
         if (capture_busy) begin
             fail("FIFO not empty in soft reset");
         end
+        if (capture_valid || capture_sample0 != 8'h00 || capture_sample1 != 8'h00) begin
+            fail($sformatf("samples not cleared in soft reset (valid %b, %h %h)", capture_valid, capture_sample1, capture_sample0));
+        end
         clear_counts();
         @(negedge clk);
         soft_rst_n = 1'b1;
