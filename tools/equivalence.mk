@@ -18,6 +18,10 @@ EQUIV_LIBERTY = \
 
 .PHONY: equivalence equivalence-fails
 
+# Prove a changed RTL copy equal to the committed RTL, unit by unit
+# Exit 0 is a proof, 1 a difference, 2 no answer within the unit's budget, 3 a run not judged.
+UNIT_EQUIV = $(PYTHON) tools/unit_equivalence.py --threads $(EQUIV_THREADS)
+
 # Write the job for one netlist copy in inputs/
 # The checker refuses a path through a symbolic link, so the libraries are given by their real paths.
 equiv_job = libraries=$$(for lib in $(EQUIV_LIBERTY); do path=$$(realpath -e $$lib) || exit 1; printf "'%s', " "$$path"; done) \
