@@ -74,7 +74,7 @@ def main():
     status = run(["gatesyn", "--top", options.top] + library_options
                  + [word for lef in LEFS for word in ("--lef", lef)] + box_options
                  + ["--dont-use", "sg13g2_slgcp_1", "--dont-use", "sg13g2_lgcp_1",
-                    "--same-polarity", "--registers", "keep", "--period", "7500", "--threads", threads,
+                    "--keep-macros", "--same-polarity", "--registers", "keep", "--period", "7500", "--threads", threads,
                     "--stages", os.path.join(inputs, "stages"), "-o", os.path.join(inputs, "candidate.v")]
                  + read_list(options.candidate),
                  os.path.join(work, "candidate.log"))
