@@ -12,6 +12,7 @@ include tests/power.mk
 include doc/doc.mk
 include tests/unit.mk
 include tools/equivalence.mk
+include tests/mutants.mk
 include tests/start_states.mk
 include tests/envelope.mk
 include tests/read_phases.mk
