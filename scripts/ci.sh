@@ -31,6 +31,10 @@ step unit make unit-tests
 step loop-latency make check-loop-latency
 step loop-latency-bad make check-loop-latency-fails
 
+# Catch the two survivors of the release mutant check, and see the closing benches fail on observable mutations
+step mutant-survivors make mutant-survivors
+step mutant-survivors-bad make mutant-survivors-fails
+
 # Check the SPI crossings in every bench run, and see them fail on a stray edge and a fast read
 step crossings make bench-crossings
 step crossings-bad make bench-crossings-fails
