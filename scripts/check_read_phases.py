@@ -112,8 +112,8 @@ def main():
     parser = argparse.ArgumentParser(description="Run bench tests at a range of read start delays")
     parser.add_argument("--simulator", required=True, help="simulator command ahead of the sources")
     parser.add_argument("--sources", nargs="+", required=True, help="cell models, RTL and bench files")
-    parser.add_argument("--tests", nargs="+", default=["workload:1", "acquire:4:3", "longread:1"],
-                        help="tests with the number of reads each makes, and optionally how many of the first are sector reads to judge, as acquire:4:3")
+    parser.add_argument("--tests", nargs="+", default=["workload:1", "acquire:5:4", "longread:1"],
+                        help="tests with the number of reads each makes, and optionally how many of the first are sector reads to judge, as acquire:5:4")
     parser.add_argument("--delays", default="0:59000:1000", help="start:stop:step in ps, stop included")
     parser.add_argument("--plusargs", nargs="*", default=["+period_ns=7.5"])
     parser.add_argument("--cases", help="case folder in place of tests/cases")

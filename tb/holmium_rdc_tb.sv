@@ -583,6 +583,8 @@ module holmium_rdc_tb;
     read_sector("weakzone", 4.0);
     check_bits(preamble, 0, "zone 8 at the envelope corner");
 
+    test_hangup();
+
     // The acquisition phase takes its own target and step: aim it at three
     // times the data's median and see the gain climb within its 256 words
     load_case("sector");
@@ -601,8 +603,6 @@ module holmium_rdc_tb;
                    record_word(15, 22)[23:16]));
     if (int'(acquire_gain) < int'(record_word(15, 22)[23:16]) + 30)
       fail($sformatf("gain code %0d after 2 us of acquisition toward target 96", acquire_gain));
-
-    test_hangup();
 
     foreach (ACQUIRE_LENGTHS[index]) check_acquire_length(ACQUIRE_LENGTHS[index]);
     check_window_count(3 * (WINDOW_WORDS + WINDOW_HOLD), 3);

@@ -8,7 +8,7 @@ READ_PHASE_DELAYS ?= 0:59500:500
 # cores a run in all.
 READ_PHASE_JOBS ?= 2
 
-READ_PHASE_TESTS ?= workload:1 acquire:4:3 longread:1
+READ_PHASE_TESTS ?= workload:1 acquire:5:4 longread:1
 READ_PHASE_PLUSARGS ?= +period_ns=7.5
 
 READ_PHASE_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
