@@ -610,10 +610,12 @@ module holmium_rdc_tb;
 
     // Half-bit moves on held levels: every block of L2 decisions moves the
     // phase but the one after a move, blocks of L3 decisions never move it,
-    // and no block before the start is judged
+    // and no decision before the start counts, neither an L3 that would hold
+    // back a move nor an L2 that would make one in a block of L4
     check_hangup_moves(3, 0, 13, 13, 0.0, 2);
     check_hangup_moves(3, 0, 14, 14, 0.0, 0);
     check_hangup_moves(1, HANGUP_LATE_START, 14, 13, HANGUP_SWITCH_NS, 1);
+    check_hangup_moves(1, HANGUP_LATE_START, 13, 15, HANGUP_SWITCH_NS, 0);
   endtask
 
   localparam int HANGUP_LATE_START = 300;
@@ -622,7 +624,7 @@ module holmium_rdc_tb;
   // Count the hang-up detector's moves in a read of held levels
   // The level is held outside the VGA and the baseline loop and adaptation
   // are off, so every decision is the level that the record word holds (L2 in
-  // word 13, L3 in word 14), and the timing error is 0. The level changes from
+  // word 13, L3 in word 14, L4 in word 15), and the timing error is 0. The level changes from
   // the first to the second after switch_ns, about 230 bit samples into the
   // read in zone 15, ahead of a start of 300.
   task automatic check_hangup_moves(input int blocks, input int start, input int first_word, input int second_word,
