@@ -9,7 +9,7 @@ found in a review of the AGC acquisition phase, the zone plan and the
 operating envelope, with only the requirements and those parts of the plan
 to hand. B1 to B12 were found the same way in a review of release 1.1's
 changed plan: the gain round trip, the windowed AGC and the hang-up detector.
-Bench runs are named by their ``+test=`` argument to the top-level
+M1 records release 1.0's two surviving mutants. Bench runs are named by their ``+test=`` argument to the top-level
 testbench.
 
 .. list-table::
@@ -363,3 +363,18 @@ testbench.
      - GAIN shows the gain code and HANGUP the moves of the last read. No
        saturation flag was added.
      - +test=acquire reads HANGUP
+   * - M1
+     - Two mutants survived release 1.0's mutant check: the preset memory
+       wrapper's read-data register enable stuck at 1, which shows the
+       macro's stale output after a reset, and ``sample0`` reading 8'h80
+       during a capture soft reset, which its valid bit masks. Each changes
+       its unit's ports but nothing that the chip's ports show.
+     - minor
+     - Caught by tests, not proved. The equivalence checker found each unit
+       different at its ports within seconds, and its proofs on the smallest
+       parents (``rdc_host`` and ``rdc_core``) ended undecided within their
+       1,800 s budgets. The preset memory unit bench checks that read data is
+       cleared by reset and held until the next read, and the capture unit
+       bench checks that both samples read zero during a soft reset.
+     - ``make mutant-survivors`` (with ``make mutant-survivors-fails``);
+       ``make mutant-proofs`` repeats the undecided proofs

@@ -311,10 +311,10 @@ that is older than the database. Two builds from the same database are equal
 byte for byte. The LEF and the three Liberty files are also kept in ``views/``
 in the repository, and every whole sign-off run compares them with the rebuilt
 ones, so after a change of the layout you run ``make update-views`` and commit
-the result. The committed views were built from the 2,193 um layout of run
-r15, whose DEF run r18 rebuilt unchanged; the whole sign-off run r18 (commit
-5a629aa) found them equal to the rebuilt ones, and ``make check-views``
-checked the rebuilt ones in that run.
+the result. The committed views are release 1.1's, built in run r22, whose
+whole sign-off run (commit 76399ef) found them equal to the rebuilt ones, and
+``make check-views`` passed on them at all three corners in that run. The
+LEF is unchanged from release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ checked the rebuilt ones in that run.
    * - GDS
      - ``holmium_rdc.gds``
      - the flow's final GDS with seal ring and fill, copied
-     - DRC and LVS of the sign-off (run r18)
+     - DRC and LVS of the sign-off (run r22)
    * - LEF
      - ``holmium_rdc.lef``
      - the router's abstract of the die, 2,193 um square, with 57 pins on the

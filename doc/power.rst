@@ -111,7 +111,7 @@ The tables and the IR map are written by ``scripts/doc_figures.py`` and
 ``make check-power``, which makes the idle report, you regenerate them and
 check every page with::
 
-    make doc-figures DOC_RUN=r18 DOC_COMMIT=5a629aa
+    make doc-figures DOC_RUN=r22 DOC_COMMIT=76399ef
 
 The run and commit that you give are printed in every table's title. Set
 ``DOC_SIGNOFF`` and ``DOC_IDLE_REPORT`` to use another run's folders.

@@ -231,3 +231,36 @@ built; the clk column excludes them.
      - -
      - -
      - -
+   * - :doc:`r20_round_trip`
+     - 6fed07b
+     - reference model, gain round trip, windowed AGC and hang-up detector, envelope on 40 held-out seed sets
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`r21_forwarded_latency`
+     - 77a5a11
+     - routed, forwarded outputs timed with estimated latencies before the tree (placement -3.51 to +0.94 ns)
+     - +0.926
+     - +0.926
+     - 0.0
+     - +0.118
+     - 4 markers
+     - not run
+     - -
+     - -
+   * - :doc:`r22_release_1_1`
+     - 76399ef
+     - release 1.1: make signoff from empty (SIGNOFF OPEN), release run
+     - +0.914
+     - +0.199
+     - 0.0
+     - +0.136
+     - 1 marker
+     - 0, density met
+     - 39,045 components
+     - 57.9%
