@@ -8,7 +8,7 @@ FLOW_MODES := func bist shift capture
 # Drop a stage output that a failed run left behind
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place place-timing cts-timing check-floorplan-fails cts route eco finish gds \
+.PHONY: synth floorplan place place-timing cts-timing check-floorplan-fails cts route repair finish gds \
 	check-clock-insertion check-clock-insertion-fails check-trunk-width check-trunk-width-fails
 
 synth: $(BUILD)/synth/$(TOP).v
@@ -16,7 +16,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).def
 place: $(BUILD)/place/$(TOP).def
 cts: $(BUILD)/cts/$(TOP).def
 route: $(BUILD)/route/$(TOP).def
-eco: $(BUILD)/eco/$(TOP).def
+repair: $(BUILD)/eco/$(TOP).def
 finish: $(BUILD)/final/$(TOP).def
 gds: $(BUILD)/final/$(TOP).gds $(BUILD)/final/layout.png
 
