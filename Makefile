@@ -39,7 +39,7 @@ early: $(BUILD)/place/$(TOP).def
 	signoff run $(SIGNOFF) --early $(BUILD)/place/$(TOP).def
 
 # Read a stage's DEF into an OpenROAD database with every abstract, for the sign-off
-$(BUILD)/%/$(TOP).openroad.odb: $(BUILD)/%/$(TOP).def scripts/export_odb.tcl
+build/%/$(TOP).openroad.odb: build/%/$(TOP).def scripts/export_odb.tcl
 	EXPORT_DEF=$< EXPORT_ODB=$@ openroad -exit -no_init scripts/export_odb.tcl > $(@D)/export.log 2>&1 || { tail -20 $(@D)/export.log; exit 1; }
 
 check-floorplan: $(BUILD)/place/$(TOP).def

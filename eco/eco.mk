@@ -31,3 +31,53 @@ eco-bench: eco-src
 
 eco-function: eco-src
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# Layout change, from release 1.1's routed database
+ECO_START  := $(BUILD)/final/$(TOP).odb
+ECO_SYNTH  := $(ECO_BUILD)/synth/$(TOP).v
+ECO_LIBERTY := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(foreach macro,$(GDS_MACROS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ECO_RUN = ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_BUILD) FLOW_RESULTS=$(ECO_BUILD) $(PNR_RUN)
+
+.PHONY: eco eco-netlist eco-change eco-repair eco-finish
+
+eco: $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).openroad.odb
+
+eco-netlist: $(ECO_BUILD)/netlist/change.tcl
+eco-change: $(ECO_BUILD)/change/3_route.odb
+eco-repair: $(ECO_BUILD)/repair/$(TOP).odb
+eco-finish: $(ECO_BUILD)/final/$(TOP).def
+
+# Find the inputs whose logic changed, and write the cells and wires that give them the new logic
+# The scan outputs are left alone, because the synthesized netlist ties them low and the layout's chains
+# drive them.
+$(ECO_BUILD)/netlist/change.tcl: $(ECO_SYNTH) $(BUILD)/final/$(TOP).def eco/netlist_change.py
+	@mkdir -p $(@D)
+	@echo "eco: netlist change"
+	@$(PYTHON) eco/netlist_change.py --new $(ECO_SYNTH) --layout $(BUILD)/final/$(TOP).v --liberty $(ECO_LIBERTY) \
+		--skip "u_pad_scan_out_*/c2p" --tcl $@ --report $(@D)/change.rpt
+
+# Apply the change to the routed database, add the spare cells, place and route them
+$(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/$(TOP).def $(FLOW_COMMON) eco/change.tcl
+	@mkdir -p $(@D)
+	@echo "eco: change, placement and routing"
+	@$(ECO_RUN) eco/change.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/change.log)
+	@grep -v '^r' $(@D)/reports/change.rpt
+
+# Repair timing on extracted wires, without touching the start's cells
+$(ECO_BUILD)/repair/$(TOP).odb: $(ECO_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl
+	@mkdir -p $(@D)
+	@echo "eco: timing repair"
+	@$(ECO_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/repair.log)
+	@cat $(@D)/reports/repair_slack.rpt
+
+# Put back the fillers, fill the rest and write the final design
+$(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/repair/$(TOP).odb $(FLOW_COMMON) eco/finish.tcl
+	@mkdir -p $(@D)
+	@echo "eco: finishing"
+	@$(ECO_RUN) eco/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
+	@cat $(@D)/reports/final_slack.rpt

@@ -125,7 +125,7 @@ KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout $(KLAYOUT) -n
 # Merge the cells, then add the seal ring, the kit's fill and the metal fill
 # The seal ring takes the die from the DEF, and all fill stays inside the seal ring. The kit's
 # Metal1 to Metal5 fill leaves the core's windows under 25%, so metal_fill.py replaces it.
-$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def flow/gds.py flow/metal_fill.py
+build/%/final/$(TOP).gds: build/%/final/$(TOP).def flow/gds.py flow/metal_fill.py
 	@echo "flow: GDS merge"
 	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$< -rd out=$(@D)/$(TOP)_merged.gds -rd lefs="$(GDS_LEFS)" \
 		-rd cells="$(GDS_CELLS)" -rd map=$(PLATFORM)/sg13g2.map > $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
