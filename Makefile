@@ -4,6 +4,7 @@ TOP       := holmium_rdc
 BUILD     := build/$(TOP)
 SIGNOFF   := signoff/$(TOP).toml
 PYTHON    ?= python3
+DESIGN_JSON ?= design.json
 
 include tools/tools.mk
 include flow/flow.mk

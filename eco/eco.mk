@@ -81,3 +81,36 @@ $(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/repair/$(TOP).odb $(FLOW_COMMON) eco
 	@$(ECO_RUN) eco/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
 	@cat $(@D)/reports/final_slack.rpt
+
+# Own checks on the changed layout
+# Each runs the release's rule in a make of its own on this build folder, with the final layout's files
+# taken as they are, so that no stage of the release's flow runs for it. The scan chains are the
+# release's, which the change leaves as they are.
+ECO_SIGNOFF_OUT := build/signoff/holmium_rdc-eco
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=eco/design.json \
+	POWER_SIGNOFF=$(ECO_SIGNOFF_OUT) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt VIEWS_REPO=views/eco \
+	-o $(ECO_BUILD)/final/$(TOP).def -o $(ECO_BUILD)/final/$(TOP).gds
+ECO_OWN_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
+	check-netlist check-netlist-fails check-signal-layers check-views check-views-fails check-seal-clearance
+
+.PHONY: eco-views eco-update-views eco-own-checks eco-picture
+
+eco-views: $(ECO_BUILD)/final/$(TOP).gds
+	@$(ECO_MAKE) views
+
+eco-update-views: $(ECO_BUILD)/final/$(TOP).gds
+	@$(ECO_MAKE) update-views
+
+eco-own-checks:
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "eco: $$check"; \
+		$(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco: own checks failed:$$failed"; exit 1; fi; \
+	echo "eco: every own check passed"
+
+# Draw the changed layout, without fill
+eco-picture: $(ECO_BUILD)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds=$(ECO_BUILD)/final/$(TOP)_merged.gds \
+		-rd png=doc/layout_eco.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
