@@ -1,17 +1,22 @@
 # Unit benches and the timing loop latency check
 
 UNIT_DIR ?= build/unit
+UNIT_RTL ?= rtl
 UNIT_BENCHES := detector equalizer timing host capture preset_memory
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -j 4
 
 .PHONY: unit-tests check-loop-latency check-loop-latency-fails
 
+# Point a unit file list at another RTL folder
+# The list's rtl/ paths are rewritten into a copy beside the bench, and with rtl/ itself nothing is done.
+unit_list = $(if $(filter-out rtl,$(UNIT_RTL)),sed 's|^rtl/|$(UNIT_RTL)/|' $$list > $(@D)/sources.f && list=$(@D)/sources.f; )
+
 # Build a unit bench from its file list
-$(UNIT_DIR)/%/bench: tests/unit/%_tb.sv $(wildcard tests/unit/*.f) $(FLOW_RTL)
+$(UNIT_DIR)/%/bench: tests/unit/%_tb.sv $(wildcard tests/unit/*.f) $(wildcard $(UNIT_RTL)/*.sv)
 	@mkdir -p $(@D)
-	@echo "unit: building $*"
+	@echo "unit: building $*$(if $(filter-out rtl,$(UNIT_RTL)), from $(UNIT_RTL))"
 	@list=tests/unit/$*.f; [ -f $$list ] || list=tests/unit/$*_tb.f; \
-		verilator $(VERILATOR_FLAGS) -f $$list --top-module $*_tb --Mdir $(@D)/obj -o ../bench > $(@D)/build.log 2>&1 \
+		$(unit_list)verilator $(VERILATOR_FLAGS) -f $$list --top-module $*_tb --Mdir $(@D)/obj -o ../bench > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
 # Run every unit bench
