@@ -77,3 +77,12 @@ report_results
 write_netlist -flat $out/$top.v
 write_cell_counts -netlist $out/$top.v -top $top $out/cell_counts.txt
 report_cell_usage > $out/cell_usage.rpt
+
+# Report the paths into chosen endpoints
+# SYNTH_PATH_ENDS holds pin patterns, such as *u_nco.phase*/D. The end report has one line an endpoint, the
+# full one the worst path.
+if {[info exists ::env(SYNTH_PATH_ENDS)] && $::env(SYNTH_PATH_ENDS) ne ""} {
+    set ends [get_pins -hierarchical $::env(SYNTH_PATH_ENDS)]
+    report_checks -path_count 1000 -to $ends -format end > $out/path_ends.rpt
+    report_checks -to $ends > $out/path_worst.rpt
+}
