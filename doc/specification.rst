@@ -189,15 +189,41 @@ the L3 or L5 decisions of both lanes in blocks of ``2**block_shift`` bit
 samples, for ``blocks`` blocks that start after ``start`` bit samples of the
 read (record word 27). A block closes on the cycle whose valid lanes bring its
 count to the block size or beyond. When a block holds more than ``threshold``
-L2 or L6 decisions and at most ``inner_limit`` L3 or L5 decisions, the next
-phase kick of the loop filter gets half the nominal step added, which moves
-the sampling phase by half a bit, and the block after such a move is not
-judged. The presets test 8 blocks of 64 samples with a threshold of 16 and an
-inner limit of 12, starting at the bit sample that the AGC acquisition's last
-word holds (270 to 458), so the tests end before bit 970 of the preamble. The
-second condition keeps the detector from moving a correct lock on data, for
-example after a soft reset in the middle of a sector. The detector adds
-nothing to the loop's latency.
+L2 or L6 decisions and at most ``inner_limit`` L3 or L5 decisions, the
+sampling phase moves by half a bit at the next loop filter update, and the
+block after such a move is not judged. The presets test 8 blocks of 64
+samples with a threshold of 16 and an inner limit of 12, starting at the bit
+sample that the AGC acquisition's last word holds (270 to 458), so the tests
+end before bit 970 of the preamble. The second condition keeps the detector
+from moving a correct lock on data, for example after a soft reset in the
+middle of a sector. The detector adds nothing to the loop's latency.
+
+The move is half the zone's nominal step (``step_nominal[23:1]``) and does not
+pass through the clamp of the proportional kick. The loop filter hands it to
+the NCO with the kick of the same update, and the NCO applies it in the
+direction that keeps the kicked first position inside the hold window of -1
+to 2 samples. With ``p`` the NCO phase before the update, ``k`` the clamped
+proportional kick and ``h`` the half step, the first position is ``p + k + h``
+when that is below 2.0 samples, and ``p + k - h`` otherwise. Both directions
+reach the same sampling point modulo one bit, which is all that matters on
+the preamble. The hold of the first position still applies, and it can cut a
+move short only where ``|k|`` exceeds ``h``. Otherwise lane 0's position in
+that update lies ``h`` ahead of or behind ``p + k`` to within 1/64 of a sample
+(one LSB of the interpolator's lane fraction), and a test of the move must
+hold it to that tolerance. The NCO forms both sums side by side, and the move
+adds no cycle to the timing loop. Release 1.1 adds the half step before the
+kick clamp, where the clamp and the hold can cut a move short.
+
+At the close of every judged block the detector also stores that block's
+verdict in FALSE_LOCK (HANGUP bit 4). It is set when the block holds more than
+``threshold`` L2 or L6 decisions and at most ``inner_limit`` L3 or L5
+decisions, and cleared when it does not. A block that is not judged after a
+move leaves it unchanged. After the tests end, FALSE_LOCK tells whether the
+last judged block of the read still showed the false-lock pattern, also when
+that block made a move. It reads 0 until a block of the read has been judged.
+FALSE_LOCK is cleared together with the move count: by ``rst_n``, at every
+read start and by a datapath soft reset. A capture soft reset and
+``spi_cs_n`` leave both unchanged. Release 1.1 has no FALSE_LOCK bit.
 
 Equalizer
 ---------
