@@ -30,15 +30,16 @@
  
      // Hold a half-bit step from the hang-up detector for the next update
      always_ff @(posedge clk or negedge rst_n) begin
-@@ -70,18 +74,36 @@
+@@ -70,18 +74,37 @@
          end
      end
  
 -    // Clamp the phase kick to under one input sample
 +    // Clamp the proportional kick to under one input sample
-+    // A pending half step is added after the clamp, and the NCO takes it back
-+    // instead where forward would leave the phase window. Both sums run
-+    // beside the clamp compare, to keep the adder off the compare's path.
++    // A pending half step is added after the clamp, and kick_backward holds
++    // the same kick less the half step for the NCO to take where forward
++    // would leave its hold window. Both sums are formed beside the clamp
++    // compare, so no adder follows the compare.
 +    assign half_size     = $signed({7'd0, half_step_size});
 +    assign half_forward  = half_pending ? half_size : '0;
 +    assign forward_step  = proportional + half_forward;
