@@ -85,11 +85,15 @@ OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-
 	check-read-phases-fails
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
-signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views
-	@signoff run $(SIGNOFF); status=$$?; \
+# Release 1.1 is judged first, then its functional change, each with its own checks.
+signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views
+	@signoff run $(SIGNOFF); release=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
-		echo "signoff: sign-off command exit $$status, own checks exit $$own"; \
-		[ $$status -eq 0 ] && [ $$own -eq 0 ]
+		signoff run $(ECO_SIGNOFF); change=$$?; \
+		$(MAKE) -k eco-own-checks; change_own=$$?; \
+		echo "signoff: release 1.1: sign-off command exit $$release, own checks exit $$own"; \
+		echo "signoff: functional change: sign-off command exit $$change, own checks exit $$change_own"; \
+		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_own -eq 0 ]
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 
