@@ -34,7 +34,7 @@ eco-function: eco-src
 
 # Layout change, from release 1.1's routed database
 ECO_START  := $(BUILD)/final/$(TOP).odb
-ECO_SYNTH  := $(ECO_BUILD)/synth/$(TOP).v
+ECO_NEW_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_LIBERTY := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,$(GDS_MACROS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
@@ -52,10 +52,10 @@ eco-finish: $(ECO_BUILD)/final/$(TOP).def
 # Find the inputs whose logic changed, and write the cells and wires that give them the new logic
 # The scan outputs are left alone, because the synthesized netlist ties them low and the layout's chains
 # drive them.
-$(ECO_BUILD)/netlist/change.tcl: $(ECO_SYNTH) $(BUILD)/final/$(TOP).def eco/netlist_change.py
+$(ECO_BUILD)/netlist/change.tcl: $(ECO_NEW_NETLIST) $(BUILD)/final/$(TOP).def eco/netlist_change.py
 	@mkdir -p $(@D)
 	@echo "eco: netlist change"
-	@$(PYTHON) eco/netlist_change.py --new $(ECO_SYNTH) --layout $(BUILD)/final/$(TOP).v --liberty $(ECO_LIBERTY) \
+	@$(PYTHON) eco/netlist_change.py --new $(ECO_NEW_NETLIST) --layout $(BUILD)/final/$(TOP).v --liberty $(ECO_LIBERTY) \
 		--skip "u_pad_scan_out_*/c2p" --tcl $@ --report $(@D)/change.rpt
 
 # Apply the change to the routed database, add the spare cells, place and route them
