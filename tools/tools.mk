@@ -14,9 +14,9 @@ PNR_THREADS ?= 4
 # route that does not close stops after the time limit instead of running on.
 PNR_CTS_OPTIONS ?= -max_skew 0.15 -no_gate_clones
 PNR_ROUTE_OPTIONS ?= -droute_time_limit 1800
-# The router's own repair moves cells towards shorter wires unless told not to, which a change on a
-# routed layout must not do to the start's cells.
-PNR_REPAIR_OPTIONS ?= -skip_cell_moves
+# The router's own repair moves cells towards shorter wires and rebuilds cones of logic unless told not to,
+# which a change on a routed layout must not do to the start's cells: it may only size and buffer.
+PNR_REPAIR_OPTIONS ?= -skip_cell_moves -sequence size,buffer
 PNR_RUN = FLOW_THREADS=$(PNR_THREADS) FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_ROUTE_OPTIONS="$(PNR_ROUTE_OPTIONS)" \
 	FLOW_REPAIR_OPTIONS="$(PNR_REPAIR_OPTIONS)" $(PNR) -exit
 
