@@ -226,13 +226,23 @@ foreach pass {1 2 3 4} {
     }
 }
 
-# Legalize the new cells around the start's, which are locked meanwhile
+# Place the new logic around the start's cells, which are locked meanwhile
+# From the middle points alone the changed cones spread over 100 um and more, and slow setup read
+# -2.3 ns at placement; the timing-driven placer brought it to +0.24 ns (run r26). The spare cells
+# stay at their groups' places until they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {([dict exists $start_cells [$inst getName]] || [string match spare_* [$inst getName]])
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+global_placement -skip_initial_place -density 0.75 -timing_driven
+foreach inst $locked {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }

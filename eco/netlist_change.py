@@ -15,6 +15,11 @@ TIE = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 
+# A net of the layout stands in for a net of the new netlist only if it lies at most this many gates
+# deeper, so that the change does not chain the layout's old logic in front of new logic that
+# synthesis timed without it.
+DEPTH_ALLOWANCE = 1.0
+
 # Random values of every register output, block output and input port, in segments of different densities
 # Wide comparisons and counters only change their outputs when many inputs agree, which plain random
 # values almost never give.
@@ -182,6 +187,7 @@ class Netlist:
                     self.loads[net].append((name, pin))
         self.values = {}
         self.supports = {}
+        self.levels = {}
 
     def direction(self, master, pin):
         directions = self.cells.get(master, {}).get("direction", {})
@@ -233,6 +239,20 @@ class Netlist:
         self.supports[net] = support
         return result
 
+    def level(self, net):
+        """Logic depth of a net from the registers, blocks and ports, with a buffer as half a gate."""
+        if net in self.levels:
+            return self.levels[net]
+        depth = 0.0
+        source = self.driver.get(net)
+        if source is not None and self.kind(source[0]) == "logic":
+            master, pins = self.instances[source[0]]
+            inputs = [self.level(n) for p, n in pins.items()
+                      if n is not None and self.direction(master, p) == "input"]
+            depth = max(inputs, default=0.0) + (0.5 if BUFFER.match(master) else 1.0)
+        self.levels[net] = depth
+        return depth
+
     def key(self, net):
         """Value and support of a net, which two nets must share to stand for each other."""
         value = self.value(net)
@@ -269,9 +289,9 @@ def main():
         key = layout.key(net)
         if key[1] == 0:
             continue
-        rank = 1 if BUFFER.match(layout.instances[name][0]) else 0
+        rank = layout.level(net)
         if key not in by_value or rank < by_value[key][0]:
-            by_value[key] = (rank, net)
+            by_value[key] = (rank, net, rank)
 
     # Compare every input of a register, block or pad with the layout
     print("eco: comparing register, block and pad inputs")
@@ -330,9 +350,9 @@ def main():
             result = net
         elif support == 0:
             result = add_cell("sg13g2_tiehi" if value else "sg13g2_tielo", [], "L_HI" if value else "L_LO")
-        elif (value, support) in by_value:
+        elif (value, support) in by_value and by_value[(value, support)][2] <= new.level(net) + DEPTH_ALLOWANCE:
             result = by_value[(value, support)][1]
-        elif inverse in by_value:
+        elif inverse in by_value and by_value[inverse][2] + 1 <= new.level(net) + DEPTH_ALLOWANCE:
             result = add_cell("sg13g2_inv_1", [("A", by_value[inverse][1])], "Y")
         elif source is None or new.kind(source[0]) != "logic":
             sys.exit(f"eco: the layout has no net with the value of {net}")
@@ -342,7 +362,7 @@ def main():
             inputs = [(p, build(n)) for p, n in sorted(pins.items())
                       if n is not None and new.direction(master, p) == "input"]
             result = add_cell(master, inputs, pin)
-            by_value[(value, support)] = (0, result)
+            by_value[(value, support)] = (new.level(net), result, new.level(net))
         built[net] = result
         return result
 

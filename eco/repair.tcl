@@ -68,10 +68,12 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst g
 # Repair slew and capacitance, then setup, then hold
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Options of the tool at hand keep the start's cells in place; the last gasp would change the clock tree.
+set repair_options [expr {[info exists ::env(FLOW_REPAIR_OPTIONS)] ? $::env(FLOW_REPAIR_OPTIONS) : ""}]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 set_mode shift
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 puts "eco: shift hold after repair [format %.3f [worst_slack -min]]"
 set_mode func
 
