@@ -264,3 +264,14 @@ built; the clk column excludes them.
      - 0, density met
      - 39,045 components
      - 57.9%
+   * - :doc:`r25_hangup_cases`
+     - 723a4af, patch 30
+     - bench cases of review rows B4 and B5 on release 1.1's RTL and on release 1.2's patches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,0 +1,134 @@
+==================================
+r25: hang-up cases of release 1.2
+==================================
+
+Release 1.2 adds bench cases for review rows B4 (a half-bit move cut short)
+and B5 (no status of a false lock left at the end of the tests). They are in
+``eco/30_bench_hangup.patch``, which changes only the bench, and they run
+inside the acquire test, so the bench keeps its twelve runs.
+
+The cases
+=========
+
+Both cases hold the ADC at a level, so that every decision is the same and
+the Mueller-Muller error is zero. A held L2 level with unit taps makes every
+judged block a hang-up block. The half-move reads use the plan threshold 4,
+blocks of 8 samples, 15 blocks from bit sample 64 and inner limit 0, which
+gives eight moves a read with the last block judged. The proportional and
+integral shifts are 31, so the loop adds no kick (one step LSB at most, on a
+negative error) and the frequency word stays at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Row
+     - Case
+   * - B4
+     - Ten reads in each of zone 0 (step 0x7C4598, half step 0.9709 samples)
+       and zone 15 (0x435E51, 0.5263 samples). A probe forces the NCO's
+       phase register to 48 phases from -1 + 1/128 in steps of 1/16, which
+       covers the hold window [-1, 2), and measures each move at lane 0's
+       select and fraction. A move passes when it is half the nominal step,
+       forward or backward, within 1/64 sample. The bench checks eight moves
+       and FALSE_LOCK set after every read.
+   * - B5
+     - FALSE_LOCK set after held L2 reads (one, three and 15 blocks), clear
+       after held L3 and L4 reads, and clear after a read whose first block
+       moves and whose last judged block sees L3. It stays set through a
+       capture soft reset, and is cleared by a datapath soft reset, by a read
+       whose tests start after its end, and by the pad reset.
+
+The probe, ``tb/rdc_tb_half_moves.sv``, is a second top of the simulation
+and not a file of the sign-off bench, because the sign-off bench may not
+reach inside the design and its netlist runs have no NCO to reach. ``make
+eco-half-moves`` runs the acquire test with it, and ``make eco-bench`` runs
+the sign-off bench without it. Without the probe the phase runs free, and
+the bench still counts the moves and checks FALSE_LOCK. The phases sit half a
+lane LSB above a multiple of 1/64, so that a kick of one step LSB can't show
+as a move.
+
+Release 1.1
+===========
+
+Patches 00 and 30 only, on release 1.1's RTL::
+
+  make eco-src ECO_PATCHES="eco/00_cases_path.patch eco/30_bench_hangup.patch"
+  make eco-half-moves
+  make eco-bench
+
+The probe found every move that reaches 2.0 samples held at the top of the
+window (1.984 samples at lane 0's resolution), 15 of 48 phases in zone 0 and
+8 of 48 in zone 15. The kick clamp did not bite, because half the step is
+under one sample in both zones. Every other phase, those in [-1, 0) among
+them, moved forward by half the step::
+
+  HALF MOVES zone 0: 33 of 48 phases moved by half a bit, 15 cut short (worst 0.9240 samples at phase 1.9453), 0 not reached
+  HALF MOVES zone 15: 40 of 48 phases moved by half a bit, 8 cut short (worst 0.4794 samples at phase 1.9453), 0 not reached
+  HALF MOVES FAIL: 2 zone sweeps of 2, 23 failures
+
+.. list-table:: Moves cut short on release 1.1, in samples (shortfall against half the step)
+   :header-rows: 1
+
+   * - Phase
+     - Zone 0
+     - Zone 15
+   * - 1.0703
+     - 0.9219 (-0.0490)
+     - half
+   * - 1.1328
+     - 0.8594 (-0.1115)
+     - half
+   * - 1.1953
+     - 0.7969 (-0.1740)
+     - half
+   * - 1.2578
+     - 0.7344 (-0.2365)
+     - half
+   * - 1.3203
+     - 0.6719 (-0.2990)
+     - half
+   * - 1.3828
+     - 0.6094 (-0.3615)
+     - half
+   * - 1.4453
+     - 0.5469 (-0.4240)
+     - half
+   * - 1.5078
+     - 0.4844 (-0.4865)
+     - 0.4844 (-0.0419)
+   * - 1.5703
+     - 0.4219 (-0.5490)
+     - 0.4219 (-0.1044)
+   * - 1.6328
+     - 0.3594 (-0.6115)
+     - 0.3594 (-0.1669)
+   * - 1.6953
+     - 0.2969 (-0.6740)
+     - 0.2969 (-0.2294)
+   * - 1.7578
+     - 0.2344 (-0.7365)
+     - 0.2344 (-0.2919)
+   * - 1.8203
+     - 0.1719 (-0.7990)
+     - 0.1719 (-0.3544)
+   * - 1.8828
+     - 0.1094 (-0.8615)
+     - 0.1094 (-0.4169)
+   * - 1.9453
+     - 0.0469 (-0.9240)
+     - 0.0469 (-0.4794)
+
+A move is cut short from phase 2 - 0.9709 = 1.029 in zone 0 and from
+1.474 in zone 15, as review row B4 expects. On release 1.1 HANGUP has no bit
+4, so every FALSE_LOCK check that expects it set fails, 26 in all, and the
+sign-off bench fails the acquire run alone::
+
+  FAIL  bench        16 of 17 items passed, 135 s
+          fail run/test=acquire: BENCH FAIL: 26 errors in test acquire
+  1136858000 ERROR zone 0 held at L2, read 0: 8 half-bit moves, false lock 0, expected 8 and 1
+  1461780000 ERROR false lock after a capture soft reset: register 0x0c reads 0x0001, expected 0x0011 (mask 0xffff)
+
+The move counts of all 25 held reads were as expected, and the other eleven
+runs passed. The checks that expect FALSE_LOCK clear pass on 1.1 by default,
+so they were first seen to judge something only on the full patch set below.
