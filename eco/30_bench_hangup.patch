@@ -168,7 +168,7 @@ diff -ruN a/tb/holmium_rdc_tb.sv b/tb/holmium_rdc_tb.sv
 diff -ruN a/tb/rdc_tb_half_moves.sv b/tb/rdc_tb_half_moves.sv
 --- a/tb/rdc_tb_half_moves.sv
 +++ b/tb/rdc_tb_half_moves.sv
-@@ -0,0 +1,131 @@
+@@ -0,0 +1,155 @@
 +// Half-bit move probe
 +
 +`timescale 1ns / 1ps
@@ -180,6 +180,7 @@ diff -ruN a/tb/rdc_tb_half_moves.sv b/tb/rdc_tb_half_moves.sv
 +  localparam int PHASE_STEPS = 16;
 +  localparam int PHASES = 3 * PHASE_STEPS;
 +  localparam int TOLERANCE = 1;
++  localparam int MOVE_CYCLES = 16;
 +  localparam int ZONES = 2;
 +
 +  int sweeps;
@@ -196,38 +197,44 @@ diff -ruN a/tb/rdc_tb_half_moves.sv b/tb/rdc_tb_half_moves.sv
 +
 +  // Sweep the NCO phase of one zone over the hold window
 +  // The phase register is forced to each phase in turn, so every lane 0 sample sits there until a half-bit
-+  // move shifts the one sample that the loop filter's kick reaches. Forcing it also drops a kick that lands
-+  // in a cycle without an input pair, which then shows no move, so a phase waits for the next judged block.
-+  // Each phase lies half a lane fraction LSB above a multiple of 1/64, because a negative timing error
-+  // still kicks by one step LSB at the largest proportional shift and must not move the lane fraction.
++  // move shifts the one sample that the kick reaches. A kick in a cycle without an input pair is carried
++  // into the forced value after the edge, as the NCO carries it in its own phase. Each phase lies half a
++  // lane fraction LSB above a multiple of 1/64, because a negative timing error still kicks by one step
++  // LSB at the largest proportional shift, which must not move the lane fraction.
 +  task automatic sweep(input int zone, input logic [23:0] step);
 +    int half;
 +    int moved;
 +    int short_count;
++    int unmoved;
 +    int worst;
 +    int worst_phase;
 +    int lost;
 +    half = int'(step[23:1]);
 +    moved = 0;
 +    short_count = 0;
++    unmoved = 0;
 +    worst = 0;
 +    worst_phase = 0;
-+    lost = 0;
 +    $display("%0t half moves: zone %0d, step %s, half step %s samples, phases from -1 in steps of 1/%0d", $time,
 +             zone, samples(int'(step), FRACTION), samples(half, FRACTION), PHASE_STEPS);
 +    for (int index = 0; index < PHASES && holmium_rdc_tb.half_move_zone == zone; index++) begin
 +      int phase;
 +      int target;
-+      bit settled;
-+      bit seen;
++      int waited;
++      logic [23:0] forced;
++      logic [23:0] carried;
++      bit requested;
++      bit done;
 +      phase = -(1 << FRACTION) + index * ((1 << FRACTION) / PHASE_STEPS) + (1 << (FRACTION - LANE_FRACTION - 1));
 +      target = phase >>> (FRACTION - LANE_FRACTION);
-+      force holmium_rdc_tb.dut.u_core.u_timing.u_nco.phase = 24'(phase);
-+      settled = 1'b0;
-+      seen = 1'b0;
++      forced = 24'(phase);
++      force holmium_rdc_tb.dut.u_core.u_timing.u_nco.phase = forced;
++      requested = 1'b0;
++      done = 1'b0;
++      waited = 0;
 +
-+      // Wait for the forced phase at lane 0, then for the sample that moves off it
-+      while (!seen && holmium_rdc_tb.half_move_zone == zone) begin
++      // Wait for the lane 0 sample that moves off the forced phase
++      while (!done && holmium_rdc_tb.half_move_zone == zone) begin
 +        int position;
 +        int move;
 +        int error_forward;
@@ -235,47 +242,64 @@ diff -ruN a/tb/rdc_tb_half_moves.sv b/tb/rdc_tb_half_moves.sv
 +        int error;
 +        string direction;
 +        @(negedge holmium_rdc_tb.clk);
-+        if (!holmium_rdc_tb.dut.u_core.u_timing.u_nco.lane_valid[0]) continue;
-+        position = (int'(holmium_rdc_tb.dut.u_core.u_timing.u_nco.lane0_select) - 1) * (1 << LANE_FRACTION)
-+                   + int'(holmium_rdc_tb.dut.u_core.u_timing.u_nco.lane0_fraction);
-+        if (position == target) begin
-+          settled = 1'b1;
-+          continue;
-+        end
-+        if (!settled) continue;
-+        seen = 1'b1;
-+        move = (position - target) <<< (FRACTION - LANE_FRACTION);
-+        error_forward = move - half;
-+        error_backward = move + half;
-+        error = (error_forward < 0 ? -error_forward : error_forward) < (error_backward < 0 ? -error_backward : error_backward)
-+                ? error_forward : error_backward;
-+        direction = move > 0 ? "forward" : "backward";
-+        if ((error < 0 ? -error : error) < (TOLERANCE << (FRACTION - LANE_FRACTION))) begin
-+          moved++;
-+          $display("%0t half moves: zone %0d phase %s: moved %s, %s", $time, zone, samples(phase, FRACTION),
-+                   samples(move, FRACTION), direction);
-+        end else begin
-+          short_count++;
-+          if (error > 0 ? error > worst : -error > worst) begin
-+            worst = error > 0 ? error : -error;
-+            worst_phase = phase;
++        carried = holmium_rdc_tb.dut.u_core.u_timing.u_nco.phase_next[23:0];
++        if (holmium_rdc_tb.dut.u_core.u_timing.half_step) requested = 1'b1;
++        if (requested) waited++;
++
++        if (holmium_rdc_tb.dut.u_core.u_timing.u_nco.lane_valid[0]) begin
++          position = (int'(holmium_rdc_tb.dut.u_core.u_timing.u_nco.lane0_select) - 1) * (1 << LANE_FRACTION)
++                     + int'(holmium_rdc_tb.dut.u_core.u_timing.u_nco.lane0_fraction);
++          if (position != target) begin
++            done = 1'b1;
++            move = (position - target) <<< (FRACTION - LANE_FRACTION);
++            error_forward = move - half;
++            error_backward = move + half;
++            error = (error_forward < 0 ? -error_forward : error_forward)
++                    < (error_backward < 0 ? -error_backward : error_backward) ? error_forward : error_backward;
++            direction = move > 0 ? "forward" : "backward";
++            if ((error < 0 ? -error : error) < (TOLERANCE << (FRACTION - LANE_FRACTION))) begin
++              moved++;
++              $display("%0t half moves: zone %0d phase %s: moved %s, %s", $time, zone, samples(phase, FRACTION),
++                       samples(move, FRACTION), direction);
++            end else begin
++              short_count++;
++              if ((error < 0 ? -error : error) > worst) begin
++                worst = error < 0 ? -error : error;
++                worst_phase = phase;
++              end
++              $display("%0t ERROR half moves: zone %0d phase %s: moved %s, %s, %s samples from half a bit", $time,
++                       zone, samples(phase, FRACTION), samples(move, FRACTION), direction, samples(error, FRACTION));
++            end
 +          end
-+          failures++;
-+          $display("%0t ERROR half moves: zone %0d phase %s: moved %s, %s, %s samples from half a bit", $time, zone,
-+                   samples(phase, FRACTION), samples(move, FRACTION), direction, samples(error, FRACTION));
++        end
++        if (!done && waited > MOVE_CYCLES) begin
++          done = 1'b1;
++          unmoved++;
++          $display("%0t ERROR half moves: zone %0d phase %s: no move within %0d cycles of the request", $time, zone,
++                   samples(phase, FRACTION), MOVE_CYCLES);
++        end
++
++        // Carry a kick that lands in a cycle without an input pair
++        if (!done && !holmium_rdc_tb.dut.u_core.u_timing.u_nco.capture_valid && carried !== forced) begin
++          @(posedge holmium_rdc_tb.clk);
++          forced = carried;
++          force holmium_rdc_tb.dut.u_core.u_timing.u_nco.phase = forced;
 +        end
 +      end
 +    end
 +    release holmium_rdc_tb.dut.u_core.u_timing.u_nco.phase;
-+    lost = PHASES - moved - short_count;
++    lost = PHASES - moved - short_count - unmoved;
++    failures += short_count + unmoved + (lost > 0 ? 1 : 0);
 +    sweeps++;
-+    if (lost > 0) begin
-+      failures++;
++    if (lost > 0)
 +      $display("%0t ERROR half moves: zone %0d: the reads ended with %0d of %0d phases not reached", $time, zone, lost,
 +               PHASES);
-+    end
-+    $display("HALF MOVES zone %0d: %0d of %0d phases moved by half a bit, %0d cut short (worst %s samples at phase %s), %0d not reached",
-+             zone, moved, PHASES, short_count, samples(worst, FRACTION), samples(worst_phase, FRACTION), lost);
++    if (short_count > 0)
++      $display("HALF MOVES zone %0d: %0d of %0d phases moved by half a bit, %0d cut short (worst %s samples at phase %s), %0d without a move, %0d not reached",
++               zone, moved, PHASES, short_count, samples(worst, FRACTION), samples(worst_phase, FRACTION), unmoved, lost);
++    else
++      $display("HALF MOVES zone %0d: %0d of %0d phases moved by half a bit, 0 cut short, %0d without a move, %0d not reached",
++               zone, moved, PHASES, unmoved, lost);
 +  endtask
 +
 +  initial begin
