@@ -7,7 +7,10 @@ ECO_PROBE = $(ECO_SRC)/tb/rdc_tb_half_moves.sv
 ECO_RUN = $(PYTHON) eco/bench_runs.py --simulator "$(call SIM_READ_PHASES,holmium_rdc_tb rdc_tb_half_moves)" \
 	--models $(READ_PHASE_MODELS) --design eco/design.json --source $(ECO_SRC) --probe $(ECO_PROBE)
 
-.PHONY: eco-half-moves eco-bench-probe
+ECO_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
+ECO_MUTANT_NONE := eco/mutants/unchanged/comment.patch
+
+.PHONY: eco-half-moves eco-bench-probe eco-mutants eco-mutants-fails
 
 # Measure every forced half-bit move of the acquire run
 eco-half-moves: eco-src
@@ -18,3 +21,19 @@ eco-half-moves: eco-src
 # Every bench run with the probe
 eco-bench-probe: eco-src
 	@$(ECO_RUN) --work $(ECO_RUNS_DIR)/all
+
+# Every mutant must fail a bench run, and the copy without one must pass them all
+eco-mutants: eco-src
+	@$(ECO_RUN) --mutants $(ECO_MUTANTS) --work $(ECO_RUNS_DIR)/mutants
+
+# A patch that changes only a comment must be reported as a survivor
+eco-mutants-fails: eco-src
+	@echo "eco bench: make eco-mutants must fail on $(ECO_MUTANT_NONE)"
+	@mkdir -p $(ECO_RUNS_DIR)
+	@if $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS=$(ECO_MUTANT_NONE) ECO_RUNS_DIR=$(ECO_RUNS_DIR)/bad \
+		> $(ECO_RUNS_DIR)/mutants_bad.log 2>&1; then \
+		cat $(ECO_RUNS_DIR)/mutants_bad.log; echo "eco bench: the mutant check passed a mutant that changes nothing"; exit 1; \
+	elif grep -q 'mutant comment: survived' $(ECO_RUNS_DIR)/mutants_bad.log; then \
+		grep -e 'mutant comment' -e 'mutants caught' $(ECO_RUNS_DIR)/mutants_bad.log; \
+		echo "eco bench: the mutant check failed as expected"; \
+	else cat $(ECO_RUNS_DIR)/mutants_bad.log; echo "eco bench: the mutant check failed without a survivor"; exit 1; fi

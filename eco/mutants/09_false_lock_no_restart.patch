@@ -1,0 +1,10 @@
+--- a/rtl/rdc_hangup_detector.sv
++++ b/rtl/rdc_hangup_detector.sv
+@@ -137,7 +137,6 @@
+             skip         <= 1'b0;
+             half_step    <= 1'b0;
+             moves        <= '0;
+-            false_lock   <= 1'b0;
+         end else if (block_done) begin
+             block_count  <= '0;
+             middle_count <= '0;
