@@ -10,7 +10,7 @@ ECO_RUN = $(PYTHON) eco/bench_runs.py --simulator "$(call SIM_READ_PHASES,holmiu
 ECO_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
 ECO_MUTANT_NONE := eco/mutants/unchanged/comment.patch
 
-.PHONY: eco-half-moves eco-bench-probe eco-mutants eco-mutants-fails
+.PHONY: eco-half-moves eco-bench-probe eco-mutants eco-mutants-fails eco-start-states eco-read-phases
 
 # Measure every forced half-bit move of the acquire run
 eco-half-moves: eco-src
@@ -37,3 +37,10 @@ eco-mutants-fails: eco-src
 		grep -e 'mutant comment' -e 'mutants caught' $(ECO_RUNS_DIR)/mutants_bad.log; \
 		echo "eco bench: the mutant check failed as expected"; \
 	else cat $(ECO_RUNS_DIR)/mutants_bad.log; echo "eco bench: the mutant check failed without a survivor"; exit 1; fi
+
+# Random start states and read start delays on the changed copy
+eco-start-states: eco-src
+	@$(MAKE) --no-print-directory check-start-states START_DESIGN_JSON=eco/design.json START_DIR=$(ECO_BUILD)/start_states
+
+eco-read-phases: eco-src
+	@$(MAKE) --no-print-directory check-read-phases READ_PHASE_DESIGN_JSON=eco/design.json READ_PHASE_DIR=$(ECO_BUILD)/read_phases

@@ -21,10 +21,12 @@ READ_PHASE_MODELS = \
 	$(READ_PHASE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	$(READ_PHASE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(READ_PHASE_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+# The design description that names the RTL and bench files, eco/design.json for the changed copy
+READ_PHASE_DESIGN_JSON ?= design.json
 READ_PHASE_SOURCES = $(READ_PHASE_MODELS) \
-	$(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+	$(shell $(PYTHON) -c 'import json; d = json.load(open("$(READ_PHASE_DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
 	tests/read_phases/read_errors.sv
-READ_PHASE_TOPS = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') read_errors
+READ_PHASE_TOPS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(READ_PHASE_DESIGN_JSON)"))["bench"]["top"])') read_errors
 
 READ_PHASE_RUN = $(PYTHON) scripts/check_read_phases.py --jobs $(READ_PHASE_JOBS) --delays $(READ_PHASE_DELAYS) \
 	--plusargs $(READ_PHASE_PLUSARGS) --simulator "$(call SIM_READ_PHASES,$(READ_PHASE_TOPS))" \

@@ -16,9 +16,11 @@ START_MODELS = \
 	$(START_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(START_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-START_DESIGN = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-START_BENCH_TOP = $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['bench']['top'])")
-START_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
+# The design description that names the RTL and bench files, eco/design.json for the changed copy
+START_DESIGN_JSON ?= design.json
+START_DESIGN = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(START_DESIGN_JSON)'))['files']))")
+START_BENCH_TOP = $(shell $(PYTHON) -c "import json; print(json.load(open('$(START_DESIGN_JSON)'))['bench']['top'])")
+START_BENCH = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(START_DESIGN_JSON)'))['bench']['files']))") \
 	tests/start_states/longread_errors.sv
 
 START_RUN = $(PYTHON) scripts/check_start_states.py --jobs $(START_JOBS) --plusargs $(START_PLUSARGS) \
