@@ -51,11 +51,13 @@ as a move.
 Release 1.1
 ===========
 
-Patches 00 and 30 only, on release 1.1's RTL::
+Patches 00 and 30 only, on release 1.1's RTL. ``make eco-src`` remakes the
+copy only when a patch or a copied file is newer than the copy, not when the
+list of patches changes, so the copy is removed first::
 
-  make eco-src ECO_PATCHES="eco/00_cases_path.patch eco/30_bench_hangup.patch"
-  make eco-half-moves
-  make eco-bench
+  rm -rf build/holmium_rdc_eco/src
+  make eco-half-moves ECO_PATCHES="eco/00_cases_path.patch eco/30_bench_hangup.patch"
+  make eco-bench ECO_PATCHES="eco/00_cases_path.patch eco/30_bench_hangup.patch"
 
 The probe found every move that reaches 2.0 samples held at the top of the
 window (1.984 samples at lane 0's resolution), 15 of 48 phases in zone 0 and
@@ -63,8 +65,8 @@ window (1.984 samples at lane 0's resolution), 15 of 48 phases in zone 0 and
 under one sample in both zones. Every other phase, those in [-1, 0) among
 them, moved forward by half the step::
 
-  HALF MOVES zone 0: 33 of 48 phases moved by half a bit, 15 cut short (worst 0.9240 samples at phase 1.9453), 0 not reached
-  HALF MOVES zone 15: 40 of 48 phases moved by half a bit, 8 cut short (worst 0.4794 samples at phase 1.9453), 0 not reached
+  HALF MOVES zone 0: 33 of 48 phases moved by half a bit, 15 cut short (worst 0.9240 samples at phase 1.9453), 0 without a move, 0 not reached
+  HALF MOVES zone 15: 40 of 48 phases moved by half a bit, 8 cut short (worst 0.4794 samples at phase 1.9453), 0 without a move, 0 not reached
   HALF MOVES FAIL: 2 zone sweeps of 2, 23 failures
 
 .. list-table:: Moves cut short on release 1.1, in samples (shortfall against half the step)
@@ -129,6 +131,158 @@ sign-off bench fails the acquire run alone::
   1136858000 ERROR zone 0 held at L2, read 0: 8 half-bit moves, false lock 0, expected 8 and 1
   1461780000 ERROR false lock after a capture soft reset: register 0x0c reads 0x0001, expected 0x0011 (mask 0xffff)
 
-The move counts of all 25 held reads were as expected, and the other eleven
-runs passed. The checks that expect FALSE_LOCK clear pass on 1.1 by default,
-so they were first seen to judge something only on the full patch set below.
+Every held read moved as many times as expected, and the other eleven runs
+passed. The checks that expect FALSE_LOCK clear pass on 1.1 by default,
+so only the mutants below show them failing.
+
+The probe lines above come from the committed probe. The first run, with a
+probe that neither carried a kick landing in a cycle without an input pair
+nor failed a phase without a move, gave the same 23 moves cut short.
+
+Release 1.2
+===========
+
+Patches 00, 10, 20 and 30, with the two RTL patches as written for review
+rows B4 and B5 (they are not part of this record's commit)::
+
+  rm -rf build/holmium_rdc_eco/src
+  make eco-half-moves
+  make eco-bench
+  make eco-mutants
+
+Every forced move was half the step. A move goes forward up to phase 1.0078
+in zone 0 and 1.4453 in zone 15, and backward from 1.0703 and 1.5078::
+
+  HALF MOVES zone 0: 48 of 48 phases moved by half a bit, 0 cut short, 0 without a move, 0 not reached
+  HALF MOVES zone 15: 48 of 48 phases moved by half a bit, 0 cut short, 0 without a move, 0 not reached
+  1165136000 half moves: zone 0 phase 1.0078: moved 0.9688, forward
+  1165294000 half moves: zone 0 phase 1.0703: moved -0.9688, backward
+
+Lane 0 reads 1/64 sample, so a move of 0.9709 reads 0.9688 and one of 0.5263
+reads 0.5312. The sign-off bench passed every run in Verilator, and all
+twelve runs together took 3.8 s there::
+
+  PASS  bench        17 of 17 items passed, 142 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - Zone 0 moves within 1/64 of half a bit
+     - 33 of 48
+     - 48 of 48
+   * - Zone 15 moves within 1/64 of half a bit
+     - 40 of 48
+     - 48 of 48
+   * - FALSE_LOCK checks of the acquire run
+     - 26 fail
+     - pass
+   * - Sign-off bench runs
+     - 11 of 12 (acquire fails)
+     - 12 of 12
+   * - Random start states, ``make eco-start-states``
+     - not run
+     - 200 of 200 clean
+   * - Read start delays, ``make eco-read-phases``
+     - not run
+     - 360 of 360 clean
+
+Mutants
+=======
+
+``make eco-mutants`` applies each one-line patch of ``eco/mutants/`` to a
+copy of the patched sources and runs the bench with the probe, the acquire
+run first, until a run fails. The copy without a mutant must pass all twelve
+runs first. Every mutant was caught by the acquire run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - First failure
+   * - 01_backward_inverted
+     - backward on ``half_kick & ~over_forward``
+     - zone 0 phase -0.9922: no move within 16 cycles of the request
+   * - 02_backward_never
+     - the half step always forward
+     - zone 0 phase 1.0703: moved 0.9219, -0.0490 from half a bit
+   * - 03_backward_always
+     - the half step always backward
+     - zone 0 phase -0.9922: no move within 16 cycles of the request
+   * - 04_half_size_doubled
+     - the half size shifted up one bit
+     - zone 0 phase -0.9922: moved 1.9375
+   * - 05_backward_sign
+     - the backward kick adds the half step
+     - zone 0 phase 1.0703: moved 0.9219
+   * - 06_false_lock_skip_inverted
+     - FALSE_LOCK taken at skipped blocks
+     - false lock 0 after one judged block of L2
+   * - 07_false_lock_stuck_set
+     - FALSE_LOCK set at every judged block
+     - false lock 1 after three blocks of L3
+   * - 08_false_lock_no_reset
+     - no pad reset of FALSE_LOCK
+     - HANGUP reads 0x0010 after the pad reset
+   * - 09_false_lock_no_restart
+     - no restart of FALSE_LOCK
+     - HANGUP reads 0x0010 after a datapath soft reset
+   * - 10_false_lock_unread
+     - HANGUP bit 4 reads 0
+     - false lock 0 after three blocks of L2
+
+::
+
+  eco bench: 10 of 10 mutants caught, 0 survived, 0 not run
+  eco bench: PASS
+
+``make eco-mutants-fails`` runs the same target on a patch that changes one
+comment in the hang-up detector. All twelve runs passed on it and the target
+failed, as it must::
+
+  eco bench: mutant comment: survived
+  eco bench: 0 of 1 mutants caught, 1 survived, 0 not run
+  eco bench: the mutant check failed as expected
+
+The target also failed when the copy held release 1.1's RTL, because the
+copy without a mutant must pass (``eco bench: FAIL: the copy fails or does
+not run test=acquire``).
+
+Start states and read start delays
+==================================
+
+``tests/start_states.mk`` and ``tests/read_phases.mk`` took their file
+lists from ``design.json``. They now take the design description from
+``START_DESIGN_JSON`` and ``READ_PHASE_DESIGN_JSON``, which default to it,
+and ``make -n`` prints the same commands as before for
+``check-start-states``, ``check-read-phases`` and their three bad-input
+targets. ``make eco-start-states`` and ``make eco-read-phases`` pass
+``eco/design.json`` and folders under ``build/holmium_rdc_eco``. Both ran two
+runs at a time (``START_JOBS=2``, ``READ_PHASE_JOBS=2``)::
+
+  start states: 200 starts in 273 s: 200 clean, 0 slipped, 0 with bit errors but no slip, 0 failed otherwise, 0 not run or unread
+  read phases: 360 runs in 285 s
+  workload     120   120     0        0  none
+  acquire      120   120     0        0  none
+  longread     120   120     0        0  none
+
+The acquire runs of the sweep include the new cases, which passed at every
+delay. The long read's record tests 8 blocks from bit sample 458, so every
+start also runs the detector and the FALSE_LOCK update, but the long read
+does not read HANGUP.
+
+Not checked
+===========
+
+* The probe forces the phase register, so it checks the move at 48 phases of
+  each zone and not along the loop's own trajectory, and only in zones 0 and
+  15. It runs in the project's simulator through ``make eco-half-moves``. A
+  build of it with Verilator, bound into the bench, gave the same result on
+  release 1.1, but the sign-off never runs it.
+* The bad inputs of the start-state and read-phase checks were not run on
+  the changed copy.
+* Coverage, the sign-off's mutants, gate-level runs and equivalence of the
+  changed design were not run here.
