@@ -1,9 +1,9 @@
 --- a/rtl/rdc_loop_filter.sv
 +++ b/rtl/rdc_loop_filter.sv
-@@ -78,7 +78,7 @@
-     // A pending half step is added after the clamp, and the NCO takes it back
-     // instead where forward would leave the phase window. Both sums run
-     // beside the clamp compare, to keep the adder off the compare's path.
+@@ -79,7 +79,7 @@
+     // the same kick less the half step for the NCO to take where forward
+     // would leave its hold window. Both sums are formed beside the clamp
+     // compare, so no adder follows the compare.
 -    assign half_size     = $signed({7'd0, half_step_size});
 +    assign half_size     = $signed({6'd0, half_step_size, 1'b0});
      assign half_forward  = half_pending ? half_size : '0;
