@@ -249,7 +249,12 @@ failed, as it must::
 
 The target also failed when the copy held release 1.1's RTL, because the
 copy without a mutant must pass (``eco bench: FAIL: the copy fails or does
-not run test=acquire``).
+not run test=acquire``). It failed once more when patch 10's comments were
+reworded, because the context of mutant 04 no longer matched (``9 of 10
+mutants caught, 0 survived, 1 not run``). Mutants 04 and 05 were made again
+for the reworded patch, whose RTL is unchanged, and ``make eco-mutants``,
+``make eco-half-moves`` and ``make eco-bench`` were run again on it with the
+results above.
 
 Start states and read start delays
 ==================================
