@@ -185,6 +185,7 @@ diff -ruN a/tb/rdc_tb_half_moves.sv b/tb/rdc_tb_half_moves.sv
 +
 +  int sweeps;
 +  int failures;
++  logic [23:0] forced;
 +
 +  initial begin
 +    sweeps = 0;
@@ -221,7 +222,6 @@ diff -ruN a/tb/rdc_tb_half_moves.sv b/tb/rdc_tb_half_moves.sv
 +      int phase;
 +      int target;
 +      int waited;
-+      logic [23:0] forced;
 +      logic [23:0] carried;
 +      bit requested;
 +      bit done;
