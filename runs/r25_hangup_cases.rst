@@ -254,7 +254,9 @@ reworded, because the context of mutant 04 no longer matched (``9 of 10
 mutants caught, 0 survived, 1 not run``). Mutants 04 and 05 were made again
 for the reworded patch, whose RTL is unchanged, and ``make eco-mutants``,
 ``make eco-half-moves`` and ``make eco-bench`` were run again on it with the
-results above.
+results above. The probe's forced value then became a module variable, and
+``make eco-half-moves`` (on both copies), ``make eco-mutants`` and ``make
+eco-mutants-fails`` gave the same results with it.
 
 Start states and read start delays
 ==================================
@@ -285,8 +287,8 @@ Not checked
 * The probe forces the phase register, so it checks the move at 48 phases of
   each zone and not along the loop's own trajectory, and only in zones 0 and
   15. It runs in the project's simulator through ``make eco-half-moves``. A
-  build of it with Verilator, bound into the bench, gave the same result on
-  release 1.1, but the sign-off never runs it.
+  build of it with Verilator, bound into the bench, gave the same results on
+  release 1.1 and on the full patch set, but the sign-off never runs it.
 * The bad inputs of the start-state and read-phase checks were not run on
   the changed copy.
 * Coverage, the sign-off's mutants, gate-level runs and equivalence of the
