@@ -276,7 +276,9 @@ runs at a time (``START_JOBS=2``, ``READ_PHASE_JOBS=2``)::
   acquire      120   120     0        0  none
   longread     120   120     0        0  none
 
-The acquire runs of the sweep include the new cases, which passed at every
+These two runs used patch 10 before its comments were reworded, and they
+don't include the probe, so the later changes leave them as they were. The
+acquire runs of the sweep include the new cases, which passed at every
 delay. The long read's record tests 8 blocks from bit sample 458, so every
 start also runs the detector and the FALSE_LOCK update, but the long read
 does not read HANGUP.
