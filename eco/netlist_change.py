@@ -267,6 +267,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="change commands to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--depth-allowance", type=float, default=DEPTH_ALLOWANCE,
+                        help="gates by which a reused layout net may lie deeper than the net it stands for")
     parser.add_argument("--skip", nargs="*", default=[], metavar="INSTANCE/PIN",
                         help="inputs that layout steps rewired, such as the scan outputs, as patterns")
     options = parser.parse_args()
@@ -350,9 +352,9 @@ def main():
             result = net
         elif support == 0:
             result = add_cell("sg13g2_tiehi" if value else "sg13g2_tielo", [], "L_HI" if value else "L_LO")
-        elif (value, support) in by_value and by_value[(value, support)][2] <= new.level(net) + DEPTH_ALLOWANCE:
+        elif (value, support) in by_value and by_value[(value, support)][2] <= new.level(net) + options.depth_allowance:
             result = by_value[(value, support)][1]
-        elif inverse in by_value and by_value[inverse][2] + 1 <= new.level(net) + DEPTH_ALLOWANCE:
+        elif inverse in by_value and by_value[inverse][2] + 1 <= new.level(net) + options.depth_allowance:
             result = add_cell("sg13g2_inv_1", [("A", by_value[inverse][1])], "Y")
         elif source is None or new.kind(source[0]) != "logic":
             sys.exit(f"eco: the layout has no net with the value of {net}")

@@ -70,6 +70,8 @@ global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 # Options of the tool at hand keep the start's cells in place; the last gasp would change the clock tree.
 set repair_options [expr {[info exists ::env(FLOW_REPAIR_OPTIONS)] ? $::env(FLOW_REPAIR_OPTIONS) : ""}]
+# Settings of the tool at hand for how much area a gain in slack may cost
+if {[info exists ::env(FLOW_REPAIR_SETUP)] && $::env(FLOW_REPAIR_SETUP) ne ""} { eval $::env(FLOW_REPAIR_SETUP) }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 set_mode shift
