@@ -15,10 +15,10 @@ TIE = {"sg13g2_tielo": 0, "sg13g2_tiehi": 1}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 CLOCK_PINS = {"CLK", "A_CLK", "B_CLK"}
 
-# A net of the layout stands in for a net of the new netlist only if it lies at most this many gates
-# deeper, so that the change does not chain the layout's old logic in front of new logic that
+# A net of the layout stands in for a net of the new netlist only if it lies no deeper in gates than
+# that net, so that the change does not chain the layout's old logic in front of new logic that
 # synthesis timed without it.
-DEPTH_ALLOWANCE = 1.0
+DEPTH_ALLOWANCE = 0.0
 
 # Random values of every register output, block output and input port, in segments of different densities
 # Wide comparisons and counters only change their outputs when many inputs agree, which plain random
