@@ -38,7 +38,7 @@ ECO_NEW_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_LIBERTY := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
 	$(foreach macro,$(GDS_MACROS),$(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-ECO_RUN = ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_BUILD) FLOW_RESULTS=$(ECO_BUILD) $(PNR_RUN)
+ECO_LAYOUT_RUN = ECO_START=$(ECO_START) ECO_RESULTS=$(ECO_BUILD) FLOW_RESULTS=$(ECO_BUILD) $(PNR_RUN)
 
 .PHONY: eco eco-netlist eco-change eco-repair eco-finish
 
@@ -62,7 +62,7 @@ $(ECO_BUILD)/netlist/change.tcl: $(ECO_NEW_NETLIST) $(BUILD)/final/$(TOP).def ec
 $(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/$(TOP).def $(FLOW_COMMON) eco/change.tcl
 	@mkdir -p $(@D)
 	@echo "eco: change, placement and routing"
-	@$(ECO_RUN) eco/change.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
+	@$(ECO_LAYOUT_RUN) eco/change.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/change.log)
 	@grep -v '^r' $(@D)/reports/change.rpt
 
@@ -70,7 +70,7 @@ $(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/
 $(ECO_BUILD)/repair/$(TOP).odb: $(ECO_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl
 	@mkdir -p $(@D)
 	@echo "eco: timing repair"
-	@$(ECO_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }
+	@$(ECO_LAYOUT_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/repair.log)
 	@cat $(@D)/reports/repair_slack.rpt
 
@@ -78,7 +78,7 @@ $(ECO_BUILD)/repair/$(TOP).odb: $(ECO_BUILD)/change/3_route.odb $(FLOW_COMMON) e
 $(ECO_BUILD)/final/$(TOP).def: $(ECO_BUILD)/repair/$(TOP).odb $(FLOW_COMMON) eco/finish.tcl
 	@mkdir -p $(@D)
 	@echo "eco: finishing"
-	@$(ECO_RUN) eco/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	@$(ECO_LAYOUT_RUN) eco/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
 	@cat $(@D)/reports/final_slack.rpt
 
