@@ -51,6 +51,10 @@ check-envelope-seeds:
 	echo "model: $$failed failed corner reads over $(words $(ENVELOPE_SEEDS)) seed sets"; \
 	[ $$failed -eq 0 ]
 
+# Seed sets that release 1.2 is judged on (run r28)
+# Nothing reads them before the final judgement.
+ENVELOPE_SEEDS_1_2 := $(shell seq 83000000 100000 86900000)
+
 # Margin beyond the envelope: the same sets at amplitude 0.80, a figure and not a pass condition
 envelope-margin:
 	@$(MAKE) --no-print-directory check-envelope-seeds ENVELOPE_SEED_DIR=build/envelope_margin \
