@@ -31,6 +31,14 @@ CASES = {
     "hangup": (13, None, 1024, 2048, 0, 1, 0.85, -10.0, 0.25, -500.0, 914001),
 }
 
+# Cases that release 1.2's bench adds, written with --release 1.2 (release 1.1's
+# own cases and presets stay as they are)
+CASES_1_2 = {
+    # The envelope sweep's read in zone 4 at seed set 900000, corner 5, which release 1.0's RTL reads
+    # with a false half-bit lock (run r24)
+    "false_lock": (4, None, 1024, 2048, 0, 1, 0.85, -10.0, 0.25, 500.0, 905005),
+}
+
 # Cases read with taps fitted for bit samples this many bits late instead of
 # the zone's own
 TAP_PHASE = {
@@ -56,8 +64,8 @@ def pack_bits(bits):
     return words
 
 
-def build_case(name, zones, image, outdir, check):
-    zone_number, rate, preamble, data, postamble, segments, amplitude, offset, phase, ppm, seed = CASES[name]
+def build_case(name, zones, image, outdir, check, cases=None, timing_loop=None):
+    zone_number, rate, preamble, data, postamble, segments, amplitude, offset, phase, ppm, seed = (cases or CASES)[name]
     zone = zones[zone_number]
     rate = rate or zone.rate
     rng = np.random.default_rng(seed)
@@ -102,7 +110,7 @@ def build_case(name, zones, image, outdir, check):
     # Read the first segment with the behavioural receiver
     if check:
         first = int(segment_bits * step) if segments > 1 else count
-        receiver = model.Receiver(record)
+        receiver = model.Receiver(record, timing_loop=timing_loop)
         decoded = receiver.run(analog[:first] / 1.0, offset=float(round(offset)))
         stop = (segment_bits if segments > 1 else len(sent) - postamble) - 8
         errors, where = model.count_errors(decoded, sent, preamble + 64, stop)
@@ -115,18 +123,40 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--no-check", action="store_true")
+    parser.add_argument("--release", choices=["1.1", "1.2"], default="1.1",
+                        help="1.2 writes only the cases that release 1.2 adds, without the presets")
+    parser.add_argument("--timing-loop", choices=model.TIMING_LOOPS, default=model.TIMING_LOOP,
+                        help="timing loop of the model's own read of each case")
+    parser.add_argument("--corner", nargs=6, type=float, metavar=("ZONE", "AMPLITUDE", "OFFSET", "PPM", "PHASE", "SEED"),
+                        help="write one envelope read as a case instead, named by --name")
+    parser.add_argument("--name", default="corner")
     parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
+    # Write one envelope read, as the sweep draws it
+    if args.corner:
+        zone_number, amplitude, offset, ppm, phase, seed = args.corner
+        cases = {args.name: (int(zone_number), None, 1024, 2048, 0, 1, amplitude, offset, phase, ppm, int(seed))}
+        zone = model.Zone(int(zone_number))
+        zones = {zone.zone: zone}
+        image = [0] * (model.ZONES * 32)
+        image[zone.zone * 32:zone.zone * 32 + 32] = zone.record()
+        ok = build_case(args.name, zones, image, args.out, not args.no_check, cases, args.timing_loop)
+        return 0 if ok else 1
+
     print("fitting zone presets")
     zones, image = model.preset_image()
-    write_words(os.path.join(args.out, "presets.hex"), image, 32)
-    write_words(os.path.join(args.out, "presets.info.hex"), [model.TAPS, model.ZONES], 32)
+    cases = CASES
+    if args.release == "1.2":
+        cases = CASES_1_2
+    else:
+        write_words(os.path.join(args.out, "presets.hex"), image, 32)
+        write_words(os.path.join(args.out, "presets.info.hex"), [model.TAPS, model.ZONES], 32)
 
     failed = []
-    for name in args.cases or CASES:
-        if not build_case(name, zones, image, args.out, not args.no_check):
+    for name in args.cases or cases:
+        if not build_case(name, zones, image, args.out, not args.no_check, cases, args.timing_loop):
             failed.append(name)
     if failed:
         print("model cannot read:", " ".join(failed))

@@ -83,6 +83,23 @@ HANGUP_BLOCK_SHIFT = 6
 HANGUP_THRESHOLD = 16
 HANGUP_INNER = 12
 
+# Timing loop. "model" keeps this model's own loop at the bit rate, with the
+# correction reaching the NCO ten bit samples late and no hold of the phase,
+# which is what release 1.1's envelope checks and bench cases read. "rtl11"
+# runs release 1.1's loop cycle by cycle: the NCO on input pairs with its
+# 24-bit phase and hold in [-1, 2) samples, the interpolator's 6-bit fraction
+# and 1/128 weights, the pipeline's cycles, the error summed over both lanes,
+# and the half step added to the proportional kick ahead of its clamp. "rtl12"
+# is "rtl11" with the half step applied in the NCO past the clamp, forward, or
+# backward where forward would reach 2.0 samples (review row B4).
+TIMING_LOOP = "model"
+TIMING_LOOPS = ("model", "rtl11", "rtl12")
+
+# Clocks of the cycle loop, and the ADC clock's offset against clk
+CLOCK_NS = 7.5
+ADC_WORD_NS = 10.0
+ADC_PHASE_NS = 3.4
+
 # Channel
 SIGNAL_PEAK = 96.0
 NOISE_RMS = 1.0
@@ -440,7 +457,7 @@ class Receiver:
     """
 
     def __init__(self, words, adapt=True, agc=True, baseline=True, timing=True,
-                 tap_override=None, round_trip=None, prior_gain=None):
+                 tap_override=None, round_trip=None, prior_gain=None, timing_loop=None):
         self.preset = decode_record(words)
         if tap_override is not None:
             self.preset["taps"] = list(tap_override)
@@ -452,6 +469,9 @@ class Receiver:
         self.lms_delay = 800
         self.round_trip = ROUND_TRIP_WORDS if round_trip is None else round_trip
         self.prior_gain = prior_gain
+        self.timing_loop = TIMING_LOOP if timing_loop is None else timing_loop
+        if self.timing_loop not in TIMING_LOOPS:
+            raise ValueError(f"timing loop {self.timing_loop} is not one of {TIMING_LOOPS}")
 
     def capture(self, analog, offset):
         """Baseline and AGC loops, a word (two samples) at a time as in the RTL.
@@ -586,12 +606,280 @@ class Receiver:
                         taps = taps - update
         self.final_taps = taps >> LMS_EXTRA_BITS
         self.frequency = frequency_trace
+        self.equalized = y
+        self.decisions = decisions
+        return np.array(y)
+
+    def equalize_cycles(self, samples, schedule=None, tap_trace=None):
+        """Timing loop, equalizer and slicer of the RTL, one clk cycle at a time.
+
+        samples are the capture's output from the read's first word on, and
+        schedule gives the cycle in which each word is the capture's output
+        (by default the FIFO's pattern at 100 MHz into 133.33 MHz). A
+        tap_trace of (cycle, taps) pairs replaces the model's adaptation.
+        """
+        p = self.preset
+        b4_fix = self.timing_loop == "rtl12"
+        words = len(samples) // 2
+        if schedule is None:
+            schedule = capture_schedule(words)
+        schedule = list(schedule)[:words]
+        nominal = p["step"]
+        half = nominal >> 1
+        levels = np.array(p["levels"])
+        level2, level3, level5, level6 = levels[2], levels[3], levels[5], levels[6]
+        taps = np.array(p["taps"], dtype=np.int64) << LMS_EXTRA_BITS
+
+        # Registers, as the RTL holds them after the restart
+        phase = 0
+        step = min(STEP_HIGH, max(STEP_LOW, nominal))
+        kick = 0
+        kick_back = 0
+        half_kick = False
+        frequency = 0
+        error = 0
+        error_valid = False
+        half_step = False
+        half_pending = False
+        previous = (0, 0)
+        seen = 0
+        sample_count = 0
+        tests = 0
+        block_count = middle_count = inner_count = 0
+        skip = False
+
+        interpolated = {}
+        sliced = {}
+        history = [0] * (TAPS - 1)
+        z = []
+        y = []
+        decisions = []
+        frequency_trace = []
+        lms_queue = []
+        outputs = 0
+        self.positions = []
+        self.slicer_error = []
+        self.middle_levels = []
+        self.inner_levels = []
+        self.outer_levels = []
+        self.hangups = []
+        self.kicks = []
+
+        def window_sample(index):
+            return int(samples[index]) if 0 <= index < len(samples) else 0
+
+        word = 0
+        last_cycle = schedule[-1] + 12 if schedule else 0
+        tap_changes = list(tap_trace or [])
+        for cycle in range(last_cycle):
+            capture_valid = word < words and schedule[word] == cycle
+            while tap_changes and tap_changes[0][0] <= cycle:
+                taps = np.array(tap_changes.pop(0)[1], dtype=np.int64) << LMS_EXTRA_BITS
+
+            # Kick the phase, hold it in [-1, 2) and step on by one and two bits
+            # A word that skips a cycle still takes the kick, as the RTL's phase does.
+            kicked = phase + kick
+            if half_kick and b4_fix and kicked >= STEP_HIGH:
+                kicked = phase + kick_back
+            step_minus_two = step - STEP_HIGH
+            after_one = kicked + step_minus_two
+            after_two = kicked + 2 * step - STEP_HIGH
+            if kicked < -STEP_LOW:
+                first, second_valid, second = -STEP_LOW, True, step - STEP_LOW
+                phase_next = 2 * step - STEP_HIGH - STEP_LOW
+            elif kicked >= STEP_HIGH:
+                first, second_valid, second = STEP_HIGH - 1, False, STEP_HIGH
+                phase_next = step - 1
+            else:
+                first, second_valid, second = kicked, after_one < 0, after_one + STEP_HIGH
+                phase_next = after_two if second_valid else after_one
+            if not capture_valid:
+                phase_next = first
+            phase_next = wrap(phase_next, 24)
+
+            # Interpolate from the window that holds input samples 2w-4 .. 2w+1
+            if capture_valid:
+                lanes = [first] + ([second] if second_valid else [])
+                arrivals = interpolated.setdefault(cycle + 4, [])
+                for position in lanes:
+                    select = (position >> STEP_FRACTION) + 1
+                    fraction = (position >> (STEP_FRACTION - 6)) & 63
+                    points = [window_sample(2 * word - 4 + select + i) for i in range(4)]
+                    arrivals.append((interpolate_rtl(points, fraction),
+                                     2 * word - 2 + position / float(1 << STEP_FRACTION)))
+                word += 1
+
+            # Filter the samples in the interpolator output register
+            # Each sample ends a window whose centre lies two samples back, and that centre's
+            # output reaches the slicer register three cycles later.
+            for value, position in interpolated.pop(cycle, []):
+                z.append(value)
+                self.positions.append(position)
+                window = np.array(history + [value], dtype=np.int64)
+                history = history[1:] + [value]
+                active = taps >> LMS_EXTRA_BITS
+                out = saturate8(int(np.dot(active, window)) >> 6)
+                decision = int(levels[np.argmin(np.abs(levels - out))])
+                sliced.setdefault(cycle + 3, []).append((out, decision, window))
+
+            # Sum the Mueller-Muller error of both lanes and count the hang-up levels
+            lanes = sliced.pop(cycle, [])
+            error_next = 0
+            error_valid_next = False
+            half_step_next = False
+            if lanes:
+                if seen == 3:
+                    error_valid_next = True
+                    previous_out, previous_level = previous
+                    for out, decision, _ in lanes:
+                        error_next += out * previous_level - previous_out * decision
+                        previous_out, previous_level = out, decision
+                previous = (lanes[-1][0], lanes[-1][1])
+                if seen != 3:
+                    seen += 1
+
+                # Close a block on the cycle that brings its count to the block size
+                testing = sample_count >= p["hangup_start"] and tests < p["hangup_blocks"]
+                if sample_count < p["hangup_start"]:
+                    sample_count += len(lanes)
+                if testing:
+                    middles = sum(1 for _, decision, _ in lanes if decision in (level2, level6))
+                    inners = sum(1 for _, decision, _ in lanes if decision in (level3, level5))
+                    block_total = block_count + len(lanes)
+                    if block_total >= 1 << p["hangup_shift"]:
+                        hangup = (middle_count + middles > p["hangup_threshold"]
+                                  and inner_count + inners <= p["hangup_inner"])
+                        half_step_next = hangup and not skip
+                        if half_step_next:
+                            self.hangups.append(len(y) + len(lanes))
+                        skip = hangup and not skip
+                        tests += 1
+                        block_count = middle_count = inner_count = 0
+                    else:
+                        block_count = block_total
+                        middle_count += middles
+                        inner_count += inners
+
+                # Keep the outputs from the model's first centre on, and adapt
+                for out, decision, window in lanes:
+                    outputs += 1
+                    if outputs <= MAIN + 2:
+                        continue
+                    y.append(out)
+                    decisions.append(decision)
+                    self.slicer_error.append(abs(out - decision))
+                    self.middle_levels.append(decision in (level2, level6))
+                    self.inner_levels.append(decision in (level3, level5))
+                    self.outer_levels.append(decision in (levels[0], levels[8]))
+                    frequency_trace.append(frequency)
+                    if self.adapt and tap_trace is None:
+                        lms_queue.append((window, out, decision, len(y) % 2 == 1))
+                        if len(lms_queue) > self.lms_delay:
+                            window_old, _, decision_old, lane0 = lms_queue.pop(0)
+                            if lane0:
+                                replica = int(np.dot(taps >> LMS_EXTRA_BITS, window_old)) >> 6
+                                sign = np.sign(replica - decision_old)
+                                update = (sign * window_old) >> p["mu"]
+                                update[MAIN + 1] = 0
+                                taps = taps - update
+
+            # Loop filter: integrate, and clamp the kick to under one sample
+            kick_next = 0
+            kick_back_next = 0
+            half_kick_next = False
+            frequency_next = frequency
+            if error_valid and self.timing:
+                scaled = error << TIMING_ERROR_SHIFT
+                frequency_next = max(-(1 << 23), min((1 << 23) - 1, frequency + (scaled >> p["ki"])))
+                proportional = scaled >> p["kp"]
+                clamped = max(-KICK_LIMIT - 1, min(KICK_LIMIT, proportional))
+                if b4_fix:
+                    kick_next = clamped + (half if half_pending else 0)
+                    kick_back_next = clamped - half
+                    half_kick_next = half_pending
+                else:
+                    kick_next = max(-KICK_LIMIT - 1, min(KICK_LIMIT, proportional + (half if half_pending else 0)))
+                if half_pending:
+                    self.kicks.append((len(y), proportional, kick_next))
+            if half_step:
+                half_pending = True
+            elif error_valid:
+                half_pending = False
+
+            # Clock the registers
+            phase = phase_next
+            step = min(STEP_HIGH, max(STEP_LOW, nominal + frequency))
+            frequency = frequency_next
+            kick, kick_back, half_kick = kick_next, kick_back_next, half_kick_next
+            error, error_valid = error_next, error_valid_next
+            half_step = half_step_next
+
+        self.final_taps = taps >> LMS_EXTRA_BITS
+        self.frequency = frequency_trace
+        self.equalized = y
+        self.decisions = decisions
         return np.array(y)
 
     def run(self, analog, offset=0.0, start_phase=1.5):
         samples, self.gains = self.capture(analog, offset)
-        y = self.equalize(samples, start_phase)
+        if self.timing_loop == "model":
+            y = self.equalize(samples, start_phase)
+        else:
+            y = self.equalize_cycles(samples)
         return viterbi(y, self.preset["levels"])
+
+
+# Cycle loop helpers
+def wrap(value, width):
+    """Two's complement value of the low width bits."""
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def interpolator_weight(point, position):
+    """The RTL's interpolator weight in 1/128, the outer points as magnitudes."""
+    if point == 0:
+        numerator, denominator = position * (position - 64) * (position - 128), 12288
+    elif point == 2:
+        numerator, denominator = -(position + 64) * position * (position - 128), 4096
+    else:
+        numerator, denominator = -(position + 64) * position * (position - 64), 12288
+    rounded = (abs(numerator) + denominator // 2) // denominator
+    return -rounded if numerator < 0 else rounded
+
+
+INTERPOLATOR_WEIGHTS = [
+    (interpolator_weight(0, f),
+     128 - interpolator_weight(2, f) + interpolator_weight(0, f) + interpolator_weight(3, f),
+     interpolator_weight(2, f),
+     interpolator_weight(3, f))
+    for f in range(64)
+]
+
+
+def interpolate_rtl(points, fraction):
+    """Four points at a 6-bit fraction, rounded and saturated as the RTL does."""
+    early, near, far, late = INTERPOLATOR_WEIGHTS[fraction]
+    total = near * points[1] + far * points[2] - early * points[0] - late * points[3]
+    return saturate8((total + 64) >> 7)
+
+
+def capture_schedule(words, adc_phase_ns=None):
+    """Cycle of clk in which each ADC word is the capture's output.
+
+    A word is written two adc_clk edges after its launch and seen by the
+    reader two clk edges later. The reader pops while two words are visible,
+    and the word leaves the baseline register two cycles after the pop.
+    """
+    phase = ADC_PHASE_NS if adc_phase_ns is None else adc_phase_ns
+    visible = [int(math.ceil((phase + ADC_WORD_NS * (w + 2)) / CLOCK_NS)) + 2 for w in range(words + 1)]
+    schedule = []
+    pop = -1
+    for w in range(words):
+        pop = max(pop + 1, visible[w + 1])
+        schedule.append(pop + 2)
+    start = schedule[0] if schedule else 0
+    return [cycle - start for cycle in schedule]
 
 
 # Viterbi detector on the d=1 trellis (states are 4-bit NRZ histories)
