@@ -1,6 +1,6 @@
 # Reference model of release 1.2, loop traces against the RTL, and the judged envelope runs
 
-.PHONY: trace-rtl trace-replay-fails envelope-seeds-1-2 envelope-margin-1-2 envelope-rtl-1-2
+.PHONY: trace-rtl trace-replay-fails rtl-reads envelope-seeds-1-2 envelope-margin-1-2 envelope-rtl-1-2
 
 # Release 1.0's RTL and presets, taken from its commit
 RELEASE_1_0 := 5a629aa
@@ -80,3 +80,17 @@ trace-replay-fails:
 		echo "trace: the replay matched with the model's taps"; exit 1; \
 	elif [ $$? -eq 1 ]; then echo "trace: the replay differed as expected"; \
 	else echo "trace: the replay did not run"; exit 1; fi
+
+# Read envelope corners on the RTL of a release, four at a time
+# RTL_READ_ARGS picks the reads (--seed-sets with --zones and --corners, or --reads by their own seeds)
+# and may name the model's sweep logs of the same reads (--model) to list where the two differ.
+RTL_RELEASE ?= 1.2
+RTL_READ_ARGS ?= --seed-sets 900000 --zones 4 --corners 5
+RTL_WORK ?= build/rtl_reads/release_$(RTL_RELEASE)
+RTL_JOBS ?= 4
+
+rtl-reads: eco-src $(RELEASE_1_0_DIR)/design.json
+	@$(PYTHON) tests/trace/read_corners.py --jobs $(RTL_JOBS) --work $(RTL_WORK) \
+		--simulator "$(call SIM_READ_PHASES,holmium_rdc_tb)" \
+		--sources $(RTL_MODELS) $(RTL_SOURCES_$(RTL_RELEASE)) $(RTL_BENCH) \
+		--presets $(RTL_PRESETS_$(RTL_RELEASE)) --cases-path $(RTL_CASES) $(RTL_READ_ARGS)

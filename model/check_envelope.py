@@ -22,6 +22,7 @@ DATA = 2048
 ROUND_TRIP = model.ROUND_TRIP_WORDS
 PRIOR_GAIN = None
 TIMING_LOOP = model.TIMING_LOOP
+BENCH_START = False
 
 
 def read_presets(path):
@@ -48,7 +49,8 @@ def read_corner(job):
         step = model.ADC_RATE / (rate * 1e6)
         analog = model.analog_samples(sent, rate, pulse, int(len(sent) * step), rng,
                                       amplitude=amplitude, frequency_ppm=ppm, phase_bits=phase)
-        receiver = model.Receiver(record, round_trip=ROUND_TRIP, prior_gain=PRIOR_GAIN, timing_loop=TIMING_LOOP)
+        receiver = model.Receiver(record, round_trip=ROUND_TRIP, prior_gain=PRIOR_GAIN, timing_loop=TIMING_LOOP,
+                                  bench_start=BENCH_START)
         decoded = receiver.run(analog, offset=offset)
         errors, _ = model.count_errors(decoded, sent, PREAMBLE + 64, len(sent) - 40)
         frequency = max(abs(f) for f in receiver.frequency) / float(1 << model.STEP_FRACTION)
@@ -76,14 +78,17 @@ def main():
                         help="gain code that the VGA holds from the read before, instead of the initial code")
     parser.add_argument("--timing-loop", choices=model.TIMING_LOOPS, default=model.TIMING_LOOP,
                         help="the model's own timing loop, or release 1.1's or 1.2's RTL loop cycle by cycle")
+    parser.add_argument("--bench-start", action="store_true",
+                        help="start each read as the bench's standalone hangup test does")
     parser.add_argument("--set", nargs="+", default=[], metavar="NAME=VALUE",
                         help="override a model setting before the presets are fitted, for trials")
     args = parser.parse_args()
 
-    global ROUND_TRIP, PRIOR_GAIN, TIMING_LOOP
+    global ROUND_TRIP, PRIOR_GAIN, TIMING_LOOP, BENCH_START
     ROUND_TRIP = args.round_trip
     PRIOR_GAIN = args.prior_gain
     TIMING_LOOP = args.timing_loop
+    BENCH_START = args.bench_start
     for item in args.set:
         name, value = item.split("=", 1)
         if not hasattr(model, name):
@@ -104,6 +109,7 @@ def main():
           f"amplitude {args.amplitude}, offset {args.offset} LSB, {args.ppm} ppm, phase {args.phase} bit, "
           f"noise {model.NOISE_RMS} LSB rms, preamble {PREAMBLE}, data {DATA} bits, seed {args.seed}, "
           f"round trip {ROUND_TRIP} words, timing loop {TIMING_LOOP}"
+          + (", the bench's read start" if BENCH_START else "")
           + (f", VGA starting at code {PRIOR_GAIN}" if PRIOR_GAIN is not None else "")
           + (f", presets from {args.presets}" if args.presets else ""), flush=True)
 

@@ -95,6 +95,17 @@ HANGUP_INNER = 12
 TIMING_LOOP = "model"
 TIMING_LOOPS = ("model", "rtl11", "rtl12")
 
+# Start of a read on the testbench. Its ADC model sends 3 words before the
+# capture takes its first, converts at code 128 until the initial code has
+# travelled round (12 words into the capture), and each move of the AGC
+# reaches the ADC 19 words after the word that made it. With bench_start the
+# model reads the case file's samples (1/64 LSB) from that word on, as the
+# bench's standalone hangup test does.
+BENCH_SKIP_WORDS = 3
+BENCH_PRIOR_GAIN = 128
+BENCH_INITIAL_WORDS = 12
+BENCH_MOVE_WORDS = 19
+
 # Clocks of the cycle loop, and the ADC clock's offset against clk
 CLOCK_NS = 7.5
 ADC_WORD_NS = 10.0
@@ -457,7 +468,7 @@ class Receiver:
     """
 
     def __init__(self, words, adapt=True, agc=True, baseline=True, timing=True,
-                 tap_override=None, round_trip=None, prior_gain=None, timing_loop=None):
+                 tap_override=None, round_trip=None, prior_gain=None, timing_loop=None, bench_start=False):
         self.preset = decode_record(words)
         if tap_override is not None:
             self.preset["taps"] = list(tap_override)
@@ -469,6 +480,7 @@ class Receiver:
         self.lms_delay = 800
         self.round_trip = ROUND_TRIP_WORDS if round_trip is None else round_trip
         self.prior_gain = prior_gain
+        self.bench_start = bench_start
         self.timing_loop = TIMING_LOOP if timing_loop is None else timing_loop
         if self.timing_loop not in TIMING_LOOPS:
             raise ValueError(f"timing loop {self.timing_loop} is not one of {TIMING_LOOPS}")
@@ -489,11 +501,14 @@ class Receiver:
         self.baseline_trace = np.zeros(count // 2)
         codes = []
         prior = p["agc_initial"] if self.prior_gain is None else self.prior_gain
+        initial_words = delay
+        if self.bench_start:
+            prior, initial_words, delay = BENCH_PRIOR_GAIN, BENCH_INITIAL_WORDS, BENCH_MOVE_WORDS
         # A read starts with a hold, so the first window sums only words converted at the initial gain
         position = p["agc_window"]
         net = 0
         for w in range(count // 2):
-            code = codes[w - delay] if w >= delay else prior
+            code = codes[w - delay] if w >= delay else (p["agc_initial"] if w >= initial_words else prior)
             xs = [quantize(analog[2 * w + i] * 2.0 ** ((code - 128) / 64.0) + offset) for i in (0, 1)]
             corrected = [saturate8(x - (estimate >> 6)) for x in xs]
             out[2 * w:2 * w + 2] = corrected
@@ -821,11 +836,17 @@ class Receiver:
         return np.array(y)
 
     def run(self, analog, offset=0.0, start_phase=1.5):
+        skip = 0
+        if self.bench_start:
+            skip = 2 * BENCH_SKIP_WORDS
+            analog = np.round(np.asarray(analog)[skip:] * 64.0) / 64.0
+            offset = float(round(offset))
         samples, self.gains = self.capture(analog, offset)
         if self.timing_loop == "model":
             y = self.equalize(samples, start_phase)
         else:
             y = self.equalize_cycles(samples)
+        self.positions = [position + skip for position in self.positions]
         return viterbi(y, self.preset["levels"])
 
 

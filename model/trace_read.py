@@ -42,6 +42,8 @@ def main():
     parser.add_argument("--set", nargs="+", default=[], metavar="NAME=VALUE")
     parser.add_argument("--timing-loop", choices=model.TIMING_LOOPS, default=model.TIMING_LOOP,
                         help="the model's own timing loop, or release 1.1's or 1.2's RTL loop cycle by cycle")
+    parser.add_argument("--bench-start", action="store_true",
+                        help="start each read as the bench's standalone hangup test does")
     parser.add_argument("--dump", help="write every bit sample's position and loop state to this file")
     args = parser.parse_args()
 
@@ -71,7 +73,7 @@ def main():
     analog = model.analog_samples(sent, rate, pulse, int(len(sent) * step), rng, amplitude=args.amplitude,
                                   frequency_ppm=args.ppm, phase_bits=args.phase)
     receiver = model.Receiver(record, round_trip=args.round_trip, prior_gain=args.prior_gain,
-                              timing_loop=args.timing_loop)
+                              timing_loop=args.timing_loop, bench_start=args.bench_start)
     decoded = receiver.run(analog, offset=args.offset)
     errors, where = model.count_errors(decoded, sent, envelope.PREAMBLE + 64, len(sent) - 40)
 

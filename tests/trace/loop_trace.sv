@@ -27,11 +27,18 @@ module loop_trace;
   // Number the adc_clk edges and find the data's first word
   always @(negedge holmium_rdc_tb.adc_clk) edges++;
 
+  // Record the gain code that the VGA applies from each edge on, where it changes
+  int applied = -1;
+
   always @(posedge holmium_rdc_tb.adc_clk) begin
     #0.1;
     if (data_edge < 0 && holmium_rdc_tb.u_adc.running && holmium_rdc_tb.u_adc.index == 2) begin
       data_edge = edges;
       $fdisplay(trace_file, "D %0d", data_edge);
+    end
+    if (holmium_rdc_tb.u_adc.applied_code != applied) begin
+      applied = holmium_rdc_tb.u_adc.applied_code;
+      $fdisplay(trace_file, "G %0d %0d", edges, applied);
     end
   end
 

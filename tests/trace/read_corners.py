@@ -85,7 +85,9 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True, help="cell models, RTL and bench files")
     parser.add_argument("--presets", required=True, help="folder with presets.hex and presets.info.hex")
     parser.add_argument("--cases-path", default="tests/cases", help="case folder that the bench reads")
-    parser.add_argument("--seed-sets", type=int, nargs="+", required=True)
+    parser.add_argument("--seed-sets", type=int, nargs="+", default=[])
+    parser.add_argument("--reads", type=int, nargs="+", default=[],
+                        help="single reads by their own seed, for seed sets that are multiples of 100000")
     parser.add_argument("--zones", type=int, nargs="+", default=list(range(16)))
     parser.add_argument("--corners", type=int, nargs="+", default=list(range(len(CORNERS))))
     parser.add_argument("--model", help="folder of the model's sweep logs of the same seed sets, to compare")
@@ -104,6 +106,10 @@ def main():
     Path(options.work).mkdir(parents=True, exist_ok=True)
     jobs = [(zone, index, seed_set) for seed_set in options.seed_sets for zone in options.zones
             for index in options.corners]
+    jobs += [((seed % 100000) // 1000 - 1, seed % 1000, seed - seed % 100000) for seed in options.reads]
+    if not jobs:
+        say("FAIL: no reads given")
+        return 1
     model = model_results(options.model) if options.model else {}
     if options.model and len(model) < len(jobs):
         say(f"FAIL: the model's logs in {options.model} hold {len(model)} reads, {len(jobs)} needed")
@@ -127,7 +133,7 @@ def main():
                 say(f"{done} of {len(jobs)} reads ({time.monotonic() - started:.0f} s)")
 
     # Summarize by zone and list the reads where the model and the RTL differ
-    failed = {zone: 0 for zone in options.zones}
+    failed = {zone: 0 for zone in sorted({job[0] for job in jobs})}
     not_run = 0
     differences = []
     for zone, index, seed_set in jobs:
