@@ -678,6 +678,8 @@ class Receiver:
         self.inner_levels = []
         self.outer_levels = []
         self.hangups = []
+        self.false_lock = False
+        self.backward_moves = []
         self.kicks = []
 
         def window_sample(index):
@@ -696,6 +698,7 @@ class Receiver:
             kicked = phase + kick
             if half_kick and b4_fix and kicked >= STEP_HIGH:
                 kicked = phase + kick_back
+                self.backward_moves.append(len(y))
             step_minus_two = step - STEP_HIGH
             after_one = kicked + step_minus_two
             after_two = kicked + 2 * step - STEP_HIGH
@@ -767,6 +770,8 @@ class Receiver:
                         half_step_next = hangup and not skip
                         if half_step_next:
                             self.hangups.append(len(y) + len(lanes))
+                        if not skip:
+                            self.false_lock = hangup
                         skip = hangup and not skip
                         tests += 1
                         block_count = middle_count = inner_count = 0

@@ -111,6 +111,8 @@ def main():
     label = "not aligned" if errors is None else f"{errors} errors at offset {where}"
     if receiver.hangups:
         print(f"trace: half-bit steps after bit samples {receiver.hangups}")
+    if args.timing_loop != "model":
+        print(f"trace: FALSE_LOCK {int(receiver.false_lock)} after the tests")
     print(f"trace: {label}")
     return 0
 

@@ -72,6 +72,7 @@ def main():
     for k in [0, 1, 2, 100, 500, 1000, 2000]:
         if k < count:
             print(f"  bit sample {k:5d}: RTL {positions[k]:12.6f}  model {model_positions[k]:12.6f}")
+    print(f"replay: half steps after {receiver.hangups} model decisions, taken backward after {receiver.backward_moves}")
     same = first_position is None and first_output is None and first_level is None
     print("replay", "MATCH" if same else "DIFFER")
     return 0 if same else 1
