@@ -1,6 +1,7 @@
 # Reference model of release 1.2, loop traces against the RTL, and the judged envelope runs
 
-.PHONY: trace-rtl trace-replay-fails rtl-reads envelope-seeds-1-2 envelope-margin-1-2 envelope-rtl-1-2
+.PHONY: trace-rtl trace-replay-fails rtl-reads rtl-reads-fails envelope-seeds-1-2 envelope-seeds-1-2-fails \
+	envelope-margin-1-2 envelope-rtl-1-2
 
 # Release 1.0's RTL and presets, taken from its commit
 RELEASE_1_0 := 5a629aa
@@ -94,3 +95,47 @@ rtl-reads: eco-src $(RELEASE_1_0_DIR)/design.json
 		--simulator "$(call SIM_READ_PHASES,holmium_rdc_tb)" \
 		--sources $(RTL_MODELS) $(RTL_SOURCES_$(RTL_RELEASE)) $(RTL_BENCH) \
 		--presets $(RTL_PRESETS_$(RTL_RELEASE)) --cases-path $(RTL_CASES) $(RTL_READ_ARGS)
+
+# The reads must fail on release 1.0's RTL and presets at the regression case's corner
+rtl-reads-fails: eco-src $(RELEASE_1_0_DIR)/design.json
+	@echo "rtl reads: release 1.0 must fail the corner of the false_lock case"
+	@if $(MAKE) --no-print-directory rtl-reads RTL_RELEASE=1.0 RTL_WORK=build/rtl_reads/release_1.0_bad \
+		RTL_READ_ARGS="--seed-sets 900000 --zones 4 --corners 5" > build/rtl_reads_bad.log 2>&1; then \
+		echo "rtl reads: release 1.0 read the corner"; exit 1; \
+	elif grep -q "1 of 1 reads failed on the RTL, 0 not run" build/rtl_reads_bad.log; then \
+		echo "rtl reads: release 1.0 failed the corner as expected"; \
+	else tail -5 build/rtl_reads_bad.log; echo "rtl reads: the read did not run"; exit 1; fi
+
+# Judge release 1.2's model once on the seed sets of run r28, with the B4 fix and the round trip
+# No trial and no fit reads these sets. The margin at amplitude 0.80 is a figure, not a pass condition.
+ENVELOPE_1_2_DIR ?= build/envelope_seeds_1_2
+ENVELOPE_1_2_MARGIN_DIR ?= build/envelope_margin_1_2
+
+envelope-seeds-1-2:
+	@echo "model: release 1.2's loop on the $(words $(ENVELOPE_SEEDS_1_2)) seed sets of run r28"
+	@$(MAKE) --no-print-directory check-envelope-seeds ENVELOPE_SEEDS="$(ENVELOPE_SEEDS_1_2)" \
+		ENVELOPE_SEED_DIR=$(ENVELOPE_1_2_DIR) ENVELOPE_PROCESSES=4 ENVELOPE_OPTIONS="--timing-loop rtl12"
+
+# The same check must fail with release 1.0's presets, on a seed set of run r19 where they fail
+envelope-seeds-1-2-fails: $(RELEASE_1_0_DIR)/design.json
+	@echo "model: release 1.2's loop must fail seed set 300000 with release 1.0's presets"
+	@if $(MAKE) --no-print-directory check-envelope-seeds ENVELOPE_SEEDS=300000 \
+		ENVELOPE_SEED_DIR=build/envelope_seeds_1_2_bad ENVELOPE_PROCESSES=4 \
+		ENVELOPE_OPTIONS="--timing-loop rtl12 --presets $(RELEASE_1_0_DIR)/tests/cases/presets.hex" \
+		> build/envelope_seeds_1_2_bad.log 2>&1; then \
+		echo "model: the old presets passed"; exit 1; \
+	elif grep -qE "^model: [1-9][0-9]* failed corner reads over 1 seed sets" build/envelope_seeds_1_2_bad.log; then \
+		grep -E "^model: [0-9]+ failed corner reads" build/envelope_seeds_1_2_bad.log; echo "model: the check failed as expected"; \
+	else tail -5 build/envelope_seeds_1_2_bad.log; echo "model: the check did not finish"; exit 1; fi
+
+envelope-margin-1-2:
+	@$(MAKE) --no-print-directory check-envelope-seeds ENVELOPE_SEEDS="$(ENVELOPE_SEEDS_1_2)" \
+		ENVELOPE_SEED_DIR=$(ENVELOPE_1_2_MARGIN_DIR) ENVELOPE_PROCESSES=4 \
+		ENVELOPE_OPTIONS="--timing-loop rtl12 --amplitude 0.80" || true
+
+# Read the first two of those sets on release 1.2's RTL, every zone and corner, and list each read
+# whose result differs from the model's run above
+envelope-rtl-1-2:
+	@echo "rtl reads: release 1.2's RTL on seed sets $(wordlist 1,2,$(ENVELOPE_SEEDS_1_2)) of run r28"
+	@$(MAKE) --no-print-directory rtl-reads RTL_RELEASE=1.2 RTL_WORK=build/rtl_reads/envelope_1_2 \
+		RTL_READ_ARGS="--seed-sets $(wordlist 1,2,$(ENVELOPE_SEEDS_1_2)) --model $(ENVELOPE_1_2_DIR)"

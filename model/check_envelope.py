@@ -56,9 +56,11 @@ def read_corner(job):
         frequency = max(abs(f) for f in receiver.frequency) / float(1 << model.STEP_FRACTION)
         bits_per_sample = rate * 1e6 * (1.0 + ppm * 1e-6) / model.ADC_RATE
         lock = model.phase_error(receiver.positions[PREAMBLE], bits_per_sample, phase)
-        return job[:6], errors, frequency, lock, None
+        moves = (len(receiver.hangups), len(getattr(receiver, "backward_moves", [])),
+                 int(getattr(receiver, "false_lock", False)))
+        return job[:6], errors, frequency, lock, moves, None
     except Exception as error:
-        return job[:6], None, 0.0, 0.0, f"{type(error).__name__}: {error}"
+        return job[:6], None, 0.0, 0.0, (0, 0, 0), f"{type(error).__name__}: {error}"
 
 
 def main():
@@ -117,13 +119,15 @@ def main():
     start = time.time()
     results = {}
     with multiprocessing.Pool(args.processes) as pool:
-        for key, errors, frequency, lock, problem in pool.imap_unordered(read_corner, jobs):
-            results[key] = (errors, frequency, problem)
+        for key, errors, frequency, lock, moves, problem in pool.imap_unordered(read_corner, jobs):
+            results[key] = (errors, frequency, problem, moves)
             zone = key[0]
             if args.verbose or problem or errors != 0:
                 label = problem or ("not aligned" if errors is None else f"{errors} errors")
                 print(f"  zone {zone:2d} amplitude {key[1]:.2f} offset {key[2]:+5.1f} {key[3]:+6.0f} ppm "
-                      f"phase {key[4]:.2f} seed {key[5]}: {label}, phase at preamble end {lock:+.2f} bit",
+                      f"phase {key[4]:.2f} seed {key[5]}: {label}, phase at preamble end {lock:+.2f} bit"
+                      + (f", {moves[0]} half steps, {moves[1]} backward, FALSE_LOCK {moves[2]}"
+                         if TIMING_LOOP != "model" else ""),
                       flush=True)
     if len(results) != len(jobs):
         print(f"envelope: {len(jobs) - len(results)} corners gave no result")
@@ -148,6 +152,11 @@ def main():
         print(f"{zone:4d}  {model.zone_rate(zone):6.1f}  {len(rows):7d}  {len(bad):6d}  {errors:>6}  "
               f"{worst:32s}  {frequency:.5f}")
     failed = sum(1 for value in results.values() if value[0] is None or value[0] != 0)
+    if TIMING_LOOP != "model":
+        moved = sum(1 for value in results.values() if value[3][0])
+        backward = sum(1 for value in results.values() if value[3][1])
+        flagged = sum(1 for value in results.values() if value[3][2])
+        print(f"\nenvelope: half steps in {moved} reads, backward in {backward}, FALSE_LOCK set after {flagged}")
     print(f"\nenvelope: {failed} of {len(jobs)} corners failed in {failed_zones} zones "
           f"({time.time() - start:.0f} s)")
     print("envelope check", "FAIL" if failed else "PASS")

@@ -15,7 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)")
 BENCH_ERROR = re.compile(r"^\d+ ERROR (.*)$")
-MODEL_LINE = re.compile(r"^\s*zone\s+(\d+) amplitude .* seed (\d+): (.*), phase at preamble end ([-+.0-9]+) bit$")
+MODEL_LINE = re.compile(r"^\s*zone\s+(\d+) amplitude .* seed (\d+): (.*), phase at preamble end ([-+.0-9]+) bit(, .*)?$")
 CORNERS = list(itertools.product([0.85, 1.15], [-10.0, 10.0], [-500.0, 500.0], [0.0, 0.25, 0.5, 0.75]))
 
 
@@ -75,7 +75,7 @@ def model_results(folder):
             match = MODEL_LINE.match(line)
             if match:
                 results[int(match.group(2))] = ("pass" if match.group(3) == "0 errors" else "fail",
-                                                f"{match.group(3)}, phase at bit 1024 {match.group(4)}")
+                                                f"{match.group(3)}, phase at bit 1024 {match.group(4)}{match.group(5) or ''}")
     return results
 
 
