@@ -170,7 +170,9 @@ Regression case
      - passes at all four phases, with no half step (the windowed AGC keeps
        the phase out of the lock), and passes on 1.2
 
-The first attempt gave the case, so no other was made. The trace of release
+The first attempt gave the case, so no other was made. At read start delays of
+0, 2.5, 7.5, 12.5 and 20 ns release 1.0 fails the read as well, and at 5 ns it
+reads it. Release 1.1 and 1.2 read it at all six delays. The trace of release
 1.0's RTL on it beside ``rtl11``::
 
   sent bit | model k   phase   freq gain   base |   RTL k   phase   freq gain   base
@@ -192,8 +194,11 @@ prints 0 of 1).
 Not checked
 ===========
 
-* The RTL reads ran at ``+seed=1`` (adc_clk phase 3.4 ns) only, apart from the
-  regression case.
+* The RTL reads ran at ``+seed=1`` (adc_clk phase 3.4 ns) and no read start
+  delay, apart from the regression case.
+* Fitting the AGC's move delay per word to the traced read (19 or 20 words by
+  the word's capture cycle) still left 151 of 1,570 words at a different gain
+  code, so the model's AGC was left as it is.
 * The acquire test now makes six reads, of which five are judged, so the read
   start sweep on the patched bench needs ``acquire:6:5`` in place of
   ``acquire:5:4``. That sweep was not run on the patched bench.

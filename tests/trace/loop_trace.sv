@@ -34,7 +34,7 @@ module loop_trace;
     #0.1;
     if (data_edge < 0 && holmium_rdc_tb.u_adc.running && holmium_rdc_tb.u_adc.index == 2) begin
       data_edge = edges;
-      $fdisplay(trace_file, "D %0d", data_edge);
+      $fdisplay(trace_file, "D %0d %.3f", data_edge, $realtime - 0.1);
     end
     if (holmium_rdc_tb.u_adc.applied_code != applied) begin
       applied = holmium_rdc_tb.u_adc.applied_code;
@@ -76,8 +76,8 @@ module loop_trace;
       if (popped.size() == 0) $fatal(1, "trace: capture word with no word popped");
       word = popped.pop_front();
       if (holmium_rdc_tb.dut.u_core.u_timing.read_active && !holmium_rdc_tb.dut.u_core.u_timing.restart)
-        $fdisplay(trace_file, "C %0d %0d %0d %0d", cycles, word - data_edge,
-                  $signed(holmium_rdc_tb.dut.u_core.capture_sample0), $signed(holmium_rdc_tb.dut.u_core.capture_sample1));
+        $fdisplay(trace_file, "C %0d %0d %0d %0d %.3f", cycles, word - data_edge,
+                  $signed(holmium_rdc_tb.dut.u_core.capture_sample0), $signed(holmium_rdc_tb.dut.u_core.capture_sample1), $realtime);
       if (holmium_rdc_tb.dut.u_core.u_timing.read_active && !holmium_rdc_tb.dut.u_core.u_timing.restart
           && data_edge >= 0) begin
         origin = 2.0 * real'(word - data_edge) - 2.0;
