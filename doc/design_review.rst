@@ -292,8 +292,9 @@ testbench.
        the NCO's hold of the phase in -1 to 2 samples, so in zone 0 (half a
        bit is 0.97 samples) the move can be cut short.
      - moderate
-     - Open. The reference model has neither the clamp nor the hold, and no
-       test forces a move at every NCO phase. A move cut short leaves the
+     - Open. The reference model has the clamp and the hold since run r24
+       (``--timing-loop rtl11``), and no test forces a move at every NCO
+       phase. A move cut short leaves the
        phase in the false lock's basin, where the next judged block moves
        it again.
      - not covered
