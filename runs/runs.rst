@@ -264,3 +264,25 @@ built; the clk column excludes them.
      - 0, density met
      - 39,045 components
      - 57.9%
+   * - :doc:`r24_model_loop`
+     - 1eef8ae
+     - reference model with the RTL's timing loop, traces of release 1.0's RTL, regression case for release 1.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`r28_envelope_seeds_1_2`
+     - 24e17ec
+     - release 1.2's model on 40 held-out seed sets (0 of 20,480 failed), and 1,024 reads on its RTL (0 failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
