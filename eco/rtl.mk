@@ -19,16 +19,23 @@ ECO_PATH_ENDS := *u_nco.phase*/D *u_loop_filter.kick*/D
 
 # Synthesize the patched RTL with release 1.1's script and settings
 # The file list comes from eco/design.json, in its order, and the paths into the NCO phase and the kick
-# are reported beside the netlist.
+# are reported beside the netlist. A netlist whose content is unchanged keeps its date, so that a bench
+# or case patch does not remake the layout change.
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 
 $(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/patched eco/design.json $(FLOW_SDC) tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "eco: synthesis of the patched RTL"
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))' > $(@D)/rtl_files.txt
-	@RTL_LIST=$(@D)/rtl_files.txt SYNTH_OUT=$(@D) SYNTH_PATH_ENDS="$(ECO_PATH_ENDS)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
-		|| { tail -30 $(@D)/synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack) " $(@D)/synth.log
+	@rm -rf $(@D)/next && mkdir -p $(@D)/next
+	@RTL_LIST=$(@D)/rtl_files.txt SYNTH_OUT=$(@D)/next SYNTH_PATH_ENDS="$(ECO_PATH_ENDS)" $(SYNTH_RUN) > $(@D)/next/synth.log 2>&1 \
+		|| { tail -30 $(@D)/next/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack) " $(@D)/next/synth.log
+	@if cmp -s $(@D)/next/$(TOP).v $@; then \
+		echo "eco: synthesized netlist unchanged"; rm -rf $(@D)/next; \
+	else \
+		cp -p $(@D)/next/* $(@D)/ && rm -rf $(@D)/next; \
+	fi
 
 # Synthesize release 1.1's RTL again with the same path reports, for comparison
 eco-synth-release: $(ECO_RELEASE)/$(TOP).v
