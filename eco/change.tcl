@@ -248,6 +248,37 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# Spread the new registers over the clock tree's leaves
+# Each new register comes with the leaf of a register on the same clock, which put all 28 on one leaf
+# buffer (34 sinks against the fanout limit of 8). Each goes to the nearest leaf of the same tree
+# that has room.
+set leaf_limit 8
+foreach inst $new_cells {
+    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {![regexp {^clknet_leaf_\d+_(_.*)$} [[$clock_pin getNet] getName] -> root]} continue
+    $clock_pin disconnect
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 0
+    foreach net [$block getNets] {
+        if {![string match clknet_leaf_*_$root [$net getName]]} continue
+        if {[llength [$net getITerms]] - 1 >= $leaf_limit} continue
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} continue
+            lassign [[$pin getInst] getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "NULL"} { error "eco: no leaf of the clock tree $root has room for [$inst getName]" }
+    $clock_pin connect $best
+    puts "eco: [$inst getName] clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
+}
+
 # Keep the fillers' places for the finishing stage, and the names of the start's cells for the repair
 set handle [open $eco/change/fillers.txt w]
 foreach filler $fillers { puts $handle $filler }

@@ -97,8 +97,10 @@ def tokens(text):
 
 
 def clean(name):
-    """Net or instance name as the database spells it."""
-    return name[1:] if name.startswith("\\") else name
+    """Net or instance name as the database spells it, with an escaped name's brackets escaped."""
+    if name.startswith("\\"):
+        return name[1:].replace("[", "\\[").replace("]", "\\]")
+    return name
 
 
 def read_netlist(path):
