@@ -264,3 +264,14 @@ built; the clk column excludes them.
      - 0, density met
      - 39,045 components
      - 57.9%
+   * - :doc:`r23_mutant_proofs`
+     - 4c45527
+     - sources only, mutant check: mutants 0 and 18 undecided in 1.1, their proofs lengthened by the HANGUP move count
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
