@@ -39,8 +39,11 @@ eco-mutants-fails: eco-src
 	else cat $(ECO_RUNS_DIR)/mutants_bad.log; echo "eco bench: the mutant check failed without a survivor"; exit 1; fi
 
 # Random start states and read start delays on the changed copy
+# The changed acquire test reads the regression case too, six reads of which five are judged.
+ECO_READ_PHASE_TESTS ?= workload:1 acquire:6:5 longread:1
 eco-start-states: eco-src
 	@$(MAKE) --no-print-directory check-start-states START_DESIGN_JSON=eco/design.json START_DIR=$(ECO_BUILD)/start_states
 
 eco-read-phases: eco-src
-	@$(MAKE) --no-print-directory check-read-phases READ_PHASE_DESIGN_JSON=eco/design.json READ_PHASE_DIR=$(ECO_BUILD)/read_phases
+	@$(MAKE) --no-print-directory check-read-phases READ_PHASE_DESIGN_JSON=eco/design.json READ_PHASE_DIR=$(ECO_BUILD)/read_phases \
+		READ_PHASE_TESTS="$(ECO_READ_PHASE_TESTS)"

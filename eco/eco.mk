@@ -101,11 +101,17 @@ eco-views: $(ECO_BUILD)/final/$(TOP).gds
 eco-update-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) update-views
 
+ECO_RTL_CHECKS := eco-loop-latency eco-half-moves eco-mutants eco-mutants-fails eco-start-states eco-read-phases
+
 eco-own-checks:
 	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "eco: $$check"; \
 		$(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	for check in $(ECO_RTL_CHECKS); do \
+		echo "eco: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco: own checks failed:$$failed"; exit 1; fi; \
 	echo "eco: every own check passed"
