@@ -244,40 +244,85 @@ global_placement -skip_initial_place -density 0.75 -timing_driven
 foreach inst $locked {
     if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus PLACED }
 }
+
+# Clock the new registers from leaf buffers of their own
+# Each new register comes with the leaf of a register on the same clock, which put all 28 on one leaf
+# buffer (34 sinks against the fanout limit of 8), and the leaves near them are full. Groups of up to
+# seven, by place, get a new leaf buffer on the nearest branch of the same tree that has room, so that
+# their clock arrives as the leaves beside them do.
+set leaf_limit 8
+set group_size 7
+set new_registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] || [string match spare_* $name] || ![[$inst getMaster] isSequential]} continue
+    if {![regexp {^clknet_leaf_\d+_(_.*)$} [[[$inst findITerm CLK] getNet] getName] -> root]} continue
+    dict lappend new_registers $root $inst
+}
+set clock_buffers 0
+dict for {root registers} $new_registers {
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $registers]
+    for {set first 0} {$first < [llength $sorted]} {incr first $group_size} {
+        set group [lrange $sorted $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+
+        # Find the nearest branch that drives leaves of this tree and has room
+        set best NULL
+        foreach net [$block getNets] {
+            if {![string match clknet_*_$root [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+            if {[llength [$net getITerms]] - 1 >= $leaf_limit} continue
+            set leaf_master ""
+            foreach pin [$net getITerms] {
+                if {![$pin isOutputSignal] && [string match clkbuf_leaf_* [[$pin getInst] getName]]} {
+                    set leaf_master [[[$pin getInst] getMaster] getName]
+                }
+            }
+            if {$leaf_master eq ""} continue
+            foreach pin [$net getITerms] {
+                if {![$pin isOutputSignal]} continue
+                lassign [[$pin getInst] getLocation] branch_x branch_y
+                set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                    set best_master $leaf_master
+                }
+            }
+        }
+        if {$best eq "NULL"} { error "eco: no branch of the clock tree $root has room for a leaf" }
+
+        # Add the leaf buffer and move the group onto it
+        set buffer [odb::dbInst_create $block [$db findMaster $best_master] eco_clkbuf_${clock_buffers}_$root]
+        set leaf [odb::dbNet_create $block eco_clknet_${clock_buffers}_$root]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach inst $group {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            $pin connect $leaf
+        }
+        puts "eco: [llength $group] new registers clocked from [$buffer getName] on [$best getName],\
+            [ord::dbu_to_microns $best_distance] um from its driver"
+        incr clock_buffers
+    }
+}
+
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-
-# Spread the new registers over the clock tree's leaves
-# Each new register comes with the leaf of a register on the same clock, which put all 28 on one leaf
-# buffer (34 sinks against the fanout limit of 8). Each goes to the nearest leaf of the same tree
-# that has room.
-set leaf_limit 8
-foreach inst $new_cells {
-    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {![regexp {^clknet_leaf_\d+_(_.*)$} [[$clock_pin getNet] getName] -> root]} continue
-    $clock_pin disconnect
-    lassign [$inst getLocation] x y
-    set best NULL
-    set best_distance 0
-    foreach net [$block getNets] {
-        if {![string match clknet_leaf_*_$root [$net getName]]} continue
-        if {[llength [$net getITerms]] - 1 >= $leaf_limit} continue
-        foreach pin [$net getITerms] {
-            if {![$pin isOutputSignal]} continue
-            lassign [[$pin getInst] getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    if {$best eq "NULL"} { error "eco: no leaf of the clock tree $root has room for [$inst getName]" }
-    $clock_pin connect $best
-    puts "eco: [$inst getName] clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away"
-}
 
 # Keep the fillers' places for the finishing stage, and the names of the start's cells for the repair
 set handle [open $eco/change/fillers.txt w]
@@ -311,10 +356,15 @@ check_antennas -report_file $reports/antenna.rpt
 write_db $eco/change/3_route.odb
 
 # Report the change
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} { lappend new_cells $inst }
+}
 set handle [open $reports/change.rpt w]
 puts $handle "cells_added [llength $new_cells]"
 puts $handle "cells_removed [llength $removed]"
 puts $handle "spare_cells $spare_count"
+puts $handle "clock_buffers $clock_buffers"
 puts $handle "nets_rerouted [llength $touched]"
 puts $handle "drc_violations $violations"
 foreach name $removed { puts $handle "removed $name" }
