@@ -93,7 +93,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=eco/desig
 ECO_OWN_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
 	check-netlist check-netlist-fails check-signal-layers check-views check-views-fails check-seal-clearance
 
-.PHONY: eco-views eco-update-views eco-own-checks eco-picture
+.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except
 
 eco-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) views
@@ -120,3 +120,8 @@ eco-own-checks:
 eco-picture: $(ECO_BUILD)/final/$(TOP).gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds=$(ECO_BUILD)/final/$(TOP)_merged.gds \
 		-rd png=doc/layout_eco.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# Write the frozen table's exceptions from the change's reports, for the repository
+eco-frozen-except: $(ECO_BUILD)/change/3_route.odb
+	@$(PYTHON) eco/frozen_except.py --change $(ECO_BUILD)/change/reports/change.rpt \
+		--netlist $(ECO_BUILD)/netlist/change.rpt --out signoff/holmium_rdc_eco_frozen.toml
