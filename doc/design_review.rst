@@ -9,7 +9,10 @@ found in a review of the AGC acquisition phase, the zone plan and the
 operating envelope, with only the requirements and those parts of the plan
 to hand. B1 to B12 were found the same way in a review of release 1.1's
 changed plan: the gain round trip, the windowed AGC and the hang-up detector.
-M1 records release 1.0's two surviving mutants. Bench runs are named by their ``+test=`` argument to the top-level
+M1 records release 1.0's two surviving mutants. E1 to E17 were found in a
+review of release 1.2's changed plan, with only the requirements and that
+plan to hand: the direction rule of the half-bit move, the FALSE_LOCK status,
+the spare cells and the flow of the functional change. Bench runs are named by their ``+test=`` argument to the top-level
 testbench.
 
 .. list-table::
@@ -292,21 +295,25 @@ testbench.
        the NCO's hold of the phase in -1 to 2 samples, so in zone 0 (half a
        bit is 0.97 samples) the move can be cut short.
      - moderate
-     - Open. The reference model has the clamp and the hold since run r24
-       (``--timing-loop rtl11``), and no test forces a move at every NCO
-       phase. A move cut short leaves the
-       phase in the false lock's basin, where the next judged block moves
-       it again.
-     - not covered
+     - Fixed in release 1.2. The half step bypasses the clamp, and the NCO
+       applies it forward or backward, whichever keeps the kicked position
+       inside the hold window. Forced at 48 NCO phases in steps of 1/16
+       sample, release 1.1 cut 15 moves short in zone 0 (from phase 1.07,
+       by up to 0.92 samples) and 8 in zone 15. Release 1.2 moved all 96 by
+       half the nominal step within 1/64 sample. The reference model has
+       the clamp and the hold since run r24 (``--timing-loop rtl11`` and
+       ``rtl12``).
+     - ``make eco-half-moves`` (+test=acquire with the move probe), run r25
    * - B5
      - A wrong move in the last blocks is never undone, and no status shows
        a false lock still present at the end.
      - moderate
-     - Partly fixed. HANGUP (0x0C) reports the moves of the last read. A
-       block after a move is never judged, and a wrong move at the right
-       phase needs the L3 and L5 decisions to vanish, which they do not on
-       the preamble or on data.
-     - +test=acquire (move counts), run r20
+     - Fixed in release 1.2. HANGUP bit 4 (FALSE_LOCK) keeps the verdict of
+       the last judged block and is cleared with the move count. A wrong
+       move at the right phase still needs the L3 and L5 decisions to
+       vanish, which they do not on the preamble or on data.
+     - +test=acquire and +test=resets of the changed bench (set after held
+       L2 reads, clear on clean reads, each reset), run r25
    * - B6
      - A read gate that rises late puts judged blocks into the data.
      - moderate
@@ -379,3 +386,119 @@ testbench.
        bench checks that both samples read zero during a soft reset.
      - ``make mutant-survivors`` (with ``make mutant-survivors-fails``);
        ``make mutant-proofs`` repeats the undecided proofs
+   * - E1
+     - The netlist comparison leaves out only the scan outputs, so the scan
+       pins of 4,516 chain flops and the clock gates, driven by scan nets in
+       the layout, could be rewired to ties and break all four chains.
+     - serious
+     - Not a fault of the flow as built. Only pins that the changed netlist's
+       cell has are compared, and its flops have no scan pins, so no SCD or
+       SCE pin is touched (none is among the 144 rewired inputs).
+     - ``make check-netlist`` on the changed layout (scan shift through
+       every chain), run r27
+   * - E2
+     - A change that shows in one sum value only, such as ``>=`` against
+       ``>`` at exactly 2.0, is hit by random vectors with odds near 1e-4,
+       so the comparison can miss a changed input or reuse a wrong net.
+     - moderate
+     - The equivalence check of the final netlist against the changed RTL's
+       netlist and the RTL check against the changed RTL catch it before
+       release. It happened once, on a scratch netlist, with a net that was
+       all ones on 7,168 vectors; constants now need an empty support.
+     - equiv and rtl of the change's sign-off, run r26, r27
+   * - E3
+     - Spare groups are locked before they are legalized, and those beside
+       the NCO take sites that the new cone needs.
+     - moderate
+     - Partly fixed. Spares are locked only during the new logic's global
+       placement and are legalized with it. They still take sites near the
+       changed modules, and the NCO met +0.25 ns in the flow's own timing.
+     - placement and slack of the change's sign-off, run r27
+   * - E4
+     - New cells can sit under a neighbour's Metal1 or Via1 wire, which is
+       not routed again.
+     - moderate
+     - The detailed router repairs the violations it finds on any net, and
+       routed the change with 0 violations.
+     - routing and DRC of the change's sign-off, run r27
+   * - E5
+     - Removed fillers are start cells, so the frozen placement would list
+       them.
+     - moderate
+     - Not seen. The frozen check counts no filler; only the 826 removed
+       logic cells needed a listed exception.
+     - frozen of the change's sign-off
+   * - E6
+     - Repair runs in func only, while BIST is the tightest mode (+0.199 ns).
+     - moderate
+     - Open as a risk, checked by sign-off in every mode at both corners.
+     - slack of the change's sign-off, run r27
+   * - E7
+     - A new register could take a leaf behind another clock gate.
+     - moderate
+     - Not a fault of the flow as built. A new register's clock must have the
+       same vector as its clock in the changed netlist, so the same gate.
+       The first build put all 28 on one leaf (34 sinks); they now hang in
+       groups of seven on four new leaf buffers.
+     - clocks, electrical and equiv of the change's sign-off
+   * - E8
+     - FALSE_LOCK is 1 exactly when the last judged block moved, so it never
+       tells whether the last move worked.
+     - moderate
+     - Open. The bit reports the last judged block's verdict, as stated.
+       A block after a move is not judged, so the detector has no verdict on
+       the last move when it falls in the last two blocks.
+     - not covered
+   * - E9
+     - No order is stated between a clear and a block close in the same cycle.
+     - moderate
+     - In the RTL a read start or soft reset wins, and it also drops a pending
+       half step. The same-cycle case is not tested.
+     - +test=resets (soft resets mid-sector), not the same cycle
+   * - E10
+     - HANGUP has no done bit, so a partial result looks final.
+     - minor
+     - Open. The tests end before bit 970 of the preamble; the integration
+       notes say to read HANGUP after the sync mark.
+     - not covered
+   * - E11
+     - With the kick at least half a step the move is still cut short.
+     - minor
+     - Stated. The specification limits the tolerance to kicks smaller than
+       the half step.
+     - ``make eco-half-moves`` holds the kick at zero
+   * - E12
+     - The step format and the tolerance's step were not stated.
+     - minor
+     - The step is unsigned with 22 fraction bits, the half step is
+       zero-extended, and the tolerance names half the nominal step.
+     - ``make eco-half-moves`` in zones 0 and 15
+   * - E13
+     - The spare flip-flop is held in reset, and a group has no tie-high.
+     - minor
+     - Open. A metal-only fix that uses the flip-flop rewires its reset from
+       the reset tree, and takes a logic 1 from a spare NAND2.
+     - not covered
+   * - E14
+     - Near the memories a spare group can be about 290 um away.
+     - minor
+     - Open. Grid points within 20 um of a memory are dropped, not moved.
+     - not covered
+   * - E15
+     - The 31 spare flip-flops have tied clocks and are unclocked registers.
+     - minor
+     - Not seen. The constrained check passed with them.
+     - constrained of the change's sign-off
+   * - E16
+     - The frozen table compares with a rebuilt release 1.1, so a rebuild
+       that differs from the shipped one passes unseen.
+     - minor
+     - Release 1.1's own sign-off holds its figures to the record and its
+       views to the committed ones in the same make signoff.
+     - record and rebuilt of release 1.1's sign-off, run r27
+   * - E17
+     - The spare groups beside the changed modules lengthen the new cone's
+       wires.
+     - minor
+     - As E3.
+     - slack of the change's sign-off

@@ -199,7 +199,12 @@ hold and three windows (232 to 262 ADC words) and the hang-up detector's
 blocks follow it, so in zone 15 the last block ends at bit 970 of the
 1,024-bit preamble. A read gate up to 54 bits late keeps every block in the
 preamble there. HANGUP (0x0C) reports how many half-bit moves the detector
-made in the last read.
+made in the last read, and from release 1.2 its bit 4 (FALSE_LOCK) tells
+whether the last judged block still showed the false-lock pattern. Read it
+after the sync mark, because the tests end only near bit 970 and HANGUP has no
+done bit, so a value read earlier can still change. A read whose FALSE_LOCK is
+1 with a move in the last judged block is not known to be locked right, so
+read the sector again.
 
 Gain round trip
 ===============
@@ -214,6 +219,42 @@ pipeline to the word at the ``adc_data`` pins. Inside the chip an ADC word
 reaches the AGC in at most 8 more words. The zone presets hold the AGC for
 22 words after each update, which covers both. A longer round trip needs a
 longer hold (record word 26, bits 15:8) and a longer acquisition.
+
+Spare cells
+===========
+
+Release 1.2 carries 31 groups of spare cells for later metal-only fixes,
+310 cells in all (1% of the instances). Each group holds two ``sg13g2_inv_1``,
+two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one ``sg13g2_mux2_1`` and one
+``sg13g2_dfrbpq_1``, with every input tied low by two ``sg13g2_tielo`` cells
+(eight pins each) and every output left open. The flip-flop's clock, reset and
+data are tied too, so it is off the clock tree and the scan chains, and held
+in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Places
+   * - 0 to 14
+     - a 5 by 5 grid over the core at 10% to 90% of each side, without the
+       points within 20 um of a memory
+   * - 15 to 18
+     - 25 um left, right, below and above the centre of the NCO's cells
+   * - 19 to 22
+     - the same around the loop filter
+   * - 23 to 26
+     - the same around the hang-up detector
+   * - 27 to 30
+     - the same around the register file
+
+The placer legalized each cell into a free row near its group's place. Find
+them by name: ``spare_<group>_<kind>_<index>`` (for example
+``spare_17_nand2_2``) and ``spare_<group>_tie0`` and ``tie1``, whose nets are
+``spare_<group>_low0`` and ``low1``. To use a cell, take its inputs off the tie
+net and wire them in metal. A logic 1 comes from a spare NAND2 with tied
+inputs. A spare flip-flop needs a clock net from a nearby leaf of the tree and
+its reset from the reset tree, and is not scanned.
 
 Status flags
 ============
