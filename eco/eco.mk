@@ -11,7 +11,8 @@ ECO_SIGNOFF := signoff/$(ECO_TOP).toml
 eco-src: $(ECO_SRC)/patched
 
 # Copy the release's RTL, bench and cases, and apply the patches in name order
-# The copy is made again whenever a patch or a copied file changes, so no stale file survives.
+# The copy is made again whenever a patch or a copied file changes, so no stale file survives. A checksum
+# of the patched RTL changes only with its content, so that synthesis runs only for an RTL change.
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*) $(wildcard tests/cases/*.hex)
 	@echo "eco: copying the release's RTL, bench and cases to $(ECO_SRC)"
 	@rm -rf $(ECO_SRC)
@@ -24,6 +25,9 @@ $(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*) $(wildc
 			|| { cat $(ECO_SRC)/patch.log; echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+	@cat $(ECO_SRC)/rtl/*.sv | sha256sum > $(ECO_BUILD)/rtl.sha256.next
+	@cmp -s $(ECO_BUILD)/rtl.sha256.next $(ECO_BUILD)/rtl.sha256 && rm $(ECO_BUILD)/rtl.sha256.next \
+		|| mv $(ECO_BUILD)/rtl.sha256.next $(ECO_BUILD)/rtl.sha256
 
 # Run the patched bench, and the patched design's function checks
 eco-bench: eco-src
@@ -93,7 +97,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=eco/desig
 ECO_OWN_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
 	check-netlist check-netlist-fails check-signal-layers check-views check-views-fails check-seal-clearance
 
-.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except
+.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except eco-extra-drc
 
 eco-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) views
@@ -125,3 +129,7 @@ eco-picture: $(ECO_BUILD)/final/$(TOP).gds
 eco-frozen-except: $(ECO_BUILD)/change/3_route.odb
 	@$(PYTHON) eco/frozen_except.py --change $(ECO_BUILD)/change/reports/change.rpt \
 		--netlist $(ECO_BUILD)/netlist/change.rpt --out signoff/holmium_rdc_eco_frozen.toml
+
+# The kit's extra DRC rules on the changed layout's GDS, for the release record (about 90 minutes)
+eco-extra-drc: $(ECO_BUILD)/final/$(TOP).gds
+	@$(ECO_MAKE) extra-drc

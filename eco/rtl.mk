@@ -19,11 +19,13 @@ ECO_PATH_ENDS := *u_nco.phase*/D *u_loop_filter.kick*/D
 
 # Synthesize the patched RTL with release 1.1's script and settings
 # The file list comes from eco/design.json, in its order, and the paths into the NCO phase and the kick
-# are reported beside the netlist. A netlist whose content is unchanged keeps its date, so that a bench
-# or case patch does not remake the layout change.
+# are reported beside the netlist. It follows the patched RTL's checksum, and a netlist whose content
+# is unchanged keeps its date, so that a bench or case patch does not remake the layout change.
 eco-synth: $(ECO_SYNTH)/$(TOP).v
 
-$(ECO_SYNTH)/$(TOP).v: $(ECO_SRC)/patched eco/design.json $(FLOW_SDC) tools/synth.tcl
+$(ECO_BUILD)/rtl.sha256: $(ECO_SRC)/patched
+
+$(ECO_SYNTH)/$(TOP).v: $(ECO_BUILD)/rtl.sha256 eco/design.json $(FLOW_SDC) tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "eco: synthesis of the patched RTL"
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("eco/design.json"))["files"]))' > $(@D)/rtl_files.txt
