@@ -26,6 +26,15 @@ step() {
 # Check the lock, the design description and the bench, with mutants
 step function make function
 
+# Check the functional change's patched copy: lock, design, bench, coverage and mutants, then its
+# unit benches, loop latency, half-bit moves and hand-made mutants of the new logic
+step eco-function make eco-function
+step eco-unit make eco-unit
+step eco-loop-latency make eco-loop-latency
+step eco-half-moves make eco-half-moves
+step eco-mutants make eco-mutants
+step eco-mutants-bad make eco-mutants-fails
+
 # Read the envelope with the reference model, and see it fail on old presets
 step envelope make check-envelope
 step envelope-bad make check-envelope-fails
