@@ -41,6 +41,10 @@ EQUIV_RUN = $(EQUIV) --config
 SIM_THREADS ?= 2
 SIM_NETLIST = $(SIM_RUN) -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
+# Unit benches on a changed RTL copy
+# One thread to a run. Arguments: the bench's top, then its sources.
+SIM_UNIT = $(SIM_RUN) --threads 1 --build-threads 1 --top $(1) $(2)
+
 # Netlist runs for activity
 # Registers start at 0, because from an unknown start dec_clk and status stay unknown in a four-state run.
 SIM_ZERO_START = --x-initial 0
