@@ -27,13 +27,16 @@ step() {
 step function make function
 
 # Check the functional change's patched copy: lock, design, bench, coverage and mutants, then its
-# unit benches, loop latency, half-bit moves and hand-made mutants of the new logic
+# unit benches, loop latency, half-bit moves and hand-made mutants of the new logic, and the loop filter
+# bench that catches survivor 10
 step eco-function make eco-function
 step eco-unit make eco-unit
 step eco-loop-latency make eco-loop-latency
 step eco-half-moves make eco-half-moves
 step eco-mutants make eco-mutants
 step eco-mutants-bad make eco-mutants-fails
+step eco-mutant-survivors make eco-mutant-survivors
+step eco-mutant-survivors-bad make eco-mutant-survivors-fails
 
 # Read the envelope with the reference model, and see it fail on old presets
 step envelope make check-envelope
