@@ -295,3 +295,68 @@ Not checked
   the changed copy.
 * Coverage, the sign-off's mutants, gate-level runs and equivalence of the
   changed design were not run here.
+
+Survivor 10 of the sign-off's mutant check
+==========================================
+
+``make eco-function`` left one survivor in the logic that patch 10 adds::
+
+  survivor 10 (all): build/holmium_rdc_eco/src/rtl/rdc_loop_filter.sv:101: bit 21 of 'KICK_LOW - half_size' stuck at 1 in 'end else if (proportional < KICK_LOW) begin', in the logic of u_core.u_timing.u_loop_filter.kick_backward (Yosys's $mux, pin B, bit 21 of 25)
+
+No port can show it, because the NCO takes ``kick_backward`` only when the
+forward kicked position reaches 2.0 samples, and with the proportional part
+clamped low the forward kick is -1 plus half a step, at most 0, while the
+phase register (24 bits, 22 fraction bits) stays below 2.0. This holds for
+every nominal step in the range of record word 20 (up to 0x800000). A step
+above 2.0 would give a forward kick above 0 and would let the backward kick
+through.
+
+The survivor is therefore caught at the unit, as release 1.0's survivors 3
+and 18 are. ``eco/unit/loop_filter_tb.sv`` runs the patched copy's
+``rdc_loop_filter.sv`` alone in the project's simulator, with
+``kp_shift`` 2 and errors of -20000 and 20000 (kick clamped to -1 and
+1 - 2\ :sup:`-22` samples) and of -300 and 300 (-0.0732 and 0.0732 samples),
+each with a half step pending, in zones 0 and 15. The expected values come
+from the specification's Timing recovery section: the clamped kick plus half
+the nominal step in ``kick``, the clamped kick less half the nominal step in
+``kick_backward``, and ``half_kick`` and ``kick_valid`` set for that update
+alone. The update after a move is checked without the half step.
+
+::
+
+  make eco-mutant-survivors
+  loop_filter_tb: 12 updates checked
+  eco survivors: the loop filter bench passed on the patched copy
+
+  make eco-mutant-survivors-fails
+  substitute: build/holmium_rdc_eco/survivors/kick-backward-low/rtl/rdc_loop_filter.sv:103: '25'(KICK_LOW - half_size)' replaced by '25'(KICK_LOW - half_size) | 25'h200000'
+  loop_filter_tb: zone 0, clamped low: kick_backward -6169292 (-1.4709 samples), expected -8266444 (-1.9709 samples)
+  loop_filter_tb: zone 15, clamped low: kick_backward -4304680 (-1.0263 samples), expected -6401832 (-1.5263 samples)
+  eco survivors: survivor 10 caught by the loop filter bench
+
+Bit 21 of -1 - h is 0 for every half step h above 0.5 sample, and the
+zones' half steps lie between 0.5263 and 0.9709 samples, so the mutation
+moves the backward kick by 0.5 sample in every zone. Only a nominal step of
+exactly 1.0 would hide it from the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Survivor 10
+     - survived the sign-off's mutants
+     - caught by ``make eco-mutant-survivors-fails`` in zones 0 and 15
+   * - Loop filter of the patched copy at the unit
+     - no bench
+     - 12 updates, ``make eco-mutant-survivors``
+   * - CI
+     - neither target
+     - both, as ``eco-mutant-survivors`` and ``eco-mutant-survivors-bad``
+
+The bench also built in Verilator, where it passed on the patched copy and
+stopped at the zone 0 ``kick_backward`` check on the mutant. ``make eco-function`` was not run again, and its
+report still lists survivor 10, because the sign-off's mutant check runs the
+chip bench alone. No equivalence proof backs the argument that the ports
+can't see the mutant.
