@@ -9,7 +9,8 @@ found in a review of the AGC acquisition phase, the zone plan and the
 operating envelope, with only the requirements and those parts of the plan
 to hand. B1 to B12 were found the same way in a review of release 1.1's
 changed plan: the gain round trip, the windowed AGC and the hang-up detector.
-M1 records release 1.0's two surviving mutants. E1 to E17 were found in a
+M1 records release 1.0's two surviving mutants and M2 the one that release 1.2's
+change added. E1 to E17 were found in a
 review of release 1.2's changed plan, with only the requirements and that
 plan to hand: the direction rule of the half-bit move, the FALSE_LOCK status,
 the spare cells and the flow of the functional change. Bench runs are named by their ``+test=`` argument to the top-level
@@ -386,6 +387,17 @@ testbench.
        bench checks that both samples read zero during a soft reset.
      - ``make mutant-survivors`` (with ``make mutant-survivors-fails``);
        ``make mutant-proofs`` repeats the undecided proofs
+   * - M2
+     - Release 1.2's mutant check left the backward kick's bit 21 stuck at 1
+       where the proportional part is clamped low. With the kick clamped at
+       -1 sample the forward kick is at most 0, so the NCO never selects the
+       backward one, and no port shows the mutant while the nominal step is
+       2.0 or less, as the interface allows.
+     - minor
+     - Caught by a test, not proved. A unit bench of the changed loop filter
+       checks both kicks in zones 0 and 15 with the kick clamped low, clamped
+       high and small.
+     - ``make eco-mutant-survivors`` (with ``make eco-mutant-survivors-fails``)
    * - E1
      - The netlist comparison leaves out only the scan outputs, so the scan
        pins of 4,516 chain flops and the clock gates, driven by scan nets in

@@ -105,7 +105,8 @@ eco-views: $(ECO_BUILD)/final/$(TOP).gds
 eco-update-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) update-views
 
-ECO_RTL_CHECKS := eco-loop-latency eco-half-moves eco-mutants eco-mutants-fails eco-start-states eco-read-phases
+ECO_RTL_CHECKS := eco-loop-latency eco-half-moves eco-mutants eco-mutants-fails eco-mutant-survivors \
+	eco-mutant-survivors-fails eco-start-states eco-read-phases
 
 eco-own-checks:
 	@failed=""; \
