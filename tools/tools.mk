@@ -16,7 +16,7 @@ PNR_CTS_OPTIONS ?= -max_skew 0.15 -no_gate_clones
 PNR_ROUTE_OPTIONS ?= -droute_time_limit 1800
 # The router's own repair moves cells towards shorter wires and rebuilds cones of logic unless told not to,
 # which a change on a routed layout must not do to the start's cells: it may only size and buffer.
-PNR_REPAIR_OPTIONS ?= -skip_cell_moves -sequence size,buffer,swap,clone
+PNR_REPAIR_OPTIONS ?= -skip_cell_moves -skip_placing_again -sequence size,buffer,swap,clone
 # The repair weighs area against slack; on the changed NCO it stopped 0.1 ns short at its default
 # price, and a price of 30 took it to +0.33 ns (run r26).
 PNR_REPAIR_SETUP ?= set_opt_config -area_per_period 30
