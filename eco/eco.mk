@@ -55,12 +55,15 @@ eco-finish: $(ECO_BUILD)/final/$(TOP).def
 
 # Find the inputs whose logic changed, and write the cells and wires that give them the new logic
 # The scan outputs are left alone, because the synthesized netlist ties them low and the layout's chains
-# drive them.
+# drive them. The replica filter's product bit 24 is a multiplier bit that the change leaves alone, but
+# the equivalence check could not prove the layout's multiplier equal to the one that the changed RTL's
+# synthesis built anew (run r27), so its cone is copied from the new netlist.
+ECO_COPY ?= u_core.u_equalizer.u_replica_filter.product[24]*
 $(ECO_BUILD)/netlist/change.tcl: $(ECO_NEW_NETLIST) $(BUILD)/final/$(TOP).def eco/netlist_change.py
 	@mkdir -p $(@D)
 	@echo "eco: netlist change"
 	@$(PYTHON) eco/netlist_change.py --new $(ECO_NEW_NETLIST) --layout $(BUILD)/final/$(TOP).v --liberty $(ECO_LIBERTY) \
-		--skip "u_pad_scan_out_*/c2p" --tcl $@ --report $(@D)/change.rpt
+		--skip "u_pad_scan_out_*/c2p" --copy '$(ECO_COPY)' --tcl $@ --report $(@D)/change.rpt
 
 # Apply the change to the routed database, add the spare cells, place and route them
 $(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/$(TOP).def $(FLOW_COMMON) eco/change.tcl

@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="change commands to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--copy", nargs="*", default=[], metavar="REGISTER",
+                        help="registers whose input cones are copied whole from the new netlist, as patterns")
     parser.add_argument("--depth-allowance", type=float, default=DEPTH_ALLOWANCE,
                         help="gates by which a reused layout net may lie deeper than the net it stands for")
     parser.add_argument("--skip", nargs="*", default=[], metavar="INSTANCE/PIN",
@@ -370,6 +372,50 @@ def main():
         built[net] = result
         return result
 
+    copied = {}
+
+    def copy(net):
+        """Layout net that carries a net of the new netlist, with its whole cone down to registers,
+        blocks and ports copied from the new netlist."""
+        if net in copied:
+            return copied[net]
+        value, support = new.key(net)
+        source = new.driver.get(net)
+        if source is None:
+            result = net
+        elif source[0] in added_registers:
+            result = net
+        elif new.kind(source[0]) in ("register", "block"):
+            result = layout.instances[source[0]][1][source[1]]
+        elif support == 0:
+            result = add_cell("sg13g2_tiehi" if value else "sg13g2_tielo", [], "L_HI" if value else "L_LO")
+        else:
+            name, pin = source
+            master, pins = new.instances[name]
+            inputs = [(p, copy(n)) for p, n in sorted(pins.items())
+                      if n is not None and new.direction(master, p) == "input"]
+            result = add_cell(master, inputs, pin)
+        copied[net] = result
+        return result
+
+    # Take the inputs whose cones are copied whole, changed or not
+    copies = [re.compile(pattern.replace(".", r"\.").replace("[", r"\[").replace("]", r"\]").replace("*", ".*"))
+              for pattern in options.copy]
+    copied_inputs = set()
+    for name, (master, pins) in sorted(new.instances.items()):
+        if name not in layout.instances or new.kind(name) != "register":
+            continue
+        if not any(pattern.fullmatch(name.replace("\\", "")) for pattern in copies):
+            continue
+        for pin, net in sorted(pins.items()):
+            if net is None or pin in CLOCK_PINS or new.direction(master, pin) != "input":
+                continue
+            copied_inputs.add((name, pin))
+            if not any(entry[:2] == (name, pin) for entry in changed):
+                changed.append((name, pin, net))
+    if options.copy and not copied_inputs:
+        sys.exit("eco: no register matches the cones to copy")
+
     # Make the new registers, clocked from the leaf net of a register on the same clock
     for name in added_registers:
         master, pins = new.instances[name]
@@ -395,7 +441,8 @@ def main():
 
     # Rewire every changed input to the new logic
     for name, pin, net in changed:
-        lines.append(f"eco_connect {{{name}}} {pin} {{{build(net)}}}")
+        target = copy(net) if (name, pin) in copied_inputs else build(net)
+        lines.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
     for name in removed_registers:
         lines.append(f"eco_remove {{{name}}}")
 

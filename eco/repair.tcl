@@ -63,7 +63,22 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 set cells_before {}
-foreach inst [$block getInsts] { dict set cells_before [$inst getName] [[$inst getMaster] getName] }
+set places_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+    dict set places_before [$inst getName] [$inst getLocation]
+}
+
+# Lock the start's cells through the repair
+# The repair legalizes its own buffers and sizes as it goes, and moved a start cell by a site even with
+# cell moves turned off, unless the cell is locked.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 
 # Repair slew and capacitance, then setup, then hold
 global_route -start_incremental
@@ -79,18 +94,20 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 puts "eco: shift hold after repair [format %.3f [worst_slack -min]]"
 set_mode func
 
-# Legalize new and resized cells around the start's, which are locked meanwhile
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Legalize new and resized cells around the start's, which are still locked
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 check_placement -verbose
+
+# Stop if repair moved or resized a cell of the start
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    if {[dict get $cells_before $name] ne [[$inst getMaster] getName] || [dict get $places_before $name] ne [$inst getLocation]} {
+        error "eco: repair moved or resized $name of the start"
+    }
+}
 
 # Rip up the wires of every net whose pins changed or moved
 set after [net_pins $block]
