@@ -5,7 +5,9 @@ EQUIV_DIR ?= $(BUILD)/equivalence
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 900
 
-EQUIV_RTL := $(wildcard rtl/*.sv)
+EQUIV_DESIGN ?= design.json
+EQUIV_SYNTH ?= $(BUILD)/synth/$(TOP).v
+EQUIV_RTL ?= $(wildcard rtl/*.sv)
 EQUIV_SDC := $(wildcard constraints/*.sdc)
 
 # Libraries of the cells, pads and memories
@@ -42,14 +44,14 @@ equiv_run = folder=$$(realpath $(EQUIV_DIR)); \
 # Synthesize again with the inner stages, and write the RTL as the reference
 # The stages only guide the search, so they need not come from the run that made the placed netlist.
 # Every pad is kept in the reference, as synthesis keeps them.
-$(EQUIV_DIR)/inputs/reference.v: $(EQUIV_RTL) $(EQUIV_SDC) design.json tools/synth.tcl tools/equivalence.mk
+$(EQUIV_DIR)/inputs/reference.v: $(EQUIV_RTL) $(EQUIV_SDC) $(EQUIV_DESIGN) tools/synth.tcl tools/equivalence.mk
 	@mkdir -p $(@D)
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(EQUIV_DIR)/rtl_files.txt
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))' > $(EQUIV_DIR)/rtl_files.txt
 	@echo "equivalence: synthesis with inner stages"
 	@rm -rf $(@D)/stages
 	@RTL_LIST=$(EQUIV_DIR)/rtl_files.txt SYNTH_OUT=$(EQUIV_DIR)/synth SYNTH_STAGES=$(@D)/stages $(SYNTH_RUN) \
 		> $(EQUIV_DIR)/synth.log 2>&1 || { tail -30 $(EQUIV_DIR)/synth.log; exit 1; }
-	@cmp -s $(EQUIV_DIR)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v \
+	@cmp -s $(EQUIV_DIR)/synth/$(TOP).v $(EQUIV_SYNTH) \
 		|| echo "equivalence: the flow's synthesized netlist differs from this run's, so the placed netlist may predate the RTL"
 	@echo "equivalence: reference from the RTL"
 	@$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --all-boxes --threads $(EQUIV_THREADS) \
