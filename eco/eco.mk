@@ -100,7 +100,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=eco/desig
 ECO_OWN_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
 	check-netlist check-netlist-fails check-signal-layers check-views check-views-fails check-seal-clearance
 
-.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except eco-extra-drc eco-equivalence
+.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except eco-extra-drc eco-equivalence eco-equivalence-fails
 
 eco-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) views
@@ -109,7 +109,7 @@ eco-update-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) update-views
 
 ECO_RTL_CHECKS := eco-loop-latency eco-half-moves eco-mutants eco-mutants-fails eco-mutant-survivors \
-	eco-mutant-survivors-fails eco-start-states eco-read-phases
+	eco-mutant-survivors-fails eco-start-states eco-read-phases eco-equivalence eco-equivalence-fails
 
 eco-own-checks:
 	@failed=""; \
@@ -141,5 +141,10 @@ eco-extra-drc: $(ECO_BUILD)/final/$(TOP).gds
 # Prove the changed layout's netlist, scan off, equal to the changed RTL with the equivalence checker
 eco-equivalence: eco-src
 	@$(MAKE) --no-print-directory equivalence EQUIV_DESIGN=eco/design.json EQUIV_RTL="$(wildcard $(ECO_SRC)/rtl/*.sv)" \
+		EQUIV_NETLIST=$(ECO_BUILD)/final/$(TOP).v EQUIV_DIR=$(ECO_BUILD)/equivalence EQUIV_SYNTH=$(ECO_SYNTH)/$(TOP).v \
+		EQUIV_WALL=1800
+
+eco-equivalence-fails: eco-src
+	@$(MAKE) --no-print-directory equivalence-fails EQUIV_DESIGN=eco/design.json EQUIV_RTL="$(wildcard $(ECO_SRC)/rtl/*.sv)" \
 		EQUIV_NETLIST=$(ECO_BUILD)/final/$(TOP).v EQUIV_DIR=$(ECO_BUILD)/equivalence EQUIV_SYNTH=$(ECO_SYNTH)/$(TOP).v \
 		EQUIV_WALL=1800
