@@ -2,6 +2,125 @@
 Holmium-RDC releases
 =====================
 
+Release 1.2
+===========
+
+Release 1.2 is commit 984fd55. It is a functional change on release 1.1's
+routed database, built by ``make eco``: the patches in eco/ change a copy of
+release 1.1's RTL, bench and cases, synthesis builds the changed netlist, and
+a script writes only the missing logic into the routed layout, with spare
+cells, and routes the changed nets. Ports, clocks, pads, memories, floorplan,
+die and every start cell's place stay as in release 1.1. The change's targets
+and trials are in run r26, ``make signoff`` from an empty build folder in run
+r27 and the sign-off of the released change in run r29. The envelope figures
+come from run r28.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why
+   * - The hang-up detector's half step bypasses the kick clamp and is
+       applied forward or backward, whichever keeps the kicked position in
+       the NCO's hold window.
+     - In release 1.1 the clamp and the hold cut 15 of 48 forced moves short
+       in zone 0 and 8 in zone 15, by up to 0.92 samples (review row B4,
+       r25).
+   * - HANGUP bit 4, FALSE_LOCK, keeps the verdict of the last judged block.
+     - No status showed a false lock still present at the end of a read
+       (review row B5).
+   * - 310 spare cells in 31 groups, inputs tied low.
+     - Later fixes can then be made in metal only (integration notes, Spare
+       cells).
+   * - The reference model has the RTL's timing loop (``--timing-loop``).
+     - Release 1.0's RTL read corners that the old model failed, because the
+       two loops start and step differently (r24). A regression case that
+       fails on release 1.0's RTL came from it.
+
+Verdict
+-------
+
+The release is **not signed off**. The whole sign-off of the change (r29,
+commit 1299dab) ended::
+
+    SIGNOFF FAIL holmium_rdc-eco (not signed off): 29 passed; failed: equiv;
+    open: routing; not applicable: levels, faults, record
+
+and, with the undecided equivalence point listed as a ``tool:`` row, the
+release run at 984fd55 ended::
+
+    SIGNOFF FAIL holmium_rdc-eco (not signed off): 30 passed; failed:
+    equiv, routing; not applicable: levels, faults
+
+Two items are open. The routing check's ``top_layer`` is the fault of the
+check that release 1.0's section describes, and ``make check-signal-layers``
+stands in. The equivalence check leaves one bit of the replica filter's
+multiplier undecided (``product[40]``), a unit that the change does not
+touch. The layout keeps release 1.1's multiplier while the changed RTL's
+synthesis built it anew, and the proof's conflict limit ends first; copying
+bit 24's cone, which r27 left undecided, only moved the point.
+``make eco-equivalence`` proves the changed layout's netlist equal to the
+changed RTL and stands in. ``make signoff`` from an empty build folder (r27)
+gave release 1.1 the verdict of r22 and every own check of the change passed
+there. On r29's layout every own check passed but two, listed in
+signoff/pending: 3.65 um of the clk trunk on Metal2 at default width, which
+the change's detailed routing rerouted, and the bad input of ``make
+eco-equivalence``, which ended with no answer instead of a difference.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r29)
+     - Release 1.1 (r22, r27)
+   * - Cells added, removed, moved, resized
+     - 2,552 added (310 spares), 827 removed, 0 moved, 0 resized, 4,717 nets rerouted
+     - (start)
+   * - Operating envelope in the model, RTL loop, 12-word round trip
+     - 0 of 20,480 on 40 unused seed sets, 0 of 10,240 at amplitude 0.80,
+       0 of 1,024 RTL reads, none differing from the model (r28)
+     - 0 of 20,480 with the model's own loop (r20)
+   * - Worst setup
+     - +0.158 ns (bist), +0.519 ns func
+     - +0.199 ns (bist), +0.914 ns func
+   * - Worst hold
+     - +0.136 ns
+     - +0.136 ns
+   * - Cells
+     - 31,823 (33,087 synthesized)
+     - 31,188
+   * - Workload power (estimate)
+     - 81.34 mW
+     - 80.35 mW
+   * - Coverage
+     - 98.75% lines, 97.68% branches
+     - 97.3% lines, 96.3% branches
+   * - Mutants
+     - 28 of 30, 20 of 20 in control
+     - 27 of 30, 20 of 20 in control
+
+Known weaknesses
+----------------
+
+* Two ``tool:`` rows, the routing check's ``top_layer`` and one undecided
+  equivalence point, and two own checks that miss, as above.
+* The change added 2,535 cells against its target of 2,400, because the
+  product cone was copied after the targets were set (r26).
+* ``make signoff`` from an empty build folder ran before the product cone was
+  copied (r27), and the kit's extra DRC rules ran on that GDS (703 markers of
+  the kit's pad and memory cells, as in release 1.0), not on r29's.
+* Review rows B6, B9, E8, E10, E13 and E14 are open (doc/design_review.rst).
+* Survivor 10 of the change and release 1.0's survivor 3 are caught only by
+  unit benches (review rows M1 and M2).
+* Power, IR drop and EM are estimates, as for release 1.0 below.
+
 Release 1.1
 ===========
 

@@ -297,6 +297,28 @@ built; the clk column excludes them.
      - -
      - -
      - -
+   * - :doc:`r26_functional_eco`
+     - 0d601b1
+     - functional change on release 1.1's routed database, with 310 spare cells; trials and targets
+     - +0.246 (flow)
+     - +0.246 (flow)
+     - 0.0
+     - +0.134
+     - -
+     - 0 router violations
+     - 2,370 added, 826 removed
+     - -
+   * - :doc:`r27_signoff_1_2`
+     - 0d601b1
+     - make signoff from empty: release 1.1 SIGNOFF OPEN, change SIGNOFF FAIL (equiv, record)
+     - +0.914
+     - +0.163
+     - 0.0
+     - +0.126
+     - -
+     - 0, density met
+     - 31,823
+     - -
    * - :doc:`r28_envelope_seeds_1_2`
      - 24e17ec
      - release 1.2's model on 40 held-out seed sets (0 of 20,480 failed), and 1,024 reads on its RTL (0 failed)
@@ -307,4 +329,15 @@ built; the clk column excludes them.
      - -
      - -
      - -
+     - -
+   * - :doc:`r29_release_1_2`
+     - 984fd55
+     - release 1.2: product cone copied, whole sign-off with record, release run
+     - +0.519
+     - +0.158
+     - 0.0
+     - +0.136
+     - -
+     - 0, density met
+     - 31,823
      - -

@@ -6,10 +6,10 @@ timing with an interpolating loop, equalizes toward a PR(1,2,2,2,1) target with
 an LMS-adapted FIR, detects the bits with a radix-4 Viterbi detector on the
 10-state d=1 trellis and sends them out as bytes with a forwarded 66.67 MHz
 clock. The core runs at 133.33 MHz. It is one flat level, `holmium_rdc`, with a
-71-pad ring on a 2,193 um square die, eight SRAMs and about 31,200
+71-pad ring on a 2,193 um square die, eight SRAMs and about 31,800
 instances.
 
-![Routed layout of release 1.1](doc/layout.png)
+![Routed layout of release 1.2](doc/layout_eco.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the plan
@@ -18,6 +18,83 @@ is in [doc/integration.rst](doc/integration.rst), the supply grid, power,
 IR drop and current density are in [doc/power.rst](doc/power.rst), and the
 releases are described in [doc/release.rst](doc/release.rst). Flow and
 sign-off runs are recorded in [runs/](runs/runs.rst).
+
+## Release 1.2
+
+Release 1.2 is commit `984fd55`. It is a functional change made on release
+1.1's routed database, as an ECO: release 1.1's RTL and scripts stay as they
+are and `make` rebuilds its database, the change's RTL, bench and case edits
+are patches in [eco/](eco/) that make applies to a copy, and a script makes
+the changed logic on the routed layout. It closes review rows B4 and B5:
+
+* A hang-up move is never cut short by the kick clamp or the NCO's hold any
+  more. The half step bypasses the clamp and is applied forward or backward,
+  whichever keeps the kicked position inside the hold window. Forced at 48
+  NCO phases, release 1.1 cut 15 of 48 moves short in zone 0 (by up to 0.92
+  samples) and 8 in zone 15; release 1.2 moves all 96 by half the nominal
+  step within 1/64 sample (run r25).
+* HANGUP bit 4, FALSE_LOCK, tells whether the last judged block of a read
+  still showed the false-lock pattern (interface specification, HANGUP).
+* 310 spare cells in 31 groups (inverters, NAND2, NOR2, a multiplexer and a
+  flip-flop with reset, inputs tied low) wait for later metal-only fixes,
+  denser beside the timing loop, the hang-up detector and the register file
+  (integration notes, Spare cells).
+
+`make eco` synthesizes the patched copy, compares it with the routed layout's
+netlist by simulation on 28,672 biased random vectors, writes only the cells
+whose logic the layout lacks (eco/netlist_change.py), applies them to the
+routed database with the spares, places them with the timing-driven placer
+around the locked start cells, routes only the nets whose pins changed,
+repairs timing without touching a start cell, puts back every filler that no
+new cell covers, and makes the GDS. The reference model now has the RTL's
+timing loop (run r24), which explains why release 1.0's RTL read corners
+that the old model failed, and gave the regression case that release 1.1
+lacked (it fails on release 1.0's RTL and presets).
+
+Its own targets, written down before the judged change (run r26), against
+the change that is signed off (run r29):
+
+| Target | Set | Result |
+|---|---|---|
+| Start cells moved, resized | 0, 0 | 0, 0 (sign-off frozen check) |
+| Cells added by the change stage | at most 2,400 | 2,535 (310 spares, 4 clock leaf buffers): **missed**, because the product cone copied after r27 came after the target; 2,370 before it |
+| Cells removed | at most 900 | 827 |
+| Nets rerouted by the change stage | at most 3,000 | 2,983 with changed pins; the sign-off counts 4,717 nets whose wires changed |
+| Repair stage | at most 200 cells, 500 nets | 17 cells added, 24 new cells resized, 105 nets |
+| Slow setup and fast hold, flow's own timing | positive | +0.371 ns, +0.134 ns |
+
+This design is **not signed off**. Release 1.2's figures come from run r29:
+the whole sign-off of the change at commit 1299dab, which wrote its record,
+and its release run once at 984fd55 (`SIGNOFF FAIL holmium_rdc-eco (not signed off): 30 passed; failed: equiv, routing`, because a release run takes no pending row). Two items are open,
+both listed in [signoff/pending](signoff/pending) as faults of the command
+with an own check standing in: the routing check's `top_layer` (as in
+release 1.1, `make check-signal-layers` stands in) and one equivalence point,
+a multiplier bit of the replica filter that the change does not touch, which
+the command's proof leaves undecided because the layout keeps release 1.1's
+multiplier while the changed RTL's synthesis built it anew (`make
+eco-equivalence` proves the changed layout equal to the changed RTL and
+stands in). `make signoff` from an empty build folder (run r27, commit
+0d601b1) built release 1.1 and the change and gave release 1.1 the same
+verdict as run r22 (SIGNOFF OPEN, 30 passed, open routing); it gave the
+change, before its product cone was copied, SIGNOFF FAIL on one undecided
+equivalence point and its missing record, with every other check and every
+own check passing. Later commits add documents, run records and check targets
+only.
+
+| Figure | Release 1.1 (r27) | Release 1.2 (r29) |
+|---|---|---|
+| Operating envelope, model with the RTL's loop and a 12-word round trip | r20: 0 of 20,480 | 0 of 20,480 on 40 unused seed sets, 0 of 10,240 at amplitude 0.80; 0 of 1,024 RTL reads fail and none differs from the model (r28) |
+| Worst setup | +0.199 ns (bist), +0.914 ns func | +0.158 ns (bist), +0.519 ns func |
+| Worst hold | +0.136 ns | +0.136 ns |
+| Cells | 31,188 (32,410 synthesized) | 31,823 (33,087 synthesized); 2,552 added, 827 removed, none moved or resized |
+| Workload power, typical (estimate) | 80.35 mW | 81.34 mW (clock 10.77, memories 3.57, pads 27.24) |
+| Idle standard-cell power | 7.2% | 7.0% |
+| Static IR drop at 1.25 times | 0.57% | 0.58% VDD and VSS |
+| Clock insertion, slow | 1.93 to 2.07 ns | 1.93 to 2.12 ns, port registers 0.067 ns from the divider |
+| Coverage, lines and branches | 97.3%, 96.3% | 98.75%, 97.68% |
+| Mutants, control | 27 of 30, 20 of 20 | 28 of 30 (survivors 3 and 10, both caught by unit benches), 20 of 20 |
+| Random start states, read start delays | 200 of 200, 360 of 360 | 200 of 200, 360 of 360 (r27) |
+| DRC, LVS | 0 markers, clean | 0 markers with density rules, clean |
 
 ## Release 1.1
 
@@ -88,58 +165,66 @@ Release 1.0 is commit `5a629aa` (run r18), described in
 
 ## Closed and open
 
-Closed: the specification, interface and review tables (A1 and A5 closed by
-release 1.1, B1 to B12 from its review); all five units and the testbench
-(12 runs, passing on the RTL and the final netlist); constraints for func,
-bist, shift and capture, with the pre-tree latency estimate; the floorplan,
-pad ring, memories, power grid, scan, clock tree, routing, ECO, GDS with seal
-ring and fill; DRC and LVS; timing in every mode and corner; the crossings,
-with the pad reset's synchronizer chains checked by structure; the hand-off
-views; the operating envelope in the model; and every own check above, each
-seen to fail on a bad input (two bad inputs no longer do, see below).
+Closed: the specification, interface and review tables (B4 and B5 closed by
+release 1.2, E1 to E17 from its review); all five units, the testbench (12
+runs, passing on the RTL and the final netlist) and the changed bench with
+the half-bit move probe; constraints for func, bist, shift and capture; the
+floorplan, pad ring, memories, power grid, scan, clock tree, routing, GDS with
+seal ring and fill; the functional change on release 1.1's routed database,
+with its frozen check (no start cell moved or resized), spare cells and
+views; DRC and LVS; timing in every mode and corner; the operating envelope
+in the model with the RTL's timing loop, on unused seed sets, and 1,024 reads
+of the changed RTL that agree with it; the regression case that release 1.1
+lacked; and every own check, each seen to fail on a bad input (two bad inputs
+of release 1.1 no longer do, see below).
 
 Open, and known weaknesses:
 
-* The routing check's `top_layer` item (pending, a fault of the check, with
-  `make check-signal-layers` standing in).
-* The +test=acquire case of r19's false-lock corner passes on 1.1, but it
-  also passes on release 1.0's RTL and presets, so it was never seen to fail
-  on 1.0. Twenty more corners where the model fails with 1.0's presets and
-  the round trip also read correctly on 1.0's RTL. The RTL does not show the
-  model's false lock there, and the cause of that difference was not found
-  (r20).
-* Review rows left open: a half-bit move cut short by the kick clamp or the
-  NCO's phase hold in zone 0 (B4), a wrong move in the last hang-up blocks
-  that nothing undoes (B5, partly), a read gate more than 54 bits late in
-  zone 15 (B6), and amplitude steps during the data, with no AGC hold input
-  (B9). None of these is in the stated envelope or tested.
-* Mutants: 27 of 30 in the release run, one below release 1.0's 28 of 30.
-  The survivors are release 1.0's two and the interpolator's
-  `early_product` without a reset, which release 1.0's run proved
-  equivalent. This run's equivalence proofs of it and of `sample0`'s reset
-  value ended undecided; an earlier function run of the same RTL proved both
-  (29 of 30). None can be seen at the chip's ports (review row M1, r22).
-* The two mutants that survived release 1.0 (the preset read-data register
-  enable and the baseline's soft-reset value of `sample0`) can't be seen at
-  the chip's ports, and the equivalence checker could not prove either equal
-  on its smallest parent unit in 1,800 s. Unit benches now catch both
-  (`make mutant-survivors`); the sign-off's mutant score does not count them.
-* `make check-start-states-fails` (the LMS guard removed, r17 onward) and
-  `make check-read-phases-fails` (the presets of commit db0ea43, which the
-  sweep now reads cleanly with the 12-word round trip) no longer fail. Both
-  are listed misses, kept in the own checks, so `make signoff` exits
-  non-zero. The start-state check's second bad input, the loop filter's
-  integrator without reset or restart, fails as it must.
-* The sign-off's RTL comparison is not a full proof: 434 of 15,473 compare
-  points, among them the AGC's window position and error register, rest on
-  20,000 random cycles (r22).
+* The routing check's `top_layer` item, in both configurations (a fault of
+  the check, with `make check-signal-layers` standing in).
+* One equivalence point of the change (`product[40]` in r29, `product[24]` in
+  r27), a multiplier bit that the change does not touch, left undecided by
+  the command's proof; listed as a `tool:` row with `make eco-equivalence`
+  standing in. Copying bit 24's cone moved the point to bit 40, so copying
+  more cones was not pursued.
+* Two own checks of the change miss on the released layout (r29), listed in
+  signoff/pending: `check-trunk-width` finds 3.65 um of the clk trunk on
+  Metal2 at default width, which the change's detailed routing rerouted (r27's
+  layout passed), and the bad input of `make eco-equivalence` ends with no
+  answer instead of a difference. Every other own check of the change passed.
+* The change's own target of at most 2,400 added cells was missed: 2,535,
+  because the product cone copied after run r27 came after the targets were
+  set (r26, r29).
+* `make signoff` from an empty build folder ran before that cone was copied
+  (r27); the released layout was signed off on the working build (r29). The
+  kit's extra DRC rules ran on r27's GDS (703 markers of the kit's pad and
+  memory cells, the same four rules as release 1.0) and not on r29's.
+* Mutants: the change's survivor 10, the backward kick in the clamped-low
+  branch, can't be seen at the ports while the nominal step is 2.0 or less
+  (review row M2), and release 1.0's survivor 3 remains (M1). Both are caught
+  by unit benches (`make eco-mutant-survivors`, `make mutant-survivors`),
+  which the sign-off's score does not count. Release 1.1's run keeps 27 of
+  30: mutants 0 and 18 are undecided because release 1.1's HANGUP move count
+  makes their proofs far longer than the command allows, not, as r22 said,
+  in an earlier run of the same RTL (r23).
+* Review rows left open: a read gate more than 54 bits late in zone 15 (B6),
+  amplitude steps during the data (B9), FALSE_LOCK set whenever the last
+  judged block moved, so it never tells whether that move worked (E8), no
+  done bit in HANGUP (E10), the spare flip-flop held in reset with no
+  tie-high in a group (E13), and spare groups up to about 290 um away beside
+  the memories (E14).
+* The model and the RTL start a read differently, so the model's envelope
+  figures predict which reads fail on the RTL only in part (6 of 11 on
+  release 1.0, r24); 1,024 reads of release 1.2's RTL agreed with its model.
+* `make check-start-states-fails` (the LMS guard removed) and `make
+  check-read-phases-fails` (the presets of commit db0ea43) no longer fail.
+  Both are listed misses in release 1.1's own checks, so `make signoff` exits
+  non-zero. Their second bad inputs fail as they must.
+* The sign-off's RTL comparison rests on random cycles for 442 of 15,557
+  compare points of the change (434 of 15,473 in release 1.1).
 * The crossing check takes the pad reset into the SPI frame logic and into
   the test modes, the held SPI read word and chip select on their written
-  reasons. The read word and chip select have testbench assertions instead
-  (`make bench-crossings`).
-* The kit's extra DRC rules ran on release 1.0's GDS only (`make extra-drc`,
-  r18), with markers only inside the kit's cells and for recommended rules.
-  They were not run on 1.1.
+  reasons, with testbench assertions for the last two.
 * The pad openings keep the 7.5 um minimum of Pad.d to the seal ring, which
   suits ball bonding. Wedge bonding needs 25 um (Pad.dR) and a 2,228 um die.
 * Power, IR drop and EM rest on the typical corner and the testbench's
@@ -156,9 +241,9 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants, the model's envelope sweep, the two mutant-survivor benches, the unit benches and the loop latency check, the SPI crossing assertions, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan check and the document build, each with its bad input, and the seal ring check's bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of the changed copy, the changed copy's unit benches, loop latency, half-bit move probe and new-logic mutants, the model's envelope sweep, the two mutant-survivor benches, the unit benches and the loop latency check, the SPI crossing assertions, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan check and the document build, each with its bad input, and the seal ring check's bad input |
 | `make place`, `make finish`, `make gds` | the flow to placement, to the final database, and to the GDS with seal ring and fill, in `build/holmium_rdc/` |
-| `make signoff` | the hand-off views, the whole sign-off run on the final layout, then every own check and its bad-input twin |
+| `make signoff` | release 1.1 and its functional change from the RTL, their views, the whole sign-off run of each, and each one's own checks and bad-input twins |
 | `make views` | the hand-off views of the final layout in `build/holmium_rdc/views/` (see the integration notes); `make update-views` copies the LEF and Liberty files into `views/`, and `make check-views` checks them |
 | `make check-start-states` | the long read on the RTL from 200 random start states, four at a time, with one line for each start |
 | `make check-read-phases` | the workload, acquire and long reads on the RTL with their start delayed by 0 to 59.5 ns in 0.5 ns steps, two at a time, with one line for each run and a table by test |
@@ -173,6 +258,10 @@ step.
 | `make mutant-survivors` | rebuilds release 1.0's two surviving mutants and shows the unit benches catching them |
 | `make picture` | draws the README's layout picture from the final GDS |
 | `make view-sdc-slack` | reads the func SDC view with the hand-off netlist and slow SPEF in OpenSTA and prints its worst slacks |
+| `make eco` | the functional change of release 1.2 on release 1.1's routed database, to its GDS in `build/holmium_rdc_eco/` (see [eco/](eco/) and run r26) |
+| `make eco-own-checks` | the own checks on the changed layout and the changed RTL, `make eco-equivalence` among them |
+| `make eco-function` | lock, design, bench, coverage and mutants of the changed copy |
+| `make eco-update-views`, `make eco-frozen-except` | the changed layout's views into `views/eco/`, and the frozen table's exceptions |
 | `make extra-drc` | the kit's DRC with its extra and recommended rules on the final GDS, outside CI and the sign-off (about 90 minutes) |
 
 `build/` holds every result and is never committed.
