@@ -352,10 +352,13 @@ that is older than the database. Two builds from the same database are equal
 byte for byte. The LEF and the three Liberty files are also kept in ``views/``
 in the repository, and every whole sign-off run compares them with the rebuilt
 ones, so after a change of the layout you run ``make update-views`` and commit
-the result. The committed views are release 1.1's, built in run r22, whose
-whole sign-off run (commit 76399ef) found them equal to the rebuilt ones, and
-``make check-views`` passed on them at all three corners in that run. The
-LEF is unchanged from release 1.0.
+the result. Release 1.1's views stay in ``views/``, built in run r22, whose
+whole sign-off run (commit 76399ef) found them equal to the rebuilt ones.
+Release 1.2's views are in ``views/eco/``, from ``make eco-update-views``.
+Its whole sign-off run and release run (run r29) found them equal to the
+rebuilt ones, and ``make check-views`` passed on them at all three corners in
+``make eco-own-checks``. Both LEF files are equal to release 1.0's, because
+the change keeps the die, pins and blockages.
 
 .. list-table::
    :header-rows: 1
