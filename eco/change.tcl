@@ -26,6 +26,13 @@ proc net_pins {block} {
     return $pins
 }
 set before [net_pins $block]
+
+# Record the start's narrowed trunk pieces, which the routing steps leave as they are
+source eco/trunk.tcl
+set trunk_start [eco_narrowed_trunk $block [$block getDbUnitsPerMicron]]
+set trunk_handle [open $eco/change/trunk_start.txt w]
+foreach piece $trunk_start { puts $trunk_handle $piece }
+close $trunk_handle
 set start_cells {}
 foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst getMaster] getName] }
 
@@ -346,6 +353,7 @@ global_route -end_incremental
 
 # Route the changed nets
 detailed_route -output_drc $reports/change_drc.rpt -droute_end_iter $route_iterations {*}$route_options
+eco_route_trunk $block $trunk_start $reports/change_drc.rpt $trunk_route_rounds
 set violations 0
 if {[file exists $reports/change_drc.rpt]} {
     set drc [open $reports/change_drc.rpt]

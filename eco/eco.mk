@@ -55,18 +55,27 @@ eco-finish: $(ECO_BUILD)/final/$(TOP).def
 
 # Find the inputs whose logic changed, and write the cells and wires that give them the new logic
 # The scan outputs are left alone, because the synthesized netlist ties them low and the layout's chains
-# drive them. The replica filter's product bit 24 is a multiplier bit that the change leaves alone, but
-# the equivalence check could not prove the layout's multiplier equal to the one that the changed RTL's
-# synthesis built anew (run r27), so its cone is copied from the new netlist.
-ECO_COPY ?= u_core.u_equalizer.u_replica_filter.product[24]*
-$(ECO_BUILD)/netlist/change.tcl: $(ECO_NEW_NETLIST) $(BUILD)/final/$(TOP).def eco/netlist_change.py
+# drive them. ECO_COPY names registers whose whole cones are copied from the new netlist even where the
+# layout's logic gives the same values. Release 1.2 copies none: run r29 copied the replica filter's
+# product bit 24, which the sign-off's equivalence proof had left undecided in run r27, and the proof then
+# left bit 40 undecided instead, while the copy's 150 cells broke the cells-added target (run r30).
+ECO_COPY ?=
+$(ECO_BUILD)/netlist/change.tcl: $(ECO_NEW_NETLIST) $(BUILD)/final/$(TOP).def eco/netlist_change.py $(ECO_BUILD)/netlist/copy.txt
 	@mkdir -p $(@D)
 	@echo "eco: netlist change"
 	@$(PYTHON) eco/netlist_change.py --new $(ECO_NEW_NETLIST) --layout $(BUILD)/final/$(TOP).v --liberty $(ECO_LIBERTY) \
-		--skip "u_pad_scan_out_*/c2p" --copy '$(ECO_COPY)' --tcl $@ --report $(@D)/change.rpt
+		--skip "u_pad_scan_out_*/c2p" $(if $(strip $(ECO_COPY)),--copy '$(ECO_COPY)') --tcl $@ --report $(@D)/change.rpt
+
+# The copy list, rewritten only when it changes, so that a new list remakes the change
+$(ECO_BUILD)/netlist/copy.txt: eco-copy-list
+	@true
+.PHONY: eco-copy-list
+eco-copy-list:
+	@mkdir -p $(ECO_BUILD)/netlist
+	@echo '$(strip $(ECO_COPY))' | cmp -s - $(ECO_BUILD)/netlist/copy.txt || echo '$(strip $(ECO_COPY))' > $(ECO_BUILD)/netlist/copy.txt
 
 # Apply the change to the routed database, add the spare cells, place and route them
-$(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/$(TOP).def $(FLOW_COMMON) eco/change.tcl
+$(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/$(TOP).def $(FLOW_COMMON) eco/change.tcl eco/trunk.tcl
 	@mkdir -p $(@D)
 	@echo "eco: change, placement and routing"
 	@$(ECO_LAYOUT_RUN) eco/change.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
@@ -74,7 +83,7 @@ $(ECO_BUILD)/change/3_route.odb: $(ECO_BUILD)/netlist/change.tcl $(BUILD)/final/
 	@grep -v '^r' $(@D)/reports/change.rpt
 
 # Repair timing on extracted wires, without touching the start's cells
-$(ECO_BUILD)/repair/$(TOP).odb: $(ECO_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl
+$(ECO_BUILD)/repair/$(TOP).odb: $(ECO_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl eco/trunk.tcl
 	@mkdir -p $(@D)
 	@echo "eco: timing repair"
 	@$(ECO_LAYOUT_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }

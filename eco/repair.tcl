@@ -122,6 +122,11 @@ global_route -end_incremental
 
 # Route the changes
 detailed_route -output_drc $reports/repair_drc.rpt -droute_end_iter $route_iterations {*}$route_options
+source eco/trunk.tcl
+set trunk_handle [open $eco/change/trunk_start.txt]
+set trunk_start [split [string trim [read $trunk_handle]] "\n"]
+close $trunk_handle
+eco_route_trunk $block $trunk_start $reports/repair_drc.rpt $trunk_route_rounds
 set violations 0
 if {[file exists $reports/repair_drc.rpt]} {
     set drc [open $reports/repair_drc.rpt]
