@@ -29,17 +29,17 @@ holmium_rdc-eco,bench_idle_end_ns,98348
 holmium_rdc-eco,bench_idle_start_ns,68354
 holmium_rdc-eco,bench_read_end_ns,146638
 holmium_rdc-eco,bench_read_start_ns,54724
-holmium_rdc-eco,cell_area_um2,625093
+holmium_rdc-eco,cell_area_um2,623633
 holmium_rdc-eco,core_area_um2,2.08138e+06
 holmium_rdc-eco,die_area_um2,4.80925e+06
-holmium_rdc-eco,excepted_endpoints,1724
+holmium_rdc-eco,excepted_endpoints,1720
 holmium_rdc-eco,exceptions,26
-holmium_rdc-eco,hold_slack_ns,0.13615
+holmium_rdc-eco,hold_slack_ns,0.125704
 holmium_rdc-eco,max_delays_ns,7.5
 holmium_rdc-eco,multicycles,1
 holmium_rdc-eco,period_ns,7.5
-holmium_rdc-eco,power_mw,81.3436
-holmium_rdc-eco,setup_slack_ns,0.15755
+holmium_rdc-eco,power_mw,81.3398
+holmium_rdc-eco,setup_slack_ns,0.163292
 holmium_rdc-eco,synth_cells,33087
-holmium_rdc-eco,timed_endpoints,48241
-holmium_rdc-eco,wire_length_um,1.93565e+06
+holmium_rdc-eco,timed_endpoints,48239
+holmium_rdc-eco,wire_length_um,1.93127e+06
