@@ -109,7 +109,8 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=eco/desig
 ECO_OWN_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
 	check-netlist check-netlist-fails check-signal-layers check-views check-views-fails check-seal-clearance
 
-.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except eco-extra-drc eco-equivalence eco-equivalence-fails
+.PHONY: eco-views eco-update-views eco-own-checks eco-picture eco-frozen-except eco-extra-drc eco-strict-antenna eco-equivalence \
+	eco-equivalence-fails
 
 eco-views: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) views
@@ -146,6 +147,10 @@ eco-frozen-except: $(ECO_BUILD)/change/3_route.odb
 # The kit's extra DRC rules on the changed layout's GDS, for the release record (about 90 minutes)
 eco-extra-drc: $(ECO_BUILD)/final/$(TOP).gds
 	@$(ECO_MAKE) extra-drc
+
+# The kit's antenna rules counted layer by layer on the changed layout's GDS, for the release record
+eco-strict-antenna: $(ECO_BUILD)/final/$(TOP).gds
+	@$(ECO_MAKE) strict-antenna
 
 # Prove the changed layout's netlist, scan off, equal to the changed RTL with the equivalence checker
 eco-equivalence: eco-src

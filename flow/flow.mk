@@ -232,3 +232,23 @@ extra-drc: $(BUILD)/final/$(TOP).gds
 	@grep -E '^Rule .*: [1-9][0-9]* error' $(EXTRA_DRC)/drc.log | sort | uniq -c > $(EXTRA_DRC)/rules.txt; \
 		if [ -s $(EXTRA_DRC)/rules.txt ]; then cat $(EXTRA_DRC)/rules.txt; else echo "flow: no rule has markers"; fi
 	@grep -E 'Number of DRC errors|Total DRC Run time' $(EXTRA_DRC)/drc.log
+
+# The kit's antenna rules counted layer by layer, on the merged GDS, outside CI and the sign-off
+# The kit's deck takes a driver's diffusion as a protection diode at every layer, even where only a higher
+# metal joins the driver to the gate; the sign-off's antenna check reads no antenna values for the pads'
+# inputs. A run-time copy of the deck counts each layer's ratio only where the net, up to that layer,
+# holds no diode (scripts/strict_antenna.py). Fill is left out, since it joins no gate. About 12 minutes.
+STRICT_ANTENNA ?= $(BUILD)/strict_antenna
+
+.PHONY: strict-antenna strict-antenna-fails
+strict-antenna: $(BUILD)/final/$(TOP).gds
+	@$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/final/$(TOP)_merged.gds --top $(TOP) --out $(STRICT_ANTENNA)
+
+# It must fail on one gate under a large Metal1 plate with no diode
+strict-antenna-fails:
+	@echo "flow: the stricter antenna run must fail on the layout that scripts/strict_antenna.py --bad draws"
+	@output=$$($(PYTHON) scripts/strict_antenna.py --bad --out $(BUILD)/strict_antenna_bad 2>&1); status=$$?; \
+	echo "$$output"; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q '^strict_antenna: Ant.b_Metal1: [1-9]'; then \
+		echo "flow: the stricter antenna run failed as expected"; \
+	else echo "flow: the stricter antenna run did not fail on Ant.b_Metal1 as it must"; exit 1; fi

@@ -76,6 +76,7 @@ step docs-bad make doc-check-fails
 step doc-figures-bad make doc-figures-fails
 # See the seal ring clearance check fail on a bad layout
 step seal-clearance-bad make check-seal-clearance-fails
+step strict-antenna-bad make strict-antenna-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
