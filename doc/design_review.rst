@@ -407,7 +407,7 @@ testbench.
        cell has are compared, and its flops have no scan pins, so no SCD or
        SCE pin is touched (none is among the 144 rewired inputs).
      - ``make check-netlist`` on the changed layout (scan shift through
-       every chain), run r27
+       every chain), runs r27 and r31
    * - E2
      - A change that shows in one sum value only, such as ``>=`` against
        ``>`` at exactly 2.0, is hit by random vectors with odds near 1e-4,
@@ -417,7 +417,7 @@ testbench.
        netlist and the RTL check against the changed RTL catch it before
        release. It happened once, on a scratch netlist, with a net that was
        all ones on 7,168 vectors; constants now need an empty support.
-     - equiv and rtl of the change's sign-off, run r26, r27
+     - equiv and rtl of the change's sign-off, runs r26, r27 and r31
    * - E3
      - Spare groups are locked before they are legalized, and those beside
        the NCO take sites that the new cone needs.
@@ -425,14 +425,18 @@ testbench.
      - Partly fixed. Spares are locked only during the new logic's global
        placement and are legalized with it. They still take sites near the
        changed modules, and the NCO met +0.25 ns in the flow's own timing.
-     - placement and slack of the change's sign-off, run r27
+     - placement and slack of the change's sign-off, runs r27 and r31
    * - E4
      - New cells can sit under a neighbour's Metal1 or Via1 wire, which is
        not routed again.
      - moderate
      - The detailed router repairs the violations it finds on any net, and
-       routed the change with 0 violations.
-     - routing and DRC of the change's sign-off, run r27
+       routed the change with 0 violations. It also reroutes untouched nets:
+       in run r29 it left 3.65 um of the clk trunk at the default width, so
+       the change's routing steps now route again any trunk net that they
+       narrowed beyond the start's pieces (eco/trunk.tcl, run r30).
+     - routing and DRC of the change's sign-off and ``make
+       check-trunk-width`` on the changed layout, runs r30 and r31
    * - E5
      - Removed fillers are start cells, so the frozen placement would list
        them.
@@ -444,7 +448,7 @@ testbench.
      - Repair runs in func only, while BIST is the tightest mode (+0.199 ns).
      - moderate
      - Open as a risk, checked by sign-off in every mode at both corners.
-     - slack of the change's sign-off, run r27
+     - slack of the change's sign-off, runs r27 and r31
    * - E7
      - A new register could take a leaf behind another clock gate.
      - moderate
@@ -507,7 +511,7 @@ testbench.
      - minor
      - Release 1.1's own sign-off holds its figures to the record and its
        views to the committed ones in the same make signoff.
-     - record and rebuilt of release 1.1's sign-off, run r27
+     - record and rebuilt of release 1.1's sign-off, runs r27 and r31
    * - E17
      - The spare groups beside the changed modules lengthen the new cone's
        wires.

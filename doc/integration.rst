@@ -355,7 +355,7 @@ ones, so after a change of the layout you run ``make update-views`` and commit
 the result. Release 1.1's views stay in ``views/``, built in run r22, whose
 whole sign-off run (commit 76399ef) found them equal to the rebuilt ones.
 Release 1.2's views are in ``views/eco/``, from ``make eco-update-views``.
-Its whole sign-off run and release run (run r29) found them equal to the
+Its sign-off from an empty build folder and its release run (run r31) found them equal to the
 rebuilt ones, and ``make check-views`` passed on them at all three corners in
 ``make eco-own-checks``. Both LEF files are equal to release 1.0's, because
 the change keeps the die, pins and blockages.

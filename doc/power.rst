@@ -112,7 +112,7 @@ The tables and the IR map are written by ``scripts/doc_figures.py`` and
 check every page with::
 
     make doc-figures DOC_SIGNOFF=build/signoff/eco_release DOC_IDLE_REPORT=build/holmium_rdc_eco/power/idle_power.rpt \
-        DOC_RUN=r29 DOC_COMMIT=984fd55
+        DOC_RUN=r31 DOC_COMMIT=98b807b
 
 The run and commit that you give are printed in every table's title. Set
 ``DOC_SIGNOFF`` and ``DOC_IDLE_REPORT`` to use another run's folders.

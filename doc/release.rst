@@ -5,15 +5,16 @@ Holmium-RDC releases
 Release 1.2
 ===========
 
-Release 1.2 is commit 984fd55. It is a functional change on release 1.1's
+Release 1.2 is commit 98b807b. It is a functional change on release 1.1's
 routed database, built by ``make eco``: the patches in eco/ change a copy of
 release 1.1's RTL, bench and cases, synthesis builds the changed netlist, and
 a script writes only the missing logic into the routed layout, with spare
 cells, and routes the changed nets. Ports, clocks, pads, memories, floorplan,
 die and every start cell's place stay as in release 1.1. The change's targets
-and trials are in run r26, ``make signoff`` from an empty build folder in run
-r27 and the sign-off of the released change in run r29. The envelope figures
-come from run r28.
+and trials are in run r26. Run r30 removed the copied multiplier cone of an
+earlier layout (commit 984fd55, run r29) and added the trunk step. ``make
+signoff`` from an empty build folder and the release run are in run r31.
+The envelope figures come from run r28.
 
 Changes
 -------
@@ -40,36 +41,43 @@ Changes
      - Release 1.0's RTL read corners that the old model failed, because the
        two loops start and step differently (r24). A regression case that
        fails on release 1.0's RTL came from it.
+   * - The change's routing steps route again any clock trunk net that they
+       narrowed beyond the start's pieces.
+     - The detailed router also reroutes untouched nets. In run r29 it left
+       3.65 um of the clk trunk at the default width (r30).
 
 Verdict
 -------
 
-The release is **not signed off**. The whole sign-off of the change (r29,
-commit 1299dab) ended::
+The release is **not signed off**. ``make signoff`` from an empty build
+folder at commit 03a363f (r31) ended::
 
-    SIGNOFF FAIL holmium_rdc-eco (not signed off): 29 passed; failed: equiv;
-    open: routing; not applicable: levels, faults, record
+    SIGNOFF OPEN holmium_rdc (not signed off): 29 passed; open: routing;
+    not applicable: lock, frozen, levels, faults
+    SIGNOFF OPEN holmium_rdc-eco (not signed off): 29 passed; open: equiv,
+    routing; not applicable: lock, levels, faults
 
-and, with the undecided equivalence point listed as a ``tool:`` row, the
-release run at 984fd55 ended::
+The lock check found no locked limits in that clone and passed when run on
+its own. The release run at 98b807b ended::
 
     SIGNOFF FAIL holmium_rdc-eco (not signed off): 30 passed; failed:
     equiv, routing; not applicable: levels, faults
 
-Two items are open. The routing check's ``top_layer`` is the fault of the
-check that release 1.0's section describes, and ``make check-signal-layers``
-stands in. The equivalence check leaves one bit of the replica filter's
-multiplier undecided (``product[40]``), a unit that the change does not
-touch. The layout keeps release 1.1's multiplier while the changed RTL's
-synthesis built it anew, and the proof's conflict limit ends first; copying
-bit 24's cone, which r27 left undecided, only moved the point.
-``make eco-equivalence`` proves the changed layout's netlist equal to the
-changed RTL and stands in. ``make signoff`` from an empty build folder (r27)
-gave release 1.1 the verdict of r22 and every own check of the change passed
-there. On r29's layout every own check passed but two, listed in
-signoff/pending: 3.65 um of the clk trunk on Metal2 at default width, which
-the change's detailed routing rerouted, and the bad input of ``make
-eco-equivalence``, which ended with no answer instead of a difference.
+The two open items are the ``tool:`` rows in signoff/pending.
+
+* The routing check's ``top_layer`` is the fault of the check that release
+  1.0's section describes. ``make check-signal-layers`` stands in.
+* The equivalence check leaves one bit of the replica filter's multiplier
+  undecided (``product[24]``), although that bit's cone reads only 16
+  registers. The change does not touch that unit. The layout keeps release
+  1.1's multiplier while the changed RTL's synthesis built it anew, and the
+  proof's conflict limit ends first. ``make eco-equivalence`` proves the
+  changed layout's netlist equal to the changed RTL and stands in.
+
+Both rows were tried again with the command's corrected notes and gave the
+same result (r30). Every own check of the change passed in r31 but one, a
+listed miss: the bad input of ``make eco-equivalence`` ended with no answer,
+not with a difference.
 
 Figures
 -------
@@ -78,20 +86,21 @@ Figures
    :header-rows: 1
 
    * - Figure
-     - Release 1.2 (r29)
-     - Release 1.1 (r22, r27)
+     - Release 1.2 (r31)
+     - Release 1.1 (r22, r31)
    * - Cells added, removed, moved, resized
-     - 2,552 added (310 spares), 827 removed, 0 moved, 0 resized, 4,717 nets rerouted
+     - 2,385 added (310 spares), 826 removed, 0 moved, 0 resized, 4,330 nets
+       rerouted
      - (start)
    * - Operating envelope in the model, RTL loop, 12-word round trip
      - 0 of 20,480 on 40 unused seed sets, 0 of 10,240 at amplitude 0.80,
        0 of 1,024 RTL reads, none differing from the model (r28)
      - 0 of 20,480 with the model's own loop (r20)
    * - Worst setup
-     - +0.158 ns (bist), +0.519 ns func
+     - +0.163 ns (bist), +0.356 ns func
      - +0.199 ns (bist), +0.914 ns func
    * - Worst hold
-     - +0.136 ns
+     - +0.126 ns
      - +0.136 ns
    * - Cells
      - 31,823 (33,087 synthesized)
@@ -105,17 +114,22 @@ Figures
    * - Mutants
      - 28 of 30, 20 of 20 in control
      - 27 of 30, 20 of 20 in control
+   * - Kit's extra DRC rules
+     - 703 markers of four rules (M2.c1 12, inside the kit's memories; Pad.kR 576, Pad.d1R 111, Pad.dR 4), on r30's GDS
+     - not run
+   * - Antenna rules counted layer by layer
+     - 0 markers
+     - 0 markers
 
 Known weaknesses
 ----------------
 
 * Two ``tool:`` rows, the routing check's ``top_layer`` and one undecided
-  equivalence point, and two own checks that miss, as above.
-* The change added 2,535 cells against its target of 2,400, because the
-  product cone was copied after the targets were set (r26).
-* ``make signoff`` from an empty build folder ran before the product cone was
-  copied (r27), and the kit's extra DRC rules ran on that GDS (703 markers of
-  the kit's pad and memory cells, as in release 1.0), not on r29's.
+  equivalence point, and the listed miss of ``make eco-equivalence-fails``,
+  as above.
+* The kit's extra DRC rules ran on run r30's GDS, whose DEF equals r31's.
+  They gave 703 markers of the kit's pad and memory cells, as in release
+  1.0. They have not run on release 1.1's GDS.
 * Review rows B6, B9, E8, E10, E13 and E14 are open (doc/design_review.rst).
 * Survivor 10 of the change and release 1.0's survivor 3 are caught only by
   unit benches (review rows M1 and M2).

@@ -341,3 +341,25 @@ built; the clk column excludes them.
      - 0, density met
      - 31,823
      - -
+   * - :doc:`r30_trunk_and_tool_rows`
+     - 2f4b510
+     - tool rows tried again; the change without the copied cone and with the trunk step, whole sign-off with record (SIGNOFF OPEN)
+     - +0.356
+     - +0.163
+     - 0.0
+     - +0.126
+     - -
+     - 0, density met
+     - 31,823
+     - -
+   * - :doc:`r31_release_1_2`
+     - 03a363f
+     - release 1.2: make signoff from an empty build folder (both SIGNOFF OPEN on tool rows), release run at 98b807b
+     - +0.356
+     - +0.163
+     - 0.0
+     - +0.126
+     - -
+     - 0, density met
+     - 31,823
+     - -

@@ -21,7 +21,7 @@ sign-off runs are recorded in [runs/](runs/runs.rst).
 
 ## Release 1.2
 
-Release 1.2 is commit `984fd55`. It is a functional change made on release
+Release 1.2 is commit `98b807b`. It is a functional change made on release
 1.1's routed database, as an ECO: release 1.1's RTL and scripts stay as they
 are and `make` rebuilds its database, the change's RTL, bench and case edits
 are patches in [eco/](eco/) that make applies to a copy, and a script makes
@@ -45,56 +45,71 @@ netlist by simulation on 28,672 biased random vectors, writes only the cells
 whose logic the layout lacks (eco/netlist_change.py), applies them to the
 routed database with the spares, places them with the timing-driven placer
 around the locked start cells, routes only the nets whose pins changed,
-repairs timing without touching a start cell, puts back every filler that no
-new cell covers, and makes the GDS. The reference model now has the RTL's
-timing loop (run r24), which explains why release 1.0's RTL read corners
-that the old model failed, and gave the regression case that release 1.1
-lacked (it fails on release 1.0's RTL and presets).
+routes again any clock trunk net that the router narrowed beyond the start's
+pieces (eco/trunk.tcl), repairs timing without touching a start cell, puts
+back every filler that no new cell covers, and makes the GDS. The reference
+model now has the RTL's timing loop (run r24), which explains why release
+1.0's RTL read corners that the old model failed, and gave the regression
+case that release 1.1 lacked (it fails on release 1.0's RTL and presets).
+
+An earlier layout of the change, at commit 984fd55 (run r29), copied one
+multiplier cone from the new netlist, which broke the cells-added target,
+and its routing narrowed 3.65 um of the clk trunk. This release copies no
+cone and keeps the trunk at its width (run r30).
 
 Its own targets, written down before the judged change (run r26), against
-the change that is signed off (run r29):
+the released change (runs r30 and r31, which built the same layout):
 
 | Target | Set | Result |
 |---|---|---|
 | Start cells moved, resized | 0, 0 | 0, 0 (sign-off frozen check) |
-| Cells added by the change stage | at most 2,400 | 2,535 (310 spares, 4 clock leaf buffers): **missed**, because the product cone copied after r27 came after the target; 2,370 before it |
-| Cells removed | at most 900 | 827 |
-| Nets rerouted by the change stage | at most 3,000 | 2,983 with changed pins; the sign-off counts 4,717 nets whose wires changed |
-| Repair stage | at most 200 cells, 500 nets | 17 cells added, 24 new cells resized, 105 nets |
-| Slow setup and fast hold, flow's own timing | positive | +0.371 ns, +0.134 ns |
+| Cells added by the change stage | at most 2,400 | 2,370 (310 spares, 4 clock leaf buffers) |
+| Cells removed | at most 900 | 826 |
+| Nets rerouted by the change stage | at most 3,000 | 2,800 with changed pins; the sign-off counts 4,330 nets whose wires changed |
+| Repair stage | at most 200 cells, 500 nets | 15 cells added, 30 new cells resized, 113 nets |
+| Slow setup and fast hold, flow's own timing | positive | +0.235 ns, +0.134 ns |
 
-This design is **not signed off**. Release 1.2's figures come from run r29:
-the whole sign-off of the change at commit 1299dab, which wrote its record,
-and its release run once at 984fd55 (`SIGNOFF FAIL holmium_rdc-eco (not signed off): 30 passed; failed: equiv, routing`, because a release run takes no pending row). Two items are open,
-both listed in [signoff/pending](signoff/pending) as faults of the command
-with an own check standing in: the routing check's `top_layer` (as in
-release 1.1, `make check-signal-layers` stands in) and one equivalence point,
-a multiplier bit of the replica filter that the change does not touch, which
-the command's proof leaves undecided because the layout keeps release 1.1's
-multiplier while the changed RTL's synthesis built it anew (`make
-eco-equivalence` proves the changed layout equal to the changed RTL and
-stands in). `make signoff` from an empty build folder (run r27, commit
-0d601b1) built release 1.1 and the change and gave release 1.1 the same
-verdict as run r22 (SIGNOFF OPEN, 30 passed, open routing); it gave the
-change, before its product cone was copied, SIGNOFF FAIL on one undecided
-equivalence point and its missing record, with every other check and every
-own check passing. Later commits add documents, run records and check targets
-only.
+This design is **not signed off**. Release 1.2's figures come from run r31. `make signoff` ran there from an empty
+build folder at commit 03a363f. It gave release 1.1 run r22's verdict and
+figures (SIGNOFF OPEN, open routing), and the change `SIGNOFF OPEN
+holmium_rdc-eco (not signed off): 29 passed; open: equiv, routing`, with
+frozen, record and every other check passing. The lock check found no
+locked limits in that clone and passed on its own. The release run then ran
+once at 98b807b and printed `SIGNOFF FAIL holmium_rdc-eco (not signed off):
+30 passed; failed: equiv, routing`, because a release run takes no pending
+row. Both open items are listed in [signoff/pending](signoff/pending) as
+faults of the command, each with an own check standing in:
 
-| Figure | Release 1.1 (r27) | Release 1.2 (r29) |
+* the routing check's `top_layer`, as in release 1.1, where `make
+  check-signal-layers` stands in;
+* one equivalence point, a multiplier bit of the replica filter that the
+  change does not touch. The command's proof leaves it undecided, because
+  the layout keeps release 1.1's multiplier while the changed RTL's
+  synthesis built it anew. `make eco-equivalence` proves the changed
+  layout equal to the changed RTL and stands in.
+
+Every own check of the change passed in r31 but one listed miss: the bad
+input of `make eco-equivalence` ends with no answer instead of a
+difference. Later commits change documents, run records and the wording of
+that pending row only.
+
+| Figure | Release 1.1 (r31) | Release 1.2 (r31) |
 |---|---|---|
 | Operating envelope, model with the RTL's loop and a 12-word round trip | r20: 0 of 20,480 | 0 of 20,480 on 40 unused seed sets, 0 of 10,240 at amplitude 0.80; 0 of 1,024 RTL reads fail and none differs from the model (r28) |
-| Worst setup | +0.199 ns (bist), +0.914 ns func | +0.158 ns (bist), +0.519 ns func |
-| Worst hold | +0.136 ns | +0.136 ns |
-| Cells | 31,188 (32,410 synthesized) | 31,823 (33,087 synthesized); 2,552 added, 827 removed, none moved or resized |
+| Worst setup | +0.199 ns (bist), +0.914 ns func | +0.163 ns (bist), +0.356 ns func |
+| Worst hold | +0.136 ns | +0.126 ns |
+| Cells | 31,188 (32,410 synthesized) | 31,823 (33,087 synthesized); 2,385 added, 826 removed, none moved or resized |
 | Workload power, typical (estimate) | 80.35 mW | 81.34 mW (clock 10.77, memories 3.57, pads 27.24) |
 | Idle standard-cell power | 7.2% | 7.0% |
 | Static IR drop at 1.25 times | 0.57% | 0.58% VDD and VSS |
-| Clock insertion, slow | 1.93 to 2.07 ns | 1.93 to 2.12 ns, port registers 0.067 ns from the divider |
+| Clock insertion, slow | 1.93 to 2.07 ns, port registers 0.059 ns from the divider | 1.93 to 2.13 ns, port registers 0.065 ns from the divider |
+| Clock trunk at twice the least width | passes | passes |
+| Random start states, read start delays | 200 of 200, 360 of 360 | 200 of 200, 360 of 360 |
 | Coverage, lines and branches | 97.3%, 96.3% | 98.75%, 97.68% |
 | Mutants, control | 27 of 30, 20 of 20 | 28 of 30 (survivors 3 and 10, both caught by unit benches), 20 of 20 |
-| Random start states, read start delays | 200 of 200, 360 of 360 | 200 of 200, 360 of 360 (r27) |
 | DRC, LVS | 0 markers, clean | 0 markers with density rules, clean |
+| Kit's extra DRC rules (`make eco-extra-drc`) | not run on this GDS | 703 markers of four rules on run r30's GDS of the same DEF: M2.c1 (12, inside the kit's memories) and the kit's bond pad and pad cell rules Pad.kR (576), Pad.d1R (111) and Pad.dR (4) |
+| Antenna rules counted layer by layer (`make strict-antenna`) | 0 markers | 0 markers |
 
 ## Release 1.1
 
@@ -165,40 +180,43 @@ Release 1.0 is commit `5a629aa` (run r18), described in
 
 ## Closed and open
 
+The figures in this README come from commit `98b807b` and the runs it names.
+
 Closed: the specification, interface and review tables (B4 and B5 closed by
 release 1.2, E1 to E17 from its review); all five units, the testbench (12
 runs, passing on the RTL and the final netlist) and the changed bench with
 the half-bit move probe; constraints for func, bist, shift and capture; the
 floorplan, pad ring, memories, power grid, scan, clock tree, routing, GDS with
 seal ring and fill; the functional change on release 1.1's routed database,
-with its frozen check (no start cell moved or resized), spare cells and
-views; DRC and LVS; timing in every mode and corner; the operating envelope
-in the model with the RTL's timing loop, on unused seed sets, and 1,024 reads
-of the changed RTL that agree with it; the regression case that release 1.1
-lacked; and every own check, each seen to fail on a bad input (two bad inputs
-of release 1.1 no longer do, see below).
+with its frozen check (no start cell moved or resized), its own targets met,
+spare cells, the clock trunk kept at its width, and views; DRC and LVS;
+timing in every mode and corner; the operating envelope in the model with the
+RTL's timing loop, on unused seed sets, and 1,024 reads of the changed RTL
+that agree with it; the regression case that release 1.1 lacked; the kit's
+antenna rules counted layer by layer on both layouts; and every own check but
+the listed misses below, each seen to fail on a bad input.
 
 Open, and known weaknesses:
 
-* The routing check's `top_layer` item, in both configurations (a fault of
-  the check, with `make check-signal-layers` standing in).
-* One equivalence point of the change (`product[40]` in r29, `product[24]` in
-  r27), a multiplier bit that the change does not touch, left undecided by
-  the command's proof; listed as a `tool:` row with `make eco-equivalence`
-  standing in. Copying bit 24's cone moved the point to bit 40, so copying
-  more cones was not pursued.
-* Two own checks of the change miss on the released layout (r29), listed in
-  signoff/pending: `check-trunk-width` finds 3.65 um of the clk trunk on
-  Metal2 at default width, which the change's detailed routing rerouted (r27's
-  layout passed), and the bad input of `make eco-equivalence` ends with no
-  answer instead of a difference. Every other own check of the change passed.
-* The change's own target of at most 2,400 added cells was missed: 2,535,
-  because the product cone copied after run r27 came after the targets were
-  set (r26, r29).
-* `make signoff` from an empty build folder ran before that cone was copied
-  (r27); the released layout was signed off on the working build (r29). The
-  kit's extra DRC rules ran on r27's GDS (703 markers of the kit's pad and
-  memory cells, the same four rules as release 1.0) and not on r29's.
+* The routing check's `top_layer` item, in both configurations. The command
+  counts the bond pads' port shapes on TopMetal2 as nets above Metal5, which
+  its own description says it does. It was tried again with the same result
+  (run r30), and `make check-signal-layers` stands in.
+* One equivalence point of the change (`product[24]` in r27, r30 and r31,
+  `product[40]` in r29), a multiplier bit that the change does not touch. The
+  command's proof leaves it undecided, although its cone reads only 16
+  registers. It is listed as a `tool:` row with `make eco-equivalence`
+  standing in. It was tried again with the same result (run r30). Copying
+  bit 24's cone only moved the point (r29), so release 1.2 copies none.
+* The bad input of `make eco-equivalence`, two pins of one gate swapped,
+  ends with no answer (exit 2) instead of a difference, though the checker
+  names the swapped gate as the suspect (r29, r31). It is a listed miss in
+  signoff/pending, so the change's own checks exit non-zero.
+* The sign-off's lock check found no locked limits in the fresh clone of run
+  r31; it passed when run on its own in the project's usual place.
+* The kit's extra DRC rules ran on run r30's GDS of the same layout (703
+  markers of the kit's pad and memory cells, the same four rules as release
+  1.0), not on release 1.1's GDS.
 * Mutants: the change's survivor 10, the backward kick in the clamped-low
   branch, can't be seen at the ports while the nominal step is 2.0 or less
   (review row M2), and release 1.0's survivor 3 remains (M1). Both are caught
@@ -220,7 +238,7 @@ Open, and known weaknesses:
   check-read-phases-fails` (the presets of commit db0ea43) no longer fail.
   Both are listed misses in release 1.1's own checks, so `make signoff` exits
   non-zero. Their second bad inputs fail as they must.
-* The sign-off's RTL comparison rests on random cycles for 442 of 15,557
+* The sign-off's RTL comparison rests on random cycles for 165 of 15,557
   compare points of the change (434 of 15,473 in release 1.1).
 * The crossing check takes the pad reset into the SPI frame logic and into
   the test modes, the held SPI read word and chip select on their written
@@ -241,7 +259,7 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of the changed copy, the changed copy's unit benches, loop latency, half-bit move probe and new-logic mutants, the model's envelope sweep, the two mutant-survivor benches, the unit benches and the loop latency check, the SPI crossing assertions, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan check and the document build, each with its bad input, and the seal ring check's bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of the changed copy, the changed copy's unit benches, loop latency, half-bit move probe and new-logic mutants, the model's envelope sweep, the two mutant-survivor benches, the unit benches and the loop latency check, the SPI crossing assertions, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan check and the document build, each with its bad input, the seal ring check's bad input, and the stricter antenna run's bad input |
 | `make place`, `make finish`, `make gds` | the flow to placement, to the final database, and to the GDS with seal ring and fill, in `build/holmium_rdc/` |
 | `make signoff` | release 1.1 and its functional change from the RTL, their views, the whole sign-off run of each, and each one's own checks and bad-input twins |
 | `make views` | the hand-off views of the final layout in `build/holmium_rdc/views/` (see the integration notes); `make update-views` copies the LEF and Liberty files into `views/`, and `make check-views` checks them |
@@ -263,5 +281,6 @@ step.
 | `make eco-function` | lock, design, bench, coverage and mutants of the changed copy |
 | `make eco-update-views`, `make eco-frozen-except` | the changed layout's views into `views/eco/`, and the frozen table's exceptions |
 | `make extra-drc` | the kit's DRC with its extra and recommended rules on the final GDS, outside CI and the sign-off (about 90 minutes) |
+| `make strict-antenna`, `make eco-strict-antenna` | the kit's antenna rules counted layer by layer on the merged GDS, outside the sign-off (about 12 minutes); CI runs its bad input |
 
 `build/` holds every result and is never committed.
