@@ -1,0 +1,17 @@
+include = ["signoff/holmium_rdc.limits.toml", "signoff/holmium_rdc.common.toml"]
+name = "holmium_rdc-metal"
+# as for release 1.2, whose multipliers the layout keeps
+patience = 3
+design = "metal/design.json"
+
+[files]
+synth = "build/holmium_rdc_metal/synth/holmium_rdc.v"
+odb = "build/holmium_rdc_metal/final/holmium_rdc.openroad.odb"
+gds = "build/holmium_rdc_metal/final/holmium_rdc.gds"
+
+# release 1.2's routed layout as the start of the change
+[frozen]
+start = "build/holmium_rdc_eco/final/holmium_rdc.openroad.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "The change is wired from release 1.2's spare cells on Metal1 to Metal4, so every cell, the base layers, the clock tree's cells and the layers from Via4 up stay as they are."
