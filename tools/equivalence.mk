@@ -91,3 +91,28 @@ equivalence-fails: equivalence
 	else \
 		echo "equivalence: the swapped netlist did not fail with a difference"; exit 1; \
 	fi
+
+# The check must also fail on a copy with one register input moved to another net
+# EQUIV_BAD_CELL names the register and EQUIV_BAD_NET the net that its D input takes instead. Unlike the
+# swap above, the difference lies in control logic outside the datapath cones, so the proof must end
+# in a difference, not in no answer.
+EQUIV_BAD_CELL ?=
+EQUIV_BAD_NET ?=
+.PHONY: equivalence-fails-rewired
+equivalence-fails-rewired: equivalence
+	@test -n "$(EQUIV_BAD_CELL)" && test -n "$(EQUIV_BAD_NET)" || { echo "equivalence: no register or net to rewire"; exit 1; }
+	@awk -f tools/eqcheck_scan.awk $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/unrewired.v
+	@awk -v cell='$(EQUIV_BAD_CELL)' -v net='$(EQUIV_BAD_NET)' \
+		'inside == 0 && index($$0, cell) { inside = 1 } \
+		 inside == 1 && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" net ")"); inside = 2 } \
+		 { print }' $(EQUIV_DIR)/inputs/unrewired.v > $(EQUIV_DIR)/inputs/rewired.v
+	@changed=$$(diff $(EQUIV_DIR)/inputs/unrewired.v $(EQUIV_DIR)/inputs/rewired.v | grep -c '^>'); \
+	test "$$changed" -eq 1 || { echo "equivalence: the rewiring changed $$changed lines, not 1"; exit 1; }; \
+	echo "equivalence: D of $(EQUIV_BAD_CELL) moved to $(EQUIV_BAD_NET) in $(EQUIV_DIR)/inputs/rewired.v, which must fail"
+	@$(call equiv_job,rewired)
+	@$(call equiv_run,rewired); \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/rewired.log; then \
+		echo "equivalence: the rewired netlist failed as expected"; \
+	else \
+		echo "equivalence: the rewired netlist did not fail with a difference"; exit 1; \
+	fi

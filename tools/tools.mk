@@ -14,6 +14,8 @@ PNR_THREADS ?= 4
 # route that does not close stops after the time limit instead of running on.
 PNR_CTS_OPTIONS ?= -max_skew 0.15 -no_gate_clones
 PNR_ROUTE_OPTIONS ?= -droute_time_limit 1800
+# The metal-only change may add no cell, so antennas are cured by metal bridges alone
+PNR_METAL_ROUTE_OPTIONS ?= -droute_time_limit 1800 -bridge_antennas
 # The router's own repair moves cells towards shorter wires and rebuilds cones of logic unless told not to,
 # which a change on a routed layout must not do to the start's cells: it may only size and buffer.
 PNR_REPAIR_OPTIONS ?= -skip_cell_moves -skip_placing_again -sequence size,buffer,swap,clone
