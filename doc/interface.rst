@@ -297,13 +297,16 @@ listed read 0 and ignore writes, as do writes to RO registers.
      - RO
      - 0x0000
      - [3:0] half-bit moves of the hang-up detector since the read started,
-       saturating at 15. [4] FALSE_LOCK, the verdict of the last judged
-       block. It is set at the block's close when the block held more than
-       ``threshold`` L2 or L6 decisions and at most ``inner_limit`` L3 or L5
-       decisions, and cleared otherwise. A block skipped after a move leaves
-       it. ``rst_n``, a read start and a datapath soft reset clear both
-       fields, and a capture soft reset and ``spi_cs_n`` leave them. Release
-       1.1 has no bit 4 (reads 0).
+       saturating at 15. [4] FALSE_LOCK, the verdict of the read's last
+       closed block, the block skipped after a move included. It is set at
+       the block's close when the block held more than ``threshold`` L2 or
+       L6 decisions and at most ``inner_limit`` L3 or L5 decisions, and
+       cleared otherwise. [5] DONE, set once the timing loop is active, the
+       start point has passed and no test is left, and held until the next
+       read start. ``rst_n``, a read start and a datapath soft reset clear
+       all three fields, and a capture soft reset and ``spi_cs_n`` leave
+       them. Release 1.2 leaves bit 4 on a skipped block and has no bit 5,
+       and release 1.1 has neither (both read 0).
    * - 0x10 to 0x1A
      - TAP0 to TAP10
      - RO

@@ -214,16 +214,31 @@ hold it to that tolerance. The NCO forms both sums side by side, and the move
 adds no cycle to the timing loop. Release 1.1 adds the half step before the
 kick clamp, where the clamp and the hold can cut a move short.
 
-At the close of every judged block the detector also stores that block's
-verdict in FALSE_LOCK (HANGUP bit 4). It is set when the block holds more than
+At the close of every tested block the detector stores that block's verdict
+in FALSE_LOCK (HANGUP bit 4), also for the block that is skipped after a move,
+which never moves the phase itself. It is set when the block holds more than
 ``threshold`` L2 or L6 decisions and at most ``inner_limit`` L3 or L5
-decisions, and cleared when it does not. A block that is not judged after a
-move leaves it unchanged. After the tests end, FALSE_LOCK tells whether the
-last judged block of the read still showed the false-lock pattern, also when
-that block made a move. It reads 0 until a block of the read has been judged.
-FALSE_LOCK is cleared together with the move count: by ``rst_n``, at every
-read start and by a datapath soft reset. A capture soft reset and
-``spi_cs_n`` leave both unchanged. Release 1.1 has no FALSE_LOCK bit.
+decisions, and cleared when it does not. After the tests end, FALSE_LOCK
+tells whether the false-lock pattern was still present in the read's last
+block. When a move is followed by a block, that is whether the move cured the
+false lock. A move made in the read's last block is followed by no block, so
+it stays untested and FALSE_LOCK reads 1. FALSE_LOCK reads 0 until a block of
+the read has closed. Release 1.2 leaves FALSE_LOCK unchanged on the skipped
+block, so there it is 1 exactly when the last judged block moved, and release
+1.1 has no FALSE_LOCK bit.
+
+DONE (HANGUP bit 5) tells you that the detector's judging of the read has
+ended. It is set in the first cycle in which the timing loop is active, the
+start point (``start`` bit samples) has been passed and no test is left
+(``tests >= blocks``), and it stays set until the next read start. In a zone
+whose preset has ``blocks = 0`` it is set as soon as the start point is
+passed. While DONE is 0, the move count and FALSE_LOCK are partial results.
+Releases 1.1 and 1.2 have no DONE bit.
+
+FALSE_LOCK and DONE are cleared together with the move count: by ``rst_n``,
+at every read start and by a datapath soft reset. A capture soft reset and
+``spi_cs_n`` leave all three unchanged. Release 1.3 makes both bits from the
+spare cells of release 1.2 by a metal-only change (see the release notes).
 
 Equalizer
 ---------

@@ -52,3 +52,45 @@ $(MET_SYNTH)/$(TOP).v: $(MET_BUILD)/rtl.sha256 metal/design.json $(FLOW_SDC) too
 	else \
 		cp -p $(@D)/next/* $(@D)/ && rm -rf $(@D)/next; \
 	fi
+
+# Layout change, from release 1.2's routed database
+MET_START := $(ECO_BUILD)/final/$(TOP).odb
+MET_LAYOUT_RUN = METAL_START=$(MET_START) METAL_RESULTS=$(MET_BUILD) FLOW_RESULTS=$(MET_BUILD) $(PNR_RUN)
+
+.PHONY: metal-eco metal-change metal-finish
+
+metal-eco: $(MET_BUILD)/final/$(TOP).gds $(MET_BUILD)/final/$(TOP).openroad.odb
+metal-change: $(MET_BUILD)/change/2_route.odb
+metal-finish: $(MET_BUILD)/final/$(TOP).def
+
+# Wire the spare cells into the new logic and route the nets whose pins changed
+$(MET_BUILD)/change/2_route.odb: PNR_ROUTE_OPTIONS = $(PNR_METAL_ROUTE_OPTIONS)
+$(MET_BUILD)/change/2_route.odb: $(MET_START) $(FLOW_COMMON) metal/spares.tcl
+	@mkdir -p $(@D)
+	@echo "metal: spare cells, connections and routing"
+	@$(MET_LAYOUT_RUN) metal/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/spares.log)
+	@grep -v -e '^rerouted' -e '^spare' $(@D)/reports/metal.rpt
+
+# Write the final design and time it on extracted wires
+$(MET_BUILD)/final/$(TOP).def: $(MET_BUILD)/change/2_route.odb $(FLOW_COMMON) metal/finish.tcl
+	@mkdir -p $(@D)
+	@echo "metal: finishing"
+	@$(MET_LAYOUT_RUN) metal/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
+	@cat $(@D)/reports/final_slack.rpt
+
+# Prove the metal-only layout's netlist, scan off, equal to the patched RTL with the equivalence checker
+MET_EQUIV = EQUIV_DESIGN=metal/design.json EQUIV_RTL="$(wildcard $(MET_SRC)/rtl/*.sv)" \
+	EQUIV_NETLIST=$(MET_BUILD)/final/$(TOP).v EQUIV_DIR=$(MET_BUILD)/equivalence EQUIV_SYNTH=$(MET_SYNTH)/$(TOP).v \
+	EQUIV_WALL=1800
+
+.PHONY: metal-equivalence metal-equivalence-fails
+
+metal-equivalence: metal-src
+	@$(MAKE) --no-print-directory equivalence $(MET_EQUIV)
+
+# The bad input gives the read word's bit 5 release 1.2's logic back, which never shows the done bit
+metal-equivalence-fails: metal-src
+	@$(MAKE) --no-print-directory equivalence-fails-rewired $(MET_EQUIV) \
+		EQUIV_BAD_CELL='u_core.u_host.u_registers.read_word[5]$$_DFFE_PN0P_' EQUIV_BAD_NET=_21798_
