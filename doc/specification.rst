@@ -233,7 +233,17 @@ start point (``start`` bit samples) has been passed and no test is left
 (``tests >= blocks``), and it stays set until the next read start. In a zone
 whose preset has ``blocks = 0`` it is set as soon as the start point is
 passed. While DONE is 0, the move count and FALSE_LOCK are partial results.
-Releases 1.1 and 1.2 have no DONE bit.
+With ``loop_enable`` low the detector tests no block, and DONE stays 0 for
+the whole read. Releases 1.1 and 1.2 have no DONE bit.
+
+A skipped block is counted and closed like any other, so ``blocks`` counts
+the skipped blocks too, and its decision counts run as usual. For example,
+with ``blocks = 2`` and a move in the first block, the second block is
+skipped, FALSE_LOCK takes its verdict at its close and DONE is set one
+cycle later. HANGUP then reads 0x0021 when the move cured the false lock, and
+0x0031 when it did not. The same 0x0031 is read when the first block was
+clean and the second moved, so FALSE_LOCK set with a nonzero move count
+means only that no cure was seen.
 
 FALSE_LOCK and DONE are cleared together with the move count: by ``rst_n``,
 at every read start and by a datapath soft reset. A capture soft reset and

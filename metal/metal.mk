@@ -93,4 +93,4 @@ metal-equivalence: metal-src
 # The bad input gives the read word's bit 5 release 1.2's logic back, which never shows the done bit
 metal-equivalence-fails: metal-src
 	@$(MAKE) --no-print-directory equivalence-fails-rewired $(MET_EQUIV) \
-		EQUIV_BAD_CELL='u_core.u_host.u_registers.read_word[5]$$_DFFE_PN0P_' EQUIV_BAD_NET=_21798_
+		EQUIV_BAD_CELL='u_core.u_host.u_registers.read_word[5]$$$$_DFFE_PN0P_' EQUIV_BAD_NET=_21798_
