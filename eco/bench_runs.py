@@ -11,10 +11,11 @@ import time
 from pathlib import Path
 
 FIRST_RUN = "test=acquire"
+LABEL = "eco bench"
 
 
 def say(text):
-    print(f"eco bench: {text}", flush=True)
+    print(f"{LABEL}: {text}", flush=True)
 
 
 def run_names(design):
@@ -88,7 +89,10 @@ def main():
     parser.add_argument("--mutants", nargs="*", default=[], help="one-line patches to apply to copies")
     parser.add_argument("--timeout", type=int, default=300, help="seconds a run")
     parser.add_argument("--work", required=True, help="folder for the copies and logs")
+    parser.add_argument("--label", default="eco bench", help="name at the start of each summary line")
     options = parser.parse_args()
+    global LABEL
+    LABEL = options.label
 
     design = json.loads(Path(options.design).read_text())
     names = run_names(design)
