@@ -363,3 +363,14 @@ built; the clk column excludes them.
      - 0, density met
      - 31,823
      - -
+   * - :doc:`r32_metal_bench`
+     - 1bee95e, patch 60
+     - release 1.3's bench cases of HANGUP's done bit and FALSE_LOCK after a move, on release 1.2's RTL and on the metal patches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
