@@ -185,10 +185,11 @@ run alone with ``-j 1``, passed all 17 items in 172 s::
      - not run here
      - 20 of 20, 1 set aside
 
-The two survivors are release 1.0's survivor 3 in the preset memory's read
-register and release 1.2's survivor 10 in the loop filter's backward kick,
-both caught at the unit (r25). None of the draws fell in the done register
-or HANGUP's bit 5.
+The two survivors are those of release 1.2 (r27, r29): survivor 3, the
+preset memory's read-data enable stuck at 1, which ``tests/mutants.mk``
+catches at the unit, and survivor 10 in the loop filter's backward kick,
+which ``make eco-mutant-survivors`` catches (r25). None of the draws fell in
+the done register or HANGUP's bit 5.
 
 Not checked
 ===========
