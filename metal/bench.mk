@@ -10,7 +10,7 @@ MET_RUN = $(PYTHON) eco/bench_runs.py --label "metal bench" \
 MET_MUTANTS ?= $(sort $(wildcard metal/mutants/*.patch))
 MET_MUTANT_NONE := metal/mutants/unchanged/comment.patch
 
-.PHONY: metal-bench-probe metal-mutants metal-mutants-fails
+.PHONY: metal-bench-probe metal-bench-release-fails metal-mutants metal-mutants-fails
 
 # Every bench run of the metal copy with the probe
 metal-bench-probe: metal-src
@@ -46,6 +46,17 @@ metal-bench-release: metal-src $(MET_RELEASE_SRC)/patched $(MET_RELEASE_BUILD)/d
 		--probe $(MET_RELEASE_SRC)/$(MET_PROBE_FILE) --work $(MET_RUNS_DIR)/release; status=$$?; \
 		grep -H -e ' ERROR ' -e '^BENCH ' $(MET_RUNS_DIR)/release/clean/*.log | sed 's#^$(MET_RUNS_DIR)/release/clean/##'; \
 		exit $$status
+
+# Release 1.2's RTL must fail the new checks, FALSE_LOCK after a cured move among them
+metal-bench-release-fails:
+	@echo "metal bench: make metal-bench-release must fail on release 1.2's RTL"
+	@mkdir -p $(MET_RUNS_DIR)
+	@if $(MAKE) --no-print-directory metal-bench-release > $(MET_RUNS_DIR)/release.log 2>&1; then \
+		cat $(MET_RUNS_DIR)/release.log; echo "metal bench: release 1.2's RTL passed the metal bench"; exit 1; \
+	elif grep -q 'then L3 .* false lock 1' $(MET_RUNS_DIR)/release.log; then \
+		grep -e 'then L3 .* false lock 1' -e 'BENCH FAIL' $(MET_RUNS_DIR)/release.log; \
+		echo "metal bench: release 1.2's RTL failed as expected"; \
+	else cat $(MET_RUNS_DIR)/release.log; echo "metal bench: release 1.2's RTL failed, but not on FALSE_LOCK after a cured move"; exit 1; fi
 
 # Every mutant must fail a bench run, and the copy without one must pass them all
 metal-mutants: metal-src
