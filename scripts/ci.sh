@@ -38,6 +38,13 @@ step eco-mutants-bad make eco-mutants-fails
 step eco-mutant-survivors make eco-mutant-survivors
 step eco-mutant-survivors-bad make eco-mutant-survivors-fails
 
+# Check the metal-only change's copy with the sign-off's function checks and the hand-made mutants of its
+# new logic, and see release 1.2's RTL fail its bench
+step metal-function make metal-function
+step metal-mutants make metal-mutants
+step metal-mutants-bad make metal-mutants-fails
+step metal-bench-release-bad make metal-bench-release-fails
+
 # Read the envelope with the reference model, and see it fail on old presets
 step envelope make check-envelope
 step envelope-bad make check-envelope-fails
