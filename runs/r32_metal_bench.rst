@@ -80,6 +80,12 @@ block 3 through the skipped block 4. The held reads give FALSE_LOCK 1 on
 both releases. The checks that expect DONE 0 pass on release 1.2 by default,
 so only the mutants below show them failing.
 
+``make metal-bench-release-fails`` passes only when that run fails with
+FALSE_LOCK 1 after a cured move, and CI runs it. With patch 50 put into the
+release copy it failed, as it must::
+
+  metal bench: release 1.2's RTL passed the metal bench
+
 Release 1.3
 ===========
 
