@@ -171,7 +171,7 @@ dict for {name pins} $after {
 }
 # Guide the changed nets below Metal5
 # The design's layers are set back before detailed routing, which would route every net with wire above
-# its top layer anew. The detailed router still takes some changed nets up to Metal5 (run r32).
+# its top layer anew. The detailed router still takes some changed nets up to Metal5 (run r33).
 set_routing_layers -signal Metal1-Metal4
 global_route -end_incremental
 set_routing_layers -signal [join [list [lindex $signal_layers 0] [lindex $signal_layers end]] -]

@@ -26,10 +26,11 @@ step() {
 # Check the lock, the design description and the bench, with mutants
 step function make function
 
-# Check the functional change's patched copy: lock, design, bench, coverage and mutants, then its
-# unit benches, loop latency, half-bit moves and hand-made mutants of the new logic, and the loop filter
-# bench that catches survivor 10
-step eco-function make eco-function
+# Check release 1.2's patched copy: lock, design and bench, then its unit benches, loop latency,
+# half-bit moves and hand-made mutants of its new logic, and the loop filter bench that catches
+# survivor 10. Its coverage and sign-off mutants give way to release 1.3's below, to keep CI near
+# 20 minutes.
+step eco-bench make eco-bench
 step eco-unit make eco-unit
 step eco-loop-latency make eco-loop-latency
 step eco-half-moves make eco-half-moves
