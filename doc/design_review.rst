@@ -11,7 +11,9 @@ to hand. B1 to B12 were found the same way in a review of release 1.1's
 changed plan: the gain round trip, the windowed AGC and the hang-up detector.
 M1 records release 1.0's two surviving mutants and M2 the one that release 1.2's
 change added. E1 to E17 were found in a
-review of release 1.2's changed plan, with only the requirements and that
+review of release 1.2's changed plan, and F1 to F9 in a review of release
+1.3's changed plan (new meanings, spare mapping and metal-only flow), each
+with only the requirements and that
 plan to hand: the direction rule of the half-bit move, the FALSE_LOCK status,
 the spare cells and the flow of the functional change. Bench runs are named by their ``+test=`` argument to the top-level
 testbench.
@@ -461,10 +463,11 @@ testbench.
      - FALSE_LOCK is 1 exactly when the last judged block moved, so it never
        tells whether the last move worked.
      - moderate
-     - Open. The bit reports the last judged block's verdict, as stated.
-       A block after a move is not judged, so the detector has no verdict on
-       the last move when it falls in the last two blocks.
-     - not covered
+     - Closed by release 1.3. FALSE_LOCK also takes the skipped block's
+       verdict, so a move followed by a block is tested. A move in the last
+       block stays untested (row F4).
+     - cured and held reads in zones 0 and 15 of the acquire test, run r32;
+       fails on release 1.2's RTL
    * - E9
      - No order is stated between a clear and a block close in the same cycle.
      - moderate
@@ -474,9 +477,10 @@ testbench.
    * - E10
      - HANGUP has no done bit, so a partial result looks final.
      - minor
-     - Open. The tests end before bit 970 of the preamble; the integration
-       notes say to read HANGUP after the sync mark.
-     - not covered
+     - Closed by release 1.3. HANGUP bit 5, DONE, is set once no test is
+       left and held until the next read start.
+     - DONE reads mid-test, in the last block and after the sync mark in the
+       acquire test, run r32; fails on release 1.2's RTL
    * - E11
      - With the kick at least half a step the move is still cut short.
      - minor
@@ -492,14 +496,18 @@ testbench.
    * - E13
      - The spare flip-flop is held in reset, and a group has no tie-high.
      - minor
-     - Open. A metal-only fix that uses the flip-flop rewires its reset from
-       the reset tree, and takes a logic 1 from a spare NAND2.
-     - not covered
+     - Closed by release 1.3, whose DONE register is a spare flip-flop with
+       its reset moved to the detector's reset net and its clock to a leaf
+       with room. The fix needed no logic 1.
+     - ``make metal-equivalence`` and frozen of release 1.3's sign-off, run
+       r33
    * - E14
      - Near the memories a spare group can be about 290 um away.
      - minor
-     - Open. Grid points within 20 um of a memory are dropped, not moved.
-     - not covered
+     - Open, and not met by release 1.3. Its fix took its 20 cells from the
+       eight groups beside the hang-up detector and the register file, 14 to
+       41 um from the units' middles, and no grid group.
+     - spare placement in run r33
    * - E15
      - The 31 spare flip-flops have tied clocks and are unclocked registers.
      - minor
@@ -518,3 +526,75 @@ testbench.
      - minor
      - As E3.
      - slack of the change's sign-off
+   * - F1
+     - The layout nets that stand for the new logic's terms were matched by
+       random vectors, which can miss a comparison that differs only when
+       its operands are equal, or a term that is equal only in reachable
+       states.
+     - major
+     - The final netlist, scan off, is proved equal to the patched RTL by the
+       equivalence checker, and the proof fails when read word bit 5 gets
+       release 1.2's logic back. The proof runs after routing, not before
+       the edit.
+     - ``make metal-equivalence`` and ``make metal-equivalence-fails``, run
+       r33
+   * - F2
+     - A proof against the patched RTL can't see a wrong patched RTL, for
+       example DONE rising before the last block's verdict.
+     - major
+     - Bench cases of DONE and FALSE_LOCK were written from the
+       specification and fail on release 1.2's RTL. The reference model was
+       not given the new meanings, because the bench compares no HANGUP
+       field with it. The cases were not run on the final netlist.
+     - acquire test and ``make metal-bench-release-fails``, run r32
+   * - F3
+     - The frozen table holds only the top layers, and the metal fill is
+       rerun on the merged GDS after that check, so a fill change on a held
+       layer goes unseen.
+     - major
+     - The frozen check holds every cell's place and the base layers. The
+       fill is the project's tile fill, rerun whole. No XOR of release 1.2's
+       and 1.3's GDS by layer was run.
+     - frozen of release 1.3's sign-off; the GDS comparison is open
+   * - F4
+     - HANGUP reads 0x0031 both when a move in the last block is untested
+       and when the block after a move still showed the pattern.
+     - minor
+     - Stated in the specification: FALSE_LOCK set with a nonzero move count
+       means only that no cure was seen. No bit was added.
+     - specification, Timing recovery
+   * - F5
+     - The plan did not say whether skipped blocks count toward ``blocks``,
+       or whether the decision counts run in them.
+     - minor
+     - Stated in the specification, with the worked case of two blocks and
+       a move in the first.
+     - acquire test's held reads over four blocks, run r32
+   * - F6
+     - With ``loop_enable`` low, a firmware loop that waits for DONE never
+       ends.
+     - minor
+     - Stated. With the loop off the detector tests no block and DONE stays
+       0 for the whole read.
+     - the no-hang-up read with the loop off in the acquire test, run r32
+   * - F7
+     - The DONE flip-flop is not a scan cell, so a capture cycle can load an
+       unknown DONE into read word bit 5.
+     - minor
+     - Open. DONE is left off the chains. The scan shift simulation was not
+       run again on release 1.3's netlist.
+     - not covered
+   * - F8
+     - Rerouted nets that gain or lose a load may have used Metal5, which the
+       plan holds.
+     - minor
+     - Seen. 10 of the 49 nets take Via4 and Metal5, so release 1.3 changes
+       Metal1 to Metal5 and Via1 to Via4, and the frozen table holds the
+       layers from TopVia1 up.
+     - frozen of release 1.3's sign-off, run r33
+   * - F9
+     - The plan's line for the DONE register names no ``rst_n`` reset.
+     - minor
+     - Not a fault of the patch, which gives DONE the same asynchronous
+       ``rst_n`` reset as FALSE_LOCK.
+     - the bench's reset checks, run r32

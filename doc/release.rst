@@ -2,6 +2,50 @@
 Holmium-RDC releases
 =====================
 
+Release 1.3
+===========
+
+Release 1.3 is a metal-only change on release 1.2's routed database, built by
+``make metal-eco``. It is not yet released: this section describes the work
+at the commit that the README names. The patches in metal/ change a copy of
+release 1.2's patched RTL and bench, and metal/spares.tcl wires 20 of release
+1.2's 310 spare cells into the new logic and routes only the 49 nets whose
+pins change. No cell is added, removed, moved or resized, and fillers and tie
+cells stay. The mapping, targets and trials are in run r33 and the bench
+cases in run r32.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why
+   * - HANGUP bit 5, DONE, is set once the detector has no test left and
+       held until the next read start.
+     - Firmware could not tell a partial result from a final one (review
+       row E10).
+   * - FALSE_LOCK also takes the verdict of the block skipped after a move.
+     - In release 1.2 FALSE_LOCK was 1 exactly when the last judged block
+       moved, so it never told whether that move worked (review row E8).
+   * - The DONE register is spare flip-flop ``spare_24_dfrbpq_7``, its reset
+       moved from the tie cell to the detector's reset net and its clock to
+       FALSE_LOCK's clock leaf.
+     - The spare flip-flop is held in reset until a fix rewires it (review
+       row E13). No tie-high was needed.
+
+Layers
+------
+
+The changed nets' wires lie on Metal1 to Metal5 with Via1 to Via4, so a
+mask set for release 1.3 changes those nine layers. The planned change kept
+Metal5 and Via4, but the detailed router took 10 of the 49 nets up to
+Metal5, among them FALSE_LOCK's clock leaf (run r33). The base layers, the
+top metals and their vias, and every cell are as in release 1.2, which the
+sign-off's frozen check holds.
+
 Release 1.2
 ===========
 
