@@ -94,3 +94,25 @@ metal-equivalence: metal-src
 metal-equivalence-fails: metal-src
 	@$(MAKE) --no-print-directory equivalence-fails-rewired $(MET_EQUIV) \
 		EQUIV_BAD_CELL='u_core.u_host.u_registers.read_word[5]$$$$_DFFE_PN0P_' EQUIV_BAD_NET=_21798_
+
+# Own checks on the metal-only layout, each in a make of its own on this build folder
+MET_MAKE = $(MAKE) --no-print-directory BUILD=$(MET_BUILD) DESIGN_JSON=metal/design.json \
+	POWER_SIGNOFF=build/signoff/holmium_rdc-metal SCAN_CHAINS=$(BUILD)/place/scan_chains.txt VIEWS_REPO=views/metal \
+	-o $(MET_BUILD)/final/$(TOP).def -o $(MET_BUILD)/final/$(TOP).gds
+
+.PHONY: metal-picture metal-extra-drc metal-strict-antenna metal-signal-layers
+
+# Draw the metal-only layout, without fill
+metal-picture: $(MET_BUILD)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds=$(MET_BUILD)/final/$(TOP)_merged.gds \
+		-rd png=doc/layout_metal.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+# The kit's extra DRC rules and its antenna rules counted layer by layer, for the release record
+metal-extra-drc: $(MET_BUILD)/final/$(TOP).gds
+	@$(MET_MAKE) extra-drc
+
+metal-strict-antenna: $(MET_BUILD)/final/$(TOP).gds
+	@$(MET_MAKE) strict-antenna
+
+metal-signal-layers: $(MET_BUILD)/final/$(TOP).def
+	@$(MET_MAKE) check-signal-layers
