@@ -87,14 +87,18 @@ OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
 # Release 1.1 is judged first, then its functional change, each with its own checks.
-signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views
+signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views metal-eco metal-synth
 	@signoff run $(SIGNOFF); release=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
 		signoff run $(ECO_SIGNOFF); change=$$?; \
 		$(MAKE) -k eco-own-checks; change_own=$$?; \
+		signoff run $(MET_SIGNOFF); metal=$$?; \
+		$(MAKE) -k metal-own-checks; metal_own=$$?; \
 		echo "signoff: release 1.1: sign-off command exit $$release, own checks exit $$own"; \
 		echo "signoff: functional change: sign-off command exit $$change, own checks exit $$change_own"; \
-		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_own -eq 0 ]
+		echo "signoff: metal-only change: sign-off command exit $$metal, own checks exit $$metal_own"; \
+		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_own -eq 0 ] \
+			&& [ $$metal -eq 0 ] && [ $$metal_own -eq 0 ]
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 

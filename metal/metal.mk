@@ -116,3 +116,17 @@ metal-strict-antenna: $(MET_BUILD)/final/$(TOP).gds
 
 metal-signal-layers: $(MET_BUILD)/final/$(TOP).def
 	@$(MET_MAKE) check-signal-layers
+
+# Own checks on the metal-only layout and its patched RTL
+MET_OWN_CHECKS := metal-equivalence metal-equivalence-fails metal-signal-layers metal-mutants metal-mutants-fails \
+	metal-bench-release-fails
+
+.PHONY: metal-own-checks
+metal-own-checks:
+	@failed=""; \
+	for check in $(MET_OWN_CHECKS); do \
+		echo "metal: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal: own checks failed:$$failed"; exit 1; fi; \
+	echo "metal: every own check passed"
