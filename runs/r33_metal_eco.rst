@@ -164,10 +164,56 @@ patched RTL in 44 s (``Verdict: EQUIVALENT``). Its bad input, read word bit
 5 given release 1.2's logic back (``make metal-equivalence-fails``), ended
 ``NOT-EQUIVALENT`` with exit 1 after 100 s.
 
+Sign-off
+========
+
+The whole sign-off run of the configuration ``holmium_rdc-metal``, on the
+layout of commit 076dc69, ended::
+
+    PASS  frozen       12 of 12 items passed, 219 s
+            note: clock_tree: frozen.except allows 1 changes
+    OPEN  routing      5 of 6 items passed, 361 s
+            fail top_layer: 53 nets above Metal5: adc_clk on TopMetal2 ...
+    PASS  equiv        6 of 6 items passed, 1113 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for holmium_rdc-metal
+    SIGNOFF FAIL holmium_rdc-metal (not signed off): 29 passed; failed:
+    record; open: routing; not applicable: rebuilt, levels, faults
+
+Its figures, against release 1.2's in run r31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Worst setup (bist), worst hold
+     - +0.163 ns, +0.126 ns
+     - +0.168 ns, +0.126 ns
+   * - Workload power, typical
+     - 81.34 mW
+     - 81.35 mW
+   * - Wire length
+     - 1.931e6 um
+     - 1.933e6 um
+   * - Cells added, removed, resized, moved, nets rerouted (frozen)
+     - 2,385, 826, 0, 0, 4,330
+     - 0, 0, 0, 0, 62
+
+The equivalence check passed. Release 1.2's left one multiplier bit of the
+replica filter undecided in runs r27, r29, r30 and r31, and that ``tool:``
+row was tried again here by this run, with no undecided point. The
+``record`` failure only asks for the first recorded row of the new
+configuration. The routing check's ``top_layer`` is the pad ring's port
+shapes, as in releases 1.1 and 1.2, and ``make metal-signal-layers`` passed
+on the final DEF (40,618 routed nets, all on Metal1 to Metal5).
+
 Not run
 =======
 
 The hand-off views of release 1.3, its extra DRC rules and antenna count by
-layer, and ``make signoff`` from an empty build folder in a fresh clone were
-not run in this session. Release 1.1 and 1.2 were not rebuilt; their layouts
+layer, an XOR of its GDS against release 1.2's, the scan shift and netlist
+simulations on its final netlist, and ``make signoff`` from an empty build
+folder in a fresh clone were not run. Release 1.1 and 1.2 were not rebuilt; their layouts
 come from run r31's build folder.

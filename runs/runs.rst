@@ -374,3 +374,14 @@ built; the clk column excludes them.
      - -
      - -
      - -
+   * - :doc:`r33_metal_eco`
+     - 076dc69
+     - metal-only change, GDS, sign-off
+     - +0.168
+     - +0.168
+     - 0.0
+     - +0.126
+     - -
+     - 0, density met
+     - 31,823
+     - -
