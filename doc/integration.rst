@@ -199,12 +199,15 @@ hold and three windows (232 to 262 ADC words) and the hang-up detector's
 blocks follow it, so in zone 15 the last block ends at bit 970 of the
 1,024-bit preamble. A read gate up to 54 bits late keeps every block in the
 preamble there. HANGUP (0x0C) reports how many half-bit moves the detector
-made in the last read, and from release 1.2 its bit 4 (FALSE_LOCK) tells
-whether the last judged block still showed the false-lock pattern. Read it
-after the sync mark, because the tests end only near bit 970 and HANGUP has no
-done bit, so a value read earlier can still change. A read whose FALSE_LOCK is
-1 with a move in the last judged block is not known to be locked right, so
-read the sector again.
+made in the last read. From release 1.3 its bit 5 (DONE) is set once the
+detector has no test left, and bit 4 (FALSE_LOCK) tells whether the read's
+last closed block, the one skipped after a move included, still showed the
+false-lock pattern. Wait for DONE before you take the move count and
+FALSE_LOCK as final. A read that ends with FALSE_LOCK 1 and a nonzero move
+count is not known to be locked right, so read the sector again. On release
+1.2 there is no DONE bit, so read HANGUP after the sync mark, because the
+tests end only near bit 970, and FALSE_LOCK there is 1 whenever the last
+judged block moved.
 
 Gain round trip
 ===============
@@ -254,7 +257,9 @@ them by name: ``spare_<group>_<kind>_<index>`` (for example
 ``spare_<group>_low0`` and ``low1``. To use a cell, take its inputs off the tie
 net and wire them in metal. A logic 1 comes from a spare NAND2 with tied
 inputs. A spare flip-flop needs a clock net from a nearby leaf of the tree and
-its reset from the reset tree, and is not scanned.
+its reset from the reset tree, and is not scanned. Release 1.3 used 20
+spares of groups 23 to 30 beside the hang-up detector and the register file,
+the flip-flop ``spare_24_dfrbpq_7`` among them (run r33), and 290 remain.
 
 Status flags
 ============
