@@ -130,3 +130,15 @@ metal-own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "metal: own checks failed:$$failed"; exit 1; fi; \
 	echo "metal: every own check passed"
+
+# Random start states, read start delays and the timing loop's latency on release 1.3's copy
+.PHONY: metal-start-states metal-read-phases metal-loop-latency
+metal-start-states: metal-src
+	@$(MAKE) --no-print-directory check-start-states START_DESIGN_JSON=metal/design.json START_DIR=$(MET_BUILD)/start_states
+
+metal-read-phases: metal-src
+	@$(MAKE) --no-print-directory check-read-phases READ_PHASE_DESIGN_JSON=metal/design.json READ_PHASE_DIR=$(MET_BUILD)/read_phases \
+		READ_PHASE_TESTS="$(ECO_READ_PHASE_TESTS)"
+
+metal-loop-latency: metal-src
+	@$(MAKE) --no-print-directory check-loop-latency check-loop-latency-fails UNIT_DIR=$(MET_BUILD)/unit UNIT_RTL=$(MET_SRC)/rtl
