@@ -209,6 +209,15 @@ configuration. The routing check's ``top_layer`` is the pad ring's port
 shapes, as in releases 1.1 and 1.2, and ``make metal-signal-layers`` passed
 on the final DEF (40,618 routed nets, all on Metal1 to Metal5).
 
+Checks on the patched RTL
+=========================
+
+``make metal-start-states`` read 200 of 200 random start states clean (200
+s), ``make metal-read-phases`` passed 360 of 360 runs with the read start
+delayed by 0 to 59.5 ns (435 s), and ``make metal-loop-latency`` measured a
+worst timing loop latency of 10 cycles over 23,994 updates and failed at a
+limit of 9 as it must.
+
 Not run
 =======
 

@@ -71,6 +71,7 @@ the one listed new sink) and the layers from TopVia1 up.
 | Sustained read, capacity | 1.4252, 1.5002 bits a cycle | 1.4252, 1.5002 bits a cycle |
 | Cells synthesized from the patched RTL | 33,087 | 33,048 (the layout keeps release 1.2's cells) |
 | Coverage, lines and branches | 98.75%, 97.68% | 98.76%, 97.69% (run r32) |
+| Random start states, read start delays, loop latency | 200 of 200, 360 of 360, 10 cycles | 200 of 200, 360 of 360, 10 cycles |
 | Mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, and 9 of 9 hand-made mutants of the new logic |
 | DRC, LVS, antennas, IR | pass | pass |
 
