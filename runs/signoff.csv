@@ -43,3 +43,25 @@ holmium_rdc-eco,setup_slack_ns,0.163292
 holmium_rdc-eco,synth_cells,33087
 holmium_rdc-eco,timed_endpoints,48239
 holmium_rdc-eco,wire_length_um,1.93127e+06
+holmium_rdc-metal,bench_bits_per_cycle,1.4252
+holmium_rdc-metal,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-metal,bench_cycles,20428
+holmium_rdc-metal,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-metal,bench_idle_end_ns,98348
+holmium_rdc-metal,bench_idle_start_ns,68354
+holmium_rdc-metal,bench_read_end_ns,146638
+holmium_rdc-metal,bench_read_start_ns,54724
+holmium_rdc-metal,cell_area_um2,623633
+holmium_rdc-metal,core_area_um2,2.08138e+06
+holmium_rdc-metal,die_area_um2,4.80925e+06
+holmium_rdc-metal,excepted_endpoints,1720
+holmium_rdc-metal,exceptions,26
+holmium_rdc-metal,hold_slack_ns,0.125705
+holmium_rdc-metal,max_delays_ns,7.5
+holmium_rdc-metal,multicycles,1
+holmium_rdc-metal,period_ns,7.5
+holmium_rdc-metal,power_mw,81.3481
+holmium_rdc-metal,setup_slack_ns,0.168458
+holmium_rdc-metal,synth_cells,33048
+holmium_rdc-metal,timed_endpoints,48247
+holmium_rdc-metal,wire_length_um,1.93299e+06
