@@ -201,6 +201,12 @@ Its figures, against release 1.2's in run r31:
      - 2,385, 826, 0, 0, 4,330
      - 0, 0, 0, 0, 62
 
+Run again with ``--record``, which wrote release 1.3's rows of
+runs/signoff.csv, it ended::
+
+    SIGNOFF OPEN holmium_rdc-metal (not signed off): 29 passed; open:
+    routing; not applicable: rebuilt, levels, faults, record
+
 The equivalence check passed. Release 1.2's left one multiplier bit of the
 replica filter undecided in runs r27, r29, r30 and r31, and that ``tool:``
 row was tried again here by this run, with no undecided point. The

@@ -56,13 +56,15 @@ of the layout that commit 076dc69 builds (run r33):
 | Slack in every mode and corner | positive | +0.168 ns setup, +0.126 ns hold (release 1.2: +0.163, +0.126) |
 
 The whole sign-off run of release 1.3 (`signoff run
-signoff/holmium_rdc_metal.toml`) passed 29 checks. It failed only `record`,
-because release 1.3 had no row in runs/signoff.csv yet, and left open the
-routing check's `top_layer`, the same fault of the command as in releases
-1.1 and 1.2. Its equivalence check passed, where release 1.2's left one
-multiplier bit undecided. The frozen check held ports, pins, pin order,
-outline, placement, base layers, the clock tree (with the DONE flip-flop as
-the one listed new sink) and the layers from TopVia1 up.
+signoff/holmium_rdc_metal.toml`) passed 29 checks and failed only `record`,
+because release 1.3 had no row in runs/signoff.csv yet. Run again with
+`--record`, it ended `SIGNOFF OPEN holmium_rdc-metal (not signed off): 29
+passed; open: routing`. The open item is the routing check's `top_layer`,
+the same fault of the command as in releases 1.1 and 1.2. The equivalence
+check passed, where release 1.2's left one multiplier bit undecided. The
+frozen check held ports, pins, pin order, outline, placement, base layers,
+the clock tree (with the DONE flip-flop as the one listed new sink) and the
+layers from TopVia1 up.
 
 | Figure | Release 1.2 (r31) | Release 1.3 (r33) |
 |---|---|---|
