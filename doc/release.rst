@@ -46,6 +46,22 @@ Metal5, among them FALSE_LOCK's clock leaf (run r33). The base layers, the
 top metals and their vias, and every cell are as in release 1.2, which the
 sign-off's frozen check holds.
 
+Verdict
+-------
+
+Release 1.3 is **not signed off**. Its whole sign-off run with ``--record``
+(run r33) ended::
+
+    SIGNOFF OPEN holmium_rdc-metal (not signed off): 29 passed; open:
+    routing; not applicable: rebuilt, levels, faults, record
+
+The open item is the routing check's ``top_layer``, the bond pads' port
+shapes on TopMetal2, which ``make metal-signal-layers`` stands in for. The
+frozen check passed with 0 cells added, removed, resized or moved, the base
+layers kept and the DONE flip-flop as the one listed new clock sink. Worst
+setup is +0.168 ns and worst hold +0.126 ns, against +0.163 ns and +0.126 ns
+in release 1.2, and the workload power is 81.35 mW against 81.34 mW.
+
 Release 1.2
 ===========
 
