@@ -55,6 +55,12 @@ Release 1.3 is **not signed off**. Its whole sign-off run with ``--record``
     SIGNOFF OPEN holmium_rdc-metal (not signed off): 29 passed; open:
     routing; not applicable: rebuilt, levels, faults, record
 
+The release run once, with ``--release``, which takes no pending row,
+printed::
+
+    SIGNOFF FAIL holmium_rdc-metal (not signed off): 30 passed; failed:
+    routing; not applicable: rebuilt, levels, faults
+
 The open item is the routing check's ``top_layer``, the bond pads' port
 shapes on TopMetal2, which ``make metal-signal-layers`` stands in for. The
 frozen check passed with 0 cells added, removed, resized or moved, the base

@@ -207,6 +207,12 @@ runs/signoff.csv, it ended::
     SIGNOFF OPEN holmium_rdc-metal (not signed off): 29 passed; open:
     routing; not applicable: rebuilt, levels, faults, record
 
+The release run once, with ``--release``, which takes no pending row,
+printed::
+
+    SIGNOFF FAIL holmium_rdc-metal (not signed off): 30 passed; failed:
+    routing; not applicable: rebuilt, levels, faults
+
 The equivalence check passed. Release 1.2's left one multiplier bit of the
 replica filter undecided in runs r27, r29, r30 and r31, and that ``tool:``
 row was tried again here by this run, with no undecided point. The

@@ -60,8 +60,10 @@ signoff/holmium_rdc_metal.toml`) passed 29 checks and failed only `record`,
 because release 1.3 had no row in runs/signoff.csv yet. Run again with
 `--record`, it ended `SIGNOFF OPEN holmium_rdc-metal (not signed off): 29
 passed; open: routing`. The open item is the routing check's `top_layer`,
-the same fault of the command as in releases 1.1 and 1.2. The equivalence
-check passed, where release 1.2's left one multiplier bit undecided. The
+the same fault of the command as in releases 1.1 and 1.2. The release run
+(`--release`, which takes no pending row) printed `SIGNOFF FAIL
+holmium_rdc-metal (not signed off): 30 passed; failed: routing`. The
+equivalence check passed, where release 1.2's left one multiplier bit undecided. The
 frozen check held ports, pins, pin order, outline, placement, base layers,
 the clock tree (with the DONE flip-flop as the one listed new sink) and the
 layers from TopVia1 up.
@@ -100,8 +102,7 @@ Open, and known weaknesses:
 * The routing check's `top_layer` item, in all three configurations, a fault
   of the command listed in [signoff/pending](signoff/pending), with `make
   check-signal-layers` and `make metal-signal-layers` standing in.
-* Release 1.3's `record` row, the release run, `make signoff` from an empty
-  build folder in a fresh clone, the hand-off views, the kit's extra DRC
+* Release 1.3's `make signoff` from an empty build folder in a fresh clone, the hand-off views, the kit's extra DRC
   rules, the antenna count by layer, the scan shift simulation on its
   netlist and an XOR of its GDS against release 1.2's were not run at this
   commit. Releases 1.1 and 1.2 were not rebuilt or signed off again; their
