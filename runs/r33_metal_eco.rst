@@ -114,7 +114,8 @@ runs that judge them.
      - 20
    * - Nets rerouted
      - 49 whose pins change, at most 60 counted by the sign-off
-     - 49 whose pins change, 62 counted by the sign-off
+     - missed: 49 whose pins change, 62 counted by the sign-off, because
+       the router also moved wires of 13 neighbouring nets
    * - Mask layers changed
      - Metal1 to Metal4, Via1 to Via3
      - missed: 10 nets also take Via4 and Metal5

@@ -51,7 +51,7 @@ of the layout that commit 076dc69 builds (run r33):
 |---|---|---|
 | Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 (frozen check, base layers kept) |
 | Spares used | 20 | 20: 6 INV, 3 NAND2, 9 NOR2, 1 MUX2, 1 flip-flop, 14 to 41 um from their unit |
-| Nets rerouted | 49 whose pins change, at most 60 counted by the sign-off | 49, and 62 counted by the sign-off |
+| Nets rerouted | 49 whose pins change, at most 60 counted by the sign-off | 49 whose pins change; **missed** by the sign-off's count, 62 |
 | Mask layers changed | Metal1 to Metal4, Via1 to Via3 | **missed**: Metal1 to Metal5, Via1 to Via4, as 10 nets reach Metal5 |
 | Slack in every mode and corner | positive | +0.168 ns setup, +0.126 ns hold (release 1.2: +0.163, +0.126) |
 
@@ -98,7 +98,9 @@ Open, and known weaknesses:
 * Release 1.3 changes Metal5 and Via4 on 10 nets, so its mask set differs
   in nine layers, not the seven planned. Guiding the changed nets below
   Metal5 did not hold the detailed router there, and a top layer for the
-  detailed route rerouted 4,329 nets (run r33).
+  detailed route rerouted 4,329 nets (run r33). The sign-off counts 62
+  rerouted nets against the target of 60, because the router also moved
+  wires of 13 neighbouring nets.
 * The routing check's `top_layer` item, in all three configurations, a fault
   of the command listed in [signoff/pending](signoff/pending), with `make
   check-signal-layers` and `make metal-signal-layers` standing in.
