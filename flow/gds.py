@@ -1,14 +1,19 @@
 # GDS merge
 
-import sys
 
 import klayout.db as db
+
+
+# KLayout ends a script that calls sys.exit with a message with exit status 0 and prints nothing, so a
+# failure raises an error, which ends it with status 1 and the message.
+def fail(message):
+    raise RuntimeError(message)
 
 
 def argument(name):
     value = globals().get(name)
     if not value:
-        sys.exit(f"gds: missing -rd {name}=...")
+        fail(f"gds: missing -rd {name}=...")
     return value
 
 
@@ -44,7 +49,7 @@ top = layout.top_cell()
 empty = sorted({layout.cell(index).name for index in top.each_child_cell()
                 if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA_")})
 if empty:
-    sys.exit(f"gds: {len(empty)} cells have no layout, among them {', '.join(empty[:5])}")
+    fail(f"gds: {len(empty)} cells have no layout, among them {', '.join(empty[:5])}")
 
 # Write
 layout.write(out_file)

@@ -1,15 +1,20 @@
 # Layout picture
 
-import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 
+# KLayout ends a script that calls sys.exit with a message with exit status 0 and prints nothing, so a
+# failure raises an error, which ends it with status 1 and the message.
+def fail(message):
+    raise RuntimeError(message)
+
+
 def argument(name, default=None):
     value = globals().get(name, default)
     if value is None:
-        sys.exit(f"layout_image: missing -rd {name}=...")
+        fail(f"layout_image: missing -rd {name}=...")
     return value
 
 

@@ -1,13 +1,18 @@
 # Pad pair layout
 
 import os
-import sys
 
 import klayout.db as db
 
+
+# KLayout ends a script that calls sys.exit with a message with exit status 0 and prints nothing, so a
+# failure raises an error, which ends it with status 1 and the message.
+def fail(message):
+    raise RuntimeError(message)
+
 output = globals().get("out")
 if not output:
-    sys.exit("pad_pairs: missing -rd out=...")
+    fail("pad_pairs: missing -rd out=...")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "gds")
 
 # Pairs as they meet along a row, the first pad below or west of the second
