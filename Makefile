@@ -87,7 +87,7 @@ OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
 # Release 1.1 is judged first, then its functional change, each with its own checks.
-signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views metal-eco metal-synth
+signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views metal-eco metal-views metal-synth
 	@signoff run $(SIGNOFF); release=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
 		signoff run $(ECO_SIGNOFF); change=$$?; \

@@ -123,6 +123,7 @@ GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 
 # Merge the cells, then add the seal ring, the kit's fill and the metal fill
+# METAL_FILL_ARGS lets a metal-only change keep an earlier layout's metal fill (flow/metal_fill.py).
 # The seal ring takes the die from the DEF, and all fill stays inside the seal ring. The kit's
 # Metal1 to Metal5 fill leaves the core's windows under 25%, so metal_fill.py replaces it.
 build/%/final/$(TOP).gds: build/%/final/$(TOP).def flow/gds.py flow/metal_fill.py
@@ -138,8 +139,8 @@ build/%/final/$(TOP).gds: build/%/final/$(TOP).def flow/gds.py flow/metal_fill.p
 		$(@D)/$(TOP)_sealed.gds >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
 	@echo "flow: metal fill (about 3 minutes)"
 	@$(KLAYOUT) -zz -r flow/metal_fill.py -rd input=$(@D)/$(TOP)_filled.gds -rd output=$(@D)/$(TOP)_metal.gds \
-		-rd keepout="$(GDS_MACROS)" >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
-	@grep '^metal_fill: Metal' $(@D)/gds.log | tail -5
+		-rd keepout="$(GDS_MACROS)" $(METAL_FILL_ARGS) >> $(@D)/gds.log 2>&1 || { tail -30 $(@D)/gds.log; exit 1; }
+	@grep '^metal_fill: Metal' $(@D)/gds.log | tail -10
 	@mv $(@D)/$(TOP)_metal.gds $@
 	@rm -f $(@D)/$(TOP)_sealed.gds $(@D)/$(TOP)_filled.gds
 	@ls -l $@

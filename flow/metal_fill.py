@@ -7,10 +7,16 @@ import time
 import klayout.db as db
 
 
+# KLayout ends a script that calls sys.exit with a message with exit status 0 and prints nothing, so a
+# failure raises an error, which ends it with status 1 and the message.
+def fail(message):
+    raise RuntimeError(message)
+
+
 def argument(name, default=None):
     value = globals().get(name, default)
     if not value:
-        sys.exit(f"metal_fill: missing -rd {name}=...")
+        fail(f"metal_fill: missing -rd {name}=...")
     return value
 
 
@@ -18,6 +24,10 @@ in_file = argument("input")
 out_file = argument("output")
 tile_size = float(argument("tile", "100"))
 keepout_cells = argument("keepout", "RM_IHPSG13_*").split()
+# A metal-only change keeps an earlier layout's fill, and fills again only the tiles of the changed
+# layers whose wires changed (reuse=GDS, changed="Metal1 Metal2 ...")
+reuse_file = globals().get("reuse")
+changed_layers = (globals().get("changed") or "").split()
 
 # Fill rules (um)
 # The spacings keep a little above the kit's 0.42 (MFil.b, MFil.c) and 1.0 (MFil.d), because
@@ -77,7 +87,7 @@ def top_metal(cell):
 seal = layer_region(*EDGE_SEAL, top.bbox())
 inside = seal.merged().holes()
 if inside.is_empty():
-    sys.exit("metal_fill: no seal ring (EdgeSeal) in the layout, so the fill area is unknown")
+    fail("metal_fill: no seal ring (EdgeSeal) in the layout, so the fill area is unknown")
 
 # Collect keep-outs of the memories up to their top metal
 # The SRAMs end at Metal4, so Metal5 is still filled over them between the grid's straps. Pad
@@ -156,16 +166,70 @@ step = units(tile_size)
 columns = (frame.width() + step - 1) // step
 rows = (frame.height() + step - 1) // step
 fill_area = inside.area() * dbu * dbu
+
+
+def tile_box(row, column):
+    left = frame.left + column * step
+    bottom = frame.bottom + row * step
+    return db.Box(left, bottom, min(left + step, frame.right), min(bottom + step, frame.top))
+
+
+# Read the earlier layout whose fill is kept
+if reuse_file:
+    unknown = [name for name in changed_layers if name not in METALS]
+    if unknown:
+        fail(f"metal_fill: unknown changed layers {unknown}")
+    earlier = db.Layout()
+    earlier.read(reuse_file)
+    earlier_top = earlier.top_cell()
+    if earlier.dbu != dbu or earlier_top.bbox() != top.bbox():
+        fail(f"metal_fill: {reuse_file} has another grid or outline")
+    print(f"metal_fill: keeping the fill of {reuse_file} where the wires of {' '.join(changed_layers)} did not change")
+
+
+def earlier_region(layer, datatype):
+    index = earlier.find_layer(layer, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(earlier_top.begin_shapes_rec(index))
+
+
+# Tiles to fill on one layer: all of them, or those whose reach holds a changed wire
+# A fill box lies inside its tile, so each earlier box is kept or dropped with its tile.
+def tiles_to_fill(name, layer, target):
+    every = {(row, column) for row in range(rows) for column in range(columns)}
+    if not reuse_file:
+        return every
+    drawn = layer_region(layer, 0, top.bbox()) + layer_region(layer, PIN, top.bbox())
+    earlier_drawn = earlier_region(layer, 0) + earlier_region(layer, PIN)
+    changed = drawn ^ earlier_drawn
+    if name not in changed_layers and not changed.is_empty():
+        fail(f"metal_fill: {name} is not a changed layer, but {changed.count()} of its shapes changed")
+    grow = units(TRANS_SPACE + 1)
+    refill = {(row, column) for row, column in every
+              if not changed.interacting(db.Region(tile_box(row, column).enlarged(grow, grow))).is_empty()}
+    kept = 0
+    for polygon in earlier_region(layer, FILL).each():
+        centre = polygon.bbox().center()
+        place = ((centre.y - frame.bottom) // step, (centre.x - frame.left) // step)
+        if place not in refill:
+            top.shapes(target).insert(polygon.bbox())
+            kept += 1
+    print(f"metal_fill: {name} kept {kept} earlier shapes, fills {len(refill)} tiles again")
+    return refill
+
+
 for name, layer in METALS.items():
     layer_start = time.time()
     target = layout.layer(layer, FILL)
     count = 0
     area = 0
+    refill = tiles_to_fill(name, layer, target)
     for row in range(rows):
         for column in range(columns):
-            left = frame.left + column * step
-            bottom = frame.bottom + row * step
-            tile = db.Box(left, bottom, min(left + step, frame.right), min(bottom + step, frame.top))
+            if (row, column) not in refill:
+                continue
+            tile = tile_box(row, column)
             boxes = fill_tile(layer, tile)
             for polygon in boxes.each():
                 top.shapes(target).insert(polygon.bbox())

@@ -63,14 +63,36 @@ metal-eco: $(MET_BUILD)/final/$(TOP).gds $(MET_BUILD)/final/$(TOP).openroad.odb
 metal-change: $(MET_BUILD)/change/2_route.odb
 metal-finish: $(MET_BUILD)/final/$(TOP).def
 
-# Wire the spare cells into the new logic and route the nets whose pins changed
-$(MET_BUILD)/change/2_route.odb: PNR_ROUTE_OPTIONS = $(PNR_METAL_ROUTE_OPTIONS)
-$(MET_BUILD)/change/2_route.odb: $(MET_START) $(FLOW_COMMON) metal/spares.tcl
+# The change's wires stay on Metal1 to this layer; every other wire is held as it is
+MET_TOP_LAYER := Metal4
+
+# Wire the spare cells into the new logic, and take the wires off the nets whose pins changed
+$(MET_BUILD)/change/1_connect.odb: $(MET_START) $(FLOW_COMMON) metal/spares.tcl
 	@mkdir -p $(@D)
-	@echo "metal: spare cells, connections and routing"
+	@echo "metal: spare cells and connections"
 	@$(MET_LAYOUT_RUN) metal/spares.tcl > $(@D)/spares.log 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/spares.log)
-	@grep -v -e '^rerouted' -e '^spare' $(@D)/reports/metal.rpt
+	@grep -v -e '^rerouted' -e '^spare ' $(@D)/reports/metal.rpt
+
+# Route the changed nets in a scratch database that holds every other wire as fixed metal
+$(MET_BUILD)/change/changed_wires.tcl: PNR_ROUTE_OPTIONS = $(PNR_METAL_ROUTE_OPTIONS)
+$(MET_BUILD)/change/changed_wires.tcl: $(MET_BUILD)/change/1_connect.odb metal/hold.tcl
+	@echo "metal: routing the changed nets and branches on Metal1 to $(MET_TOP_LAYER), every other wire held"
+	@METAL_TOP_LAYER=$(MET_TOP_LAYER) $(MET_LAYOUT_RUN) metal/hold.tcl > $(@D)/hold.log 2>&1 || { tail -30 $(@D)/hold.log; exit 1; }
+	@grep '^metal:' $(@D)/hold.log
+
+# Splice the changed nets' wiring into the change's database
+$(MET_BUILD)/change/2_route.odb: $(MET_BUILD)/change/changed_wires.tcl metal/splice.tcl
+	@echo "metal: splicing the changed nets' wiring"
+	@$(MET_LAYOUT_RUN) metal/splice.tcl > $(@D)/splice.log 2>&1 || { tail -30 $(@D)/splice.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/splice.log)
+	@cat $(@D)/reports/splice.rpt
+	@if ! grep -qx 'drc_violations 0' $(@D)/reports/splice.rpt; then echo "metal: the router left violations"; exit 1; fi
+
+# The GDS keeps release 1.2's metal fill, and fills again only the tiles whose wires changed, on the changed layers
+MET_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4
+$(MET_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).gds
+$(MET_BUILD)/final/$(TOP).gds: METAL_FILL_ARGS = -rd reuse=$(ECO_BUILD)/final/$(TOP).gds -rd changed="$(MET_CHANGED_LAYERS)"
 
 # Write the final design and time it on extracted wires
 $(MET_BUILD)/final/$(TOP).def: $(MET_BUILD)/change/2_route.odb $(FLOW_COMMON) metal/finish.tcl
@@ -100,7 +122,35 @@ MET_MAKE = $(MAKE) --no-print-directory BUILD=$(MET_BUILD) DESIGN_JSON=metal/des
 	POWER_SIGNOFF=build/signoff/holmium_rdc-metal SCAN_CHAINS=$(BUILD)/place/scan_chains.txt VIEWS_REPO=views/metal \
 	-o $(MET_BUILD)/final/$(TOP).def -o $(MET_BUILD)/final/$(TOP).gds
 
-.PHONY: metal-picture metal-extra-drc metal-strict-antenna metal-signal-layers
+.PHONY: metal-picture metal-extra-drc metal-strict-antenna metal-signal-layers metal-views metal-update-views \
+	metal-gds-xor metal-gds-xor-fails
+
+# Hand-off views of the metal-only layout, held to views/metal by the sign-off
+metal-views: $(MET_BUILD)/final/$(TOP).gds
+	@$(MET_MAKE) views
+
+metal-update-views: $(MET_BUILD)/final/$(TOP).gds
+	@$(MET_MAKE) update-views
+
+# Compare the metal-only GDS with release 1.2's, layer by layer: only Metal1 to Metal4 and Via1 to Via3
+# (GDS layers 8, 19, 10, 29, 30, 49, 50) may differ, and their fill only in tiles that a changed wire reaches
+MET_XOR_LAYERS := 8,19,10,29,30,49,50
+metal-gds-xor: $(MET_BUILD)/final/$(TOP).gds
+	@mkdir -p $(MET_BUILD)/xor
+	$(PYTHON) scripts/gds_xor.py --start $(ECO_BUILD)/final/$(TOP).gds --changed-gds $< --changed $(MET_XOR_LAYERS) \
+		--report $(MET_BUILD)/xor/xor.rpt
+
+# The bad input: release 1.1's GDS against release 1.2's, whose change added and removed cells, must fail
+metal-gds-xor-fails:
+	@mkdir -p $(MET_BUILD)/xor
+	@if $(PYTHON) scripts/gds_xor.py --start $(BUILD)/final/$(TOP).gds --changed-gds $(ECO_BUILD)/final/$(TOP).gds \
+		--changed $(MET_XOR_LAYERS) > $(MET_BUILD)/xor/bad.log 2>&1; then \
+		echo "metal: the GDS comparison passed release 1.1 against release 1.2"; exit 1; \
+	elif [ $$? -ne 1 ] || ! grep -q '^gds_xor: FAIL layer 1/0 ' $(MET_BUILD)/xor/bad.log; then \
+		tail -5 $(MET_BUILD)/xor/bad.log; echo "metal: the GDS comparison did not end on Activ's difference"; exit 1; \
+	else \
+		grep -c '^gds_xor: FAIL' $(MET_BUILD)/xor/bad.log | sed 's/^/metal: GDS comparison failed as it must, layers: /'; \
+	fi
 
 # Draw the metal-only layout, without fill
 metal-picture: $(MET_BUILD)/final/$(TOP).gds
@@ -119,7 +169,7 @@ metal-signal-layers: $(MET_BUILD)/final/$(TOP).def
 
 # Own checks on the metal-only layout and its patched RTL
 MET_OWN_CHECKS := metal-equivalence metal-equivalence-fails metal-signal-layers metal-mutants metal-mutants-fails \
-	metal-bench-release-fails
+	metal-bench-release-fails metal-gds-xor metal-gds-xor-fails
 
 .PHONY: metal-own-checks
 metal-own-checks:

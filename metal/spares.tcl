@@ -84,10 +84,20 @@ foreach {area pattern} $areas {
     dict set middles $area [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# Spares that the change leaves alone, with the reason
+# With every other wire held, a spare whose pin lies under another net's wire can't be reached.
+set avoid {
+    spare_24_inv_0 {its output pin lies under the Metal2 wire of clock leaf net clknet_leaf_68__00494_ at x 1006.56 um,
+        and the router, holding that wire, left a short on it (run r34)}
+    spare_24_inv_1 {its output pin lies under the Metal2 jog of net _12497_ at y 885.78 um, and the router, holding
+        that wire, left a spacing fault beside it (run r34)}
+}
+
 # List the free spares of each kind: every input still on a tie net and the output unconnected
 set free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} continue
+    if {[dict exists $avoid [$inst getName]]} continue
     set unused 1
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
@@ -100,9 +110,6 @@ foreach inst [$block getInsts] {
     if {$unused} { dict lappend free $kind $inst }
 }
 dict for {kind insts} $free { puts "metal: [llength $insts] free spare $kind cells" }
-
-# Open an incremental global route ahead of the edits
-global_route -start_incremental
 
 # Take the nearest free spare of each line's kind, and give it an output net
 set used {}
@@ -160,34 +167,45 @@ foreach {inst_name pin_name source} $rewires {
     $pin connect [dict get $outputs $source]
 }
 
-# Rip up the wires of every net whose pins changed
+# Find every net whose pins changed
+# A routed net that only gained pins keeps its wire, and each new pin gets a branch to it. Every other
+# changed net, new, or with a pin lost, is routed anew.
 set after [net_pins $block]
 set touched {}
+set branches {}
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
     lappend touched $name
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set old_pins [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+    set lost [lmap pin $old_pins { expr {$pin in $pins ? [continue] : $pin} }]
+    if {[$net getWire] ne "NULL" && [llength $old_pins] > 0 && [llength $lost] == 0} {
+        foreach pin [$net getITerms] {
+            set entry "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+            if {$entry ni $old_pins} {
+                lappend branches [list $name [[$pin getInst] getName] [[$pin getMTerm] getName]]
+            }
+        }
+    } elseif {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
-# Guide the changed nets below Metal5
-# The design's layers are set back before detailed routing, which would route every net with wire above
-# its top layer anew. The detailed router still takes some changed nets up to Metal5 (run r33).
-set_routing_layers -signal Metal1-Metal4
-global_route -end_incremental
-set_routing_layers -signal [join [list [lindex $signal_layers 0] [lindex $signal_layers end]] -]
-write_db $out/change/1_connect.odb
+set touched [lsort $touched]
 
-# Route the changed nets
-# The route options of the tool include keep the router from curing antennas with diodes, which are cells.
-detailed_route -output_drc $reports/metal_drc.rpt -droute_end_iter $route_iterations {*}$route_options
-set violations 0
-if {[file exists $reports/metal_drc.rpt]} {
-    set drc [open $reports/metal_drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $drc]]
-    close $drc
-}
-check_antennas -report_file $reports/antenna.rpt
-write_db $out/change/2_route.odb
+# Save the change, unrouted, with the list of its nets and the start's cells
+# The changed nets are routed in a scratch database (metal/hold.tcl) and spliced in (metal/splice.tcl).
+write_db $out/change/1_connect.odb
+write_def $out/change/1_connect.def
+set handle [open $out/change/changed_nets.txt w]
+puts $handle [join $touched \n]
+close $handle
+set handle [open $out/change/branch_pins.txt w]
+puts $handle [join $branches \n]
+close $handle
+puts "metal: [llength $touched] changed nets, [llength $branches] new pins on nets that keep their wire"
+set handle [open $out/change/start_cells.txt w]
+dict for {name place} $cells_before { puts $handle [list $name {*}$place] }
+close $handle
 
 # Count what moved: no cell may be added, removed, moved or resized
 set cells_after [cell_places $block]
@@ -217,7 +235,6 @@ puts $handle "cells_removed $removed"
 puts $handle "cells_moved_or_resized $changed"
 puts $handle "spares_used [dict size $used]"
 puts $handle "nets_rerouted [llength $touched]"
-puts $handle "drc_violations $violations"
 dict for {name entry} $used {
     lassign $entry inst kind area distance
     lassign [$inst getLocation] x y
@@ -227,8 +244,8 @@ dict for {name entry} $used {
 foreach name [lsort $touched] { puts $handle "rerouted $name" }
 close $handle
 puts "metal: $added cells added, $removed removed, $changed moved or resized, [dict size $used] spares used,\
-    [llength $touched] nets rerouted, $violations violations"
+    [llength $touched] nets to route"
 if {$added || $removed || $changed} {
-    file rename -force $out/change/2_route.odb $out/change/2_route_rejected.odb
+    file rename -force $out/change/1_connect.odb $out/change/1_connect_rejected.odb
     error "metal: the change added, removed, moved or resized a cell"
 }
