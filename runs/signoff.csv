@@ -56,12 +56,12 @@ holmium_rdc-metal,core_area_um2,2.08138e+06
 holmium_rdc-metal,die_area_um2,4.80925e+06
 holmium_rdc-metal,excepted_endpoints,1720
 holmium_rdc-metal,exceptions,26
-holmium_rdc-metal,hold_slack_ns,0.125705
+holmium_rdc-metal,hold_slack_ns,0.125706
 holmium_rdc-metal,max_delays_ns,7.5
 holmium_rdc-metal,multicycles,1
 holmium_rdc-metal,period_ns,7.5
-holmium_rdc-metal,power_mw,81.3481
-holmium_rdc-metal,setup_slack_ns,0.168458
+holmium_rdc-metal,power_mw,81.3521
+holmium_rdc-metal,setup_slack_ns,0.161654
 holmium_rdc-metal,synth_cells,33048
 holmium_rdc-metal,timed_endpoints,48247
-holmium_rdc-metal,wire_length_um,1.93299e+06
+holmium_rdc-metal,wire_length_um,1.9334e+06
