@@ -132,6 +132,12 @@ metal-views: $(MET_BUILD)/final/$(TOP).gds
 metal-update-views: $(MET_BUILD)/final/$(TOP).gds
 	@$(MET_MAKE) update-views
 
+# Scan shift, reset and memory BIST simulations on the metal-only netlist, and their bad inputs
+# The scan chains are release 1.1's, which neither change touches.
+.PHONY: metal-netlist
+metal-netlist: $(MET_BUILD)/final/$(TOP).def
+	@$(MET_MAKE) check-netlist check-netlist-fails
+
 # Compare the metal-only GDS with release 1.2's, layer by layer: only Metal1 to Metal4 and Via1 to Via3
 # (GDS layers 8, 19, 10, 29, 30, 49, 50) may differ, and their fill only in tiles that a changed wire reaches
 MET_XOR_LAYERS := 8,19,10,29,30,49,50
@@ -169,7 +175,7 @@ metal-signal-layers: $(MET_BUILD)/final/$(TOP).def
 
 # Own checks on the metal-only layout and its patched RTL
 MET_OWN_CHECKS := metal-equivalence metal-equivalence-fails metal-signal-layers metal-mutants metal-mutants-fails \
-	metal-bench-release-fails metal-gds-xor metal-gds-xor-fails
+	metal-bench-release-fails metal-gds-xor metal-gds-xor-fails metal-netlist
 
 .PHONY: metal-own-checks
 metal-own-checks:
