@@ -506,8 +506,10 @@ testbench.
      - minor
      - Open, and not met by release 1.3. Its fix took its 20 cells from the
        eight groups beside the hang-up detector and the register file, 14 to
-       41 um from the units' middles, and no grid group.
-     - spare placement in run r33
+       43 um from the units' middles, and no grid group. Two inverters of
+       those groups could not be reached, their pins lying under held wires
+       (run r34).
+     - spare placement in runs r33 and r34
    * - E15
      - The 31 spare flip-flops have tied clocks and are unclocked registers.
      - minor
@@ -545,17 +547,22 @@ testbench.
      - Bench cases of DONE and FALSE_LOCK were written from the
        specification and fail on release 1.2's RTL. The reference model was
        not given the new meanings, because the bench compares no HANGUP
-       field with it. The cases were not run on the final netlist.
-     - acquire test and ``make metal-bench-release-fails``, run r32
+       field with it. The cases ran on the final netlist only in the
+       sign-off's gate-level bench.
+     - acquire test and ``make metal-bench-release-fails``, run r32; gatesim
+       of release 1.3's sign-off, run r34
    * - F3
      - The frozen table holds only the top layers, and the metal fill is
        rerun on the merged GDS after that check, so a fill change on a held
        layer goes unseen.
      - major
-     - The frozen check holds every cell's place and the base layers. The
-       fill is the project's tile fill, rerun whole. No XOR of release 1.2's
-       and 1.3's GDS by layer was run.
-     - frozen of release 1.3's sign-off; the GDS comparison is open
+     - Closed. The frozen check holds every cell's place, the base layers and
+       Via4 up. The metal fill keeps release 1.2's fill and fills again only
+       the tiles of Metal1 to Metal4 whose wires changed (21), and the GDS
+       comparison by layer finds only Metal1 to Metal4 and Via1 to Via3
+       changed, their fill only in those tiles.
+     - frozen of release 1.3's sign-off and ``make metal-gds-xor`` (with its
+       bad input), run r34
    * - F4
      - HANGUP reads 0x0031 both when a move in the last block is untested
        and when the block after a move still showed the pattern.
@@ -581,17 +588,20 @@ testbench.
      - The DONE flip-flop is not a scan cell, so a capture cycle can load an
        unknown DONE into read word bit 5.
      - minor
-     - Open. DONE is left off the chains. The scan shift simulation was not
-       run again on release 1.3's netlist.
-     - not covered
+     - Open. DONE is left off the chains. The scan shift and reset
+       simulations pass on release 1.3's netlist, which shows the chains
+       intact, not a capture cycle's effect on DONE.
+     - ``make metal-netlist``, run r34; the capture case is not covered
    * - F8
      - Rerouted nets that gain or lose a load may have used Metal5, which the
        plan holds.
      - minor
-     - Seen. 10 of the 49 nets take Via4 and Metal5, so release 1.3 changes
-       Metal1 to Metal5 and Via1 to Via4, and the frozen table holds the
-       layers from TopVia1 up.
-     - frozen of release 1.3's sign-off, run r33
+     - Seen in run r33, where 10 of the 49 nets took Via4 and Metal5. Closed
+       in run r34: every other wire is held while the changed nets are
+       routed, and a net that only gained a load keeps its wire and takes a
+       branch, so the four changed nets with Metal5 wiring keep it. The
+       frozen table holds Via4 and Metal5 too.
+     - frozen of release 1.3's sign-off and ``make metal-gds-xor``, run r34
    * - F9
      - The plan's line for the DONE register names no ``rst_n`` reset.
      - minor

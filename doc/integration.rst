@@ -259,7 +259,10 @@ net and wire them in metal. A logic 1 comes from a spare NAND2 with tied
 inputs. A spare flip-flop needs a clock net from a nearby leaf of the tree and
 its reset from the reset tree, and is not scanned. Release 1.3 used 20
 spares of groups 23 to 30 beside the hang-up detector and the register file,
-the flip-flop ``spare_24_dfrbpq_7`` among them (run r33), and 290 remain.
+the flip-flop ``spare_24_dfrbpq_7`` among them (runs r33 and r34), and 290
+remain. Two of those, ``spare_24_inv_0`` and ``spare_24_inv_1``, have their
+output pins under other nets' Metal2 wires, so a fix that holds every other
+wire can't reach them (run r34).
 
 Status flags
 ============

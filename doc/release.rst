@@ -8,11 +8,15 @@ Release 1.3
 Release 1.3 is a metal-only change on release 1.2's routed database, built by
 ``make metal-eco``. It is not yet released: this section describes the work
 at the commit that the README names. The patches in metal/ change a copy of
-release 1.2's patched RTL and bench, and metal/spares.tcl wires 20 of release
-1.2's 310 spare cells into the new logic and routes only the 49 nets whose
-pins change. No cell is added, removed, moved or resized, and fillers and tie
-cells stay. The mapping, targets and trials are in run r33 and the bench
-cases in run r32.
+release 1.2's patched RTL and bench. metal/spares.tcl wires 20 of release
+1.2's 310 spare cells into the new logic; metal/hold.tcl routes the 49 nets
+whose pins change in a scratch database that holds every other wire as fixed
+metal, and metal/splice.tcl puts that wiring into the change's database. A
+net that only gained a load keeps its wire and takes a branch to the new pin.
+No cell is added, removed, moved or resized, and fillers and tie cells stay.
+The metal fill keeps release 1.2's fill except in the tiles whose wires
+changed. The mapping and targets are in run r33, the routing that is kept
+and the sign-off in run r34, and the bench cases in run r32.
 
 Changes
 -------
@@ -39,34 +43,38 @@ Changes
 Layers
 ------
 
-The changed nets' wires lie on Metal1 to Metal5 with Via1 to Via4, so a
-mask set for release 1.3 changes those nine layers. The planned change kept
-Metal5 and Via4, but the detailed router took 10 of the 49 nets up to
-Metal5, among them FALSE_LOCK's clock leaf (run r33). The base layers, the
-top metals and their vias, and every cell are as in release 1.2, which the
-sign-off's frozen check holds.
+The changed wires lie on Metal1 to Metal4 with Via1 to Via3, so a mask set
+for release 1.3 changes those seven layers. The base layers, Via4, Metal5,
+the top metals and their vias, and every cell are as in release 1.2, which
+the sign-off's frozen check holds; the GDS comparison by layer (``make
+metal-gds-xor``) finds no other layer changed, and the metal fill changed in
+21 tiles of 100 um, each reached by a changed wire. Two earlier attempts, in
+run r33, guided the router below Metal5 and then gave it a top layer; the
+first left 10 nets on Metal5, the second rerouted 4,329 nets.
 
 Verdict
 -------
 
 Release 1.3 is **not signed off**. Its whole sign-off run with ``--record``
-(run r33) ended::
+(run r34) ended::
 
-    SIGNOFF OPEN holmium_rdc-metal (not signed off): 29 passed; open:
-    routing; not applicable: rebuilt, levels, faults, record
+    SIGNOFF OPEN holmium_rdc-metal (not signed off): 30 passed; open:
+    routing; not applicable: levels, faults, record
 
 The release run once, with ``--release``, which takes no pending row,
 printed::
 
-    SIGNOFF FAIL holmium_rdc-metal (not signed off): 30 passed; failed:
-    routing; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL holmium_rdc-metal (not signed off): 31 passed; failed:
+    routing; not applicable: levels, faults
 
 The open item is the routing check's ``top_layer``, the bond pads' port
 shapes on TopMetal2, which ``make metal-signal-layers`` stands in for. The
-frozen check passed with 0 cells added, removed, resized or moved, the base
-layers kept and the DONE flip-flop as the one listed new clock sink. Worst
-setup is +0.168 ns and worst hold +0.126 ns, against +0.163 ns and +0.126 ns
-in release 1.2, and the workload power is 81.35 mW against 81.34 mW.
+frozen check passed with 0 cells added, removed, resized or moved, 49 nets
+rerouted, the base layers and Via4 up kept, and the DONE flip-flop as the one
+listed new clock sink. Worst setup is +0.162 ns and worst hold +0.126 ns,
+against +0.163 ns and +0.126 ns in release 1.2 (run r34 has every mode and
+corner), and the workload power is 81.35 mW against 81.34 mW. The hand-off
+views are in views/metal, and the sign-off's ``rebuilt`` check holds them.
 
 Release 1.2
 ===========

@@ -385,3 +385,14 @@ built; the clk column excludes them.
      - 0, density met
      - 31,823
      - -
+   * - :doc:`r34_metal_hold`
+     - 2f4578d
+     - metal-only change with other wires held, GDS, sign-off
+     - +0.162
+     - +0.162
+     - 0.0
+     - +0.126
+     - -
+     - 0, density met
+     - 31,823
+     - -

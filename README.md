@@ -38,77 +38,78 @@ review rows E8, E10 and E13:
 The RTL and bench changes are patches in [metal/](metal/), applied after
 release 1.2's. `make metal-eco` starts from release 1.2's final database,
 finds the spares by query, takes each input off its tie cell, wires the new
-logic (a spare flip-flop for DONE on FALSE_LOCK's clock leaf and reset net),
-moves two register inputs to it and routes only the 49 nets whose pins
-changed. The bench cases fail on release 1.2's RTL and pass on release
-1.3's (run r32), and the final netlist is proved equal to the patched RTL
-(run r33).
+logic (a spare flip-flop for DONE on FALSE_LOCK's clock leaf and reset net)
+and moves two register inputs to it. The 49 nets whose pins changed are then
+routed on Metal1 to Metal4 in a scratch database that holds every other wire
+as fixed metal, and their wiring is spliced back; a net that only gained a
+load keeps its wire and takes a branch to the new pin. The metal fill keeps
+release 1.2's fill except in the 21 tiles whose wires changed. The bench
+cases fail on release 1.2's RTL and pass on release 1.3's (run r32), and the
+final netlist is proved equal to the patched RTL (run r34).
 
-Its own targets, set from the spare mapping, against the whole sign-off run
-of the layout that commit 076dc69 builds (run r33):
+Its own targets, set from the spare mapping (run r33), against the layout
+that commit 2f4578d builds and its whole sign-off run (run r34):
 
 | Target | Set | Result |
 |---|---|---|
 | Cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 (frozen check, base layers kept) |
-| Spares used | 20 | 20: 6 INV, 3 NAND2, 9 NOR2, 1 MUX2, 1 flip-flop, 14 to 41 um from their unit |
-| Nets rerouted | 49 whose pins change, at most 60 counted by the sign-off | 49 whose pins change; **missed** by the sign-off's count, 62 |
-| Mask layers changed | Metal1 to Metal4, Via1 to Via3 | **missed**: Metal1 to Metal5, Via1 to Via4, as 10 nets reach Metal5 |
-| Slack in every mode and corner | positive | +0.168 ns setup, +0.126 ns hold (release 1.2: +0.163, +0.126) |
+| Spares used | 20 | 20: 6 INV, 3 NAND2, 9 NOR2, 1 MUX2, 1 flip-flop, 14 to 43 um from their unit |
+| Nets rerouted | 49 whose pins change, at most 60 counted by the sign-off | 49 by the sign-off's count |
+| Mask layers changed | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4, Via1 to Via3 (frozen check holds Via4 up; GDS comparison by layer) |
+| Slack in every mode and corner | positive | +0.162 ns setup, +0.126 ns hold (release 1.2: +0.163, +0.126) |
 
-The whole sign-off run of release 1.3 (`signoff run
-signoff/holmium_rdc_metal.toml`) passed 29 checks and failed only `record`,
-because release 1.3 had no row in runs/signoff.csv yet. Run again with
-`--record`, it ended `SIGNOFF OPEN holmium_rdc-metal (not signed off): 29
-passed; open: routing`. The open item is the routing check's `top_layer`,
-the same fault of the command as in releases 1.1 and 1.2. The release run
-(`--release`, which takes no pending row) printed `SIGNOFF FAIL
-holmium_rdc-metal (not signed off): 30 passed; failed: routing`. The
-equivalence check passed, where release 1.2's left one multiplier bit undecided. The
-frozen check held ports, pins, pin order, outline, placement, base layers,
-the clock tree (with the DONE flip-flop as the one listed new sink) and the
-layers from TopVia1 up.
+The whole sign-off run of release 1.3 with `--record` ended `SIGNOFF OPEN
+holmium_rdc-metal (not signed off): 30 passed; open: routing`. The open item
+is the routing check's `top_layer`, the same fault of the command as in
+releases 1.1 and 1.2, tried again in run r34. The release run (`--release`,
+which takes no pending row) printed `SIGNOFF FAIL holmium_rdc-metal (not
+signed off): 31 passed; failed: routing`. The equivalence check passed,
+where release 1.2's left one multiplier bit undecided. The frozen check held
+ports, pins, pin order, outline, placement, base layers, the clock tree
+(with the DONE flip-flop as the one listed new sink) and the layers from Via4
+up, and the committed views in [views/metal](views/metal) passed `rebuilt`.
 
-| Figure | Release 1.2 (r31) | Release 1.3 (r33) |
+| Figure | Release 1.2 (r31) | Release 1.3 (r34) |
 |---|---|---|
-| Worst setup, hold | +0.163 ns, +0.126 ns | +0.168 ns, +0.126 ns |
+| Worst setup, hold | +0.163 ns, +0.126 ns | +0.162 ns, +0.126 ns |
 | Workload power, typical (estimate) | 81.34 mW | 81.35 mW |
 | Sustained read, capacity | 1.4252, 1.5002 bits a cycle | 1.4252, 1.5002 bits a cycle |
 | Cells synthesized from the patched RTL | 33,087 | 33,048 (the layout keeps release 1.2's cells) |
 | Coverage, lines and branches | 98.75%, 97.68% | 98.76%, 97.69% (run r32) |
-| Random start states, read start delays, loop latency | 200 of 200, 360 of 360, 10 cycles | 200 of 200, 360 of 360, 10 cycles |
+| Random start states, read start delays, loop latency | 200 of 200, 360 of 360, 10 cycles | 200 of 200, 360 of 360, 10 cycles (run r33) |
 | Mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, and 9 of 9 hand-made mutants of the new logic |
-| DRC, LVS, antennas, IR | pass | pass |
+| DRC, LVS, antennas, IR | pass | pass; the kit's antenna rules layer by layer: no marker |
 
 ## Closed and open
 
-The figures in this README come from run r33 (the sign-off run at commit
-076dc69) and the runs it names; later commits change make rules and
-documents.
+The figures in this README come from run r34 (the layout that commit 2f4578d
+builds, its sign-off runs and own checks) and the runs it names; later
+commits change documents.
 
 Closed: the specification, interface and review tables, with E8, E10 and
-E13 closed by release 1.3 and F1 to F9 from the review of its changed plan;
-all five units and the testbench; constraints for func, bist, shift and
-capture; the floorplan, pad ring, memories, power grid, scan, clock tree,
-routing, GDS with seal ring and fill; release 1.2's functional change and
-release 1.3's metal-only change on the routed databases, each with its
-frozen check; DRC and LVS; timing in every mode and corner.
+E13 closed by release 1.3 and F1 to F9 from the review of its changed plan
+(F3 and F8 closed in run r34); all five units and the testbench; constraints
+for func, bist, shift and capture; the floorplan, pad ring, memories, power
+grid, scan, clock tree, routing, GDS with seal ring and fill; release 1.2's
+functional change and release 1.3's metal-only change on the routed
+databases, each with its frozen check and all of release 1.3's targets met;
+DRC and LVS; timing in every mode and corner; release 1.3's hand-off views,
+its scan shift, reset and BIST simulations on the final netlist and the GDS
+comparison with release 1.2.
 
 Open, and known weaknesses:
 
-* Release 1.3 changes Metal5 and Via4 on 10 nets, so its mask set differs
-  in nine layers, not the seven planned. Guiding the changed nets below
-  Metal5 did not hold the detailed router there, and a top layer for the
-  detailed route rerouted 4,329 nets (run r33). The sign-off counts 62
-  rerouted nets against the target of 60, because the router also moved
-  wires of 13 neighbouring nets.
 * The routing check's `top_layer` item, in all three configurations, a fault
   of the command listed in [signoff/pending](signoff/pending), with `make
   check-signal-layers` and `make metal-signal-layers` standing in.
-* Release 1.3's `make signoff` from an empty build folder in a fresh clone, the hand-off views, the kit's extra DRC
-  rules, the antenna count by layer, the scan shift simulation on its
-  netlist and an XOR of its GDS against release 1.2's were not run at this
-  commit. Releases 1.1 and 1.2 were not rebuilt or signed off again; their
-  verdicts are run r31's (doc/release.rst).
+* `make signoff` from an empty build folder in a fresh clone beside the
+  project, for releases 1.1, 1.2 and 1.3, had not ended at this commit; the
+  verdicts of releases 1.1 and 1.2 are run r31's.
+* The kit's extra DRC rules on release 1.3's GDS had not ended at this
+  commit.
+* The fix left out two spare inverters whose pins lie under other nets'
+  wires, which a held route can't move; a later fix near them may meet the
+  same (run r34).
 * The bench's cure of a false lock is a forced change of the held decision
   level, not a real phase correction, and the reference model keeps release
   1.2's FALSE_LOCK and has no DONE, since the bench compares neither with it
@@ -148,9 +149,10 @@ step.
 | `make mutant-survivors` | rebuilds release 1.0's two surviving mutants and shows the unit benches catching them |
 | `make picture` | draws the README's layout picture from the final GDS |
 | `make view-sdc-slack` | reads the func SDC view with the hand-off netlist and slow SPEF in OpenSTA and prints its worst slacks |
-| `make metal-eco` | release 1.3's metal-only change on release 1.2's routed database, to its GDS in `build/holmium_rdc_metal/` (see [metal/](metal/) and run r33) |
+| `make metal-eco` | release 1.3's metal-only change on release 1.2's routed database, to its GDS in `build/holmium_rdc_metal/` (see [metal/](metal/) and runs r33 and r34) |
 | `make metal-bench`, `make metal-function` | lock, design and bench, with coverage and mutants for the second, of release 1.3's patched copy |
-| `make metal-own-checks` | release 1.3's own checks: `make metal-equivalence` with its bad input, the signal layers, the hand-made mutants and the bench run that must fail on release 1.2's RTL |
+| `make metal-own-checks` | release 1.3's own checks: `make metal-equivalence` with its bad input, the signal layers, the hand-made mutants, the bench run that must fail on release 1.2's RTL, `make metal-gds-xor` (its GDS against release 1.2's, layer by layer) with its bad input, and `make metal-netlist` (scan shift, reset and BIST on its netlist) |
+| `make metal-views`, `make metal-update-views` | release 1.3's hand-off views, and their copy into `views/metal/` |
 | `make metal-picture`, `make metal-extra-drc`, `make metal-strict-antenna` | release 1.3's layout picture, the kit's extra DRC rules and the antenna rules counted layer by layer on its GDS |
 | `make eco` | the functional change of release 1.2 on release 1.1's routed database, to its GDS in `build/holmium_rdc_eco/` (see [eco/](eco/) and run r26) |
 | `make eco-own-checks` | the own checks on the changed layout and the changed RTL, `make eco-equivalence` among them |
