@@ -75,6 +75,12 @@ listed new clock sink. Worst setup is +0.162 ns and worst hold +0.126 ns,
 against +0.163 ns and +0.126 ns in release 1.2 (run r34 has every mode and
 corner), and the workload power is 81.35 mW against 81.34 mW. The hand-off
 views are in views/metal, and the sign-off's ``rebuilt`` check holds them.
+The kit's antenna rules counted layer by layer find no marker, and its extra
+DRC rules find the same rules and counts as on release 1.2's GDS (703 markers
+by the kit's count, of the bond pads, pad cells and the memories' row
+decoders; run r34). ``make signoff`` from an empty build folder in a fresh
+clone beside the project built and signed off releases 1.1, 1.2 and 1.3
+with these verdicts, and release 1.3's own checks all passed (run r34).
 
 Release 1.2
 ===========

@@ -288,8 +288,51 @@ Own checks on this layout
   53 s.
 * ``make metal-strict-antenna``, the kit's antenna rules counted layer by
   layer: ``strict_antenna: passed, no marker`` (15 minutes).
+* ``make metal-extra-drc``, the kit's extra and recommended rules (98
+  minutes): the kit's count is 703 markers of four rules, M2.c1 (12, all in
+  the memories' row decoder cells), Pad.kR (576), Pad.d1R (111) and Pad.dR
+  (4). Its merged report also holds Pad.fR_M2 to Pad.fR_TM2 (555, 71, 71,
+  71, 71 and 98) and metal1_pin_Offgrid (1,312). Every rule and count equals
+  that of release 1.2's run of the same rules in this build folder, so the
+  change adds no marker; the rules are the kit's bond pad and pad cell
+  recommendations, and the memories' own layout.
 * ``make metal-netlist``: the four scan chains shift (1,161 bits each, 0
   wrong), no output is unknown after reset, and the memory BIST passes; each
   bad input fails.
 * ``make metal-views``: the hand-off views, committed in views/metal, which
   the sign-off's ``rebuilt`` check passed.
+
+From an empty build folder
+==========================
+
+``make signoff`` ran in a fresh clone of commit cbaa34b beside the project,
+with ``build/`` linked to an empty folder, so that the lock check read the
+locked files. It built release 1.1 from synthesis to GDS and views, release
+1.2's functional change and views, and release 1.3's metal-only change and
+views, then ran the three sign-off runs and their own checks, in 148
+minutes. It printed::
+
+  SIGNOFF OPEN holmium_rdc (not signed off): 30 passed; open: routing;
+  not applicable: frozen, levels, faults
+  SIGNOFF OPEN holmium_rdc-eco (not signed off): 30 passed; open: equiv,
+  routing; not applicable: levels, faults
+  SIGNOFF OPEN holmium_rdc-metal (not signed off): 31 passed; open:
+  routing; not applicable: levels, faults
+  signoff: release 1.1: sign-off command exit 0, own checks exit 2
+  signoff: functional change: sign-off command exit 0, own checks exit 2
+  signoff: metal-only change: sign-off command exit 0, own checks exit 0
+
+Releases 1.1 and 1.2 gave run r31's verdicts, now with ``lock`` passing in
+place of N/A, and their records passed (24 of 24 each). Their own checks
+failed only on the listed misses of run r31: release 1.1's
+``check-start-states-fails`` and ``check-read-phases-fails``, and release
+1.2's ``eco-equivalence-fails`` (``INCONCLUSIVE``, exit 2). Release 1.2's
+``equiv`` ``tool:`` row recurred on release 1.2, as in run r31. Release
+1.3's own checks all passed, among them ``make metal-gds-xor`` and its bad
+input; ``make metal-netlist`` came after that commit and was run in the
+project's build only.
+
+The three final DEFs and release 1.3's netlist equal the project build's
+byte for byte. The GDS files differ in their header's date; release 1.3's,
+compared with scripts/gds_xor.py and no layer allowed to change, gave 0 of
+57 layers differing.

@@ -78,7 +78,7 @@ up, and the committed views in [views/metal](views/metal) passed `rebuilt`.
 | Coverage, lines and branches | 98.75%, 97.68% | 98.76%, 97.69% (run r32) |
 | Random start states, read start delays, loop latency | 200 of 200, 360 of 360, 10 cycles | 200 of 200, 360 of 360, 10 cycles (run r33) |
 | Mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, and 9 of 9 hand-made mutants of the new logic |
-| DRC, LVS, antennas, IR | pass | pass; the kit's antenna rules layer by layer: no marker |
+| DRC, LVS, antennas, IR | pass | pass; the kit's antenna rules layer by layer: no marker; its extra rules: the same 703 markers as release 1.2 |
 
 ## Closed and open
 
@@ -93,6 +93,9 @@ for func, bist, shift and capture; the floorplan, pad ring, memories, power
 grid, scan, clock tree, routing, GDS with seal ring and fill; release 1.2's
 functional change and release 1.3's metal-only change on the routed
 databases, each with its frozen check and all of release 1.3's targets met;
+`make signoff` from an empty build folder in a fresh clone beside the
+project, which gave release 1.1 and 1.2 run r31's verdicts and release 1.3
+the one above, with every own check of release 1.3 passing (run r34);
 DRC and LVS; timing in every mode and corner; release 1.3's hand-off views,
 its scan shift, reset and BIST simulations on the final netlist and the GDS
 comparison with release 1.2.
@@ -101,12 +104,14 @@ Open, and known weaknesses:
 
 * The routing check's `top_layer` item, in all three configurations, a fault
   of the command listed in [signoff/pending](signoff/pending), with `make
-  check-signal-layers` and `make metal-signal-layers` standing in.
-* `make signoff` from an empty build folder in a fresh clone beside the
-  project, for releases 1.1, 1.2 and 1.3, had not ended at this commit; the
-  verdicts of releases 1.1 and 1.2 are run r31's.
-* The kit's extra DRC rules on release 1.3's GDS had not ended at this
-  commit.
+  check-signal-layers` and `make metal-signal-layers` standing in. Release
+  1.2's configuration also keeps its `tool:` row of one undecided multiplier
+  bit in `equiv`, which recurred on release 1.2 in run r34 and did not occur
+  on release 1.3.
+* The kit's extra DRC rules find on release 1.3's GDS the same rules and
+  counts as on release 1.2's, 703 markers by the kit's count: bond pad and
+  pad cell recommendations, and 12 inside the memories' row decoders (run
+  r34).
 * The fix left out two spare inverters whose pins lie under other nets'
   wires, which a held route can't move; a later fix near them may meet the
   same (run r34).
