@@ -132,6 +132,19 @@ metal-views: $(MET_BUILD)/final/$(TOP).gds
 metal-update-views: $(MET_BUILD)/final/$(TOP).gds
 	@$(MET_MAKE) update-views
 
+# Release 1.2's own layout checks on the metal-only layout: clock insertion, trunk width, EM, IR, power, views
+# and seal ring clearance, each with the release's rule, on the metal-only build folder and its sign-off run
+MET_LAYOUT_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
+	check-views check-views-fails check-seal-clearance
+.PHONY: metal-layout-checks
+metal-layout-checks: $(MET_BUILD)/final/$(TOP).def
+	@failed=""; \
+	for check in $(MET_LAYOUT_CHECKS); do \
+		echo "metal: $$check"; \
+		$(MET_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal: layout checks failed:$$failed"; exit 1; fi
+
 # Scan shift, reset and memory BIST simulations on the metal-only netlist, and their bad inputs
 # The scan chains are release 1.1's, which neither change touches.
 .PHONY: metal-netlist
@@ -175,7 +188,7 @@ metal-signal-layers: $(MET_BUILD)/final/$(TOP).def
 
 # Own checks on the metal-only layout and its patched RTL
 MET_OWN_CHECKS := metal-equivalence metal-equivalence-fails metal-signal-layers metal-mutants metal-mutants-fails \
-	metal-bench-release-fails metal-gds-xor metal-gds-xor-fails metal-netlist
+	metal-bench-release-fails metal-gds-xor metal-gds-xor-fails metal-netlist metal-layout-checks
 
 .PHONY: metal-own-checks
 metal-own-checks:
