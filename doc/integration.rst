@@ -365,8 +365,12 @@ whole sign-off run (commit 76399ef) found them equal to the rebuilt ones.
 Release 1.2's views are in ``views/eco/``, from ``make eco-update-views``.
 Its sign-off from an empty build folder and its release run (run r31) found them equal to the
 rebuilt ones, and ``make check-views`` passed on them at all three corners in
-``make eco-own-checks``. Both LEF files are equal to release 1.0's, because
-the change keeps the die, pins and blockages.
+``make eco-own-checks``. Release 1.3's views are in ``views/metal/``, from
+``make metal-update-views``; its sign-off runs, the one from an empty build
+folder among them, found them equal to the rebuilt ones, and ``make
+check-views`` passed on them at all three corners in ``make
+metal-layout-checks`` (run r34). The three LEF files are equal to release
+1.0's, because the changes keep the die, pins and blockages.
 
 .. list-table::
    :header-rows: 1

@@ -111,8 +111,11 @@ The tables and the IR map are written by ``scripts/doc_figures.py`` and
 ``make check-power``, which makes the idle report, you regenerate them and
 check every page with::
 
-    make doc-figures DOC_SIGNOFF=build/signoff/eco_release DOC_IDLE_REPORT=build/holmium_rdc_eco/power/idle_power.rpt \
-        DOC_RUN=r31 DOC_COMMIT=98b807b
+    make doc-figures DOC_SIGNOFF=build/signoff/holmium_rdc-metal POWER_DIR=build/holmium_rdc_metal/power \
+        DOC_RUN=r34 DOC_COMMIT=2f4578d
+
+The figures are release 1.3's, from its sign-off run with ``--record`` and
+``make metal-layout-checks``, which makes the idle report.
 
 The run and commit that you give are printed in every table's title. Set
 ``DOC_SIGNOFF`` and ``DOC_IDLE_REPORT`` to use another run's folders.

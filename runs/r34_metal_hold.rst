@@ -296,6 +296,16 @@ Own checks on this layout
   that of release 1.2's run of the same rules in this build folder, so the
   change adds no marker; the rules are the kit's bond pad and pad cell
   recommendations, and the memories' own layout.
+* ``make metal-layout-checks``, release 1.2's own layout checks on this
+  layout (78 s, after the fresh clone's run): clock insertion 1.926 to 2.138
+  ns at the slow corner, latest at FALSE_LOCK's register, and its bad input
+  fails; every trunk wire at least twice the least width; EM within half the
+  LEF limit at 1.25 times the current, the worst Metal1 at 56.4%; IR drop
+  0.47%, 0.58% at 1.25 times; idle standard-cell power 7.0% of the read's
+  (3.56 of 50.55 mW); the views within their limits at all three corners,
+  and their bad input fails; the seal ring clearance met. The documents'
+  figure tables and IR map were regenerated from this run's sign-off folder
+  (``make doc-figures``).
 * ``make metal-netlist``: the four scan chains shift (1,161 bits each, 0
   wrong), no output is unknown after reset, and the memory BIST passes; each
   bad input fails.

@@ -78,6 +78,7 @@ up, and the committed views in [views/metal](views/metal) passed `rebuilt`.
 | Coverage, lines and branches | 98.75%, 97.68% | 98.76%, 97.69% (run r32) |
 | Random start states, read start delays, loop latency | 200 of 200, 360 of 360, 10 cycles | 200 of 200, 360 of 360, 10 cycles (run r33) |
 | Mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, and 9 of 9 hand-made mutants of the new logic |
+| Supply EM at 1.25 times the current, IR drop | worst Metal1 wire at 56.4% of half the LEF limit, 0.58% | the same, 56.4% and 0.58% |
 | DRC, LVS, antennas, IR | pass | pass; the kit's antenna rules layer by layer: no marker; its extra rules: the same 703 markers as release 1.2 |
 
 ## Closed and open
@@ -156,7 +157,7 @@ step.
 | `make view-sdc-slack` | reads the func SDC view with the hand-off netlist and slow SPEF in OpenSTA and prints its worst slacks |
 | `make metal-eco` | release 1.3's metal-only change on release 1.2's routed database, to its GDS in `build/holmium_rdc_metal/` (see [metal/](metal/) and runs r33 and r34) |
 | `make metal-bench`, `make metal-function` | lock, design and bench, with coverage and mutants for the second, of release 1.3's patched copy |
-| `make metal-own-checks` | release 1.3's own checks: `make metal-equivalence` with its bad input, the signal layers, the hand-made mutants, the bench run that must fail on release 1.2's RTL, `make metal-gds-xor` (its GDS against release 1.2's, layer by layer) with its bad input, and `make metal-netlist` (scan shift, reset and BIST on its netlist) |
+| `make metal-own-checks` | release 1.3's own checks: `make metal-equivalence` with its bad input, the signal layers, the hand-made mutants, the bench run that must fail on release 1.2's RTL, `make metal-gds-xor` (its GDS against release 1.2's, layer by layer) with its bad input, `make metal-netlist` (scan shift, reset and BIST on its netlist), and `make metal-layout-checks` (release 1.2's clock insertion, trunk, EM, IR, power, views and seal ring checks on its layout) |
 | `make metal-views`, `make metal-update-views` | release 1.3's hand-off views, and their copy into `views/metal/` |
 | `make metal-picture`, `make metal-extra-drc`, `make metal-strict-antenna` | release 1.3's layout picture, the kit's extra DRC rules and the antenna rules counted layer by layer on its GDS |
 | `make eco` | the functional change of release 1.2 on release 1.1's routed database, to its GDS in `build/holmium_rdc_eco/` (see [eco/](eco/) and run r26) |
