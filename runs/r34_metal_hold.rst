@@ -339,8 +339,8 @@ failed only on the listed misses of run r31: release 1.1's
 1.2's ``eco-equivalence-fails`` (``INCONCLUSIVE``, exit 2). Release 1.2's
 ``equiv`` ``tool:`` row recurred on release 1.2, as in run r31. Release
 1.3's own checks all passed, among them ``make metal-gds-xor`` and its bad
-input; ``make metal-netlist`` came after that commit and was run in the
-project's build only.
+input; ``make metal-netlist`` and ``make metal-layout-checks`` came after
+that commit and were run in the project's build only.
 
 The three final DEFs and release 1.3's netlist equal the project build's
 byte for byte. The GDS files differ in their header's date; release 1.3's,

@@ -96,7 +96,9 @@ functional change and release 1.3's metal-only change on the routed
 databases, each with its frozen check and all of release 1.3's targets met;
 `make signoff` from an empty build folder in a fresh clone beside the
 project, which gave release 1.1 and 1.2 run r31's verdicts and release 1.3
-the one above, with every own check of release 1.3 passing (run r34);
+the one above, with every own check of release 1.3 at commit cbaa34b
+passing; the netlist and layout checks added after it passed in the project's
+build (run r34);
 DRC and LVS; timing in every mode and corner; release 1.3's hand-off views,
 its scan shift, reset and BIST simulations on the final netlist and the GDS
 comparison with release 1.2.
