@@ -6,8 +6,8 @@ Release 1.3
 ===========
 
 Release 1.3 is a metal-only change on release 1.2's routed database, built by
-``make metal-eco``. It is not yet released: this section describes the work
-at the commit that the README names. The patches in metal/ change a copy of
+``make metal-eco``. Its layout is the one that commit 2f4578d builds, and
+the later commits of run r34 add its records, own checks and documents. The patches in metal/ change a copy of
 release 1.2's patched RTL and bench. metal/spares.tcl wires 20 of release
 1.2's 310 spare cells into the new logic; metal/hold.tcl routes the 49 nets
 whose pins change in a scratch database that holds every other wire as fixed

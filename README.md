@@ -24,8 +24,10 @@ release, with the detail of 1.0, 1.1 and 1.2, is described in
 
 Release 1.3 is a metal-only change on release 1.2's routed database. The
 base-layer masks are kept, and the fix is wired from 20 of release 1.2's 310
-spare cells. It is not released yet, and it is **not signed off**. It closes
-review rows E8, E10 and E13:
+spare cells. Its layout is the one that commit 2f4578d builds (run r34),
+with every target met; it is **not signed off**, because the sign-off's
+routing check keeps the `tool:` row that releases 1.1 and 1.2 keep. It
+closes review rows E8, E10 and E13:
 
 * HANGUP bit 5, DONE, is set once the hang-up detector has no test left and
   held until the next read start, so firmware can tell a final result from a
