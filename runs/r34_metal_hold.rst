@@ -346,3 +346,9 @@ The three final DEFs and release 1.3's netlist equal the project build's
 byte for byte. The GDS files differ in their header's date; release 1.3's,
 compared with scripts/gds_xor.py and no layer allowed to change, gave 0 of
 57 layers differing.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit c3b97b2, with an empty home folder,
+passed all 32 steps in 18 minutes 42 s.
