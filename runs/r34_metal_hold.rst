@@ -350,5 +350,7 @@ compared with scripts/gds_xor.py and no layer allowed to change, gave 0 of
 CI
 ==
 
-``.ci/run`` in a fresh clone of commit c3b97b2, with an empty home folder,
-passed all 32 steps in 18 minutes 42 s.
+``.ci/run`` in a fresh clone of commit 3b32222, with an empty home folder,
+passed all 32 steps in 18 minutes 42 s. The later commits of this run add
+make rules that CI does not run and change documents, whose ``make
+doc-check`` passed in the project.
