@@ -103,6 +103,85 @@ Segments that lie in cell, memory or pad pins have no width in the DEF and are
 not held to the limit. The largest of them are in the pad cells' own pins,
 which the kit's pad design covers. ``make check-em`` lists them for each net.
 
+Worst-case current corner
+=========================
+
+The figures above are the typical corner's (1.2 V, 25 C). The supply wires
+must last at the corner that draws the most current, so release 1.3 is also
+signed off at a worst-case current corner, with the same limits. This
+section derives that corner from the kit's library corners and states what
+each figure is expected to do there, before the analysis was run.
+
+Core supplies
+-------------
+
+The core supply is 1.2 V with a 10% tolerance, so the highest voltage that
+the kit models for it is 1.32 V, in its fast libraries of the cells
+(fast_1p32V_m40C), memories (fast_1p32V_m55C) and pads
+(fast_1p32V_3p6V_m40C). The kit's 1.35 V to 1.65 V libraries belong to its
+1.5 V supply option, which this chip does not use. Switching and internal
+energy rise with the supply and with the fast process, so the fast libraries
+give the largest dynamic current.
+
+Leakage is largest at a hot junction, and the derated current limit is set
+for 125 C. No library of the kit is both fast and hot: the fast libraries are
+characterized at -40 C (memories at -55 C) and the hot ones are slow, at
+1.08 V and, for the cells and pads, at 1.35 V. The leakage at 1.32 V and
+125 C is therefore bounded, not looked up:
+
+- Standard cells and pad cells take the slow 1.35 V, 125 C library's leakage,
+  which is above 1.32 V, times the ratio of fast to slow process leakage at
+  125 C that a simulation of representative cells with the kit's device
+  models gives.
+- Memories have no 1.35 V library, so they take the slow 1.08 V, 125 C
+  library's leakage times the ratio of fast 1.32 V to slow 1.08 V leakage of
+  the same simulated cells.
+
+That leakage figure is an estimate. The sign-off's power check at the fast
+corner counts the fast libraries' own leakage at -40 C, so the bound is added
+to it as a scale on the current, as described under Results.
+
+The worst-case configuration, ``signoff/holmium_rdc_metal_worst.toml``, is
+release 1.3's configuration with the power analysis set to the fast corner.
+Its power and IR items are the worst-corner figures, and ``make worst-em``
+and ``make worst-ir`` hold its segment currents and drops at 1.25 times to the
+same limits as the typical run. Idle power is analysed with the fast
+libraries too (``make worst-idle``).
+
+Expected figures
+----------------
+
+The table below compares the libraries' internal energy, averaged over every
+table entry of each cell and weighted by the cell's internal power in the
+typical run, and their leakage summed over the design's cells.
+
+.. include:: figures/corner_ratios.rst
+
+From it, the expected change from the typical to the worst corner is:
+
+- Switching power of the core nets rises with the square of the supply, by
+  1.21. Internal power rises by about 1.50 in the standard cells and 1.26 in
+  the memories. This is an upper estimate, because the fast corner's faster
+  slews look up lower entries of the same tables. With the typical run's split
+  (35.6 mW internal and 14.9 mW switching in the standard cells, 3.6 mW in the
+  memories) the core's 54.1 mW becomes about 76 mW, 1.40 times.
+- Core current is power over supply, so it rises by 1.40 x 1.2 / 1.32, about
+  1.28. The worst supply segment, at 56.4% of half the LEF limit in the
+  typical run, is expected at about 72%.
+- Drop scales with current and the limit with the supply, so the drop in
+  percent rises by about 1.16, from 0.58% to about 0.68% at 1.25 times.
+- Leakage is below 0.06 mW in every library corner of the table, against
+  about 76 mW of dynamic power. Even a fast-process factor of 100 would add
+  under 10% to the current.
+- Idle standard-cell power, 7.0% of the read's in the typical run, is
+  expected to stay near that share, because internal and switching power
+  scale alike in both.
+
+The targets stay those of the specification: at 1.25 times the read's
+current, a static drop of at most 2% per rail, and every core supply wire and
+via under half its LEF DC limit. Idle standard-cell power stays at most 15%
+of the read's.
+
 Updating the figures
 ====================
 
