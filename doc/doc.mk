@@ -27,7 +27,7 @@ doc-figures:
 	@if [ -z "$(DOC_RUN)" ] || [ -z "$(DOC_COMMIT)" ]; then \
 		echo "doc: name the sign-off run and its commit, e.g. make doc-figures DOC_RUN=r12 DOC_COMMIT=abc1234"; exit 1; fi
 	$(DOC_FIGURES_RUN) --signoff $(DOC_SIGNOFF) --def $(DOC_DEF) --idle-report $(DOC_IDLE_REPORT) \
-		--run $(DOC_RUN) --commit $(DOC_COMMIT) --out $(DOC_FIGURES)
+		--run $(DOC_RUN) --commit $(DOC_COMMIT) --out $(DOC_FIGURES) --cell-lefs $(EM_LEFS)
 	$(PYTHON) scripts/ir_map.py --voltage $(DOC_SIGNOFF)/ir/VDD.voltage.csv --png doc/ir_vdd.png \
 		--rst $(DOC_FIGURES)/ir_vdd.rst --run $(DOC_RUN) --commit $(DOC_COMMIT)
 	@$(MAKE) --no-print-directory doc-check

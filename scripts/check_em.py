@@ -277,6 +277,93 @@ def add_path(wires, layer, width, start, end):
         raise CheckError(f"a diagonal special wire on {layer} at ({x0}, {y0})")
 
 
+# Cell, memory and pad pins
+
+def read_macros(paths):
+    """Each macro's size and its pins' port shapes, by layer."""
+    macros = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", Path(path).read_text(errors="replace"))
+        text = re.sub(r"^\s*PROPERTYDEFINITIONS\b.*?^\s*END\s+PROPERTYDEFINITIONS\b", "", text, flags=re.M | re.S)
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body)
+            if not size:
+                raise CheckError(f"{path}: macro {name} has no SIZE")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                shapes, layer = [], None
+                for port in re.findall(r"\bPORT\b(.*?)\bEND\b", pin.group(2), re.S):
+                    for statement in port.split(";"):
+                        words = statement.split()
+                        if not words:
+                            continue
+                        if words[0] == "LAYER":
+                            layer = words[1]
+                        elif words[0] == "RECT":
+                            numbers = [word for word in words[1:] if word != "MASK"]
+                            if words[1] == "MASK":
+                                numbers = words[3:]
+                            x0, y0, x1, y1 = (float(word) for word in numbers[:4])
+                            shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+                        elif words[0] == "POLYGON":
+                            raise CheckError(f"{path}: pin {pin.group(1)} of {name} has a POLYGON, which this check does not read")
+                        elif words[0] not in ("CLASS", "WIDTH"):
+                            raise CheckError(f"{path}: unread port statement in {name} {pin.group(1)}: {statement.strip()[:60]}")
+                pins[pin.group(1)] = shapes
+            macros[name] = ((float(size.group(1)), float(size.group(2))), pins)
+    return macros
+
+
+def place_box(box, size, origin, orient):
+    """A macro's shape in die coordinates, for DEF's placement of its lower left corner."""
+    (x0, y0, x1, y1), (width, height), (left, bottom) = box, size, origin
+    turn = {"N": lambda x, y: (x, y), "S": lambda x, y: (width - x, height - y),
+            "FN": lambda x, y: (width - x, y), "FS": lambda x, y: (x, height - y),
+            "W": lambda x, y: (height - y, x), "E": lambda x, y: (y, width - x),
+            "FW": lambda x, y: (y, x), "FE": lambda x, y: (height - y, width - x)}[orient]
+    points = [turn(x0, y0), turn(x1, y1)]
+    xs, ys = [point[0] for point in points], [point[1] for point in points]
+    return (left + min(xs), bottom + min(ys), left + max(xs), bottom + max(ys))
+
+
+def read_pin_shapes(path, nets, macros):
+    """Shapes of every instance pin that the DEF's special nets join by name, by net and layer."""
+    text = Path(path).read_text(errors="replace")
+    scale = float(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    names, joined = collections.defaultdict(set), collections.defaultdict(set)
+    for statement in section(text, "SPECIALNETS").split(";"):
+        words = def_tokens(statement)
+        if len(words) >= 2 and words[0] == "-" and words[1] in nets:
+            for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]):
+                if instance == "*":
+                    names[words[1]].add(pin)
+                elif instance != "PIN":
+                    joined[words[1]].add((instance, pin))
+    shapes = collections.defaultdict(lambda: collections.defaultdict(list))
+    unknown = set()
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(\S+)\s+(\S+)\s*\)\s*(\w+)",
+                         statement, re.S)
+        if not match:
+            if statement.strip() and "UNPLACED" not in statement:
+                raise CheckError(f"unread component: {statement.strip()[:80]}")
+            continue
+        instance, macro, x, y, orient = match.groups()
+        if macro not in macros:
+            unknown.add(macro)
+            continue
+        size, pins = macros[macro]
+        origin = (float(x) / scale, float(y) / scale)
+        for net in nets:
+            for pin in names[net] | {pin for name, pin in joined[net] if name == instance}:
+                for layer, box in pins.get(pin, ()):
+                    shapes[net][layer].append(place_box(box, size, origin, orient))
+    if unknown:
+        raise CheckError(f"no LEF for {', '.join(sorted(unknown)[:5])}")
+    return shapes, names
+
+
 # Spatial lookup
 
 class Grid:
@@ -370,8 +457,11 @@ def match_via(grid, *points):
     return nearest
 
 
-def check_net(rows, wires, placed, limits, cut_between, scale, derate):
+def check_net(rows, wires, placed, limits, cut_between, scale, derate, pin_shapes=None):
     grids = {layer: Grid(boxes, lambda box: box) for layer, boxes in wires.items()}
+    # Pins are judged with the special wiring that overlaps them, as one piece of metal
+    pin_grids = {layer: Grid(list(wires.get(layer, [])) + boxes, lambda box: box)
+                 for layer, boxes in (pin_shapes or {}).items()}
     by_cut = collections.defaultdict(list)
     for index, via in enumerate(placed):
         by_cut[via[0]].append(index)
@@ -392,19 +482,27 @@ def check_net(rows, wires, placed, limits, cut_between, scale, derate):
                 width = cross_section(grid, x, y, along_x) if grid else None
                 if width is not None:
                     widths.append(width)
+            kind = "wire"
+            if not widths and layer0 in pin_grids:
+                kind = "pin"
+                for fraction in SAMPLES if (x0, y0) != (x1, y1) else (0.5,):
+                    x, y = x0 + (x1 - x0) * fraction, y0 + (y1 - y0) * fraction
+                    width = cross_section(pin_grids[layer0], x, y, along_x)
+                    if width is not None:
+                        widths.append(width)
             if not widths:
-                pins[layer0].append(amps)
+                pins[layer0].append((amps, row))
                 continue
             if layer0 not in limits:
                 raise CheckError(f"the LEF gives {layer0} no DCCURRENTDENSITY")
             width = min(widths)
             density = amps * 1e3 * scale / width
-            results.append(("wire", layer0, density, density / (limits[layer0] * derate),
+            results.append((kind, layer0, density, density / (limits[layer0] * derate),
                             (x0, y0, x1, y1), width, amps))
             continue
         cut = cut_between.get((layer0, layer1)) or cut_between.get((layer1, layer0))
         if cut is None:
-            pins[f"{layer0}-{layer1}"].append(amps)
+            pins[f"{layer0}-{layer1}"].append((amps, row))
             continue
         if cut not in limits:
             raise CheckError(f"the LEF gives {cut} no DCCURRENTDENSITY")
@@ -433,6 +531,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the supply nets' special wiring")
     parser.add_argument("--lef", required=True, help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--nets", nargs="+", required=True)
+    parser.add_argument("--cell-lefs", nargs="+", default=[],
+                        help="cell, memory and pad LEFs, to judge segments inside their supply pins by the drawn widths")
     parser.add_argument("--scale", type=float, default=1.25, help="current scale over the workload's")
     parser.add_argument("--derate", type=float, default=0.5, help="allowed share of the LEF limit")
     parser.add_argument("--worst", type=int, default=3, help="rows shown for each layer")
@@ -448,17 +548,32 @@ def main():
         say(f"reading the special wiring of {', '.join(options.nets)} from {options.def_file}")
         wires, placed = read_def(options.def_file, set(options.nets), lef_vias, types)
 
-        results = []
+        pin_shapes, pin_names = {}, {}
+        if options.cell_lefs:
+            for path in options.cell_lefs:
+                if not Path(path).is_file():
+                    raise CheckError(f"{path} is missing")
+            say(f"reading the pins of {len(options.cell_lefs)} cell LEFs")
+            pin_shapes, pin_names = read_pin_shapes(options.def_file, set(options.nets), read_macros(options.cell_lefs))
+            for net in options.nets:
+                say(f"{net}: pins {', '.join(sorted(pin_names[net]))}, "
+                    f"{sum(len(boxes) for boxes in pin_shapes[net].values())} pin shapes")
+
+        results, unjudged = [], []
         for net in options.nets:
             path = Path(options.ir) / f"{net}.current.csv"
             rows = read_currents(path)
             say(f"{net}: {len(rows)} records in {path}, {sum(len(boxes) for boxes in wires[net].values())} wires "
                 f"and {len(placed[net])} vias in the DEF")
             net_results, pins, unmatched = check_net(rows, wires[net], placed[net], limits, cut_between,
-                                                     options.scale, options.derate)
-            for layer, currents in sorted(pins.items()):
-                say(f"{net}: {len(currents)} records on {layer} lie off the special wiring, in cell, macro or pad "
-                    f"pins, up to {max(currents) * 1e3:.3f} mA")
+                                                     options.scale, options.derate, pin_shapes.get(net))
+            reason = "on no special wire or supply pin shape" if options.cell_lefs else \
+                "off the special wiring, in cell, macro or pad pins (no cell LEF given)"
+            for layer, records in sorted(pins.items()):
+                worst = max(records)
+                say(f"{net}: {len(records)} records on {layer} lie {reason}, up to {worst[0] * 1e3:.3f} mA "
+                    f"at ({worst[1][1]:.2f}, {worst[1][2]:.2f})-({worst[1][4]:.2f}, {worst[1][5]:.2f})")
+                unjudged += [(net, layer, amps, row) for amps, row in records]
             if unmatched:
                 for row in unmatched[:5]:
                     say(f"{net}: no via of the DEF at {row[0]}-{row[3]} ({row[1]:.3f}, {row[2]:.3f})")
@@ -472,7 +587,7 @@ def main():
     say(f"{'kind':5} {'layer':10} {'net':5} {'location (um)':34} {'size':>10} {'mA':>9} {'density':>10} "
         f"{'limit':>7} {'use':>7}")
     violations = 0
-    for kind, unit in (("wire", "um"), ("via", "cuts")):
+    for kind, unit in (("wire", "um"), ("pin", "um"), ("via", "cuts")):
         layers = sorted({item[2] for item in results if item[1] == kind},
                         key=lambda name: list(limits).index(name) if name in limits else 0)
         for layer in layers:
@@ -480,10 +595,13 @@ def main():
                            key=lambda item: -item[4])
             violations += sum(1 for item in items if item[4] > 1.0)
             for net, _, _, density, use, (x0, y0, x1, y1), size, amps in items[:options.worst]:
-                place = f"({x0:.2f}, {y0:.2f})" + (f"-({x1:.2f}, {y1:.2f})" if kind == "wire" else "")
+                place = f"({x0:.2f}, {y0:.2f})" + (f"-({x1:.2f}, {y1:.2f})" if kind != "via" else "")
                 say(f"{kind:5} {layer:10} {net:5} {place:34} {size:>7.3g} {unit:4} {amps * 1e3 * options.scale:9.4f} "
                     f"{density:10.4f} {limits[layer] * options.derate:7.3f} {use * 100:6.1f}%")
             say(f"{kind:5} {layer:10} {len(items)} records, {sum(1 for item in items if item[4] > 1.0)} over")
+    if unjudged:
+        say(f"unjudged: {len(unjudged)} records with no drawn width, up to "
+            f"{max(amps for _, _, amps, _ in unjudged) * 1e3 * options.scale:.3f} mA scaled, listed above by net and layer")
     if violations:
         say(f"FAIL: {violations} records over {options.derate} of the LEF limit at {options.scale} times the current")
         return 1

@@ -33,16 +33,27 @@ expect_failure = output=$$($(1) 2>&1); status=$$?; echo "$$output"; \
 		echo "did not fail on a bad input"; exit 1; \
 	fi
 
-EM_RUN = $(PYTHON) scripts/check_em.py --lef $(TECH_LEF)
-IR_RUN = $(PYTHON) scripts/check_ir.py
+# Current over the workload's at which drop and current density are judged
+PEAK_SCALE ?= 1.25
+
+# Cell, pad, bond pad and memory views, whose supply pins carry current too
+EM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	$(foreach macro,$(GDS_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+EM_RUN = $(PYTHON) scripts/check_em.py --lef $(TECH_LEF) --scale $(PEAK_SCALE)
+IR_RUN = $(PYTHON) scripts/check_ir.py --scale $(PEAK_SCALE)
 POWER_RUN = $(PYTHON) scripts/check_power.py
 
 check-em:
-	$(EM_RUN) --ir $(POWER_SIGNOFF)/ir --def $(POWER_DEF) --nets $(SUPPLY_NETS)
+	$(EM_RUN) --ir $(POWER_SIGNOFF)/ir --def $(POWER_DEF) --nets $(SUPPLY_NETS) --cell-lefs $(EM_LEFS)
 
-# One Metal5 segment carries 1.56 times the derated limit
+# One Metal5 segment carries 1.56 times the derated limit, and one segment inside a flipped cell's 0.3 um
+# supply pin 1.67 times
 check-em-fails:
 	@$(call expect_failure,$(EM_RUN) --ir tests/cases/em_over --def tests/cases/em_over/grid.def --nets VDD,1 records over)
+	@$(call expect_failure,$(EM_RUN) --ir tests/cases/em_pin_over --def tests/cases/em_pin_over/grid.def --nets VDD \
+		--cell-lefs tests/cases/em_pin_over/cell.lef,pin   Metal1 .* 1 over)
 
 check-ir:
 	$(IR_RUN) --report $(POWER_SIGNOFF)/report.json

@@ -12,7 +12,7 @@ memory_libs = $(foreach memory,$(MEMORIES),$(KIT_LIB)/sg13g2_sram/lib/$(memory)_
 # Fast corner of the power analysis, as in the sign-off's worst-corner configuration
 WORST_LIBS = $(CELL_LIB)_fast_1p32V_m40C.lib $(IO_LIB)_fast_1p32V_3p6V_m40C.lib $(call memory_libs,fast_1p32V_m55C)
 
-.PHONY: corner-ratios worst-signoff worst-em worst-ir worst-idle worst-checks
+.PHONY: corner-ratios worst-signoff worst-em worst-ir worst-idle worst-checks worst-doc-figures
 
 # Write the power guide's table of library ratios from release 1.3's typical power table
 CORNER_TABLE := doc/figures/corner_ratios.rst
@@ -55,3 +55,11 @@ worst-checks:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "worst: checks failed:$$failed"; exit 1; fi
+
+# Write the power guide's worst-corner tables from that run, e.g. make worst-doc-figures DOC_RUN=r35 DOC_COMMIT=abc1234
+worst-doc-figures:
+	@if [ -z "$(DOC_RUN)" ] || [ -z "$(DOC_COMMIT)" ]; then \
+		echo "worst: name the sign-off run and its commit, e.g. make worst-doc-figures DOC_RUN=r35 DOC_COMMIT=abc1234"; exit 1; fi
+	$(DOC_FIGURES_RUN) --signoff $(WORST_OUT) --def $(MET_BUILD)/final/$(TOP).def --idle-report $(WORST_DIR)/power/idle_power.rpt \
+		--run $(DOC_RUN) --commit $(DOC_COMMIT) --out $(DOC_FIGURES) --prefix worst_ --power-only --cell-lefs $(EM_LEFS) \
+		--corner "the worst-case current corner (fast, 1.32 V)" --supply 1.32 --io-supply 3.6
