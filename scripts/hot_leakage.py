@@ -552,7 +552,7 @@ def main():
         return 1
 
     # Deck against Liberty
-    say(f"{'cell':18} {'states':>6} " + " ".join(f"{corner:>16}" for corner in SIM_CORNERS))
+    say(f"{'cell':36} {'states':>6} " + " ".join(f"{corner:>16}" for corner in SIM_CORNERS))
     mismatches = []
     for name, row in summary.items():
         ratios = []
@@ -565,13 +565,15 @@ def main():
                     mismatches.append(f"{name} at {corner} (x{ratio:.2f})")
             else:
                 ratios.append(f"{simulated:16.1f}")
-        say(f"{name:18} {row['reached']:>2}/{row['states']:<3} " + " ".join(ratios))
+        say(f"{name:36} {row['reached']:>2}/{row['states']:<3} " + " ".join(ratios))
     say("pW of the deck's state average, x its ratio to the Liberty's average over the same states")
     if mismatches:
         say(f"FAIL: the deck departs from the Liberty by more than x{MATCH_LIMIT}: {', '.join(mismatches)}")
         return 1
 
     # Factors
+    for row in summary.values():
+        row["factor"] = {over: factor(row, over) for over in ("slow_1p08V_125C", "slow_1p35V_125C")}
     logic = {name: row for name, row in summary.items() if not row["bitcell"]}
     bits = {name: row for name, row in summary.items() if row["bitcell"]}
     weights = {name: used.get(name, 0) * per_cell.get(name, {}).get("slow_1p35V_125C", 0) for name in logic}
@@ -617,8 +619,8 @@ def main():
                            row["group"] != "memories" else f"{'-':>16}" for corner in LIBERTY_CORNERS)
         say(f"{row['group']:16} {figures} {row['factor']:7.2f} {row['estimate_mw']:16.4f}")
     say(f"{'total':16} {'':>67} {'':>7} {total:16.4f}")
-    say(f"ESTIMATE: {total:.3f} mW of leakage on VDD at the fast process, 1.32 V and a 125 C junction, "
-        f"the same in the read and in the idle window")
+    say(f"ESTIMATE: {total:.3f} mW of leakage on VDD at the fast process, 1.32 V and a 125 C junction")
+    say(f"idle window: {total:.3f} mW as well, because leakage does not depend on activity")
     say(f"cells: x{cell_factor:.2f} over slow_1p35V_125C, the largest of the simulated cells (weighted "
         f"x{weighted:.2f}; they carry {covered * 100:.0f}% of the cells' leakage)")
     say(f"memories: Liberty x{memory_factor:.2f} gives {memory_scaled * 1e3:.4f} mW; bit cell arrays "
@@ -665,12 +667,14 @@ def write_rst(path, rows, total, summary):
              rule, f"   {'Group':17}  {'Liberty corner':15}  {'Factor':>7}  {'mW':>8}", rule]
     for row in rows:
         lines.append(f"   {row['group']:17}  {row['from']:15}  {row['factor']:7.2f}  {row['estimate_mw']:8.3f}")
-    lines += [f"   {'Total':17}  {'':15}  {'':7}  {total:8.3f}", rule, ""]
+    lines += [f"   {'Total':17}  {'':15}  {'':7}  {total:8.3f}", f"   {'Idle window':17}  {'':15}  {'':7}  {total:8.3f}",
+              rule, ""]
 
     corners = list(SIM_CORNERS)
-    rule = "   " + "  ".join("=" * width for width in [34] + [15] * len(corners))
+    name_width = max(len(name) for name in summary)
+    rule = "   " + "  ".join("=" * width for width in [name_width] + [15] * len(corners))
     lines += [".. table:: Simulated leakage in pW, state average, and its ratio to the Liberty", "",
-              rule, "   " + "  ".join([f"{'Cell':34}"] + [f"{corner:15}" for corner in corners]), rule]
+              rule, "   " + "  ".join([f"{'Cell':{name_width}}"] + [f"{corner:15}" for corner in corners]), rule]
     for name, row in summary.items():
         fields = []
         for corner in corners:
@@ -678,7 +682,7 @@ def write_rst(path, rows, total, summary):
             if corner in row["liberty_w"]:
                 text += f" x{row['sim_w'][corner] / row['liberty_w'][corner]:.2f}"
             fields.append(f"{text:15}")
-        lines.append("   " + "  ".join([f"{name:34}"] + fields))
+        lines.append(("   " + "  ".join([f"{name:{name_width}}"] + fields)).rstrip())
     lines.append(rule)
     path.write_text("\n".join(lines) + "\n")
 
