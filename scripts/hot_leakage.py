@@ -187,7 +187,6 @@ def liberty_sums(options, used):
     memories = sorted(name for name in used if name.startswith("RM_IHPSG13_"))
     sums = {}
     per_cell = {}
-    classes = {}
     skipped = {}
     for corner, (stdcell_stem, io_stem, sram_stem, volts, celsius) in LIBERTY_CORNERS.items():
         stdcell = read_liberty(stdcell_dir / f"sg13g2_stdcell_{stdcell_stem}.lib")
@@ -210,13 +209,11 @@ def liberty_sums(options, used):
                 average, worst = cell_watts(stdcell, name)
                 totals["cells"] += count * average
                 totals["cells_worst"] += count * worst
-                classes[name] = "cells"
             elif io and name in io["cells"]:
                 average, _ = cell_watts(io, name, "vdd")
                 outside, _ = cell_watts(io, name, "iovdd")
                 totals["pads"] += count * average
                 totals["pads_iovdd"] += count * outside
-                classes[name] = "pads"
             elif name in memories:
                 if not sram_stem:
                     continue
@@ -224,7 +221,6 @@ def liberty_sums(options, used):
                     raise CheckError(f"{sram[name]['path']} has no cell {name}")
                 average, _ = cell_watts(sram[name], name)
                 totals["memories"] += count * average
-                classes[name] = "memories"
             elif PHYSICAL_ONLY.match(name):
                 skipped[name] = count
                 continue
@@ -233,7 +229,7 @@ def liberty_sums(options, used):
             per_cell.setdefault(name, {})[corner] = average
         totals["state_spread"] = stdcell.get("spread", 0.0)
         sums[corner] = totals
-    return sums, per_cell, classes, skipped
+    return sums, per_cell, skipped
 
 
 # Decks
@@ -518,6 +514,12 @@ def simulation(options, work, memories):
 
 # Bound
 
+def ngspice_version(options):
+    output = subprocess.run([options.ngspice, "-v"], capture_output=True, text=True).stdout
+    found = re.search(r"ngspice-\S+", output)
+    return found.group(0) if found else "unknown"
+
+
 def factor(row, over):
     return row["sim_w"]["fast_1p32V_125C"] / row["sim_w"][over]
 
@@ -541,7 +543,7 @@ def main():
     try:
         used = read_instances(options.instances)
         say(f"{sum(used.values())} instances of {len(used)} cells in {options.instances}")
-        sums, per_cell, classes, skipped = liberty_sums(options, used)
+        sums, per_cell, skipped = liberty_sums(options, used)
         if skipped:
             say("no timing view, no leakage counted: "
                 + ", ".join(f"{count} {name}" for name, count in sorted(skipped.items())))
@@ -639,6 +641,8 @@ def main():
         "corner": "fast process, VDD 1.32 V, junction 125 C",
         "method": "Liberty leakage at slow 125 C scaled by the ngspice ratio fast 1.32 V 125 C over slow 125 C",
         "instances": options.instances,
+        "ngspice": ngspice_version(options),
+        "models": str(Path(options.models) / "models" / "cornerMOSlv.lib"),
         "instance_count": sum(used.values()),
         "no_timing_view": skipped,
         "liberty_w": sums,
