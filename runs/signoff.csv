@@ -65,3 +65,25 @@ holmium_rdc-metal,setup_slack_ns,0.161654
 holmium_rdc-metal,synth_cells,33048
 holmium_rdc-metal,timed_endpoints,48247
 holmium_rdc-metal,wire_length_um,1.9334e+06
+holmium_rdc-metal-worst,bench_bits_per_cycle,1.4252
+holmium_rdc-metal-worst,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-metal-worst,bench_cycles,20428
+holmium_rdc-metal-worst,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-metal-worst,bench_idle_end_ns,98348
+holmium_rdc-metal-worst,bench_idle_start_ns,68354
+holmium_rdc-metal-worst,bench_read_end_ns,146638
+holmium_rdc-metal-worst,bench_read_start_ns,54724
+holmium_rdc-metal-worst,cell_area_um2,623633
+holmium_rdc-metal-worst,core_area_um2,2.08138e+06
+holmium_rdc-metal-worst,die_area_um2,4.80925e+06
+holmium_rdc-metal-worst,excepted_endpoints,1720
+holmium_rdc-metal-worst,exceptions,26
+holmium_rdc-metal-worst,hold_slack_ns,0.125706
+holmium_rdc-metal-worst,max_delays_ns,7.5
+holmium_rdc-metal-worst,multicycles,1
+holmium_rdc-metal-worst,period_ns,7.5
+holmium_rdc-metal-worst,power_mw,99.7248
+holmium_rdc-metal-worst,setup_slack_ns,0.161654
+holmium_rdc-metal-worst,synth_cells,33048
+holmium_rdc-metal-worst,timed_endpoints,48247
+holmium_rdc-metal-worst,wire_length_um,1.9334e+06
