@@ -66,8 +66,8 @@ no load or BIST, analysed the same way by ``make check-power``.
 The pads' share is mostly the 10 pF board load on each output, switched at
 3.3 V. In idle only ``dec_clk`` keeps toggling, and its load alone takes
 10 pF x (3.3 V)\ :sup:`2` x 66.67 MHz, about 7.3 mW. Note that the activity
-comes from a simulation without cell delays, so glitch power is left out, and
-that no other corner is analysed.
+comes from a simulation without cell delays, so glitch power is left out. The
+worst-case current corner is analysed below.
 
 Static IR drop
 ==============
@@ -99,9 +99,13 @@ limit.
 
 .. include:: figures/em.rst
 
-Segments that lie in cell, memory or pad pins have no width in the DEF and are
-not held to the limit. The largest of them are in the pad cells' own pins,
-which the kit's pad design covers. ``make check-em`` lists them for each net.
+Segments that lie in cell, memory, pad cell or bond pad supply pins have no
+width in the DEF. ``make check-em`` places every pin's shapes from its LEF
+view and judges such a segment by the drawn width of the pin and any supply
+wire over it (rows named pins in the table). A segment on no drawn shape
+would be listed with its current, and none is. The metal inside the pad cells
+between their bond pad and their pins is an obstruction in the LEF and is not
+part of the analysis.
 
 Worst-case current corner
 =========================
@@ -181,6 +185,71 @@ The targets stay those of the specification: at 1.25 times the read's
 current, a static drop of at most 2% per rail, and every core supply wire and
 via under half its LEF DC limit. Idle standard-cell power stays at most 15%
 of the read's.
+
+Results at the worst-case corner
+--------------------------------
+
+The worst-case configuration's whole run (run r35) ended ``SIGNOFF OPEN`` on
+the routing check's listed ``top_layer`` row alone, as release 1.3's does.
+The read draws 66.3 mW from VDD in the cells and memories at 1.32 V, 1.22
+times the typical run's 54.1 mW and below the 76 mW that the library ratios
+gave as an upper estimate, because the faster slews look up lower entries of
+the internal power tables. The core current rises by 1.11 times, to 50.2 mA.
+
+.. include:: figures/worst_power.rst
+
+.. include:: figures/worst_ir.rst
+
+.. include:: figures/worst_em.rst
+
+The worst segment is the same Metal1 rail as in the typical run, at 62.8% of
+half the LEF limit against 56.4%. Every segment inside a cell, memory, pad
+cell or bond pad supply pin is judged by its drawn width, and no segment of
+the current analysis is left without a width.
+
+The hot leakage bound is built as described above. A simulation of nine
+representative cells in every input state with the kit's device models
+agrees with the libraries within 7% at every corner that both have. It gives
+a fast-to-slow factor of 31 at 125 C for the cells (the largest of the nine)
+and leaves the memories' bit cell arrays above their libraries' whole figure,
+so the memories take the simulated arrays plus their libraries' leakage
+scaled as logic.
+
+.. include:: figures/worst_leakage.rst
+
+The bound adds 2.76 mW to the fast run's 66.3 mW, 1.04 times its current.
+``make worst-hot-em``, ``make worst-hot-ir`` and ``make worst-hot-idle``
+apply it as a uniform scale, which is an estimate, because leakage lies where
+the cells are and not where the activity is:
+
+.. list-table:: Worst-case corner against the targets, run r35 (commit fe5b6a6)
+   :header-rows: 1
+
+   * - Figure
+     - Typical (r34)
+     - Fast 1.32 V
+     - With the hot leakage (estimate)
+     - Target
+   * - Static drop at 1.25 times, VDD and VSS
+     - 0.58%
+     - 0.59%
+     - 0.61%
+     - at most 2%
+   * - Worst supply segment at 1.25 times, VDD
+     - 56.4%
+     - 62.8%
+     - 65.4%
+     - at most 100% of half the LEF limit
+   * - Worst supply segment at 1.25 times, VSS
+     - 40.2%
+     - 44.6%
+     - 46.5%
+     - at most 100% of half the LEF limit
+   * - Idle standard-cell power
+     - 7.0%
+     - 7.0%
+     - 9.5%
+     - at most 15% of the read's
 
 Updating the figures
 ====================

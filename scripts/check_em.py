@@ -599,6 +599,12 @@ def main():
                 say(f"{kind:5} {layer:10} {net:5} {place:34} {size:>7.3g} {unit:4} {amps * 1e3 * options.scale:9.4f} "
                     f"{density:10.4f} {limits[layer] * options.derate:7.3f} {use * 100:6.1f}%")
             say(f"{kind:5} {layer:10} {len(items)} records, {sum(1 for item in items if item[4] > 1.0)} over")
+    for net in options.nets:
+        items = [item for item in results if item[0] == net]
+        if items:
+            _, kind, layer, _, use, (x0, y0, x1, y1), _, amps = max(items, key=lambda item: item[4])
+            say(f"worst of {net}: {kind} on {layer} at ({x0:.2f}, {y0:.2f}), {amps * 1e3 * options.scale:.4f} mA, "
+                f"{use * 100:.1f}% of the derated limit")
     if unjudged:
         say(f"unjudged: {len(unjudged)} records with no drawn width, up to "
             f"{max(amps for _, _, amps, _ in unjudged) * 1e3 * options.scale:.3f} mA scaled, listed above by net and layer")
