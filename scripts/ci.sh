@@ -82,6 +82,11 @@ step floorplan-bad make check-floorplan-fails
 step docs make doc-check
 step docs-bad make doc-check-fails
 step doc-figures-bad make doc-figures-fails
+
+# See the supply checks fail on a narrow pin, a cell that the kit lacks and a leakage bound that lifts idle power
+step em-bad make check-em-fails
+step hot-leakage-bad make hot-leakage-fails
+step hot-idle-bad make worst-hot-idle-fails
 # See the seal ring clearance check fail on a bad layout
 step seal-clearance-bad make check-seal-clearance-fails
 step strict-antenna-bad make strict-antenna-fails
