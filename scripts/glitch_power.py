@@ -288,24 +288,27 @@ def main():
     # Glitch power by group
     read_mw = power["zero"]["Total"]
     core_mw = sum(power["zero"][name] for name in CORE_GROUPS)
-    say(f"{'group':14} {'no delays mW':>13} {'SDF mW':>10} {'glitch mW':>10} {'of read':>8}")
+    table = [f"{'group':14} {'no delays mW':>13} {'SDF mW':>10} {'glitch mW':>10} {'of read':>8}"]
     rows = {}
     for name in GROUPS + ("Total",):
         glitch = power["sdf"][name] - power["zero"][name]
         rows[name] = {"zero_mw": power["zero"][name], "sdf_mw": power["sdf"][name], "glitch_mw": glitch,
                       "share_pct": glitch / read_mw * 100 if read_mw > 0 else float("inf")}
-        say(f"{name:14} {power['zero'][name]:13.3f} {power['sdf'][name]:10.3f} {glitch:10.3f} "
-            f"{rows[name]['share_pct']:7.2f}%")
+        table.append(f"{name:14} {power['zero'][name]:13.3f} {power['sdf'][name]:10.3f} {glitch:10.3f} "
+                     f"{rows[name]['share_pct']:7.2f}%")
     core_glitch = sum(rows[name]["glitch_mw"] for name in CORE_GROUPS)
     core_pct = core_glitch / core_mw * 100 if core_mw > 0 else float("inf")
-    say(f"core (cells and memories): {core_glitch:.3f} mW of {core_mw:.3f} mW, {core_pct:.2f}%")
+    table.append(f"core (cells and memories): {core_glitch:.3f} mW of {core_mw:.3f} mW, {core_pct:.2f}%")
+    for line in table:
+        say(line)
     result.update(groups=rows, core_glitch_mw=core_glitch, core_read_mw=core_mw, core_share_pct=core_pct)
 
     if options.work:
-        Path(options.work).mkdir(parents=True, exist_ok=True)
-        out = Path(options.work) / "glitch_power.json"
-        out.write_text(json.dumps(result, indent=1) + "\n")
-        say(f"report {out}")
+        work = Path(options.work)
+        work.mkdir(parents=True, exist_ok=True)
+        (work / "glitch_power.json").write_text(json.dumps(result, indent=1) + "\n")
+        (work / "glitch_power.rpt").write_text("\n".join(table) + "\n")
+        say(f"report {work / 'glitch_power.rpt'} and {work / 'glitch_power.json'}")
 
     if core_pct > options.limit_pct:
         say(f"FAIL: glitch power is {core_pct:.1f}% of the read's core power, above {options.limit_pct:g}%")
