@@ -16,7 +16,8 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad")
 CORE_GROUPS = ("Sequential", "Combinational", "Clock", "Macro")
 RUNS = ("zero", "sdf")
 RUN_NAMES = {"zero": "no delays", "sdf": "SDF delays"}
-# A few cell pins go unknown for a moment in either run, none of the design's nets
+# Allow unknown values up to this share of the changes, because a few cell pins go unknown for a
+# moment in either run, though none of the design's nets does
 UNKNOWN_SHARE = 1e-3
 
 # The dump stops at the window's end while the bench runs on to its own verdict

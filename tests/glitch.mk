@@ -13,7 +13,7 @@ GLITCH_CYCLES ?= 4000
 # The IR limit holds at 1.25 times the read's power
 GLITCH_LIMIT_PCT ?= 25
 
-# Fast corner, 1.32 V and -40 C; the memories are characterized at -55 C
+# Fast corner at 1.32 V and -40 C, with the memories' library at -55 C
 GLITCH_LIBS = \
 	$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -42,6 +42,6 @@ check-glitch-power: $(GLITCH_SDF) $(NETLIST_SIM_DIR)/bondpad.v
 		--sources $(NETLIST_MODELS) $(GLITCH_BENCH_FILES) --netlist $(GLITCH_NETLIST) --spef $(GLITCH_SPEF) \
 		--sdc $(GLITCH_SDC) --libs $(GLITCH_LIBS) --sta "$(STA) -no_init -no_splash -exit"
 
-# Delays triple the combinational power, 33% of the read's core power
+# Delays raise the combinational power from 50.9 to 92.0 mW, 33% of the read's core power
 check-glitch-power-fails:
 	@$(call expect_failure,$(GLITCH_RUN) --power-reports tests/cases/glitch_over/zero_power.rpt tests/cases/glitch_over/sdf_power.rpt,above $(GLITCH_LIMIT_PCT)%)
