@@ -49,6 +49,7 @@ def main():
     parser.add_argument("--report", required=True, help="report.json of the worst-corner sign-off run")
     parser.add_argument("--leakage", required=True, help="hot_leakage.json of make hot-leakage")
     parser.add_argument("--peak", type=float, default=1.25, help="peak current over the workload's")
+    parser.add_argument("--glitch", help="glitch_power.json of make check-glitch-power; adds its share of the core's power")
     parser.add_argument("--idle-report", help="idle power report at the fast corner; judge the idle share")
     parser.add_argument("--idle-limit-pct", type=float, default=15.0)
     options = parser.parse_args()
@@ -76,8 +77,18 @@ def main():
                 f"within {options.idle_limit_pct:g}%")
             return 0
 
-        scale = options.peak * (core - total_fast + total_hot) / core
-        say(f"core current with the hot leakage is {scale / options.peak:.4f} times the fast run's, "
+        glitch = 0.0
+        if options.glitch:
+            data = read_json(options.glitch, "the glitch power report")
+            try:
+                share = float(data["core_share_pct"]) / 100
+            except (KeyError, TypeError, ValueError) as error:
+                raise CheckError(f"{options.glitch} lacks the core's glitch share: {error}")
+            glitch = core * share
+            say(f"glitch power: {share * 100:.1f}% of the core's read power, {glitch:.2f} mW here (estimate)")
+        scale = options.peak * (core - total_fast + total_hot + glitch) / core
+        added = "hot leakage and glitch power" if options.glitch else "hot leakage"
+        say(f"core current with the {added} is {scale / options.peak:.4f} times the fast run's, "
             f"so the peak is {scale:.4f} times it")
         print(f"{scale:.4f}")
     except (CheckError, check_power.CheckError) as error:

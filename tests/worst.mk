@@ -48,7 +48,7 @@ worst-idle:
 		POWER_SPEF=$(WORST_OUT)/parasitics/fast_1p32V_m40C.spef
 
 WORST_CHECKS := worst-em worst-ir worst-idle hot-leakage hot-leakage-fails worst-hot-em worst-hot-ir worst-hot-idle \
-	worst-hot-idle-fails check-em-fails
+	worst-hot-idle-fails check-em-fails check-glitch-power check-glitch-power-fails worst-glitch-em worst-glitch-ir
 worst-checks:
 	@failed=""; \
 	for check in $(WORST_CHECKS); do \
@@ -71,7 +71,7 @@ worst-doc-figures:
 # Drop, current density and idle share with the hot leakage bound added to the fast run's power (estimates)
 HOT_RUN = $(PYTHON) scripts/hot_corner.py --report $(WORST_OUT)/report.json --leakage $(LEAK_DIR)/hot_leakage.json
 
-.PHONY: worst-hot-em worst-hot-ir worst-hot-idle worst-hot-idle-fails
+.PHONY: worst-hot-em worst-hot-ir worst-hot-idle worst-hot-idle-fails worst-glitch-em worst-glitch-ir
 
 worst-hot-em:
 	@scale=$$($(HOT_RUN) --peak $(PEAK_SCALE)) || exit 1; \
@@ -88,3 +88,12 @@ worst-hot-idle:
 worst-hot-idle-fails:
 	@$(call expect_failure,$(PYTHON) scripts/hot_corner.py --report tests/cases/hot_corner_over/report.json \
 		--leakage tests/cases/hot_corner_over/hot_leakage.json --idle-report tests/cases/hot_corner_over/idle_power.rpt,above 15%)
+
+# The same with the glitch power of the delay-annotated slice added too (estimates)
+worst-glitch-em:
+	@scale=$$($(HOT_RUN) --peak $(PEAK_SCALE) --glitch $(GLITCH_DIR)/glitch_power.json) || exit 1; \
+		$(WORST_MAKE) check-em PEAK_SCALE=$$scale
+
+worst-glitch-ir:
+	@scale=$$($(HOT_RUN) --peak $(PEAK_SCALE) --glitch $(GLITCH_DIR)/glitch_power.json) || exit 1; \
+		$(WORST_MAKE) check-ir PEAK_SCALE=$$scale
