@@ -1,0 +1,570 @@
+#!/usr/bin/env python3
+# I/O supply current and bounce check
+
+import argparse
+import collections
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import numpy as np
+
+DRIVER = "sg13g2_IOPadOut30mA"
+SOURCES = {"iovdd": "sg13g2_IOPadIOVdd", "iovss": "sg13g2_IOPadIOVss"}
+NETS = ("iovdd", "iovss")
+ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(f"io-supply: {text}", flush=True)
+
+
+def need(path):
+    if not Path(path).is_file():
+        raise CheckError(f"{path} is missing")
+    return Path(path).read_text(errors="replace")
+
+
+# Technology LEF
+
+def read_tech(path):
+    text = re.sub(r"#[^\n]*", "", need(path))
+    layers = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+        name, body = match.groups()
+        if not re.search(r"\bTYPE\s+ROUTING\b", body):
+            continue
+        sheet = re.search(r"\bRESISTANCE\s+RPERSQ\s+([\d.eE+-]+)\s*;", body)
+        density = re.search(r"\bDCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", body)
+        layers[name] = (float(sheet.group(1)) if sheet else None, float(density.group(1)) if density else None)
+    if not layers:
+        raise CheckError(f"{path} has no routing layer")
+    return layers
+
+
+# Pad cell LEF
+
+def read_pads(paths):
+    macros = {}
+    for path in paths:
+        text = need(path)
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.M | re.S):
+            name, body = match.groups()
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body)
+            if not size or not re.search(r"\bCLASS\s+PAD\b", body):
+                continue
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+                rects, layer = [], None
+                for shape in re.finditer(r"\bLAYER\s+(\S+)\s*;|\bRECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin.group(2)):
+                    if shape.group(1):
+                        layer = shape.group(1)
+                    else:
+                        rects.append((layer, tuple(float(word) for word in shape.groups()[1:])))
+                pins[pin.group(1)] = rects
+            macros[name] = (float(size.group(1)), float(size.group(2)), pins)
+    return macros
+
+
+def rails(width, rects):
+    """Stripes that run the whole width of a cell, by layer: (width, offset from the outer edge)."""
+    bands = collections.defaultdict(list)
+    for layer, (x0, y0, x1, y1) in rects:
+        bands[(layer, y0, y1)].append((x0, x1))
+    stripes = collections.defaultdict(list)
+    for (layer, y0, y1), spans in bands.items():
+        reach = 0.0
+        for start, stop in sorted(spans):
+            if start > reach + 1e-6:
+                break
+            reach = max(reach, stop)
+        if reach >= width - 1e-6:
+            stripes[layer].append((y1 - y0, (y0 + y1) / 2))
+    return stripes
+
+
+def corner_rails(size, rects):
+    """Stripes that turn the corner: both of their ends are drawn on the two inner edges."""
+    east = {(layer, y0, y1) for layer, (x0, y0, x1, y1) in rects if abs(x1 - size) < 1e-6}
+    north = {(layer, x0, x1) for layer, (x0, y0, x1, y1) in rects if abs(y1 - size) < 1e-6}
+    stripes = collections.defaultdict(list)
+    for layer, low, high in sorted(east & north):
+        stripes[layer].append((high - low, (low + high) / 2))
+    return stripes
+
+
+# Final DEF
+
+def read_ring(path, macros):
+    text = need(path)
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^\s*DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text, re.M)
+    body = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not die or not body:
+        raise CheckError(f"{path} has no UNITS, DIEAREA or COMPONENTS")
+    scale = float(units.group(1))
+    die = tuple(float(word) / scale for word in die.groups())
+    cells = []
+    pattern = re.compile(r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:FIXED|PLACED)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)")
+    for statement in body.group(1).split(";"):
+        match = pattern.search(statement)
+        if not match or match.group(2) not in macros:
+            continue
+        name, macro, x, y, orient = match.groups()
+        if orient not in ORIENTS:
+            raise CheckError(f"{name}: unread orientation {orient}")
+        cells.append((name, macro, float(x) / scale, float(y) / scale, orient))
+    if not cells:
+        raise CheckError(f"{path} places no pad cell of the pad LEF")
+    return die, cells
+
+
+def outer_side(cell, macros, die):
+    """Side of the die that a cell's outer edge (its own y = 0) faces."""
+    name, macro, x, y, orient = cell
+    width, height, _ = macros[macro]
+    wide = orient in ("N", "S", "FN", "FS")
+    box = (x, y, x + (width if wide else height), y + (height if wide else width))
+    edge = {"N": "south", "FN": "south", "S": "north", "FS": "north",
+            "FW": "west", "E": "west", "W": "east", "FE": "east"}[orient]
+    return edge, box
+
+
+# Port of every driver, and its activity
+
+def read_drivers(path):
+    text = need(path)
+    ports = {}
+    for match in re.finditer(rf"\b{DRIVER}\s+(\S+)\s*\((.*?)\);", text, re.S):
+        pad = re.search(r"\.pad\s*\(\s*([^)]*?)\s*\)", match.group(2))
+        if not pad:
+            raise CheckError(f"{match.group(1)} has no pad connection in {path}")
+        ports[match.group(1).lstrip("\\")] = pad.group(1).lstrip("\\").strip()
+    if not ports:
+        raise CheckError(f"{path} has no {DRIVER}")
+    return ports
+
+
+def read_activity(path, ports):
+    text = need(path)
+    activity = {}
+    for match in re.finditer(r'^set\s+"::so::activity\((.*?)\)"\s+\{(\S+)\s+(\S+)\}', text, re.M):
+        activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    missing = [port for port in ports.values() if port not in activity]
+    if missing:
+        raise CheckError(f"{path} gives no activity for {', '.join(sorted(missing))}")
+    return {port: activity[port] for port in ports.values()}
+
+
+# Pad Liberty
+
+def group(text, head):
+    start = text.find(head)
+    if start < 0:
+        return None
+    depth, position = 0, text.index("{", start)
+    for index in range(position, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[position:index]
+    return None
+
+
+def table(text, name):
+    body = group(text, f"{name} (")
+    if body is None:
+        raise CheckError(f"no {name} table")
+    index_1 = [float(word) for word in re.search(r'index_1\s*\("([^"]*)"', body).group(1).split(",")]
+    index_2 = [float(word) for word in re.search(r'index_2\s*\("([^"]*)"', body).group(1).split(",")]
+    rows = re.search(r"values\s*\((.*?)\)\s*;", body, re.S).group(1)
+    values = [[float(word) for word in row.split(",")] for row in re.findall(r'"([^"]*)"', rows)]
+    return np.array(index_1), np.array(index_2), np.array(values)
+
+
+def read_liberty(path, load_pf):
+    text = need(path)
+    cell = group(text, f"cell ({DRIVER})")
+    if cell is None:
+        raise CheckError(f"{path} has no {DRIVER}")
+    pin = group(cell, "pin (pad)")
+    energy = {}
+    for power in re.finditer(r"internal_power\s*\(\s*\)\s*\{", pin):
+        body = group(pin[power.start():], "internal_power")
+        if re.search(r"related_pg_pin\s*:\s*iovdd\s*;", body):
+            for arc in ("rise_power", "fall_power"):
+                _, loads, values = table(body, arc)
+                energy[arc] = max(np.interp(load_pf, loads, row) for row in values)
+    if len(energy) != 2:
+        raise CheckError(f"{path}: {DRIVER} pad has no iovdd internal power")
+    _, loads, values = table(pin, "rise_transition")
+    fastest = min(np.interp(load_pf, loads, row) for row in values)
+    return energy, fastest
+
+
+# Driver transient
+
+def driver_peaks(deck, kit_netlist, work, vio):
+    digest = hashlib.sha256(Path(deck).read_bytes() + need(kit_netlist).encode()).hexdigest()
+    outputs = {"-40 C": work / "driver_m40.txt", "125 C": work / "driver_125.txt"}
+    stamp = work / "deck.sha256"
+    if not (stamp.is_file() and stamp.read_text() == digest and all(path.is_file() for path in outputs.values())):
+        say(f"simulating one {DRIVER} at the fast corner in ngspice ({deck}), about a minute")
+        work.mkdir(parents=True, exist_ok=True)
+        for path in list(outputs.values()) + [stamp]:
+            path.unlink(missing_ok=True)
+        kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
+        shutil.copy(kit / "libs.tech/ngspice/.spiceinit", work / ".spiceinit")
+        # Drop the antenna and ESD diodes from a run copy of the kit's netlist, as the deck says
+        lines = need(kit_netlist).splitlines()
+        kept = [line for line in lines if not re.match(r"^X\S+\s.*\bd(p)?antenna\b", line)]
+        (work / "io_cells.spi").write_text("\n".join(kept) + "\n")
+        environment = dict(os.environ, PDK="ihp-sg13g2")
+        try:
+            run = subprocess.run(["ngspice", "-b", str(Path(deck).resolve())], cwd=work, env=environment,
+                                 capture_output=True, text=True, timeout=900)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise CheckError(f"ngspice did not run: {error}")
+        (work / "ngspice.log").write_text(run.stdout + run.stderr)
+        if run.returncode != 0 or re.search(r"aborted|Timestep too small", run.stdout + run.stderr):
+            raise CheckError(f"ngspice failed, see {work / 'ngspice.log'}")
+        stamp.write_text(digest)
+    else:
+        say(f"reusing the driver simulation in {work}")
+
+    peaks = {}
+    for corner, path in outputs.items():
+        data = np.loadtxt(path, skiprows=1)
+        if data.ndim != 2 or data.shape[1] != 4:
+            raise CheckError(f"{path}: unread columns")
+        time, supply, ground, pad = data.T
+        if time[-1] < 25e-9 or pad.max() < 0.9 * vio or pad[-1] > 0.1 * vio:
+            raise CheckError(f"{path}: the pad did not swing fully, so the simulation is incomplete")
+        # Resample to 5 ps and take di/dt over 20 ps, because the solver's own steps are uneven
+        grid = np.arange(0.0, time[-1], 5e-12)
+        supply, ground = np.interp(grid, time, supply), np.interp(grid, time, ground)
+        peaks[corner] = {"iovdd": (supply.max(), ((supply[4:] - supply[:-4]) / 20e-12).max()),
+                         "iovss": (ground.max(), ((ground[4:] - ground[:-4]) / 20e-12).max())}
+    return peaks
+
+
+# Ring model
+
+def build_ring(die, cells, macros, layers):
+    sides = collections.defaultdict(list)
+    corners = []
+    for cell in cells:
+        name, macro, x, y, orient = cell
+        width, height, pins = macros[macro]
+        if "iovdd" not in pins and "iovss" not in pins:
+            continue
+        if abs(width - height) < 1e-6 and not any(rect for rect in pins.get("pad", [])):
+            corners.append(cell)
+            continue
+        side, box = outer_side(cell, macros, die)
+        sides[side].append((cell, box))
+    if len(corners) != 4:
+        raise CheckError(f"the ring has {len(corners)} corner cells, not 4")
+
+    # Walk the ring anticlockwise from the south-west corner
+    order = {"south": (0, 1), "east": (1, 1), "north": (0, -1), "west": (1, -1)}
+    corner_at = {}
+    for cell in corners:
+        name, macro, x, y, orient = cell
+        size = macros[macro][0]
+        corner_at[("west" if x < die[2] / 2 else "east", "south" if y < die[3] / 2 else "north")] = (cell, size)
+    sequence = [("south-west", "west", "south"), ("south", None, None), ("south-east", "east", "south"),
+                ("east", None, None), ("north-east", "east", "north"), ("north", None, None),
+                ("north-west", "west", "north"), ("west", None, None)]
+    ring = []
+    for label, horizontal, vertical in sequence:
+        if horizontal:
+            cell, size = corner_at[(horizontal, vertical)]
+            name, macro, x, y, orient = cell
+            box = (x, y, x + size, y + size)
+            ring.append({"name": name, "macro": macro, "side": label, "box": box, "corner": True})
+            continue
+        axis, direction = order[label]
+        for cell, box in sorted(sides[label], key=lambda item: direction * item[1][axis]):
+            ring.append({"name": cell[0], "macro": cell[1], "side": label, "box": box, "corner": False})
+
+    # Gaps between neighbouring cells
+    gaps = []
+    for index, item in enumerate(ring):
+        previous, box = ring[index - 1], item["box"]
+        item["length"] = macros[item["macro"]][0]
+        touching = (abs(previous["box"][2] - box[0]) < 1e-3 or abs(previous["box"][0] - box[2]) < 1e-3
+                    or abs(previous["box"][3] - box[1]) < 1e-3 or abs(previous["box"][1] - box[3]) < 1e-3)
+        item["gap_before"] = not touching
+        if not touching:
+            gaps.append((previous["name"], item["name"]))
+    return ring, gaps
+
+
+def stripes_of(item, macros, net):
+    width, height, pins = macros[item["macro"]]
+    rects = pins.get(net, [])
+    if item["corner"]:
+        return corner_rails(width, rects), width
+    return rails(width, rects), width
+
+
+def solve(ring, macros, layers, net, loads, sources):
+    """Node voltages and branch currents for unit-free loads in amperes; sources held at 0 V."""
+    nodes = 2 * len(ring)
+    conductance = np.zeros((nodes, nodes))
+    branches = []
+    for index, item in enumerate(ring):
+        stripes, size = stripes_of(item, macros, net)
+        centre, before, after = 2 * index, 2 * index - 1, 2 * index + 1
+        halves = []
+        for layer, items in stripes.items():
+            sheet, limit = layers.get(layer, (None, None))
+            if sheet is None or limit is None:
+                raise CheckError(f"the technology LEF gives {layer} no RPERSQ or DCCURRENTDENSITY")
+            for width, offset in items:
+                length = (size - offset) if item["corner"] else size / 2
+                halves.append((layer, width, width / (sheet * length), limit))
+        ends = [after] if item["gap_before"] else [before % nodes, after]
+        for start in ends:
+            total = sum(part[2] for part in halves)
+            if total <= 0:
+                continue
+            conductance[centre, centre] += total
+            conductance[start, start] += total
+            conductance[centre, start] -= total
+            conductance[start, centre] -= total
+            branches.append((index, centre, start, halves))
+    injected = np.zeros(nodes)
+    for index, amps in loads.items():
+        injected[2 * index] -= amps
+    fixed = sorted(2 * index for index in sources)
+    free = [node for node in range(nodes) if node not in set(fixed)]
+    voltage = np.zeros(nodes)
+    matrix = conductance[np.ix_(free, free)]
+    if np.linalg.matrix_rank(matrix) < len(free):
+        # Floating stretches carry no current, so ground them and check that no load sits on one
+        reached, frontier = set(fixed), list(fixed)
+        while frontier:
+            node = frontier.pop()
+            for other in np.nonzero(conductance[node])[0]:
+                if other not in reached:
+                    reached.add(other)
+                    frontier.append(int(other))
+        stranded = [ring[index]["name"] for index in loads if 2 * index not in reached and loads[index]]
+        if stranded:
+            raise CheckError(f"{net}: no rail path from {', '.join(stranded)} to a supply pad")
+        free = [node for node in free if node in reached]
+        matrix = conductance[np.ix_(free, free)]
+    voltage[free] = np.linalg.solve(matrix, injected[free])
+    currents = []
+    for index, centre, start, halves in branches:
+        drop = voltage[centre] - voltage[start]
+        total = sum(part[2] for part in halves)
+        parts = [(layer, width, abs(drop) * share, limit) for layer, width, share, limit in halves]
+        currents.append((index, abs(drop) * total, parts))
+    supplied = {}
+    for index in sources:
+        node = 2 * index
+        supplied[index] = float(conductance[node] @ voltage)
+    return voltage, currents, supplied
+
+
+# Report
+
+def main():
+    parser = argparse.ArgumentParser(description="Pad ring I/O supply current density and simultaneous switching bounce")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF with the pad ring's placement")
+    parser.add_argument("--netlist", required=True, help="final netlist, for each driver's port")
+    parser.add_argument("--activity", required=True, help="activity.tcl of the typical sign-off run")
+    parser.add_argument("--pad-lef", nargs="+", required=True, help="the kit's I/O cell LEF, then any overrides")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lib-typ", required=True, help="pad Liberty at 3.3 V")
+    parser.add_argument("--lib-fast", required=True, help="pad Liberty at 3.6 V")
+    parser.add_argument("--deck", required=True, help="SPICE deck of one driver")
+    parser.add_argument("--kit-netlist", required=True, help="the kit's I/O cell SPICE netlist")
+    parser.add_argument("--work", required=True, help="folder for the simulation and the report")
+    parser.add_argument("--load-pf", type=float, default=10.0)
+    parser.add_argument("--inductance-nh", type=float, default=5.0, help="package and bond wire, per supply pad")
+    parser.add_argument("--bounce-limit", type=float, default=0.1, help="share of the 3.3 V supply")
+    parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--derate", type=float, default=0.5)
+    parser.add_argument("--group", nargs="+", default=["dec_data[0]", "dec_data[1]", "dec_data[2]", "dec_data[3]",
+                        "dec_data[4]", "dec_data[5]", "dec_data[6]", "dec_data[7]", "dec_valid", "dec_clk"],
+                        help="outputs that switch together")
+    options = parser.parse_args()
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    lines = []
+
+    def record(text=""):
+        lines.append(text)
+        print(text, flush=True)
+
+    try:
+        say(f"reading {options.tech_lef} and {', '.join(options.pad_lef)}")
+        layers = read_tech(options.tech_lef)
+        macros = read_pads(options.pad_lef)
+        for name in (DRIVER,) + tuple(SOURCES.values()):
+            if name not in macros:
+                raise CheckError(f"the pad LEF has no {name}")
+        say(f"reading the pad ring from {options.def_file}")
+        die, cells = read_ring(options.def_file, macros)
+        ring, gaps = build_ring(die, cells, macros, layers)
+        for before, after in gaps:
+            say(f"gap in the ring between {before} and {after}: the rails are open there")
+        say(f"{len(ring)} ring cells, {sum(item['length'] for item in ring):.0f} um around")
+        ports = read_drivers(options.netlist)
+        activity = read_activity(options.activity, ports)
+        placed = {item["name"]: index for index, item in enumerate(ring)}
+        missing = [name for name in ports if name not in placed]
+        if missing:
+            raise CheckError(f"drivers missing from the ring: {', '.join(missing)}")
+        say(f"{len(ports)} {DRIVER} drivers, activity from {options.activity}")
+
+        corners = {"3.3 V": (3.3, options.lib_typ), "3.6 V": (3.6, options.lib_fast)}
+        energies = {}
+        for label, (vio, path) in corners.items():
+            energy, fastest = read_liberty(path, options.load_pf)
+            energies[label] = (vio, energy, fastest)
+            say(f"{label}: {Path(path).name}: iovdd internal energy at {options.load_pf:g} pF "
+                f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ; "
+                f"fastest rise transition {fastest:.3f} ns")
+
+        load = options.load_pf * 1e-12
+        average = collections.defaultdict(dict)
+        for name, port in ports.items():
+            rate, _ = activity[port]
+            for label, (vio, energy, _) in energies.items():
+                rises = rate / 2
+                charge = load * vio * rises
+                internal = (energy["rise_power"] + energy["fall_power"]) * 1e-12 * rises / vio
+                average[label][name] = charge + internal
+
+        peaks = driver_peaks(options.deck, options.kit_netlist, work / "driver", 3.6)
+    except CheckError as error:
+        say(f"FAIL: {error}")
+        return 1
+
+    # Drivers
+    record()
+    record(f"Output drivers ({DRIVER}, {options.load_pf:g} pF each), average current from IOVDD, returned on IOVSS")
+    record(f"{'port':14} {'cell':22} {'transitions/s':>14} {'3.3 V mA':>9} {'3.6 V mA':>9}")
+    for name in sorted(ports, key=lambda name: -activity[ports[name]][0]):
+        record(f"{ports[name]:14} {name:22} {activity[ports[name]][0]:14.4g} "
+               f"{average['3.3 V'][name] * 1e3:9.3f} {average['3.6 V'][name] * 1e3:9.3f}")
+    record(f"{'total':37} {'':14} {sum(average['3.3 V'].values()) * 1e3:9.3f} "
+           f"{sum(average['3.6 V'].values()) * 1e3:9.3f}")
+    record()
+    record("Peak current of one driver (estimate: ngspice, fast models, 3.6 V, ideal supplies, 10 pF)")
+    for corner, values in peaks.items():
+        record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
+               f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
+    worst = {net: max(peaks.values(), key=lambda values: values[net][0])[net] for net in NETS}
+    steepest = {net: max(values[net][1] for values in peaks.values()) for net in NETS}
+
+    # Ring at the average current
+    failures = []
+    record()
+    record(f"Ring rails at {options.scale} times the 3.6 V average, limit {options.derate} of DCCURRENTDENSITY")
+    pad_width = {}
+    for net in NETS:
+        index_of = {index: item for index, item in enumerate(ring)}
+        sources = [index for index, item in index_of.items() if item["macro"] == SOURCES[net]]
+        if not sources:
+            say(f"FAIL: the ring has no {SOURCES[net]}")
+            return 1
+        loads = {placed[name]: amps * options.scale for name, amps in average["3.6 V"].items()}
+        try:
+            _, currents, supplied = solve(ring, macros, layers, net, loads, sources)
+        except CheckError as error:
+            say(f"FAIL: {error}")
+            return 1
+        record(f"  {net.upper()} pads")
+        for index in sources:
+            item = ring[index]
+            rects = [(layer, box) for layer, box in macros[item["macro"]][2][net] if box[1] < 1e-6]
+            conductances = [((box[2] - box[0]) / layers[layer][0], box[2] - box[0], layers[layer][1], layer)
+                            for layer, box in rects if layers.get(layer, (None, None))[0]]
+            total = sum(part[0] for part in conductances)
+            use = max(supplied[index] * part[0] / total * 1e3 / part[1] / (part[2] * options.derate)
+                      for part in conductances)
+            record(f"    {item['name']:22} {item['side']:6} {supplied[index] * 1e3:8.3f} mA  bond connection "
+                   f"use {use * 100:6.2f}%")
+            if use > 1.0:
+                failures.append(f"{net.upper()} pad {item['name']} carries {supplied[index] * 1e3:.2f} mA, "
+                                f"{use * 100:.0f}% of the derated limit")
+        by_layer = collections.defaultdict(list)
+        for index, amps, parts in currents:
+            for layer, width, part, limit in parts:
+                density = part * 1e3 / width
+                by_layer[layer].append((density / (limit * options.derate), density, part, width, index))
+        for layer in sorted(by_layer, key=lambda name: list(layers).index(name)):
+            worst_use, density, part, width, index = max(by_layer[layer])
+            record(f"    {layer:10} worst at {ring[index]['name']:22} {part * 1e3:8.3f} mA in a {width:5.1f} um stripe, "
+                   f"{density:.4f} mA/um of {layers[layer][1] * options.derate:g}, use {worst_use * 100:6.2f}%")
+            for use, density, part, width, index in by_layer[layer]:
+                text = (f"{net.upper()} rail segment on {layer} at {ring[index]['name']}: "
+                                    f"{density:.3f} mA/um, {use * 100:.0f}% of the derated limit")
+                if use > 1.0 and text not in failures:
+                    failures.append(text)
+        stripes_total = max(amps for _, amps, _ in currents) if currents else 0.0
+        record(f"    largest segment current {stripes_total * 1e3:.3f} mA")
+
+    # Simultaneous switching
+    record()
+    members = {port: name for name, port in ports.items()}
+    unknown = [port for port in options.group if port not in members]
+    if unknown:
+        say(f"FAIL: no driver for {', '.join(unknown)}")
+        return 1
+    limit = options.bounce_limit * 3.3
+    record(f"Simultaneous switching of {len(options.group)} outputs ({', '.join(options.group)}), "
+           f"{options.inductance_nh:g} nH per supply pad, limit {limit:.3f} V")
+    for net, label in (("iovdd", "supply bounce, all rising"), ("iovss", "ground bounce, all falling")):
+        sources = [index for index, item in enumerate(ring) if item["macro"] == SOURCES[net]]
+        loads = {placed[members[port]]: 1.0 for port in options.group}
+        _, _, supplied = solve(ring, macros, layers, net, loads, sources)
+        count = len(options.group)
+        record(f"  {net.upper()} {label}: {count} x {worst[net][0] * 1e3:.1f} mA peak, "
+               f"{count} x {steepest[net] / 1e9:.3f} A/ns")
+        for index in sorted(sources, key=lambda index: -supplied[index]):
+            share = supplied[index] / count
+            peak = share * count * worst[net][0]
+            bounce = options.inductance_nh * 1e-9 * share * count * steepest[net]
+            record(f"    {ring[index]['name']:22} share {share * 100:5.1f}%  peak {peak * 1e3:7.1f} mA  "
+                   f"L di/dt {bounce:6.3f} V")
+            if bounce > limit:
+                failures.append(f"{net.upper()} bounce at {ring[index]['name']} {bounce:.2f} V, over {limit:.2f} V")
+
+    record()
+    record("Left out of the ring model: the vias inside the pad cells and between the rail layers (each cell")
+    record("boundary joins every layer of a net), the bond wires and package (held at 0 V at each supply pad),")
+    record("the input pads' and the idle drivers' leakage, and the corner cells' inner rails, which the pad LEF")
+    record("does not draw (taken as an L of the edge stripes' widths along their centre lines).")
+    record("The bounce is L di/dt with the di/dt of a driver on ideal supplies, so it is an upper estimate:")
+    record("the inductance itself slows the edge.")
+    report = work / "io_supply.rpt"
+    report.write_text("\n".join(lines) + "\n" + "\n".join(f"FAIL: {text}" for text in failures) + "\n")
+    say(f"report in {report}")
+    if failures:
+        for text in failures[:20]:
+            say(f"FAIL: {text}")
+        say(f"FAIL: {len(failures)} results over their limits")
+        return 1
+    say("PASS: every I/O supply pad and rail within its derated limit, and the bounce within its limit")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
