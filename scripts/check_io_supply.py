@@ -214,33 +214,44 @@ def read_liberty(path, load_pf):
 
 # Driver transient
 
+def run_deck(deck, kit_netlist, work, outputs, include=""):
+    """Run a deck in work unless its outputs are there from the same deck, netlist and include."""
+    digest = hashlib.sha256(Path(deck).read_bytes() + need(kit_netlist).encode() + include.encode()).hexdigest()
+    stamp = work / (Path(deck).stem + ".sha256")
+    if stamp.is_file() and stamp.read_text() == digest and all(path.is_file() for path in outputs):
+        say(f"reusing {Path(deck).name}'s simulation in {work}")
+        return
+    say(f"simulating {deck} in ngspice, under a minute")
+    work.mkdir(parents=True, exist_ok=True)
+    for path in list(outputs) + [stamp]:
+        path.unlink(missing_ok=True)
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
+    shutil.copy(kit / "libs.tech/ngspice/.spiceinit", work / ".spiceinit")
+    # Drop the antenna and ESD diodes from a run copy of the kit's netlist, as the decks say
+    lines = need(kit_netlist).splitlines()
+    kept = [line for line in lines if not re.match(r"^X\S+\s.*\bd(p)?antenna\b", line)]
+    (work / "io_cells.spi").write_text("\n".join(kept) + "\n")
+    if include:
+        (work / "switching.inc").write_text(include)
+    environment = dict(os.environ, PDK="ihp-sg13g2")
+    log = work / (Path(deck).stem + ".log")
+    try:
+        run = subprocess.run(["ngspice", "-b", str(Path(deck).resolve())], cwd=work, env=environment,
+                             capture_output=True, text=True, timeout=900)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"ngspice did not run {deck}: {error}")
+    log.write_text(run.stdout + run.stderr)
+    if run.returncode != 0 or re.search(r"aborted|Timestep too small", run.stdout + run.stderr):
+        raise CheckError(f"ngspice failed on {deck}, see {log}")
+    missing = [str(path) for path in outputs if not path.is_file()]
+    if missing:
+        raise CheckError(f"ngspice wrote no {', '.join(missing)}, see {log}")
+    stamp.write_text(digest)
+
+
 def driver_peaks(deck, kit_netlist, work, vio):
-    digest = hashlib.sha256(Path(deck).read_bytes() + need(kit_netlist).encode()).hexdigest()
     outputs = {"-40 C": work / "driver_m40.txt", "125 C": work / "driver_125.txt"}
-    stamp = work / "deck.sha256"
-    if not (stamp.is_file() and stamp.read_text() == digest and all(path.is_file() for path in outputs.values())):
-        say(f"simulating one {DRIVER} at the fast corner in ngspice ({deck}), about a minute")
-        work.mkdir(parents=True, exist_ok=True)
-        for path in list(outputs.values()) + [stamp]:
-            path.unlink(missing_ok=True)
-        kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
-        shutil.copy(kit / "libs.tech/ngspice/.spiceinit", work / ".spiceinit")
-        # Drop the antenna and ESD diodes from a run copy of the kit's netlist, as the deck says
-        lines = need(kit_netlist).splitlines()
-        kept = [line for line in lines if not re.match(r"^X\S+\s.*\bd(p)?antenna\b", line)]
-        (work / "io_cells.spi").write_text("\n".join(kept) + "\n")
-        environment = dict(os.environ, PDK="ihp-sg13g2")
-        try:
-            run = subprocess.run(["ngspice", "-b", str(Path(deck).resolve())], cwd=work, env=environment,
-                                 capture_output=True, text=True, timeout=900)
-        except (OSError, subprocess.TimeoutExpired) as error:
-            raise CheckError(f"ngspice did not run: {error}")
-        (work / "ngspice.log").write_text(run.stdout + run.stderr)
-        if run.returncode != 0 or re.search(r"aborted|Timestep too small", run.stdout + run.stderr):
-            raise CheckError(f"ngspice failed, see {work / 'ngspice.log'}")
-        stamp.write_text(digest)
-    else:
-        say(f"reusing the driver simulation in {work}")
+    run_deck(deck, kit_netlist, work, outputs.values())
 
     peaks = {}
     for corner, path in outputs.items():
@@ -392,6 +403,7 @@ def main():
     parser.add_argument("--lib-typ", required=True, help="pad Liberty at 3.3 V")
     parser.add_argument("--lib-fast", required=True, help="pad Liberty at 3.6 V")
     parser.add_argument("--deck", required=True, help="SPICE deck of one driver")
+    parser.add_argument("--switching-deck", required=True, help="SPICE deck of the group behind the package")
     parser.add_argument("--kit-netlist", required=True, help="the kit's I/O cell SPICE netlist")
     parser.add_argument("--work", required=True, help="folder for the simulation and the report")
     parser.add_argument("--load-pf", type=float, default=10.0)
@@ -475,6 +487,7 @@ def main():
 
     # Ring at the average current
     failures = []
+    summary = []
     record()
     record(f"Ring rails at {options.scale} times the 3.6 V average, limit {options.derate} of DCCURRENTDENSITY")
     pad_width = {}
@@ -499,6 +512,7 @@ def main():
             total = sum(part[0] for part in conductances)
             use = max(supplied[index] * part[0] / total * 1e3 / part[1] / (part[2] * options.derate)
                       for part in conductances)
+            pad_width[item["name"]] = (supplied[index], use)
             record(f"    {item['name']:22} {item['side']:6} {supplied[index] * 1e3:8.3f} mA  bond connection "
                    f"use {use * 100:6.2f}%")
             if use > 1.0:
@@ -518,6 +532,12 @@ def main():
                                     f"{density:.3f} mA/um, {use * 100:.0f}% of the derated limit")
                 if use > 1.0 and text not in failures:
                     failures.append(text)
+        rail_use = max(max(entries) for entries in by_layer.values())
+        summary.append((f"{net.upper()} worst rail segment", f"{rail_use[2] * 1e3:.3f} mA on {rail_use[3]:g} um",
+                        f"{rail_use[0] * 100:.2f}%", "over" if rail_use[0] > 1.0 else "pass"))
+        for index in sorted({index for index, _, _ in currents if ring[index]["corner"]}):
+            amps = max(amps for other, amps, _ in currents if other == index)
+            record(f"    {ring[index]['name']:26} {amps * 1e3:8.3f} mA, judged on an assumed inner rail")
         stripes_total = max(amps for _, amps, _ in currents) if currents else 0.0
         record(f"    largest segment current {stripes_total * 1e3:.3f} mA")
 
@@ -531,11 +551,13 @@ def main():
     limit = options.bounce_limit * 3.3
     record(f"Simultaneous switching of {len(options.group)} outputs ({', '.join(options.group)}), "
            f"{options.inductance_nh:g} nH per supply pad, limit {limit:.3f} V")
+    shares = {}
     for net, label in (("iovdd", "supply bounce, all rising"), ("iovss", "ground bounce, all falling")):
         sources = [index for index, item in enumerate(ring) if item["macro"] == SOURCES[net]]
         loads = {placed[members[port]]: 1.0 for port in options.group}
         _, _, supplied = solve(ring, macros, layers, net, loads, sources)
         count = len(options.group)
+        shares[net] = {index: supplied[index] / count for index in sources}
         record(f"  {net.upper()} {label}: {count} x {worst[net][0] * 1e3:.1f} mA peak, "
                f"{count} x {steepest[net] / 1e9:.3f} A/ns")
         for index in sorted(sources, key=lambda index: -supplied[index]):
@@ -544,8 +566,36 @@ def main():
             bounce = options.inductance_nh * 1e-9 * share * count * steepest[net]
             record(f"    {ring[index]['name']:22} share {share * 100:5.1f}%  peak {peak * 1e3:7.1f} mA  "
                    f"L di/dt {bounce:6.3f} V")
+            if share > 0.1:
+                summary.append((f"{ring[index]['name']} L di/dt", f"{peak * 1e3:.0f} mA peak", f"{bounce:.2f} V",
+                                "over" if bounce > limit else "pass"))
             if bounce > limit:
                 failures.append(f"{net.upper()} bounce at {ring[index]['name']} {bounce:.2f} V, over {limit:.2f} V")
+
+    # Group behind the inductance of the pads that carry it
+    carriers = [index for index, item in enumerate(ring) if item["macro"] == SOURCES["iovss"] and shares["iovss"][index] > 0.1]
+    lpad = options.inductance_nh / max(len(carriers), 1)
+    include = f".param lpad={lpad:g}n\n" + "".join(
+        f"Xdriver{number} vss vdd iovss iovdd c2p pad{number} {DRIVER}\nCload{number} pad{number} 0 {{cload}}\n"
+        for number in range(len(options.group)))
+    output = work / "driver" / "switching_m40.txt"
+    try:
+        run_deck(options.switching_deck, options.kit_netlist, work / "driver", [output], include)
+        data = np.loadtxt(output, skiprows=1)
+        if data.ndim != 2 or data.shape[1] != 3 or data[-1, 0] < 25e-9:
+            raise CheckError(f"{output}: unread or incomplete")
+    except CheckError as error:
+        say(f"FAIL: {error}")
+        return 1
+    droop, bounce = data[:, 1].max(), data[:, 2].max()
+    record(f"  Estimate (ngspice, {len(options.group)} drivers at -40 C behind {lpad:g} nH on each supply, "
+           f"no on-die decoupling): IOVDD droop {droop:.3f} V, IOVSS bounce {bounce:.3f} V")
+    for name, value in (("IOVDD droop", droop), ("IOVSS bounce", bounce)):
+        summary.append((f"{name}, group simulation", "estimate", f"{value:.2f} V", "over" if value > limit else "pass"))
+        if value > limit:
+            failures.append(f"{name} of the group's simulation {value:.2f} V, over {limit:.2f} V")
+    record(f"  The limit is {options.bounce_limit * 100:g}% of the 3.3 V supply. The kit's pad Liberty gives the inputs no thresholds, only")
+    record(f"  the rails, and inputs on the same IOVSS see the bounce as a shift of their switching point.")
 
     record()
     record("Left out of the ring model: the vias inside the pad cells and between the rail layers (each cell")
@@ -554,6 +604,18 @@ def main():
     record("does not draw (taken as an L of the edge stripes' widths along their centre lines).")
     record("The bounce is L di/dt with the di/dt of a driver on ideal supplies, so it is an upper estimate:")
     record("the inductance itself slows the edge.")
+    record("Summary")
+    first = [("Drivers' average at 3.3 V, 3.6 V", f"{sum(average['3.3 V'].values()) * 1e3:.2f} mA",
+              f"{sum(average['3.6 V'].values()) * 1e3:.2f} mA", ""),
+             ("One driver's peak, -40 C", f"IOVDD {peaks['-40 C']['iovdd'][0] * 1e3:.1f} mA",
+              f"IOVSS {peaks['-40 C']['iovss'][0] * 1e3:.1f} mA", "")]
+    busiest = max(pad_width.items(), key=lambda entry: entry[1][1])
+    first.append(("Busiest supply pad", busiest[0], f"{busiest[1][0] * 1e3:.2f} mA, {busiest[1][1] * 100:.2f}%",
+                  "over" if busiest[1][1] > 1.0 else "pass"))
+    record(f"  {'item':36} {'value':26} {'result':18} verdict")
+    for item, value, result, verdict in first + summary:
+        record(f"  {item:36} {value:26} {result:18} {verdict}")
+    record()
     report = work / "io_supply.rpt"
     report.write_text("\n".join(lines) + "\n" + "\n".join(f"FAIL: {text}" for text in failures) + "\n")
     say(f"report in {report}")
