@@ -135,6 +135,11 @@ def outer_side(cell, macros, die):
     box = (x, y, x + (width if wide else height), y + (height if wide else width))
     edge = {"N": "south", "FN": "south", "S": "north", "FS": "north",
             "FW": "west", "E": "west", "W": "east", "FE": "east"}[orient]
+    centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    distances = {"west": centre_x - die[0], "east": die[2] - centre_x, "south": centre_y - die[1], "north": die[3] - centre_y}
+    nearest = min(distances, key=distances.get)
+    if nearest != edge:
+        raise CheckError(f"{name} sits on the {nearest} side but its outer edge faces {edge}")
     return edge, box
 
 
@@ -271,7 +276,7 @@ def driver_peaks(deck, kit_netlist, work, vio):
 
 # Ring model
 
-def build_ring(die, cells, macros, layers):
+def build_ring(die, cells, macros):
     sides = collections.defaultdict(list)
     corners = []
     for cell in cells:
@@ -432,7 +437,7 @@ def main():
                 raise CheckError(f"the pad LEF has no {name}")
         say(f"reading the pad ring from {options.def_file}")
         die, cells = read_ring(options.def_file, macros)
-        ring, gaps = build_ring(die, cells, macros, layers)
+        ring, gaps = build_ring(die, cells, macros)
         for before, after in gaps:
             say(f"gap in the ring between {before} and {after}: the rails are open there")
         say(f"{len(ring)} ring cells, {sum(item['length'] for item in ring):.0f} um around")
@@ -449,8 +454,8 @@ def main():
         for label, (vio, path) in corners.items():
             energy, fastest = read_liberty(path, options.load_pf)
             energies[label] = (vio, energy, fastest)
-            say(f"{label}: {Path(path).name}: iovdd internal energy at {options.load_pf:g} pF "
-                f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ; "
+            say(f"{label}: {Path(path).name}: pad's internal energy on iovdd from c2p at {options.load_pf:g} pF "
+                f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ (largest over input transition); "
                 f"fastest rise transition {fastest:.3f} ns")
 
         load = options.load_pf * 1e-12
@@ -490,7 +495,7 @@ def main():
     summary = []
     record()
     record(f"Ring rails at {options.scale} times the 3.6 V average, limit {options.derate} of DCCURRENTDENSITY")
-    pad_width = {}
+    pad_results = {}
     for net in NETS:
         index_of = {index: item for index, item in enumerate(ring)}
         sources = [index for index, item in index_of.items() if item["macro"] == SOURCES[net]]
@@ -512,7 +517,7 @@ def main():
             total = sum(part[0] for part in conductances)
             use = max(supplied[index] * part[0] / total * 1e3 / part[1] / (part[2] * options.derate)
                       for part in conductances)
-            pad_width[item["name"]] = (supplied[index], use)
+            pad_results[item["name"]] = (supplied[index], use)
             record(f"    {item['name']:22} {item['side']:6} {supplied[index] * 1e3:8.3f} mA  bond connection "
                    f"use {use * 100:6.2f}%")
             if use > 1.0:
@@ -609,7 +614,7 @@ def main():
               f"{sum(average['3.6 V'].values()) * 1e3:.2f} mA", ""),
              ("One driver's peak, -40 C", f"IOVDD {peaks['-40 C']['iovdd'][0] * 1e3:.1f} mA",
               f"IOVSS {peaks['-40 C']['iovss'][0] * 1e3:.1f} mA", "")]
-    busiest = max(pad_width.items(), key=lambda entry: entry[1][1])
+    busiest = max(pad_results.items(), key=lambda entry: entry[1][1])
     first.append(("Busiest supply pad", busiest[0], f"{busiest[1][0] * 1e3:.2f} mA, {busiest[1][1] * 100:.2f}%",
                   "over" if busiest[1][1] > 1.0 else "pass"))
     record(f"  {'item':36} {'value':26} {'result':18} verdict")
