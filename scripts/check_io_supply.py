@@ -454,7 +454,7 @@ def main():
         for label, (vio, path) in corners.items():
             energy, fastest = read_liberty(path, options.load_pf)
             energies[label] = (vio, energy, fastest)
-            say(f"{label}: {Path(path).name}: pad's internal energy on iovdd from c2p at {options.load_pf:g} pF "
+            record(f"{label}: {Path(path).name}: pad's internal energy on iovdd from c2p at {options.load_pf:g} pF "
                 f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ (largest over input transition); "
                 f"fastest rise transition {fastest:.3f} ns")
 
