@@ -414,6 +414,8 @@ def main():
     parser.add_argument("--load-pf", type=float, default=10.0)
     parser.add_argument("--inductance-nh", type=float, default=5.0, help="package and bond wire, per supply pad")
     parser.add_argument("--bounce-limit", type=float, default=0.1, help="share of the 3.3 V supply")
+    parser.add_argument("--judge", choices=("all", "rails", "bounce"), default="all",
+                        help="judge the pads and rails, the switching bounce, or both; the report holds both")
     parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--derate", type=float, default=0.5)
     parser.add_argument("--group", nargs="+", default=["dec_data[0]", "dec_data[1]", "dec_data[2]", "dec_data[3]",
@@ -547,6 +549,7 @@ def main():
         record(f"    largest segment current {stripes_total * 1e3:.3f} mA")
 
     # Simultaneous switching
+    rail_failures = len(failures)
     record()
     members = {port: name for name, port in ports.items()}
     unknown = [port for port in options.group if port not in members]
@@ -624,12 +627,19 @@ def main():
     report = work / "io_supply.rpt"
     report.write_text("\n".join(lines) + "\n" + "\n".join(f"FAIL: {text}" for text in failures) + "\n")
     say(f"report in {report}")
-    if failures:
-        for text in failures[:20]:
+    judged = {"all": failures, "rails": failures[:rail_failures], "bounce": failures[rail_failures:]}[options.judge]
+    passed = {"all": "every I/O supply pad and rail within its derated limit, and the bounce within its limit",
+              "rails": "every I/O supply pad and rail within its derated limit",
+              "bounce": "the switching bounce within its limit"}[options.judge]
+    for text in failures:
+        if text not in judged:
+            say(f"not judged here ({options.judge} only): {text}")
+    if judged:
+        for text in judged[:20]:
             say(f"FAIL: {text}")
-        say(f"FAIL: {len(failures)} results over their limits")
+        say(f"FAIL: {len(judged)} results over their limits")
         return 1
-    say("PASS: every I/O supply pad and rail within its derated limit, and the bounce within its limit")
+    say(f"PASS: {passed}")
     return 0
 
 

@@ -402,6 +402,31 @@ def em_table(signoff, def_path, tech_lef, layout, writer, nets, scale, derate, c
     writer.write("em.rst", table.text(), note)
 
 
+# Glitch power
+
+def glitch_table(path, writer):
+    data = json.loads(need(path).read_text())
+    try:
+        groups, window = data["groups"], data["window_ns"]
+        core_glitch, core_read, core_share = data["core_glitch_mw"], data["core_read_mw"], data["core_share_pct"]
+    except KeyError as missing:
+        raise FigureError(f"{path} has no {missing}")
+    table = Table(f"Glitch power of the sustained read at {writer.corner}, {writer.source()}",
+                  ["Group", "No delays (mW)", "SDF delays (mW)", "Glitch (mW)", "Share of the read"], [20, 14, 14, 14, 14])
+    names = {"Sequential": "Sequential cells", "Combinational": "Combinational cells", "Clock": "Clock tree and clock gates",
+             "Macro": "Memories", "Pad": "Pads", "Total": "**Total**"}
+    for name, label in names.items():
+        if name not in groups:
+            raise FigureError(f"{path} has no group {name}")
+        group = groups[name]
+        table.add(label, f"{group['zero_mw']:.2f}", f"{group['sdf_mw']:.2f}", f"{group['glitch_mw']:.2f}",
+                  f"{group['share_pct']:.1f}%")
+    note = (f"The slice runs {data['cycles']} core cycles, from {window[0]:.0f} to {window[1]:.0f} ns. Glitch power "
+            f"in the cells and memories is {core_glitch:.2f} of {core_read:.2f} mW, {core_share:.1f}% of the core's "
+            f"read power.\n")
+    writer.write("glitch.rst", table.text(), note)
+
+
 # Supply pads
 
 def pad_currents(path, boxes):
@@ -651,6 +676,7 @@ def main():
     parser.add_argument("--cell-lefs", nargs="*", default=[], help="LEFs whose supply pins are judged for current density")
     parser.add_argument("--corner", default="the typical corner", help="the analysis corner, for the titles")
     parser.add_argument("--prefix", default="", help="put before every file name")
+    parser.add_argument("--glitch", help="glitch_power.json of make check-glitch-power")
     parser.add_argument("--power-only", action="store_true", help="write only the power, IR, EM and supply pad tables")
     options = parser.parse_args()
 
@@ -681,6 +707,9 @@ def main():
         say("current density")
         em_table(signoff, def_path, options.tech_lef, layout, writer, options.nets, options.scale, options.derate,
                  options.cell_lefs)
+        if options.glitch:
+            say("glitch power")
+            glitch_table(options.glitch, writer)
         say("supply pads")
         supply_table(signoff, layout, writer, options.nets, core_mw, options.scale, options.supply,
                      options.io_nets, pad_mw, options.io_supply)

@@ -17,13 +17,18 @@ IO_RUN = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=2 $(PYTHON) scripts/check_io_sup
 	--deck tests/io_driver/iopadout30ma.cir --switching-deck tests/io_driver/switching.cir --kit-netlist $(IO_KIT)/spice/sg13g2_io.spi \
 	--inductance-nh $(IO_INDUCTANCE_NH)
 
-.PHONY: check-io-supply check-io-supply-fails
+.PHONY: check-io-supply check-io-supply-fails check-io-bounce
 
+# Supply pads and ring rails at 1.25 times the drivers' average current
 check-io-supply:
-	$(call IO_RUN) --def $(IO_DEF) --netlist $(IO_NETLIST) --activity $(IO_ACTIVITY) --work $(IO_DIR)
+	$(call IO_RUN) --def $(IO_DEF) --netlist $(IO_NETLIST) --activity $(IO_ACTIVITY) --work $(IO_DIR) --judge rails
+
+# Bounce of the decision group switching together, behind the board's package inductance
+check-io-bounce:
+	$(call IO_RUN) --def $(IO_DEF) --netlist $(IO_NETLIST) --activity $(IO_ACTIVITY) --work $(IO_DIR) --judge bounce
 
 # The filler between u_pad_iovss_e0 and the dec_clk driver carries IOVDD on one 0.5 um Metal3 stripe
 IO_NARROW = tests/cases/io_supply_narrow_rail
 check-io-supply-fails:
 	@$(call expect_failure,$(call IO_RUN,$(IO_NARROW)/narrow.lef) --def $(IO_NARROW)/ring.def \
-		--netlist $(IO_NARROW)/ring.v --activity $(IO_NARROW)/activity.tcl --work $(IO_DIR)/cases,IOVDD rail segment on Metal3 at IO_FILL_IO_EAST_4_0)
+		--netlist $(IO_NARROW)/ring.v --activity $(IO_NARROW)/activity.tcl --work $(IO_DIR)/cases --judge rails,IOVDD rail segment on Metal3 at IO_FILL_IO_EAST_4_0)
