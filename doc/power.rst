@@ -77,8 +77,8 @@ the sustained read's power. Drop scales with current, so the sign-off holds
 each rail to 1.6% at the read's own power, and ``make check-ir`` scales the
 result by 1.25. The analysis feeds each net at the TopMetal2 shapes of its
 five bond pads with ideal supplies, and takes every cell's and memory's power
-from the read. The pads' own current is left out, and IOVDD and IOVSS are not
-analysed, because they feed no logic cell or memory. The drop between your
+from the read. The pads' own current is left out, and IOVDD and IOVSS are
+analysed apart (I/O supplies, below), because they feed no logic cell or memory. The drop between your
 regulator and the bond pads comes on top of these figures (see the
 integration notes).
 
@@ -250,6 +250,83 @@ the cells are and not where the activity is:
      - 7.0%
      - 9.5%
      - at most 15% of the read's
+
+Glitch power
+------------
+
+The sign-off's power check takes its activity from a run of the final netlist
+without cell delays, so glitch power is left out. ``make check-glitch-power``
+writes an SDF of the final netlist at the fast corner (1.32 V, -40 C, the
+fast SPEF and the function constraints), runs 4,000 core cycles in the middle
+of the sustained read twice, once without delays and once with the SDF
+annotated, and analyses both windows at the fast corner. Glitch power is the
+difference. The testbench passes with the delays, and no timing check fires.
+
+.. include:: figures/worst_glitch.rst
+
+The sequential part is internal power of the flip-flops from glitches on
+their D pins. The clock tree has none, and memories and pads change by less
+than 0.1 mW. Note that the memories are timed at their pins only, that the
+53 signal bond pads take no interconnect delay, and that a pulse shorter than
+a cell's delay is swallowed at its output while every change that remains is
+counted as a full swing. The check fails if glitch power exceeds 25% of the
+core's read power.
+
+With the glitch share added to the hot leakage bound, the core current is
+1.19 times the fast run's (``make worst-glitch-em`` and ``make
+worst-glitch-ir``, estimates). The worst VDD segment is then at 74.8% of half
+the LEF limit, the worst VSS segment at 53.1%, and the drop 0.70% on each
+rail, at 1.25 times.
+
+I/O supplies
+------------
+
+The pad ring's drivers run from IOVDD and IOVSS, which feed no logic cell or
+memory, so the sign-off's IR check leaves them out. ``make check-io-supply``
+analyses them from the testbench's activity of every output and the kit's
+pad data, and ``make check-io-bounce`` judges the decision group switching
+together. Both write ``io_supply.rpt`` in the layout's build folder.
+
+Each of the 24 outputs drives a 10 pF board load through a 30 mA pad. Its
+average current from IOVDD is the load's charge on each rising edge plus the
+pad's own internal energy from its Liberty (the ``pad`` pin's arcs on
+``iovdd``, at 10 pF). The peak comes from a transient simulation of one
+driver with the kit's device models at the fast corner, which is an
+estimate. At 3.6 V the outputs draw 9.29 mA in the sustained read, 3.61 mA
+of it in ``dec_clk``, and one driver peaks at 34.0 mA on IOVDD and 41.3 mA on
+IOVSS at -40 C (run r35).
+
+The ring model joins the IOVDD and IOVSS rails of every pad, filler and
+corner cell as drawn in the kit's pad LEF (Metal3 to TopMetal2, each layer by
+its sheet resistance), feeds each net at its four supply pads and loads it at
+each driver. At 1.25 times the 3.6 V average, the busiest pad
+(``iovss_e0``) carries 7.9 mA and the worst rail segment, beside
+``dec_clk``, is at 0.77% of half its LEF limit. Nearly all the current flows
+through the two east pads of each net, because the decision bus sits between
+them. The model leaves out the vias inside the pad cells, the bond wires and
+the input pads' own current. The corner cells' inner rails are not drawn in
+the LEF and are taken as an L of the edge rails' widths. They carry at most
+0.19 mA.
+
+When ``dec_data[7:0]``, ``dec_valid`` and ``dec_clk`` switch together, the
+two east pads of each net carry the group's current. With 5 nH of package and
+bond wire per supply pad (the board's assumption in the integration notes), a
+simulation of the ten drivers behind the two pads in parallel gives 1.30 V of
+IOVSS bounce and 0.70 V of IOVDD droop. The single driver's steepest edge
+times ten gives 2.76 V on ``iovss_e0`` by L di/dt, an upper estimate. The
+check holds the bounce to 10% of the 3.3 V supply (0.33 V), the noise margin
+of a quiet low output at a 3.3 V CMOS receiver (0.8 V against 0.4 V), so it
+fails on release 1.3. Even if all four pads of each net shared the current
+equally, the simulation gives 0.87 V.
+
+The cause is the ten 30 mA drivers with fast edges into 10 pF behind two
+supply pads of each net, and none of the supply wires. No supply-only change
+can meet the limit. The check also runs the group with more pads sharing
+its current and with decoupling on the die, unjudged: twelve pads of each net
+at 5 nH still give 0.36 V of bounce, and 1 nF between IOVDD and IOVSS on the
+die with all four pads gives 0.48 V. A later release that changes the base layers
+should place an IOVDD and IOVSS pair within the decision group. The
+integration notes give the board's side.
 
 Updating the figures
 ====================

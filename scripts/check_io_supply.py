@@ -602,6 +602,23 @@ def main():
         summary.append((f"{name}, group simulation", "estimate", f"{value:.2f} V", "over" if value > limit else "pass"))
         if value > limit:
             failures.append(f"{name} of the group's simulation {value:.2f} V, over {limit:.2f} V")
+    # Run the same group behind more supply pads, and with decoupling on the die, to show what would meet the limit
+    for pads, decap in ((4, 0.0), (4, 1e-9), (8, 0.0), (12, 0.0)):
+        variant = work / "driver" / f"pads{pads}_decap{decap * 1e12:.0f}p"
+        text = f".param lpad={options.inductance_nh / pads:g}n\n" + include.split("\n", 1)[1] + (
+            f"Cdecap iovdd iovss {decap:g}\n" if decap else "")
+        output = variant / "switching_m40.txt"
+        try:
+            run_deck(options.switching_deck, options.kit_netlist, variant, [output], text)
+            data = np.loadtxt(output, skiprows=1)
+            if data.ndim != 2 or data.shape[1] != 3 or data[-1, 0] < 25e-9:
+                raise CheckError(f"{output}: unread or incomplete")
+        except CheckError as error:
+            say(f"FAIL: {error}")
+            return 1
+        record(f"  What if: {pads} pads of each net sharing the group's current"
+               + (f", {decap * 1e9:g} nF between IOVDD and IOVSS on the die" if decap else "")
+               + f": IOVDD droop {data[:, 1].max():.3f} V, IOVSS bounce {data[:, 2].max():.3f} V (not judged)")
     record(f"  The limit is {options.bounce_limit * 100:g}% of the 3.3 V supply. The kit's pad Liberty gives the inputs no thresholds, only")
     record(f"  the rails, and inputs on the same IOVSS see the bounce as a shift of their switching point.")
 
