@@ -64,23 +64,96 @@ pads are numbered from west to east, east and west pads from south to north.
 Supply current
 --------------
 
-Connect every supply pad. The static analysis feeds each core net at its five
-bond pads with ideal sources, so the split below follows the on-chip grid
-alone. In run r18 the east pads, nearest the detector and the survivor
-memories, carry the largest share (35% of VDD and 44% of VSS), the west pads
-the next, and ``vdd_s0`` carries almost none. The
-resistance of your package and board in
-each pad's path will move current between pads, so size every core supply
-pad's path for the largest share in the table at 1.25 times, not for the
-average.
+Connect every supply pad, and size your regulators and package for the
+worst-case current corner: the fast libraries at 1.32 V, with leakage at a
+125 C junction. The static analysis feeds each core net at its five bond pads
+with ideal sources, so the split below follows the on-chip grid alone. The
+east pads, nearest the detector and the survivor memories, carry the largest
+share, the west pads the next, and ``vdd_s0`` carries almost none. The
+resistance of your package and board in each pad's path will move current
+between pads, so size every core supply pad's path for the largest share in
+the table at 1.25 times, not for the average.
 
-.. include:: figures/supply_pads.rst
+.. include:: figures/worst_supply_pads.rst
 
-IOVDD and IOVSS are not part of the analysis. The I/O figure is an upper bound
-from the power analysis, which takes the pads' whole power in the sustained
-read at 3.3 V. Most of that power drives the 10 pF board loads. The I/O supply
-pads share one rail that abuts through every pad cell, so no per-pad split is
-given.
+Two estimates come on top of these core figures (see the power and supply
+grid guide, Worst-case current corner). The leakage at 125 C adds 2.76 mW,
+4.1% of the core current, and glitch power, which the analysis leaves out,
+adds about 15%. With both, VDD draws about 59.8 mA in the read and 74.7 mA at
+1.25 times (run r35). The typical corner's figures (1.2 V, 25 C) are 45.1 mA
+and 56.4 mA in all.
+
+The I/O supplies feed only the pad drivers. They carry each output's 10 pF
+board load, which the analysis takes from the testbench's activity in the
+sustained read (``make check-io-supply``, run r35):
+
+.. list-table:: I/O supply pads at 3.6 V, run r35
+   :header-rows: 1
+
+   * - Pad
+     - Side
+     - Read (mA)
+     - At 1.25 times (mA)
+   * - iovdd_e0
+     - east
+     - 4.29
+     - 5.36
+   * - iovdd_e1
+     - east
+     - 4.82
+     - 6.02
+   * - iovdd_n0
+     - north
+     - 0.18
+     - 0.22
+   * - iovdd_s0
+     - south
+     - 0.00
+     - 0.00
+   * - iovss_e0
+     - east
+     - 5.04
+     - 6.30
+   * - iovss_e1
+     - east
+     - 4.13
+     - 5.16
+   * - iovss_n0
+     - north
+     - 0.11
+     - 0.14
+   * - iovss_s0
+     - south
+     - 0.00
+     - 0.00
+
+The outputs draw 9.29 mA in all at 3.6 V (8.25 mA at 3.3 V), 3.61 mA of it
+in ``dec_clk``. The pads' split follows the ring's resistance. At the
+decision group's edges your package inductance decides it instead.
+
+Simultaneous switching
+----------------------
+
+The analysis assumes 5 nH of package and bond wire for each supply pad. When
+``dec_data[7:0]``, ``dec_valid`` and ``dec_clk`` switch together at the fast
+corner, one driver peaks at 41 mA on IOVSS and 34 mA on IOVDD, and the two
+east pads of each net carry the group's 410 mA and 340 mA. A simulation of
+the ten drivers behind those pads gives 1.30 V of ground bounce on IOVSS and
+0.70 V of droop on IOVDD, far above the 0.33 V that a quiet low output can
+take at a 3.3 V CMOS receiver. The group already sits between the two pairs
+(``iovdd_e0`` and ``iovss_e0`` below it, ``iovdd_e1`` and ``iovss_e1`` above
+it), and the only other outputs on the east side are the scan outputs. The
+ring joins every side's pads, so part of the bounce reaches the quiet outputs
+and the inputs of the other sides, the ADC bus and its clock on the west
+side among them. How much of it arrives there is not analysed. Until a later
+release adds supply pads within the group, you should:
+
+- use a package and bonding with the least inductance on ``iovss_e0``,
+  ``iovss_e1``, ``iovdd_e0`` and ``iovdd_e1``, for example two bond wires on
+  each,
+- decouple IOVDD to IOVSS at those pins on the board, and
+- sample ``status``, ``spi_miso`` and ``vga_gain`` away from ``dec_clk``'s
+  edges.
 
 The chip's own static drop is held to 1.6% per rail at the workload's power,
 which is 2% at 1.25 times that power. The drop between your regulator and the
