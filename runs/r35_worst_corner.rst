@@ -65,3 +65,102 @@ From the libraries' internal energy weighted by the typical run's power
 
 The verdict of the new configuration must be release 1.3's, SIGNOFF OPEN on
 the listed ``routing:top_layer`` row alone.
+
+Results
+=======
+
+The first whole run of the new configuration passed every check but
+``record`` (no row yet) and the listed ``top_layer``. The run with
+``--record`` then ended::
+
+    OPEN  routing      5 of 6 items passed
+    PASS  power        5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF OPEN holmium_rdc-metal-worst (not signed off): 30 passed; open: routing;
+      not applicable: levels, faults, record
+
+The power check reads 99.72 mW at the fast corner, 66.26 mW of it in the
+cells and memories, and the IR check 0.4717% (6.23 mV) on VDD and 0.4716% on
+VSS against 1.6%. The project's own checks on that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Typical (r34)
+     - Expected
+     - Fast 1.32 V
+     - With hot leakage
+     - With hot leakage and glitches
+     - Target
+   * - Core power of cells and memories
+     - 54.1 mW
+     - about 76 mW
+     - 66.3 mW
+     - 69.0 mW
+     - 78.9 mW
+     - none
+   * - Static drop at 1.25 times
+     - 0.58%
+     - about 0.68%
+     - 0.59%
+     - 0.61%
+     - 0.70%
+     - at most 2%
+   * - Worst VDD segment at 1.25 times
+     - 56.4%
+     - about 72%
+     - 62.8%
+     - 65.4%
+     - 74.8%
+     - at most 100%
+   * - Worst VSS segment at 1.25 times
+     - 40.2%
+     -
+     - 44.6%
+     - 46.5%
+     - 53.1%
+     - at most 100%
+   * - Idle standard-cell power
+     - 7.0%
+     - about 7%
+     - 7.0%
+     - 9.5%
+     - not computed
+     - at most 15%
+
+The core power rose by 1.22 times, not the 1.40 that the library tables gave,
+because the tables' ratio was taken at the same table entries while the fast
+corner's slews are shorter. The worst segment is the same Metal1 rail at
+(1799.5, 1020.6) in both runs. ``make check-em`` now judges the 5,816
+segments that lie inside cell, memory, pad cell and bond pad supply pins by
+their drawn widths, and leaves none unjudged. The worst of them is a cell's
+Metal1 VSS pin at 36.8%.
+
+The hot leakage bound (``make hot-leakage``) is 2.76 mW: 1.70 mW in the
+standard cells (the slow 1.35 V, 125 C library times 31.0), 1.06 mW in the
+memories and 0.005 mW in the pads' core side. The simulated cells agree with
+the libraries within 7% at every corner that both have. Glitch power (``make
+check-glitch-power``) is 9.98 mW, 15.0% of the core's read power, in a slice
+of 4,000 cycles with the fast corner's SDF annotated. The two are added as a
+uniform scale of the segment currents, which is an estimate.
+
+The I/O supplies (``make check-io-supply``) pass: the outputs draw 9.29 mA at
+3.6 V, the busiest pad carries 7.9 mA at 1.25 times and the worst rail
+segment is at 0.77% of half its limit. The decision group's switching bounce
+(``make check-io-bounce``) fails::
+
+    u_pad_iovss_e0 L di/dt    233 mA peak    2.76 V    over
+    IOVSS bounce, group simulation   estimate   1.30 V    over
+    IOVDD droop, group simulation    estimate   0.70 V    over
+
+Its limit, 0.33 V, is the project's, from a quiet output's noise margin. The
+cause is the drivers and the pads, not the supply wiring: twelve pads of each
+net sharing the current still give 0.36 V in the same simulation. So no
+supply-only change (release 1.4) was made, the layout stays release 1.3's,
+and the bounce stays listed in ``signoff/pending`` with its figures.
+
+Not run or not judged: the corner cells' inner rails, which the pad LEF does
+not draw; the metal inside the pad cells between bond pad and pins; how much
+bounce reaches the other sides' inputs; glitch power at the typical corner;
+the idle window with delays.

@@ -396,3 +396,14 @@ built; the clk column excludes them.
      - 0, density met
      - 31,823
      - -
+   * - :doc:`r35_worst_corner`
+     - fe5b6a6
+     - release 1.3 at the worst-case current corner, sign-off
+     - +0.162
+     - +0.162
+     - 0.0
+     - +0.126
+     - -
+     - 0, density met
+     - 31,823
+     - -
