@@ -474,22 +474,21 @@ def check_net(rows, wires, placed, limits, cut_between, scale, derate, pin_shape
         layer0, x0, y0, layer1, x1, y1, current = row
         amps = abs(current)
         if layer0 == layer1:
-            grid = grids.get(layer0)
-            along_x = abs(x1 - x0) >= abs(y1 - y0)
-            widths = []
-            for fraction in SAMPLES if (x0, y0) != (x1, y1) else ():
+            # Judge each sample by the narrowest drawn extent of the metal there, in either direction, because
+            # a short record across a rail or into a cell's pin finger need not run along the shape it lies on
+            wire_grid = grids.get(layer0)
+            metal_grid = pin_grids.get(layer0, wire_grid)
+            widths, on_pin = [], False
+            for fraction in SAMPLES if (x0, y0) != (x1, y1) else (0.5,):
                 x, y = x0 + (x1 - x0) * fraction, y0 + (y1 - y0) * fraction
-                width = cross_section(grid, x, y, along_x) if grid else None
-                if width is not None:
-                    widths.append(width)
-            kind = "wire"
-            if not widths and layer0 in pin_grids:
-                kind = "pin"
-                for fraction in SAMPLES if (x0, y0) != (x1, y1) else (0.5,):
-                    x, y = x0 + (x1 - x0) * fraction, y0 + (y1 - y0) * fraction
-                    width = cross_section(pin_grids[layer0], x, y, along_x)
-                    if width is not None:
-                        widths.append(width)
+                extents = [cross_section(metal_grid, x, y, along) for along in (True, False)] if metal_grid else []
+                extents = [extent for extent in extents if extent is not None]
+                if not extents:
+                    continue
+                widths.append(min(extents))
+                if not wire_grid or all(cross_section(wire_grid, x, y, along) is None for along in (True, False)):
+                    on_pin = True
+            kind = "pin" if on_pin else "wire"
             if not widths:
                 pins[layer0].append((amps, row))
                 continue

@@ -254,8 +254,8 @@ def run_deck(deck, kit_netlist, work, outputs, include=""):
     stamp.write_text(digest)
 
 
-def driver_peaks(deck, kit_netlist, work, vio):
-    outputs = {"-40 C": work / "driver_m40.txt", "125 C": work / "driver_125.txt"}
+def driver_peaks(deck, kit_netlist, work, vio, outputs=None):
+    outputs = outputs or {"-40 C": work / "driver_m40.txt", "125 C": work / "driver_125.txt"}
     run_deck(deck, kit_netlist, work, outputs.values())
 
     peaks = {}
@@ -407,7 +407,8 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lib-typ", required=True, help="pad Liberty at 3.3 V")
     parser.add_argument("--lib-fast", required=True, help="pad Liberty at 3.6 V")
-    parser.add_argument("--deck", required=True, help="SPICE deck of one driver")
+    parser.add_argument("--deck", required=True, help="SPICE deck of one driver at the fast corner")
+    parser.add_argument("--deck-typ", required=True, help="SPICE deck of one driver at the typical corner and 3.3 V")
     parser.add_argument("--switching-deck", required=True, help="SPICE deck of the group behind the package")
     parser.add_argument("--kit-netlist", required=True, help="the kit's I/O cell SPICE netlist")
     parser.add_argument("--work", required=True, help="folder for the simulation and the report")
@@ -471,6 +472,8 @@ def main():
                 average[label][name] = charge + internal
 
         peaks = driver_peaks(options.deck, options.kit_netlist, work / "driver", 3.6)
+        typical = driver_peaks(options.deck_typ, options.kit_netlist, work / "driver", 3.3,
+                               {"25 C": work / "driver" / "driver_typ.txt"})
     except CheckError as error:
         say(f"FAIL: {error}")
         return 1
@@ -487,6 +490,10 @@ def main():
     record()
     record("Peak current of one driver (estimate: ngspice, fast models, 3.6 V, ideal supplies, 10 pF)")
     for corner, values in peaks.items():
+        record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
+               f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
+    record("Peak current of one driver at 3.3 V (estimate: ngspice, typical models, 25 C, ideal supplies, 10 pF)")
+    for corner, values in typical.items():
         record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
                f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
     worst = {net: max(peaks.values(), key=lambda values: values[net][0])[net] for net in NETS}
@@ -583,9 +590,17 @@ def main():
     # Group behind the inductance of the pads that carry it
     carriers = [index for index, item in enumerate(ring) if item["macro"] == SOURCES["iovss"] and shares["iovss"][index] > 0.1]
     lpad = options.inductance_nh / max(len(carriers), 1)
-    include = f".param lpad={lpad:g}n\n" + "".join(
-        f"Xdriver{number} vss vdd iovss iovdd c2p pad{number} {DRIVER}\nCload{number} pad{number} 0 {{cload}}\n"
-        for number in range(len(options.group)))
+    def group_include(pads, decap=0.0, inductance_nh=options.inductance_nh, driver=DRIVER):
+        """The group's drivers and loads, each carrying pad's own supply cells with their clamps, and any decoupling."""
+        text = f".param lpad={inductance_nh / pads:g}n\n" + "".join(
+            f"Xdriver{number} vss vdd iovss iovdd c2p pad{number} {driver}\nCload{number} pad{number} 0 {{cload}}\n"
+            for number in range(len(options.group)))
+        text += "".join(f"Xsupply{number} vss vdd iovss iovdd sg13g2_IOPadIOVdd\n"
+                        f"Xground{number} vss vdd iovss iovdd sg13g2_IOPadIOVss\n" for number in range(pads))
+        # A series resistance of 0.1 Ohm stands for the decoupling's own, and lets the solver start with it
+        return text + (f"Cdecap iovdd decap_plate {decap:g}\nRdecap decap_plate iovss 0.1\n" if decap else "")
+
+    include = group_include(max(len(carriers), 1))
     output = work / "driver" / "switching_m40.txt"
     try:
         run_deck(options.switching_deck, options.kit_netlist, work / "driver", [output], include)
@@ -603,10 +618,12 @@ def main():
         if value > limit:
             failures.append(f"{name} of the group's simulation {value:.2f} V, over {limit:.2f} V")
     # Run the same group behind more supply pads, and with decoupling on the die, to show what would meet the limit
-    for pads, decap in ((4, 0.0), (4, 1e-9), (8, 0.0), (12, 0.0)):
-        variant = work / "driver" / f"pads{pads}_decap{decap * 1e12:.0f}p"
-        text = f".param lpad={options.inductance_nh / pads:g}n\n" + include.split("\n", 1)[1] + (
-            f"Cdecap iovdd iovss {decap:g}\n" if decap else "")
+    variants = ((4, 0.0, options.inductance_nh, DRIVER), (4, 1e-9, options.inductance_nh, DRIVER),
+                (4, 10e-9, options.inductance_nh, DRIVER), (12, 0.0, options.inductance_nh, DRIVER),
+                (2, 0.0, options.inductance_nh, "sg13g2_IOPadOut16mA"), (2, 0.0, 1.0, DRIVER), (2, 0.0, 0.5, DRIVER))
+    for pads, decap, inductance_nh, driver in variants:
+        variant = work / "driver" / f"pads{pads}_decap{decap * 1e12:.0f}p_{inductance_nh:g}nH_{driver[-4:]}"
+        text = group_include(pads, decap, inductance_nh, driver)
         output = variant / "switching_m40.txt"
         try:
             run_deck(options.switching_deck, options.kit_netlist, variant, [output], text)
@@ -616,8 +633,9 @@ def main():
         except CheckError as error:
             say(f"FAIL: {error}")
             return 1
-        record(f"  What if: {pads} pads of each net sharing the group's current"
-               + (f", {decap * 1e9:g} nF between IOVDD and IOVSS on the die" if decap else "")
+        record(f"  What if: {pads} pads of each net at {inductance_nh:g} nH sharing the group's current"
+               + (f", {decap * 1e9:g} nF with 0.1 Ohm between IOVDD and IOVSS on the die" if decap else "")
+               + (f", {driver} drivers" if driver != DRIVER else "")
                + f": IOVDD droop {data[:, 1].max():.3f} V, IOVSS bounce {data[:, 2].max():.3f} V (not judged)")
     record(f"  The limit is {options.bounce_limit * 100:g}% of the 3.3 V supply. The kit's pad Liberty gives the inputs no thresholds, only")
     record(f"  the rails, and inputs on the same IOVSS see the bounce as a shift of their switching point.")

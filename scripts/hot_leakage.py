@@ -601,8 +601,9 @@ def main():
     memory_w = max(memory_scaled, memory_built)
 
     rows = [
+        # Take every cell in its leakiest state, since the states of 31,000 cells in a read are not known
         {"group": "standard cells", "key": "cells", "from": "slow_1p35V_125C", "factor": cell_factor,
-         "estimate_mw": sums["slow_1p35V_125C"]["cells"] * max(1.0, cell_factor) * 1e3},
+         "estimate_mw": sums["slow_1p35V_125C"]["cells_worst"] * max(1.0, cell_factor) * 1e3},
         {"group": "memories", "key": "memories", "from": "slow_1p08V_125C", "factor": memory_w / memory_liberty,
          "estimate_mw": memory_w * 1e3},
         {"group": "pads, core side", "key": "pads", "from": "slow_1p35V_125C", "factor": cell_factor,
@@ -623,7 +624,7 @@ def main():
     say(f"{'total':16} {'':>67} {'':>7} {total:16.4f}")
     say(f"ESTIMATE: {total:.3f} mW of leakage on VDD at the fast process, 1.32 V and a 125 C junction")
     say(f"idle window: {total:.3f} mW as well, because leakage does not depend on activity")
-    say(f"cells: x{cell_factor:.2f} over slow_1p35V_125C, the largest of the simulated cells (weighted "
+    say(f"cells: in their leakiest Liberty state, x{cell_factor:.2f} over slow_1p35V_125C, the largest of the simulated cells (weighted "
         f"x{weighted:.2f}; they carry {covered * 100:.0f}% of the cells' leakage)")
     say(f"memories: Liberty x{memory_factor:.2f} gives {memory_scaled * 1e3:.4f} mW; bit cell arrays "
         f"{array_w['fast_1p32V_125C'] * 1e3:.4f} mW and Liberty x{logic_108:.2f} give {memory_built * 1e3:.4f} mW")
@@ -639,7 +640,8 @@ def main():
     report = {
         "estimate": True,
         "corner": "fast process, VDD 1.32 V, junction 125 C",
-        "method": "Liberty leakage at slow 125 C scaled by the ngspice ratio fast 1.32 V 125 C over slow 125 C",
+        "method": "Liberty leakage at slow 125 C, cells in their leakiest state, scaled by the ngspice ratio fast 1.32 V "
+                  "125 C over slow 125 C",
         "instances": options.instances,
         "ngspice": ngspice_version(options),
         "models": str(Path(options.models) / "models" / "cornerMOSlv.lib"),
@@ -672,7 +674,7 @@ def write_rst(path, rows, total, summary):
     for row in rows:
         lines.append(f"   {row['group']:17}  {row['from']:15}  {row['factor']:7.2f}  {row['estimate_mw']:8.3f}")
     lines += [f"   {'Total':17}  {'':15}  {'':7}  {total:8.3f}", f"   {'Idle window':17}  {'':15}  {'':7}  {total:8.3f}",
-              rule, ""]
+              rule, "", "The standard cells are taken in their leakiest Liberty state.", ""]
 
     corners = list(SIM_CORNERS)
     name_width = max(len(name) for name in summary)

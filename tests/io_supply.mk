@@ -14,7 +14,7 @@ IO_INDUCTANCE_NH ?= 5
 IO_RUN = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=2 $(PYTHON) scripts/check_io_supply.py \
 	--pad-lef $(IO_KIT)/lef/sg13g2_io.lef $(1) --tech-lef $(IO_TECH_LEF) \
 	--lib-typ $(IO_KIT)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --lib-fast $(IO_KIT)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-	--deck tests/io_driver/iopadout30ma.cir --switching-deck tests/io_driver/switching.cir --kit-netlist $(IO_KIT)/spice/sg13g2_io.spi \
+	--deck tests/io_driver/iopadout30ma.cir --deck-typ tests/io_driver/iopadout30ma_typ.cir --switching-deck tests/io_driver/switching.cir --kit-netlist $(IO_KIT)/spice/sg13g2_io.spi \
 	--inductance-nh $(IO_INDUCTANCE_NH)
 
 .PHONY: check-io-supply check-io-supply-fails check-io-bounce

@@ -48,12 +48,15 @@ POWER_RUN = $(PYTHON) scripts/check_power.py
 check-em:
 	$(EM_RUN) --ir $(POWER_SIGNOFF)/ir --def $(POWER_DEF) --nets $(SUPPLY_NETS) --cell-lefs $(EM_LEFS)
 
-# One Metal5 segment carries 1.56 times the derated limit, and one segment inside a flipped cell's 0.3 um
-# supply pin 1.67 times
+# One Metal5 segment carries 1.56 times the derated limit, one segment inside a flipped cell's 0.3 um
+# supply pin 1.67 times, and one short segment from a 0.44 um rail into a cell's 0.26 um finger 1.06 times,
+# which a width taken along the segment's direction would read on the rail's 100 um length
 check-em-fails:
 	@$(call expect_failure,$(EM_RUN) --ir tests/cases/em_over --def tests/cases/em_over/grid.def --nets VDD,1 records over)
 	@$(call expect_failure,$(EM_RUN) --ir tests/cases/em_pin_over --def tests/cases/em_pin_over/grid.def --nets VDD \
 		--cell-lefs tests/cases/em_pin_over/cell.lef,pin   Metal1 .* 1 over)
+	@$(call expect_failure,$(EM_RUN) --ir tests/cases/em_cross_over --def tests/cases/em_cross_over/grid.def --nets VDD \
+		--cell-lefs tests/cases/em_cross_over/cell.lef,pin   Metal1 .* 1 over)
 
 check-ir:
 	$(IR_RUN) --report $(POWER_SIGNOFF)/report.json
