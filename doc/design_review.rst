@@ -14,7 +14,10 @@ change added. E1 to E17 were found in a
 review of release 1.2's changed plan, and F1 to F9 in a review of release
 1.3's changed plan (new meanings, spare mapping and metal-only flow), each
 with only the requirements and that
-plan to hand: the direction rule of the half-bit move, the FALSE_LOCK status,
+plan to hand. G1 to G10 were found in a review of release 1.3's power
+integrity at the worst-case current corner (the corner choice, the current
+derivation and the pad ring model), with the requirements, the power guide,
+the run record and the scripts to hand: the direction rule of the half-bit move, the FALSE_LOCK status,
 the spare cells and the flow of the functional change. Bench runs are named by their ``+test=`` argument to the top-level
 testbench.
 
@@ -608,3 +611,81 @@ testbench.
      - Not a fault of the patch, which gives DONE the same asynchronous
        ``rst_n`` reset as FALSE_LOCK.
      - the bench's reset checks, run r32
+   * - G1
+     - The current density check took a segment's width across its main
+       direction and read wire samples before pin samples, so a 0.45 um
+       segment from a Metal1 rail into a cell's 0.26 um VDD finger at
+       (419.85, 567.0) was judged on the rail's 1,499 um length (0.0%)
+       instead of the finger (79.3% at the fast corner).
+     - serious
+     - Fixed: each sample takes the narrowest drawn extent in either
+       direction over wires and pins together. The worst segment is now that
+       finger, 71.4% typical and 79.3% fast, 95.6% with both estimates.
+     - ``make check-em`` and its bad input ``em_cross_over``, run r35
+   * - G2
+     - The switching deck held no IOVDD or IOVSS pad cell, whose clamps sit
+       between the rails. With them the group's IOVSS bounce behind 2.5 nH
+       rises from 1.30 V to 1.53 V.
+     - serious
+     - Fixed: the deck places each carrying pad's IOVDD and IOVSS cells, and
+       loads the kit's resistor models that their clamps need.
+     - ``make check-io-bounce``, run r35
+   * - G3
+     - The 5 nH per supply pad had no stated source, and the integration
+       notes' advice (two bond wires per pad, board decoupling) can't meet
+       0.33 V: two wires give 1.25 nH per net and 0.87 V, and board
+       decoupling sits outside the package inductance.
+     - serious
+     - Fixed in the notes: 5 nH is stated as the board's assumption for a
+       bond wire and lead of a plastic package, the advice is replaced by the
+       inductance that the group needs, its charge and di/dt.
+     - integration notes, Simultaneous switching; ``make check-io-bounce``
+       what-if runs, run r35
+   * - G4
+     - The stated cause, the 30 mA drivers, is not borne out: the 16 mA
+       driver gives 1.29 V against 1.30 V behind the same pads.
+     - minor
+     - Fixed: the cause is the package inductance of the few supply pads
+       beside the group. Decoupling on the die up to 10 nF was run and
+       does not meet the limit.
+     - ``make check-io-bounce`` what-if runs, run r35
+   * - G5
+     - The power guide gave the busiest I/O pad as 7.9 mA at 1.25 times,
+       the 6.3 mA of the report scaled by 1.25 twice.
+     - minor
+     - Fixed to 6.3 mA.
+     - power guide, I/O supplies
+   * - G6
+     - The hot leakage is added as a uniform scale of 1.055, but beside the
+       survivor memories the local ratio of leakage to power is about 1.15
+       to 1.20, and at the preset memories several hundred.
+     - minor
+     - Open as an estimate. The segments there are below 30% of the limit,
+       and the standard cells' own ratio is below the scale. Adding each
+       instance's leakage to the analysis would need a drop analysis of the
+       project's own.
+     - power guide, Results at the worst-case corner
+   * - G7
+     - The leakage bound averaged each cell over its input states, so it was
+       not a bound: in their leakiest states the cells leak 1.54 times more.
+     - minor
+     - Fixed: the cells are taken in their leakiest Liberty state. The bound
+       rises from 2.76 to 3.68 mW and the hot idle share from 9.5% to 10.8%.
+     - ``make hot-leakage``, ``make worst-hot-idle``, run r35
+   * - G8
+     - The driver's peak current was given at 3.6 V only, not at 3.3 V.
+     - minor
+     - Fixed: a typical-corner run of the driver at 3.3 V and 25 C.
+     - ``make check-io-supply``, run r35
+   * - G9
+     - The ring model's ideal sources make the pads beyond the nearest two
+       carry nothing, and the notes showed that 0.00 mA as a fact.
+     - note
+     - Stated in the notes: the split is the on-chip rails' alone.
+     - integration notes, Supply current
+   * - G10
+     - The worst-corner supply pad table still called the I/O pads not
+       analysed.
+     - note
+     - Fixed: the I/O rows are left out of that table and given beside it.
+     - generated worst-corner supply pad table, run r35

@@ -77,11 +77,11 @@ the table at 1.25 times, not for the average.
 .. include:: figures/worst_supply_pads.rst
 
 Two estimates come on top of these core figures (see the power and supply
-grid guide, Worst-case current corner). The leakage at 125 C adds 2.76 mW,
-4.1% of the core current, and glitch power, which the analysis leaves out,
-adds about 15%. With both, VDD draws about 59.8 mA in the read and 74.7 mA at
-1.25 times (run r35). The typical corner's figures (1.2 V, 25 C) are 45.1 mA
-and 56.4 mA in all.
+grid guide, Worst-case current corner). The leakage at 125 C adds up to
+3.68 mW, 5.5% of the core current, and glitch power, which the analysis
+leaves out, adds about 15%. With both, VDD draws about 60.5 mA in the read and
+75.6 mA at 1.25 times (run r35). The typical corner's figures (1.2 V, 25 C)
+are 45.1 mA and 56.4 mA in all.
 
 The I/O supplies feed only the pad drivers. They carry each output's 10 pF
 board load, which the analysis takes from the testbench's activity in the
@@ -128,32 +128,35 @@ sustained read (``make check-io-supply``, run r35):
      - 0.00
 
 The outputs draw 9.29 mA in all at 3.6 V (8.25 mA at 3.3 V), 3.61 mA of it
-in ``dec_clk``. The pads' split follows the ring's resistance. At the
-decision group's edges your package inductance decides it instead.
+in ``dec_clk``. The split between pads is the on-chip rails' alone, with every
+pad at one potential, so the north and south pads show almost nothing. Your
+package's resistance will move some current to them, so size every I/O
+supply pad's path for the largest figure in the table.
 
 Simultaneous switching
 ----------------------
 
-The analysis assumes 5 nH of package and bond wire for each supply pad. When
-``dec_data[7:0]``, ``dec_valid`` and ``dec_clk`` switch together at the fast
-corner, one driver peaks at 41 mA on IOVSS and 34 mA on IOVDD, and the two
-east pads of each net carry the group's 410 mA and 340 mA. A simulation of
-the ten drivers behind those pads gives 1.30 V of ground bounce on IOVSS and
-0.70 V of droop on IOVDD, far above the 0.33 V that a quiet low output can
-take at a 3.3 V CMOS receiver. The group already sits between the two pairs
-(``iovdd_e0`` and ``iovss_e0`` below it, ``iovdd_e1`` and ``iovss_e1`` above
-it), and the only other outputs on the east side are the scan outputs. The
-ring joins every side's pads, so part of the bounce reaches the quiet outputs
-and the inputs of the other sides, the ADC bus and its clock on the west
-side among them. How much of it arrives there is not analysed. Until a later
-release adds supply pads within the group, you should:
+The analysis assumes 5 nH of bond wire and package lead for each supply pad,
+as for a wire-bonded plastic package. The decision group (``dec_data[7:0]``,
+``dec_valid`` and ``dec_clk``) switches together on ``dec_clk``'s edges. At
+the fast corner each of its ten drivers peaks at 41 mA on IOVSS and 34 mA on
+IOVDD, with up to 0.98 A/ns of current slope on IOVSS for the group, and
+each edge moves 360 pC into the ten 10 pF loads. The two east pads of each
+net, ``iovdd_e0``, ``iovss_e0``, ``iovdd_e1`` and ``iovss_e1``, flank the
+group and carry its current. A simulation of the group behind them gives
+1.53 V of ground bounce on IOVSS and 0.71 V of droop on IOVDD, far above the
+0.33 V that a quiet low output can take at a 3.3 V CMOS receiver.
 
-- use a package and bonding with the least inductance on ``iovss_e0``,
-  ``iovss_e1``, ``iovdd_e0`` and ``iovdd_e1``, for example two bond wires on
-  each,
-- decouple IOVDD to IOVSS at those pins on the board, and
-- sample ``status``, ``spi_miso`` and ``vga_gain`` away from ``dec_clk``'s
-  edges.
+The bounce is set by the inductance of those four pads' paths. To hold it to
+0.33 V, give each of them at most about 0.7 nH of bond wire, package and
+board connection, for example several short bond wires and a package with
+low-inductance ground and supply leads. Decoupling on the board does not
+help, because it sits outside that inductance. If your package can't do
+that, expect a glitch of up to the bounce on quiet outputs at each edge of
+``dec_clk``, and sample ``status``, ``spi_miso`` and ``vga_gain`` away from
+those edges. The ring joins every side's pads, so part of the bounce also
+reaches the other sides' inputs, the ADC bus and its clock on the west side
+among them. How much arrives there is not analysed.
 
 The chip's own static drop is held to 1.6% per rail at the workload's power,
 which is 2% at 1.25 times that power. The drop between your regulator and the

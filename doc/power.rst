@@ -92,10 +92,12 @@ Supply current density
 Every core supply wire and via must carry at most half its LEF DC current
 limit (DCCURRENTDENSITY AVERAGE in the kit's technology LEF) at 1.25 times the
 read's current. ``make check-em`` takes every segment current of the IR
-analysis, scales it by 1.25 and divides it by the narrowest width of merged
-supply metal along the segment, or by the cuts of the via it stands for. The
-table gives each layer's and via type's worst segment against the derated
-limit.
+analysis, scales it by 1.25 and divides it by the narrowest drawn extent of
+the merged supply metal at five points along the segment, taken in either
+direction, or by the cuts of the via it stands for. A short segment that
+crosses a rail into a cell's narrower pin finger is therefore judged on the
+finger. The table gives each layer's and via type's worst segment against
+the derated limit.
 
 .. include:: figures/em.rst
 
@@ -181,6 +183,11 @@ From it, the expected change from the typical to the worst corner is:
   expected to stay near that share, because internal and switching power
   scale alike in both.
 
+These expectations were written before the first run, with the current
+density check as it was then. A later fix of that check (see Results) judges
+short segments on the pin fingers they reach, which raised the typical run's
+worst segment from 56.4% to 71.4%.
+
 The targets stay those of the specification: at 1.25 times the read's
 current, a static drop of at most 2% per rail, and every core supply wire and
 via under half its LEF DC limit. Idle standard-cell power stays at most 15%
@@ -195,6 +202,8 @@ The read draws 66.3 mW from VDD in the cells and memories at 1.32 V, 1.22
 times the typical run's 54.1 mW and below the 76 mW that the library ratios
 gave as an upper estimate, because the faster slews look up lower entries of
 the internal power tables. The core current rises by 1.11 times, to 50.2 mA.
+The drop is given in percent of 1.32 V (6.2 mV at the read's power, 0.52% of
+1.2 V).
 
 .. include:: figures/worst_power.rst
 
@@ -202,25 +211,34 @@ the internal power tables. The core current rises by 1.11 times, to 50.2 mA.
 
 .. include:: figures/worst_em.rst
 
-The worst segment is the same Metal1 rail as in the typical run, at 62.8% of
-half the LEF limit against 56.4%. Every segment inside a cell, memory, pad
-cell or bond pad supply pin is judged by its drawn width, and no segment of
-the current analysis is left without a width.
+``make check-em`` judges each segment of the current analysis by the
+narrowest drawn extent of the metal at five points along it, in either
+direction, over the supply wires and the supply pins of the cells, memories,
+pad cells and bond pads placed from their LEF views. The worst segment is
+then a short one from a Metal1 rail into the 0.26 um supply finger of a
+cell in the channel between the preset memories, at 79.3% of half the LEF
+limit (71.4% in the typical run). Its 0.1 mA is the load of several cells
+that the analysis joins at one node, so the figure is a bound. No segment is
+left without a width.
 
 The hot leakage bound is built as described above. A simulation of nine
 representative cells in every input state with the kit's device models
 agrees with the libraries within 7% at every corner that both have. It gives
-a fast-to-slow factor of 31 at 125 C for the cells (the largest of the nine)
-and leaves the memories' bit cell arrays above their libraries' whole figure,
-so the memories take the simulated arrays plus their libraries' leakage
-scaled as logic.
+a fast-to-slow factor of 31 at 125 C for the cells (the largest of the nine),
+applied to every cell in its leakiest Liberty state. The memories' bit cell
+arrays alone leak more in the simulation than their libraries give for the
+whole macro, so the memories take the simulated arrays plus their libraries'
+leakage scaled as logic.
 
 .. include:: figures/worst_leakage.rst
 
-The bound adds 2.76 mW to the fast run's 66.3 mW, 1.04 times its current.
+The bound adds 3.68 mW to the fast run's 66.3 mW, 1.055 times its current.
 ``make worst-hot-em``, ``make worst-hot-ir`` and ``make worst-hot-idle``
 apply it as a uniform scale, which is an estimate, because leakage lies where
-the cells are and not where the activity is:
+the cells are and not where the activity is. In the standard cells the
+leakage is 4.3% of their power, so the scale covers them. Around the survivor
+memories the local ratio reaches about 1.2, where the supply segments are
+below 30% of the limit.
 
 .. list-table:: Worst-case corner against the targets, run r35 (commit fe5b6a6)
    :header-rows: 1
@@ -229,27 +247,38 @@ the cells are and not where the activity is:
      - Typical (r34)
      - Fast 1.32 V
      - With the hot leakage (estimate)
+     - With the hot leakage and glitches (estimate)
      - Target
    * - Static drop at 1.25 times, VDD and VSS
      - 0.58%
      - 0.59%
-     - 0.61%
+     - 0.62%
+     - 0.71%
      - at most 2%
    * - Worst supply segment at 1.25 times, VDD
-     - 56.4%
-     - 62.8%
-     - 65.4%
+     - 71.4%
+     - 79.3%
+     - 83.7%
+     - 95.6%
      - at most 100% of half the LEF limit
    * - Worst supply segment at 1.25 times, VSS
-     - 40.2%
-     - 44.6%
-     - 46.5%
+     - 66.9%
+     - 74.2%
+     - 78.3%
+     - 89.4%
      - at most 100% of half the LEF limit
    * - Idle standard-cell power
      - 7.0%
      - 7.0%
-     - 9.5%
+     - 10.8%
+     - not computed
      - at most 15% of the read's
+
+Note that the margin left with both estimates, 4.4% on the worst VDD
+segment, is smaller than either estimate's own uncertainty. The worst
+segments are cell pin fingers, so a later layout should keep the analysis's
+lumped nodes off them or widen the fingers' rails, and the glitch share near
+them is lower than the average applied (see below).
 
 Glitch power
 ------------
@@ -273,10 +302,12 @@ counted as a full swing. The check fails if glitch power exceeds 25% of the
 core's read power.
 
 With the glitch share added to the hot leakage bound, the core current is
-1.19 times the fast run's (``make worst-glitch-em`` and ``make
-worst-glitch-ir``, estimates). The worst VDD segment is then at 74.8% of half
-the LEF limit, the worst VSS segment at 53.1%, and the drop 0.70% on each
-rail, at 1.25 times.
+1.21 times the fast run's (``make worst-glitch-em`` and ``make
+worst-glitch-ir``, estimates). The worst VDD segment is then at 95.6% of half
+the LEF limit, the worst VSS segment at 89.4%, and the drop 0.71% on each
+rail, at 1.25 times. The glitch share is applied to every segment alike. Near
+the worst VDD segment the glitch power of the cells around it is 3% to 7% of
+their read power, against the 15% applied, so the figure is a bound there.
 
 I/O supplies
 ------------
@@ -291,42 +322,74 @@ Each of the 24 outputs drives a 10 pF board load through a 30 mA pad. Its
 average current from IOVDD is the load's charge on each rising edge plus the
 pad's own internal energy from its Liberty (the ``pad`` pin's arcs on
 ``iovdd``, at 10 pF). The peak comes from a transient simulation of one
-driver with the kit's device models at the fast corner, which is an
-estimate. At 3.6 V the outputs draw 9.29 mA in the sustained read, 3.61 mA
-of it in ``dec_clk``, and one driver peaks at 34.0 mA on IOVDD and 41.3 mA on
-IOVSS at -40 C (run r35).
+driver with the kit's device models, which is an estimate. At 3.6 V the
+outputs draw 9.29 mA in the sustained read (8.25 mA at 3.3 V), 3.61 mA of it
+in ``dec_clk``. One driver peaks at 34.0 mA on IOVDD and 41.3 mA on IOVSS at
+the fast corner and -40 C, and at 22.4 mA and 26.8 mA at the typical corner,
+3.3 V and 25 C (run r35).
 
 The ring model joins the IOVDD and IOVSS rails of every pad, filler and
 corner cell as drawn in the kit's pad LEF (Metal3 to TopMetal2, each layer by
 its sheet resistance), feeds each net at its four supply pads and loads it at
 each driver. At 1.25 times the 3.6 V average, the busiest pad
-(``iovss_e0``) carries 7.9 mA and the worst rail segment, beside
-``dec_clk``, is at 0.77% of half its LEF limit. Nearly all the current flows
-through the two east pads of each net, because the decision bus sits between
-them. The model leaves out the vias inside the pad cells, the bond wires and
-the input pads' own current. The corner cells' inner rails are not drawn in
-the LEF and are taken as an L of the edge rails' widths. They carry at most
-0.19 mA.
+(``iovss_e0``) carries 6.3 mA and the worst rail segment, beside
+``dec_clk``, is at 0.77% of half its LEF limit. The sources are ideal and at
+one potential, so the current goes to the two east pads of each net, which
+flank the decision bus, and the pads beyond them carry none. The model
+leaves out the vias inside the pad cells, the bond wires and the input pads'
+own current. The corner cells' inner rails are not drawn in the LEF and are
+taken as an L of the edge rails' widths. They carry at most 0.19 mA.
 
 When ``dec_data[7:0]``, ``dec_valid`` and ``dec_clk`` switch together, the
 two east pads of each net carry the group's current. With 5 nH of package and
 bond wire per supply pad (the board's assumption in the integration notes), a
-simulation of the ten drivers behind the two pads in parallel gives 1.30 V of
-IOVSS bounce and 0.70 V of IOVDD droop. The single driver's steepest edge
-times ten gives 2.76 V on ``iovss_e0`` by L di/dt, an upper estimate. The
-check holds the bounce to 10% of the 3.3 V supply (0.33 V), the noise margin
-of a quiet low output at a 3.3 V CMOS receiver (0.8 V against 0.4 V), so it
-fails on release 1.3. Even if all four pads of each net shared the current
-equally, the simulation gives 0.87 V.
+simulation of the ten drivers and the two pads' IOVDD and IOVSS cells, with
+their clamps, gives 1.53 V of IOVSS bounce and 0.71 V of IOVDD droop. The
+single driver's steepest edge times ten gives 2.76 V on ``iovss_e0`` by
+L di/dt, an upper estimate. The check holds the bounce to 10% of the 3.3 V
+supply (0.33 V), within the 0.4 V noise margin of a quiet low output at a
+3.3 V CMOS receiver, so it fails on release 1.3.
 
-The cause is the ten 30 mA drivers with fast edges into 10 pF behind two
-supply pads of each net, and none of the supply wires. No supply-only change
-can meet the limit. The check also runs the group with more pads sharing
-its current and with decoupling on the die, unjudged: twelve pads of each net
-at 5 nH still give 0.36 V of bounce, and 1 nF between IOVDD and IOVSS on the
-die with all four pads gives 0.48 V. A later release that changes the base layers
-should place an IOVDD and IOVSS pair within the decision group. The
-integration notes give the board's side.
+The check also runs the group in other set-ups, unjudged:
+
+.. list-table:: Decision group switching at the fast corner, what if, run r35
+   :header-rows: 1
+
+   * - Set-up
+     - IOVSS bounce (V)
+     - IOVDD droop (V)
+   * - Two pads of each net at 5 nH (the layout)
+     - 1.53
+     - 0.71
+   * - The same with 16 mA drivers
+     - 1.52
+     - 0.81
+   * - Four pads of each net at 5 nH
+     - 1.09
+     - 0.45
+   * - Four pads and 1 nF on the die
+     - 0.49
+     - 0.48
+   * - Four pads and 10 nF on the die
+     - 0.43
+     - 0.37
+   * - Twelve pads of each net at 5 nH
+     - 0.46
+     - 0.23
+   * - Two pads of each net at 1 nH
+     - 0.48
+     - 0.22
+   * - Two pads of each net at 0.5 nH
+     - 0.24
+     - 0.12
+
+The bounce follows the return path's inductance, not the drivers' strength.
+Decoupling on the die, a change that a supply-only release could make with
+the kit's MIM capacitors, does not meet the limit even at 10 nF, several
+square millimetres of capacitor. So no supply-only change was made. The
+limit needs about 0.7 nH of package and bond wire on each of the four east
+supply pads, or more supply pads within the group in a release that changes
+the pad ring. The integration notes give the board's side.
 
 Updating the figures
 ====================

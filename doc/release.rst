@@ -82,6 +82,41 @@ decoders; run r34). ``make signoff`` from an empty build folder in a fresh
 clone beside the project built and signed off releases 1.1, 1.2 and 1.3
 with these verdicts, and release 1.3's own checks all passed (run r34).
 
+Worst-case current corner
+-------------------------
+
+Release 1.3's layout is also judged at the corner that draws the most
+current, with its own configuration ``signoff/holmium_rdc_metal_worst.toml``
+(the power analysis at the fast 1.32 V libraries) and the same limits. Its
+whole run with ``--record`` (run r35) ended::
+
+    SIGNOFF OPEN holmium_rdc-metal-worst (not signed off): 30 passed; open:
+    routing; not applicable: levels, faults, record
+
+At 1.25 times the read's current, the static drop is 0.59% and the worst
+core supply segment is at 79.3% of half its LEF limit. With the 3.68 mW
+leakage bound at a 125 C junction and the 15% glitch power of a
+delay-annotated slice added, both estimates, they are 0.71% and 95.6%, and
+idle standard-cell power is 10.8% of the read's with the leakage bound. The
+I/O supply pads and rails pass, below 1% of their derated limits. The layout
+therefore stays release 1.3's, and the hand-off gains the worst-corner
+report: the power guide's Worst-case current corner, the integration notes'
+current of every supply pad, and run r35.
+
+The current density check was corrected in the same run to judge short
+segments on the cell pin fingers they reach. At the typical corner it puts
+release 1.1's worst segment at 66.2%, release 1.2's at 71.4% and release
+1.3's at 71.4%, within the limit.
+
+One figure of that report misses a limit of the project's own: the decision
+bus, ``dec_valid`` and ``dec_clk`` switching together give about 1.5 V of
+ground bounce behind 5 nH per supply pad, against 0.33 V. Its cause is the
+inductance of the few supply pads beside the group, which decoupling on the
+die, the one supply-only remedy, can't bring down far enough, so it is listed
+in ``signoff/pending``. The integration notes give the inductance that the
+board must hold to, and a release that changes the pad ring can add supply
+pads within the group.
+
 Release 1.2
 ===========
 

@@ -81,7 +81,8 @@ The first whole run of the new configuration passed every check but
 
 The power check reads 99.72 mW at the fast corner, 66.26 mW of it in the
 cells and memories, and the IR check 0.4717% (6.23 mV) on VDD and 0.4716% on
-VSS against 1.6%. The project's own checks on that run:
+VSS against 1.6%. The project's own checks on that run, after the review
+below (the figures of the first pass are in its table):
 
 .. list-table::
    :header-rows: 1
@@ -97,70 +98,103 @@ VSS against 1.6%. The project's own checks on that run:
      - 54.1 mW
      - about 76 mW
      - 66.3 mW
-     - 69.0 mW
-     - 78.9 mW
+     - 69.9 mW
+     - 79.9 mW
      - none
    * - Static drop at 1.25 times
      - 0.58%
      - about 0.68%
      - 0.59%
-     - 0.61%
-     - 0.70%
+     - 0.62%
+     - 0.71%
      - at most 2%
    * - Worst VDD segment at 1.25 times
-     - 56.4%
+     - 71.4%
      - about 72%
-     - 62.8%
-     - 65.4%
-     - 74.8%
+     - 79.3%
+     - 83.7%
+     - 95.6%
      - at most 100%
    * - Worst VSS segment at 1.25 times
-     - 40.2%
+     - 66.9%
      -
-     - 44.6%
-     - 46.5%
-     - 53.1%
+     - 74.2%
+     - 78.3%
+     - 89.4%
      - at most 100%
    * - Idle standard-cell power
      - 7.0%
      - about 7%
      - 7.0%
-     - 9.5%
+     - 10.8%
      - not computed
      - at most 15%
 
 The core power rose by 1.22 times, not the 1.40 that the library tables gave,
 because the tables' ratio was taken at the same table entries while the fast
-corner's slews are shorter. The worst segment is the same Metal1 rail at
-(1799.5, 1020.6) in both runs. ``make check-em`` now judges the 5,816
-segments that lie inside cell, memory, pad cell and bond pad supply pins by
-their drawn widths, and leaves none unjudged. The worst of them is a cell's
-Metal1 VSS pin at 36.8%.
+corner's slews are shorter. The worst segment is a short one from a Metal1
+rail into a cell's 0.26 um VDD finger in the channel between the preset
+memories, at (419.9, 567.0), in both runs. ``make check-em`` now judges the
+42,627 Metal1 segments that reach cell pins by the pins' drawn widths, and
+leaves no segment unjudged.
 
-The hot leakage bound (``make hot-leakage``) is 2.76 mW: 1.70 mW in the
-standard cells (the slow 1.35 V, 125 C library times 31.0), 1.06 mW in the
-memories and 0.005 mW in the pads' core side. The simulated cells agree with
-the libraries within 7% at every corner that both have. Glitch power (``make
-check-glitch-power``) is 9.98 mW, 15.0% of the core's read power, in a slice
-of 4,000 cycles with the fast corner's SDF annotated. The two are added as a
+The hot leakage bound (``make hot-leakage``) is 3.68 mW: 2.62 mW in the
+standard cells (the slow 1.35 V, 125 C library in each cell's leakiest state
+times 31.0), 1.06 mW in the memories and 0.005 mW in the pads' core side. The
+simulated cells agree with the libraries within 7% at every corner that both
+have. Glitch power (``make check-glitch-power``) is 9.98 mW, 15.0% of the
+core's read power, in a slice of 4,000 cycles with the fast corner's SDF
+annotated, and the testbench passed with the delays. The two are added as a
 uniform scale of the segment currents, which is an estimate.
 
 The I/O supplies (``make check-io-supply``) pass: the outputs draw 9.29 mA at
-3.6 V, the busiest pad carries 7.9 mA at 1.25 times and the worst rail
+3.6 V, the busiest pad carries 6.3 mA at 1.25 times and the worst rail
 segment is at 0.77% of half its limit. The decision group's switching bounce
 (``make check-io-bounce``) fails::
 
-    u_pad_iovss_e0 L di/dt    233 mA peak    2.76 V    over
-    IOVSS bounce, group simulation   estimate   1.30 V    over
-    IOVDD droop, group simulation    estimate   0.70 V    over
+    u_pad_iovss_e0 L di/dt               233 mA peak    2.76 V    over
+    IOVDD droop, group simulation        estimate       0.71 V    over
+    IOVSS bounce, group simulation       estimate       1.53 V    over
 
 Its limit, 0.33 V, is the project's, from a quiet output's noise margin. The
-cause is the drivers and the pads, not the supply wiring: twelve pads of each
-net sharing the current still give 0.36 V in the same simulation. So no
-supply-only change (release 1.4) was made, the layout stays release 1.3's,
-and the bounce stays listed in ``signoff/pending`` with its figures.
+check's what-if runs show the cause, the inductance of the return path:
+16 mA drivers give 1.52 V, four pads of each net 1.09 V, 10 nF of decoupling
+on the die 0.43 V, twelve pads 0.46 V, and two pads at 0.5 nH each 0.24 V.
+So no supply-only change (release 1.4) was made, the layout stays release
+1.3's, and the bounce stays listed in ``signoff/pending`` with its figures.
+
+Review
+======
+
+An independent review of the corner choice, the current derivation and the
+pad ring model found G1 to G10 (see the design review). Four changed the
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Before
+     - After
+   * - G1, segments into pin fingers read on the rail's length
+     - worst VDD segment 62.8% fast, 74.8% with both estimates; typical 56.4%
+     - 79.3% fast, 95.6% with both estimates; typical 71.4%
+   * - G2, switching deck without the supply pads' cells
+     - IOVSS bounce 1.30 V
+     - 1.53 V
+   * - G7, leakage averaged over input states
+     - 2.76 mW, hot idle share 9.5%
+     - 3.68 mW, 10.8%
+   * - G5, pad current scaled twice in the text
+     - 7.9 mA
+     - 6.3 mA
+
+The same fix of the current density check raises release 1.1's worst
+segment to 66.2% and release 1.2's to 71.4% at the typical corner, both
+within the limit.
 
 Not run or not judged: the corner cells' inner rails, which the pad LEF does
 not draw; the metal inside the pad cells between bond pad and pins; how much
-bounce reaches the other sides' inputs; glitch power at the typical corner;
+bounce reaches the other sides' inputs; the ring's own inductance; each
+instance's leakage where it lies (G6); glitch power at the typical corner;
 the idle window with delays.
