@@ -80,22 +80,55 @@ up, and the committed views in [views/metal](views/metal) passed `rebuilt`.
 | Coverage, lines and branches | 98.75%, 97.68% | 98.76%, 97.69% (run r32) |
 | Random start states, read start delays, loop latency | 200 of 200, 360 of 360, 10 cycles | 200 of 200, 360 of 360, 10 cycles (run r33) |
 | Mutants, all and control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20, and 9 of 9 hand-made mutants of the new logic |
-| Supply EM at 1.25 times the current, IR drop | worst Metal1 wire at 56.4% of half the LEF limit, 0.58% | the same, 56.4% and 0.58% |
+| Supply EM at 1.25 times the current, IR drop, typical corner | worst Metal1 pin finger at 71.4% of half the LEF limit, 0.58% (current check as corrected in run r35) | the same, 71.4% and 0.58% |
 | DRC, LVS, antennas, IR | pass | pass; the kit's antenna rules layer by layer: no marker; its extra rules: the same 703 markers as release 1.2 |
+
+## Power integrity at the worst-case current corner
+
+Release 1.3 is also judged at the corner that draws the most current: the
+fast 1.32 V libraries of the cells, memories and pads, with leakage at a
+125 C junction bounded from the kit's hot libraries and device models, since
+no library is both fast and hot. Its own configuration,
+[signoff/holmium_rdc_metal_worst.toml](signoff/holmium_rdc_metal_worst.toml),
+keeps release 1.3's limits, and its whole run with `--record` ended
+`SIGNOFF OPEN holmium_rdc-metal-worst (not signed off): 30 passed; open:
+routing`, as release 1.3's does (run r35). The layout stays release 1.3's.
+
+| Target (at 1.25 times the read's current) | Typical, 1.2 V, 25 C | Worst corner, fast 1.32 V | With 125 C leakage and glitch power (estimates) |
+|---|---|---|---|
+| Static drop, at most 2% per rail | 0.58% | 0.59% | 0.71% |
+| Core supply wires and vias, at most half the LEF limit | 71.4% (VDD), 66.9% (VSS) | 79.3%, 74.2% | 95.6%, 89.4% |
+| Idle standard-cell power, at most 15% of the read's | 7.0% | 7.0% | 10.8% (leakage only) |
+| I/O supply rails and pads, at most half the LEF limit | not analysed before | 0.77% of the limit, 6.3 mA on the busiest pad | |
+| Decision group's ground bounce, 5 nH per supply pad, at most 0.33 V (the project's limit) | | **1.53 V, missed** (simulation estimate) | |
+
+The 125 C leakage (3.68 mW) and the glitch power of a delay-annotated slice
+(15% of the core's read power) are estimates, added as a uniform scale of
+the fast run's current. The bounce is set by the inductance of the two east
+supply pads of each net beside the decision bus; decoupling on the die can't
+meet it, so no supply-only release was made, and the integration notes state
+the about 0.7 nH per pad that the board must hold to. Details are in the power
+guide (Worst-case current corner), the integration notes and run r35.
 
 ## Closed and open
 
 The figures in this README come from run r34 (the layout that commit 2f4578d
-builds, its sign-off runs and own checks) and the runs it names; later
-commits change documents.
+builds, its sign-off runs and own checks), run r35 (release 1.3 at the
+worst-case current corner, its sign-off run at commit fe5b6a6 and its own
+checks at commit ab4cf81) and the runs they name; later commits change
+documents.
 
 Closed: the specification, interface and review tables, with E8, E10 and
-E13 closed by release 1.3 and F1 to F9 from the review of its changed plan
-(F3 and F8 closed in run r34); all five units and the testbench; constraints
+E13 closed by release 1.3, F1 to F9 from the review of its changed plan
+(F3 and F8 closed in run r34) and G1 to G5, G7, G8 and G10 from the review of
+its power integrity (run r35); all five units and the testbench; constraints
 for func, bist, shift and capture; the floorplan, pad ring, memories, power
 grid, scan, clock tree, routing, GDS with seal ring and fill; release 1.2's
 functional change and release 1.3's metal-only change on the routed
 databases, each with its frozen check and all of release 1.3's targets met;
+release 1.3's drop, supply current density and idle power at the worst-case
+current corner, with the hot leakage and glitch estimates, and its I/O supply
+rails and pads (run r35);
 `make signoff` from an empty build folder in a fresh clone beside the
 project, which gave release 1.1 and 1.2 run r31's verdicts and release 1.3
 the one above, with every own check of release 1.3 at commit cbaa34b
@@ -129,8 +162,17 @@ Open, and known weaknesses:
 * Release 1.2's listed misses stand: the bad input of `make
   eco-equivalence` ends with no answer, and release 1.1's
   `check-start-states-fails` and `check-read-phases-fails` no longer fail.
-* Review rows B6, B9 and E9 stay open as in release 1.2, and power, IR drop
-  and EM rest on the typical corner and the testbench's activity.
+* The decision group's ground bounce, 1.53 V against the project's 0.33 V
+  behind 5 nH per supply pad (`make check-io-bounce`, listed in
+  [signoff/pending](signoff/pending)); no supply-only change can meet it
+  (run r35).
+* The worst-corner margins rest on two estimates applied as a uniform scale,
+  the 125 C leakage and the glitch power; with both the worst supply segment
+  is at 95.6% of the limit, and leakage near the memories is locally above
+  the scale (review row G6). How much bounce reaches the other sides' inputs
+  is not analysed.
+* Review rows B6, B9 and E9 stay open as in release 1.2, G6 and G9 from the
+  power integrity review, and power rests on the testbench's activity.
 
 ## Building
 
@@ -142,9 +184,9 @@ step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of release 1.3's copy, with release 1.3's hand-made mutants and the bench run that must fail on release 1.2's RTL, lock, design and bench of release 1.2's copy, its unit benches, loop latency, half-bit move probe and new-logic mutants, the model's envelope sweep, the two mutant-survivor benches, the unit benches and the loop latency check, the SPI crossing assertions, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan check and the document build, each with its bad input, the seal ring check's bad input, and the stricter antenna run's bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of release 1.1 and of release 1.3's copy, with release 1.3's hand-made mutants and the bench run that must fail on release 1.2's RTL, lock, design and bench of release 1.2's copy, its unit benches, loop latency, half-bit move probe and new-logic mutants, the model's envelope sweep, the two mutant-survivor benches, the unit benches and the loop latency check, the SPI crossing assertions, the flow through global placement, equivalence of the placed netlist, the early sign-off run, the floorplan check and the document build, each with its bad input, the seal ring check's bad input, and the stricter antenna run's bad input, and the bad inputs of the current density, hot leakage and hot idle checks |
 | `make place`, `make finish`, `make gds` | the flow to placement, to the final database, and to the GDS with seal ring and fill, in `build/holmium_rdc/` |
-| `make signoff` | releases 1.1, 1.2 and 1.3 from the RTL, their views, the whole sign-off run of each, and each one's own checks and bad-input twins |
+| `make signoff` | releases 1.1, 1.2 and 1.3 from the RTL, their views, the whole sign-off run of each and of release 1.3 at the worst-case current corner, and each one's own checks and bad-input twins |
 | `make views` | the hand-off views of the final layout in `build/holmium_rdc/views/` (see the integration notes); `make update-views` copies the LEF and Liberty files into `views/`, and `make check-views` checks them |
 | `make check-start-states` | the long read on the RTL from 200 random start states, four at a time, with one line for each start |
 | `make check-read-phases` | the workload, acquire and long reads on the RTL with their start delayed by 0 to 59.5 ns in 0.5 ns steps, two at a time, with one line for each run and a table by test |
@@ -164,6 +206,8 @@ step.
 | `make metal-own-checks` | release 1.3's own checks: `make metal-equivalence` with its bad input, the signal layers, the hand-made mutants, the bench run that must fail on release 1.2's RTL, `make metal-gds-xor` (its GDS against release 1.2's, layer by layer) with its bad input, `make metal-netlist` (scan shift, reset and BIST on its netlist), and `make metal-layout-checks` (release 1.2's clock insertion, trunk, EM, IR, power, views and seal ring checks on its layout) |
 | `make metal-views`, `make metal-update-views` | release 1.3's hand-off views, and their copy into `views/metal/` |
 | `make metal-picture`, `make metal-extra-drc`, `make metal-strict-antenna` | release 1.3's layout picture, the kit's extra DRC rules and the antenna rules counted layer by layer on its GDS |
+| `make worst-signoff`, `make worst-checks` | release 1.3's whole sign-off at the worst-case current corner, then its own checks there: EM, IR and idle at the fast corner, the hot leakage bound and glitch power with EM and IR estimates, and the I/O supply rails and bounce, each with its bad input |
+| `make corner-ratios` | the power guide's table of the kit's library ratios between corners |
 | `make eco` | the functional change of release 1.2 on release 1.1's routed database, to its GDS in `build/holmium_rdc_eco/` (see [eco/](eco/) and run r26) |
 | `make eco-own-checks` | the own checks on the changed layout and the changed RTL, `make eco-equivalence` among them |
 | `make eco-function` | lock, design, bench, coverage and mutants of the changed copy |
