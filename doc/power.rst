@@ -405,5 +405,13 @@ check every page with::
 The figures are release 1.3's, from its sign-off run with ``--record`` and
 ``make metal-layout-checks``, which makes the idle report.
 
+The worst-corner tables (``worst_*.rst``) come from the worst-case
+configuration's run, after ``make worst-checks``, which makes the idle
+report, the leakage bound and the glitch power, and ``make corner-ratios``
+writes the library ratios from the typical run's power table::
+
+    make worst-doc-figures DOC_RUN=r35 DOC_COMMIT=fe5b6a6
+    make corner-ratios
+
 The run and commit that you give are printed in every table's title. Set
 ``DOC_SIGNOFF`` and ``DOC_IDLE_REPORT`` to use another run's folders.
