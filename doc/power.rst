@@ -333,7 +333,9 @@ corner cell as drawn in the kit's pad LEF (Metal3 to TopMetal2, each layer by
 its sheet resistance), feeds each net at its four supply pads and loads it at
 each driver. At 1.25 times the 3.6 V average, the busiest pad
 (``iovss_e0``) carries 6.3 mA and the worst rail segment, beside
-``dec_clk``, is at 0.77% of half its LEF limit. The sources are ideal and at
+``dec_clk``, is at 0.77% of half its LEF limit. The static drop along the
+ring is at most 0.14 mV on IOVDD (at ``dec_data[2]``) and 0.11 mV on IOVSS
+(at ``dec_data[4]``), with the pads held ideal. The sources are ideal and at
 one potential, so the current goes to the two east pads of each net, which
 flank the decision bus, and the pads beyond them carry none. The model
 leaves out the vias inside the pad cells, the bond wires and the input pads'

@@ -513,10 +513,13 @@ def main():
             return 1
         loads = {placed[name]: amps * options.scale for name, amps in average["3.6 V"].items()}
         try:
-            _, currents, supplied = solve(ring, macros, layers, net, loads, sources)
+            voltage, currents, supplied = solve(ring, macros, layers, net, loads, sources)
         except CheckError as error:
             say(f"FAIL: {error}")
             return 1
+        worst_node = int(np.argmax(np.abs(voltage)))
+        record(f"  {net.upper()} static drop along the ring, pads held ideal: worst {abs(voltage[worst_node]) * 1e3:.3f} mV "
+               f"at {ring[worst_node // 2]['name']}")
         record(f"  {net.upper()} pads")
         for index in sources:
             item = ring[index]
