@@ -198,3 +198,11 @@ not draw; the metal inside the pad cells between bond pad and pins; how much
 bounce reaches the other sides' inputs; the ring's own inductance; each
 instance's leakage where it lies (G6); glitch power at the typical corner;
 the idle window with delays.
+
+Continuous integration
+======================
+
+CI gained three steps, the bad inputs of the current density check (now
+three cases), the hot leakage bound and the hot idle share. ``.ci/run`` in a
+fresh clone of commit 7fbea3d with an empty home folder passed 35 of 35
+steps in 21 min 18 s, while the fresh clone's ``make signoff`` ran beside it.
