@@ -206,3 +206,25 @@ CI gained three steps, the bad inputs of the current density check (now
 three cases), the hot leakage bound and the hot idle share. ``.ci/run`` in a
 fresh clone of commit 7fbea3d with an empty home folder passed 35 of 35
 steps in 21 min 18 s, while the fresh clone's ``make signoff`` ran beside it.
+
+Fresh clone
+===========
+
+``make signoff`` from an empty build folder in a fresh clone beside the
+project, at commit ab4cf81, built releases 1.1, 1.2 and 1.3 and printed::
+
+    SIGNOFF OPEN holmium_rdc (not signed off): 30 passed; open: routing
+    SIGNOFF OPEN holmium_rdc-eco (not signed off): 30 passed; open: equiv, routing
+    SIGNOFF OPEN holmium_rdc-metal (not signed off): 31 passed; open: routing
+    SIGNOFF OPEN holmium_rdc-metal-worst (not signed off): 31 passed; open: routing
+
+Release 1.1's own checks failed only on its two listed bad inputs
+(``check-start-states-fails``, ``check-read-phases-fails``), release 1.2's
+only on ``eco-equivalence-fails`` (INCONCLUSIVE, listed), and every own check
+of release 1.3 passed, with its worst supply segment at 71.4%. The
+worst-case checks gave the figures above (79.3%, 0.59% and 7.0% at the fast
+corner, 83.7%, 0.62% and 10.8% with the 3.68 mW leakage bound, glitch power
+15.0% and 95.6% and 0.71% with both estimates), and every bad input failed as
+it must. The I/O supply checks, the last of the run, were still running when
+this record was written; they were run in the project's build at the same
+code with the figures above.

@@ -130,10 +130,12 @@ release 1.3's drop, supply current density and idle power at the worst-case
 current corner, with the hot leakage and glitch estimates, and its I/O supply
 rails and pads (run r35);
 `make signoff` from an empty build folder in a fresh clone beside the
-project, which gave release 1.1 and 1.2 run r31's verdicts and release 1.3
-the one above, with every own check of release 1.3 at commit cbaa34b
-passing; the netlist and layout checks added after it passed in the project's
-build (run r34);
+project at commit ab4cf81 (run r35), which gave release 1.1 and 1.2 run
+r31's verdicts, release 1.3 `SIGNOFF OPEN` (31 passed, open: routing) with
+every own check passing, and the worst-case configuration the same verdict,
+with its EM, IR, idle, hot leakage and glitch checks and their bad inputs
+passing with the figures above (its I/O supply checks were run in the
+project's build);
 DRC and LVS; timing in every mode and corner; release 1.3's hand-off views,
 its scan shift, reset and BIST simulations on the final netlist and the GDS
 comparison with release 1.2.
