@@ -18,6 +18,11 @@ The metal fill keeps release 1.2's fill except in the tiles whose wires
 changed. The mapping and targets are in run r33, the routing that is kept
 and the sign-off in run r34, and the bench cases in run r32.
 
+The change finds the spares by query, takes each input off its tie cell,
+wires the new logic and moves two register inputs to it. The bench cases
+fail on release 1.2's RTL and pass on release 1.3's (run r32), and the final
+netlist is proved equal to the patched RTL (run r34).
+
 Changes
 -------
 
@@ -32,6 +37,8 @@ Changes
      - Firmware could not tell a partial result from a final one (review
        row E10).
    * - FALSE_LOCK also takes the verdict of the block skipped after a move.
+       A move in the read's last block stays untested and reads 1
+       (specification, Timing recovery).
      - In release 1.2 FALSE_LOCK was 1 exactly when the last judged block
        moved, so it never told whether that move worked (review row E8).
    * - The DONE register is spare flip-flop ``spare_24_dfrbpq_7``, its reset
@@ -68,19 +75,62 @@ printed::
     routing; not applicable: levels, faults
 
 The open item is the routing check's ``top_layer``, the bond pads' port
-shapes on TopMetal2, which ``make metal-signal-layers`` stands in for. The
-frozen check passed with 0 cells added, removed, resized or moved, 49 nets
-rerouted, the base layers and Via4 up kept, and the DONE flip-flop as the one
-listed new clock sink. Worst setup is +0.162 ns and worst hold +0.126 ns,
-against +0.163 ns and +0.126 ns in release 1.2 (run r34 has every mode and
-corner), and the workload power is 81.35 mW against 81.34 mW. The hand-off
-views are in views/metal, and the sign-off's ``rebuilt`` check holds them.
+shapes on TopMetal2, which ``make metal-signal-layers`` stands in for. It is
+the same fault of the command as in releases 1.1 and 1.2, and was tried again
+in run r34. The equivalence check passed, where release 1.2's left one
+multiplier bit undecided. The frozen check passed with 0 cells added,
+removed, resized or moved, 49 nets rerouted, the ports, pins, pin order,
+outline, placement, base layers and Via4 up kept, and the DONE flip-flop as
+the one listed new clock sink. Worst setup is +0.162 ns and worst hold
++0.126 ns, against +0.163 ns and +0.126 ns in release 1.2 (run r34 has
+every mode and corner), and the workload power is 81.35 mW against 81.34 mW.
+The hand-off views are in views/metal, and the sign-off's ``rebuilt`` check
+holds them.
 The kit's antenna rules counted layer by layer find no marker, and its extra
 DRC rules find the same rules and counts as on release 1.2's GDS (703 markers
 by the kit's count, of the bond pads, pad cells and the memories' row
 decoders; run r34). ``make signoff`` from an empty build folder in a fresh
 clone beside the project built and signed off releases 1.1, 1.2 and 1.3
 with these verdicts, and release 1.3's own checks all passed (run r34).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r34)
+     - Release 1.2 (r31)
+   * - Worst setup, hold
+     - +0.162 ns, +0.126 ns
+     - +0.163 ns, +0.126 ns
+   * - Workload power, typical (estimate)
+     - 81.35 mW
+     - 81.34 mW
+   * - Sustained read, capacity
+     - 1.4252, 1.5002 bits a cycle
+     - 1.4252, 1.5002 bits a cycle
+   * - Cells synthesized from the patched RTL
+     - 33,048 (the layout keeps release 1.2's cells)
+     - 33,087
+   * - Coverage, lines and branches
+     - 98.76%, 97.69% (r32)
+     - 98.75%, 97.68%
+   * - Random start states, read start delays, loop latency
+     - 200 of 200, 360 of 360, 10 cycles (r33)
+     - 200 of 200, 360 of 360, 10 cycles
+   * - Mutants, all and control
+     - 28 of 30, 20 of 20, and 9 of 9 hand-made mutants of the new logic
+     - 28 of 30, 20 of 20
+   * - Supply EM at 1.25 times the current, IR drop, typical corner
+     - worst Metal1 pin finger at 71.4% of half the LEF limit, 0.58%
+       (current check as corrected in run r35)
+     - the same, 71.4% and 0.58%
+   * - DRC, LVS, antennas, IR
+     - pass; the kit's antenna rules layer by layer: no marker; its extra
+       rules: the same 703 markers as release 1.2
+     - pass
 
 Worst-case current corner
 -------------------------
@@ -101,7 +151,14 @@ idle standard-cell power is 10.8% of the read's with the leakage bound. The
 I/O supply pads and rails pass, below 1% of their derated limits. The layout
 therefore stays release 1.3's, and the hand-off gains the worst-corner
 report: the power guide's Worst-case current corner, the integration notes'
-current of every supply pad, and run r35.
+current of every supply pad, and run r35. The configuration's sign-off run
+was made at commit fe5b6a6 and its own checks at commit ab4cf81. ``make
+signoff`` from an empty build folder in a fresh clone at commit ab4cf81 gave
+releases 1.1 and 1.2 run r31's verdicts, release 1.3 ``SIGNOFF OPEN`` (31
+passed, open: routing) with every own check passing, and the worst-case
+configuration the same verdict, with its EM, IR, idle, hot leakage and glitch
+checks and their bad inputs passing with the figures above. Its I/O supply
+checks were run in the project's build (run r35).
 
 The current density check was corrected in the same run to judge short
 segments on the cell pin fingers they reach. At the typical corner it puts
@@ -113,9 +170,11 @@ bus, ``dec_valid`` and ``dec_clk`` switching together give about 1.5 V of
 ground bounce behind 5 nH per supply pad, against 0.33 V. Its cause is the
 inductance of the few supply pads beside the group, which decoupling on the
 die, the one supply-only remedy, can't bring down far enough, so it is listed
-in ``signoff/pending``. The integration notes give the inductance that the
-board must hold to, and a release that changes the pad ring can add supply
-pads within the group.
+in ``signoff/pending``, and no supply-only release was made. The bounce is
+set by the two east supply pads of each net beside the group. The
+integration notes give the inductance that the board must hold to, about
+0.7 nH per pad, and a release that changes the pad ring can add supply pads
+within the group.
 
 Release 1.2
 ===========
