@@ -90,6 +90,9 @@ step hot-idle-bad make worst-hot-idle-fails
 # See the seal ring clearance check fail on a bad layout
 step seal-clearance-bad make check-seal-clearance-fails
 step strict-antenna-bad make strict-antenna-fails
+# See the pad arrival table fail on a cut report, and the ring noise check on a package twice the board's
+step pad-arrivals-bad make pad-arrivals-fails
+step io-victims-bad make check-io-victims-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -320,13 +320,20 @@ def judge_window(time, wave, window, final_high, band):
     return margin, worst
 
 
-def switching_point(work, timeout):
-    """Input pad's switching point at the fast corner, from the kit's netlist."""
-    deck = "\n".join(["* input pad switching point", ".include ring_models.inc", ".include io_cells.spi",
-                      f"Vcore vdd 0 {VCORE}", f"Vio iovdd 0 {VIO}", "Vpad pad 0 0",
+CORNERS = {"fast": ("mos_ff", VCORE, VIO, -40), "typical": ("mos_tt", 1.2, 3.3, 25), "slow": ("mos_ss", 1.08, 3.0, 125)}
+
+
+def switching_point(work, timeout, corner="fast"):
+    """Input pad's switching point at a corner, from the kit's netlist."""
+    models, core, ring, temperature = CORNERS[corner]
+    include = (work / "ring_models.inc").read_text().replace("mos_ff", models)
+    (work / f"vsw_{corner}.inc").write_text(include)
+    deck = "\n".join(["* input pad switching point", f".include vsw_{corner}.inc", ".include io_cells.spi",
+                      f"Vcore vdd 0 {core}", f"Vio iovdd 0 {ring}", "Vpad pad 0 0",
                       "Xinput 0 vdd 0 iovdd core pad sg13g2_IOPadIn", "Ccore core 0 20f",
-                      ".control", "option temp=-40", f"dc Vpad 0 {VCORE} 0.001",
-                      f"meas dc vsw when v(core)={VCORE / 2} rise=1", "print vsw > vsw.txt", "quit", ".endc", ".end"]) + "\n"
+                      ".control", f"option temp={temperature}", f"dc Vpad 0 {core} 0.001",
+                      f"meas dc vsw when v(core)={core / 2} rise=1", "print vsw > vsw.txt", "quit", ".endc", ".end"]) + "\n"
+    (work / "vsw.txt").unlink(missing_ok=True)
     (work / "vsw.cir").write_text(deck)
     environment = dict(os.environ, PDK="ihp-sg13g2")
     try:
@@ -406,6 +413,7 @@ def main():
         shutil.copy(ring_files.need(options.kit_netlist) and options.kit_netlist, work / "io_cells.spi")
         kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
         shutil.copy(ring_files.need(kit / "libs.tech/ngspice/.spiceinit") and kit / "libs.tech/ngspice/.spiceinit", work / ".spiceinit")
+        others = {corner: switching_point(work, 600, corner) for corner in ("typical", "slow")}
         threshold = switching_point(work, 600)
     except CheckError as error:
         say(f"FAIL: {error}")
@@ -448,7 +456,8 @@ def main():
     forwarded = [port for port in port_index if re.match(criteria["forwarded"], port or "")]
     record(f"Pad ring switching noise, fast corner (-40 C, {VCORE} V core, {VIO} V I/O), {settings['load_pf']} pF on every output")
     record(f"  package {settings['inductance_nh']} nH and {settings['package_ohm']} Ohm at every supply pad unless a case says otherwise")
-    record(f"  LVCMOS band {band[0]} to {band[1]} V at the board (assumed), input pad switching point {threshold:.3f} V at the fast corner")
+    record(f"  LVCMOS band {band[0]} to {band[1]} V at the board (assumed), input pad switching point {threshold:.3f} V at the fast corner"
+           f" ({others['typical']:.3f} V typical, {others['slow']:.3f} V slow, not used)")
     record("")
     summary, faults = [], []
     for case in cases:
