@@ -136,27 +136,78 @@ supply pad's path for the largest figure in the table.
 Simultaneous switching
 ----------------------
 
-The analysis assumes 5 nH of bond wire and package lead for each supply pad,
-as for a wire-bonded plastic package. The decision group (``dec_data[7:0]``,
-``dec_valid`` and ``dec_clk``) switches together on ``dec_clk``'s edges. At
-the fast corner each of its ten drivers peaks at 41 mA on IOVSS and 34 mA on
-IOVDD, with up to 0.98 A/ns of current slope on IOVSS for the group, and
-each edge moves 360 pC into the ten 10 pF loads. The two east pads of each
-net, ``iovdd_e0``, ``iovss_e0``, ``iovdd_e1`` and ``iovss_e1``, flank the
-group and carry its current. A simulation of the group behind them gives
-1.53 V of ground bounce on IOVSS and 0.71 V of droop on IOVDD, far above the
-0.33 V that a quiet low output can take at a 3.3 V CMOS receiver.
+The decision bus, ``dec_valid``, the gain code and ``status`` are launched on
+the clk edge at which ``dec_clk`` falls, so up to 19 of the 30 mA drivers
+switch together, and 23 in scan shift, where every port register shifts.
+The analysis assumes 5 nH of bond wire and package lead on each supply pad,
+as for a wire-bonded plastic package. A model of the whole pad ring at the
+fast corner (run r36, ``make check-io-victims``) gives:
 
-The bounce is set by the inductance of those four pads' paths. To hold it to
-0.33 V, give each of them at most about 0.7 nH of bond wire, package and
-board connection, for example several short bond wires and a package with
-low-inductance ground and supply leads. Decoupling on the board does not
-help, because it sits outside that inductance. If your package can't do
-that, expect a glitch of up to the bounce on quiet outputs at each edge of
-``dec_clk``, and sample ``status``, ``spi_miso`` and ``vga_gain`` away from
-those edges. The ring joins every side's pads, so part of the bounce also
-reaches the other sides' inputs, the ADC bus and its clock on the west side
-among them. How much arrives there is not analysed.
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs switching
+     - IOVSS bounce
+     - IOVDD droop
+   * - decision bus and ``dec_clk``
+     - 0.59 V
+     - 0.46 V
+   * - gain code
+     - 0.49 V
+     - 0.43 V
+   * - decision bus, gain code and ``status``
+     - 1.14 V
+     - 0.80 V
+   * - the same with ``spi_miso``
+     - 1.21 V
+     - 0.82 V
+   * - scan shift
+     - 1.42 V
+     - 0.87 V
+
+The ring's rails join every pad, so the bounce is the same within 0.02 V at
+all four IOVSS pads, whichever side switches. It is set by the inductance of
+the supply pads' paths and by the rate at which the drivers move charge, and
+decoupling on the board can't help, because it sits outside that inductance.
+The check held to 0.33 V (``make check-io-bounce``, the decision group behind
+its two east pairs alone) gives 1.53 V, and fails.
+
+At your receivers, taken as LVCMOS 3.3 V inputs (VIL 0.8 V, VIH 2.0 V) driven
+by LVCMOS outputs (0.4 V low, 2.4 V high), the same run gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Receiver
+     - Verdict at 5 nH
+     - Worst margin
+   * - ``dec_clk``: monotonic edges, no return into the band
+     - pass
+     - 0.17 V
+   * - forwarded outputs, 6 ns before to 1 ns after ``dec_clk`` rises
+     - pass
+     - 0.17 V
+   * - quiet ``spi_miso``
+     - fails when the forwarded group falls, and in shift
+     - -0.21 V
+   * - ``clk``, ``rst_n``, ``adc_clk``, ``spi_sclk`` (core-supplied inputs)
+     - fails in scan shift, 0.01 V to spare in function
+     - -0.11 V
+
+The input pads receive on the 1.2 V core supply, and their switching point is
+0.56 V to 0.61 V across the corners, below the 0.8 V that an LVCMOS VIL
+allows. Drive every input low to 0.4 V or less, and expect the bounce that
+reaches the core supply to narrow that further. The outputs also swing to
+-1.07 V and up to 4.33 V at their pads when the group switches, which is
+outside an LVCMOS input's usual absolute rating. Your signal traces' own
+inductance is not in the model.
+
+Every receiver criterion passes with at most 2 nH on each supply pad, and the
+bounce stays under 0.33 V at 0.5 nH (0.26 V) but not at 1 nH (0.47 V). If
+your package gives 5 nH, sample ``spi_miso`` away from ``dec_clk``'s falling
+edge, and expect scan shift to need a tester low level well under 0.4 V on
+``clk``. A later release is planned to delay ``dec_clk`` and spread the forwarded
+outputs' launches, which lowers the bounce to 0.31 V at 5 nH in the analysis.
 
 The chip's own static drop is held to 1.6% per rail at the workload's power,
 which is 2% at 1.25 times that power. The drop between your regulator and the

@@ -388,10 +388,18 @@ The check also runs the group in other set-ups, unjudged:
 The bounce follows the return path's inductance, not the drivers' strength.
 Decoupling on the die, a change that a supply-only release could make with
 the kit's MIM capacitors, does not meet the limit even at 10 nF, several
-square millimetres of capacitor. So no supply-only change was made. The
-limit needs about 0.7 nH of package and bond wire on each of the four east
-supply pads, or more supply pads within the group in a release that changes
-the pad ring. The integration notes give the board's side.
+square millimetres of capacitor. So no supply-only change was made.
+
+These set-ups hold only the group's own pads. ``make check-io-victims`` (run
+r36) models the whole ring instead: every ring cell with the kit's devices,
+the rails between them, all 18 supply pads behind their package, and every
+group that switches on one core edge. There the four IOVSS pads share the
+current within 0.02 V of each other, and the decision group gives 0.59 V,
+the decision bus, gain code and status together 1.14 V, and scan shift
+1.42 V. With the rails made ideal the together case moves by 4 mV, so no
+placement of the four pairs can help. The run also judges the receivers,
+and the integration notes (Simultaneous switching) give the verdicts and the
+inductance that your package must hold to.
 
 Updating the figures
 ====================

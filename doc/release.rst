@@ -170,11 +170,20 @@ bus, ``dec_valid`` and ``dec_clk`` switching together give about 1.5 V of
 ground bounce behind 5 nH per supply pad, against 0.33 V. Its cause is the
 inductance of the few supply pads beside the group, which decoupling on the
 die, the one supply-only remedy, can't bring down far enough, so it is listed
-in ``signoff/pending``, and no supply-only release was made. The bounce is
-set by the two east supply pads of each net beside the group. The
-integration notes give the inductance that the board must hold to, about
-0.7 nH per pad, and a release that changes the pad ring can add supply pads
-within the group.
+in ``signoff/pending``, and no supply-only release was made.
+
+Run r36 then modelled the whole pad ring with every group that switches on
+one core edge. The four IOVSS pads share the current, so their placement
+can't lower the bounce, which is 1.14 V for the decision bus, gain code and
+status together and 1.42 V in scan shift. ``dec_clk`` and the forwarded
+outputs stay clear of the receivers' band, but quiet ``spi_miso`` enters it,
+and in scan shift so does the input pads' switching point
+(``check-io-victims``, listed in ``signoff/pending``). The change that meets
+every receiver criterion and brings the bounce to 0.31 V delays
+``dec_clk``, spreads the forwarded outputs' launches with delay cells and
+uses 16 mA pads. It needs new cells in the core and is left to release 1.4.
+The integration notes ask the board for at most 2 nH per supply pad until
+then.
 
 Release 1.2
 ===========

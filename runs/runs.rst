@@ -407,3 +407,14 @@ built; the clk column excludes them.
      - 0, density met
      - 31,823
      - -
+   * - :doc:`r36_ring_noise`
+     - d4620dd
+     - release 1.3's pad ring noise at the receivers, no layout change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,823
+     - -

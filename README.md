@@ -33,7 +33,8 @@ r35). Supply figures are at 1.25 times the read's current.
 | Core supply wires and vias | at most half the LEF limit | VDD, VSS: 71.4%, 66.9% typical, 79.3%, 74.2% worst corner, 95.6%, 89.4% with both (r35) |
 | Idle standard-cell power | at most 15% of the read's | 7.0% typical and worst corner, 10.8% with hot leakage (r35) |
 | I/O supply rails and pads | at most half the LEF limit | 0.77% of the limit, 6.3 mA on the busiest pad (r35) |
-| Decision group's ground bounce at 5 nH per supply pad | at most 0.33 V | **1.53 V, missed** (simulation estimate, r35) |
+| Ground bounce at 5 nH per supply pad | at most 0.33 V | **missed**: 1.53 V for the decision group beside its east pairs (r35); whole ring 0.59 V for it, 1.14 V with the gain code and status, 1.42 V in shift (r36) |
+| Receivers under that bounce | criteria of run r36 | `dec_clk` and forwarded outputs pass (0.17 V margin); **quiet `spi_miso` and, in shift, the input pads fail** (r36) |
 | Sustained read, capacity | 1.42 bits a cycle or more | 1.4252, 1.5002 bits a cycle (r34) |
 | Workload power, typical | reported | 81.35 mW, estimate (r34) |
 | Coverage, lines and branches | 90% | 98.76%, 97.69% (r32) |
@@ -52,7 +53,8 @@ The release notes compare it with release 1.2.
 
 The figures on this page come from run r34 (the layout that commit 2f4578d
 builds), run r35 (its sign-off run at commit fe5b6a6 and own checks at commit
-ab4cf81) and the runs they name. Later commits change documents.
+ab4cf81), run r36 (the pad ring model at commit d4620dd) and the runs they
+name. Later commits change documents.
 
 Closed are the specification, interface and review tables (E8, E10 and E13 by
 release 1.3, F1 to F9 with F3 and F8 in run r34, G1 to G5, G7, G8 and G10 in
@@ -66,19 +68,18 @@ passing (the I/O supply checks ran in the project's build).
 
 | Open item | Reason |
 |---|---|
-| `tool:` row, routing's `top_layer`, in all three configurations | a fault of the command, listed in [signoff/pending](signoff/pending); `make check-signal-layers` and `make metal-signal-layers` stand in |
+| `tool:` row, routing's `top_layer`, in every configuration | a fault of the command, listed in [signoff/pending](signoff/pending), unchanged when tried again (run r36); `make check-signal-layers` and `make metal-signal-layers` stand in |
 | `tool:` row of release 1.2, one undecided multiplier bit in `equiv` | the proof's conflict limit ends first; it recurred on release 1.2 in run r34 and did not occur on release 1.3 |
-| `check-io-bounce`, 1.53 V against 0.33 V at 5 nH per supply pad | set by the east supply pads' inductance, so no supply-only change meets it; in signoff/pending (run r35) |
+| `check-io-bounce` and `check-io-victims` at 5 nH per supply pad | set by the supply pads' inductance and the 19 drivers that switch on one edge; pad placement and drivers alone can't meet them, and the change that can (`dec_clk` and the launches spread by delay cells, 16 mA pads: 0.31 V) needs new cells, left to release 1.4; in signoff/pending (run r36) |
 | `eco-equivalence-fails` | release 1.2's listed miss: the bad input ends with no answer |
 | `check-start-states-fails`, `check-read-phases-fails` | release 1.1's listed misses: the bad inputs no longer fail |
-| Kit's extra DRC rules, 703 markers | bond pad and pad cell recommendations, 12 in the memories' row decoders, as on release 1.2 (run r34) |
+| Kit's extra DRC rules, 703 markers | pad recommendations, 12 in the memories' row decoders (run r34) |
 | Two spare inverters left out | their pins lie under wires that a held route can't move (run r34) |
 | The bench's cure of a false lock | a forced change of the held decision level, not a phase correction; the reference model keeps 1.2's FALSE_LOCK and lacks DONE (run r32) |
 | F7, DONE off the scan chains | a capture cycle can load an unknown DONE |
 | E14, spare groups beside the memories | they can lie about 290 um away |
 | G6, the worst-corner estimates | a uniform scale, while leakage near the memories is locally above it |
 | G9, current of the far pads | the ring model's split is the on-chip rails' alone |
-| Bounce at the other sides' inputs | not analysed |
 | B6, B9, E9 | as in release 1.2: a late read gate, amplitude steps with no AGC hold, a clear and a block close in one cycle |
 | Power figures | they rest on the testbench's activity |
 
@@ -104,6 +105,7 @@ which is never committed.
 | `make picture`, `view-sdc-slack`, `corner-ratios`, `doc-figures DOC_RUN=... DOC_COMMIT=...` | the layout picture, SDC view slack, corner ratios and the documents' figure tables |
 | `make metal-eco`, `metal-bench`, `metal-function`, `metal-own-checks`, `metal-views`, `metal-update-views`, `metal-picture`, `metal-extra-drc`, `metal-strict-antenna` | release 1.3's change to its GDS, its checks, views (copied into `views/metal/`), picture and kit rules |
 | `make worst-signoff`, `worst-checks` | release 1.3's sign-off and own checks at the worst-case current corner |
+| `make check-io-victims`, `pad-arrivals` | the pad ring's switching noise at the receivers, and the output pads' launch times |
 | `make eco`, `eco-function`, `eco-own-checks`, `eco-update-views`, `eco-frozen-except`, `eco-strict-antenna` | release 1.2's change ([eco/](eco/)) and its checks |
 
 ## Documents
