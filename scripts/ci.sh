@@ -93,6 +93,7 @@ step strict-antenna-bad make strict-antenna-fails
 # See the pad arrival table fail on a cut report, and the ring noise check on a package twice the board's
 step pad-arrivals-bad make pad-arrivals-fails
 step io-victims-bad make check-io-victims-fails
+step io-clock-bad make check-io-clock-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -153,6 +153,7 @@ def build_deck(case, ring, macros, layers, pads, settings, arrivals):
     # Ring cells with their devices, the package and the board
     core_taps = {"vdd": [], "vss": []}
     victims = {}
+    receivers = {}
     dec_clk_rise = None
     for index, item in enumerate(ring):
         macro = item["macro"]
@@ -173,14 +174,24 @@ def build_deck(case, ring, macros, layers, pads, settings, arrivals):
         pins = pads[item["name"]][1]
         port = pins.get("pad")
         if macro in INPUTS:
+            # Hold every input at the board driver's low level, the phase nearest the pad's switching point
             lines.append(f"X{index} {rails} core_{index} pad_{index} {macro}")
-            lines.append(f"Cp2c{index} core_{index} 0 20f")
-            lines.append(f"Rboard{index} pad_{index} 0 {settings['board_ohm']}")
+            lines.append(f"Cp2c{index} core_{index} vss_{index} 20f")
+            lines.append(f"Vboard{index} board_{index} 0 {settings['input_level_v']}")
+            lines.append(f"Rboard{index} board_{index} pad_{index} {settings['board_ohm']}")
             victims[port] = index
+            receivers[port] = index
             continue
         cell = drivers.get(port) or (driver if (driver and port in switching) else macro)
         lines.append(f"X{index} {rails} core_{index} pad_{index} {cell}")
-        lines.append(f"Cload{index} pad_{index} 0 {settings['load_pf']}p")
+        series, lead = case.get("series_ohm", 0.0), case.get("signal_nh", 0.0)
+        if series or lead:
+            # Judge the receiver at the board's end of the series resistor and the signal lead
+            lines.append(f"Rseries{index} pad_{index} lead_{index} {series or 1e-3:g}")
+            lines.append(f"Llead{index} lead_{index} board_{index} {lead or 1e-6:g}n")
+        else:
+            lines.append(f"Rseries{index} pad_{index} board_{index} 1e-3")
+        lines.append(f"Cload{index} board_{index} 0 {settings['load_pf']}p")
         victims[port] = index
         low, high = 0.0, VCORE
         if port == "dec_clk":
@@ -207,6 +218,14 @@ def build_deck(case, ring, macros, layers, pads, settings, arrivals):
         lines.append(f"Vc2p{index} core_{index} 0 pwl({text})")
     lines.append("")
 
+    # Decoupling between IOVDD and IOVSS beside each I/O supply pad
+    if case.get("decap_nf"):
+        pairs = [index for index, item in enumerate(ring) if item["macro"] == "sg13g2_IOPadIOVdd"]
+        for index in pairs:
+            lines.append(f"Cdecap{index} iovdd_{index} decap_{index} {case['decap_nf'] / len(pairs):g}n")
+            lines.append(f"Rdecap{index} decap_{index} iovss_{index} 0.1")
+        lines.append("")
+
     # Core grid behind the core supply pads
     for net, taps in core_taps.items():
         if not taps:
@@ -222,7 +241,10 @@ def build_deck(case, ring, macros, layers, pads, settings, arrivals):
     names = []
     for port, index in sorted(victims.items()):
         names.append(f"pad:{port}")
-        probes.append(f"v(pad_{index})")
+        probes.append(f"v(board_{index})" if port not in receivers else f"v(pad_{index})")
+    for port, index in sorted(receivers.items()):
+        names.append(f"receiver:{port}")
+        probes.append(f"v(core_{index})")
     for index, item in enumerate(ring):
         for net in NETS:
             names.append(f"{net}:{index}")
@@ -230,11 +252,12 @@ def build_deck(case, ring, macros, layers, pads, settings, arrivals):
     stop = start + period + 6.0 + case.get("dec_clk_delay_ns", 0.0)
     lines += [".control", "set wr_singlescale", "option numdgt=7", "option temp=-40",
               f"tran {STEP:g} {stop}n 0 {STEP:g}", "wrdata ring.txt " + " ".join(probes), "quit", ".endc", ".end"]
-    return "\n".join(lines) + "\n", names, switching, quiet_low, dec_clk_rise
+    return "\n".join(lines) + "\n", names, switching, quiet_low, dec_clk_rise, receivers
 
 
 def run_case(work, deck, names, timeout):
-    digest = hashlib.sha256(deck.encode() + (work / "ring_models.inc").read_bytes()).hexdigest()
+    digest = hashlib.sha256(deck.encode() + b"".join((work / name).read_bytes()
+                            for name in ("ring_models.inc", "diodes_run.lib", "io_cells.spi"))).hexdigest()
     stamp, output = work / "deck.sha256", work / "ring.txt"
     if stamp.is_file() and stamp.read_text() == digest and output.is_file():
         return "reused"
@@ -283,18 +306,30 @@ def judge_clock(time, wave, launch, rise_launch, band, tolerance):
     if launch is not None:
         edges.append(("fall", launch, rise_launch))
     edges.append(("rise", rise_launch, time[-1]))
+
+    # Hold the level ahead of the first edge outside the band too
+    first_direction, first_begin = edges[0][0], edges[0][1]
+    before = (time >= 1.0) & (time < first_begin)
+    if before.any():
+        level = wave[before].min() if first_direction == "fall" else wave[before].max()
+        margin = (level - high) if first_direction == "fall" else (low - level)
+        notes.append(f"{'high' if first_direction == 'fall' else 'low'} ahead of its first edge, {margin:+.3f} V from the band")
+        if margin < 0:
+            faults.append(f"enters the band ahead of its {'falling' if first_direction == 'fall' else 'rising'} edge ({level:.3f} V)")
     for direction, begin, until in edges:
         rising = direction == "rise"
+        word = "rising" if rising else "falling"
         enter = crossing(time, wave, low if rising else high, begin, rising)
         leave = crossing(time, wave, high if rising else low, begin, rising)
         if enter is None or leave is None or leave < enter:
-            faults.append(f"{direction}ing edge does not cross the band")
+            faults.append(f"{word} edge does not cross the band")
             continue
+        # Measure any turn back against the furthest point reached so far, not step by step
         inside = (time >= enter) & (time <= leave)
-        steps = np.diff(wave[inside])
-        backward = (-steps if rising else steps).max(initial=0.0)
+        reached = np.maximum.accumulate(wave[inside]) if rising else np.minimum.accumulate(wave[inside])
+        backward = (reached - wave[inside] if rising else wave[inside] - reached).max(initial=0.0)
         if backward > tolerance:
-            faults.append(f"{direction}ing edge turns back by {backward * 1e3:.0f} mV inside the band at {enter:.2f} to {leave:.2f} ns")
+            faults.append(f"{word} edge turns back by {backward * 1e3:.0f} mV inside the band at {enter:.2f} to {leave:.2f} ns")
         # Take the ringing after the edge's first peak, up to the next edge
         settled = (time > leave) & (time < until)
         if settled.any():
@@ -306,7 +341,7 @@ def judge_clock(time, wave, launch, rise_launch, band, tolerance):
             margin = (excursion - high) if rising else (low - excursion)
             notes.append(f"{direction} through the band {enter:.2f} to {leave:.2f} ns, then rings to {excursion:.3f} V, {margin:+.3f} V from the band")
             if back.size:
-                faults.append(f"returns into the band after its {direction}ing edge, at {time[after[back[0]]]:.2f} ns")
+                faults.append(f"returns into the band after its {word} edge, at {time[after[back[0]]]:.2f} ns")
     return faults, notes
 
 
@@ -346,19 +381,44 @@ def switching_point(work, timeout, corner="fast"):
     return float(match.group(1))
 
 
+def judge_clock_file(path, criteria):
+    """Criterion (a) on a waveform given as breakpoints, with its edges' times on '# fall' and '# rise' lines."""
+    try:
+        text = ring_files.need(path)
+        launch = float(re.search(r"^#\s*fall\s+([\d.]+)", text, re.M).group(1))
+        rise = float(re.search(r"^#\s*rise\s+([\d.]+)", text, re.M).group(1))
+        points = np.array([[float(word) for word in line.split()] for line in text.splitlines()
+                           if line.strip() and not line.startswith("#")])
+    except (CheckError, AttributeError, ValueError) as error:
+        say(f"FAIL: {path}: unread ({error})")
+        return 1
+    time = np.arange(points[0, 0], points[-1, 0], STEP * 1e9)
+    wave = np.interp(time, points[:, 0], points[:, 1])
+    faults, notes = judge_clock(time, wave, launch, rise, (criteria["vil"], criteria["vih"]),
+                                criteria["monotonic_tolerance_v"])
+    for note in notes:
+        say(f"dec_clk {note}")
+    for fault in faults:
+        say(f"FAIL: (a) dec_clk {fault}")
+    if not faults:
+        say("PASS: dec_clk meets criterion (a)")
+    return 1 if faults else 0
+
+
 # Report
 
 def main():
     parser = argparse.ArgumentParser(description="Pad ring switching noise at the receivers")
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--pad-lef", nargs="+", required=True)
-    parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--kit-netlist", required=True)
-    parser.add_argument("--models", required=True, help="the kit's ngspice model folder")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--netlist")
+    parser.add_argument("--pad-lef", nargs="+")
+    parser.add_argument("--tech-lef")
+    parser.add_argument("--kit-netlist")
+    parser.add_argument("--models", help="the kit's ngspice model folder")
+    parser.add_argument("--clock-wave", help="judge only this dec_clk waveform (time in ns, volts) by criterion (a)")
     parser.add_argument("--cases", required=True, help="TOML file with the settings, the criteria and the cases")
     parser.add_argument("--arrivals", help="pad arrival table, for cases with spread launch times")
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--work")
     parser.add_argument("--only", nargs="*", help="run these cases alone")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -372,6 +432,12 @@ def main():
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         say(f"FAIL: {options.cases}: {error}")
         return 1
+    if options.clock_wave:
+        return judge_clock_file(options.clock_wave, criteria)
+    missing = [name for name in ("def_file", "netlist", "pad_lef", "tech_lef", "kit_netlist", "models", "work")
+               if not getattr(options, name)]
+    if missing:
+        parser.error(f"missing {', '.join('--' + name.replace('_file', '').replace('_', '-') for name in missing)}")
     if options.only:
         cases = [case for case in cases if case["name"] in options.only]
         if len(cases) != len(options.only):
@@ -431,11 +497,11 @@ def main():
                 shutil.copy(work / name, folder / name)
             shutil.copy(kit / "libs.tech/ngspice/.spiceinit", folder / ".spiceinit")
             try:
-                deck, names, switching, quiet, rise = build_deck(case, ring, macros, layers, pads, settings, arrivals)
+                deck, names, switching, quiet, rise, receivers = build_deck(case, ring, macros, layers, pads, settings, arrivals)
             except CheckError as error:
                 say(f"FAIL: {case['name']}: {error}")
                 return 1
-            built[case["name"]] = (folder, names, switching, quiet, rise)
+            built[case["name"]] = (folder, names, switching, quiet, rise, receivers)
             say(f"{case['name']}: {len(switching)} drivers switch, simulating")
             jobs[case["name"]] = pool.submit(run_case, folder, deck, names, options.timeout)
         failures = []
@@ -461,7 +527,7 @@ def main():
     record("")
     summary, faults = [], []
     for case in cases:
-        folder, names, switching, quiet, rise = built[case["name"]]
+        folder, names, switching, quiet, rise, receivers = built[case["name"]]
         try:
             time, trace = load_trace(folder, names)
         except (CheckError, OSError, ValueError) as error:
@@ -471,13 +537,20 @@ def main():
         record(f"{case['name']}: {case.get('about', '')}")
         # Bounce over the ring
         iovss = max(trace[f"iovss:{index}"].max() for index in range(len(ring)))
+        iovss_low = min(trace[f"iovss:{index}"].min() for index in range(len(ring)))
         droop = max(VIO - trace[f"iovdd:{index}"].min() for index in range(len(ring)))
+        iovdd_over = max(trace[f"iovdd:{index}"].max() - VIO for index in range(len(ring)))
+        outputs = [name for name in trace if name.startswith("pad:") and name[4:] not in receivers]
+        under = min(trace[name].min() for name in outputs)
+        over = max(trace[name].max() for name in outputs) - VIO
         core_vss = max(abs(trace[f"vss:{index}"]).max() for index in range(len(ring)))
         core_vdd = max(abs(VCORE - trace[f"vdd:{index}"]).max() for index in range(len(ring)))
         record(f"  {len(switching)} drivers {case['edge']}, {case.get('timing', 'aligned')}, "
                f"{case.get('inductance_nh', settings['inductance_nh'])} nH: IOVSS bounce {iovss:.3f} V, IOVDD droop {droop:.3f} V, "
                f"core VSS shift {core_vss:.3f} V, core VDD shift {core_vdd:.3f} V")
-        summary.append((case["name"], iovss, droop, core_vss, core_vdd))
+        record(f"  IOVSS {iovss_low:+.3f} to {iovss:+.3f} V, IOVDD {-droop:+.3f} to {iovdd_over:+.3f} V from 3.6 V, "
+               f"outputs at the board {under:.3f} to {VIO + over:.3f} V (not judged)")
+        summary.append((case["name"], iovss, iovss_low, droop, iovdd_over, core_vss))
         case_faults = []
 
         # Forwarded clock
@@ -534,15 +607,26 @@ def main():
                    f"margin {low_margin:+.3f} V low, {high_margin:+.3f} V high")
             if low_margin < 0 or high_margin < 0:
                 case_faults.append(f"(c) {port} switching point crosses the board's input level")
+        # Receivers' own outputs, with every input pad held at the board's low level
+        worst = None
+        for port, index in sorted(receivers.items()):
+            ground, supply, output = trace[f"vss:{index}"], trace[f"vdd:{index}"], trace[f"receiver:{port}"]
+            margin = (0.5 * (supply - ground) - (output - ground)).min()
+            if worst is None or margin < worst[0]:
+                worst = (margin, port)
+            if criteria.get("receiver_outputs") and margin < 0:
+                case_faults.append(f"(d) the {port} pad's receiver output crosses its mid-rail")
+        if worst:
+            record(f"  receiver outputs, inputs at {settings['input_level_v']} V: closest {worst[1]}, {worst[0]:+.3f} V below mid-rail")
         for fault in case_faults:
             record(f"  {'FAIL' if judged else 'miss (what if)'}: {fault}")
         if judged:
             faults += [f"{case['name']}: {fault}" for fault in case_faults]
         record("")
 
-    record("Case                          IOVSS bounce  IOVDD droop  core VSS  core VDD")
-    for name, iovss, droop, core_vss, core_vdd in summary:
-        record(f"  {name:28s}  {iovss:8.3f} V  {droop:9.3f} V  {core_vss:6.3f} V  {core_vdd:6.3f} V")
+    record(f"{'Case':44s}  IOVSS max    min  IOVDD under   over  core VSS")
+    for name, iovss, iovss_low, droop, iovdd_over, core_vss in summary:
+        record(f"  {name:42s}  {iovss:8.3f} {iovss_low:+6.3f}  {-droop:+10.3f} {iovdd_over:+6.3f}  {core_vss:8.3f}")
     report_path.write_text("\n".join(lines) + "\n")
     if faults:
         say(f"FAIL: {len(faults)} receiver faults, see {report_path}")

@@ -7,7 +7,7 @@ RING_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models
 RING_RUN = $(PYTHON) scripts/ring_noise.py --pad-lef $(IO_KIT)/lef/sg13g2_io.lef --tech-lef $(IO_TECH_LEF) \
 	--kit-netlist $(IO_KIT)/spice/sg13g2_io.spi --models $(RING_MODELS) --jobs $(RING_JOBS)
 
-.PHONY: check-io-victims check-io-victims-fails
+.PHONY: check-io-victims check-io-victims-fails check-io-clock-fails
 
 # Every group that can switch on one core edge, across the whole ring, against the receivers' criteria
 check-io-victims: pad-arrivals
@@ -25,3 +25,8 @@ check-io-victims-fails:
 io-victims-case:
 	$(PYTHON) scripts/ring_case.py --def $(IO_DEF) --netlist $(IO_NETLIST) --pad-lef $(IO_KIT)/lef/sg13g2_io.lef \
 		--out $(RING_BAD) --command "make io-victims-case"
+
+# A rising dec_clk edge that turns back by 150 mV inside the band in steps under the tolerance
+check-io-clock-fails:
+	@$(call expect_failure,$(PYTHON) scripts/ring_noise.py --cases $(RING_CASES) \
+		--clock-wave tests/cases/io_victims_turnback/dec_clk.txt,(a) dec_clk rising edge turns back by 150 mV)

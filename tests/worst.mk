@@ -49,7 +49,7 @@ worst-idle:
 
 WORST_CHECKS := worst-em worst-ir worst-idle hot-leakage hot-leakage-fails worst-hot-em worst-hot-ir worst-hot-idle \
 	worst-hot-idle-fails check-em-fails check-glitch-power check-glitch-power-fails worst-glitch-em worst-glitch-ir \
-	check-io-supply check-io-supply-fails check-io-bounce pad-arrivals-fails check-io-victims check-io-victims-fails
+	check-io-supply check-io-supply-fails check-io-bounce pad-arrivals-fails check-io-victims check-io-victims-fails check-io-clock-fails
 worst-checks:
 	@failed=""; \
 	for check in $(WORST_CHECKS); do \
