@@ -9,17 +9,19 @@ found in a review of the AGC acquisition phase, the zone plan and the
 operating envelope, with only the requirements and those parts of the plan
 to hand. B1 to B12 were found the same way in a review of release 1.1's
 changed plan: the gain round trip, the windowed AGC and the hang-up detector.
-M1 records release 1.0's two surviving mutants and M2 the one that release 1.2's
-change added. E1 to E17 were found in a
-review of release 1.2's changed plan, and F1 to F9 in a review of release
-1.3's changed plan (new meanings, spare mapping and metal-only flow), each
-with only the requirements and that
-plan to hand. G1 to G10 were found in a review of release 1.3's power
-integrity at the worst-case current corner (the corner choice, the current
-derivation and the pad ring model), with the requirements, the power guide,
-the run record and the scripts to hand: the direction rule of the half-bit move, the FALSE_LOCK status,
-the spare cells and the flow of the functional change. Bench runs are named by their ``+test=`` argument to the top-level
-testbench.
+M1 records release 1.0's two surviving mutants and M2 the one that release
+1.2's change added. E1 to E17 were found in a review of release 1.2's changed
+plan (the direction rule of the half-bit move, the FALSE_LOCK status, the
+spare cells and the flow of the functional change), and F1 to F9 in a review
+of release 1.3's changed plan (new meanings, spare mapping and metal-only
+flow), each with only the requirements and that plan to hand. G1 to G10 were
+found in a review of release 1.3's power integrity at the worst-case current
+corner (the corner choice, the current derivation and the pad ring model),
+with the requirements, the power guide, the run record and the scripts to
+hand. H1 to H12 were found in a review of run r36's pad ring noise model, its
+receiver criteria and its levers, with the scripts, the cases and the runs'
+traces to hand. Bench runs are named by their ``+test=`` argument to the
+top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +691,112 @@ testbench.
      - note
      - Fixed: the I/O rows are left out of that table and given beside it.
      - generated worst-corner supply pad table, run r35
+   * - H1
+     - The lever study named a 3 ns launch spread with ``dec_clk`` half a core
+       cycle later, which costs about 6.6 ns of setup at the slow corner,
+       where delay cells are 2.2 times slower, and misses by 1.9 ns. Board
+       series resistors and on-die decoupling were not tried in the ring
+       model, and moving ``dec_clk`` changes the interface's statement that
+       data is centred on its rising edge.
+     - serious
+     - Fixed in the record: every spread is sized at the slow corner (1.7 ns
+       with the half-cycle move, 1.9 ns with ``dec_clk`` delayed by cells),
+       and what-ifs of 33 ohm series resistors and of 1 and 10 nF of on-die
+       decoupling were added. The interface change is part of release 1.4's
+       plan.
+     - what-if cases of ``make check-io-victims``, run r36
+   * - H2
+     - The bounce was given as the IOVSS peak above the board's ground and the
+       IOVDD dip below 3.6 V only. The ringing swings as far the other way:
+       IOVSS reaches -1.14 V when the group falls, the 1 ns spread's IOVSS
+       goes to -1.04 V, and quiet outputs reach -1.07 V at the board.
+     - serious
+     - Fixed: the report gives both swings of each I/O rail and the outputs'
+       lowest and highest level at the board, and the documents give both.
+       No limit is set for the over- and undershoot, because the board's
+       receivers' ratings are not known; the integration notes give the
+       figures.
+     - ``make check-io-victims``, run r36
+   * - H3
+     - The monotonic test compared one sample step at a time with the 5 mV
+       tolerance, so an edge that turns back by 150 mV in steps of 3.75 mV
+       passed.
+     - serious
+     - Fixed: the turn back is measured against the furthest level reached
+       so far. No verdict of run r36 changed.
+     - ``make check-io-clock-fails``, run r36
+   * - H4
+     - Criterion (c) is static and judges every input in both phases. When
+       the dip comes in scan shift, ``clk`` is high, ``rst_n`` is high and
+       ``adc_clk`` and ``spi_sclk`` are not used, and a simulated receiver
+       held at 0.4 V does not switch, because its protection resistor and
+       capacitance filter the 150 ps dip.
+     - serious
+     - Partly fixed: criterion (d) holds every input pad at 0.4 V and judges
+       each receiver's own output. (c) stays as set, and its failures in
+       shift stay listed with this note. Judging each input in the state
+       that its mode gives it is open.
+     - ``make check-io-victims``, run r36
+   * - H5
+     - Quiet ``spi_miso`` is judged in scan shift, where the SPI port is idle
+       (``spi_cs_n`` held high), and a switching ``spi_miso`` is never judged.
+     - moderate
+     - Open. The shift verdict stays listed with this note, and a sweep of
+       ``spi_miso``'s edge against the group's is not run.
+     - run r36
+   * - H6
+     - Left out of the model: the outputs' own package leads, the substrate
+       between the I/O and core grounds, and the core's own switching. A
+       5 nH lead on every output narrows (c) in the ``spi_miso`` case from
+       +0.023 V to +0.002 V, and a path through the substrate would lower the
+       bounce and can clear quiet ``spi_miso``.
+     - moderate
+     - Partly fixed: the outputs' leads are a what-if of the model. The
+       substrate and the core's switching stay out, listed in the record.
+     - what-if ``together_miso_fall_signal5nH``, run r36
+   * - H7
+     - The model had no make target or bad input, its first runs came from
+       case names that were not committed, its reuse stamp left out the run
+       copies of the kit's netlist and diode models, and a stale switching
+       point could be read.
+     - moderate
+     - Fixed: ``make check-io-victims`` with two bad inputs, committed cases,
+       a stamp over every run copy, and the switching point's file removed
+       before each run.
+     - ``make check-io-victims-fails``, ``make check-io-clock-fails``, run r36
+   * - H8
+     - The spread cases differ from the aligned ones by at most 0.1 ns of
+       launch, mix setup-path and hold-path arrivals, and use function-mode
+       rows for the port registers in shift.
+     - minor
+     - Stated in the record. The aligned cases are the bound.
+     - run r36
+   * - H9
+     - Criterion (a) never judged ``dec_clk``'s high level ahead of a delayed
+       fall.
+     - minor
+     - Fixed: the level ahead of the first edge is judged.
+     - ``make check-io-victims``, run r36
+   * - H10
+     - The core inputs of the pads switch against the board's ground, not the
+       core's own rails. With the core's current added, ``dec_clk``'s fall
+       moved 0.41 ns later.
+     - minor
+     - Open, stated in the record.
+     - run r36
+   * - H11
+     - Criterion (c) is judged at the fast corner only, while the switching
+       point is 0.561 V at the slow corner.
+     - minor
+     - Open. The report gives the typical and slow switching points; the
+       bounce is largest at the fast corner.
+     - run r36
+   * - H12
+     - The ring model gives 0.59 V for the decision group, and the older
+       check 1.09 V with four pads of each net, with no reconciliation.
+     - minor
+     - Stated: the older check holds only the group's drivers and the
+       carrying pads' own cells, and leaves out the rest of the ring's
+       devices and rails. It stays as the judged bounce check, and the
+       documents give both figures.
+     - ``make check-io-bounce`` and ``make check-io-victims``, runs r35 and r36

@@ -156,17 +156,20 @@ fast corner (run r36, ``make check-io-victims``) gives:
      - 0.49 V
      - 0.43 V
    * - decision bus, gain code and ``status``
-     - 1.14 V
+     - 1.15 V
      - 0.80 V
    * - the same with ``spi_miso``
-     - 1.21 V
-     - 0.82 V
+     - 1.22 V
+     - 0.83 V
    * - scan shift
-     - 1.42 V
-     - 0.87 V
+     - 1.44 V
+     - 0.86 V
 
-The ring's rails join every pad, so the bounce is the same within 0.02 V at
-all four IOVSS pads, whichever side switches. It is set by the inductance of
+The figures are the IOVSS rise above your ground and the IOVDD dip below
+3.6 V. The ringing swings about as far the other way, to -1.14 V on IOVSS
+and +1.15 V on IOVDD when the group falls. The ring's rails join every pad,
+so the bounce is the same within 0.02 V at all four IOVSS pads, whichever
+side switches. It is set by the inductance of
 the supply pads' paths and by the rate at which the drivers move charge, and
 decoupling on the board can't help, because it sits outside that inductance.
 The check held to 0.33 V (``make check-io-bounce``, the decision group behind
@@ -191,8 +194,11 @@ by LVCMOS outputs (0.4 V low, 2.4 V high), the same run gives:
      - fails when the forwarded group falls, and in shift
      - -0.21 V
    * - ``clk``, ``rst_n``, ``adc_clk``, ``spi_sclk`` (core-supplied inputs)
-     - fails in scan shift, 0.01 V to spare in function
-     - -0.11 V
+     - fails in scan shift, 0.02 V to spare in function
+     - -0.10 V
+   * - every input's receiver, its pad held at 0.4 V
+     - pass, its output stays below mid-rail
+     - 0.63 V
 
 The input pads receive on the 1.2 V core supply, and their switching point is
 0.56 V to 0.61 V across the corners, below the 0.8 V that an LVCMOS VIL
@@ -204,9 +210,10 @@ inductance is not in the model.
 
 Every receiver criterion passes with at most 2 nH on each supply pad, and the
 bounce stays under 0.33 V at 0.5 nH (0.26 V) but not at 1 nH (0.47 V). If
-your package gives 5 nH, sample ``spi_miso`` away from ``dec_clk``'s falling
-edge, and expect scan shift to need a tester low level well under 0.4 V on
-``clk``. A later release is planned to delay ``dec_clk`` and spread the forwarded
+your package gives 5 nH, put 33 ohm in series with each output near the
+chip, which keeps quiet ``spi_miso`` 0.27 V below VIL and the undershoot to
+-0.57 V, or sample ``spi_miso`` away from ``dec_clk``'s falling edge, and
+drive the test inputs low well under 0.4 V in scan shift. A later release is planned to delay ``dec_clk`` and spread the forwarded
 outputs' launches, which lowers the bounce to 0.31 V at 5 nH in the analysis.
 
 The chip's own static drop is held to 1.6% per rail at the workload's power,

@@ -395,8 +395,8 @@ r36) models the whole ring instead: every ring cell with the kit's devices,
 the rails between them, all 18 supply pads behind their package, and every
 group that switches on one core edge. There the four IOVSS pads share the
 current within 0.02 V of each other, and the decision group gives 0.59 V,
-the decision bus, gain code and status together 1.14 V, and scan shift
-1.42 V. With the rails made ideal the together case moves by 4 mV, so no
+the decision bus, gain code and status together 1.15 V, and scan shift
+1.44 V, each as the IOVSS rise above the board's ground. With the rails made ideal the together case moves by 4 mV, so no
 placement of the four pairs can help. The run also judges the receivers,
 and the integration notes (Simultaneous switching) give the verdicts and the
 inductance that your package must hold to.

@@ -174,8 +174,8 @@ in ``signoff/pending``, and no supply-only release was made.
 
 Run r36 then modelled the whole pad ring with every group that switches on
 one core edge. The four IOVSS pads share the current, so their placement
-can't lower the bounce, which is 1.14 V for the decision bus, gain code and
-status together and 1.42 V in scan shift. ``dec_clk`` and the forwarded
+can't lower the bounce, which is 1.15 V for the decision bus, gain code and
+status together and 1.44 V in scan shift. ``dec_clk`` and the forwarded
 outputs stay clear of the receivers' band, but quiet ``spi_miso`` enters it,
 and in scan shift so does the input pads' switching point
 (``check-io-victims``, listed in ``signoff/pending``). The change that meets

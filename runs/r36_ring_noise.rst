@@ -47,7 +47,8 @@ Criteria, set before the first run
 
 The board's receivers are taken as LVCMOS 3.3 V inputs with VIL 0.8 V and
 VIH 2.0 V, and its drivers as giving 0.4 V low and 2.4 V high. Both are
-assumptions, stated in the integration notes.
+assumptions, stated in the integration notes. (d) was added after the
+review below, beside the other three, which stay as they were set.
 
 .. list-table::
    :header-rows: 1
@@ -56,9 +57,10 @@ assumptions, stated in the integration notes.
      - Judged on
      - Passes when
    * - (a) forwarded clock
-     - ``dec_clk`` at its pad
-     - each edge is monotonic through the band within 5 mV, and the level
-       never comes back into the band before the next edge
+     - ``dec_clk`` at the board
+     - each edge is monotonic through the band within 5 mV of the furthest
+       level reached, and the level stays out of the band before the first
+       edge and between edges
    * - (b) forwarded outputs
      - ``dec_data``, ``dec_valid``, ``vga_gain``, ``status``
      - each is outside the band from 6 ns before to 1 ns after ``dec_clk``
@@ -70,23 +72,28 @@ assumptions, stated in the integration notes.
    * - (c) core-supplied inputs
      - ``clk``, ``rst_n``, ``adc_clk``, ``spi_sclk``
      - the input pad's switching point, 0.614 V at the fast corner from a DC
-       sweep of the kit's netlist, moved by the local VDD and VSS, stays
-       above 0.4 V and below 2.4 V
+       sweep of the kit's netlist (0.589 V typical, 0.561 V slow), moved by
+       the local VDD and VSS, stays above 0.4 V and below 2.4 V
+   * - (d) receivers' outputs
+     - every input pad, held at 0.4 V through 50 ohm
+     - the receiver's output stays below its local mid-rail
 
 Results
 =======
 
 Release 1.3 fails the check. The forwarded clock and the forwarded outputs
-pass in every case, with at least 0.17 V to spare. Quiet ``spi_miso`` enters
-the band when the decision bus, gain code and status fall together, and in
-scan shift, and in scan shift the input pads' switching point drops below the
-board driver's low level. From ``build/holmium_rdc_metal/io_ring/noise/ring_noise.rpt``::
+pass in every case, with at least 0.17 V to spare, and no receiver's output
+comes within 0.63 V of its mid-rail. Quiet ``spi_miso`` enters the band when
+the decision bus, gain code and status fall together, and in scan shift, and
+in scan shift the input pads' switching point drops below the board driver's
+low level. From ``build/holmium_rdc_metal/io_ring/noise/ring_noise.rpt``::
 
     together_fall: decision bus, gain code and status fall with dec_clk
-      19 drivers fall, aligned, 5.0 nH: IOVSS bounce 1.142 V, IOVDD droop 0.520 V, core VSS shift 0.176 V, core VDD shift 0.172 V
-      dec_clk fall through the band 3.63 to 4.00 ns, then rings to 0.576 V, +0.224 V from the band
+      19 drivers fall, aligned, 5.0 nH: IOVSS bounce 1.151 V, IOVDD droop 0.519 V, core VSS shift 0.164 V, core VDD shift 0.162 V
+      IOVSS -1.138 to +1.151 V, IOVDD -0.519 to +1.152 V from 3.6 V, outputs at the board -1.070 to 3.601 V (not judged)
       quiet spi_miso -0.065 V from the band at worst
-      clk: ground -0.176 to +0.129 V, supply -0.172 to +0.130 V, switching point 0.439 to 0.743 V, margin +0.039 V low, +1.657 V high
+      clk: ground -0.164 to +0.122 V, supply -0.162 to +0.121 V, switching point 0.448 to 0.734 V, margin +0.052 V low, +1.666 V high
+      receiver outputs, inputs at 0.4 V: closest spi_mosi, +0.655 V below mid-rail
       FAIL: (b) quiet spi_miso at 0.865 V inside the band
 
 .. list-table:: Judged cases at 5 nH, aligned launches (spread within 0.05 V)
@@ -94,213 +101,256 @@ board driver's low level. From ``build/holmium_rdc_metal/io_ring/noise/ring_nois
 
    * - Case
      - Drivers
-     - IOVSS bounce
-     - IOVDD droop
-     - Core VSS shift
-     - (a) margin
-     - (b) margin
+     - IOVSS rise / fall
+     - IOVDD dip / rise
+     - (a)
+     - (b) window
      - ``spi_miso``
-     - (c) margin
+     - (c)
+     - (d)
    * - decision bus falls
      - 10
-     - 0.589 V
-     - 0.415 V
-     - 0.064 V
-     - +0.404 V
-     - +0.402 V
+     - +0.588 / -0.768 V
+     - -0.415 / +0.687 V
+     - +0.403 V
+     - +0.401 V
      - +0.283 V
-     - +0.159 V
+     - +0.164 V
+     - +0.658 V
    * - decision bus rises
      - 10
-     - 0.139 V
-     - 0.455 V
-     - 0.061 V
+     - +0.139 / -0.083 V
+     - -0.455 / +0.492 V
      - +0.796 V
      - +1.395 V
      - +1.217 V
      - +0.147 V
+     - +0.649 V
    * - gain code falls
      - 8
-     - 0.490 V
-     - 0.368 V
-     - 0.054 V
+     - +0.492 / -0.645 V
+     - -0.368 / +0.555 V
      - +1.601 V
      - +0.465 V
      - +0.355 V
-     - +0.169 V
+     - +0.171 V
+     - +0.658 V
    * - gain code rises
      - 8
-     - 0.041 V
-     - 0.426 V
-     - 0.044 V
+     - +0.041 / -0.027 V
+     - -0.426 / +0.443 V
      - +1.568 V
      - +1.416 V
      - +1.253 V
-     - +0.178 V
+     - +0.179 V
+     - +0.651 V
    * - together fall
      - 19
-     - 1.142 V
-     - 0.520 V
-     - 0.176 V
+     - +1.151 / -1.138 V
+     - -0.519 / +1.152 V
      - +0.224 V
      - +0.222 V
      - **-0.065 V**
-     - +0.039 V
+     - +0.052 V
+     - +0.655 V
    * - together rise
      - 19
-     - 0.131 V
-     - 0.802 V
-     - 0.116 V
+     - +0.129 / -0.082 V
+     - -0.803 / +0.796 V
      - +0.792 V
      - +1.261 V
      - +0.948 V
-     - +0.122 V
+     - +0.121 V
+     - +0.640 V
    * - together with ``spi_miso``, fall
      - 20
-     - 1.209 V
-     - 0.530 V
-     - 0.206 V
+     - +1.221 / -1.169 V
+     - -0.529 / +1.192 V
      - +0.210 V
      - +0.207 V
      - switching
-     - +0.010 V
+     - +0.023 V
+     - +0.655 V
    * - scan shift, fall
      - 23
-     - 1.421 V
-     - 0.585 V
-     - 0.328 V
+     - +1.442 / -1.256 V
+     - -0.586 / +1.303 V
      - +0.171 V
-     - +0.169 V
-     - **-0.209 V**
-     - **-0.112 V**
+     - +0.168 V
+     - **-0.212 V**
+     - **-0.095 V**
+     - +0.653 V
    * - scan shift, rise
      - 23
-     - 0.151 V
-     - 0.865 V
-     - 0.159 V
+     - +0.157 / -0.090 V
+     - -0.861 / +0.896 V
      - +0.791 V
      - +1.216 V
-     - +0.905 V
-     - +0.103 V
+     - +0.904 V
+     - +0.096 V
+     - +0.636 V
 
 Status alone and ``spi_miso`` alone give 0.079 V. Holding ``dec_data[0]`` and
-``vga_gain[0]`` quiet while the rest switch gives 1.008 V and leaves both
-outside the band in the window. The rail's resistance makes the bounce nearly
-uniform around the ring: the decision group's 0.589 V is seen on the south
-and north pads too, not only beside the group.
+``vga_gain[0]`` quiet while the rest switch gives 1.013 V and leaves both
+outside the band in the window. The four IOVSS pads see the decision group's
+bounce within 0.02 V of each other, whichever side switches.
 
-Not judged, and seen: the outputs swing to -1.07 V and up to 4.33 V at their
-pads in the together cases (-1.18 V in shift), which is beyond an LVCMOS
-input's usual absolute rating of 0.5 V outside its rails. The signal leads'
-own inductance, which would filter this, is not in the model.
+The shift failures of (b) and (c) have no victim in use there. The SPI port
+is idle in shift (``spi_cs_n`` is held high), and when the dip comes, about
+1.9 ns after the shift clock's edge, ``clk`` and ``rst_n`` are high, and
+``adc_clk`` and ``spi_sclk`` are not used. (d) shows that no receiver held at
+0.4 V switches, because each input's protection resistor and capacitance
+filter the 150 ps dip. The criteria stay as set and the failures stay listed.
+
+Not judged, and seen: the outputs swing to -1.07 V and up to 4.33 V at the
+board in the together cases (-1.18 V in shift), beyond an LVCMOS input's
+usual absolute rating of 0.5 V outside its rails.
 
 Levers
 ======
 
-Each lever was simulated as a what-if on the together case, which is the
-one that binds in function. The slack figures are estimates from the pad
-Liberty tables at 10 pF and the timing report, not from an STA run.
+Each lever was simulated as a what-if on the together case, which is the one
+that binds in function. The 0.33 V limit is a noise margin for quiet outputs,
+so it applies to the IOVSS rise and the IOVDD dip. The opposite swings, an
+undershoot below the board's ground and an overshoot above 3.6 V, are given
+beside them. The slack figures are estimates from the pad Liberty tables at
+10 pF and the timing report, not from an STA run.
 
 .. list-table::
    :header-rows: 1
 
    * - What if
-     - IOVSS bounce
-     - IOVDD droop
+     - IOVSS rise / fall
+     - IOVDD dip / rise
      - Victims
      - Worst setup / hold at the slow corner
    * - release 1.3
-     - 1.142 V
-     - 0.802 V
-     - ``spi_miso`` and (c) in shift fail
+     - +1.151 / -1.138 V
+     - -0.803 / +1.152 V
+     - ``spi_miso`` fails, (c) fails in shift
      - +1.073 / +5.210 ns
    * - rails 1,000 times less resistive, the bound of any supply pad placement
-     - 1.138 V
-     - -
+     - +1.147 / -1.147 V
+     - -0.516 / +1.156 V
      - as release 1.3
      - unchanged
    * - 16 mA drivers
-     - 0.921 V
-     - 0.742 V
-     - (c) in shift worse (-0.189 V)
+     - +0.931 / -0.515 V
+     - -0.743 / +0.563 V
+     - pass in function, (c) in shift -0.174 V
      - +1.055 / +5.179 ns
    * - 4 mA drivers
-     - 0.422 V
-     - -
+     - +0.423 / -0.097 V
+     - -0.114 / +0.168 V
      - (b) fails, outputs still in the band
      - data 4 mA: -3.678 ns
    * - ``dec_clk`` half a core cycle later
-     - 1.113 V
-     - 0.502 V
+     - +1.121 / -1.102 V
+     - -0.501 / +0.951 V
      - ``spi_miso`` fails
      - +4.823 / +1.460 ns
+   * - 33 ohm in series with every output on the board
+     - +1.088 / -0.792 V
+     - -0.701 / +1.142 V
+     - pass in function, (c) in shift -0.069 V
+     - not estimated
+   * - 1 nF between IOVDD and IOVSS on the die
+     - +0.689 / -0.329 V
+     - -0.798 / +0.518 V
+     - pass
+     - unchanged
+   * - 10 nF between IOVDD and IOVSS on the die
+     - +0.678 / -0.677 V
+     - -0.737 / +0.622 V
+     - pass
+     - unchanged
    * - launches spread evenly over 1.0 ns
-     - 0.685 V
-     - 0.346 V
+     - +0.686 / -1.040 V
+     - -0.346 / +0.704 V
      - pass
      - setup misses at the slow corner (2.25 ns of delay cells there)
    * - 16 mA, ``dec_clk`` half a cycle later, launches over 1.7 ns
-     - 0.341 V
-     - 0.287 V
+     - +0.342 / -0.377 V
+     - -0.287 / +0.326 V
      - pass, at least +0.17 V
      - about +1.0 / +1.4 ns
    * - 16 mA, ``dec_clk`` 1.9 ns later through delay cells, launches over 1.9 ns
-     - 0.312 V
-     - 0.264 V
+     - +0.313 / -0.358 V
+     - -0.264 / +0.309 V
      - pass, at least +0.19 V
      - about +1.05 / +0.88 ns
+   * - the same with 5 nH in every output's own lead
+     - +0.300 / -0.357 V
+     - -0.077 / +0.121 V (fall case)
+     - pass
+     - about +1.05 / +0.88 ns
    * - 16 mA, ``dec_clk`` half a cycle later, launches over 3.0 ns
-     - 0.213 V
-     - 0.182 V
+     - +0.214 / -0.177 V
+     - -0.182 / +0.209 V
      - pass
      - setup misses (6.8 ns of delay cells at the slow corner)
-   * - 0.5 nH on every supply pad, as built
-     - 0.258 V
-     - 0.121 V
-     - pass
-     - unchanged
    * - 2 nH on every supply pad, as built
-     - 0.756 V
-     - 0.380 V
-     - pass (shift: +0.113 V)
+     - +0.756 / -0.621 V
+     - -0.380 / +0.404 V
+     - pass (shift: (c) +0.124 V)
+     - unchanged
+   * - 0.5 nH on every supply pad, as built
+     - +0.258 / -0.157 V
+     - -0.121 / +0.107 V
+     - pass
      - unchanged
 
 Supply pad placement can't help: with the ring's rails made nearly ideal,
 every pad already shares the current and the bounce moves by 4 mV, so the
 four pairs' sides don't matter. The inductance of the pads' paths and the
 rate at which charge moves through them set the bounce. Weaker drivers lower
-it only a little until they are too slow for the board window. Spreading the
-launches is the lever that works, because it lowers the rate itself, and it
-also takes the core VSS shift from 0.18 V to 0.01 V, which clears (c).
+it only a little until they are too slow for the board window. Series
+resistors on the board protect the receivers but hardly lower the bounce on
+the die. Decoupling on the die helps the receivers, but 10 nF rings no better
+than 1 nF, and 1 nF of the kit's MIM capacitors would take about 0.7 mm2
+beside the pads. Spreading the launches lowers the rate itself, and takes the
+core VSS shift from 0.16 V to 0.01 V.
 
 A spread needs room in the setup window, and the forwarded outputs have
 1.07 ns at the slow corner. Moving ``dec_clk`` half a core cycle later adds
 3.75 ns. Delay cells (sg13g2_dlygate4sd3_1) are 2.25 times slower at the slow
 corner than at the fast one, so keeping 1 ns of setup margin limits the
 spread to 3.8 ns at the slow corner and 1.7 ns at the fast one. With 16 mA
-drivers that gives 0.341 V, 11 mV over the limit, and every victim passes.
-Delaying ``dec_clk`` itself through delay cells, instead of by half a cycle,
-scales with the corner like the data's delays. With ``dec_clk`` and the last
-launch both 1.9 ns late at the fast corner (about 4.3 ns at the slow one),
-setup keeps about +1.05 ns and hold about +0.88 ns at the slow corner, and
-the what-if gives 0.312 V of IOVSS bounce and 0.264 V of IOVDD droop, with
-every receiver criterion passing by at least 0.19 V. This is the one change
-found that meets the limit at 5 nH, and it needs no change to the logic.
+drivers that gives a 0.342 V rise, 12 mV over the limit. Delaying ``dec_clk``
+itself through delay cells, instead of by half a cycle, scales with the
+corner like the data's delays. With ``dec_clk`` and the last launch both
+1.9 ns late at the fast corner (about 4.3 ns at the slow one), setup keeps
+about +1.05 ns and hold about +0.88 ns at the slow corner, and the what-if
+gives a 0.313 V IOVSS rise and a 0.264 V IOVDD dip, with every receiver
+criterion passing by at least 0.19 V. Its opposite swings are 0.358 V and
+0.309 V. This is the one change found that meets the limit at 5 nH, and it
+needs no change to the logic.
 
 Decision
 ========
 
-No change was made in this run. Every lever that reaches the receivers'
-criteria needs new cells in the core: about 70 delay cells on ``dec_clk``'s
-and the 18 forwarded outputs' core nets, besides the 16 mA pad cells.
-Release 1.3's spare cells hold no delay cells, and the change needs its own
-timing closure, a bench assertion for the spread and sign-off at both power
-corners, so it is left to release 1.4, which starts from this record with
-the targets above: at most 0.33 V of bounce and droop at 5 nH, every
+No change was made to release 1.3. The change needs about a hundred delay
+cells on ``dec_clk``'s and the 18 forwarded outputs' core nets, besides the
+16 mA pad cells. Release 1.3's spare cells hold no delay cells, so it is a
+new release, 1.4, with its own timing closure, a bench assertion for the
+spread and sign-off at both power corners. It starts from this record with
+the targets above: at most 0.33 V of IOVSS rise and IOVDD dip at 5 nH, every
 receiver criterion, and at least +0.8 ns of setup and hold at every corner.
 Until then the integration notes ask for at most 2 nH on each supply pad,
 which meets every receiver criterion. The bounce limit itself is met at
-0.5 nH (0.258 V) and missed at 1 nH (0.468 V).
+0.5 nH (0.258 V) and missed at 1 nH (0.467 V).
+
+Review
+======
+
+A review of the model, its criteria and its levers found H1 to H12 (design
+review). The serious ones changed this record: the spreads are now sized at
+the slow corner (H1), both swings are given (H2), the monotonic test
+measures a turn back against the furthest level reached (H3, no verdict
+changed), and (d) judges the receivers' own outputs (H4). The what-ifs of
+series resistors, the outputs' leads and on-die decoupling came from H1 and
+H6. Every case was then run again on the corrected model, and the figures
+above come from that run (model at commit 5903c6a).
 
 Checks
 ======

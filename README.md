@@ -33,7 +33,7 @@ r35). Supply figures are at 1.25 times the read's current.
 | Core supply wires and vias | at most half the LEF limit | VDD, VSS: 71.4%, 66.9% typical, 79.3%, 74.2% worst corner, 95.6%, 89.4% with both (r35) |
 | Idle standard-cell power | at most 15% of the read's | 7.0% typical and worst corner, 10.8% with hot leakage (r35) |
 | I/O supply rails and pads | at most half the LEF limit | 0.77% of the limit, 6.3 mA on the busiest pad (r35) |
-| Ground bounce at 5 nH per supply pad | at most 0.33 V | **missed**: 1.53 V for the decision group beside its east pairs (r35); whole ring 0.59 V for it, 1.14 V with the gain code and status, 1.42 V in shift (r36) |
+| Ground bounce at 5 nH per supply pad | at most 0.33 V | **missed**: 1.53 V for the decision group beside its east pairs (r35); whole ring 0.59 V for it, 1.15 V with the gain code and status, 1.44 V in shift (r36) |
 | Receivers under that bounce | criteria of run r36 | `dec_clk` and forwarded outputs pass (0.17 V margin); **quiet `spi_miso` and, in shift, the input pads fail** (r36) |
 | Sustained read, capacity | 1.42 bits a cycle or more | 1.4252, 1.5002 bits a cycle (r34) |
 | Workload power, typical | reported | 81.35 mW, estimate (r34) |
