@@ -21,3 +21,75 @@ $(DRV_SRC)/patched: $(MET_SRC)/patched $(DRV_PATCHES)
 			|| { cat $(DRV_SRC)/patch.log; echo "pads: $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+
+# Layout change, from release 1.3's routed database
+# The forwarded clock's chain and the spread of the data chains are given at the fast corner, as delays
+# at the pads' c2p pins. Both were chosen by timing the changed layout at the slow corner, where the delay
+# cells are about 2.36 times slower and on-chip variation takes a tenth of each chain from setup and from
+# hold (run r37).
+DRV_START ?= $(MET_BUILD)/final/$(TOP).odb
+DRV_CLOCK_DELAY ?= 2.05
+DRV_SPREAD ?= 1.85
+DRV_TOLERANCE ?= 0.02
+DRV_LAYOUT_RUN = DRV_START=$(DRV_START) DRV_RESULTS=$(DRV_BUILD) FLOW_RESULTS=$(DRV_BUILD) $(PNR_RUN)
+
+.PHONY: pads-eco pads-plan pads-plan-fails pads-change pads-finish pads-gds pads-targets
+
+pads-eco: $(DRV_BUILD)/final/$(TOP).openroad.odb pads-timing pads-arrivals
+pads-plan: $(DRV_BUILD)/plan/chains.txt
+pads-change: $(DRV_BUILD)/change/2_route.odb
+pads-finish: $(DRV_BUILD)/final/$(TOP).def
+pads-gds: $(DRV_BUILD)/final/$(TOP).gds
+
+# The targets, rewritten only when they change, so that new targets make a new plan
+$(DRV_BUILD)/plan/targets.txt: pads-targets
+	@true
+pads-targets:
+	@mkdir -p $(DRV_BUILD)/plan
+	@echo '$(DRV_CLOCK_DELAY) $(DRV_SPREAD) $(DRV_TOLERANCE)' | cmp -s - $(DRV_BUILD)/plan/targets.txt \
+		|| echo '$(DRV_CLOCK_DELAY) $(DRV_SPREAD) $(DRV_TOLERANCE)' > $(DRV_BUILD)/plan/targets.txt
+
+# Choose each chain's cells by timing them on the start at the fast corner
+DRV_PLAN_RUN = DRV_CLOCK_DELAY=$(1) DRV_SPREAD=$(2) DRV_TOLERANCE=$(DRV_TOLERANCE) $(DRV_LAYOUT_RUN) pads/plan.tcl
+$(DRV_BUILD)/plan/chains.txt: $(DRV_START) $(DRV_BUILD)/plan/targets.txt $(FLOW_COMMON) pads/plan.tcl pads/chains.tcl
+	@mkdir -p $(@D)
+	@echo "pads: delay chain plan, dec_clk $(DRV_CLOCK_DELAY) ns later, data spread over $(DRV_SPREAD) ns at the fast corner"
+	@$(call DRV_PLAN_RUN,$(DRV_CLOCK_DELAY),$(DRV_SPREAD)) > $(@D)/plan.log 2>&1 || { tail -30 $(@D)/plan.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/plan.log)
+	@grep '^pads:' $(@D)/plan.log
+	@cat $(@D)/plan.rpt
+
+# The plan must refuse a spread whose slots are finer than the smallest cell
+# Over 0.1 ns the 18 slots lie 6 ps apart, and a single buffer already moves a pad by about 60 ps.
+DRV_PLAN_BAD = env DRV_RESULTS=$(DRV_BUILD)/cases DRV_START=$(DRV_START) DRV_CLOCK_DELAY=$(DRV_CLOCK_DELAY) DRV_SPREAD=0.1 \
+	DRV_TOLERANCE=$(DRV_TOLERANCE) FLOW_RESULTS=$(DRV_BUILD)/cases $(PNR_RUN) pads/plan.tcl
+pads-plan-fails:
+	@mkdir -p $(DRV_BUILD)/cases
+	@$(call expect_failure,$(DRV_PLAN_BAD),pads miss their arrival target)
+
+# Swap the pads, insert and place the chains, and route the changed nets
+$(DRV_BUILD)/change/2_route.odb: $(DRV_START) $(DRV_BUILD)/plan/chains.txt $(FLOW_COMMON) pads/change.tcl pads/chains.tcl eco/trunk.tcl
+	@mkdir -p $(@D)
+	@echo "pads: change, placement and routing"
+	@DRV_CHAINS=$(DRV_BUILD)/plan/chains.txt $(DRV_LAYOUT_RUN) pads/change.tcl > $(@D)/change.log 2>&1 \
+		|| { tail -30 $(@D)/change.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/change.log)
+	@grep -E '^(pads_|cells_|nets_|drc_)' $(@D)/reports/change.rpt
+	@grep -E 'ANT-000[12]' $(@D)/change.log
+	@if ! grep -qx 'drc_violations 0' $(@D)/reports/change.rpt; then echo "pads: the router left violations"; exit 1; fi
+	@if ! grep -q 'Found 0 net violations' $(@D)/change.log || ! grep -q 'Found 0 pin violations' $(@D)/change.log; then \
+		echo "pads: the router left antenna violations"; exit 1; fi
+
+# Put back the fillers, fill the rest and write the final design
+$(DRV_BUILD)/final/$(TOP).def: $(DRV_BUILD)/change/2_route.odb $(FLOW_COMMON) pads/finish.tcl
+	@mkdir -p $(@D)
+	@echo "pads: finishing"
+	@$(DRV_LAYOUT_RUN) pads/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
+	@cat $(@D)/reports/finish.rpt
+
+# The GDS keeps release 1.3's metal fill, and fills again only the tiles whose wires changed
+DRV_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+DRV_FILL_REUSE ?= $(MET_BUILD)/final/$(TOP).gds
+$(DRV_BUILD)/final/$(TOP).gds: $(DRV_FILL_REUSE)
+$(DRV_BUILD)/final/$(TOP).gds: METAL_FILL_ARGS = -rd reuse=$(DRV_FILL_REUSE) -rd changed="$(DRV_CHANGED_LAYERS)"
