@@ -93,3 +93,63 @@ DRV_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 DRV_FILL_REUSE ?= $(MET_BUILD)/final/$(TOP).gds
 $(DRV_BUILD)/final/$(TOP).gds: $(DRV_FILL_REUSE)
 $(DRV_BUILD)/final/$(TOP).gds: METAL_FILL_ARGS = -rd reuse=$(DRV_FILL_REUSE) -rd changed="$(DRV_CHANGED_LAYERS)"
+
+# Timing on extracted wires, in every mode, at the slow and fast corners, one session to each
+DRV_TIMED ?= $(DRV_BUILD)/final/$(TOP)
+DRV_TIMING ?= $(DRV_BUILD)/timing
+DRV_MODES := func bist shift capture
+DRV_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+DRV_THREADS ?= 4
+DRV_MARGIN ?= 0.8
+DRV_BEFORE_TIMING ?= $(DRV_BUILD)/before
+DRV_SLACK = $(PYTHON) scripts/output_slack.py --modes $(subst $(space),$(comma),$(DRV_MODES)) \
+	--corners $(subst $(space),$(comma),$(DRV_CORNERS)) --margin $(DRV_MARGIN)
+space := $(subst ,, )
+comma := ,
+drv_scale_slow_1p08V_125C := 1.12
+drv_scale_fast_1p32V_m40C := 0.88
+
+.PHONY: pads-timing pads-timing-fails pads-before pads-arrivals pads-ring
+
+# Extract a timed layout's wires
+$(DRV_BUILD)/%.spef: $(DRV_BUILD)/%.odb pads/extract.tcl flow/settings.tcl
+	@echo "pads: extracting $<"
+	@DRV_EXTRACT_ODB=$< DRV_EXTRACT_SPEF=$@ $(PNR_RUN) pads/extract.tcl > $(@:.spef=_extract.log) 2>&1 \
+		|| { tail -20 $(@:.spef=_extract.log); exit 1; }
+
+pads-timing: $(DRV_TIMED).openroad.odb $(DRV_TIMED).spef pads/timing.tcl
+	@set -e; for corner in $(DRV_CORNERS); do \
+		mkdir -p $(DRV_TIMING)/parasitics; \
+		case $$corner in \
+			slow_1p08V_125C) libs="$(pad_libs_slow_1p08V_125C)"; scale=$(drv_scale_slow_1p08V_125C);; \
+			fast_1p32V_m40C) libs="$(pad_libs_fast_1p32V_m40C)"; scale=$(drv_scale_fast_1p32V_m40C);; \
+		esac; \
+		spef=$(DRV_TIMING)/parasitics/$$corner.spef; \
+		sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(DRV_TIMED).spef > $$spef; \
+		grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "pads: no unit line in $(DRV_TIMED).spef"; exit 1; }; \
+		for mode in $(DRV_MODES); do \
+			out=$(DRV_TIMING)/$$mode/$$corner; mkdir -p $$out; \
+			echo "pads: timing $$mode at $$corner"; \
+			DRV_LIBS="$$libs" DRV_LAYOUT=$(DRV_TIMED).openroad.odb DRV_SPEF=$$spef DRV_MODE=$$mode DRV_OUT=$$out \
+				openroad -no_splash -no_init -threads $(DRV_THREADS) -exit pads/timing.tcl > $$out/timing.log 2>&1 \
+				|| { tail -20 $$out/timing.log; echo "pads: FAIL: timing $$mode at $$corner"; exit 1; }; \
+			if grep -q '^\[ERROR' $$out/timing.log; then tail -20 $$out/timing.log; echo "pads: FAIL: timing $$mode at $$corner"; exit 1; fi; \
+		done; \
+	done
+	@$(DRV_SLACK) --timing $(DRV_TIMING) $(if $(wildcard $(DRV_BEFORE_TIMING)/func),--before $(DRV_BEFORE_TIMING)) \
+		--out $(DRV_TIMING)/slack_table.tsv
+
+# Release 1.3's layout timed the same way, for comparison
+DRV_BEFORE ?= $(MET_BUILD)/final/$(TOP)
+pads-before:
+	@mkdir -p $(DRV_BEFORE_TIMING)
+	@ln -sf $(abspath $(DRV_BEFORE).odb) $(DRV_BEFORE_TIMING)/$(TOP).odb
+	@ln -sf $(abspath $(DRV_BEFORE).openroad.odb) $(DRV_BEFORE_TIMING)/$(TOP).openroad.odb
+	@$(MAKE) --no-print-directory pads-timing DRV_TIMED=$(DRV_BEFORE_TIMING)/$(TOP) DRV_TIMING=$(DRV_BEFORE_TIMING) \
+		DRV_BEFORE_TIMING=none DRV_MARGIN=0
+
+# The slack check must fail on a run in which dec_data[0] has 0.7 ns of hold
+DRV_SHORT = tests/cases/output_slack_short
+pads-timing-fails:
+	@$(call expect_failure,$(PYTHON) scripts/output_slack.py --timing $(DRV_SHORT) --modes func --corners slow_1p08V_125C \
+		--margin 0.8,hold slack of dec_data\[0\] +0.7000 ns in func at slow_1p08V_125C is below 0.8 ns)

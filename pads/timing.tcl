@@ -1,0 +1,43 @@
+# Timing of one mode at one corner on extracted wires
+
+set out $::env(DRV_OUT)
+set mode $::env(DRV_MODE)
+file mkdir $out
+
+# Read the layout, the corner's libraries and the mode's constraints behind the tree
+foreach library $::env(DRV_LIBS) { read_liberty $library }
+read_db $::env(DRV_LAYOUT)
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(DRV_SPEF)] 1]
+read_spef $::env(DRV_SPEF)
+sta::set_path_divider /
+
+# Report one path to every output, in the pad arrival table's format
+set ports [all_outputs]
+report_checks -path_delay max -to $ports -group_path_count 1000 -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 4 > $out/setup.rpt
+report_checks -path_delay min -to $ports -group_path_count 1000 -format full_clock_expanded \
+    -fields {slew cap fanout input_pins} -digits 4 > $out/hold.rpt
+
+# Write each forwarded output's slack and the worst of the whole design
+proc worst_to {port delay} {
+    set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { return "-" }
+    format %.4f [get_property [lindex $paths 0] slack]
+}
+set handle [open $out/slack.tsv w]
+puts $handle "kind\tname\tsetup_ns\thold_ns"
+foreach port [get_ports {dec_data[*] dec_valid vga_gain[*] status}] {
+    set name [get_full_name $port]
+    puts $handle "port\t$name\t[worst_to $port max]\t[worst_to $port min]"
+}
+puts $handle [format "design\tworst\t%.4f\t%.4f" [worst_slack -max] [worst_slack -min]]
+puts $handle [format "design\ttotal_negative\t%.4f\t%.4f" [total_negative_slack -max] [total_negative_slack -min]]
+close $handle
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded > $out/worst_setup.rpt
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded > $out/worst_hold.rpt
+puts "timing: $mode written to $out"
