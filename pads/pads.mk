@@ -153,3 +153,20 @@ DRV_SHORT = tests/cases/output_slack_short
 pads-timing-fails:
 	@$(call expect_failure,$(PYTHON) scripts/output_slack.py --timing $(DRV_SHORT) --modes func --corners slow_1p08V_125C \
 		--margin 0.8,hold slack of dec_data\[0\] +0.7000 ns in func at slow_1p08V_125C is below 0.8 ns)
+
+# Table of c2p and port arrivals of every output pad at both corners
+DRV_RING ?= $(DRV_BUILD)/io_ring
+pads-arrivals: pads-timing
+	$(PYTHON) scripts/pad_arrivals.py --timing pads=$(DRV_TIMING) --corners $(subst $(space),$(comma),$(DRV_CORNERS)) \
+		--out $(DRV_RING)/pad_arrivals.tsv --command "make pads-arrivals"
+
+# The ring model's judged cases with the launches of the changed layout
+# The cases are release 1.3's own, less the what-ifs and the cases with aligned launches.
+pads-ring: pads-arrivals
+	@mkdir -p $(DRV_RING)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); head, *cases = re.split(r"(?m)^(?=\[\[case\]\])", text); \
+		kept = [case for case in cases if "timing = \"spread\"" in case and "judged = false" not in case]; \
+		open(sys.argv[2], "w").write(head + "".join(kept)); print(f"pads: {len(kept)} judged spread cases")' \
+		$(RING_CASES) $(DRV_RING)/cases.toml
+	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/cases.toml \
+		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/noise
