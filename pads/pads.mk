@@ -109,7 +109,7 @@ comma := ,
 drv_scale_slow_1p08V_125C := 1.12
 drv_scale_fast_1p32V_m40C := 0.88
 
-.PHONY: pads-timing pads-timing-fails pads-before pads-arrivals pads-ring
+.PHONY: pads-timing pads-timing-fails pads-before pads-arrivals pads-ring pads-ring-whatif
 
 # Extract a timed layout's wires
 $(DRV_BUILD)/%.spef: $(DRV_BUILD)/%.odb pads/extract.tcl flow/settings.tcl
@@ -170,3 +170,12 @@ pads-ring: pads-arrivals
 		$(RING_CASES) $(DRV_RING)/cases.toml
 	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/cases.toml \
 		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/noise
+
+# What-ifs beside the judged cases, not judged: the gain cases with dec_clk rising at its own arrival, and the
+# together case behind less package inductance
+DRV_WHATIF_NH ?= 4.0 4.5
+pads-ring-whatif: pads-arrivals
+	$(PYTHON) pads/ring_whatif.py --cases $(RING_CASES) --arrivals $(DRV_RING)/pad_arrivals.tsv \
+		--out $(DRV_RING)/whatif.toml --inductance $(DRV_WHATIF_NH)
+	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/whatif.toml \
+		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/whatif
