@@ -50,11 +50,11 @@ pads-targets:
 		|| echo '$(DRV_CLOCK_DELAY) $(DRV_SPREAD) $(DRV_TOLERANCE)' > $(DRV_BUILD)/plan/targets.txt
 
 # Choose each chain's cells by timing them on the start at the fast corner
-DRV_PLAN_RUN = DRV_CLOCK_DELAY=$(1) DRV_SPREAD=$(2) DRV_TOLERANCE=$(DRV_TOLERANCE) $(DRV_LAYOUT_RUN) pads/plan.tcl
 $(DRV_BUILD)/plan/chains.txt: $(DRV_START) $(DRV_BUILD)/plan/targets.txt $(FLOW_COMMON) pads/plan.tcl pads/chains.tcl
 	@mkdir -p $(@D)
 	@echo "pads: delay chain plan, dec_clk $(DRV_CLOCK_DELAY) ns later, data spread over $(DRV_SPREAD) ns at the fast corner"
-	@$(call DRV_PLAN_RUN,$(DRV_CLOCK_DELAY),$(DRV_SPREAD)) > $(@D)/plan.log 2>&1 || { tail -30 $(@D)/plan.log; exit 1; }
+	@DRV_CLOCK_DELAY=$(DRV_CLOCK_DELAY) DRV_SPREAD=$(DRV_SPREAD) DRV_TOLERANCE=$(DRV_TOLERANCE) $(DRV_LAYOUT_RUN) pads/plan.tcl \
+		> $(@D)/plan.log 2>&1 || { tail -30 $(@D)/plan.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/plan.log)
 	@grep '^pads:' $(@D)/plan.log
 	@cat $(@D)/plan.rpt

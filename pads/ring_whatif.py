@@ -50,6 +50,18 @@ def main():
                      f'switch = ["vga_gain[*]"]\nedge = "{edge}"\ntiming = "spread"\n'
                      f'dec_clk_delay_ns = {delay:.4f}\njudged = false\n')
 
+    # The same falling launches in ring order, as run r36 planned them, to tell what the interleaving costs
+    data = [port for port in table if port not in ("dec_clk", "spi_miso") and not port.startswith("scan_out")]
+    first = min(table[port][1] for port in data)
+    spread = max(table[port][1] for port in data) - first
+    delay = table["dec_clk"][1] - first
+    say(f"together_fall: falling launches over {spread:.3f} ns, dec_clk {delay:.3f} ns after the first")
+    cases.append(f'[[case]]\nname = "together_fall_ring_order"\n'
+                 f'about = "what if, together_fall with the same spread of falling launches in ring order"\n'
+                 f'switch = ["dec_data[*]", "dec_valid", "vga_gain[*]", "status", "dec_clk"]\n'
+                 f'edge = "fall"\ntiming = "planned"\nspread_ns = {spread:.4f}\ndec_clk_delay_ns = {delay:.4f}\n'
+                 f'judged = false\n')
+
     # The package inductance at which the together case meets the bounce limit
     for inductance in options.inductance:
         label = f"{inductance:g}".replace(".", "p")
