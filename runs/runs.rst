@@ -418,3 +418,14 @@ built; the clk column excludes them.
      - -
      - 31,823
      - -
+   * - :doc:`r37_output_drive`
+     - eb485a7
+     - release 1.4 candidate: 16 mA forwarded pads and delay chains on release 1.3, routed and GDS, no sign-off
+     - +0.255
+     - +0.255
+     - 0.0
+     - +0.125
+     - -
+     - 0 router violations
+     - 31,939
+     - -
