@@ -116,3 +116,29 @@ equivalence-fails-rewired: equivalence
 	else \
 		echo "equivalence: the rewired netlist did not fail with a difference"; exit 1; \
 	fi
+
+# The check must also fail on a copy in which two output pads take each other's c2p net
+# EQUIV_CROSS names the two pad instances. The outputs then differ at the ports, so the proof must end in a
+# difference.
+EQUIV_CROSS ?=
+.PHONY: equivalence-fails-crossed
+equivalence-fails-crossed: equivalence
+	@test $(words $(EQUIV_CROSS)) -eq 2 || { echo "equivalence: EQUIV_CROSS must name two pads"; exit 1; }
+	@awk -f tools/eqcheck_scan.awk $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/uncrossed.v
+	@c2p() { awk -v pad=" $$1 (" 'index($$0, pad) { found = 1 } \
+		found && match($$0, /\.c2p\([^)]*\)/) { print substr($$0, RSTART + 5, RLENGTH - 6); exit }' $(EQUIV_DIR)/inputs/uncrossed.v; }; \
+	set -- $(EQUIV_CROSS); first_pad=$$1; second_pad=$$2; \
+	first=$$(c2p $$first_pad); second=$$(c2p $$second_pad); \
+	test -n "$$first" && test -n "$$second" || { echo "equivalence: no c2p net on $$first_pad or $$second_pad"; exit 1; }; \
+	sed -e "/ $$first_pad (/ s/\.c2p($$first)/.c2p($$second)/" -e "/ $$second_pad (/ s/\.c2p($$second)/.c2p($$first)/" \
+		$(EQUIV_DIR)/inputs/uncrossed.v > $(EQUIV_DIR)/inputs/crossed.v; \
+	changed=$$(diff $(EQUIV_DIR)/inputs/uncrossed.v $(EQUIV_DIR)/inputs/crossed.v | grep -c '^>'); \
+	test "$$changed" -eq 2 || { echo "equivalence: crossing the pads changed $$changed lines, not 2"; exit 1; }; \
+	echo "equivalence: $$first and $$second cross between $$first_pad and $$second_pad in $(EQUIV_DIR)/inputs/crossed.v, which must fail"
+	@$(call equiv_job,crossed)
+	@$(call equiv_run,crossed); \
+	if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_DIR)/crossed.log; then \
+		echo "equivalence: the crossed netlist failed as expected"; \
+	else \
+		echo "equivalence: the crossed netlist did not fail with a difference"; exit 1; \
+	fi
