@@ -179,3 +179,18 @@ pads-ring-whatif: pads-arrivals
 		--out $(DRV_RING)/whatif.toml --inductance $(DRV_WHATIF_NH)
 	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/whatif.toml \
 		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/whatif
+
+# Prove the changed layout's netlist, scan off, equal to the patched RTL with the equivalence checker
+# The change makes no synthesized netlist of its own, so the proof's synthesis is also the one it compares with.
+DRV_EQUIV = EQUIV_DESIGN=pads/design.json EQUIV_RTL="$(wildcard $(DRV_SRC)/rtl/*.sv)" \
+	EQUIV_NETLIST=$(DRV_BUILD)/final/$(TOP).v EQUIV_DIR=$(DRV_BUILD)/equivalence \
+	EQUIV_SYNTH=$(DRV_BUILD)/equivalence/synth/$(TOP).v EQUIV_WALL=1800
+
+.PHONY: pads-equivalence pads-equivalence-fails
+
+pads-equivalence: pads-src
+	@$(MAKE) --no-print-directory equivalence $(DRV_EQUIV)
+
+# The proof must fail on a copy in which the chains of dec_data[0] and dec_data[1] drive each other's pad
+pads-equivalence-fails: pads-src
+	@$(MAKE) --no-print-directory equivalence-fails-crossed $(DRV_EQUIV) EQUIV_CROSS="u_pad_dec_data_0 u_pad_dec_data_1"
