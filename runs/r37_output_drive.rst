@@ -52,6 +52,10 @@ each a script of the router's commands with its own output:
      - scripts/pad_arrivals.py
      - the c2p and port arrival of every output pad at both corners
      - 2 s
+   * - ``pads-equivalence``
+     - tools/equivalence.mk
+     - proves the final netlist, scan off, equal to the patched RTL
+     - 50 s
    * - ``pads-gds``
      - flow/gds.py, flow/metal_fill.py
      - GDS with release 1.3's metal fill kept outside the changed tiles
@@ -63,7 +67,13 @@ each a script of the router's commands with its own output:
 
 The RTL side is ``pads/70_output_drivers.patch`` over release 1.3's patched
 copy (``make pads-src``), and ``pads/design.json`` points at the copy. The
-delay cells exist only in the layout, as the repair buffers do.
+delay cells exist only in the layout, as the repair buffers do. ``make
+pads-equivalence`` proves the final netlist, scan off, equal to the patched
+RTL, with the pads compared at their pins: the checker ended with exit 0 and
+an equivalent verdict after 17 s. Its bad input (``make
+pads-equivalence-fails``) gives ``dec_data[0]``'s pad the chain of
+``dec_data[1]`` and the other way round, and ends with exit 1 and a
+difference after 48 s.
 
 Each chain starts on the net that drove the pad and ends on the pad's c2p
 pin, so ``dec_clk``'s chain leaves the divider's own feedback and scan path
@@ -273,18 +283,16 @@ spread, kept out of the candidate because it misses both margins.
 Layout
 ======
 
-The router's result::
+The change's own report::
 
     pads: took out 74329 fillers
     pads: swapped 19 pads to sg13g2_IOPadOut16mA and added 116 delay cells
-    [INFO DRT-0199]   Number of violations = 0.
-    [INFO ANT-0002] Found 0 net violations.
-    [INFO ANT-0001] Found 0 pin violations.
     pads: 116 cells added, 135 nets rerouted, 0 violations
     pads: put back 74159 fillers, 170 gave way to delay cells
 
-No antenna repair was needed. The first detailed pass left 32 violations,
-which the second cleared. No new narrowed trunk piece was found, and release
+The router's final pass found 0 violations, and its antenna check 0 net and
+0 pin violations, so no antenna repair was needed. The first detailed pass
+left 32 violations, which the second cleared. No new narrowed trunk piece was found, and release
 1.3's own checks of clock insertion (2.388 ns at the slow corner, port
 registers within 0.040 ns of the divider at either corner), trunk width and signal layers pass
 on the changed layout. The GDS refills 52, 56, 61, 34 and 19 tiles on Metal1
@@ -591,8 +599,8 @@ Not done
 ========
 
 - No sign-off run, so none of the sign-off's checks (DRC, LVS, antenna,
-  density, EM, IR, power) has seen the candidate.
-- No equivalence proof of the candidate's netlist against the patched RTL.
+  density, EM, IR, power, the frozen-cell count) has seen the candidate, and
+  no worst-corner power run was made.
 - No bench run of the patched RTL and no bench assertion of the spread.
 - No hand-off views for release 1.4.
 - The gain cases' fault is a fault of the model; ``scripts/ring_noise.py``
