@@ -35,7 +35,7 @@ DRV_LAYOUT_RUN = DRV_START=$(DRV_START) DRV_RESULTS=$(DRV_BUILD) FLOW_RESULTS=$(
 
 .PHONY: pads-eco pads-plan pads-plan-fails pads-change pads-finish pads-gds pads-targets
 
-pads-eco: $(DRV_BUILD)/final/$(TOP).openroad.odb pads-timing pads-arrivals
+pads-eco: $(DRV_BUILD)/final/$(TOP).gds $(DRV_BUILD)/final/$(TOP).openroad.odb pads-timing pads-arrivals
 pads-plan: $(DRV_BUILD)/plan/chains.txt
 pads-change: $(DRV_BUILD)/change/2_route.odb
 pads-finish: $(DRV_BUILD)/final/$(TOP).def
