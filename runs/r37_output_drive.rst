@@ -433,6 +433,16 @@ forwarded outputs the same slack as func.
 Every path outside the forwarded outputs keeps its slack; at the fast corner
 ``vga_gain[0]`` is now the worst setup path of func and bist.
 
+No core pin exceeds its slew or capacitance limit in func at either corner
+(``report_check_types`` in OpenSTA, by hand). The pads' own outputs do, as
+in release 1.3: into 10 pF the 16 mA cell's edge is 3.96 ns at the slow
+corner and 1.83 ns at the fast one (2.56 and 1.24 ns at 30 mA), and 10 pF
+exceeds the 16 mA cell's ``max_capacitance`` of 2.10 pF at the slow corner
+(2.63 pF at 30 mA) while lying inside its delay tables, which reach 15 pF
+(30 pF at 30 mA). Release 1.3's sign-off left the pad pins out of its slew
+check and held them to 30 pF in its capacitance check; whether it holds the
+16 mA cell to 15 pF is for the sign-off run to show.
+
 Ring model
 ==========
 
