@@ -298,6 +298,33 @@ registers within 0.040 ns of the divider at either corner), trunk width and sign
 on the changed layout. The GDS refills 52, 56, 61, 34 and 19 tiles on Metal1
 to Metal5 and keeps release 1.3's fill elsewhere.
 
+The kit's DRC with the extra rules (``make extra-drc`` on this build folder,
+83 min) finds what it found on release 1.3, 703 errors on four rules, at
+the same places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.3
+     - Candidate
+   * - M2.c1
+     - 12
+     - 12
+   * - Pad.d1R
+     - 111
+     - 111
+   * - Pad.dR
+     - 4
+     - 4
+   * - Pad.kR
+     - 576
+     - 576
+
+Of the categories that its summary does not count, ``Pad.fR_M2`` marks 498
+places against 555, 114 of them new, which fall with the refilled Metal2
+tiles, and ``metal1_pin_Offgrid`` 1,084 against 1,312, none of them new.
+
 Timing
 ======
 
