@@ -322,8 +322,8 @@ the same places:
      - 576
 
 Of the categories that its summary does not count, ``Pad.fR_M2`` marks 498
-places against 555, 114 of them new, which fall with the refilled Metal2
-tiles, and ``metal1_pin_Offgrid`` 1,084 against 1,312, none of them new.
+places against 555, all of the 114 new and 171 gone ones inside the 19
+swapped pads, whose own layout differs, and ``metal1_pin_Offgrid`` 1,084 against 1,312, none of them new.
 
 Timing
 ======
