@@ -1,0 +1,196 @@
+# Output driver change on the routed release 1.3 database
+
+DRV_TOP     := $(TOP)_pads
+DRV_BUILD   := build/$(DRV_TOP)
+DRV_SRC     := $(DRV_BUILD)/src
+DRV_PATCHES := $(sort $(wildcard pads/*.patch))
+
+.PHONY: pads-src
+
+pads-src: $(DRV_SRC)/patched
+
+# Copy release 1.3's patched RTL, bench and cases, and apply the output driver patch
+$(DRV_SRC)/patched: $(MET_SRC)/patched $(DRV_PATCHES)
+	@echo "pads: copying release 1.3's RTL, bench and cases to $(DRV_SRC)"
+	@rm -rf $(DRV_SRC)
+	@mkdir -p $(DRV_SRC)
+	@cp -r $(MET_SRC)/rtl $(MET_SRC)/tb $(MET_SRC)/tests $(DRV_SRC)/
+	@for patch in $(DRV_PATCHES); do \
+		echo "pads: applying $$patch"; \
+		patch -p1 --forward --no-backup-if-mismatch --reject-file=- -d $(DRV_SRC) < $$patch > $(DRV_SRC)/patch.log 2>&1 \
+			|| { cat $(DRV_SRC)/patch.log; echo "pads: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+# Layout change, from release 1.3's routed database
+# The forwarded clock's chain and the spread of the data chains are given at the fast corner, as delays
+# at the pads' c2p pins. Both were chosen by timing the changed layout at the slow corner, where the delay
+# cells are about 2.36 times slower and on-chip variation takes a tenth of each chain from setup and from
+# hold (run r37).
+DRV_START ?= $(MET_BUILD)/final/$(TOP).odb
+DRV_CLOCK_DELAY ?= 2.05
+DRV_SPREAD ?= 1.85
+DRV_TOLERANCE ?= 0.02
+DRV_LAYOUT_RUN = DRV_START=$(DRV_START) DRV_RESULTS=$(DRV_BUILD) FLOW_RESULTS=$(DRV_BUILD) $(PNR_RUN)
+
+.PHONY: pads-eco pads-plan pads-plan-fails pads-change pads-finish pads-gds pads-targets
+
+pads-eco: $(DRV_BUILD)/final/$(TOP).gds $(DRV_BUILD)/final/$(TOP).openroad.odb pads-timing pads-arrivals
+pads-plan: $(DRV_BUILD)/plan/chains.txt
+pads-change: $(DRV_BUILD)/change/2_route.odb
+pads-finish: $(DRV_BUILD)/final/$(TOP).def
+pads-gds: $(DRV_BUILD)/final/$(TOP).gds
+
+# The targets, rewritten only when they change, so that new targets make a new plan
+$(DRV_BUILD)/plan/targets.txt: pads-targets
+	@true
+pads-targets:
+	@mkdir -p $(DRV_BUILD)/plan
+	@echo '$(DRV_CLOCK_DELAY) $(DRV_SPREAD) $(DRV_TOLERANCE)' | cmp -s - $(DRV_BUILD)/plan/targets.txt \
+		|| echo '$(DRV_CLOCK_DELAY) $(DRV_SPREAD) $(DRV_TOLERANCE)' > $(DRV_BUILD)/plan/targets.txt
+
+# Choose each chain's cells by timing them on the start at the fast corner
+$(DRV_BUILD)/plan/chains.txt: $(DRV_START) $(DRV_BUILD)/plan/targets.txt $(FLOW_COMMON) pads/plan.tcl pads/chains.tcl
+	@mkdir -p $(@D)
+	@echo "pads: delay chain plan, dec_clk $(DRV_CLOCK_DELAY) ns later, data spread over $(DRV_SPREAD) ns at the fast corner"
+	@DRV_CLOCK_DELAY=$(DRV_CLOCK_DELAY) DRV_SPREAD=$(DRV_SPREAD) DRV_TOLERANCE=$(DRV_TOLERANCE) $(DRV_LAYOUT_RUN) pads/plan.tcl \
+		> $(@D)/plan.log 2>&1 || { tail -30 $(@D)/plan.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/plan.log)
+	@grep '^pads:' $(@D)/plan.log
+	@cat $(@D)/plan.rpt
+
+# The plan must refuse a spread whose slots are finer than the smallest cell
+# Over 0.1 ns the 18 slots lie 6 ps apart, and a single buffer already moves a pad by about 60 ps.
+DRV_PLAN_BAD = env DRV_RESULTS=$(DRV_BUILD)/cases DRV_START=$(DRV_START) DRV_CLOCK_DELAY=$(DRV_CLOCK_DELAY) DRV_SPREAD=0.1 \
+	DRV_TOLERANCE=$(DRV_TOLERANCE) FLOW_RESULTS=$(DRV_BUILD)/cases $(PNR_RUN) pads/plan.tcl
+pads-plan-fails:
+	@mkdir -p $(DRV_BUILD)/cases
+	@$(call expect_failure,$(DRV_PLAN_BAD),pads miss their arrival target)
+
+# Swap the pads, insert and place the chains, and route the changed nets
+$(DRV_BUILD)/change/2_route.odb: $(DRV_START) $(DRV_BUILD)/plan/chains.txt $(FLOW_COMMON) pads/change.tcl pads/chains.tcl eco/trunk.tcl
+	@mkdir -p $(@D)
+	@echo "pads: change, placement and routing"
+	@DRV_CHAINS=$(DRV_BUILD)/plan/chains.txt $(DRV_LAYOUT_RUN) pads/change.tcl > $(@D)/change.log 2>&1 \
+		|| { tail -30 $(@D)/change.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/change.log)
+	@grep -E '^(pads_|cells_|nets_|drc_)' $(@D)/reports/change.rpt
+	@grep -E 'ANT-000[12]' $(@D)/change.log
+	@if ! grep -qx 'drc_violations 0' $(@D)/reports/change.rpt; then echo "pads: the router left violations"; exit 1; fi
+	@if ! grep -q 'Found 0 net violations' $(@D)/change.log || ! grep -q 'Found 0 pin violations' $(@D)/change.log; then \
+		echo "pads: the router left antenna violations"; exit 1; fi
+
+# Put back the fillers, fill the rest and write the final design
+$(DRV_BUILD)/final/$(TOP).def: $(DRV_BUILD)/change/2_route.odb $(FLOW_COMMON) pads/finish.tcl
+	@mkdir -p $(@D)
+	@echo "pads: finishing"
+	@$(DRV_LAYOUT_RUN) pads/finish.tcl > $(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/finish.log)
+	@cat $(@D)/reports/finish.rpt
+
+# The GDS keeps release 1.3's metal fill, and fills again only the tiles whose wires changed
+DRV_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+DRV_FILL_REUSE ?= $(MET_BUILD)/final/$(TOP).gds
+$(DRV_BUILD)/final/$(TOP).gds: $(DRV_FILL_REUSE)
+$(DRV_BUILD)/final/$(TOP).gds: METAL_FILL_ARGS = -rd reuse=$(DRV_FILL_REUSE) -rd changed="$(DRV_CHANGED_LAYERS)"
+
+# Timing on extracted wires, in every mode, at the slow and fast corners, one session to each
+DRV_TIMED ?= $(DRV_BUILD)/final/$(TOP)
+DRV_TIMING ?= $(DRV_BUILD)/timing
+DRV_MODES := func bist shift capture
+DRV_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+DRV_THREADS ?= 4
+DRV_MARGIN ?= 0.8
+DRV_BEFORE_TIMING ?= $(DRV_BUILD)/before
+DRV_SLACK = $(PYTHON) scripts/output_slack.py --modes $(subst $(space),$(comma),$(DRV_MODES)) \
+	--corners $(subst $(space),$(comma),$(DRV_CORNERS)) --margin $(DRV_MARGIN)
+space := $(subst ,, )
+comma := ,
+drv_scale_slow_1p08V_125C := 1.12
+drv_scale_fast_1p32V_m40C := 0.88
+
+.PHONY: pads-timing pads-timing-fails pads-before pads-arrivals pads-ring pads-ring-whatif
+
+# Extract a timed layout's wires
+$(DRV_BUILD)/%.spef: $(DRV_BUILD)/%.odb pads/extract.tcl flow/settings.tcl
+	@echo "pads: extracting $<"
+	@DRV_EXTRACT_ODB=$< DRV_EXTRACT_SPEF=$@ $(PNR_RUN) pads/extract.tcl > $(@:.spef=_extract.log) 2>&1 \
+		|| { tail -20 $(@:.spef=_extract.log); exit 1; }
+
+pads-timing: $(DRV_TIMED).openroad.odb $(DRV_TIMED).spef pads/timing.tcl
+	@set -e; for corner in $(DRV_CORNERS); do \
+		mkdir -p $(DRV_TIMING)/parasitics; \
+		case $$corner in \
+			slow_1p08V_125C) libs="$(pad_libs_slow_1p08V_125C)"; scale=$(drv_scale_slow_1p08V_125C);; \
+			fast_1p32V_m40C) libs="$(pad_libs_fast_1p32V_m40C)"; scale=$(drv_scale_fast_1p32V_m40C);; \
+		esac; \
+		spef=$(DRV_TIMING)/parasitics/$$corner.spef; \
+		sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(DRV_TIMED).spef > $$spef; \
+		grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "pads: no unit line in $(DRV_TIMED).spef"; exit 1; }; \
+		for mode in $(DRV_MODES); do \
+			out=$(DRV_TIMING)/$$mode/$$corner; mkdir -p $$out; \
+			echo "pads: timing $$mode at $$corner"; \
+			DRV_LIBS="$$libs" DRV_LAYOUT=$(DRV_TIMED).openroad.odb DRV_SPEF=$$spef DRV_MODE=$$mode DRV_OUT=$$out \
+				openroad -no_splash -no_init -threads $(DRV_THREADS) -exit pads/timing.tcl > $$out/timing.log 2>&1 \
+				|| { tail -20 $$out/timing.log; echo "pads: FAIL: timing $$mode at $$corner"; exit 1; }; \
+			if grep -q '^\[ERROR' $$out/timing.log; then tail -20 $$out/timing.log; echo "pads: FAIL: timing $$mode at $$corner"; exit 1; fi; \
+		done; \
+	done
+	@$(DRV_SLACK) --timing $(DRV_TIMING) $(if $(wildcard $(DRV_BEFORE_TIMING)/func),--before $(DRV_BEFORE_TIMING)) \
+		--out $(DRV_TIMING)/slack_table.tsv
+
+# Release 1.3's layout timed the same way, for comparison
+DRV_BEFORE ?= $(MET_BUILD)/final/$(TOP)
+pads-before:
+	@mkdir -p $(DRV_BEFORE_TIMING)
+	@ln -sf $(abspath $(DRV_BEFORE).odb) $(DRV_BEFORE_TIMING)/$(TOP).odb
+	@ln -sf $(abspath $(DRV_BEFORE).openroad.odb) $(DRV_BEFORE_TIMING)/$(TOP).openroad.odb
+	@$(MAKE) --no-print-directory pads-timing DRV_TIMED=$(DRV_BEFORE_TIMING)/$(TOP) DRV_TIMING=$(DRV_BEFORE_TIMING) \
+		DRV_BEFORE_TIMING=none DRV_MARGIN=0
+
+# The slack check must fail on a run in which dec_data[0] has 0.7 ns of hold
+DRV_SHORT = tests/cases/output_slack_short
+pads-timing-fails:
+	@$(call expect_failure,$(PYTHON) scripts/output_slack.py --timing $(DRV_SHORT) --modes func --corners slow_1p08V_125C \
+		--margin 0.8,hold slack of dec_data\[0\] +0.7000 ns in func at slow_1p08V_125C is below 0.8 ns)
+
+# Table of c2p and port arrivals of every output pad at both corners
+DRV_RING ?= $(DRV_BUILD)/io_ring
+pads-arrivals: pads-timing
+	$(PYTHON) scripts/pad_arrivals.py --timing pads=$(DRV_TIMING) --corners $(subst $(space),$(comma),$(DRV_CORNERS)) \
+		--out $(DRV_RING)/pad_arrivals.tsv --command "make pads-arrivals"
+
+# The ring model's judged cases with the launches of the changed layout
+# The cases are release 1.3's own, less the what-ifs and the cases with aligned launches.
+pads-ring: pads-arrivals
+	@mkdir -p $(DRV_RING)
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); head, *cases = re.split(r"(?m)^(?=\[\[case\]\])", text); \
+		kept = [case for case in cases if "timing = \"spread\"" in case and "judged = false" not in case]; \
+		open(sys.argv[2], "w").write(head + "".join(kept)); print(f"pads: {len(kept)} judged spread cases")' \
+		$(RING_CASES) $(DRV_RING)/cases.toml
+	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/cases.toml \
+		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/noise
+
+# What-ifs beside the judged cases, not judged: the gain cases with dec_clk rising at its own arrival, and the
+# together case behind less package inductance
+DRV_WHATIF_NH ?= 4.0 4.5
+pads-ring-whatif: pads-arrivals
+	$(PYTHON) pads/ring_whatif.py --cases $(RING_CASES) --arrivals $(DRV_RING)/pad_arrivals.tsv \
+		--out $(DRV_RING)/whatif.toml --inductance $(DRV_WHATIF_NH)
+	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/whatif.toml \
+		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/whatif
+
+# Prove the changed layout's netlist, scan off, equal to the patched RTL with the equivalence checker
+# The change makes no synthesized netlist of its own, so the proof's synthesis is also the one it compares with.
+DRV_EQUIV = EQUIV_DESIGN=pads/design.json EQUIV_RTL="$(wildcard $(DRV_SRC)/rtl/*.sv)" \
+	EQUIV_NETLIST=$(DRV_BUILD)/final/$(TOP).v EQUIV_DIR=$(DRV_BUILD)/equivalence \
+	EQUIV_SYNTH=$(DRV_BUILD)/equivalence/synth/$(TOP).v EQUIV_WALL=1800
+
+.PHONY: pads-equivalence pads-equivalence-fails
+
+pads-equivalence: pads-src
+	@$(MAKE) --no-print-directory equivalence $(DRV_EQUIV)
+
+# The proof must fail on a copy in which the chains of dec_data[0] and dec_data[1] drive each other's pad
+pads-equivalence-fails: pads-src
+	@$(MAKE) --no-print-directory equivalence-fails-crossed $(DRV_EQUIV) EQUIV_CROSS="u_pad_dec_data_0 u_pad_dec_data_1"
