@@ -185,6 +185,15 @@ uses 16 mA pads. It needs new cells in the core and is left to release 1.4.
 The integration notes ask the board for at most 2 nH per supply pad until
 then.
 
+Run r37 built that change as release 1.4's candidate (``make pads-eco``): the
+19 forwarded pads at 16 mA and 116 delay cells, ``dec_clk`` 2.05 ns later and
+the data launches spread over 1.63 to 1.74 ns at the fast corner. It keeps
++0.845 ns of setup and +0.918 ns of hold at the slow corner, routes with no
+violation, is proved equal to its RTL, and passes every receiver criterion,
+but on-chip variation on the chains leaves less spread than planned, and the
+bounce is 0.374 V at 5 nH (met at 4 nH). It has no sign-off run, bench run or
+views yet, so it is not a release.
+
 Release 1.2
 ===========
 

@@ -640,8 +640,14 @@ Not done
   no worst-corner power run was made.
 - No bench run of the patched RTL and no bench assertion of the spread.
 - No hand-off views for release 1.4.
-- The gain cases' fault is a fault of the model; ``scripts/ring_noise.py``
-  is unchanged, so ``make pads-ring`` fails on it until the model places
-  ``dec_clk`` at its own arrival in every spread case.
+- The gain cases' fault was a fault of the model. ``scripts/ring_noise.py``
+  now places ``dec_clk`` at its own arrival in every spread case, and the
+  nine judged cases were run again on the candidate with the model of run
+  r36's final figures (inputs held at 0.4 V, both swings, receivers'
+  outputs). Every receiver criterion passes, the gain cases by +0.745 V and
+  +1.476 V in the window; the together case's IOVSS swings +0.374 /
+  -0.387 V and shift's +0.665 / -0.420 V, with a 0.416 V IOVDD dip in shift.
+  ``make pads-ring`` was not run again by make, so its stamps still hold the
+  first runs.
 - The 0.33 V limit at 5 nH is missed in the together case (0.374 V) and in
   scan shift (0.662 V bounce, 0.416 V droop).

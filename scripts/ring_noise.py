@@ -117,6 +117,9 @@ def build_deck(case, ring, macros, layers, pads, settings, arrivals):
         for port in switching:
             offsets[port] = arrivals[port][0 if rising and port != "dec_clk" else 1]
         reference = min(offsets.values())
+        # Place dec_clk's rise at its own arrival even where it does not switch with the group
+        if "dec_clk" not in offsets and "dec_clk" in arrivals:
+            offsets["dec_clk"] = arrivals["dec_clk"][1]
         offsets = {port: value - reference for port, value in offsets.items()}
     elif timing == "planned":
         # Spread the launches evenly over the given time, in ring order, as delay cells on the c2p nets would
@@ -498,6 +501,9 @@ def main():
             shutil.copy(kit / "libs.tech/ngspice/.spiceinit", folder / ".spiceinit")
             try:
                 deck, names, switching, quiet, rise, receivers = build_deck(case, ring, macros, layers, pads, settings, arrivals)
+            except KeyError as error:
+                say(f"FAIL: {case['name']}: {options.cases} gives no {error}")
+                return 1
             except CheckError as error:
                 say(f"FAIL: {case['name']}: {error}")
                 return 1

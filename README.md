@@ -36,7 +36,6 @@ r35). Supply figures are at 1.25 times the read's current.
 | Ground bounce at 5 nH per supply pad | at most 0.33 V | **missed**: 1.53 V for the decision group beside its east pairs (r35); whole ring 0.59 V for it, 1.15 V with the gain code and status, 1.44 V in shift (r36) |
 | Receivers under that bounce | criteria of run r36 | `dec_clk` and forwarded outputs pass (0.17 V margin); **quiet `spi_miso` and, in shift, the input pads fail** (r36) |
 | Sustained read, capacity | 1.42 bits a cycle or more | 1.4252, 1.5002 bits a cycle (r34) |
-| Workload power, typical | reported | 81.35 mW, estimate (r34) |
 | Coverage, lines and branches | 90% | 98.76%, 97.69% (r32) |
 | Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20, and 9 of 9 hand-made ones of the new logic (r34) |
 | DRC, LVS, antennas, equivalence | pass | pass (r34) |
@@ -68,20 +67,19 @@ passing (the I/O supply checks ran in the project's build).
 
 | Open item | Reason |
 |---|---|
-| `tool:` row, routing's `top_layer`, in every configuration | a fault of the command, listed in [signoff/pending](signoff/pending), unchanged when tried again (run r36); `make check-signal-layers` and `make metal-signal-layers` stand in |
+| `tool:` row, routing's `top_layer`, in every configuration | a fault of the command, listed in [signoff/pending](signoff/pending), unchanged in run r36; `make check-signal-layers` and `make metal-signal-layers` stand in |
 | `tool:` row of release 1.2, one undecided multiplier bit in `equiv` | the proof's conflict limit ends first; it recurred on release 1.2 in run r34 and did not occur on release 1.3 |
-| `check-io-bounce` and `check-io-victims` at 5 nH per supply pad | set by the supply pads' inductance and the 19 drivers that switch on one edge; pad placement and drivers alone can't meet them, and the change that can (`dec_clk` and the launches spread by delay cells, 16 mA pads: 0.31 V) needs new cells, left to release 1.4; in signoff/pending (run r36) |
+| `check-io-bounce` and `check-io-victims` at 5 nH per supply pad | set by the supply pads' inductance and the 19 drivers that switch on one edge; pad placement and drivers alone can't meet them (run r36). Release 1.4's candidate (`make pads-eco`, run r37: 16 mA pads, `dec_clk` and the launches spread by 116 delay cells) passes every receiver criterion and gives 0.374 V, still over 0.33 V; it is not signed off, so release 1.3 stays current; in signoff/pending |
 | `eco-equivalence-fails` | release 1.2's listed miss: the bad input ends with no answer |
 | `check-start-states-fails`, `check-read-phases-fails` | release 1.1's listed misses: the bad inputs no longer fail |
 | Kit's extra DRC rules, 703 markers | pad recommendations, 12 in the memories' row decoders (run r34) |
 | Two spare inverters left out | their pins lie under wires that a held route can't move (run r34) |
 | The bench's cure of a false lock | a forced change of the held decision level, not a phase correction; the reference model keeps 1.2's FALSE_LOCK and lacks DONE (run r32) |
-| F7, DONE off the scan chains | a capture cycle can load an unknown DONE |
+| F7, DONE off the scan chains | a capture can load an unknown DONE |
 | E14, spare groups beside the memories | they can lie about 290 um away |
 | G6, the worst-corner estimates | a uniform scale, while leakage near the memories is locally above it |
 | G9, current of the far pads | the ring model's split is the on-chip rails' alone |
 | B6, B9, E9 | as in release 1.2: a late read gate, amplitude steps with no AGC hold, a clear and a block close in one cycle |
-| Power figures | they rest on the testbench's activity |
 
 ## Building
 
@@ -106,6 +104,7 @@ which is never committed.
 | `make metal-eco`, `metal-bench`, `metal-function`, `metal-own-checks`, `metal-views`, `metal-update-views`, `metal-picture`, `metal-extra-drc`, `metal-strict-antenna` | release 1.3's change to its GDS, its checks, views (copied into `views/metal/`), picture and kit rules |
 | `make worst-signoff`, `worst-checks` | release 1.3's sign-off and own checks at the worst-case current corner |
 | `make check-io-victims`, `pad-arrivals` | the pad ring's switching noise at the receivers, and the output pads' launch times |
+| `make pads-eco`, `pads-timing`, `pads-ring`, `pads-equivalence` | release 1.4's candidate layout ([pads/](pads/)), not signed off |
 | `make eco`, `eco-function`, `eco-own-checks`, `eco-update-views`, `eco-frozen-except`, `eco-strict-antenna` | release 1.2's change ([eco/](eco/)) and its checks |
 
 ## Documents
