@@ -370,6 +370,39 @@ Checks
   the 53 port shapes on the bond pads, with 0 um of signal wire on TopMetal1
   and TopMetal2, so the row stays.
 
+Fresh clone
+===========
+
+``make signoff`` from an empty build folder in a fresh clone at commit
+d4620dd (222 minutes, with ``RING_JOBS=10``) ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Own checks
+   * - release 1.1
+     - SIGNOFF OPEN, 29 passed, open: routing
+     - the listed misses ``check-start-states-fails`` and
+       ``check-read-phases-fails``
+   * - release 1.2
+     - SIGNOFF OPEN, 30 passed, open: equiv, routing
+     - the listed miss ``eco-equivalence-fails``
+   * - release 1.3
+     - SIGNOFF OPEN, 31 passed, open: routing
+     - all pass
+   * - release 1.3, worst-case current corner
+     - SIGNOFF OPEN, 31 passed, open: routing
+     - the listed misses ``check-io-bounce`` and ``check-io-victims``
+
+The clone sat away from the locked limits while release 1.1's run went, so
+that run found ``lock`` not applicable; ``--only lock`` on the same clone
+afterwards passed it. The clone's ring check ran the model of commit
+d4620dd, before the review, and reproduced the first figures (1.142 V and the
+same 12 faults). The figures above come from the project's build on the
+corrected model. CI at commit f4e6737 passed 39 of 39 steps in 21 minutes.
+
 Not modelled: the signal pins' own package inductance, the substrate between
 the rings, the core's own switching current, the rails' metal capacitance
 between IOVDD and IOVSS, and the typical and slow corners. The first two and

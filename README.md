@@ -52,18 +52,19 @@ The release notes compare it with release 1.2.
 
 The figures on this page come from run r34 (the layout that commit 2f4578d
 builds), run r35 (its sign-off run at commit fe5b6a6 and own checks at commit
-ab4cf81), run r36 (the pad ring model at commit d4620dd) and the runs they
-name. Later commits change documents.
+ab4cf81), run r36 (the pad ring model at commit 5903c6a, fresh clone and CI at
+d4620dd and f4e6737) and the runs they name. Later commits change documents.
 
 Closed are the specification, interface and review tables (E8, E10 and E13 by
 release 1.3, F1 to F9 with F3 and F8 in run r34, G1 to G5, G7, G8 and G10 in
 run r35), the units, testbench, constraints and physical flow, both changes
 with their frozen checks, DRC, LVS, timing, and release 1.3's views, netlist
-simulations, GDS comparison and worst-corner figures. `make signoff` from an
-empty build folder in a fresh clone at commit ab4cf81 (run r35) gave releases
-1.1 and 1.2 run r31's verdicts, and release 1.3 and its worst-case
-configuration `SIGNOFF OPEN` (31 passed, open: routing) with every own check
-passing (the I/O supply checks ran in the project's build).
+simulations, GDS comparison and worst-corner figures, and H1 to H3, H7 and H9
+(run r36). `make signoff` from an empty build folder in a fresh clone at
+commit d4620dd (run r36) gave release 1.2 run r35's verdict, release 1.1 the
+same with its lock check run apart, and
+release 1.3 and its worst-case configuration `SIGNOFF OPEN` (31 passed, open:
+routing), with only the listed misses failing among the own checks.
 
 | Open item | Reason |
 |---|---|
@@ -77,6 +78,7 @@ passing (the I/O supply checks ran in the project's build).
 | The bench's cure of a false lock | a forced change of the held decision level, not a phase correction; the reference model keeps 1.2's FALSE_LOCK and lacks DONE (run r32) |
 | F7, DONE off the scan chains | a capture can load an unknown DONE |
 | E14, spare groups beside the memories | they can lie about 290 um away |
+| H4, H5, H6, H10, H11 | limits of run r36's criteria and ring model, in the design review |
 | G6, the worst-corner estimates | a uniform scale, while leakage near the memories is locally above it |
 | G9, current of the far pads | the ring model's split is the on-chip rails' alone |
 | B6, B9, E9 | as in release 1.2: a late read gate, amplitude steps with no AGC hold, a clear and a block close in one cycle |
