@@ -13,8 +13,15 @@ set clock_pad u_pad_dec_clk
 set output_driver sg13g2_IOPadOut16mA
 set chain_kinds {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 
+# Outputs on the 40 ns clocks that take the weakest driver and keep their launch
+# scan_out is timed only against the 40 ns test clock and spi_miso against the 40 ns spi_sclk with an
+# 18 ns budget, so the 4 mA cell's 8.6 ns into 10 pF at the slow corner leaves both far more than the
+# margin that scripts/output_slack.py asks.
+set slow_clock_pads {u_pad_scan_out_0 u_pad_scan_out_1 u_pad_scan_out_2 u_pad_scan_out_3 u_pad_spi_miso}
+set slow_clock_driver sg13g2_IOPadOut4mA
+
 # Swap the pads' master in place
-# The 16 mA and 30 mA cells have the same pins and obstructions, so no wire moves.
+# The 4 mA, 16 mA and 30 mA cells have the same pins and obstructions, so no wire moves.
 proc swap_drivers {block pads master_name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "pads: no master $master_name" }

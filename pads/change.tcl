@@ -46,6 +46,8 @@ foreach pad $output_pads {
     }
 }
 puts "pads: swapped [llength $output_pads] pads to $output_driver and added $added delay cells"
+swap_drivers $block $slow_clock_pads $slow_clock_driver
+puts "pads: swapped [llength $slow_clock_pads] pads to $slow_clock_driver"
 
 # Legalize the chains around the start's cells, which are locked meanwhile
 set locked {}
@@ -107,7 +109,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $start_cells [$inst getName]]} { lappend new_cells [$inst getName] }
 }
 set handle [open $reports/change.rpt w]
-puts $handle "pads_swapped [llength $output_pads]"
+puts $handle "pads_swapped [expr {[llength $output_pads] + [llength $slow_clock_pads]}]"
 puts $handle "cells_added [llength $new_cells]"
 puts $handle "nets_rerouted [llength $touched]"
 puts $handle "drc_violations $violations"

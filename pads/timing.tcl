@@ -23,7 +23,8 @@ report_checks -path_delay max -to $ports -group_path_count 1000 -format full_clo
 report_checks -path_delay min -to $ports -group_path_count 1000 -format full_clock_expanded \
     -fields {slew cap fanout input_pins} -digits 4 > $out/hold.rpt
 
-# Write each forwarded output's slack and the worst of the whole design
+# Write each output's slack and the worst of the whole design
+# An output that the mode leaves untimed, such as scan_out in func, is written as -.
 proc worst_to {port delay} {
     set paths [find_timing_paths -to $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     if {[llength $paths] == 0} { return "-" }
@@ -31,7 +32,7 @@ proc worst_to {port delay} {
 }
 set handle [open $out/slack.tsv w]
 puts $handle "kind\tname\tsetup_ns\thold_ns"
-foreach port [get_ports {dec_data[*] dec_valid vga_gain[*] status}] {
+foreach port [get_ports {dec_data[*] dec_valid vga_gain[*] status spi_miso scan_out[*]}] {
     set name [get_full_name $port]
     puts $handle "port\t$name\t[worst_to $port max]\t[worst_to $port min]"
 }
