@@ -13,7 +13,7 @@ file mkdir $reports
 
 # Find the rows' stretches that the delay cells take
 set start_cells {}
-set handle [open $out/change/start_cells.txt]
+set handle [open $out/change/start_names.txt]
 foreach name [split [string trim [read $handle]] "\n"] { dict set start_cells $name 1 }
 close $handle
 set taken {}

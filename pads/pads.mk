@@ -21,6 +21,30 @@ $(DRV_SRC)/patched: $(MET_SRC)/patched $(DRV_PATCHES)
 			|| { cat $(DRV_SRC)/patch.log; echo "pads: $$patch does not apply"; exit 1; }; \
 	done
 	@touch $@
+	@cat $(DRV_SRC)/rtl/*.sv | sha256sum > $(DRV_BUILD)/rtl.sha256.next
+	@cmp -s $(DRV_BUILD)/rtl.sha256.next $(DRV_BUILD)/rtl.sha256 && rm $(DRV_BUILD)/rtl.sha256.next \
+		|| mv $(DRV_BUILD)/rtl.sha256.next $(DRV_BUILD)/rtl.sha256
+
+# Synthesize the patched RTL with release 1.1's script and settings, for the sign-off's equivalence check
+DRV_SYNTH := $(DRV_BUILD)/synth
+.PHONY: pads-synth
+pads-synth: $(DRV_SYNTH)/$(TOP).v
+
+$(DRV_BUILD)/rtl.sha256: $(DRV_SRC)/patched
+
+$(DRV_SYNTH)/$(TOP).v: $(DRV_BUILD)/rtl.sha256 pads/design.json $(FLOW_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "pads: synthesis of the patched RTL"
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("pads/design.json"))["files"]))' > $(@D)/rtl_files.txt
+	@rm -rf $(@D)/next && mkdir -p $(@D)/next
+	@RTL_LIST=$(@D)/rtl_files.txt SYNTH_OUT=$(@D)/next $(SYNTH_RUN) > $(@D)/next/synth.log 2>&1 \
+		|| { tail -30 $(@D)/next/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack) " $(@D)/next/synth.log
+	@if cmp -s $(@D)/next/$(TOP).v $@; then \
+		echo "pads: synthesized netlist unchanged"; rm -rf $(@D)/next; \
+	else \
+		cp -p $(@D)/next/* $(@D)/ && rm -rf $(@D)/next; \
+	fi
 
 # Layout change, from release 1.3's routed database
 # The forwarded clock's chain and the spread of the data chains are given at the fast corner, as delays
@@ -67,17 +91,40 @@ pads-plan-fails:
 	@mkdir -p $(DRV_BUILD)/cases
 	@$(call expect_failure,$(DRV_PLAN_BAD),pads miss their arrival target)
 
-# Swap the pads, insert and place the chains, and route the changed nets
-$(DRV_BUILD)/change/2_route.odb: $(DRV_START) $(DRV_BUILD)/plan/chains.txt $(FLOW_COMMON) pads/change.tcl pads/chains.tcl eco/trunk.tcl
+# Swap the pads, insert and place the chains, and take the wires off the changed nets
+$(DRV_BUILD)/change/1_connect.odb: $(DRV_START) $(DRV_BUILD)/plan/chains.txt $(FLOW_COMMON) pads/change.tcl pads/chains.tcl
 	@mkdir -p $(@D)
-	@echo "pads: change, placement and routing"
+	@echo "pads: change and placement"
 	@DRV_CHAINS=$(DRV_BUILD)/plan/chains.txt $(DRV_LAYOUT_RUN) pads/change.tcl > $(@D)/change.log 2>&1 \
 		|| { tail -30 $(@D)/change.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/change.log)
-	@grep -E '^(pads_|cells_|nets_|drc_)' $(@D)/reports/change.rpt
-	@grep -E 'ANT-000[12]' $(@D)/change.log
-	@if ! grep -qx 'drc_violations 0' $(@D)/reports/change.rpt; then echo "pads: the router left violations"; exit 1; fi
-	@if ! grep -q 'Found 0 net violations' $(@D)/change.log || ! grep -q 'Found 0 pin violations' $(@D)/change.log; then \
+	@grep -E '^(pads_|cells_|nets_)' $(@D)/reports/change.rpt
+
+# Write the frozen table's exceptions from the change's reports, for the repository
+.PHONY: pads-frozen-except
+pads-frozen-except: $(DRV_BUILD)/final/$(TOP).def
+	@$(PYTHON) pads/frozen_except.py --change $(DRV_BUILD)/change/reports/change.rpt \
+		--crossing $(DRV_BUILD)/change/reports/crossing.rpt --start-def $(MET_BUILD)/final/$(TOP).def \
+		--final-def $< --out signoff/$(DRV_TOP)_frozen.toml
+
+# Route the changed nets in a scratch database that holds every other wire as fixed metal
+# The chains end on the pads' c2p pins, which the start reached on layers up to Metal5.
+DRV_TOP_LAYER := Metal5
+DRV_HOLD_RUN = METAL_RESULTS=$(DRV_BUILD) FLOW_RESULTS=$(DRV_BUILD) $(PNR_RUN)
+$(DRV_BUILD)/change/changed_wires.tcl: $(DRV_BUILD)/change/1_connect.odb metal/hold.tcl
+	@echo "pads: routing the changed nets on Metal1 to $(DRV_TOP_LAYER), every other wire held"
+	@METAL_TOP_LAYER=$(DRV_TOP_LAYER) $(DRV_HOLD_RUN) metal/hold.tcl > $(@D)/hold.log 2>&1 || { tail -30 $(@D)/hold.log; exit 1; }
+	@grep '^metal:' $(@D)/hold.log | grep -v '^metal: branch'
+
+# Splice the changed nets' wiring into the change's database
+$(DRV_BUILD)/change/2_route.odb: $(DRV_BUILD)/change/changed_wires.tcl metal/splice.tcl
+	@echo "pads: splicing the changed nets' wiring"
+	@$(DRV_HOLD_RUN) metal/splice.tcl > $(@D)/splice.log 2>&1 || { tail -30 $(@D)/splice.log; exit 1; }
+	@$(call PNR_LOG_CHECK,$(@D)/splice.log)
+	@cat $(@D)/reports/splice.rpt
+	@grep -E 'ANT-000[12]' $(@D)/splice.log
+	@if ! grep -qx 'drc_violations 0' $(@D)/reports/splice.rpt; then echo "pads: the router left violations"; exit 1; fi
+	@if ! grep -q 'Found 0 net violations' $(@D)/splice.log || ! grep -q 'Found 0 pin violations' $(@D)/splice.log; then \
 		echo "pads: the router left antenna violations"; exit 1; fi
 
 # Put back the fillers, fill the rest and write the final design
@@ -194,3 +241,84 @@ pads-equivalence: pads-src
 # The proof must fail on a copy in which the chains of dec_data[0] and dec_data[1] drive each other's pad
 pads-equivalence-fails: pads-src
 	@$(MAKE) --no-print-directory equivalence-fails-crossed $(DRV_EQUIV) EQUIV_CROSS="u_pad_dec_data_0 u_pad_dec_data_1"
+
+# Own checks on release 1.4's layout, each in a make of its own on this build folder
+DRV_SIGNOFF := signoff/$(DRV_TOP).toml
+DRV_WORST_SIGNOFF := signoff/$(DRV_TOP)_worst.toml
+DRV_SIGNOFF_OUT := build/signoff/holmium_rdc-pads
+DRV_WORST_OUT := build/signoff/holmium_rdc-pads-worst
+DRV_MAKE = $(MAKE) --no-print-directory BUILD=$(DRV_BUILD) DESIGN_JSON=pads/design.json \
+	POWER_SIGNOFF=$(DRV_SIGNOFF_OUT) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt VIEWS_REPO=views/pads \
+	-o $(DRV_BUILD)/final/$(TOP).def -o $(DRV_BUILD)/final/$(TOP).gds
+
+.PHONY: pads-views pads-update-views pads-layout-checks pads-netlist pads-signal-layers pads-picture pads-extra-drc \
+	pads-own-checks pads-signoff pads-worst-signoff pads-worst-checks pads-worst-em pads-worst-ir
+
+# Hand-off views of release 1.4, held to views/pads by the sign-off
+pads-views: $(DRV_BUILD)/final/$(TOP).gds
+	@$(DRV_MAKE) views
+
+pads-update-views: $(DRV_BUILD)/final/$(TOP).gds
+	@$(DRV_MAKE) update-views
+
+# Release 1.3's own layout checks with the same rules: clock insertion, trunk width, EM, IR, idle power, views
+# and seal ring clearance
+DRV_LAYOUT_CHECKS := check-clock-insertion check-clock-insertion-fails check-trunk-width check-em check-ir check-power \
+	check-views check-views-fails check-seal-clearance
+pads-layout-checks: $(DRV_BUILD)/final/$(TOP).def
+	@failed=""; \
+	for check in $(DRV_LAYOUT_CHECKS); do \
+		echo "pads: $$check"; \
+		$(DRV_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pads: layout checks failed:$$failed"; exit 1; fi
+
+# Scan shift, reset and memory BIST simulations on release 1.4's netlist, with release 1.1's scan chains
+pads-netlist: $(DRV_BUILD)/final/$(TOP).def
+	@$(DRV_MAKE) check-netlist check-netlist-fails
+
+pads-signal-layers: $(DRV_BUILD)/final/$(TOP).def
+	@$(DRV_MAKE) check-signal-layers
+
+pads-extra-drc: $(DRV_BUILD)/final/$(TOP).gds
+	@$(DRV_MAKE) extra-drc
+
+# Draw release 1.4's layout, without fill
+pads-picture: $(DRV_BUILD)/final/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_image.py -rd gds=$(DRV_BUILD)/final/$(TOP)_merged.gds \
+		-rd png=doc/layout_pads.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+DRV_OWN_CHECKS := pads-plan-fails pads-timing pads-timing-fails pads-equivalence pads-equivalence-fails pads-signal-layers \
+	pads-netlist pads-layout-checks pads-ring
+pads-own-checks:
+	@failed=""; \
+	for check in $(DRV_OWN_CHECKS); do \
+		echo "pads: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pads: own checks failed:$$failed"; exit 1; fi
+
+# Judge release 1.4 whole at the typical corner, and with the power analysis at the worst-case current corner
+pads-signoff: $(DRV_BUILD)/final/$(TOP).openroad.odb $(DRV_BUILD)/final/$(TOP).gds pads-views pads-synth
+	signoff run $(DRV_SIGNOFF)
+
+pads-worst-signoff: $(DRV_BUILD)/final/$(TOP).openroad.odb $(DRV_BUILD)/final/$(TOP).gds pads-views pads-synth
+	signoff run $(DRV_WORST_SIGNOFF)
+
+# Current density and drop at 1.25 times the fast corner's current
+DRV_WORST_MAKE = $(MAKE) --no-print-directory BUILD=$(DRV_BUILD) DESIGN_JSON=pads/design.json POWER_SIGNOFF=$(DRV_WORST_OUT) \
+	-o $(DRV_BUILD)/final/$(TOP).def -o $(DRV_BUILD)/final/$(TOP).gds
+pads-worst-em:
+	@$(DRV_WORST_MAKE) check-em
+
+pads-worst-ir:
+	@$(DRV_WORST_MAKE) check-ir
+
+DRV_WORST_CHECKS := pads-worst-em pads-worst-ir
+pads-worst-checks:
+	@failed=""; \
+	for check in $(DRV_WORST_CHECKS); do \
+		echo "pads: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "pads: worst-corner checks failed:$$failed"; exit 1; fi

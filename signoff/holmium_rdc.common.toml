@@ -82,7 +82,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # board load on the output pads
 [[timing.macro_pin]]
 name = ["u_pad_vga_gain_*/pad", "u_pad_dec_clk/pad", "u_pad_dec_data_*/pad", "u_pad_dec_valid/pad", "u_pad_scan_out_*/pad", "u_pad_spi_miso/pad", "u_pad_status/pad"]
-reason = "The board's 10 pF lies above the output pad's Liberty capacitance limit (2.6 pF at the slow corner), while its delay tables reach 30 pF, so each pad pin is held to its tables' range."
+reason = "The board's 10 pF lies above each output pad's Liberty capacitance limit at the slow corner (2.6 pF for the 30 mA driver, 2.1 pF for 16 mA and 0.66 pF for 4 mA), while their delay tables reach 30, 15 and 10 pF, so each pad pin is held to its tables' range."
 
 # scan added in layout
 [[inserted]]
