@@ -88,9 +88,10 @@ OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-
 	check-read-phases-fails
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
-# Release 1.1 is judged first, then its functional change, then the metal-only change at the typical and at the
-# worst-case current corner, each with its own checks.
-signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views metal-eco metal-views metal-synth
+# Release 1.1 is judged first, then its functional change, then the metal-only change and the output driver change,
+# each at the typical and at the worst-case current corner, each with its own checks.
+signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views metal-eco metal-views metal-synth \
+	pads-eco pads-views pads-synth
 	@signoff run $(SIGNOFF); release=$$?; \
 		$(MAKE) -k own-checks; own=$$?; \
 		signoff run $(ECO_SIGNOFF); change=$$?; \
@@ -99,12 +100,19 @@ signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco 
 		$(MAKE) -k metal-own-checks; metal_own=$$?; \
 		signoff run $(WORST_SIGNOFF); worst=$$?; \
 		$(MAKE) -k worst-checks; worst_own=$$?; \
+		signoff run $(DRV_SIGNOFF); pads=$$?; \
+		$(MAKE) -k pads-own-checks; pads_own=$$?; \
+		signoff run $(DRV_WORST_SIGNOFF); pads_worst=$$?; \
+		$(MAKE) -k pads-worst-checks; pads_worst_own=$$?; \
 		echo "signoff: release 1.1: sign-off command exit $$release, own checks exit $$own"; \
 		echo "signoff: functional change: sign-off command exit $$change, own checks exit $$change_own"; \
 		echo "signoff: metal-only change: sign-off command exit $$metal, own checks exit $$metal_own"; \
 		echo "signoff: metal-only change at the worst-case current corner: sign-off command exit $$worst, own checks exit $$worst_own"; \
+		echo "signoff: output driver change: sign-off command exit $$pads, own checks exit $$pads_own"; \
+		echo "signoff: output driver change at the worst-case current corner: sign-off command exit $$pads_worst, own checks exit $$pads_worst_own"; \
 		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_own -eq 0 ] \
-			&& [ $$metal -eq 0 ] && [ $$metal_own -eq 0 ] && [ $$worst -eq 0 ] && [ $$worst_own -eq 0 ]
+			&& [ $$metal -eq 0 ] && [ $$metal_own -eq 0 ] && [ $$worst -eq 0 ] && [ $$worst_own -eq 0 ] \
+			&& [ $$pads -eq 0 ] && [ $$pads_own -eq 0 ] && [ $$pads_worst -eq 0 ] && [ $$pads_worst_own -eq 0 ]
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 

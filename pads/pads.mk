@@ -25,6 +25,11 @@ $(DRV_SRC)/patched: $(MET_SRC)/patched $(DRV_PATCHES)
 	@cmp -s $(DRV_BUILD)/rtl.sha256.next $(DRV_BUILD)/rtl.sha256 && rm $(DRV_BUILD)/rtl.sha256.next \
 		|| mv $(DRV_BUILD)/rtl.sha256.next $(DRV_BUILD)/rtl.sha256
 
+# Run the patched bench with the sign-off's function checks
+.PHONY: pads-bench
+pads-bench: pads-src
+	signoff run $(DRV_SIGNOFF) --only lock,design,bench --out build/signoff/pads_bench
+
 # Synthesize the patched RTL with release 1.1's script and settings, for the sign-off's equivalence check
 DRV_SYNTH := $(DRV_BUILD)/synth
 .PHONY: pads-synth

@@ -94,7 +94,8 @@ step strict-antenna-bad make strict-antenna-fails
 step pad-arrivals-bad make pad-arrivals-fails
 step io-victims-bad make check-io-victims-fails
 step io-clock-bad make check-io-clock-fails
-# See the output slack check of release 1.4's candidate fail on a short hold
+# Run release 1.4's patched bench, and see its output slack check fail on a short hold
+step pads-bench make pads-bench
 step pads-timing-bad make pads-timing-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
