@@ -71,11 +71,13 @@ SIM_READ_PHASES = $(SIM_RUN) +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 
 	$(foreach top,$(1),--top $(top))
 
 # Netlist runs with SDF delays
-# The SDF's typical field is empty, as OpenSTA writes it, so the maximum is taken. Notifiers rest, so a
-# broken timing check is only written to the report instead of turning a flop's output to X. Arguments: top,
-# the design's instance under it, SDF, timing check report, then sources and plusargs.
+# The SDF's typical field is empty, as OpenSTA writes it, so the maximum is taken unless SIM_SDF_FIELD is set
+# to min. Notifiers rest, so a broken timing check is only written to the report instead of turning a flop's
+# output to X. Arguments: top, the design's instance under it, SDF, timing check report, then sources and
+# plusargs.
+SIM_SDF_FIELD ?= max
 SIM_NETLIST_SDF = $(SIM_RUN) +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) \
-	-sdf max:$(1).$(2)=$(3) -sdf_mtm max +no_notifier -tchk_report $(4) $(5)
+	-sdf $(SIM_SDF_FIELD):$(1).$(2)=$(3) -sdf_mtm $(SIM_SDF_FIELD) +no_notifier -tchk_report $(4) $(5)
 
 # Pick the simulator's SDF annotation and timing check summaries out of a log
 SIM_SDF_SUMMARY = grep -E '^\[(sdf|tchk)\] '
