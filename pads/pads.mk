@@ -194,3 +194,28 @@ pads-equivalence: pads-src
 # The proof must fail on a copy in which the chains of dec_data[0] and dec_data[1] drive each other's pad
 pads-equivalence-fails: pads-src
 	@$(MAKE) --no-print-directory equivalence-fails-crossed $(DRV_EQUIV) EQUIV_CROSS="u_pad_dec_data_0 u_pad_dec_data_1"
+
+# SDF of a final layout at one corner, on its extracted wires scaled as pads-timing scales them
+# The arrival and slack tables beside it hold each forwarded port's arrivals and slack on the same delays, without
+# derates and uncertainty.
+DRV_SDF_ODB ?= $(DRV_BUILD)/final/$(TOP).openroad.odb
+DRV_SDF_SPEF ?= $(DRV_BUILD)/final/$(TOP).spef
+DRV_SDF_DIR ?= $(DRV_BUILD)/sdf
+
+.PHONY: pads-sdf
+
+pads-sdf: $(foreach corner,$(DRV_CORNERS),$(DRV_SDF_DIR)/$(corner).sdf)
+
+$(DRV_SDF_DIR)/%.sdf: $(DRV_SDF_ODB) $(DRV_SDF_SPEF) pads/sdf.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@[ -n "$(pad_libs_$*)" ] && [ -n "$(drv_scale_$*)" ] || { echo "pads: no libraries or wire scale for $*"; exit 1; }
+	@echo "pads: writing the $* SDF of $(DRV_SDF_ODB)"
+	@sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $(drv_scale_$*) PF/" $(DRV_SDF_SPEF) > $(@D)/$*.spef
+	@grep -q "^\*C_UNIT $(drv_scale_$*) PF$$" $(@D)/$*.spef || { echo "pads: no unit line in $(DRV_SDF_SPEF)"; exit 1; }
+	@DRV_LIBS="$(pad_libs_$*)" DRV_LAYOUT=$(DRV_SDF_ODB) DRV_SPEF=$(@D)/$*.spef DRV_SDF=$@.part \
+		DRV_ARRIVALS=$(@D)/$*_arrivals.tsv DRV_SDF_SLACK=$(@D)/$*_slack.tsv \
+		openroad -no_splash -no_init -threads $(DRV_THREADS) -exit pads/sdf.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; rm -f $@.part; echo "pads: FAIL: SDF at $*"; exit 1; }
+	@if grep -q '^\[ERROR' $(@D)/$*.log; then tail -20 $(@D)/$*.log; rm -f $@.part; echo "pads: FAIL: SDF at $*"; exit 1; fi
+	@rm -f $(@D)/$*.spef
+	@mv $@.part $@
