@@ -107,6 +107,7 @@ which is never committed.
 | `make worst-signoff`, `worst-checks` | release 1.3's sign-off and own checks at the worst-case current corner |
 | `make check-io-victims`, `pad-arrivals` | the pad ring's switching noise at the receivers, and the output pads' launch times |
 | `make pads-eco`, `pads-timing`, `pads-ring`, `pads-equivalence` | release 1.4's candidate layout ([pads/](pads/)), not signed off |
+| `make pads-sdf`, `pads-forward`, `pads-forward-fails` | release 1.4's SDF at the slow and fast corners, and the netlist bench of the forwarded outputs with it ([tests/pad_timing/](tests/pad_timing/README.rst)) |
 | `make eco`, `eco-function`, `eco-own-checks`, `eco-update-views`, `eco-frozen-except`, `eco-strict-antenna` | release 1.2's change ([eco/](eco/)) and its checks |
 
 ## Documents
