@@ -287,13 +287,13 @@ module forward_timing_tb;
 
     // (b) the launch spread of one finished launch
     int  evaluated = 0;
-    real spread_least = 1.0e9, spread_most = -1.0e9;
+    real spread_least [2] = '{1.0e9, 1.0e9};
     int  crowd_most = 0;
 
     function automatic void evaluate_launch();
         real times [$];
         real spread;
-        int crowd, nearby;
+        int crowd, nearby, direction;
         for (int index = 0; index < PADS; index++) begin
             if (switches[index] != 1) begin
                 errors_other++;
@@ -315,8 +315,8 @@ module forward_timing_tb;
             crowd = nearby > crowd ? nearby : crowd;
         end
         evaluated++;
-        spread_least = spread < spread_least ? spread : spread_least;
-        spread_most = spread > spread_most ? spread : spread_most;
+        direction = pads[0] === 1'b1;
+        spread_least[direction] = spread < spread_least[direction] ? spread : spread_least[direction];
         crowd_most = crowd > crowd_most ? crowd : crowd_most;
         if (spread < spread_ns || crowd > window_pads) begin
             errors_b++;
@@ -394,8 +394,8 @@ module forward_timing_tb;
                  clock_rise_min, clock_rise_max, clock_fall_min, clock_fall_max);
         $display("forward: (a) worst setup %+0.3f ns (%s) and hold %+0.3f ns (%s) against the %0.1f / %0.1f ns window",
                  worst_setup, worst_setup_pad, worst_hold, worst_hold_pad, setup_ns, hold_ns);
-        $display("forward: (b) spread %0.3f to %0.3f ns (at least %0.2f), at most %0d pads in %0.2f ns (limit %0d)",
-                 spread_least, spread_most, spread_ns, crowd_most, window_ns, window_pads);
+        $display("forward: (b) rising launches spread over %0.3f ns, falling ones over %0.3f ns (at least %0.2f), at most %0d pads in %0.2f ns (limit %0d)",
+                 spread_least[1], spread_least[0], spread_ns, crowd_most, window_ns, window_pads);
         $display("forward: (c) dec_clk rises at least %0.3f ns after the last data transition (at least %0.2f)",
                  worst_phase, setup_ns + margin_ns);
         $display("forward: pad delays differ from static timing by at most %+0.4f ns (limit %0.3f), see %s",
