@@ -294,7 +294,7 @@ pads-picture: $(DRV_BUILD)/final/$(TOP).gds
 		-rd png=doc/layout_pads.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 DRV_OWN_CHECKS := pads-plan-fails pads-timing pads-timing-fails pads-equivalence pads-equivalence-fails pads-signal-layers \
-	pads-netlist pads-layout-checks pads-ring
+	pads-netlist pads-layout-checks pads-ring pads-forward pads-forward-fails
 pads-own-checks:
 	@failed=""; \
 	for check in $(DRV_OWN_CHECKS); do \
@@ -327,3 +327,28 @@ pads-worst-checks:
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "pads: worst-corner checks failed:$$failed"; exit 1; fi
+
+# SDF of a final layout at one corner, on its extracted wires scaled as pads-timing scales them
+# The arrival and slack tables beside it hold each forwarded port's arrivals and slack on the same delays, without
+# derates and uncertainty.
+DRV_SDF_ODB ?= $(DRV_BUILD)/final/$(TOP).openroad.odb
+DRV_SDF_SPEF ?= $(DRV_BUILD)/final/$(TOP).spef
+DRV_SDF_DIR ?= $(DRV_BUILD)/sdf
+
+.PHONY: pads-sdf
+
+pads-sdf: $(foreach corner,$(DRV_CORNERS),$(DRV_SDF_DIR)/$(corner).sdf)
+
+$(DRV_SDF_DIR)/%.sdf: $(DRV_SDF_ODB) $(DRV_SDF_SPEF) pads/sdf.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	@[ -n "$(pad_libs_$*)" ] && [ -n "$(drv_scale_$*)" ] || { echo "pads: no libraries or wire scale for $*"; exit 1; }
+	@echo "pads: writing the $* SDF of $(DRV_SDF_ODB)"
+	@sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $(drv_scale_$*) PF/" $(DRV_SDF_SPEF) > $(@D)/$*.spef
+	@grep -q "^\*C_UNIT $(drv_scale_$*) PF$$" $(@D)/$*.spef || { echo "pads: no unit line in $(DRV_SDF_SPEF)"; exit 1; }
+	@DRV_LIBS="$(pad_libs_$*)" DRV_LAYOUT=$(DRV_SDF_ODB) DRV_SPEF=$(@D)/$*.spef DRV_SDF=$@.part \
+		DRV_ARRIVALS=$(@D)/$*_arrivals.tsv DRV_SDF_SLACK=$(@D)/$*_slack.tsv \
+		openroad -no_splash -no_init -threads $(DRV_THREADS) -exit pads/sdf.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; rm -f $@.part; echo "pads: FAIL: SDF at $*"; exit 1; }
+	@if grep -q '^\[ERROR' $(@D)/$*.log; then tail -20 $(@D)/$*.log; rm -f $@.part; echo "pads: FAIL: SDF at $*"; exit 1; fi
+	@rm -f $(@D)/$*.spef
+	@mv $@.part $@
