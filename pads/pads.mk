@@ -223,9 +223,9 @@ pads-ring: pads-arrivals
 	$(RING_RUN) --def $(DRV_BUILD)/final/$(TOP).def --netlist $(DRV_BUILD)/final/$(TOP).v --cases $(DRV_RING)/cases.toml \
 		--arrivals $(DRV_RING)/pad_arrivals.tsv --work $(DRV_RING)/noise
 
-# What-ifs beside the judged cases, not judged: the gain cases with dec_clk rising at its own arrival, and the
-# together case behind less package inductance
-DRV_WHATIF_NH ?= 4.0 4.5
+# What-ifs beside the judged cases, not judged: the together case's falling launches in ring order, and the
+# together and shift cases behind less package inductance
+DRV_WHATIF_NH ?= 3.5 4.0 4.5
 pads-ring-whatif: pads-arrivals
 	$(PYTHON) pads/ring_whatif.py --cases $(RING_CASES) --arrivals $(DRV_RING)/pad_arrivals.tsv \
 		--out $(DRV_RING)/whatif.toml --inductance $(DRV_WHATIF_NH)

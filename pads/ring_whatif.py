@@ -31,24 +31,12 @@ def main():
     parser.add_argument("--cases", required=True, help="the project's cases, for the settings and criteria")
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--inductance", type=float, nargs="*", default=[4.0], help="nH for the together_fall what-ifs")
+    parser.add_argument("--inductance", type=float, nargs="*", default=[4.0], help="nH for the together_fall and shift_fall what-ifs")
     options = parser.parse_args()
 
     table = arrivals(options.arrivals)
     head = re.split(r"(?m)^(?=\[\[case\]\])", Path(options.cases).read_text())[0]
-    gain = [port for port in table if port.startswith("vga_gain")]
     cases = []
-
-    # Place dec_clk's rise where its own chain puts it
-    # The model takes a spread case's offsets from the ports that switch, so in the gain cases, where dec_clk
-    # holds still, it rises one core period after the start as if it had no chain, about 1.4 ns early.
-    for edge, side in (("fall", 1), ("rise", 0)):
-        delay = table["dec_clk"][1] - min(table[port][side] for port in gain)
-        say(f"gain_{edge}: dec_clk rises {delay:.3f} ns after the first gain launch")
-        cases.append(f'[[case]]\nname = "gain_{edge}_spread_clock"\n'
-                     f'about = "what if, gain_{edge}_spread with dec_clk rising at its own c2p arrival"\n'
-                     f'switch = ["vga_gain[*]"]\nedge = "{edge}"\ntiming = "spread"\n'
-                     f'dec_clk_delay_ns = {delay:.4f}\njudged = false\n')
 
     # The same falling launches in ring order, as run r36 planned them, to tell what the interleaving costs
     data = [port for port in table if port not in ("dec_clk", "spi_miso") and not port.startswith("scan_out")]
@@ -62,13 +50,16 @@ def main():
                  f'edge = "fall"\ntiming = "planned"\nspread_ns = {spread:.4f}\ndec_clk_delay_ns = {delay:.4f}\n'
                  f'judged = false\n')
 
-    # The package inductance at which the together case meets the bounce limit
+    # The package inductance at which the together and shift cases meet the bounce limit
+    groups = (("together", '"dec_data[*]", "dec_valid", "vga_gain[*]", "status", "dec_clk"'),
+              ("shift", '"scan_out[*]", "dec_data[*]", "dec_valid", "vga_gain[*]", "status", "dec_clk"'))
     for inductance in options.inductance:
         label = f"{inductance:g}".replace(".", "p")
-        cases.append(f'[[case]]\nname = "together_fall_spread_{label}nH"\n'
-                     f'about = "what if, together_fall_spread with {inductance:g} nH at every supply pad"\n'
-                     f'switch = ["dec_data[*]", "dec_valid", "vga_gain[*]", "status", "dec_clk"]\n'
-                     f'edge = "fall"\ntiming = "spread"\ninductance_nh = {inductance:g}\njudged = false\n')
+        for group, switch in groups:
+            cases.append(f'[[case]]\nname = "{group}_fall_spread_{label}nH"\n'
+                         f'about = "what if, {group}_fall_spread with {inductance:g} nH at every supply pad"\n'
+                         f'switch = [{switch}]\n'
+                         f'edge = "fall"\ntiming = "spread"\ninductance_nh = {inductance:g}\njudged = false\n')
 
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)
     Path(options.out).write_text(head + "\n".join(cases))
