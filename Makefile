@@ -19,7 +19,7 @@ include tests/envelope.mk
 include tests/read_phases.mk
 include eco/eco.mk $(filter-out eco/eco.mk,$(sort $(wildcard eco/*.mk)))
 include metal/metal.mk metal/bench.mk
-include pads/pads.mk
+include pads/pads.mk pads/xor.mk
 include tests/worst.mk tests/leakage.mk tests/glitch.mk tests/io_supply.mk tests/pad_arrivals.mk tests/io_ring.mk tests/pad_timing.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails \

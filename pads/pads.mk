@@ -294,7 +294,7 @@ pads-picture: $(DRV_BUILD)/final/$(TOP).gds
 		-rd png=doc/layout_pads.png -rd size=800 -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 DRV_OWN_CHECKS := pads-plan-fails pads-before pads-timing pads-timing-fails pads-equivalence pads-equivalence-fails pads-signal-layers \
-	pads-netlist pads-layout-checks pads-ring pads-forward pads-forward-fails
+	pads-netlist pads-layout-checks pads-ring pads-forward pads-forward-fails pads-gds-xor pads-gds-xor-fails
 pads-own-checks:
 	@failed=""; \
 	for check in $(DRV_OWN_CHECKS); do \
