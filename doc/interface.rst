@@ -13,8 +13,11 @@ Pins
 ====
 
 Budgets are at the pins. Every output drives a 10 pF board load, and every
-signal goes through a kit pad (inputs ``sg13g2_IOPadIn``, outputs
-``sg13g2_IOPadOut30mA``, never three-state).
+signal goes through a kit pad (inputs ``sg13g2_IOPadIn``, outputs never
+three-state). From release 1.4 the outputs timed against ``dec_clk`` and
+``dec_clk`` itself use ``sg13g2_IOPadOut16mA``, and ``scan_out[3:0]`` and
+``spi_miso`` use ``sg13g2_IOPadOut4mA``. Earlier releases use
+``sg13g2_IOPadOut30mA`` on every output.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +128,11 @@ Decision bus
 ``dec_clk`` is clk divided by two. The port registers of ``dec_data``,
 ``dec_valid``, ``vga_gain`` and ``status`` update on the clk edge at which
 dec_clk falls, so each value is held for one whole dec_clk period and is
-centred on the rising edge of dec_clk, where you sample it. ``dec_clk`` runs
+centred on the rising edge of dec_clk, where you sample it. In release 1.4
+``dec_clk`` leaves its pad about 2 ns later at the fast corner than in
+earlier releases, and the 18 outputs timed against it leave spread over
+about 1.7 ns, so that they do not all switch at one instant. The budgets
+above are unchanged, and the integration notes give the arrivals. ``dec_clk`` runs
 whenever clk runs and ``rst_n`` is high, in idle, in every state and through
 the soft resets.
 
