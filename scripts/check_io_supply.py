@@ -13,7 +13,6 @@ from pathlib import Path
 
 import numpy as np
 
-DRIVER = "sg13g2_IOPadOut30mA"
 SOURCES = {"iovdd": "sg13g2_IOPadIOVdd", "iovss": "sg13g2_IOPadIOVss"}
 NETS = ("iovdd", "iovss")
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -143,19 +142,35 @@ def outer_side(cell, macros, die):
     return edge, box
 
 
-# Port of every driver, and its activity
+# Port and master of every driver, and its activity
 
-def read_drivers(path):
+def read_drivers(path, macros, known):
+    """Output pads by instance: (port, master). A pad cell with a c2p pin is an output, and so is any
+    instance of a cell outside the pad LEF that connects both c2p and pad."""
     text = need(path)
-    ports = {}
-    for match in re.finditer(rf"\b{DRIVER}\s+(\S+)\s*\((.*?)\);", text, re.S):
-        pad = re.search(r"\.pad\s*\(\s*([^)]*?)\s*\)", match.group(2))
-        if not pad:
-            raise CheckError(f"{match.group(1)} has no pad connection in {path}")
-        ports[match.group(1).lstrip("\\")] = pad.group(1).lstrip("\\").strip()
+    ports, masters = {}, {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name, body = match.groups()
+        name = name.lstrip("\\")
+        pad = re.search(r"\.pad\s*\(\s*([^)]*?)\s*\)", body)
+        port = pad.group(1).lstrip("\\").strip() if pad else None
+        if master not in macros:
+            if port and re.search(r"\.c2p\s*\(", body):
+                raise CheckError(f"{name} drives {port} with {master}, which the pad LEF does not hold")
+            continue
+        if "c2p" not in macros[master][2]:
+            continue
+        # Fail on an output master without a driver model, because its current would be taken as zero
+        if master not in known:
+            raise CheckError(f"{name} drives {port} with {master}, an output pad master that the check has no "
+                             f"driver model for (known: {', '.join(sorted(known))})")
+        if not port:
+            raise CheckError(f"{name} has no pad connection in {path}")
+        ports[name] = port
+        masters[name] = master
     if not ports:
-        raise CheckError(f"{path} has no {DRIVER}")
-    return ports
+        raise CheckError(f"{path} has no output pad")
+    return ports, masters
 
 
 def read_activity(path, ports):
@@ -197,12 +212,15 @@ def table(text, name):
     return np.array(index_1), np.array(index_2), np.array(values)
 
 
-def read_liberty(path, load_pf):
+def read_liberty(path, master, load_pf):
     text = need(path)
-    cell = group(text, f"cell ({DRIVER})")
+    cell = group(text, f"cell ({master})")
     if cell is None:
-        raise CheckError(f"{path} has no {DRIVER}")
+        raise CheckError(f"{path} has no {master}")
     pin = group(cell, "pin (pad)")
+    drive = re.search(r"\bdrive_current\s*:\s*([\d.]+)\s*;", pin or "")
+    if not drive:
+        raise CheckError(f"{path}: {master} pad has no drive_current")
     energy = {}
     for power in re.finditer(r"internal_power\s*\(\s*\)\s*\{", pin):
         body = group(pin[power.start():], "internal_power")
@@ -211,10 +229,10 @@ def read_liberty(path, load_pf):
                 _, loads, values = table(body, arc)
                 energy[arc] = max(np.interp(load_pf, loads, row) for row in values)
     if len(energy) != 2:
-        raise CheckError(f"{path}: {DRIVER} pad has no iovdd internal power")
+        raise CheckError(f"{path}: {master} pad has no iovdd internal power")
     _, loads, values = table(pin, "rise_transition")
     fastest = min(np.interp(load_pf, loads, row) for row in values)
-    return energy, fastest
+    return energy, fastest, float(drive.group(1))
 
 
 # Driver transient
@@ -398,6 +416,12 @@ def solve(ring, macros, layers, net, loads, sources):
 
 # Report
 
+def describe(drivers, counted=True):
+    """Masters of a group, e.g. 10 sg13g2_IOPadOut16mA, or 8 sg13g2_IOPadOut16mA and 2 sg13g2_IOPadOut30mA."""
+    mix = collections.Counter(drivers)
+    return " and ".join(f"{count} {master}" if counted else master for master, count in mix.items())
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pad ring I/O supply current density and simultaneous switching bounce")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF with the pad ring's placement")
@@ -407,8 +431,9 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lib-typ", required=True, help="pad Liberty at 3.3 V")
     parser.add_argument("--lib-fast", required=True, help="pad Liberty at 3.6 V")
-    parser.add_argument("--deck", required=True, help="SPICE deck of one driver at the fast corner")
-    parser.add_argument("--deck-typ", required=True, help="SPICE deck of one driver at the typical corner and 3.3 V")
+    parser.add_argument("--driver", nargs=3, action="append", required=True, metavar=("MASTER", "DECK", "DECK_TYP"),
+                        help="an output pad master with its SPICE decks of one driver at the fast corner and at the "
+                        "typical corner and 3.3 V; give one for each master that the netlist may hold")
     parser.add_argument("--switching-deck", required=True, help="SPICE deck of the group behind the package")
     parser.add_argument("--kit-netlist", required=True, help="the kit's I/O cell SPICE netlist")
     parser.add_argument("--work", required=True, help="folder for the simulation and the report")
@@ -435,7 +460,8 @@ def main():
         say(f"reading {options.tech_lef} and {', '.join(options.pad_lef)}")
         layers = read_tech(options.tech_lef)
         macros = read_pads(options.pad_lef)
-        for name in (DRIVER,) + tuple(SOURCES.values()):
+        decks = {master: (deck, deck_typ) for master, deck, deck_typ in options.driver}
+        for name in tuple(decks) + tuple(SOURCES.values()):
             if name not in macros:
                 raise CheckError(f"the pad LEF has no {name}")
         say(f"reading the pad ring from {options.def_file}")
@@ -444,60 +470,77 @@ def main():
         for before, after in gaps:
             say(f"gap in the ring between {before} and {after}: the rails are open there")
         say(f"{len(ring)} ring cells, {sum(item['length'] for item in ring):.0f} um around")
-        ports = read_drivers(options.netlist)
+        ports, masters = read_drivers(options.netlist, macros, decks)
         activity = read_activity(options.activity, ports)
         placed = {item["name"]: index for index, item in enumerate(ring)}
         missing = [name for name in ports if name not in placed]
         if missing:
             raise CheckError(f"drivers missing from the ring: {', '.join(missing)}")
-        say(f"{len(ports)} {DRIVER} drivers, activity from {options.activity}")
+        # Hold the DEF to the netlist's masters, because the two files are given apart
+        for name, master in masters.items():
+            if ring[placed[name]]["macro"] != master:
+                raise CheckError(f"{name} is {master} in {options.netlist} but {ring[placed[name]]['macro']} "
+                                 f"in {options.def_file}")
+        used = sorted(set(masters.values()), key=lambda master: list(decks).index(master))
+        counts = collections.Counter(masters.values())
+        say(f"{len(ports)} output drivers ({', '.join(f'{counts[master]} {master}' for master in used)}), "
+            f"activity from {options.activity}")
 
         corners = {"3.3 V": (3.3, options.lib_typ), "3.6 V": (3.6, options.lib_fast)}
-        energies = {}
+        energies = collections.defaultdict(dict)
+        drives = {}
         for label, (vio, path) in corners.items():
-            energy, fastest = read_liberty(path, options.load_pf)
-            energies[label] = (vio, energy, fastest)
-            record(f"{label}: {Path(path).name}: pad's internal energy on iovdd from c2p at {options.load_pf:g} pF "
-                f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ (largest over input transition); "
-                f"fastest rise transition {fastest:.3f} ns")
+            for master in used:
+                energy, fastest, drives[master] = read_liberty(path, master, options.load_pf)
+                energies[label][master] = (vio, energy, fastest)
+                record(f"{label}: {Path(path).name}: {master} internal energy on iovdd from c2p at {options.load_pf:g} pF "
+                       f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ (largest over input "
+                       f"transition); fastest rise transition {fastest:.3f} ns")
 
         load = options.load_pf * 1e-12
         average = collections.defaultdict(dict)
         for name, port in ports.items():
             rate, _ = activity[port]
-            for label, (vio, energy, _) in energies.items():
+            for label in corners:
+                vio, energy, _ = energies[label][masters[name]]
                 rises = rate / 2
                 charge = load * vio * rises
                 internal = (energy["rise_power"] + energy["fall_power"]) * 1e-12 * rises / vio
                 average[label][name] = charge + internal
 
-        peaks = driver_peaks(options.deck, options.kit_netlist, work / "driver", 3.6)
-        typical = driver_peaks(options.deck_typ, options.kit_netlist, work / "driver", 3.3,
-                               {"25 C": work / "driver" / "driver_typ.txt"})
+        peaks, typical = {}, {}
+        for master in used:
+            deck, deck_typ = decks[master]
+            folder = work / "driver" / master
+            peaks[master] = driver_peaks(deck, options.kit_netlist, folder, 3.6)
+            typical[master] = driver_peaks(deck_typ, options.kit_netlist, folder, 3.3, {"25 C": folder / "driver_typ.txt"})
     except CheckError as error:
         say(f"FAIL: {error}")
         return 1
 
     # Drivers
     record()
-    record(f"Output drivers ({DRIVER}, {options.load_pf:g} pF each), average current from IOVDD, returned on IOVSS")
-    record(f"{'port':14} {'cell':22} {'transitions/s':>14} {'3.3 V mA':>9} {'3.6 V mA':>9}")
+    record(f"Output drivers ({options.load_pf:g} pF each), average current from IOVDD, returned on IOVSS")
+    record(f"{'port':14} {'cell':22} {'master':20} {'transitions/s':>14} {'3.3 V mA':>9} {'3.6 V mA':>9}")
     for name in sorted(ports, key=lambda name: -activity[ports[name]][0]):
-        record(f"{ports[name]:14} {name:22} {activity[ports[name]][0]:14.4g} "
+        record(f"{ports[name]:14} {name:22} {masters[name]:20} {activity[ports[name]][0]:14.4g} "
                f"{average['3.3 V'][name] * 1e3:9.3f} {average['3.6 V'][name] * 1e3:9.3f}")
-    record(f"{'total':37} {'':14} {sum(average['3.3 V'].values()) * 1e3:9.3f} "
+    record(f"{'total':58} {'':14} {sum(average['3.3 V'].values()) * 1e3:9.3f} "
            f"{sum(average['3.6 V'].values()) * 1e3:9.3f}")
-    record()
-    record("Peak current of one driver (estimate: ngspice, fast models, 3.6 V, ideal supplies, 10 pF)")
-    for corner, values in peaks.items():
-        record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
-               f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
-    record("Peak current of one driver at 3.3 V (estimate: ngspice, typical models, 25 C, ideal supplies, 10 pF)")
-    for corner, values in typical.items():
-        record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
-               f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
-    worst = {net: max(peaks.values(), key=lambda values: values[net][0])[net] for net in NETS}
-    steepest = {net: max(values[net][1] for values in peaks.values()) for net in NETS}
+    for master in used:
+        record()
+        record(f"Peak current of one {master} (estimate: ngspice, fast models, 3.6 V, ideal supplies, 10 pF)")
+        for corner, values in peaks[master].items():
+            record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
+                   f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
+        record(f"Peak current of one {master} at 3.3 V (estimate: ngspice, typical models, 25 C, ideal supplies, 10 pF)")
+        for corner, values in typical[master].items():
+            record(f"  {corner:6} IOVDD {values['iovdd'][0] * 1e3:6.1f} mA, di/dt {values['iovdd'][1] / 1e9:.3f} A/ns   "
+                   f"IOVSS {values['iovss'][0] * 1e3:6.1f} mA, di/dt {values['iovss'][1] / 1e9:.3f} A/ns")
+    worst = {master: {net: max(values.values(), key=lambda corner: corner[net][0])[net][0] for net in NETS}
+             for master, values in peaks.items()}
+    steepest = {master: {net: max(corner[net][1] for corner in values.values()) for net in NETS}
+                for master, values in peaks.items()}
 
     # Ring at the average current
     failures = []
@@ -567,21 +610,26 @@ def main():
         say(f"FAIL: no driver for {', '.join(unknown)}")
         return 1
     limit = options.bounce_limit * 3.3
+    own = [masters[members[port]] for port in options.group]
+    mix = collections.Counter(own)
     record(f"Simultaneous switching of {len(options.group)} outputs ({', '.join(options.group)}), "
            f"{options.inductance_nh:g} nH per supply pad, limit {limit:.3f} V")
     shares = {}
     for net, label in (("iovdd", "supply bounce, all rising"), ("iovss", "ground bounce, all falling")):
         sources = [index for index, item in enumerate(ring) if item["macro"] == SOURCES[net]]
-        loads = {placed[members[port]]: 1.0 for port in options.group}
-        _, _, supplied = solve(ring, macros, layers, net, loads, sources)
-        count = len(options.group)
-        shares[net] = {index: supplied[index] / count for index in sources}
-        record(f"  {net.upper()} {label}: {count} x {worst[net][0] * 1e3:.1f} mA peak, "
-               f"{count} x {steepest[net] / 1e9:.3f} A/ns")
+        # Share out the peak current and the di/dt apart, each weighted by every member's own driver
+        slopes = {placed[members[port]]: steepest[masters[members[port]]][net] for port in options.group}
+        currents = {placed[members[port]]: worst[masters[members[port]]][net] for port in options.group}
+        _, _, supplied = solve(ring, macros, layers, net, slopes, sources)
+        _, _, carried = solve(ring, macros, layers, net, currents, sources)
+        shares[net] = {index: supplied[index] / sum(slopes.values()) for index in sources}
+        record(f"  {net.upper()} {label}: "
+               + " + ".join(f"{count} x {worst[master][net] * 1e3:.1f} mA" for master, count in mix.items()) + " peak, "
+               + " + ".join(f"{count} x {steepest[master][net] / 1e9:.3f} A/ns" for master, count in mix.items()))
         for index in sorted(sources, key=lambda index: -supplied[index]):
-            share = supplied[index] / count
-            peak = share * count * worst[net][0]
-            bounce = options.inductance_nh * 1e-9 * share * count * steepest[net]
+            share = shares[net][index]
+            peak = carried[index]
+            bounce = options.inductance_nh * 1e-9 * supplied[index]
             record(f"    {ring[index]['name']:22} share {share * 100:5.1f}%  peak {peak * 1e3:7.1f} mA  "
                    f"L di/dt {bounce:6.3f} V")
             if share > 0.1:
@@ -593,11 +641,11 @@ def main():
     # Group behind the inductance of the pads that carry it
     carriers = [index for index, item in enumerate(ring) if item["macro"] == SOURCES["iovss"] and shares["iovss"][index] > 0.1]
     lpad = options.inductance_nh / max(len(carriers), 1)
-    def group_include(pads, decap=0.0, inductance_nh=options.inductance_nh, driver=DRIVER):
+    def group_include(pads, decap=0.0, inductance_nh=options.inductance_nh, drivers=own):
         """The group's drivers and loads, each carrying pad's own supply cells with their clamps, and any decoupling."""
         text = f".param lpad={inductance_nh / pads:g}n\n" + "".join(
             f"Xdriver{number} vss vdd iovss iovdd c2p pad{number} {driver}\nCload{number} pad{number} 0 {{cload}}\n"
-            for number in range(len(options.group)))
+            for number, driver in enumerate(drivers))
         text += "".join(f"Xsupply{number} vss vdd iovss iovdd sg13g2_IOPadIOVdd\n"
                         f"Xground{number} vss vdd iovss iovdd sg13g2_IOPadIOVss\n" for number in range(pads))
         # A series resistance of 0.1 Ohm stands for the decoupling's own, and lets the solver start with it
@@ -614,19 +662,30 @@ def main():
         say(f"FAIL: {error}")
         return 1
     droop, bounce = data[:, 1].max(), data[:, 2].max()
-    record(f"  Estimate (ngspice, {len(options.group)} drivers at -40 C behind {lpad:g} nH on each supply, "
+    record(f"  Estimate (ngspice, {describe(own)} drivers at -40 C behind {lpad:g} nH on each supply, "
            f"no on-die decoupling): IOVDD droop {droop:.3f} V, IOVSS bounce {bounce:.3f} V")
     for name, value in (("IOVDD droop", droop), ("IOVSS bounce", bounce)):
         summary.append((f"{name}, group simulation", "estimate", f"{value:.2f} V", "over" if value > limit else "pass"))
         if value > limit:
             failures.append(f"{name} of the group's simulation {value:.2f} V, over {limit:.2f} V")
-    # Run the same group behind more supply pads, and with decoupling on the die, to show what would meet the limit
-    variants = ((4, 0.0, options.inductance_nh, DRIVER), (4, 1e-9, options.inductance_nh, DRIVER),
-                (4, 10e-9, options.inductance_nh, DRIVER), (12, 0.0, options.inductance_nh, DRIVER),
-                (2, 0.0, options.inductance_nh, "sg13g2_IOPadOut16mA"), (2, 0.0, 1.0, DRIVER), (2, 0.0, 0.5, DRIVER))
-    for pads, decap, inductance_nh, driver in variants:
-        variant = work / "driver" / f"pads{pads}_decap{decap * 1e12:.0f}p_{inductance_nh:g}nH_{driver[-4:]}"
-        text = group_include(pads, decap, inductance_nh, driver)
+    # Run the same group behind more supply pads, with decoupling on the die and with the next weaker drivers,
+    # to show what would meet the limit
+    try:
+        strength = {master: read_liberty(options.lib_fast, master, options.load_pf)[2] for master in decks}
+    except CheckError as error:
+        say(f"FAIL: {error}")
+        return 1
+    weaker = [max((other for other in decks if strength[other] < strength[master]), key=strength.get, default=master)
+              for master in own]
+    variants = [(4, 0.0, options.inductance_nh, own), (4, 1e-9, options.inductance_nh, own),
+                (4, 10e-9, options.inductance_nh, own), (12, 0.0, options.inductance_nh, own),
+                (2, 0.0, options.inductance_nh, weaker), (2, 0.0, 1.0, own), (2, 0.0, 0.5, own)]
+    if weaker == own:
+        variants.remove((2, 0.0, options.inductance_nh, weaker))
+    for pads, decap, inductance_nh, drivers in variants:
+        tag = "_".join(sorted({driver.removeprefix("sg13g2_IOPadOut") for driver in drivers}))
+        variant = work / "driver" / f"pads{pads}_decap{decap * 1e12:.0f}p_{inductance_nh:g}nH_{tag}"
+        text = group_include(pads, decap, inductance_nh, drivers)
         output = variant / "switching_m40.txt"
         try:
             run_deck(options.switching_deck, options.kit_netlist, variant, [output], text)
@@ -638,7 +697,7 @@ def main():
             return 1
         record(f"  What if: {pads} pads of each net at {inductance_nh:g} nH sharing the group's current"
                + (f", {decap * 1e9:g} nF with 0.1 Ohm between IOVDD and IOVSS on the die" if decap else "")
-               + (f", {driver} drivers" if driver != DRIVER else "")
+               + (f", {describe(drivers, counted=False)} drivers" if drivers != own else "")
                + f": IOVDD droop {data[:, 1].max():.3f} V, IOVSS bounce {data[:, 2].max():.3f} V (not judged)")
     record(f"  The limit is {options.bounce_limit * 100:g}% of the 3.3 V supply. The kit's pad Liberty gives the inputs no thresholds, only")
     record(f"  the rails, and inputs on the same IOVSS see the bounce as a shift of their switching point.")
@@ -652,9 +711,9 @@ def main():
     record("the inductance itself slows the edge.")
     record("Summary")
     first = [("Drivers' average at 3.3 V, 3.6 V", f"{sum(average['3.3 V'].values()) * 1e3:.2f} mA",
-              f"{sum(average['3.6 V'].values()) * 1e3:.2f} mA", ""),
-             ("One driver's peak, -40 C", f"IOVDD {peaks['-40 C']['iovdd'][0] * 1e3:.1f} mA",
-              f"IOVSS {peaks['-40 C']['iovss'][0] * 1e3:.1f} mA", "")]
+              f"{sum(average['3.6 V'].values()) * 1e3:.2f} mA", "")]
+    first += [(f"One {master} peak, -40 C", f"IOVDD {peaks[master]['-40 C']['iovdd'][0] * 1e3:.1f} mA",
+               f"IOVSS {peaks[master]['-40 C']['iovss'][0] * 1e3:.1f} mA", "") for master in used]
     busiest = max(pad_results.items(), key=lambda entry: entry[1][1])
     first.append(("Busiest supply pad", busiest[0], f"{busiest[1][0] * 1e3:.2f} mA, {busiest[1][1] * 100:.2f}%",
                   "over" if busiest[1][1] > 1.0 else "pass"))
