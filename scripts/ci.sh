@@ -94,6 +94,8 @@ step strict-antenna-bad make strict-antenna-fails
 step pad-arrivals-bad make pad-arrivals-fails
 step io-victims-bad make check-io-victims-fails
 step io-clock-bad make check-io-clock-fails
+# See the I/O supply check stop on an output pad that it has no driver model for
+step io-supply-driver-bad make check-io-supply-driver-fails
 # See the output slack check of release 1.4's candidate fail on a short hold
 step pads-timing-bad make pads-timing-fails
 
