@@ -488,10 +488,9 @@ def main():
 
         corners = {"3.3 V": (3.3, options.lib_typ), "3.6 V": (3.6, options.lib_fast)}
         energies = collections.defaultdict(dict)
-        drives = {}
         for label, (vio, path) in corners.items():
             for master in used:
-                energy, fastest, drives[master] = read_liberty(path, master, options.load_pf)
+                energy, fastest, _ = read_liberty(path, master, options.load_pf)
                 energies[label][master] = (vio, energy, fastest)
                 record(f"{label}: {Path(path).name}: {master} internal energy on iovdd from c2p at {options.load_pf:g} pF "
                        f"rise {energy['rise_power']:.2f} pJ, fall {energy['fall_power']:.2f} pJ (largest over input "
@@ -507,6 +506,7 @@ def main():
                 charge = load * vio * rises
                 internal = (energy["rise_power"] + energy["fall_power"]) * 1e-12 * rises / vio
                 average[label][name] = charge + internal
+        strength = {master: read_liberty(options.lib_fast, master, options.load_pf)[2] for master in decks}
 
         peaks, typical = {}, {}
         for master in used:
@@ -670,11 +670,6 @@ def main():
             failures.append(f"{name} of the group's simulation {value:.2f} V, over {limit:.2f} V")
     # Run the same group behind more supply pads, with decoupling on the die and with the next weaker drivers,
     # to show what would meet the limit
-    try:
-        strength = {master: read_liberty(options.lib_fast, master, options.load_pf)[2] for master in decks}
-    except CheckError as error:
-        say(f"FAIL: {error}")
-        return 1
     weaker = [max((other for other in decks if strength[other] < strength[master]), key=strength.get, default=master)
               for master in own]
     variants = [(4, 0.0, options.inductance_nh, own), (4, 1e-9, options.inductance_nh, own),
