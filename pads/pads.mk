@@ -194,3 +194,21 @@ pads-equivalence: pads-src
 # The proof must fail on a copy in which the chains of dec_data[0] and dec_data[1] drive each other's pad
 pads-equivalence-fails: pads-src
 	@$(MAKE) --no-print-directory equivalence-fails-crossed $(DRV_EQUIV) EQUIV_CROSS="u_pad_dec_data_0 u_pad_dec_data_1"
+
+# I/O supply pads, rails and the decision group's bounce of the changed ring
+# Release 1.4 has no sign-off run of its own yet. Its ports toggle as release 1.3's do, so until then give
+# release 1.3's activity, e.g. make pads-io-supply DRV_IO_ACTIVITY=build/signoff/holmium_rdc-metal/activity/activity.tcl
+DRV_IO_DEF ?= $(DRV_BUILD)/final/$(TOP).def
+DRV_IO_NETLIST ?= $(DRV_BUILD)/final/$(TOP).v
+DRV_IO_ACTIVITY ?= build/signoff/$(TOP)-pads/activity/activity.tcl
+DRV_IO_DIR ?= $(DRV_BUILD)/io_supply
+DRV_IO_MAKE = $(MAKE) --no-print-directory IO_DEF=$(DRV_IO_DEF) IO_NETLIST=$(DRV_IO_NETLIST) \
+	IO_ACTIVITY=$(DRV_IO_ACTIVITY) IO_DIR=$(DRV_IO_DIR)
+
+.PHONY: pads-io-supply pads-io-bounce
+
+pads-io-supply:
+	@$(DRV_IO_MAKE) check-io-supply
+
+pads-io-bounce:
+	@$(DRV_IO_MAKE) check-io-bounce
