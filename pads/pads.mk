@@ -247,7 +247,6 @@ pads-equivalence: pads-src
 pads-equivalence-fails: pads-src
 	@$(MAKE) --no-print-directory equivalence-fails-crossed $(DRV_EQUIV) EQUIV_CROSS="u_pad_dec_data_0 u_pad_dec_data_1"
 
-<<<<<<< HEAD
 # Own checks on release 1.4's layout, each in a make of its own on this build folder
 DRV_SIGNOFF := signoff/$(DRV_TOP).toml
 DRV_WORST_SIGNOFF := signoff/$(DRV_TOP)_worst.toml
@@ -353,10 +352,8 @@ $(DRV_SDF_DIR)/%.sdf: $(DRV_SDF_ODB) $(DRV_SDF_SPEF) pads/sdf.tcl constraints/fu
 	@if grep -q '^\[ERROR' $(@D)/$*.log; then tail -20 $(@D)/$*.log; rm -f $@.part; echo "pads: FAIL: SDF at $*"; exit 1; fi
 	@rm -f $(@D)/$*.spef
 	@mv $@.part $@
-=======
-# I/O supply pads, rails and the decision group's bounce of the changed ring
-# Release 1.4 has no sign-off run of its own yet. Its ports toggle as release 1.3's do, so until then give
-# release 1.3's activity, e.g. make pads-io-supply DRV_IO_ACTIVITY=build/signoff/holmium_rdc-metal/activity/activity.tcl
+
+# I/O supply pads, rails and the decision group's bounce of the changed ring, with its sign-off run's activity
 DRV_IO_DEF ?= $(DRV_BUILD)/final/$(TOP).def
 DRV_IO_NETLIST ?= $(DRV_BUILD)/final/$(TOP).v
 DRV_IO_ACTIVITY ?= build/signoff/$(TOP)-pads/activity/activity.tcl
@@ -371,4 +368,3 @@ pads-io-supply:
 
 pads-io-bounce:
 	@$(DRV_IO_MAKE) check-io-bounce
->>>>>>> s24-io
