@@ -109,3 +109,25 @@ holmium_rdc-pads,setup_slack_ns,0.169268
 holmium_rdc-pads,synth_cells,33145
 holmium_rdc-pads,timed_endpoints,48247
 holmium_rdc-pads,wire_length_um,1.9328e+06
+holmium_rdc-pads-worst,bench_bits_per_cycle,1.4252
+holmium_rdc-pads-worst,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-pads-worst,bench_cycles,20428
+holmium_rdc-pads-worst,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-pads-worst,bench_idle_end_ns,98348
+holmium_rdc-pads-worst,bench_idle_start_ns,68354
+holmium_rdc-pads-worst,bench_read_end_ns,146638
+holmium_rdc-pads-worst,bench_read_start_ns,54724
+holmium_rdc-pads-worst,cell_area_um2,625166
+holmium_rdc-pads-worst,core_area_um2,2.08138e+06
+holmium_rdc-pads-worst,die_area_um2,4.80925e+06
+holmium_rdc-pads-worst,excepted_endpoints,1720
+holmium_rdc-pads-worst,exceptions,26
+holmium_rdc-pads-worst,hold_slack_ns,0.12545
+holmium_rdc-pads-worst,max_delays_ns,7.5
+holmium_rdc-pads-worst,multicycles,1
+holmium_rdc-pads-worst,period_ns,7.5
+holmium_rdc-pads-worst,power_mw,91.4478
+holmium_rdc-pads-worst,setup_slack_ns,0.169268
+holmium_rdc-pads-worst,synth_cells,33145
+holmium_rdc-pads-worst,timed_endpoints,48247
+holmium_rdc-pads-worst,wire_length_um,1.9328e+06
