@@ -136,44 +136,57 @@ supply pad's path for the largest figure in the table.
 Simultaneous switching
 ----------------------
 
-The decision bus, ``dec_valid``, the gain code and ``status`` are launched on
-the clk edge at which ``dec_clk`` falls, so up to 19 of the 30 mA drivers
-switch together, and 23 in scan shift, where every port register shifts.
-The analysis assumes 5 nH of bond wire and package lead on each supply pad,
-as for a wire-bonded plastic package. A model of the whole pad ring at the
-fast corner (run r36, ``make check-io-victims``) gives:
+The decision bus, ``dec_valid``, the gain code and ``status`` are loaded on
+the clk edge at which ``dec_clk`` falls, so up to 19 outputs switch on one
+core edge, and 23 in scan shift, where every port register shifts. From
+release 1.4 they use 16 mA drivers, ``scan_out`` and ``spi_miso`` use 4 mA
+drivers, and delay cells spread the 18 data launches over about 1.7 ns at the
+fast corner (3.9 ns at the slow one) and move ``dec_clk`` about 2 ns later,
+clear of the data's switching. The analysis assumes 5 nH of bond wire and
+package lead on each supply pad, as for a wire-bonded plastic package. A
+model of the whole pad ring at the fast corner, with each output's launch
+from the timing report (``make pads-ring``, run r38), gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Outputs switching
-     - IOVSS bounce
-     - IOVDD droop
+     - IOVSS bounce, release 1.4
+     - IOVDD dip, release 1.4
+     - IOVSS bounce, release 1.3
    * - decision bus and ``dec_clk``
+     - 0.22 V
+     - 0.18 V
      - 0.59 V
-     - 0.46 V
    * - gain code
+     - 0.20 V
+     - 0.17 V
      - 0.49 V
-     - 0.43 V
    * - decision bus, gain code and ``status``
+     - 0.37 V
+     - 0.27 V
      - 1.15 V
-     - 0.80 V
-   * - the same with ``spi_miso``
+   * - the same with ``spi_miso``, falling
+     - 0.38 V
+     - 0.08 V
      - 1.22 V
-     - 0.83 V
    * - scan shift
+     - 0.41 V
+     - 0.28 V
      - 1.44 V
-     - 0.86 V
 
 The figures are the IOVSS rise above your ground and the IOVDD dip below
-3.6 V. The ringing swings about as far the other way, to -1.14 V on IOVSS
-and +1.15 V on IOVDD when the group falls. The ring's rails join every pad,
-so the bounce is the same within 0.02 V at all four IOVSS pads, whichever
-side switches. It is set by the inductance of
-the supply pads' paths and by the rate at which the drivers move charge, and
-decoupling on the board can't help, because it sits outside that inductance.
-The check held to 0.33 V (``make check-io-bounce``, the decision group behind
-its two east pairs alone) gives 1.53 V, and fails.
+3.6 V, each the worse of the falling and the rising case. The ringing swings
+about as far the other way, to -0.35 V on IOVSS. The ring's rails join every
+pad, so the bounce is the same at all four IOVSS pads, whichever side
+switches. It is set by the inductance of the supply pads' paths and by the
+rate at which the drivers move charge, and decoupling on the board can't
+help, because it sits outside that inductance. Release 1.4 misses the 0.33 V
+limit by 0.04 V when the group falls together and by 0.08 V in scan shift.
+The limit is met with WHATIF_NH on each supply pad. The check on the decision
+group alone behind its two east pairs with aligned launches (``make
+pads-io-bounce``) gives IO_BOUNCE_FIGURE and fails, because it does not see the
+spread.
 
 At your receivers, taken as LVCMOS 3.3 V inputs (VIL 0.8 V, VIH 2.0 V) driven
 by LVCMOS outputs (0.4 V low, 2.4 V high), the same run gives:
@@ -182,39 +195,41 @@ by LVCMOS outputs (0.4 V low, 2.4 V high), the same run gives:
    :header-rows: 1
 
    * - Receiver
-     - Verdict at 5 nH
+     - Release 1.4 at 5 nH
      - Worst margin
+     - Release 1.3
    * - ``dec_clk``: monotonic edges, no return into the band
      - pass
-     - 0.17 V
+     - 0.66 V
+     - pass, 0.17 V
    * - forwarded outputs, 6 ns before to 1 ns after ``dec_clk`` rises
      - pass
-     - 0.17 V
+     - 0.73 V
+     - pass, 0.17 V
    * - quiet ``spi_miso``
-     - fails when the forwarded group falls, and in shift
-     - -0.21 V
+     - pass
+     - 0.63 V
+     - fails, -0.21 V
    * - ``clk``, ``rst_n``, ``adc_clk``, ``spi_sclk`` (core-supplied inputs)
-     - fails in scan shift, 0.02 V to spare in function
-     - -0.10 V
+     - pass
+     - 0.16 V (scan shift)
+     - fails in scan shift, -0.10 V
    * - every input's receiver, its pad held at 0.4 V
      - pass, its output stays below mid-rail
-     - 0.63 V
+     - 0.65 V
+     - pass, 0.63 V
 
 The input pads receive on the 1.2 V core supply, and their switching point is
 0.56 V to 0.61 V across the corners, below the 0.8 V that an LVCMOS VIL
-allows. Drive every input low to 0.4 V or less, and expect the bounce that
-reaches the core supply to narrow that further. The outputs also swing to
--1.07 V and up to 4.33 V at their pads when the group switches, which is
-outside an LVCMOS input's usual absolute rating. Your signal traces' own
-inductance is not in the model.
+allows. Drive every input low to 0.4 V or less. The outputs swing from
+-0.30 V to 3.83 V at their pads when the group switches, against -1.07 V and
+4.33 V in release 1.3. Your signal traces' own inductance is not in the
+model.
 
-Every receiver criterion passes with at most 2 nH on each supply pad, and the
-bounce stays under 0.33 V at 0.5 nH (0.26 V) but not at 1 nH (0.47 V). If
-your package gives 5 nH, put 33 ohm in series with each output near the
-chip, which keeps quiet ``spi_miso`` 0.27 V below VIL and the undershoot to
--0.57 V, or sample ``spi_miso`` away from ``dec_clk``'s falling edge, and
-drive the test inputs low well under 0.4 V in scan shift. A later release is planned to delay ``dec_clk`` and spread the forwarded
-outputs' launches, which lowers the bounce to 0.31 V at 5 nH in the analysis.
+If your package gives more than WHATIF_NH per supply pad, the bounce exceeds
+0.33 V, while every receiver criterion above still passes at 5 nH. Release
+1.3 needs at most 2 nH for its receivers and 0.5 nH for the bounce limit, so
+use release 1.4 with a wire-bonded package.
 
 The chip's own static drop is held to 1.6% per rail at the workload's power,
 which is 2% at 1.25 times that power. The drop between your regulator and the
@@ -227,8 +242,11 @@ supply grid guide gives the drop on each rail and the power behind it.
 Board load
 ==========
 
-Every output uses a 30 mA pad and is timed into 10 pF, which must cover the
-trace and the receiver. The outputs are never three-state, and ``spi_miso`` is
+Every output is timed into 10 pF, which must cover the trace and the
+receiver. In release 1.4 the outputs timed against ``dec_clk`` use 16 mA
+pads and ``scan_out`` and ``spi_miso`` 4 mA pads, whose edge into 10 pF
+takes up to 14 ns at the slow corner. Earlier releases use 30 mA pads on
+every output. The outputs are never three-state, and ``spi_miso`` is
 driven even between frames, so give the chip its own MISO line or buffer it
 onto a shared one. Route ``dec_clk`` with the same length as ``dec_data`` and
 ``dec_valid``, because board skew between them comes out of the receiver's

@@ -2,6 +2,119 @@
 Holmium-RDC releases
 =====================
 
+Release 1.4
+===========
+
+Release 1.4 is a pad-ring change on release 1.3's routed database, built by
+``make pads-eco`` from pads/. Its layout is the one that commit b000e1f
+builds, and its sign-off runs and records are run r38. It lowers the pad
+ring's switching noise at its cause: fewer outputs switch at one instant, and
+each moves its charge more slowly. The RTL change is one patch
+(pads/70_output_drivers.patch) that names the new pad cells. The delay cells
+exist only in the layout, as repair buffers do, and the final netlist is
+proved equal to the patched RTL.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Why
+   * - ``dec_clk``, ``dec_data[7:0]``, ``dec_valid``, ``vga_gain[7:0]`` and
+       ``status`` use ``sg13g2_IOPadOut16mA``, the weakest kit driver that
+       keeps their setup at least 0.8 ns positive at the slow corner.
+     - 19 drivers of 30 mA switching on one core edge bounced IOVSS by
+       1.15 V behind 5 nH, and quiet ``spi_miso`` entered the receivers'
+       band (run r36).
+   * - ``scan_out[3:0]`` and ``spi_miso`` use ``sg13g2_IOPadOut4mA``.
+     - They are timed only against 40 ns clocks and keep +15.5 ns and
+       +10.7 ns of setup with it. The shift case's bounce falls from 0.665 V
+       to 0.410 V.
+   * - 116 delay cells between the port registers and the pads delay
+       ``dec_clk`` by about 2.05 ns and spread the 18 data launches over
+       about 1.7 ns at the fast corner, neighbours about 0.9 ns apart.
+     - Launches spread in time share the supply pads' inductance, and
+       ``dec_clk``'s own edge leaves the data's switching.
+
+Layers
+------
+
+The pads change master in place, so their layout changes inside their
+outlines and no wire to them moves. The delay cells take the place of 170
+fillers at the core edge beside their pads. The changed nets are routed with
+every other wire held, and the router reroutes the 196 nets that lost a pad
+pin, are new or crossed a delay cell's site, of which 192 changed wiring. The
+sign-off's frozen check keeps the placement, the clock tree and every other
+wire, and the GDS comparison by layer (``make pads-gds-xor``) finds every
+difference inside a swapped pad, an added cell, a removed filler, a rerouted
+wire or a refilled tile. TopVia1 to TopMetal2 and the seal ring do not
+change, so a mask set for release 1.4 changes the base layers and Metal1 to
+Metal5 with their vias.
+
+Verdict
+-------
+
+Release 1.4 is **not signed off**. Its whole sign-off runs with ``--record``
+ended::
+
+    SIGNOFF OPEN holmium_rdc-pads (not signed off): 30 passed; open:
+    routing; not applicable: levels, faults, record
+
+    SIGNOFF OPEN holmium_rdc-pads-worst (not signed off): 30 passed; open:
+    routing; not applicable: levels, faults, record
+
+The open item is routing's ``top_layer`` ``tool:`` row, as in every release,
+and ``make pads-signal-layers`` stands in. No ``--release`` run was made.
+Every board window holds: the least setup is the gain code's +0.850 ns, the
+least hold the decision bus's +0.889 ns. The ground bounce at 5 nH per
+supply pad is 0.368 V when the 19 forwarded outputs fall together and
+0.410 V in scan shift, against the 0.33 V limit, and every receiver
+criterion of run r36 passes. The bounce misses stay listed in
+``signoff/pending``. The limit is met at 4 nH.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (r38)
+     - Release 1.3 (r34, r35, r36)
+   * - Worst setup, hold
+     - +0.169 ns, +0.125 ns
+     - +0.162 ns, +0.126 ns
+   * - Forwarded outputs, least setup and hold
+     - +0.850 ns, +0.889 ns
+     - +1.073 ns, +5.210 ns
+   * - Workload power, typical and worst corner (estimate)
+     - 75.14 mW, 91.45 mW (pads 20.97 mW, 25.12 mW)
+     - 81.35 mW, 99.72 mW (pads 27.24 mW, 33.47 mW)
+   * - Ground bounce at 5 nH, together, scan shift
+     - 0.368 V, 0.410 V
+     - 1.15 V, 1.44 V
+   * - Receivers under that bounce
+     - every criterion passes
+     - quiet ``spi_miso`` and, in shift, the input pads fail
+   * - Supply EM at 1.25 times the current, typical, worst corner
+     - 71.5%, 79.4% of half the LEF limit
+     - 71.4%, 79.3%
+   * - Static drop at 1.25 times, typical, worst corner
+     - 0.58%, 0.59%
+     - 0.58%, 0.59%
+   * - Launch spread at the pads (netlist bench), fast, slow
+     - 1.66 ns, 3.86 ns
+     - 0.08 ns, 0.09 ns
+   * - Mutants, coverage
+     - 28 of 30, 20 of 20; 98.76%, 97.69%
+     - the same
+   * - DRC, LVS, antennas, equivalence
+     - pass
+     - pass
+
 Release 1.3
 ===========
 
