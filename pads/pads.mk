@@ -57,6 +57,9 @@ $(DRV_SYNTH)/$(TOP).v: $(DRV_BUILD)/rtl.sha256 pads/design.json $(FLOW_SDC) tool
 # cells are about 2.36 times slower and on-chip variation takes a tenth of each chain from setup and from
 # hold (run r37).
 DRV_START ?= $(MET_BUILD)/final/$(TOP).odb
+
+# Release 1.3's final database is written beside its DEF
+$(MET_BUILD)/final/$(TOP).odb: $(MET_BUILD)/final/$(TOP).def ;
 DRV_CLOCK_DELAY ?= 2.05
 DRV_SPREAD ?= 1.85
 DRV_TOLERANCE ?= 0.02
