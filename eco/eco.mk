@@ -38,6 +38,10 @@ eco-function: eco-src
 
 # Layout change, from release 1.1's routed database
 ECO_START  := $(BUILD)/final/$(TOP).odb
+
+# Each final database is written beside its DEF
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/$(TOP).def ;
+$(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/final/$(TOP).def ;
 ECO_NEW_NETLIST := $(ECO_BUILD)/synth/$(TOP).v
 ECO_LIBERTY := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
