@@ -20,7 +20,8 @@ corner (the corner choice, the current derivation and the pad ring model),
 with the requirements, the power guide, the run record and the scripts to
 hand. H1 to H12 were found in a review of run r36's pad ring noise model, its
 receiver criteria and its levers, with the scripts, the cases and the runs'
-traces to hand. Bench runs are named by their ``+test=`` argument to the
+traces to hand. H13 to H17 were found while release 1.4 was built and
+judged, in its frozen check, GDS comparison and own checks. Bench runs are named by their ``+test=`` argument to the
 top-level testbench.
 
 .. list-table::
@@ -800,3 +801,46 @@ top-level testbench.
        devices and rails. It stays as the judged bounce check, and the
        documents give both figures.
      - ``make check-io-bounce`` and ``make check-io-victims``, runs r35 and r36
+   * - H13
+     - Run r37's candidate routed its changed nets incrementally, and the
+       router moved the wires of 20 nets that the change did not touch,
+       clock leaf nets among them, on Metal2, Via2 and Metal3 beside the
+       delay cells. The frozen check and a trial GDS comparison showed them.
+     - serious
+     - Fixed: the changed nets are routed in a scratch database that holds
+       every other wire and spliced in, and the nets whose Metal1 or Metal2
+       wires cross a delay cell's site are rerouted with them and listed as
+       frozen exceptions. No unlisted net changes wiring.
+     - sign-off frozen check, ``make pads-gds-xor``, run r38
+   * - H14
+     - ``scan_out`` and ``spi_miso`` kept 30 mA drivers, though they are
+       timed only against 40 ns clocks, and the shift case bounced 0.665 V.
+     - moderate
+     - Fixed: both use the 4 mA driver and keep +15.5 ns and +10.7 ns of
+       setup. The shift case bounces 0.410 V.
+     - ``make pads-timing``, ``make pads-ring``, run r38
+   * - H15
+     - The planned launch spread was shown by static timing alone, and no
+       simulation asserted it at the pads.
+     - moderate
+     - Fixed: a netlist bench with each corner's SDF asserts the window
+       around ``dec_clk``'s rise, the spread and ``dec_clk``'s distance from
+       the last data edge over 100 launches. Release 1.3's netlist fails the
+       spread assertion.
+     - ``make pads-forward``, ``make pads-forward-fails``, run r38
+   * - H16
+     - The I/O supply check knew only the 30 mA driver and would have judged
+       release 1.4 with the wrong cell.
+     - moderate
+     - Fixed: each output's driver is read from the netlist, any of the 4,
+       16 and 30 mA cells, and an unknown output cell stops the check.
+       Release 1.3's figures are unchanged.
+     - ``make pads-io-supply``, ``make check-io-supply-driver-fails``, run r38
+   * - H17
+     - The two-pad bounce check launches the decision group aligned behind
+       its east pairs, so it gives release 1.4 1.52 V while the ring model
+       with the timed launches gives 0.368 V.
+     - minor
+     - Stated: the check stays as set and its miss stays listed; the
+       documents give both figures.
+     - ``make pads-io-bounce``, ``make pads-ring``, run r38

@@ -85,9 +85,9 @@ are 45.1 mA and 56.4 mA in all.
 
 The I/O supplies feed only the pad drivers. They carry each output's 10 pF
 board load, which the analysis takes from the testbench's activity in the
-sustained read (``make check-io-supply``, run r35):
+sustained read (``make pads-io-supply``, run r38):
 
-.. list-table:: I/O supply pads at 3.6 V, run r35
+.. list-table:: I/O supply pads at 3.6 V, release 1.4, run r38
    :header-rows: 1
 
    * - Pad
@@ -96,42 +96,43 @@ sustained read (``make check-io-supply``, run r35):
      - At 1.25 times (mA)
    * - iovdd_e0
      - east
-     - 4.29
-     - 5.36
+     - 3.28
+     - 4.10
    * - iovdd_e1
      - east
-     - 4.82
-     - 6.02
+     - 3.57
+     - 4.46
    * - iovdd_n0
      - north
-     - 0.18
-     - 0.22
+     - 0.13
+     - 0.16
    * - iovdd_s0
      - south
      - 0.00
      - 0.00
    * - iovss_e0
      - east
-     - 5.04
-     - 6.30
+     - 3.85
+     - 4.82
    * - iovss_e1
      - east
-     - 4.13
-     - 5.16
+     - 3.04
+     - 3.80
    * - iovss_n0
      - north
-     - 0.11
-     - 0.14
+     - 0.08
+     - 0.10
    * - iovss_s0
      - south
      - 0.00
      - 0.00
 
-The outputs draw 9.29 mA in all at 3.6 V (8.25 mA at 3.3 V), 3.61 mA of it
-in ``dec_clk``. The split between pads is the on-chip rails' alone, with every
-pad at one potential, so the north and south pads show almost nothing. Your
-package's resistance will move some current to them, so size every I/O
-supply pad's path for the largest figure in the table.
+The outputs draw 6.97 mA in all at 3.6 V (6.34 mA at 3.3 V), 2.75 mA of it
+in ``dec_clk``, against 9.29 mA with release 1.3's 30 mA drivers. The split
+between pads is the on-chip rails' alone, with every pad at one potential,
+so the north and south pads show almost nothing. Your package's resistance
+will move some current to them, so size every I/O supply pad's path for the
+largest figure in the table.
 
 Simultaneous switching
 ----------------------
@@ -183,9 +184,10 @@ switches. It is set by the inductance of the supply pads' paths and by the
 rate at which the drivers move charge, and decoupling on the board can't
 help, because it sits outside that inductance. Release 1.4 misses the 0.33 V
 limit by 0.04 V when the group falls together and by 0.08 V in scan shift.
-The limit is met with WHATIF_NH on each supply pad. The check on the decision
+The limit is met with 4 nH on each supply pad (0.303 V together, 0.328 V in
+scan shift) and missed with 4.5 nH. The check on the decision
 group alone behind its two east pairs with aligned launches (``make
-pads-io-bounce``) gives IO_BOUNCE_FIGURE and fails, because it does not see the
+pads-io-bounce``) gives 1.52 V and fails, because it does not see the
 spread.
 
 At your receivers, taken as LVCMOS 3.3 V inputs (VIL 0.8 V, VIH 2.0 V) driven
@@ -226,7 +228,7 @@ allows. Drive every input low to 0.4 V or less. The outputs swing from
 4.33 V in release 1.3. Your signal traces' own inductance is not in the
 model.
 
-If your package gives more than WHATIF_NH per supply pad, the bounce exceeds
+If your package gives more than 4 nH per supply pad, the bounce exceeds
 0.33 V, while every receiver criterion above still passes at 5 nH. Release
 1.3 needs at most 2 nH for its receivers and 0.5 nH for the bounce limit, so
 use release 1.4 with a wire-bonded package.

@@ -280,12 +280,73 @@ and its dip from 0.416 V to 0.279 V. The together case is within 0.01 V of
 the candidate's, since its chains and drivers are the same. The limit of
 0.33 V is still missed in the together case and in shift.
 
-WHATIF_TABLE
+``make pads-ring-whatif`` puts the falling cases behind less inductance and
+the together case's falling launches in ring order. None is judged:
+
+.. list-table:: What-ifs, release 1.4, falling cases
+   :header-rows: 1
+
+   * - Case
+     - 3.5 nH
+     - 4 nH
+     - 4.5 nH
+     - 5 nH
+   * - together fall
+     - 0.268 V
+     - 0.303 V
+     - 0.336 V
+     - 0.368 V
+   * - scan shift, fall
+     - 0.285 V
+     - 0.328 V
+     - 0.370 V
+     - 0.410 V
+
+The limit is met at 4 nH per supply pad in both cases and missed at 4.5 nH.
+With the same falling launches evenly in ring order the together case gives
+0.330 V at 5 nH, so the interleaving of neighbours costs 0.04 V here, while
+it keeps neighbours about 0.9 ns apart. The rising cases' IOVDD dip, at most
+0.279 V at 5 nH, was not run behind less inductance.
 
 I/O supplies
 ============
 
-IO_SUPPLY_TEXT
+scripts/check_io_supply.py now reads each output pad's driver from the
+netlist and models the kit's 4, 16 and 30 mA cells, each with its own
+Liberty energy and driver decks (tests/io_driver/). An output cell that it
+has no model for stops it (``make check-io-supply-driver-fails``, a ring with
+``spi_miso`` on ``sg13g2_IOPadTriOut4mA``). On release 1.3 the generalized
+check gives every one of the 328 figures of the old one, and its driver and
+switching waveforms match byte for byte. With release 1.4's own sign-off
+activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run r35)
+     - Release 1.4
+   * - Drivers' average, 3.3 V / 3.6 V
+     - 8.25 / 9.29 mA
+     - 6.34 / 6.97 mA
+   * - Busiest supply pad (``iovss_e0``) at 1.25 times
+     - 6.30 mA, 0.56%
+     - 4.82 mA, 0.43%
+   * - Worst ring rail segment at 1.25 times
+     - 0.77%
+     - 0.59%
+   * - One driver's IOVSS peak and di/dt at -40 C (estimate)
+     - 41.3 mA, 0.098 A/ns
+     - 23.4 mA, 0.096 A/ns (16 mA), 6.0 mA, 0.061 A/ns (4 mA)
+   * - Two-pad deck, decision group aligned, IOVSS / IOVDD (estimate)
+     - 1.53 / 0.71 V
+     - 1.52 / 0.81 V
+
+``make pads-io-supply`` passes. ``make pads-io-bounce`` fails against 0.33 V
+and is listed in signoff/pending. Its deck launches the ten decision outputs
+at one instant behind the two east pairs, so it sees neither the spread nor
+the ring, and the 16 mA cell nearly halves the peak current but keeps the
+30 mA cell's edge rate.
 
 Sign-off and own checks
 =======================
@@ -340,7 +401,7 @@ Release 1.3's own checks on release 1.4, with the same rules:
    * - ``make pads-gds-xor``, ``pads-gds-xor-fails``
      - pass; the stray wire fails
    * - ``make pads-io-bounce``
-     - **fails**, IO_BOUNCE_FIGURE against 0.33 V, listed
+     - **fails**, 1.52 V against 0.33 V, listed
 
 Not done
 ========

@@ -429,3 +429,14 @@ built; the clk column excludes them.
      - 0 router violations
      - 31,939
      - -
+   * - :doc:`r38_release_1_4`
+     - b000e1f
+     - release 1.4: 16 mA and 4 mA pads and delay chains on release 1.3, held-wire route, GDS, sign-off at both power corners
+     - +0.169
+     - +0.169
+     - 0.0
+     - +0.125
+     - -
+     - 0 router violations
+     - 31,939
+     - 58.8%
