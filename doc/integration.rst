@@ -523,8 +523,12 @@ rebuilt ones, and ``make check-views`` passed on them at all three corners in
 ``make metal-update-views``; its sign-off runs, the one from an empty build
 folder among them, found them equal to the rebuilt ones, and ``make
 check-views`` passed on them at all three corners in ``make
-metal-layout-checks`` (run r34). The three LEF files are equal to release
-1.0's, because the changes keep the die, pins and blockages.
+metal-layout-checks`` (run r34). Release 1.4's views are in ``views/pads/``,
+from ``make pads-update-views``; its two sign-off runs found them equal to
+the rebuilt ones, and ``make check-views`` passed on them at all three
+corners in ``make pads-layout-checks`` (run r38). The LEF files of releases
+1.1 to 1.4 are equal to release 1.0's, because the changes keep the die,
+pins and blockages.
 
 .. list-table::
    :header-rows: 1

@@ -113,8 +113,8 @@ Worst-case current corner
 =========================
 
 The figures above are the typical corner's (1.2 V, 25 C). The supply wires
-must last at the corner that draws the most current, so release 1.3 is also
-signed off at a worst-case current corner, with the same limits. This
+must last at the corner that draws the most current, so releases 1.3 and 1.4
+are also judged at a worst-case current corner, with the same limits. This
 section derives that corner from the kit's library corners and states what
 each figure is expected to do there, before the analysis was run.
 
@@ -195,6 +195,13 @@ of the read's.
 
 Results at the worst-case corner
 --------------------------------
+
+Release 1.4's worst-case configuration (run r38) ended ``SIGNOFF OPEN`` on
+the routing check's listed ``top_layer`` row alone. Its read power is
+91.45 mW against release 1.3's 99.72 mW, the 8.3 mW less being the weaker
+output pads, and its worst core supply segment is at 79.4% of half the LEF
+limit and its drop 0.59% at 1.25 times, as release 1.3's. The tables and
+figures below are release 1.3's, from its run.
 
 The worst-case configuration's whole run (run r35) ended ``SIGNOFF OPEN`` on
 the routing check's listed ``top_layer`` row alone, as release 1.3's does.
@@ -390,6 +397,20 @@ Decoupling on the die, a change that a supply-only release could make with
 the kit's MIM capacitors, does not meet the limit even at 10 nF, several
 square millimetres of capacitor. So no supply-only change was made.
 
+Release 1.4 uses 16 mA pads on the 19 outputs timed against ``dec_clk`` and
+4 mA pads on ``scan_out`` and ``spi_miso``. The check reads each output's
+driver from the netlist and models each of the kit's 4, 16 and 30 mA cells
+with its own Liberty energy and driver simulation, and it stops on any other
+output cell. With release 1.4's own activity (``make pads-io-supply``, run
+r38) the outputs draw 6.97 mA at 3.6 V (6.34 mA at 3.3 V), the busiest pad
+carries 4.8 mA and the worst rail segment is at 0.59% of half its LEF limit,
+at 1.25 times. One 16 mA driver peaks at 23.4 mA on IOVSS at -40 C, with
+0.096 A/ns against the 30 mA cell's 0.098 A/ns, so it nearly halves the
+current and keeps the edge rate. The decision group in the same deck
+(``make pads-io-bounce``) gives 1.52 V, because the deck launches the group
+at one instant, and fails. The ring model below, with the timed launches,
+gives 0.368 V.
+
 These set-ups hold only the group's own pads. ``make check-io-victims`` (run
 r36) models the whole ring instead: every ring cell with the kit's devices,
 the rails between them, all 18 supply pads behind their package, and every
@@ -409,11 +430,11 @@ The tables and the IR map are written by ``scripts/doc_figures.py`` and
 ``make check-power``, which makes the idle report, you regenerate them and
 check every page with::
 
-    make doc-figures DOC_SIGNOFF=build/signoff/holmium_rdc-metal POWER_DIR=build/holmium_rdc_metal/power \
-        DOC_RUN=r34 DOC_COMMIT=2f4578d
+    make doc-figures DOC_SIGNOFF=build/signoff/holmium_rdc-pads \
+        DOC_IDLE_REPORT=build/holmium_rdc_pads/power/idle_power.rpt DOC_RUN=r38 DOC_COMMIT=b000e1f
 
-The figures are release 1.3's, from its sign-off run with ``--record`` and
-``make metal-layout-checks``, which makes the idle report.
+The figures are release 1.4's, from its sign-off run with ``--record`` and
+``make pads-layout-checks``, which makes the idle report.
 
 The worst-corner tables (``worst_*.rst``) come from the worst-case
 configuration's run, after ``make worst-checks``, which makes the idle
