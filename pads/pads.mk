@@ -259,7 +259,7 @@ DRV_MAKE = $(MAKE) --no-print-directory BUILD=$(DRV_BUILD) DESIGN_JSON=pads/desi
 	POWER_SIGNOFF=$(DRV_SIGNOFF_OUT) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt VIEWS_REPO=views/pads \
 	-o $(DRV_BUILD)/final/$(TOP).def -o $(DRV_BUILD)/final/$(TOP).gds
 
-.PHONY: pads-views pads-update-views pads-layout-checks pads-netlist pads-signal-layers pads-picture pads-extra-drc \
+.PHONY: pads-views pads-update-views pads-layout-checks pads-netlist pads-signal-layers pads-picture pads-extra-drc pads-strict-antenna \
 	pads-own-checks pads-signoff pads-worst-signoff pads-worst-checks pads-worst-em pads-worst-ir
 
 # Hand-off views of release 1.4, held to views/pads by the sign-off
@@ -290,6 +290,9 @@ pads-signal-layers: $(DRV_BUILD)/final/$(TOP).def
 
 pads-extra-drc: $(DRV_BUILD)/final/$(TOP).gds
 	@$(DRV_MAKE) extra-drc
+
+pads-strict-antenna: $(DRV_BUILD)/final/$(TOP).gds
+	@$(DRV_MAKE) strict-antenna
 
 # Draw release 1.4's layout, without fill
 pads-picture: $(DRV_BUILD)/final/$(TOP).gds
