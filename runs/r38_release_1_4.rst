@@ -408,8 +408,16 @@ Not done
 
 - The kit's DRC with the extra rules and the strict antenna deck were not run
   on release 1.4. The sign-off's DRC passed.
-- The hot leakage and glitch power estimates of run r35 were not made again
-  for release 1.4. Its core logic is release 1.3's with 116 small cells more.
+- The hot leakage bound and the glitch share of run r35 were not computed
+  again for release 1.4, whose core logic is release 1.3's with 116 small
+  cells more. Applied to release 1.4's worst-corner run (``make
+  worst-hot-em``, ``worst-hot-ir``, ``worst-glitch-em`` and
+  ``worst-glitch-ir`` with ``MET_BUILD=build/holmium_rdc_pads
+  WORST_OUT=build/signoff/holmium_rdc-pads-worst`` and release 1.3's
+  ``LEAK_DIR`` and ``GLITCH_DIR``), they give 83.8% and 78.6% of half the
+  LEF limit on VDD and VSS and 0.62% of drop with the leakage bound (1.319
+  times the current), and 95.7%, 89.8% and 0.71% with the glitch share too
+  (1.506 times), all passing and within 0.4 points of release 1.3's.
 - ``make signoff`` from an empty build folder in a fresh clone was not run for
   release 1.4.
 - The two-pad deck of ``make pads-io-bounce`` launches the decision group
