@@ -780,12 +780,18 @@ first stage. The SRAMs are not on the chains. The BIST covers them.
 Pins
 ====
 
-Every signal goes through a kit pad, and every output uses
-``sg13g2_IOPadOut30mA`` because the board loads each output with 10 pF. That
-pad's Liberty capacitance limit (2.6 pF at the slow corner) is below the board
-load, so its pad pins are listed as macro pins held to their tables' range,
-which reaches 30 pF. Its delay into 10 pF is about 4.1 ns at the slow corner.
-The pin table with budgets is in the interface specification.
+Every signal goes through a kit pad, and the board loads each output with
+10 pF. Each output uses the weakest kit driver that keeps its setup at least
+0.8 ns positive at the slow corner, to limit the pad ring's switching noise.
+From release 1.4 that is ``sg13g2_IOPadOut16mA`` for ``dec_clk`` and the 18
+outputs timed against it, whose delay into 10 pF is about 4.4 ns at the slow
+corner, and ``sg13g2_IOPadOut4mA`` for ``scan_out`` and ``spi_miso``, which
+are timed against 40 ns clocks (about 8.6 ns). Earlier releases use
+``sg13g2_IOPadOut30mA`` on every output. Each pad's Liberty capacitance limit
+(2.6, 2.1 and 0.66 pF at the slow corner for the 30, 16 and 4 mA cells) is
+below the board load, so its pad pins are listed as macro pins held to their
+tables' range, which reaches 30, 15 and 10 pF. The pin table with budgets is
+in the interface specification.
 
 .. list-table::
    :header-rows: 1
