@@ -880,7 +880,11 @@ edge, and that edge faces the logic that uses it. Each macro has a 10 um halo
 - The north pads enter through the 383 um gap between the delay pair and S0,
   and the clk pad and its trunk sit in that gap. The host sits in the south gap
   between the preset pair and S3, at the SPI pads.
-- Each forwarded-clock port register sits beside its pad.
+- Each forwarded-clock port register sits beside its pad. From release 1.4 a
+  chain of delay cells at the core edge lies between each of them and its
+  pad: about 2.05 ns on ``dec_clk`` and, on the 18 data outputs, slots spread
+  over about 1.85 ns at the fast corner, interleaved in ring order so that
+  neighbours launch about 0.9 ns apart. The chains exist only in the layout.
 
 Die outline
 -----------
