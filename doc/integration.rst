@@ -278,6 +278,40 @@ bound their paths to one core period, so they have no window at the pins.
 
 .. include:: figures/timing_modes.rst
 
+In release 1.4 the forwarded outputs leave their pins later and spread out,
+and ``dec_clk`` about 2 ns later at the fast corner, so the windows above
+are met with the margins in the table. The arrivals at the pins, after the
+launching clk edge at the clk pad and with the 5% derates (``make
+pads-arrivals``, run r38, and release 1.3 timed the same way), are:
+
+.. list-table:: Output arrivals at the pins in func (ns, earliest to latest)
+   :header-rows: 1
+
+   * - Output
+     - Corner
+     - Release 1.4
+     - Release 1.3
+   * - ``dec_clk``
+     - slow
+     - 11.19 to 12.42
+     - 6.72 to 7.47
+   * - 18 outputs timed against ``dec_clk``
+     - slow
+     - 6.64 to 11.80
+     - 6.13 to 7.09
+   * - ``dec_clk``
+     - fast
+     - 4.80 to 5.33
+     - 2.95 to 3.28
+   * - 18 outputs timed against ``dec_clk``
+     - fast
+     - 2.66 to 5.09
+     - 2.45 to 3.16
+
+Each output's own arrival is in ``pad_arrivals.tsv`` of the build's
+``io_ring`` folder. Both releases meet the same windows, so a receiver
+that samples on ``dec_clk``'s rising edge needs no change.
+
 Clocks
 ======
 
