@@ -90,9 +90,10 @@ $(MET_BUILD)/change/2_route.odb: $(MET_BUILD)/change/changed_wires.tcl metal/spl
 	@if ! grep -qx 'drc_violations 0' $(@D)/reports/splice.rpt; then echo "metal: the router left violations"; exit 1; fi
 
 # The GDS keeps release 1.2's metal fill, and fills again only the tiles whose wires changed, on the changed layers
+# The setting is private, so that the earlier GDS, a prerequisite, is built with its own.
 MET_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4
 $(MET_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).gds
-$(MET_BUILD)/final/$(TOP).gds: METAL_FILL_ARGS = -rd reuse=$(ECO_BUILD)/final/$(TOP).gds -rd changed="$(MET_CHANGED_LAYERS)"
+$(MET_BUILD)/final/$(TOP).gds: private METAL_FILL_ARGS = -rd reuse=$(ECO_BUILD)/final/$(TOP).gds -rd changed="$(MET_CHANGED_LAYERS)"
 
 # Write the final design and time it on extracted wires
 $(MET_BUILD)/final/$(TOP).def: $(MET_BUILD)/change/2_route.odb $(FLOW_COMMON) metal/finish.tcl

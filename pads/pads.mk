@@ -144,10 +144,11 @@ $(DRV_BUILD)/final/$(TOP).def: $(DRV_BUILD)/change/2_route.odb $(FLOW_COMMON) pa
 	@cat $(@D)/reports/finish.rpt
 
 # The GDS keeps release 1.3's metal fill, and fills again only the tiles whose wires changed
+# The setting is private, so that the earlier GDS, a prerequisite, is built with its own.
 DRV_CHANGED_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 DRV_FILL_REUSE ?= $(MET_BUILD)/final/$(TOP).gds
 $(DRV_BUILD)/final/$(TOP).gds: $(DRV_FILL_REUSE)
-$(DRV_BUILD)/final/$(TOP).gds: METAL_FILL_ARGS = -rd reuse=$(DRV_FILL_REUSE) -rd changed="$(DRV_CHANGED_LAYERS)"
+$(DRV_BUILD)/final/$(TOP).gds: private METAL_FILL_ARGS = -rd reuse=$(DRV_FILL_REUSE) -rd changed="$(DRV_CHANGED_LAYERS)"
 
 # Timing on extracted wires, in every mode, at the slow and fast corners, one session to each
 DRV_TIMED ?= $(DRV_BUILD)/final/$(TOP)
