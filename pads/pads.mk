@@ -311,10 +311,13 @@ pads-own-checks:
 	if [ -n "$$failed" ]; then echo "pads: own checks failed:$$failed"; exit 1; fi
 
 # Judge release 1.4 whole at the typical corner, and with the power analysis at the worst-case current corner
-pads-signoff: $(DRV_BUILD)/final/$(TOP).openroad.odb $(DRV_BUILD)/final/$(TOP).gds pads-views pads-synth
+# The frozen check starts from release 1.3's OpenROAD database
+DRV_SIGNOFF_INPUTS = $(DRV_BUILD)/final/$(TOP).openroad.odb $(DRV_BUILD)/final/$(TOP).gds $(MET_BUILD)/final/$(TOP).openroad.odb \
+	pads-views pads-synth
+pads-signoff: $(DRV_SIGNOFF_INPUTS)
 	signoff run $(DRV_SIGNOFF)
 
-pads-worst-signoff: $(DRV_BUILD)/final/$(TOP).openroad.odb $(DRV_BUILD)/final/$(TOP).gds pads-views pads-synth
+pads-worst-signoff: $(DRV_SIGNOFF_INPUTS)
 	signoff run $(DRV_WORST_SIGNOFF)
 
 # Current density and drop at 1.25 times the fast corner's current

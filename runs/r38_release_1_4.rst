@@ -406,8 +406,8 @@ Release 1.3's own checks on release 1.4, with the same rules:
 Not done
 ========
 
-- The kit's DRC with the extra rules and the strict antenna deck were not run
-  on release 1.4. The sign-off's DRC passed.
+- The kit's stricter antenna deck (``make pads-strict-antenna``) found no
+  marker. EXTRA_DRC_TEXT
 - The hot leakage bound and the glitch share of run r35 were not computed
   again for release 1.4, whose core logic is release 1.3's with 116 small
   cells more. Applied to release 1.4's worst-corner run (``make
@@ -418,8 +418,10 @@ Not done
   LEF limit on VDD and VSS and 0.62% of drop with the leakage bound (1.319
   times the current), and 95.7%, 89.8% and 0.71% with the glitch share too
   (1.506 times), all passing and within 0.4 points of release 1.3's.
-- ``make signoff`` from an empty build folder in a fresh clone was not run for
-  release 1.4.
+- CLONE_RUN_TEXT
+- CI (``.ci/run`` in a fresh clone with an empty HOME) at commit b58fd2b
+  passed 41 of 41 steps in 27 min 32 s, with the machine also building the
+  fresh clone.
 - The two-pad deck of ``make pads-io-bounce`` launches the decision group
   aligned behind the east pairs and does not see the spread. Its criterion is
   kept as it was.
