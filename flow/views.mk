@@ -27,7 +27,7 @@ views: $(VIEWS_LAYOUT) $(VIEWS_LIBS) $(VIEWS_SPEFS)
 	@echo "views: written to $(VIEWS)"
 	@cd $(VIEWS) && ls $(TOP).gds $(notdir $(VIEWS_LAYOUT) $(VIEWS_LIBS) $(VIEWS_SPEFS)) | xargs sha256sum
 
-views check-views check-views-fails $(VIEWS_LAYOUT) $(VIEWS_LIBS) $(VIEWS_SPEFS): PNR_THREADS = $(VIEWS_THREADS)
+views check-views check-views-fails $(VIEWS_LAYOUT) $(VIEWS_LIBS) $(VIEWS_SPEFS): private PNR_THREADS = $(VIEWS_THREADS)
 
 # Put the views' own header line in place of the tool's stamp
 # Arguments: file, header line.

@@ -75,7 +75,7 @@ $(MET_BUILD)/change/1_connect.odb: $(MET_START) $(FLOW_COMMON) metal/spares.tcl
 	@grep -v -e '^rerouted' -e '^spare ' $(@D)/reports/metal.rpt
 
 # Route the changed nets in a scratch database that holds every other wire as fixed metal
-$(MET_BUILD)/change/changed_wires.tcl: PNR_ROUTE_OPTIONS = $(PNR_METAL_ROUTE_OPTIONS)
+$(MET_BUILD)/change/changed_wires.tcl: private PNR_ROUTE_OPTIONS = $(PNR_METAL_ROUTE_OPTIONS)
 $(MET_BUILD)/change/changed_wires.tcl: $(MET_BUILD)/change/1_connect.odb metal/hold.tcl
 	@echo "metal: routing the changed nets and branches on Metal1 to $(MET_TOP_LAYER), every other wire held"
 	@METAL_TOP_LAYER=$(MET_TOP_LAYER) $(MET_LAYOUT_RUN) metal/hold.tcl > $(@D)/hold.log 2>&1 || { tail -30 $(@D)/hold.log; exit 1; }
