@@ -407,7 +407,9 @@ Not done
 ========
 
 - The kit's stricter antenna deck (``make pads-strict-antenna``) found no
-  marker. EXTRA_DRC_TEXT
+  marker. The kit's DRC with the extra rules (``make pads-extra-drc``, 102
+  min) finds what it found on release 1.3 and on run r37's candidate: 703
+  errors, 12 on M2.c1, 111 on Pad.d1R, 4 on Pad.dR and 576 on Pad.kR.
 - The hot leakage bound and the glitch share of run r35 were not computed
   again for release 1.4, whose core logic is release 1.3's with 116 small
   cells more. Applied to release 1.4's worst-corner run (``make
@@ -419,9 +421,11 @@ Not done
   times the current), and 95.7%, 89.8% and 0.71% with the glitch share too
   (1.506 times), all passing and within 0.4 points of release 1.3's.
 - CLONE_RUN_TEXT
-- CI (``.ci/run`` in a fresh clone with an empty HOME) at commit b58fd2b
-  passed 41 of 41 steps in 27 min 32 s, with the machine also building the
-  fresh clone.
+- CI (``.ci/run`` in a fresh clone with an empty HOME) passed 41 of 41 steps
+  at commit b58fd2b in 27 min 32 s and at commit ac43453 in 30 min 18 s, both
+  times with the machine also building the fresh clone. The two new steps,
+  release 1.4's bench and the I/O check's unknown driver, take about 2.5 min
+  of it.
 - The two-pad deck of ``make pads-io-bounce`` launches the decision group
   aligned behind the east pairs and does not see the spread. Its criterion is
   kept as it was.

@@ -66,7 +66,7 @@ criteria and worst-corner figures.
 | `check-io-victims` on release 1.3 | release 1.3's receivers fail at 5 nH; release 1.4 passes |
 | `eco-equivalence-fails` | release 1.2's listed miss: the bad input ends with no answer |
 | `check-start-states-fails`, `check-read-phases-fails` | release 1.1's listed misses: the bad inputs no longer fail |
-| Kit's extra DRC rules and strict antenna deck on release 1.4 | not run; release 1.3 and run r37's candidate had the same 703 pad and memory markers |
+| Kit's extra DRC rules, 703 markers | pad recommendations, 12 in the memories' row decoders, the same as release 1.3's (run r38); the stricter antenna deck finds none |
 | Hot leakage and glitch share for release 1.4 | release 1.3's estimates (run r35) applied to release 1.4's worst-corner run: 95.7% of half the EM limit and 0.71% drop with both, passing (run r38) |
 | Two spare inverters left out | their pins lie under wires that a held route can't move (run r34) |
 | The bench's cure of a false lock | a forced change of the held decision level, not a phase correction (run r32) |
