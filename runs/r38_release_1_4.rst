@@ -1,6 +1,6 @@
-===================================================
-r38: release 1.4, the output driver change signed off
-===================================================
+========================================================================
+r38: release 1.4, the output driver change, judged at both power corners
+========================================================================
 
 Release 1.4 is run r37's candidate with two changes, built again on release
 1.3's routed database and judged by both sign-off configurations. The change
