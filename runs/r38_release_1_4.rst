@@ -403,6 +403,48 @@ Release 1.3's own checks on release 1.4, with the same rules:
    * - ``make pads-io-bounce``
      - **fails**, 1.52 V against 0.33 V, listed
 
+From an empty build folder
+==========================
+
+Release 1.4's targets were run alone in a fresh clone beside the project,
+with ``build/`` linked to an empty folder: ``make pads-signoff``, ``make -k
+pads-own-checks``, ``make pads-worst-signoff`` and ``make -k
+pads-worst-checks``. They build releases 1.1 to 1.3 on the way. The first
+attempts found four faults of the build's rules, none of which ``make
+signoff`` meets, because it builds the releases in order:
+
+- The final databases of releases 1.1 to 1.3 had no rule of their own, only
+  their DEFs (fixed by rules through the DEF, commits 3e61acb and ac47f59).
+- Release 1.3's and 1.4's metal fill settings, target-specific, reached the
+  earlier release's GDS as a prerequisite, which then tried to reuse itself
+  (fixed by ``private``, commit 04d588f).
+- Release 1.3's held route options (``PNR_METAL_ROUTE_OPTIONS``, with antenna
+  bridging) reached release 1.1's route the same way. Release 1.1's layout
+  then differed from the project's at the antenna repair (31 jumpers against
+  30 jumpers and 2 diodes), and every later layout, view and recorded figure
+  with it: the clone's first sign-off run of release 1.4 failed ``rebuilt``
+  and ``record``. The same route repeated five times by hand, in both
+  folders, gave the project's result byte for byte. Fixed by ``private``
+  here and on the views' thread count (commit ac43453).
+- Release 1.4's sign-off targets did not build release 1.3's OpenROAD
+  database, the frozen check's start (fixed in commit 4edad44).
+
+At commit ac43453 the clone's final DEFs of all four releases equal the
+project build's byte for byte, and the run ended::
+
+    SIGNOFF OPEN holmium_rdc-pads (not signed off): 31 passed; open: routing;
+    not applicable: levels, faults
+    SIGNOFF OPEN holmium_rdc-pads-worst (not signed off): 31 passed; open:
+    routing; not applicable: levels, faults
+
+With the lock beside it, ``lock`` passed too, and ``record`` passed against
+the figures of the project's runs. Every own check of ``make -k
+pads-own-checks`` passed, with each bad input failing for its stated reason
+(pads-own-checks exit 0). Of ``make -k pads-worst-checks`` only the listed
+``pads-io-bounce`` failed (1.52 V), and the worst-corner EM and drop, the
+I/O supply rails and the unknown-driver bad input passed. The whole run took
+136 minutes.
+
 Not done
 ========
 
@@ -420,7 +462,9 @@ Not done
   LEF limit on VDD and VSS and 0.62% of drop with the leakage bound (1.319
   times the current), and 95.7%, 89.8% and 0.71% with the glitch share too
   (1.506 times), all passing and within 0.4 points of release 1.3's.
-- CLONE_RUN_TEXT
+- ``make signoff`` from an empty build folder for releases 1.1 to 1.3 was not
+  run again. Their final DEFs in the fresh clone below equal the project
+  build's byte for byte.
 - CI (``.ci/run`` in a fresh clone with an empty HOME) passed 41 of 41 steps
   at commit b58fd2b in 27 min 32 s and at commit ac43453 in 30 min 18 s, both
   times with the machine also building the fresh clone. The two new steps,

@@ -49,8 +49,12 @@ ended the same way. The release notes compare it with release 1.3.
 ## Closed and open
 
 The figures on this page come from run r38 (commits b000e1f, 9e0ec3e and
-f830154) and the runs it names. Later commits change documents, records and
-the build's rules for an empty build folder. CLONE_TEXT
+f830154). Later commits change documents and make rules. In a fresh clone at
+ac43453, release 1.4's targets alone rebuilt all four layouts byte for byte
+and gave both configurations `SIGNOFF OPEN` (31 passed, open: routing), only
+the listed `pads-io-bounce` failing among own checks. `make signoff` for
+releases 1.1 to 1.3 last ran so at d4620dd (r36). CI at ac43453: 41 of 41
+steps, 30 minutes beside that build.
 
 Closed are the specification, interface and review tables (H1 to H3, H7,
 H9 and H13 to H16 by runs r36 and r38), the units, testbench, constraints
@@ -60,7 +64,7 @@ criteria and worst-corner figures.
 
 | Open item | Reason |
 |---|---|
-| `tool:` row, routing's `top_layer`, in every configuration | a fault of the command, listed in [signoff/pending](signoff/pending), unchanged with signoff 1.6d in run r38; `make check-signal-layers`, `metal-signal-layers` and `pads-signal-layers` stand in |
+| `tool:` row, routing's `top_layer`, every configuration | a fault of the command, in [signoff/pending](signoff/pending), unchanged with signoff 1.6d (r38); `make *-signal-layers` stand in |
 | `tool:` row of release 1.2, one undecided multiplier bit in `equiv` | the proof's conflict limit ends first; unchanged in run r38 |
 | Bounce at 5 nH: `check-io-bounce`, `pads-io-bounce` and the ring model's 0.368 V | the delay chains keep 1.63 ns of falling spread once on-chip variation and the 0.8 ns margins are taken at the slow corner; the two-pad deck sees no spread (1.52 V); listed in signoff/pending |
 | `check-io-victims` on release 1.3 | release 1.3's receivers fail at 5 nH; release 1.4 passes |
@@ -68,8 +72,8 @@ criteria and worst-corner figures.
 | `check-start-states-fails`, `check-read-phases-fails` | release 1.1's listed misses: the bad inputs no longer fail |
 | Kit's extra DRC rules, 703 markers | pad recommendations, 12 in the memories' row decoders, the same as release 1.3's (run r38); the stricter antenna deck finds none |
 | Hot leakage and glitch share for release 1.4 | release 1.3's estimates (run r35) applied to release 1.4's worst-corner run: 95.7% of half the EM limit and 0.71% drop with both, passing (run r38) |
-| Two spare inverters left out | their pins lie under wires that a held route can't move (run r34) |
-| The bench's cure of a false lock | a forced change of the held decision level, not a phase correction (run r32) |
+| Two spare inverters left out | pins under wires that a held route can't move (r34) |
+| The bench's cure of a false lock | a forced change of the held decision level (r32) |
 | F7, DONE off the scan chains | a capture can load an unknown DONE |
 | E14, spare groups beside the memories | they can lie about 290 um away |
 | H4, H5, H6, H10, H11, H17 | limits of the receiver criteria, the ring model and the two-pad deck, in the design review |
