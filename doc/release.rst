@@ -73,7 +73,11 @@ least hold the decision bus's +0.889 ns. The ground bounce at 5 nH per
 supply pad is 0.368 V when the 19 forwarded outputs fall together and
 0.410 V in scan shift, against the 0.33 V limit, and every receiver
 criterion of run r36 passes. The bounce misses stay listed in
-``signoff/pending``. The limit is met at 4 nH.
+``signoff/pending``. The limit is met at 4 nH. Release 1.4's targets run
+alone from an empty build folder in a fresh clone at commit ac43453 rebuilt
+all four releases' layouts equal to the project's byte for byte and gave
+both configurations the same verdict, with ``lock`` and ``record`` passing
+too (run r38).
 
 Figures
 -------
