@@ -150,7 +150,7 @@ top-level testbench.
        outcome.
      - serious
      - The read is deferred until the activity ends and read_deferred is
-       set. The longest waits are 480 clk cycles (3.6 us) for the drain and
+       set. The longest waits are 533 clk cycles (4.0 us) for the drain and
        2,600 cycles (19.5 us) for the BIST. Zone loads and preset accesses
        during BIST are refused and flagged.
      - +test=drain, +test=bist, +test=zone

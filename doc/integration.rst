@@ -372,9 +372,9 @@ reading STATUS is 0x0200_0000 with the value returned in the last 16 bits.
    ``load_refused`` (bit 7) at 0.
 5. Raise ``read_gate`` for the sector and take every byte with ``dec_valid``
    set. Lower ``read_gate`` at the end of the sector.
-6. Keep ``read_gate`` low for at least 3.6 us while the chip sends the rest of
+6. Keep ``read_gate`` low for at least 4.0 us while the chip sends the rest of
    the sector. A zone change between sectors needs two more frames (2.64 us)
-   and the load, so allow about 6.5 us of gap for it.
+   and the load, so allow about 7.0 us of gap for it.
 
 For a 190 Mb/s zone the nominal step is 200/190 samples per bit, 0x435E51 in
 record word 20 (PRESET_DATA_HI 0x0043, PRESET_DATA_LO 0x5E51). ``vga_gain``

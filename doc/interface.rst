@@ -580,9 +580,9 @@ Where requests meet
    * - Read gate rises during LOAD, DRAIN or BIST
      - The read is deferred and ``read_deferred`` is set. It starts when the
        activity ends if the read gate is still high, otherwise not at all. The
-       longest waits are 48 clk cycles for a load, 480 cycles (3.6 us) for a
+       longest waits are 48 clk cycles for a load, 533 cycles (4.0 us) for a
        drain from the fall of the read gate, and 2,600 cycles (19.5 us) for
-       the BIST. Keep the read gate low for at least 3.6 us between sectors to
+       the BIST. Keep the read gate low for at least 4.0 us between sectors to
        avoid a deferral.
    * - Read gate rise and a zone load or BIST start reaching IDLE in the
        same clk cycle

@@ -513,22 +513,33 @@ at least the longest drain, or accept the delay:
      - Cycles
    * - Read-gate synchronizer
      - 3
-   * - FIFO, timing and equalizer pipelines empty (estimate)
-     - 28
+   * - FIFO, timing and equalizer pipelines empty
+     - 16
    * - Quiet window
-     - 32
-   * - Last traceback, up to 255 steps at two a cycle, with its read pipeline
-     - 132
-   * - Send up to 255 steps at one a cycle
-     - 255
-   * - Packer and port register
-     - 4
+     - 33
+   * - Rest of the previous block's send
+     - 70
+   * - Last traceback of 255 steps at two a cycle, with its read pipeline
+     - 133
+   * - Send of 255 steps at one a cycle, with its handover
+     - 258
+   * - Packer, port register and ``status`` pin
+     - 6
    * - Total
-     - 454
+     - 519
 
-The previous periodic block, when one is still being sent, finishes while the
-last traceback decodes the newest steps into the free half, so it adds nothing
-to the worst case. The drain is specified as at most 480 cycles (3.6 us).
+The last traceback waits until the previous block has been sent, because a
+traceback of more than 128 steps writes its newest steps into the half of the
+reorder buffer that is being sent. It therefore starts no sooner than 263
+cycles after that block's request. The rows are those of the longest drain, a read at step 1.0 that ends 127 steps
+after a block request, which leaves 255 steps for the last traceback. At
+0.75 steps a cycle, with the FIFO's last words at one a cycle, that request
+comes no later than 141 cycles before the read gate falls. Each step after
+the request adds 1.5 cycles of traceback and send and takes about 1.33 from
+the wait, so lower bit rates drain sooner (509 cycles at 190 Mb/s, 494 at
+103 Mb/s). The drain is specified as at most 533 cycles (4.0 us). With clk
+at adc_clk's frequency the 127 steps arrive within 100 cycles, the wait grows
+by 41 cycles, and the drain takes up to 560 cycles (5.6 us at 100 MHz).
 
 A zone load reads record words from P0 and P1 in parallel, 16 reads for 32
 words, and sends them on the preset bus one per cycle. The host opens the unit
