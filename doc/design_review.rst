@@ -215,11 +215,10 @@ top-level testbench.
      - Already handled by the RTL, now stated here. Each rise of the read
        gate and each soft reset of the capture restarts the count and
        reloads the initial gain code. A falling read gate stops the count.
-       Word 25 reaches the AGC only through a zone load, so a preset
-       memory write changes nothing until the next load. With the adc_clk
-       reset alone no words arrive, so the count waits and the phase
-       resumes after the release. Only the read gate restart is covered by
-       a test.
+       Word 25 reaches the AGC through a zone load or a WORK25 write,
+       never from a preset memory write alone. With the adc_clk reset
+       alone no words arrive, so the count waits and the phase resumes
+       after the release. Only the read gate restart is covered by a test.
      - +test=resets, +test=acquire, +test=zone
    * - A4
      - A large proportional kick could owe three samples in one input pair

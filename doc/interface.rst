@@ -204,14 +204,14 @@ high, and ``spi_cs_n`` must change no sooner than 20 ns (half the fastest
 period) after a rising edge, so that no edge reaches the frame logic while chip
 select clears it or near its release.
 
-Outside edges 15 to 31, and while ``spi_cs_n`` is high, ``spi_miso`` is 0. A
-frame that ends before edge 31 writes nothing, and bits after the 32nd are
-ignored. ``spi_cs_n`` must stay high for at least one spi_sclk period (40 ns)
-between frames, so a write is taken at most every 33 periods (1.32 us). Only
-one frame is ever open, and frames are applied in order. A read returns a value
-that includes every write of the frames before it, because the earlier write
-is applied within 6 clk cycles of its edge 31 and the read samples no earlier
-than 8 spi_sclk periods later.
+Outside edges 15 to 31, and while ``spi_cs_n`` is high, ``spi_miso`` is 0. In a
+write frame it stays 0. A frame that ends before edge 31 writes nothing, and
+bits after the 32nd are ignored. ``spi_cs_n`` must stay high for at least one
+spi_sclk period (40 ns) between frames, so a write is taken at most every 33
+periods (1.32 us). Only one frame is ever open, and frames are applied in
+order. A read returns a value that includes every write of the frames before
+it, because the earlier write is applied within 6 clk cycles of its edge 31 and
+the read samples no earlier than 8 spi_sclk periods later.
 
 In test mode (``test_mode`` = 1) ``clk`` replaces ``spi_sclk`` and the frame
 logic is cleared by ``rst_n`` alone, so ``spi_cs_n`` does not end a frame. Only
@@ -511,6 +511,7 @@ in P0 at ``zone * 16 + word``, and words 16 to 31 are in P1 at
      - AGC window: [7:0] window length, [15:8] hold length, both in ADC
        words
      - unsigned. A window length of 0 runs the sign loop on every word
+       from the read's first word, and the hold length then has no effect
      - 0, 0
    * - 27
      - hang-up detector: [7:0] threshold, [11:8] block shift, [15:12]
@@ -531,10 +532,11 @@ keeps its preset value.
 The AGC acquisition phase restarts at each rise of the read gate and at each
 capture soft reset, which also reload the initial gain code. A falling read
 gate stops its count, and with the adc_clk reset alone the count waits for
-the next ADC word. Word 25 reaches the AGC only through a zone load. Its
-length must not exceed the preamble's ADC words at +500 ppm less the read
-gate's delay after the preamble starts (538 words for a 1,024-bit preamble
-at 190 Mb/s with the read gate at its start). AGC targets above 127 are not
+the next ADC word. Word 25 reaches the AGC through a zone load or a WORK25
+write, never from a preset memory write alone. Its length must not exceed
+the preamble's ADC words at +500 ppm less the read gate's delay after the
+preamble starts (538 words for a 1,024-bit preamble at 190 Mb/s with the
+read gate at its start). AGC targets above 127 are not
 supported, because a saturated sample never exceeds 128. With a window
 length above 0 the hold length must be at least the gain round trip that
 the board gives plus 8 ADC words (see the specification's Capture section).
@@ -544,9 +546,9 @@ The hang-up detector takes L2, L3, L5 and L6 from words 13, 14, 16 and
 ``presets_valid`` is 0 after reset and is cleared when a BIST starts. It is set
 by the PRESET_DATA_LO write to address 511 that completes a sequence. A
 PRESET_ADDR write of 0 starts the sequence, and PRESET_DATA_LO writes continue
-it as the address increments. A PRESET_ADDR write of any value other than 0 or
-the current address, or a BIST start, ends it. Later single-word writes leave
-``presets_valid`` set.
+it as the address increments. ``rst_n`` also starts a sequence at address 0.
+A PRESET_ADDR write of any value other than 0 or the current address, or a
+BIST start, ends it. Later single-word writes leave ``presets_valid`` set.
 
 A zone load reads the 32 words and sends them to the units' working registers.
 A WORK write sends one word the same way, with the unit clocks opened for it
@@ -635,7 +637,8 @@ Resets at the ports
      - taken in READ, then dropped
    * - dec_clk
      - 0
-     - first rise at the first clk edge after release
+     - first rise at the third clk edge after rst_n rises at the pad (the
+       fourth if the release meets an edge)
      - runs
      - runs
    * - dec_data, dec_valid
