@@ -111,7 +111,7 @@ zone's initial gain code. A higher code is more gain, and 64 codes are 6 dB at
 the external VGA. Record word 26 gives the window and hold lengths. With a
 window length of 0 the AGC runs release 1.0's sign loop instead, which moves
 the accumulator once per word by the sum of ``sign(target - |x|)`` of both
-samples, each worth ``2**(16 - step_shift)`` units.
+samples (sign(0) is 0), each worth ``2**(16 - step_shift)`` units.
 
 A read starts in an acquisition phase, which uses the acquisition target and
 step shift of record word 25 for that word's count of ADC words, and then
@@ -155,6 +155,7 @@ Timing recovery
 ---------------
 
 The NCO accumulates the phase in input samples, 24 bits with 22 fraction bits.
+The phase starts at 0 at each read start and datapath soft reset.
 The step used for each bit is the zone's nominal step plus the loop's frequency
 word, clamped to 1.0..2.0 samples per bit (200 to 100 Mb/s). Because the step
 never exceeds 2.0, every input pair gives one or two bit-rate samples. A zone
@@ -399,6 +400,9 @@ this envelope:
      - any, 0 to 1 bit
    * - Noise
      - 1.0 LSB rms at nominal amplitude
+   * - Data
+     - d=1 runs of 2 to 8 bits, running digital sum within -10 to +10 bits,
+       as a DC-free channel code gives
 
 Bits are counted from 64 bits after the end of the preamble. ``make
 check-envelope`` reads every zone at the 32 corners of the envelope (both ends
