@@ -316,9 +316,11 @@ Clocks
 ======
 
 clk, adc_clk and spi_sclk are asynchronous to each other, and no phase
-relation is needed. Keep clk at 133.33 MHz and adc_clk at 100 MHz. The capture
-FIFO and the timing-loop budget rely on clk lying between one and two times
-adc_clk. spi_sclk may run at up to 25 MHz and may stop between frames.
+relation is needed. Run adc_clk at 100 MHz and clk at up to 133.33 MHz. clk
+may run at one to two times adc_clk, both clocks' tolerances included,
+because the capture FIFO and the timing-loop budget rely on that ratio. A
+slower clk lengthens the drain after each sector, as the specification's Host
+section gives. spi_sclk may run at up to 25 MHz and may stop between frames.
 ``spi_mosi`` and ``spi_cs_n`` must settle within 18 ns after a rising edge of
 spi_sclk. A controller that changes MOSI on the falling edge of a 50% clock
 at 25 MHz misses this by 2 ns plus its own delay, so either launch on the
@@ -361,11 +363,14 @@ zone 3 into ZONE is 0x8400_0003, starting a zone load is 0x8300_0001, and
 reading STATUS is 0x0200_0000 with the value returned in the last 16 bits.
 
 1. Read ID (0x00) and check 0x4852.
-2. Write the preset image. Write 0 to PRESET_ADDR, then for every word from
-   address 0 to 511 write PRESET_DATA_HI with bits 31:16 (only when they
-   differ from the previous word's) and PRESET_DATA_LO with bits 15:0. The
-   address increments after each PRESET_DATA_LO write. Unused zones can hold
-   zeros. The image takes at most 1,024 frames, about 1.35 ms at 25 MHz.
+2. Write the preset image. ``make cases`` writes it from the reference model's
+   fit into ``tests/cases/presets.hex``, with the bench cases. The file holds
+   the sixteen zone records in address order, one 32-bit word a line in hex
+   after a comment line. Write 0 to PRESET_ADDR, then for every word from
+   address 0 to 511 write PRESET_DATA_HI with bits 31:16 (only when they differ
+   from the previous word's) and PRESET_DATA_LO with bits 15:0. The address
+   increments after each PRESET_DATA_LO write. Unused zones can hold zeros. The
+   image takes at most 1,024 frames, about 1.35 ms at 25 MHz.
 3. Read STATUS and check ``presets_valid`` (bit 6).
 4. Write the zone number to ZONE and 1 to COMMAND bit 0. The load takes at
    most 48 clk cycles, less than one frame. Check that STATUS shows
