@@ -25,6 +25,9 @@ KICK_LIMIT = (1 << STEP_FRACTION) - 1
 TIMING_ERROR_SHIFT = 12
 AGC_CODE_SHIFT = 16
 LMS_EXTRA_BITS = 8
+# LMS pipeline depth in updates, and the largest mu_shift that acts
+LMS_PENDING = 3
+LMS_MU_LIMIT = 7
 
 # Loop settings shared by every zone
 KP_SHIFT = 5
@@ -458,6 +461,27 @@ def decode_record(words):
     }
 
 
+def lms_update(taps, pending, window, level, mu):
+    """One sign-error LMS update on accumulators of LMS_EXTRA_BITS fraction bits.
+
+    Each update waits in pending and is applied at the update LMS_PENDING
+    later, so the replica output misses the last LMS_PENDING - 1 updates.
+    Samples are rounded to the step size with halves away from zero, so an
+    update moves a tap by the same amount either way. Updates still pending
+    when the read ends are dropped.
+    """
+    if len(pending) == LMS_PENDING:
+        taps = taps - pending.pop(0)
+    replica = int(np.dot(taps >> LMS_EXTRA_BITS, window)) >> 6
+    sign = int(np.sign(replica - level))
+    shift = min(mu, LMS_MU_LIMIT)
+    rounded = np.sign(window) * ((np.abs(window) + ((1 << shift) >> 1)) >> shift)
+    update = sign * rounded
+    update[MAIN + 1] = 0
+    pending.append(update)
+    return taps
+
+
 # Behavioural receiver
 class Receiver:
     """Capture, interpolator, FIR, slicer, timing loop, LMS and Viterbi.
@@ -560,6 +584,7 @@ class Receiver:
         hangup_inner = 0
         hangup_skip = False
         lms_queue = []
+        lms_pending = []
         while position + 3 < len(samples):
             value = interpolate(samples.astype(float), position)
             z.append(saturate8(int(math.floor(value + 0.5))))
@@ -614,11 +639,7 @@ class Receiver:
                 if len(lms_queue) > self.lms_delay:
                     window_old, _, decision_old, lane0 = lms_queue.pop(0)
                     if lane0:
-                        replica = int(np.dot(taps >> LMS_EXTRA_BITS, window_old)) >> 6
-                        sign = np.sign(replica - decision_old)
-                        update = (sign * window_old) >> p["mu"]
-                        update[MAIN + 1] = 0
-                        taps = taps - update
+                        taps = lms_update(taps, lms_pending, window_old, decision_old, p["mu"])
         self.final_taps = taps >> LMS_EXTRA_BITS
         self.frequency = frequency_trace
         self.equalized = y
@@ -671,6 +692,7 @@ class Receiver:
         decisions = []
         frequency_trace = []
         lms_queue = []
+        lms_pending = []
         outputs = 0
         self.positions = []
         self.slicer_error = []
@@ -797,11 +819,7 @@ class Receiver:
                         if len(lms_queue) > self.lms_delay:
                             window_old, _, decision_old, lane0 = lms_queue.pop(0)
                             if lane0:
-                                replica = int(np.dot(taps >> LMS_EXTRA_BITS, window_old)) >> 6
-                                sign = np.sign(replica - decision_old)
-                                update = (sign * window_old) >> p["mu"]
-                                update[MAIN + 1] = 0
-                                taps = taps - update
+                                taps = lms_update(taps, lms_pending, window_old, decision_old, p["mu"])
 
             # Loop filter: integrate, and clamp the kick to under one sample
             kick_next = 0
