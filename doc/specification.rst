@@ -284,13 +284,27 @@ Adaptation uses the final decisions. Each final pair carries its step number
 pairing of decisions and samples does not depend on the decision latency, which
 varies with the bit rate and with FIFO-empty cycles (0.7125 steps per cycle at
 190 Mb/s). When final pair ``m`` arrives the equalizer reads delay-line pair
-``m`` and updates for lane 0 of pair ``m-1``, whose sample window and level
-index (bits of pairs ``m-2`` to ``m``) are then complete. The replica filter
-computes ``y`` for that sample with the current taps, the error is
+``m`` and starts an update for lane 0 of pair ``m-1``, whose sample window and
+level index (bits of pairs ``m-2`` to ``m``) are then complete. Every final pair
+with a complete window starts an update, also while a block is sent at one
+pair per cycle. The
+replica filter computes ``y`` for that sample, the error is
 ``e = y - L[index]``, and every tap except ``MAIN+1`` moves by the following,
-where ``x(i)`` is the sample that tap ``i`` multiplies::
+where ``x(i)`` is the sample that tap ``i`` multiplies, ``sign(0)`` is 0 and
+``round`` takes halves away from zero::
 
-    accumulator(i) -= (sign(e) * x(i)) >>> mu_shift
+    accumulator(i) -= sign(e) * round(x(i) / 2**mu_shift)
+
+An error of either sign moves a tap by the same amount, so the rounding does
+not bias the taps. A ``mu_shift`` above 7 acts as 7, because at 8 or more every
+sample would round to 0.
+
+The update is pipelined, and its result reaches the accumulators when the
+third final pair after its own is read from the delay line. So ``y`` of the
+update that final pair ``m`` starts uses the taps that the updates of final
+pairs up to ``m-3`` have left, and misses the two updates before it. This does
+not depend on how the final pairs are spaced in time. Up to three updates that
+still wait when READ ends are not applied.
 
 The accumulators have 16 bits (tap value times 256), saturate, and the tap is
 the top 8 bits. Tap ``MAIN+1`` is never adapted and keeps its preset value. This
