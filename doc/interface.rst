@@ -139,12 +139,14 @@ the soft resets.
 The bits of a read leave in time order, eight per byte, with the earliest bit
 in ``dec_data[7]``. A byte is valid in each dec_clk period in which
 ``dec_valid`` is 1. There is no flow control, so you must take every valid
-byte. The detector sends at most two bits per clk cycle, so at most every
-other dec_clk period carries a byte, and at 190 Mb/s about 36% do. The first
-bits of a read are decided while the loops are still acquiring. The last byte
-of a read is padded with zeros in its low bits. Every byte of a read has left
-before the chip returns to idle, so ``dec_valid`` stays 0 between reads. The
-latency from an ADC word to its bits is about 4 us at 190 Mb/s (estimate).
+byte. After every byte at least one dec_clk period has ``dec_valid`` at 0, so
+at most every other period carries a byte, and at 190 Mb/s about 36% do. The
+last byte of a read is padded with zeros in its low bits. The detector sends
+at most two bits per clk cycle, so only that padded byte can wait one extra
+period for its turn. The first bits of a read are decided while the loops are
+still acquiring. Every byte of a read has left before the chip returns to
+idle, so ``dec_valid`` stays 0 between reads. The latency from an ADC word to
+its bits is about 4 us at 190 Mb/s (estimate).
 
 SPI
 ===

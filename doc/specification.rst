@@ -113,10 +113,11 @@ window length of 0 the AGC runs release 1.0's sign loop instead, which moves
 the accumulator once per word by the sum of ``sign(target - |x|)`` of both
 samples, each worth ``2**(16 - step_shift)`` units.
 
-A read starts in an acquisition phase, which uses the acquisition target and
-step shift of record word 25 for that word's count of ADC words, and then
-tracks with the target and step of word 22. Window positions run on across the
-change. A count of 0 leaves out the acquisition phase.
+A read starts in an acquisition phase. Its first ADC words, as many as record
+word 25 gives, are compared against that word's target and stepped by its step
+shift, and every later word takes the target and step shift of word 22. Window
+positions run on across the change. A count of 0 leaves out the acquisition
+phase.
 
 The gain code travels a round trip before it acts. The chip tolerates up to
 12 ADC words (120 ns) from the gain code's arrival at the ``vga_gain`` port
