@@ -502,7 +502,7 @@ in P0 at ``zone * 16 + word``, and words 16 to 31 are in P1 at
      - 8, 0
    * - 24
      - LMS: [3:0] mu_shift
-     - unsigned
+     - unsigned. 8 to 15 act as 7
      - 7
    * - 25
      - AGC acquisition: [7:0] target amplitude, [11:8] step shift, [27:16]

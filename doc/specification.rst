@@ -292,8 +292,8 @@ with a complete window starts an update, also while a block is sent at one
 pair per cycle. The
 replica filter computes ``y`` for that sample, the error is
 ``e = y - L[index]``, and every tap except ``MAIN+1`` moves by the following,
-where ``x(i)`` is the sample that tap ``i`` multiplies, ``sign(0)`` is 0 and
-``round`` takes halves away from zero::
+where ``x(i)`` is the sample that tap ``i`` multiplies and ``round`` takes
+halves away from zero::
 
     accumulator(i) -= sign(e) * round(x(i) / 2**mu_shift)
 
