@@ -670,4 +670,4 @@ with the reset working values, so keep ``read_gate`` low until the disc's zone
 is loaded. A soft reset lasts from the SPI write that sets its CONTROL bit to
 the write that clears it. The capture soft reset needs adc_clk running. A
 datapath soft reset during DRAIN ends the drain at once, and the bits not yet
-sent are dropped.
+sent are dropped, together with the read's ADC words still in the chip.

@@ -502,8 +502,8 @@ if the read gate is still high, and the sticky ``read_deferred`` flag is set.
 In DRAIN the capture takes no more ADC words, the pipeline empties, and the
 detector runs its last traceback and sends every remaining bit. It reports
 ``detector_drained`` once the capture, timing and equalizer have been empty for
-32 cycles and its own output is sent. The drive must keep the read gate low for
-at least the longest drain, or accept the delay:
+32 cycles of DRAIN and its own output is sent. The drive must keep the read
+gate low for at least the longest drain, or accept the delay:
 
 .. list-table::
    :header-rows: 1
@@ -598,8 +598,9 @@ The root gates ``u_gate_capture``, ``u_gate_timing``, ``u_gate_equalizer``,
 ``u_gate_detector`` and ``u_gate_bist`` are ``sg13g2_slgcp_1`` cells in
 ``rdc_clock_gate``. Their enables are ``unit_clock_enable[4:0]`` from the host.
 Bits 0 to 3 are 1 in READ, DRAIN, LOAD and BIST and for a unit whose soft reset
-is active, and bit 4 only in BIST. The host, the synchronizers and the
-detector's output branch run on ungated clk. The capture gates its own adc_clk
+is active, bit 0 also while the datapath soft reset is active, and bit 4 only in
+BIST. The host, the synchronizers and the detector's output branch run on
+ungated clk. The capture gates its own adc_clk
 (``u_gate_adc``) with a two-stage synchronized copy of ``capture_enable``, and
 keeps that gate open while its own soft reset is active. While ``rst_n`` is
 asserted every gate is open, and the gates take their state at the first clk
@@ -688,10 +689,13 @@ taps to their working values and clears the timing loop, the equalizer and the
 detector (metrics, step count, traceback, reorder buffer, packer), but not the
 divider or the port registers. Data of a memory read issued before the reset is
 discarded. While a soft reset is active the unit takes no transfer, and its
-clock gate is held open so the synchronous reset acts. Both soft resets together
-act as each alone, and their order of release is free. A datapath soft reset in
-READ leaves the read running. The capture's words are dropped until it ends, and
-step 0 is the first pair after it.
+clock gate is held open so the synchronous reset acts. The capture's gate is
+also held open while the datapath soft reset is active, so that the words of a
+read whose drain the reset ended are popped and dropped, and none is left in the
+FIFO for the next read. Both soft resets together act as each alone, and their
+order of release is free. A datapath soft reset in READ leaves the read running.
+The capture's words are dropped until it ends, and step 0 is the first pair
+after it.
 
 Each reset must last long enough for every clock, pipeline and handshake it
 clears:
@@ -715,10 +719,14 @@ clears:
        clk cycles for the cleared write pointer to cross back, one clk cycle
        for both sides to agree the FIFO is empty
    * - datapath soft reset
-     - 6 clk cycles (45 ns)
+     - 20 clk cycles (150 ns)
      - one cycle from CONTROL to the units, two for the held-open gates to pass
        the clock, two for a memory read in flight in a wrapper to return, and
-       one to clear the stage that takes it
+       one to clear the stage that takes it. When the reset ends a drain, the
+       capture needs one cycle from CONTROL, four (three adc_clk cycles) for
+       the last ADC word to reach the FIFO after ``capture_enable`` falls,
+       three for its write pointer to cross, eight pops, two to clear its
+       output registers and one for its gate to close, 19 in all
    * - spi_cs_n high
      - 40 ns (one spi_sclk period)
      - the asynchronous clear of the frame logic needs a few ns. The held word
