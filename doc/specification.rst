@@ -148,8 +148,7 @@ falling read gate holds the position and the sum until the next restart. A
 window that spans the change from acquisition to tracking sums each word's
 error against its own phase's target and moves by the tracking shift. Words
 22, 25 and 26 are meant to change between reads. A datapath soft reset does
-not touch the AGC, and a capture soft reset does not touch the timing loop or
-its hang-up detector.
+not touch the AGC.
 
 Timing recovery
 ---------------
@@ -175,8 +174,15 @@ saturates and is added to the nominal step. The proportional part,
 ``(e << 12) >>> kp_shift``, clamped to less than one input sample, is added
 once to the NCO phase. The phase after that kick is held between -1 and 2
 samples, so every input pair still gives at least one bit sample. The
-frequency word starts at 0 with each read and holds while
+frequency word starts at 0 whenever the loop restarts and holds while
 ``timing_loop_enable`` is 0.
+
+The loop restarts at a read start, while a datapath soft reset is active, and
+while a capture soft reset is active in READ. A restart clears the NCO phase,
+the interpolator, the timing detector, the loop filter and the hang-up
+detector. The capture soft reset restarts the loop because the words it drops
+move the sampling phase by an arbitrary part of a bit, and on data too the loop
+can then settle half a bit off unless the hang-up detector tests again.
 
 On the 2T 2T 4T 4T preamble the Mueller-Muller detector has a second stable
 point near half a bit, in some zones at any gain. There the 4T runs are
@@ -186,17 +192,17 @@ preamble, and L3 and L5 nearly vanish at half a bit. At the right phase a
 third of the decisions are L3 or L5, on the preamble and on data, and also
 with the gain 15% off. A hang-up detector counts the L2 or L6 decisions and
 the L3 or L5 decisions of both lanes in blocks of ``2**block_shift`` bit
-samples, for ``blocks`` blocks that start after ``start`` bit samples of the
-read (record word 27). A block closes on the cycle whose valid lanes bring its
-count to the block size or beyond. When a block holds more than ``threshold``
-L2 or L6 decisions and at most ``inner_limit`` L3 or L5 decisions, the
-sampling phase moves by half a bit at the next loop filter update, and the
-block after such a move is not judged. The presets test 8 blocks of 64
-samples with a threshold of 16 and an inner limit of 12, starting at the bit
-sample that the AGC acquisition's last word holds (270 to 458), so the tests
-end before bit 970 of the preamble. The second condition keeps the detector
-from moving a correct lock on data, for example after a soft reset in the
-middle of a sector. The detector adds nothing to the loop's latency.
+samples, for ``blocks`` blocks that start after ``start`` bit samples counted
+from the loop's restart (record word 27). A block closes on the cycle whose
+valid lanes bring its count to the block size or beyond. When a block holds
+more than ``threshold`` L2 or L6 decisions and at most ``inner_limit`` L3 or
+L5 decisions, the sampling phase moves by half a bit at the next loop filter
+update, and the block after such a move is not judged. The presets test 8
+blocks of 64 samples with a threshold of 16 and an inner limit of 12, starting
+at the bit sample that the AGC acquisition's last word holds (270 to 458), so
+the tests end before bit 970 of the preamble. The second condition keeps the
+detector from moving a correct lock on data, for example after a soft reset in
+the middle of a sector. The detector adds nothing to the loop's latency.
 
 The move is half the zone's nominal step (``step_nominal[23:1]``) and does not
 pass through the clamp of the proportional kick. The loop filter hands it to
@@ -230,7 +236,7 @@ block, so there it is 1 exactly when the last judged block moved, and release
 DONE (HANGUP bit 5) tells you that the detector's judging of the read has
 ended. It is set in the first cycle in which the timing loop is active, the
 start point (``start`` bit samples) has been passed and no test is left
-(``tests >= blocks``), and it stays set until the next read start. In a zone
+(``tests >= blocks``), and it stays set until the loop restarts. In a zone
 whose preset has ``blocks = 0`` it is set as soon as the start point is
 passed. While DONE is 0, the move count and FALSE_LOCK are partial results.
 With ``loop_enable`` low the detector tests no block, and DONE stays 0 for
@@ -245,9 +251,9 @@ cycle later. HANGUP then reads 0x0021 when the move cured the false lock, and
 clean and the second moved, so FALSE_LOCK set with a nonzero move count
 means only that no cure was seen.
 
-FALSE_LOCK and DONE are cleared together with the move count: by ``rst_n``,
-at every read start and by a datapath soft reset. A capture soft reset and
-``spi_cs_n`` leave all three unchanged. Release 1.3 makes both bits from the
+FALSE_LOCK and DONE are cleared together with the move count, by ``rst_n``
+and at every restart of the loop. ``spi_cs_n`` and a capture soft reset
+outside READ leave all three unchanged. Release 1.3 makes both bits from the
 spare cells of release 1.2 by a metal-only change (see the release notes).
 
 Equalizer
@@ -462,6 +468,13 @@ The timing unit stamps every interpolated sample with a 4-bit cycle count
 slicer output, and an assertion in ``rdc_timing`` fails when the NCO update
 comes more than 10 cycles after the tag. It is active in every bench run.
 
+The assertion measures the loop on a running input, whose only stops are the
+single FIFO-empty cycles counted in the wait above. Every longer stop of the
+input ends in a restart of the loop, at a read start or after a soft reset in
+READ, and the timing detector skips its first three slicer cycles after a
+restart. These cover every sample that waited in the FIR history through the
+stop, so no NCO update carries the tag of such a sample.
+
 Host
 ====
 
@@ -653,7 +666,12 @@ Resets
      - cleared
      - no
      - no
-   * - Timing, equalizer, detector, step count
+   * - Timing loop and hang-up detector
+     - cleared
+     - restarted in READ
+     - cleared
+     - no
+   * - Equalizer, detector, step count
      - cleared
      - no
      - cleared
@@ -684,8 +702,9 @@ resets.
 
 The soft resets are CONTROL bits 0 and 1, level-sensitive. The capture soft
 reset returns AGC and baseline to the zone's initial values and clears both FIFO
-pointers and the adc-side input registers. The datapath soft reset returns the
-taps to their working values and clears the timing loop, the equalizer and the
+pointers and the adc-side input registers, and in READ it restarts the timing
+loop (see Timing recovery). The datapath soft reset returns the taps to their
+working values and clears the timing loop, the equalizer and the
 detector (metrics, step count, traceback, reorder buffer, packer), but not the
 divider or the port registers. Data of a memory read issued before the reset is
 discarded. While a soft reset is active the unit takes no transfer, and its
@@ -696,6 +715,11 @@ FIFO for the next read. Both soft resets together act as each alone, and their
 order of release is free. A datapath soft reset in READ leaves the read running.
 The capture's words are dropped until it ends, and step 0 is the first pair
 after it.
+
+A soft reset of either kind in READ loses the bits of the words it drops. The
+bits that follow are right from 1,088 bits after the reset ends, the same count
+as after a read start with a 1,024-bit preamble, because the loop restarts and
+its hang-up detector tests again.
 
 Each reset must last long enough for every clock, pipeline and handshake it
 clears:
