@@ -43,6 +43,9 @@ EQUIV_RUN = $(EQUIV) --config
 SIM_THREADS ?= 2
 SIM_NETLIST = $(SIM_RUN) -nospecify +define+FUNCTIONAL --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 
+# The simulator's line for a failed assertion
+SIM_ASSERTION_FAILED = \[ProcAssertFail\]
+
 # Unit benches on a changed RTL copy
 # One thread to a run. Arguments: the bench's top, then its sources.
 SIM_UNIT = $(SIM_RUN) --threads 1 --build-threads 1 --top $(1) $(2)
