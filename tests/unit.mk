@@ -2,6 +2,7 @@
 
 UNIT_DIR ?= build/unit
 UNIT_RTL ?= rtl
+UNIT_TESTS ?= tests/unit
 UNIT_BENCHES := detector equalizer timing host capture preset_memory
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-INITIALDLY -j 4
 
@@ -12,10 +13,10 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIF
 unit_list = $(if $(filter-out rtl,$(UNIT_RTL)),sed 's|^rtl/|$(UNIT_RTL)/|' $$list > $(@D)/sources.f && list=$(@D)/sources.f; )
 
 # Build a unit bench from its file list
-$(UNIT_DIR)/%/bench: tests/unit/%_tb.sv $(wildcard tests/unit/*.f) $(wildcard $(UNIT_RTL)/*.sv)
+$(UNIT_DIR)/%/bench: $(UNIT_TESTS)/%_tb.sv $(wildcard $(UNIT_TESTS)/*.f) $(wildcard $(UNIT_RTL)/*.sv)
 	@mkdir -p $(@D)
 	@echo "unit: building $*$(if $(filter-out rtl,$(UNIT_RTL)), from $(UNIT_RTL))"
-	@list=tests/unit/$*.f; [ -f $$list ] || list=tests/unit/$*_tb.f; \
+	@list=$(UNIT_TESTS)/$*.f; [ -f $$list ] || list=$(UNIT_TESTS)/$*_tb.f; \
 		$(unit_list)verilator $(VERILATOR_FLAGS) -f $$list --top-module $*_tb --Mdir $(@D)/obj -o ../bench > $(@D)/build.log 2>&1 \
 		|| { tail -20 $(@D)/build.log; exit 1; }
 
@@ -58,9 +59,10 @@ CROSSING_MODELS = \
 	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
 	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(CROSSING_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-CROSSING_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
+CROSSING_DESIGN ?= design.json
+CROSSING_SOURCES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(CROSSING_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') \
 	tb/rdc_tb_crossings.sv
-CROSSING_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+CROSSING_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(a.replace("+", "").replace(" ", ",") for a in json.load(open("$(CROSSING_DESIGN)"))["bench"]["plusargs"]))')
 crossing_run = $(call SIM_NETLIST,holmium_rdc_tb,$(CROSSING_MODELS) $(CROSSING_SOURCES) $(1) +period_ns=7.5) > $(2) 2>&1
 
 .PHONY: bench-crossings bench-crossings-fails
