@@ -20,6 +20,7 @@ include tests/read_phases.mk
 include eco/eco.mk $(filter-out eco/eco.mk,$(sort $(wildcard eco/*.mk)))
 include metal/metal.mk metal/bench.mk
 include pads/pads.mk pads/xor.mk
+include fix/fix.mk
 include tests/worst.mk tests/leakage.mk tests/glitch.mk tests/io_supply.mk tests/pad_arrivals.mk tests/io_ring.mk tests/pad_timing.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails \
@@ -88,31 +89,16 @@ OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-
 	check-read-phases-fails
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
-# Release 1.1 is judged first, then its functional change, then the metal-only change and the output driver change,
-# each at the typical and at the worst-case current corner, each with its own checks.
-signoff: $(BUILD)/final/$(TOP).openroad.odb $(BUILD)/final/$(TOP).gds views eco eco-views metal-eco metal-views metal-synth \
-	pads-eco pads-views pads-synth
-	@signoff run $(SIGNOFF); release=$$?; \
-		$(MAKE) -k own-checks; own=$$?; \
-		signoff run $(ECO_SIGNOFF); change=$$?; \
-		$(MAKE) -k eco-own-checks; change_own=$$?; \
-		signoff run $(MET_SIGNOFF); metal=$$?; \
-		$(MAKE) -k metal-own-checks; metal_own=$$?; \
-		signoff run $(WORST_SIGNOFF); worst=$$?; \
-		$(MAKE) -k worst-checks; worst_own=$$?; \
-		signoff run $(DRV_SIGNOFF); pads=$$?; \
-		$(MAKE) -k pads-own-checks; pads_own=$$?; \
-		signoff run $(DRV_WORST_SIGNOFF); pads_worst=$$?; \
-		$(MAKE) -k pads-worst-checks; pads_worst_own=$$?; \
-		echo "signoff: release 1.1: sign-off command exit $$release, own checks exit $$own"; \
-		echo "signoff: functional change: sign-off command exit $$change, own checks exit $$change_own"; \
-		echo "signoff: metal-only change: sign-off command exit $$metal, own checks exit $$metal_own"; \
-		echo "signoff: metal-only change at the worst-case current corner: sign-off command exit $$worst, own checks exit $$worst_own"; \
-		echo "signoff: output driver change: sign-off command exit $$pads, own checks exit $$pads_own"; \
-		echo "signoff: output driver change at the worst-case current corner: sign-off command exit $$pads_worst, own checks exit $$pads_worst_own"; \
-		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$change -eq 0 ] && [ $$change_own -eq 0 ] \
-			&& [ $$metal -eq 0 ] && [ $$metal_own -eq 0 ] && [ $$worst -eq 0 ] && [ $$worst_own -eq 0 ] \
-			&& [ $$pads -eq 0 ] && [ $$pads_own -eq 0 ] && [ $$pads_worst -eq 0 ] && [ $$pads_worst_own -eq 0 ]
+# Release 1.5 is judged at the typical and at the worst-case current corner, each with its own checks. Its
+# layout is built through releases 1.1 to 1.4, which were judged at commit 22c84b7.
+signoff: $(FIX_SIGNOFF_INPUTS)
+	@signoff run $(FIX_SIGNOFF); release=$$?; \
+		$(MAKE) -k fix-own-checks; own=$$?; \
+		signoff run $(FIX_WORST_SIGNOFF); worst=$$?; \
+		$(MAKE) -k fix-worst-checks; worst_own=$$?; \
+		echo "signoff: release 1.5: sign-off command exit $$release, own checks exit $$own"; \
+		echo "signoff: release 1.5 at the worst-case current corner: sign-off command exit $$worst, own checks exit $$worst_own"; \
+		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$worst -eq 0 ] && [ $$worst_own -eq 0 ]
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)
 

@@ -158,6 +158,10 @@ DRV_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 DRV_THREADS ?= 4
 DRV_MARGIN ?= 0.8
 DRV_BEFORE_TIMING ?= $(DRV_BUILD)/before
+# The memory test mode's constraints, when they are not the mode's own file under constraints/, and a net
+# whose driver's paths it reports
+DRV_BIST_SDC ?=
+DRV_BIST_FROM ?=
 DRV_SLACK = $(PYTHON) scripts/output_slack.py --modes $(subst $(space),$(comma),$(DRV_MODES)) \
 	--corners $(subst $(space),$(comma),$(DRV_CORNERS)) --margin $(DRV_MARGIN)
 space := $(subst ,, )
@@ -186,7 +190,9 @@ pads-timing: $(DRV_TIMED).openroad.odb $(DRV_TIMED).spef pads/timing.tcl
 		for mode in $(DRV_MODES); do \
 			out=$(DRV_TIMING)/$$mode/$$corner; mkdir -p $$out; \
 			echo "pads: timing $$mode at $$corner"; \
-			DRV_LIBS="$$libs" DRV_LAYOUT=$(DRV_TIMED).openroad.odb DRV_SPEF=$$spef DRV_MODE=$$mode DRV_OUT=$$out \
+			sdc=; from=; case $$mode in bist) sdc=$(DRV_BIST_SDC); from=$(DRV_BIST_FROM);; esac; \
+			DRV_LIBS="$$libs" DRV_LAYOUT=$(DRV_TIMED).openroad.odb DRV_SPEF=$$spef DRV_MODE=$$mode DRV_OUT=$$out DRV_SDC=$$sdc \
+				DRV_FROM_NET=$$from \
 				openroad -no_splash -no_init -threads $(DRV_THREADS) -exit pads/timing.tcl > $$out/timing.log 2>&1 \
 				|| { tail -20 $$out/timing.log; echo "pads: FAIL: timing $$mode at $$corner"; exit 1; }; \
 			if grep -q '^\[ERROR' $$out/timing.log; then tail -20 $$out/timing.log; echo "pads: FAIL: timing $$mode at $$corner"; exit 1; fi; \

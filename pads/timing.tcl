@@ -8,7 +8,11 @@ file mkdir $out
 foreach library $::env(DRV_LIBS) { read_liberty $library }
 read_db $::env(DRV_LAYOUT)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+if {[info exists ::env(DRV_SDC)] && $::env(DRV_SDC) ne ""} {
+    read_sdc $::env(DRV_SDC)
+} else {
+    read_sdc constraints/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 
@@ -39,6 +43,23 @@ foreach port [get_ports {dec_data[*] dec_valid vga_gain[*] status spi_miso scan_
 puts $handle [format "design\tworst\t%.4f\t%.4f" [worst_slack -max] [worst_slack -min]]
 puts $handle [format "design\ttotal_negative\t%.4f\t%.4f" [total_negative_slack -max] [total_negative_slack -min]]
 close $handle
+
+# Write the paths from one net's driver, when asked, with '-' where none is timed
+if {[info exists ::env(DRV_FROM_NET)] && $::env(DRV_FROM_NET) ne ""} {
+    set from_net $::env(DRV_FROM_NET)
+    set driver [get_pins -of_objects [get_nets $from_net] -filter "direction == output"]
+    if {[llength $driver] != 1} { error "timing: no single driver of $from_net" }
+    set handle [open $out/from.tsv w]
+    puts $handle "net\tendpoints\tsetup_ns\thold_ns"
+    set setup [find_timing_paths -from $driver -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set hold [find_timing_paths -from $driver -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    set setup_slack [expr {[llength $setup] ? [format %.4f [get_property [lindex $setup 0] slack]] : "-"}]
+    set hold_slack [expr {[llength $hold] ? [format %.4f [get_property [lindex $hold 0] slack]] : "-"}]
+    puts $handle "$from_net\t[llength $setup]\t$setup_slack\t$hold_slack"
+    close $handle
+    report_checks -from $driver -path_delay max -format full_clock_expanded > $out/from_setup.rpt
+    report_checks -from $driver -path_delay min -format full_clock_expanded > $out/from_hold.rpt
+}
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded > $out/worst_setup.rpt
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded > $out/worst_hold.rpt
 puts "timing: $mode written to $out"

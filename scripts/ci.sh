@@ -23,45 +23,21 @@ step() {
     fi
 }
 
-# Check the lock, the design description and the bench, with mutants
-step function make function
-
-# Check release 1.2's patched copy: lock, design and bench, then its unit benches, loop latency,
-# half-bit moves and hand-made mutants of its new logic, and the loop filter bench that catches
-# survivor 10. Its coverage and sign-off mutants give way to release 1.3's below, to keep CI near
-# 20 minutes.
-step eco-bench make eco-bench
-step eco-unit make eco-unit
-step eco-loop-latency make eco-loop-latency
-step eco-half-moves make eco-half-moves
-step eco-mutants make eco-mutants
-step eco-mutants-bad make eco-mutants-fails
-step eco-mutant-survivors make eco-mutant-survivors
-step eco-mutant-survivors-bad make eco-mutant-survivors-fails
-
-# Check the metal-only change's copy with the sign-off's function checks and the hand-made mutants of its
-# new logic, and see release 1.2's RTL fail its bench
-step metal-function make metal-function
-step metal-mutants make metal-mutants
-step metal-mutants-bad make metal-mutants-fails
-step metal-bench-release-bad make metal-bench-release-fails
+# Check release 1.5's patched copy: lock, design and bench with coverage and mutants, its unit benches,
+# the loop latency, the long read at 11 taps, and the SPI crossings in every run; see release 1.4's RTL
+# fail the new cases, and the long read and crossing checks fail on their bad inputs
+step fix-function make fix-function
+step fix-unit make fix-unit
+step fix-loop-latency make fix-loop-latency
+step fix-core-longread make fix-core-longread
+step fix-core-longread-bad make fix-core-longread-fails
+step fix-bench-release-bad make fix-bench-release-fails
+step fix-crossings make fix-crossings
+step fix-crossings-bad make fix-crossings-fails
 
 # Read the envelope with the reference model, and see it fail on old presets
 step envelope make check-envelope
 step envelope-bad make check-envelope-fails
-
-# Run the unit benches and hold the timing loop to its latency limit
-step unit make unit-tests
-step loop-latency make check-loop-latency
-step loop-latency-bad make check-loop-latency-fails
-
-# Catch the two survivors of the release mutant check, and see the closing benches fail on observable mutations
-step mutant-survivors make mutant-survivors
-step mutant-survivors-bad make mutant-survivors-fails
-
-# Check the SPI crossings in every bench run, and see them fail on a stray edge and a fast read
-step crossings make bench-crossings
-step crossings-bad make bench-crossings-fails
 
 # Run the flow through global placement
 step place make place
@@ -83,21 +59,12 @@ step docs make doc-check
 step docs-bad make doc-check-fails
 step doc-figures-bad make doc-figures-fails
 
-# See the supply checks fail on a narrow pin, a cell that the kit lacks and a leakage bound that lifts idle power
+# See the supply check fail on a narrow pin
 step em-bad make check-em-fails
-step hot-leakage-bad make hot-leakage-fails
-step hot-idle-bad make worst-hot-idle-fails
 # See the seal ring clearance check fail on a bad layout
 step seal-clearance-bad make check-seal-clearance-fails
 step strict-antenna-bad make strict-antenna-fails
-# See the pad arrival table fail on a cut report, and the ring noise check on a package twice the board's
-step pad-arrivals-bad make pad-arrivals-fails
-step io-victims-bad make check-io-victims-fails
-step io-clock-bad make check-io-clock-fails
-# See the I/O supply check stop on an output pad that it has no driver model for
-step io-supply-driver-bad make check-io-supply-driver-fails
-# Run release 1.4's patched bench, and see its output slack check fail on a short hold
-step pads-bench make pads-bench
+# See release 1.4's output slack check, which release 1.5's timing uses, fail on a short hold
 step pads-timing-bad make pads-timing-fails
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -13,24 +13,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# scan capture: test_mode 1 and scan_en 0, with clk at the shift rate driving every domain
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
 # SPI frame start
 # One flop takes the falling edge of spi_cs_n, so that a pad reset ending inside a frame keeps the frame
 # logic clear until chip select next rises; chip select changes at most once per SPI clock period.

@@ -1,4 +1,4 @@
-include = ["signoff/holmium_rdc.limits.toml", "signoff/holmium_rdc.common.toml"]
+include = ["signoff/holmium_rdc.limits.toml", "signoff/holmium_rdc.common.toml", "signoff/holmium_rdc.modes.toml"]
 design = "design.json"
 
 # the stage whose layout is judged: final, or place for an early look at logic checks

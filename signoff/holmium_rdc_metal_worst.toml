@@ -1,4 +1,4 @@
-include = ["signoff/holmium_rdc.limits.toml", "signoff/holmium_rdc.common.toml", "signoff/holmium_rdc_metal.layout.toml"]
+include = ["signoff/holmium_rdc.limits.toml", "signoff/holmium_rdc.common.toml", "signoff/holmium_rdc.modes.toml", "signoff/holmium_rdc_metal.layout.toml"]
 name = "holmium_rdc-metal-worst"
 # Worst-case current corner of the core supply
 # Switching is analysed at 1.32 V, the highest voltage that the kit's libraries model for the 1.2 V supply,

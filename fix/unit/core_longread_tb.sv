@@ -283,7 +283,7 @@ module core_longread_tb;
         if (errors == 0) begin
             $display("core_longread: PASS");
         end else begin
-            $display("core_longread: FAIL, %0d errors", errors);
+            $error("core_longread: FAIL, %0d errors", errors);
         end
         $finish;
     end
@@ -291,7 +291,7 @@ module core_longread_tb;
     // Watchdog
     initial begin
         #5000000.0;
-        $display("core_longread: FAIL, watchdog");
+        $error("core_longread: FAIL, watchdog");
         $finish;
     end
 

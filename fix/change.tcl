@@ -1,0 +1,288 @@
+# Functional change on release 1.4's routed layout
+
+source flow/settings.tcl
+set stage_input $::env(FIX_START)
+source flow/setup.tcl
+source $wire_values
+
+set eco $::env(FIX_RESULTS)
+set reports $eco/change/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Record each net's pins with their cells and places
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set entry {}
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            lappend entry "[$inst getName]/[[$pin getMTerm] getName] [$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+set before [net_pins $block]
+
+# Record the start's narrowed trunk pieces, which the routing steps leave as they are
+source eco/trunk.tcl
+set trunk_start [eco_narrowed_trunk $block [$block getDbUnitsPerMicron]]
+set trunk_handle [open $eco/change/trunk_start.txt w]
+foreach piece $trunk_start { puts $trunk_handle $piece }
+close $trunk_handle
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] [[$inst getMaster] getName] }
+
+# Open an incremental global route ahead of the edits
+global_route -start_incremental
+
+# Take the fillers out, keeping their places
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+remove_fillers
+puts "fix: took out [llength $fillers] fillers"
+
+# Apply the netlist change
+# The generated list calls these four, and keeps the nets that lost a load for the sweep below.
+set dropped_nets {}
+proc eco_cell {name master} {
+    odb::dbInst_create $::block [$::db findMaster $master] $name
+}
+proc eco_net {name} {
+    odb::dbNet_create $::block $name
+}
+proc eco_connect {inst_name pin_name net_name} {
+    set pin [[$::block findInst $inst_name] findITerm $pin_name]
+    set old [$pin getNet]
+    if {$old ne "NULL"} {
+        lappend ::dropped_nets [$old getName]
+        $pin disconnect
+    }
+    $pin connect [$::block findNet $net_name]
+}
+proc eco_remove {inst_name} {
+    set inst [$::block findInst $inst_name]
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+            lappend ::dropped_nets [[$pin getNet] getName]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+source $eco/netlist/change.tcl
+
+# Remove the logic that no longer drives anything
+# Only cells in the fan-in of a rewired pin are candidates, so cells of the start stay unless the change
+# cut them off.
+set removed {}
+set queue [lsort -unique $dropped_nets]
+while {[llength $queue] > 0} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set driver NULL
+    set loaded 0
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { set loaded 1 }
+    }
+    if {$loaded} continue
+    if {$driver ne "NULL"} {
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE" || [llength [$driver getITerms]] == 0} continue
+        set outputs_loaded 0
+        foreach pin [$driver getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL" || [$pin getNet] eq $net} continue
+            if {[llength [[$pin getNet] getITerms]] > 1} { set outputs_loaded 1 }
+        }
+        if {$outputs_loaded} continue
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+                lappend queue [[$pin getNet] getName]
+            }
+        }
+        lappend removed [$driver getName]
+        odb::dbInst_destroy $driver
+    }
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+puts "fix: removed [llength $removed] cells that drive nothing now"
+
+global_connect
+write_db $eco/change/1_netlist.odb
+
+# Place each new cell at the middle of the cells that it connects to
+# Chains of new cells settle over a few passes.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} { lappend new_cells $inst }
+}
+foreach pass {1 2 3 4} {
+    foreach inst $new_cells {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+                lassign [$other_inst getLocation] other_x other_y
+                incr sum_x $other_x
+                incr sum_y $other_y
+                incr count
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Place the new logic around the start's cells, which are locked meanwhile
+# From the middle points alone the changed cones spread over 100 um and more, and slow setup read
+# -2.3 ns at placement in release 1.2's change, and the timing-driven placer brought it to +0.24 ns.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+global_placement -skip_initial_place -density 0.75 -timing_driven
+
+# Clock the new registers from leaf buffers of their own
+# Each new register comes with the leaf of a register on the same clock, which put all 28 of release 1.2 on one leaf
+# buffer (34 sinks against the fanout limit of 8), and the leaves near them are full. Groups of up to
+# seven, by place, get a new leaf buffer on the nearest branch of the same tree that has room, so that
+# their clock arrives as the leaves beside them do.
+set leaf_limit 8
+set group_size 7
+set new_registers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] || ![[$inst getMaster] isSequential]} continue
+    if {![regexp {^clknet_leaf_\d+_(_.*)$} [[[$inst findITerm CLK] getNet] getName] -> root]} continue
+    dict lappend new_registers $root $inst
+}
+set clock_buffers 0
+dict for {root registers} $new_registers {
+    set sorted [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $registers]
+    for {set first 0} {$first < [llength $sorted]} {incr first $group_size} {
+        set group [lrange $sorted $first [expr {$first + $group_size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+
+        # Find the nearest branch that drives leaves of this tree and has room
+        set best NULL
+        foreach net [$block getNets] {
+            if {![string match clknet_*_$root [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+            if {[llength [$net getITerms]] - 1 >= $leaf_limit} continue
+            set leaf_master ""
+            foreach pin [$net getITerms] {
+                if {![$pin isOutputSignal] && [string match clkbuf_leaf_* [[$pin getInst] getName]]} {
+                    set leaf_master [[[$pin getInst] getMaster] getName]
+                }
+            }
+            if {$leaf_master eq ""} continue
+            foreach pin [$net getITerms] {
+                if {![$pin isOutputSignal]} continue
+                lassign [[$pin getInst] getLocation] branch_x branch_y
+                set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+                if {$best eq "NULL" || $distance < $best_distance} {
+                    set best $net
+                    set best_distance $distance
+                    set best_master $leaf_master
+                }
+            }
+        }
+        if {$best eq "NULL"} { error "fix: no branch of the clock tree $root has room for a leaf" }
+
+        # Add the leaf buffer and move the group onto it
+        set buffer [odb::dbInst_create $block [$db findMaster $best_master] fix_clkbuf_${clock_buffers}_$root]
+        set leaf [odb::dbNet_create $block fix_clknet_${clock_buffers}_$root]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $leaf
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        foreach inst $group {
+            set pin [$inst findITerm CLK]
+            $pin disconnect
+            $pin connect $leaf
+        }
+        puts "fix: [llength $group] new registers clocked from [$buffer getName] on [$best getName],\
+            [ord::dbu_to_microns $best_distance] um from its driver"
+        incr clock_buffers
+    }
+}
+
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Keep the fillers' places for the finishing stage, and the names of the start's cells for the repair
+set handle [open $eco/change/fillers.txt w]
+foreach filler $fillers { puts $handle $filler }
+close $handle
+set handle [open $eco/change/start_cells.txt w]
+foreach name [dict keys $start_cells] { puts $handle $name }
+close $handle
+write_db $eco/change/2_place.odb
+
+# Rip up the wires of every net whose pins changed
+set after [net_pins $block]
+set touched {}
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    lappend touched $name
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+
+# Route the changed nets
+detailed_route -output_drc $reports/change_drc.rpt -droute_end_iter $route_iterations {*}$route_options
+eco_route_trunk $block $trunk_start $reports/change_drc.rpt $trunk_route_rounds
+set violations 0
+if {[file exists $reports/change_drc.rpt]} {
+    set drc [open $reports/change_drc.rpt]
+    set violations [regexp -all -line {^violation type} [read $drc]]
+    close $drc
+}
+check_antennas -report_file $reports/antenna.rpt
+write_db $eco/change/3_route.odb
+
+# Report the change
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} { lappend new_cells $inst }
+}
+set handle [open $reports/change.rpt w]
+puts $handle "cells_added [llength $new_cells]"
+puts $handle "cells_removed [llength $removed]"
+puts $handle "clock_buffers $clock_buffers"
+puts $handle "nets_rerouted [llength $touched]"
+puts $handle "drc_violations $violations"
+foreach name $removed { puts $handle "removed $name" }
+foreach name [lsort $touched] { puts $handle "rerouted $name" }
+close $handle
+puts "fix: [llength $new_cells] cells added, [llength $removed] removed, [llength $touched] nets rerouted, $violations violations"
