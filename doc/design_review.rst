@@ -21,7 +21,8 @@ with the requirements, the power guide, the run record and the scripts to
 hand. H1 to H12 were found in a review of run r36's pad ring noise model, its
 receiver criteria and its levers, with the scripts, the cases and the runs'
 traces to hand. H13 to H17 were found while release 1.4 was built and
-judged, in its frozen check, GDS comparison and own checks. Bench runs are named by their ``+test=`` argument to the
+judged, in its frozen check, GDS comparison and own checks, and I1 to I5
+while release 1.5's mends were written and its change was built. Bench runs are named by their ``+test=`` argument to the
 top-level testbench.
 
 .. list-table::
@@ -843,3 +844,48 @@ top-level testbench.
      - Stated: the check stays as set and its miss stays listed; the
        documents give both figures.
      - ``make pads-io-bounce``, ``make pads-ring``, run r38
+   * - I1
+     - A datapath soft reset that ends a drain, followed within about 20
+       cycles by a rising read gate, can still pass up to about six words of
+       the old read to the new read's AGC and baseline loops before the
+       capture's gate has popped them. The bits are dropped by the reset.
+     - minor
+     - Open: the datapath soft reset's 20-cycle minimum covers the pops, and
+       two SPI writes keep any soft reset far longer. No bench case reaches
+       the window.
+     - not covered
+   * - I2
+     - The LMS update's timing rule (``y`` of final pair ``m`` uses the taps
+       left by the updates up to ``m-3``) is checked only through the update
+       count, the held-level falls and the model's long read, not by a
+       cycle-exact reference.
+     - minor
+     - Stated. The equalizer's unit bench checks each replica sum against the
+       taps in order and fails on a copy that uses the previous pair's
+       window.
+     - ``make fix-unit``, ``+test=adapt``, ``+test=longread``
+   * - I3
+     - ``dec_valid``'s port register, placed beside its pad, now also gates
+       the packer's handshake, a one-cycle path from the die edge into the
+       core, and carries one more load ahead of its delay chain.
+     - minor
+     - Timed: the path is in func at both corners, and the board windows of
+       the forwarded outputs are checked again.
+     - ``make fix-timing``, sign-off slack, run r39
+   * - I4
+     - Compared with the changed netlist, the layout's 31 spare flip-flops
+       read as removed registers, and the one that release 1.3 made the
+       hang-up detector's done register as a new one, so the change would
+       have removed every spare and duplicated that register.
+     - serious
+     - Fixed: the comparison names the used spare as its register and leaves
+       the unused ones out; the change then keeps all 31.
+     - ``make fix-netlist``, sign-off frozen check, run r39
+   * - I5
+     - The paths from ``mu_shift`` through the LMS rounding add and the
+       shifter into the accumulators are the slowest new paths, and
+       ``mu_shift`` changes only on a preset write.
+     - minor
+     - Timed as single-cycle paths and met after the change's repair; no
+       multicycle exception is taken.
+     - sign-off slack, run r39

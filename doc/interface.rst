@@ -305,14 +305,14 @@ listed read 0 and ignore writes, as do writes to RO registers.
      - HANGUP
      - RO
      - 0x0000
-     - [3:0] half-bit moves of the hang-up detector since the timing loop
-       restarted, saturating at 15. [4] FALSE_LOCK, the verdict of the read's
+     - [3:0] half-bit moves of the hang-up detector since it restarted,
+       saturating at 15. [4] FALSE_LOCK, the verdict of the read's
        last closed block, the block skipped after a move included. It is set
        at the block's close when the block held more than ``threshold`` L2 or
        L6 decisions and at most ``inner_limit`` L3 or L5 decisions, and
        cleared otherwise. [5] DONE, set once the timing loop is active, the
-       start point has passed and no test is left, and held until the loop
-       restarts. ``rst_n``, a read start, a datapath soft reset and a capture
+       start point has passed and no test is left, and held until the
+       detector restarts. ``rst_n``, a read start, a datapath soft reset and a capture
        soft reset in READ clear all three fields, and ``spi_cs_n`` and a
        capture soft reset outside READ leave them. Release 1.2 leaves bit 4 on
        a skipped block and has no bit 5, and release 1.1 has neither (both
@@ -677,6 +677,7 @@ is loaded. A soft reset lasts from the SPI write that sets its CONTROL bit to
 the write that clears it. The capture soft reset needs adc_clk running. A
 datapath soft reset during DRAIN ends the drain at once, and the bits not yet
 sent are dropped, together with the read's ADC words still in the chip. A soft
-reset of either kind in READ restarts the timing loop, and you lose the bits of
+reset of either kind in READ restarts the timing loop's detector, filter and
+hang-up tests, and you lose the bits of
 the ADC words that it drops. The specification's Resets section gives the bit
 from which the output is right again.

@@ -176,15 +176,16 @@ saturates and is added to the nominal step. The proportional part,
 ``(e << 12) >>> kp_shift``, clamped to less than one input sample, is added
 once to the NCO phase. The phase after that kick is held between -1 and 2
 samples, so every input pair still gives at least one bit sample. The
-frequency word starts at 0 whenever the loop restarts and holds while
+frequency word starts at 0 whenever the loop filter restarts and holds while
 ``timing_loop_enable`` is 0.
 
-The loop restarts at a read start, while a datapath soft reset is active, and
-while a capture soft reset is active in READ. A restart clears the NCO phase,
-the interpolator, the timing detector, the loop filter and the hang-up
-detector. The capture soft reset restarts the loop because the words it drops
-move the sampling phase by an arbitrary part of a bit, and on data too the loop
-can then settle half a bit off unless the hang-up detector tests again.
+The loop restarts at a read start and while a datapath soft reset is active.
+A restart clears the NCO phase, the interpolator, the timing detector, the loop
+filter and the hang-up detector. While a capture soft reset is active in READ,
+the timing detector, the loop filter and the hang-up detector restart, and the
+NCO and the interpolator run on. The words that this reset drops move the
+sampling phase by an arbitrary part of a bit, and on data too the loop can then
+settle half a bit off unless the hang-up detector tests again.
 
 On the 2T 2T 4T 4T preamble the Mueller-Muller detector has a second stable
 point near half a bit, in some zones at any gain. There the 4T runs are
@@ -238,7 +239,7 @@ block, so there it is 1 exactly when the last judged block moved, and release
 DONE (HANGUP bit 5) tells you that the detector's judging of the read has
 ended. It is set in the first cycle in which the timing loop is active, the
 start point (``start`` bit samples) has been passed and no test is left
-(``tests >= blocks``), and it stays set until the loop restarts. In a zone
+(``tests >= blocks``), and it stays set until the hang-up detector restarts. In a zone
 whose preset has ``blocks = 0`` it is set as soon as the start point is
 passed. While DONE is 0, the move count and FALSE_LOCK are partial results.
 With ``loop_enable`` low the detector tests no block, and DONE stays 0 for
@@ -489,9 +490,9 @@ comes more than 10 cycles after the tag. It is active in every bench run.
 
 The assertion measures the loop on a running input, whose only stops are the
 single FIFO-empty cycles counted in the wait above. Every longer stop of the
-input ends in a restart of the loop, at a read start or after a soft reset in
-READ, and the timing detector skips its first three slicer cycles after a
-restart. These cover every sample that waited in the FIR history through the
+input ends in a restart of the timing detector, at a read start or after a
+soft reset in READ, and the detector skips its first three slicer cycles after
+that restart. These cover every sample that waited in the FIR history through the
 stop, so no NCO update carries the tag of such a sample.
 
 Host
@@ -733,7 +734,7 @@ resets.
 The soft resets are CONTROL bits 0 and 1, level-sensitive. The capture soft
 reset returns AGC and baseline to the zone's initial values and clears both FIFO
 pointers and the adc-side input registers, and in READ it restarts the timing
-loop (see Timing recovery). The datapath soft reset returns the taps to their
+detector, the loop filter and the hang-up detector (see Timing recovery). The datapath soft reset returns the taps to their
 working values and clears the timing loop, the equalizer and the
 detector (metrics, step count, traceback, reorder buffer, packer), but not the
 divider or the port registers. Data of a memory read issued before the reset is
@@ -748,8 +749,8 @@ after it.
 
 A soft reset of either kind in READ loses the bits of the words it drops. The
 bits that follow are right from 1,088 bits after the reset ends, the same count
-as after a read start with a 1,024-bit preamble, because the loop restarts and
-its hang-up detector tests again.
+as after a read start with a 1,024-bit preamble, because the loop filter and the
+hang-up detector restart and the detector tests again.
 
 Each reset must last long enough for every clock, pipeline and handshake it
 clears:

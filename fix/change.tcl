@@ -66,8 +66,42 @@ proc eco_connect {inst_name pin_name net_name} {
     }
     $pin connect [$::block findNet $net_name]
 }
+# A removed scan flop is taken out of its chain: the next flop's scan input, or the scan output pad, found
+# through the buffers and inverters of the flop's output, takes the removed flop's own scan input net. The
+# paths of the chain keep an even count of inverters, so the shifted data keeps its polarity.
+proc scan_stops {net seen} {
+    set stops {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        if {$pin eq "SCD" || ($pin eq "c2p" && [string match u_pad_scan_out_* [$inst getName]])} {
+            lappend stops $load
+            continue
+        }
+        if {$pin ne "A" || ![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[dict exists $seen [[$output getNet] getName]]} continue
+            dict set seen [[$output getNet] getName] 1
+            lappend stops {*}[scan_stops [$output getNet] $seen]
+        }
+    }
+    return $stops
+}
+set bypassed 0
 proc eco_remove {inst_name} {
     set inst [$::block findInst $inst_name]
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && [[$inst findITerm Q] getNet] ne "NULL"} {
+        set stops [scan_stops [[$inst findITerm Q] getNet] {}]
+        if {[llength $stops] != 1} { error "fix: removed scan flop $inst_name reaches [llength $stops] scan inputs" }
+        set stop [lindex $stops 0]
+        lappend ::dropped_nets [[$stop getNet] getName]
+        $stop disconnect
+        $stop connect [$scan_in getNet]
+        incr ::bypassed
+    }
     foreach pin [$inst getITerms] {
         if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
             lappend ::dropped_nets [[$pin getNet] getName]
@@ -76,6 +110,7 @@ proc eco_remove {inst_name} {
     odb::dbInst_destroy $inst
 }
 source $eco/netlist/change.tcl
+puts "fix: took $bypassed removed scan flops out of their chains"
 
 # Remove the logic that no longer drives anything
 # Only cells in the fan-in of a rewired pin are candidates, so cells of the start stay unless the change

@@ -119,9 +119,9 @@ fix-frozen-except: $(FIX_BUILD)/final/$(TOP).def
 
 # Own checks on release 1.5's layout, each in a make of its own on this build folder
 # The final layout's files are taken as they are, so that no stage of release 1.1's flow runs for them. The
-# scan chains are release 1.1's, which the change leaves as they are.
+# scan chains are release 1.1's less the flops that the change removed, traced from the final layout.
 FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) DESIGN_JSON=fix/design.json \
-	POWER_SIGNOFF=$(FIX_SIGNOFF_OUT) SCAN_CHAINS=$(BUILD)/place/scan_chains.txt VIEWS_REPO=views/fix \
+	POWER_SIGNOFF=$(FIX_SIGNOFF_OUT) SCAN_CHAINS=$(FIX_BUILD)/scan_chains.txt VIEWS_REPO=views/fix \
 	-o $(FIX_BUILD)/final/$(TOP).def -o $(FIX_BUILD)/final/$(TOP).gds
 
 .PHONY: fix-views fix-update-views fix-layout-checks fix-netlist-checks fix-signal-layers fix-picture fix-extra-drc \
@@ -145,8 +145,12 @@ fix-layout-checks: $(FIX_BUILD)/final/$(TOP).def
 	done; \
 	if [ -n "$$failed" ]; then echo "fix: layout checks failed:$$failed"; exit 1; fi
 
+# Trace the scan chains of the final layout
+$(FIX_BUILD)/scan_chains.txt: $(FIX_BUILD)/final/$(TOP).def fix/scan_chains.py scripts/check_floorplan.py
+	@$(PYTHON) fix/scan_chains.py --def $< --chains 4 --out $@
+
 # Scan shift, reset and memory BIST simulations on release 1.5's netlist
-fix-netlist-checks: $(FIX_BUILD)/final/$(TOP).def
+fix-netlist-checks: $(FIX_BUILD)/final/$(TOP).def $(FIX_BUILD)/scan_chains.txt
 	@$(FIX_MAKE) check-netlist check-netlist-fails
 
 fix-signal-layers: $(FIX_BUILD)/final/$(TOP).def
@@ -278,11 +282,12 @@ fix-core-longread-fails: pads-src
 		fix/unit/core_longread_tb.sv),core_longread: FAIL)
 
 # Release 1.4's RTL under release 1.5's bench
-# The copy takes the bench patches alone (00 and 60 to 89), and reads the cases of release 1.5's copy, which
-# the patches leave alone. Every one of the eight mended defects must show in its runs.
+# The copy takes the bench patches (00 and 60 to 89) and the memory wrappers' select assertion (51), and reads
+# the cases of release 1.5's copy, which the patches leave alone. Every one of the eight mended defects must
+# show in its runs.
 FIX_RELEASE_BUILD := $(FIX_BUILD)_release
 FIX_RELEASE_SRC := $(FIX_RELEASE_BUILD)/src
-FIX_RELEASE_PATCHES := $(filter fix/0% fix/6% fix/7% fix/8%,$(FIX_PATCHES))
+FIX_RELEASE_PATCHES := $(filter fix/0% fix/51% fix/6% fix/7% fix/8%,$(FIX_PATCHES))
 FIX_RUNS_DIR := $(FIX_BUILD)/bench_runs
 FIX_RUN = $(PYTHON) eco/bench_runs.py --label "fix bench" \
 	--simulator "$(call SIM_READ_PHASES,holmium_rdc_tb rdc_tb_half_moves)" --models $(READ_PHASE_MODELS)
@@ -311,7 +316,8 @@ FIX_RELEASE_SIGNS := \
 	"4|rdc_timing.sv:[0-9]*: $(SIM_ASSERTION_FAILED)" \
 	"5|ERROR capture soft reset cleared" \
 	"6|ERROR .* across the change after" \
-	"7|in the dec_clk period right after"
+	"7|in the dec_clk period right after" \
+	"8|rdc_sram_[0-9a-z]*.sv:[0-9]*: $(SIM_ASSERTION_FAILED)"
 
 .PHONY: fix-bench-release fix-bench-release-fails
 fix-bench-release: fix-src $(FIX_RELEASE_SRC)/patched $(FIX_RELEASE_BUILD)/design.json
@@ -319,7 +325,8 @@ fix-bench-release: fix-src $(FIX_RELEASE_SRC)/patched $(FIX_RELEASE_BUILD)/desig
 		--probe $(FIX_RELEASE_SRC)/tb/rdc_tb_half_moves.sv --work $(FIX_RUNS_DIR)/release
 
 # Release 1.4's RTL must fail the bench, and show each defect
-# The eighth, the memory test select's untimed switching, shows in make fix-bist-select-fails.
+# The eighth shows as the select assertion in the memory test run; make fix-bist-select-fails shows the same
+# defect in timing.
 fix-bench-release-fails:
 	@echo "fix bench: make fix-bench-release must fail on release 1.4's RTL"
 	@mkdir -p $(FIX_RUNS_DIR)

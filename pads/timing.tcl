@@ -51,11 +51,14 @@ if {[info exists ::env(DRV_FROM_NET)] && $::env(DRV_FROM_NET) ne ""} {
     if {[llength $driver] != 1} { error "timing: no single driver of $from_net" }
     set handle [open $out/from.tsv w]
     puts $handle "net\tendpoints\tsetup_ns\thold_ns"
-    set setup [find_timing_paths -from $driver -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+
+    # Read each search's slack before the next search, which frees its paths
+    set setup [find_timing_paths -from $driver -path_delay max -group_path_count 10000 -endpoint_path_count 1]
+    set endpoints [llength $setup]
+    set setup_slack [expr {$endpoints ? [format %.4f [get_property [lindex $setup 0] slack]] : "-"}]
     set hold [find_timing_paths -from $driver -path_delay min -group_path_count 1 -endpoint_path_count 1]
-    set setup_slack [expr {[llength $setup] ? [format %.4f [get_property [lindex $setup 0] slack]] : "-"}]
     set hold_slack [expr {[llength $hold] ? [format %.4f [get_property [lindex $hold 0] slack]] : "-"}]
-    puts $handle "$from_net\t[llength $setup]\t$setup_slack\t$hold_slack"
+    puts $handle "$from_net\t$endpoints\t$setup_slack\t$hold_slack"
     close $handle
     report_checks -from $driver -path_delay max -format full_clock_expanded > $out/from_setup.rpt
     report_checks -from $driver -path_delay min -format full_clock_expanded > $out/from_hold.rpt
