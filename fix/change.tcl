@@ -29,6 +29,7 @@ set before [net_pins $block]
 
 # Record the start's narrowed trunk pieces, which the routing steps leave as they are
 source eco/trunk.tcl
+source fix/trunk.tcl
 set trunk_start [eco_narrowed_trunk $block [$block getDbUnitsPerMicron]]
 set trunk_handle [open $eco/change/trunk_start.txt w]
 foreach piece $trunk_start { puts $trunk_handle $piece }
@@ -148,6 +149,40 @@ while {[llength $queue] > 0} {
 }
 puts "fix: removed [llength $removed] cells that drive nothing now"
 
+# Keep the new logic off the port registers' outputs
+# The copied cones read the forwarded outputs' port registers straight from the nets that start the delay
+# chains to the pads, and their loads moved dec_clk's launch 0.2 ns later at the slow corner. Each such net
+# hands its new loads to a buffer, which stays at its driver through global placement.
+set isolators {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver NULL
+    set new_loads {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isOutputSignal]} {
+            set driver $inst
+        } elseif {![dict exists $start_cells [$inst getName]]} {
+            lappend new_loads $pin
+        }
+    }
+    if {$driver eq "NULL" || [llength $new_loads] == 0} continue
+    if {![string match u_core.u_detector.u_forward.* [$driver getName]] || ![[$driver getMaster] isSequential]} continue
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] fix_isolate_[llength $isolators]]
+    set branch [odb::dbNet_create $block fix_isolated_[llength $isolators]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach pin $new_loads {
+        $pin disconnect
+        $pin connect $branch
+    }
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus LOCKED
+    lappend isolators $buffer
+    puts "fix: [llength $new_loads] new loads of [$net getName] moved behind [$buffer getName]"
+}
+
 global_connect
 write_db $eco/change/1_netlist.odb
 
@@ -159,6 +194,7 @@ foreach inst [$block getInsts] {
 }
 foreach pass {1 2 3 4} {
     foreach inst $new_cells {
+        if {[$inst getPlacementStatus] eq "LOCKED"} continue
         set sum_x 0
         set sum_y 0
         set count 0
@@ -184,6 +220,24 @@ foreach pass {1 2 3 4} {
 # Place the new logic around the start's cells, which are locked meanwhile
 # From the middle points alone the changed cones spread over 100 um and more, and slow setup read
 # -2.3 ns at placement in release 1.2's change, and the timing-driven placer brought it to +0.24 ns.
+# Keep the new cells from under the clock trunk
+# New cells in the fillers' sites under the trunk took the router's room beside it, and it narrowed the
+# trunk's wire there to the default width, in places that rerouting the trunk only moved. Placement
+# blockages over the trunk's wires, 2 um wider at each side, hold the new cells off until they are legal.
+set trunk_blockages {}
+set trunk_margin [ord::microns_to_dbu 2.0]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+        lappend trunk_blockages [odb::dbBlockage_create $block [expr {[$shape xMin] - $trunk_margin}] \
+            [expr {[$shape yMin] - $trunk_margin}] [expr {[$shape xMax] + $trunk_margin}] [expr {[$shape yMax] + $trunk_margin}]]
+    }
+}
+puts "fix: [llength $trunk_blockages] placement blockages over the clock trunk"
+
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -270,8 +324,10 @@ dict for {root registers} $new_registers {
     }
 }
 
+foreach inst $isolators { $inst setPlacementStatus PLACED }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach blockage $trunk_blockages { odb::dbBlockage_destroy $blockage }
 check_placement -verbose
 
 # Keep the fillers' places for the finishing stage, and the names of the start's cells for the repair
@@ -296,7 +352,7 @@ global_route -end_incremental
 
 # Route the changed nets
 detailed_route -output_drc $reports/change_drc.rpt -droute_end_iter $route_iterations {*}$route_options
-eco_route_trunk $block $trunk_start $reports/change_drc.rpt $trunk_route_rounds
+fix_route_trunk $block $trunk_start $reports/change_drc.rpt $trunk_route_rounds
 set violations 0
 if {[file exists $reports/change_drc.rpt]} {
     set drc [open $reports/change_drc.rpt]

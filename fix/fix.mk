@@ -78,17 +78,27 @@ fix-gds: $(FIX_BUILD)/final/$(TOP).gds
 # chains, as in release 1.2's change. The spare flip-flop that release 1.3 made the hang-up detector's done
 # register is compared under that register's name, and the unused ones are left out of the comparison,
 # which would otherwise remove them.
+# The comparison simulates both netlists on random values, and in building a changed cone it takes any
+# layout net whose values match, which a wide comparison's net can do while differing on rare values: the
+# hang-up detector's counts then went wrong in netlist simulation, and the equivalence check found a replica
+# filter product bit apart. So a second pass copies the whole cone of every register whose input changed
+# from the new netlist, down to registers and ports.
+FIX_COMPARE = $(PYTHON) eco/netlist_change.py --new $(FIX_SYNTH)/$(TOP).v --layout $(@D)/layout.v --liberty $(ECO_LIBERTY) \
+	--skip "u_pad_scan_out_*/c2p" --prefix fix
 $(FIX_BUILD)/netlist/change.tcl: $(FIX_SYNTH)/$(TOP).v $(DRV_BUILD)/final/$(TOP).def eco/netlist_change.py fix/layout_netlist.py
 	@mkdir -p $(@D)
 	@echo "fix: netlist change"
 	@$(PYTHON) fix/layout_netlist.py --layout $(DRV_BUILD)/final/$(TOP).v --new $(FIX_SYNTH)/$(TOP).v \
 		--out $(@D)/layout.v --names $(@D)/spare_names.txt
-	@$(PYTHON) eco/netlist_change.py --new $(FIX_SYNTH)/$(TOP).v --layout $(@D)/layout.v --liberty $(ECO_LIBERTY) \
-		--skip "u_pad_scan_out_*/c2p" --prefix fix --tcl $(@D)/change_compared.tcl --report $(@D)/change.rpt
+	@$(FIX_COMPARE) --tcl $(@D)/first_pass.tcl --report $(@D)/first_pass.rpt
+	@awk '$$1 == "input" { sub(/\/[^\/]*$$/, "", $$2); gsub(/\\/, "", $$2); sub(/\$$.*/, "*", $$2); print $$2 }' \
+		$(@D)/first_pass.rpt | sort -u > $(@D)/copied.txt
+	@echo "fix: copying the cones of $$(wc -l < $(@D)/copied.txt) registers"
+	@$(FIX_COMPARE) --copy $$(cat $(@D)/copied.txt) --tcl $(@D)/change_compared.tcl --report $(@D)/change.rpt
 	@$(PYTHON) fix/layout_netlist.py --names $(@D)/spare_names.txt --commands $(@D)/change_compared.tcl $@
 
 # Apply the change to the routed database, then place and route the new cells
-$(FIX_BUILD)/change/3_route.odb: $(FIX_BUILD)/netlist/change.tcl $(DRV_BUILD)/final/$(TOP).def $(FLOW_COMMON) fix/change.tcl eco/trunk.tcl
+$(FIX_BUILD)/change/3_route.odb: $(FIX_BUILD)/netlist/change.tcl $(DRV_BUILD)/final/$(TOP).def $(FLOW_COMMON) fix/change.tcl eco/trunk.tcl fix/trunk.tcl
 	@mkdir -p $(@D)
 	@echo "fix: change, placement and routing"
 	@$(FIX_LAYOUT_RUN) fix/change.tcl > $(@D)/change.log 2>&1 || { tail -30 $(@D)/change.log; exit 1; }
@@ -96,10 +106,13 @@ $(FIX_BUILD)/change/3_route.odb: $(FIX_BUILD)/netlist/change.tcl $(DRV_BUILD)/fi
 	@grep -v '^r' $(@D)/reports/change.rpt
 
 # Repair timing on extracted wires with release 1.2's script, without touching the start's cells
-$(FIX_BUILD)/repair/$(TOP).odb: $(FIX_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl eco/trunk.tcl
+# With release 1.2's margin of 1 ns the repair stopped at the start's NCO paths, which it may not touch, and
+# left the hang-up detector's copied cones 0.02 ns from failing; with 0.4 ns it took them to +0.20 ns.
+FIX_SETUP_MARGIN := 0.4
+$(FIX_BUILD)/repair/$(TOP).odb: $(FIX_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl eco/trunk.tcl fix/fix.mk
 	@mkdir -p $(@D)
 	@echo "fix: timing repair"
-	@$(FIX_LAYOUT_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }
+	@ECO_SETUP_MARGIN=$(FIX_SETUP_MARGIN) $(FIX_LAYOUT_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }
 	@$(call PNR_LOG_CHECK,$(@D)/repair.log)
 	@cat $(@D)/reports/repair_slack.rpt
 
