@@ -21,7 +21,7 @@ with the requirements, the power guide, the run record and the scripts to
 hand. H1 to H12 were found in a review of run r36's pad ring noise model, its
 receiver criteria and its levers, with the scripts, the cases and the runs'
 traces to hand. H13 to H17 were found while release 1.4 was built and
-judged, in its frozen check, GDS comparison and own checks, and I1 to I5
+judged, in its frozen check, GDS comparison and own checks, and I1 to I8
 while release 1.5's mends were written and its change was built. Bench runs are named by their ``+test=`` argument to the
 top-level testbench.
 
@@ -889,3 +889,31 @@ top-level testbench.
      - Timed as single-cycle paths and met after the change's repair; no
        multicycle exception is taken.
      - sign-off slack, run r39
+   * - I6
+     - The netlist comparison, which matches nets by their values on random
+       inputs, reused layout nets inside changed cones that agree on those
+       values and differ on rare ones. The changed layout's hang-up detector
+       counted moves wrongly in the acquire run at netlist level, and the
+       equivalence check found a replica filter product bit apart.
+     - serious
+     - Fixed: the change copies the whole cone of every register whose input
+       changed from the new netlist. The equivalence check passes and every
+       bench run passes on the final netlist. The new registers' own inputs
+       are still built by value matching, which the equivalence check covers.
+     - ``make fix-equivalence``, sign-off gatesim, run r39
+   * - I7
+     - New cells in the fillers' sites under the clock trunk made the router
+       narrow the trunk to the default width, and rerouting the trunk only
+       moved the narrowed pieces.
+     - moderate
+     - Fixed: placement blockages over the trunk's wires hold the new cells
+       off until they are legal, and the blockages are then removed.
+     - ``make fix-change``, ``check-trunk-width``, run r39
+   * - I8
+     - The copied cones loaded the port registers' outputs, which start the
+       forwarded outputs' delay chains, and moved ``dec_clk``'s launch 0.2 ns
+       later, cutting ``dec_data[1]``'s board hold to 0.79 ns.
+     - serious
+     - Fixed: each port register hands its new loads to a buffer kept beside
+       it; the hold is +0.892 ns at the slow corner.
+     - ``make fix-timing``, run r39
