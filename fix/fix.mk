@@ -262,14 +262,15 @@ fix-worst-checks:
 	if [ -n "$$failed" ]; then echo "fix: worst-corner checks failed:$$failed"; exit 1; fi
 
 # Unit benches of the patched RTL
-# The equalizer's bench is release 1.5's own, because its replica check follows the pipelined update, and so is
-# the timing loop's, which holds the new capture soft reset input high.
+# The equalizer's bench is release 1.5's own, because its replica check follows the pipelined update, and so are
+# the timing loop's, which holds the new capture soft reset input high, and the preset memory's, which raises
+# the BIST select a cycle ahead of its test port accesses, as the wrapper now asserts.
 FIX_UNIT := $(FIX_BUILD)/unit
 FIX_UNIT_VARS := UNIT_DIR=$(FIX_UNIT) UNIT_RTL=$(FIX_SRC)/rtl
 .PHONY: fix-unit fix-loop-latency fix-core-longread fix-core-longread-fails
 fix-unit: fix-src
-	@$(MAKE) --no-print-directory unit-tests $(FIX_UNIT_VARS) UNIT_BENCHES="detector host capture preset_memory"
-	@$(MAKE) --no-print-directory unit-tests $(FIX_UNIT_VARS) UNIT_BENCHES="equalizer timing" UNIT_TESTS=fix/unit
+	@$(MAKE) --no-print-directory unit-tests $(FIX_UNIT_VARS) UNIT_BENCHES="detector host capture"
+	@$(MAKE) --no-print-directory unit-tests $(FIX_UNIT_VARS) UNIT_BENCHES="equalizer timing preset_memory" UNIT_TESTS=fix/unit
 
 # Hold the patched timing loop to 10 cycles, and see the check fail at 9
 fix-loop-latency: fix-src

@@ -472,6 +472,7 @@ module equalizer_tb;
         $display("bist: pattern write and read on both delay macros");
         @(negedge clk);
         bist_select = 1'b1;
+        @(negedge clk);
         for (int pattern = 0; pattern < 2; pattern++) begin
             bist_write   = 1'b1;
             bist_address = 8'd37;

@@ -1,0 +1,6 @@
+--timescale 1ns/1ps
++define+FUNCTIONAL
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+rtl/rdc_sram_1p256x32.sv
+fix/unit/preset_memory_tb.sv
