@@ -109,7 +109,14 @@ $(FIX_BUILD)/change/3_route.odb: $(FIX_BUILD)/netlist/change.tcl $(DRV_BUILD)/fi
 # With release 1.2's margin of 1 ns the repair stopped at the start's NCO paths, which it may not touch, and
 # left the hang-up detector's copied cones 0.02 ns from failing; with 0.4 ns it took them to +0.20 ns.
 FIX_SETUP_MARGIN := 0.4
-$(FIX_BUILD)/repair/$(TOP).odb: $(FIX_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl eco/trunk.tcl fix/fix.mk
+$(FIX_BUILD)/repair/margin.txt: fix-margin
+	@true
+.PHONY: fix-margin
+fix-margin:
+	@mkdir -p $(FIX_BUILD)/repair
+	@echo '$(FIX_SETUP_MARGIN)' | cmp -s - $(FIX_BUILD)/repair/margin.txt || echo '$(FIX_SETUP_MARGIN)' > $(FIX_BUILD)/repair/margin.txt
+
+$(FIX_BUILD)/repair/$(TOP).odb: $(FIX_BUILD)/change/3_route.odb $(FLOW_COMMON) eco/repair.tcl eco/trunk.tcl $(FIX_BUILD)/repair/margin.txt
 	@mkdir -p $(@D)
 	@echo "fix: timing repair"
 	@ECO_SETUP_MARGIN=$(FIX_SETUP_MARGIN) $(FIX_LAYOUT_RUN) eco/repair.tcl > $(@D)/repair.log 2>&1 || { tail -30 $(@D)/repair.log; exit 1; }
