@@ -2,6 +2,93 @@
 Holmium-RDC releases
 =====================
 
+Release 1.5
+===========
+
+Release 1.5 is a functional change on release 1.4's routed database, built by
+``make fix-eco`` from fix/. It mends eight defects of release 1.4's read channel
+and memory test, found by simulating release 1.4 at its ports against the
+specification. Its layout is the one that commit @LAYOUT@ builds, and its
+sign-off runs and records are run r39. The patches of fix/ apply to release
+1.4's patched copy, so the RTL of rtl/ and the patches of eco/, metal/ and
+pads/ stay as they are.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Defect in release 1.4
+     - Cause
+     - Mend (patch)
+   * - The LMS update applied about one final pair in four.
+     - An update started only while the replica filter was idle, and the
+       filter was busy for three cycles of each update.
+     - The replica filter and the sign compare are pipelined and take a pair
+       every cycle. ``y`` of final pair ``m`` uses the taps that the updates
+       up to pair ``m-3`` left (10).
+   * - At ``mu_shift`` 7 or more a tap could only rise, and a long read lost
+       lock.
+     - ``(sign(e) * x) >>> mu_shift`` rounds down.
+     - The step is ``sign(e) * round(x / 2**mu_shift)``, halves away from
+       zero, and 8 to 15 act as 7 (11). The reference model changes with it.
+   * - A read's last ADC words stayed in the capture FIFO when its drain
+       ended early, and the next read started with them.
+     - The capture's clock gate closed while words were still in the FIFO or
+       on their way.
+     - The capture's gate stays open through a datapath soft reset, and the
+       detector's quiet count restarts in READ (40).
+   * - The loop latency assertion fired after a capture soft reset in READ.
+     - The timing error carried the tag of a sample that had waited in the
+       FIR history through the stop.
+     - A capture soft reset in READ restarts the timing detector, which skips
+       its first three slicer cycles (41).
+   * - After a capture soft reset in READ the timing loop could stay half a
+       bit off.
+     - The dropped words moved the sampling phase, and the hang-up detector
+       was not restarted.
+     - The same restart takes in the loop filter and the hang-up detector; the
+       NCO and the interpolator run on (41).
+   * - The AGC's first tracking word was compared with the acquisition
+       target.
+     - The word count rose one stage later than the compare.
+     - Each word is counted as it enters the compare stage, and its phase is
+       carried to the accumulator (20).
+   * - A read's padded last byte could leave in the ``dec_clk`` period after
+       the byte before it.
+     - The port register took a queued byte at every fall of ``dec_clk``.
+     - A byte is taken only after a period without one (30).
+   * - The BIST select's switching was timed in no 7.5 ns mode.
+     - Case analysis held the select in both modes at 7.5 ns, and the first
+       March write came with the select's rise.
+     - The select rises a cycle ahead of the first write (50), the wrappers
+       and the test engine assert that nothing is asked of them in the cycle
+       after it changes (51), and the memory test mode gives its paths two
+       cycles (fix/bist.sdc).
+
+Every defect has a bench case that fails on release 1.4's RTL and passes on
+release 1.5's (``make fix-bench-release-fails`` shows each one's first error
+line); the long read at 11 taps is a unit bench of ``rdc_core``
+(``make fix-core-longread``, ``make fix-core-longread-fails``).
+
+Layout change
+-------------
+
+The change synthesizes the patched RTL with release 1.1's script and compares
+it with release 1.4's netlist. Every register whose input changed (461) gets
+its whole cone copied from the new netlist, down to registers and ports,
+because reusing layout nets by their values on random inputs had given the
+hang-up detector wrong counts and a replica filter product bit a wrong value
+(design review I6). The 52 removed registers leave their scan chains, each
+chain then running from the removed flop's scan input. New cells are kept off
+the clock trunk's wires until they are legal (I7), and the forwarded outputs'
+port registers hand their new loads to buffers beside them (I8). Repair aims
+for 0.4 ns of setup without touching a cell of release 1.4.
+
+@LAYOUTTABLE@
+
 Release 1.4
 ===========
 

@@ -365,7 +365,7 @@ fix-bench-release-fails:
 	echo "fix bench: release 1.4's RTL failed as expected"
 
 # Every own check of release 1.5 at the typical corner
-FIX_OWN_CHECKS := fix-bench-release-fails fix-unit fix-loop-latency fix-core-longread fix-core-longread-fails \
+FIX_OWN_CHECKS := fix-bench-release-fails fix-unit fix-mutant-survivors fix-mutant-survivors-fails fix-loop-latency fix-core-longread fix-core-longread-fails \
 	fix-timing fix-bist-select fix-bist-select-fails pads-timing-fails fix-equivalence fix-equivalence-fails \
 	fix-signal-layers fix-netlist-checks fix-layout-checks
 .PHONY: fix-own-checks
@@ -386,3 +386,29 @@ fix-crossings: fix-src
 
 fix-crossings-fails: fix-src
 	@$(MAKE) --no-print-directory bench-crossings-fails $(FIX_CROSSING_VARS)
+
+# The sign-off's surviving mutants in release 1.5's new logic, each of which the equalizer's unit bench must catch
+# Survivors 8 and 102 of the sign-off's draw alter the queue of LMS results that wait for a pushed pair; the
+# chip bench's held levels give every waiting result the same sign, while the unit bench checks that each
+# result reaches the accumulators once and in order.
+FIX_MUTANTS := $(sort $(wildcard fix/mutants/*.patch))
+.PHONY: fix-mutant-survivors
+fix-mutant-survivors: fix-src
+	@for mutant in $(FIX_MUTANTS); do \
+		name=$$(basename $$mutant .patch); copy=$(FIX_BUILD)/mutants/$$name; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r $(FIX_SRC)/rtl $$copy/; \
+		patch -p1 --forward --no-backup-if-mismatch --reject-file=- -d $$copy < $$mutant > $$copy/patch.log 2>&1 \
+			|| { cat $$copy/patch.log; echo "fix: $$mutant does not apply"; exit 1; }; \
+		echo "fix: mutant $$name must fail the equalizer's unit bench"; \
+		if $(MAKE) --no-print-directory unit-tests UNIT_DIR=$$copy/unit UNIT_RTL=$$copy/rtl UNIT_BENCHES=equalizer \
+			UNIT_TESTS=fix/unit > $$copy/unit.log 2>&1; then \
+			echo "fix: mutant $$name survived the unit bench"; exit 1; fi; \
+		grep -m1 'LMS result' $$copy/unit/equalizer/run.log || { tail -5 $$copy/unit.log; \
+			echo "fix: mutant $$name failed, but not on the LMS results"; exit 1; }; \
+		echo "fix: mutant $$name caught"; \
+	done
+
+# A patch that changes only a comment must be reported as a survivor
+fix-mutant-survivors-fails:
+	@$(call expect_failure,$(MAKE) --no-print-directory fix-mutant-survivors FIX_MUTANTS=fix/mutants/unchanged/comment.patch,survived the unit bench)
+.PHONY: fix-mutant-survivors-fails

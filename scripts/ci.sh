@@ -28,6 +28,8 @@ step() {
 # fail the new cases, and the long read and crossing checks fail on their bad inputs
 step fix-function make fix-function
 step fix-unit make fix-unit
+step fix-mutant-survivors make fix-mutant-survivors
+step fix-mutant-survivors-bad make fix-mutant-survivors-fails
 step fix-loop-latency make fix-loop-latency
 step fix-core-longread make fix-core-longread
 step fix-core-longread-bad make fix-core-longread-fails

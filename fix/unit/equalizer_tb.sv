@@ -389,6 +389,32 @@ module equalizer_tb;
         end
     end
 
+    // LMS results applied once each and in order
+    // Each pushed pair's result is kept until the third pair after it is pushed, and results wait while no pair
+    // comes, so the results that reach the accumulators must be the ones made, in the order made.
+    logic [1:0] results_made [$];
+    int results_applied;
+
+    always @(negedge clk) begin
+        if (!rst_n || dut.u_lms.restart) begin
+            results_made.delete();
+        end else begin
+            if (dut.u_lms.result_valid) begin
+                results_made.push_back({dut.u_lms.result_update, dut.u_lms.sign_negative});
+            end
+            if (dut.u_lms.read_data_valid && results_made.size() > 0) begin
+                logic [1:0] made;
+                made = results_made.pop_front();
+                if ({dut.u_lms.apply_update, dut.u_lms.apply_negative && dut.u_lms.apply_update}
+                        != {made[1], made[0] && made[1]}) begin
+                    fail($sformatf("LMS result %0d applied as update %b negative %b, made as %b %b", results_applied,
+                        dut.u_lms.apply_update, dut.u_lms.apply_negative, made[1], made[0]));
+                end
+                results_applied++;
+            end
+        end
+    end
+
     // LMS run on a PR(1,2,2,2,1) stream with an identity solution
     task automatic run_adaptation(input int steps, input int fixed_value, output int start_error, output int end_error);
         int taps [TAPS];
@@ -576,7 +602,11 @@ module equalizer_tb;
         if (current_tap(MAIN) <= 48 || current_tap(MAIN-1) >= 12 || current_tap(0) <= -6 || current_tap(TAPS-1) >= 8) begin
             fail("taps did not move toward the identity");
         end
-        $display("adaptation: %0d delay reads and %0d replica sums checked", delay_checked, replica_checked);
+        if (results_applied < 1000) begin
+            fail($sformatf("only %0d LMS results applied", results_applied));
+        end
+        $display("adaptation: %0d delay reads, %0d replica sums and %0d LMS results checked", delay_checked,
+            replica_checked, results_applied);
 
         run_adaptation(3000, 6, start_error, end_error);
 
