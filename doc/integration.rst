@@ -565,9 +565,13 @@ check-views`` passed on them at all three corners in ``make
 metal-layout-checks`` (run r34). Release 1.4's views are in ``views/pads/``,
 from ``make pads-update-views``; its two sign-off runs found them equal to
 the rebuilt ones, and ``make check-views`` passed on them at all three
-corners in ``make pads-layout-checks`` (run r38). The LEF files of releases
-1.1 to 1.4 are equal to release 1.0's, because the changes keep the die,
-pins and blockages.
+corners in ``make pads-layout-checks`` (run r38). Release 1.5's views are in
+``views/fix/``, from ``make fix-update-views``; its two sign-off runs found
+them equal to the rebuilt ones, and ``make check-views`` passed on them at
+all three corners in ``make fix-layout-checks`` (run r39). Its memory test
+SDC is written from fix/bist.sdc, which leaves the BIST select free and gives
+its paths two cycles. The LEF files of releases 1.1 to 1.5 are equal to
+release 1.0's, because the changes keep the die, pins and blockages.
 
 .. list-table::
    :header-rows: 1

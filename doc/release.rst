@@ -8,7 +8,7 @@ Release 1.5
 Release 1.5 is a functional change on release 1.4's routed database, built by
 ``make fix-eco`` from fix/. It mends eight defects of release 1.4's read channel
 and memory test, found by simulating release 1.4 at its ports against the
-specification. Its layout is the one that commit @LAYOUT@ builds, and its
+specification. Its layout is the one that commit 6c5126c builds, and its
 sign-off runs and records are run r39. The patches of fix/ apply to release
 1.4's patched copy, so the RTL of rtl/ and the patches of eco/, metal/ and
 pads/ stay as they are.
@@ -87,7 +87,51 @@ the clock trunk's wires until they are legal (I7), and the forwarded outputs'
 port registers hand their new loads to buffers beside them (I8). Repair aims
 for 0.4 ns of setup without touching a cell of release 1.4.
 
-@LAYOUTTABLE@
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Result (run r39)
+     - Release 1.5
+     - Release 1.4 (r38)
+   * - Sign-off, typical and worst-case current corner
+     - ``SIGNOFF OPEN``, 30 and 30 passed, open: routing
+     - ``SIGNOFF OPEN``, 30 and 30 passed, open: routing
+   * - Worst setup and hold (sign-off)
+     - +0.133 ns, +0.117 ns
+     - +0.169 ns, +0.125 ns
+   * - Memory test mode at the slow corner, select timed
+     - +0.064 ns; the select +6.58 ns in two cycles
+     - -0.893 ns on the select in one cycle, untimed in its own mode
+   * - Board windows, setup and hold
+     - +1.014 ns, +0.892 ns
+     - +0.847 ns, +0.877 ns
+   * - Cells added, removed, resized, moved
+     - 6,311, 4,805, 0, 0
+     - 116, 0, 24, 0
+   * - Power, typical and worst corner
+     - 76.9 mW, 93.6 mW
+     - 75.1 mW, 91.4 mW
+   * - Supply EM at 1.25 times, typical and worst corner
+     - 73.5%, 81.7%
+     - 71.5%, 79.4%
+   * - Static drop at 1.25 times, typical and worst corner
+     - 0.61%, 0.61%
+     - 0.58%, 0.59%
+   * - Idle standard-cell power
+     - 6.9%
+     - 7.1%
+   * - Coverage, mutants
+     - 98.77%, 97.73%; 26 of 30, 19 of 20
+     - 98.76%, 97.69%; 28 of 30, 20 of 20
+
+The two mutants of the sign-off's draw that survive in the new logic alter the
+queue of waiting LMS results. The chip bench gives every waiting result the
+same sign on its held levels, and the equalizer's unit bench catches both
+(``make fix-mutant-survivors``). Release 1.5 is **not signed off**: the open
+item is routing's ``top_layer`` ``tool:`` row, as in every release. Release
+1.4's own checks of the pad ring and the kit's extra DRC rules were not run
+on release 1.5.
 
 Release 1.4
 ===========

@@ -141,7 +141,7 @@ fix-frozen-except: $(FIX_BUILD)/final/$(TOP).def
 # The final layout's files are taken as they are, so that no stage of release 1.1's flow runs for them. The
 # scan chains are release 1.1's less the flops that the change removed, traced from the final layout.
 FIX_MAKE = $(MAKE) --no-print-directory BUILD=$(FIX_BUILD) DESIGN_JSON=fix/design.json \
-	POWER_SIGNOFF=$(FIX_SIGNOFF_OUT) SCAN_CHAINS=$(FIX_BUILD)/scan_chains.txt VIEWS_REPO=views/fix \
+	POWER_SIGNOFF=$(FIX_SIGNOFF_OUT) SCAN_CHAINS=$(FIX_BUILD)/scan_chains.txt VIEWS_REPO=views/fix VIEWS_SDC_bist=fix/bist.sdc \
 	-o $(FIX_BUILD)/final/$(TOP).def -o $(FIX_BUILD)/final/$(TOP).gds
 
 .PHONY: fix-views fix-update-views fix-layout-checks fix-netlist-checks fix-signal-layers fix-picture fix-extra-drc \

@@ -26,7 +26,9 @@ if {$part eq "layout"} {
     set ::clock_tree_built 1
     foreach mode $views_modes {
         set_mode $mode
-        read_sdc constraints/$mode.sdc
+        set sdc constraints/$mode.sdc
+        if {[info exists ::env(VIEWS_SDC_$mode)]} { set sdc $::env(VIEWS_SDC_$mode) }
+        read_sdc $sdc
         set_propagated_clock [all_clocks]
         write_sdc $views/${design}_$mode.sdc
         puts "views: $mode constraints written"

@@ -1,12 +1,15 @@
-====================================================================
+=====================================================================
 r39: release 1.5, the functional change, judged at both power corners
-====================================================================
+=====================================================================
 
 Release 1.5 mends eight defects of release 1.4 in one functional change of
-release 1.4's routed database. @SUMMARY@
+release 1.4's routed database. Both sign-off configurations end ``SIGNOFF OPEN`` with only
+routing's ``tool:`` row open, every defect has a bench case that fails on
+release 1.4's RTL, and the changed layout's netlist is proved equal to the
+patched RTL.
 
-The layout is the one that commit @LAYOUT@ builds. The sign-off runs were made
-at commits @TYPCOMMIT@ (typical corner) and @WORSTCOMMIT@ (worst-case current
+The layout is the one that commit 6c5126c builds. The sign-off runs were made
+at commits eb16e80 (typical corner) and 2462d83 (worst-case current
 corner), which add only records and documents.
 
 Defects and bench cases
@@ -80,9 +83,8 @@ each defect::
        wrappers; the select's paths are untimed, and -0.893 ns when timed in
        one cycle
 
-The bench stays at twelve runs; its cases add about 3% to the simulated
-cycles. The sign-off's bench check ran all twelve in Verilator in 310 s with
-the build.
+The bench stays at twelve runs. The sign-off's bench check ran all twelve in
+Verilator, with the build, in 310 s.
 
 Change
 ======
@@ -90,7 +92,11 @@ Change
 ``make fix-netlist`` compares release 1.5's synthesized netlist with release
 1.4's::
 
-@NETLIST@
+    changed_inputs 922
+    added_registers 76
+    removed_registers 52
+    added_cells 5969
+    fix: copying the cones of 461 registers
 
 The first change built the changed cones by reusing any layout net whose
 values on the random inputs matched. The netlist then failed the acquire run
@@ -101,7 +107,19 @@ changed (461 registers) cured both: the equivalence check passes, and all
 twelve bench runs pass on the final netlist in the simulator from an unknown
 state.
 
-@CHANGE@
+The change stage placed and routed the new cells, and the repair resized and
+added a few::
+
+    cells_added 6287
+    cells_removed 4753
+    clock_buffers 12
+    nets_rerouted 7858
+    drc_violations 0
+    fix: no narrowed trunk piece beyond the start's 3
+    repair_cells_added 24
+    repair_cells_resized 24
+    nets_rerouted 111
+    drc_violations 0
 
 Three more findings shaped the stage (design review I4, I7, I8):
 
@@ -159,7 +177,60 @@ cycles and +0.83 ns of hold at the slow corner (``make fix-bist-select``).
 Sign-off and own checks
 =======================
 
-@SIGNOFF@
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Power
+     - Static drop
+   * - signoff/holmium_rdc_fix.toml
+     - ``SIGNOFF OPEN holmium_rdc-fix (not signed off): 30 passed; open: routing``
+     - 76.90 mW (release 1.4: 75.14 mW), pads 20.96 mW
+     - 0.485%
+   * - signoff/holmium_rdc_fix_worst.toml
+     - ``SIGNOFF OPEN holmium_rdc-fix-worst (not signed off): 30 passed; open: routing``
+     - 93.60 mW (release 1.4: 91.45 mW)
+     - 0.489%
+
+The open item is routing's ``top_layer`` ``tool:`` row, and ``make
+fix-signal-layers`` stands in. Bench, coverage (98.77% lines, 97.73%
+branches), gate simulation, equivalence (which left release 1.2's multiplier
+bit undecided and now passes), rtl, DRC, LVS, antennas, slack, electrical,
+the frozen check (6,311 cells added, 4,805 removed, none resized or moved)
+and the rebuilt views pass. Mutants pass at 26 of 30 and 19 of 20; survivors
+8 and 102 lie in the new queue of LMS results, and the equalizer's unit bench
+catches both (``make fix-mutant-survivors``). The first whole typical run
+failed the frozen check on the 52 removed registers, which the exceptions
+now list, and the record.
+
+Own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make fix-bench-release-fails``
+     - release 1.4's RTL shows all eight defects
+   * - ``make fix-unit``, ``fix-mutant-survivors``, ``fix-loop-latency``
+     - pass; 5,953 LMS results in order, loop latency 10 cycles, and the 9-cycle limit fails
+   * - ``make fix-core-longread``, ``fix-core-longread-fails``
+     - 48,000 bits at 11 taps; release 1.4 fails
+   * - ``make fix-equivalence``, ``fix-equivalence-fails``
+     - final netlist equal to the patched RTL; the crossed chains fail
+   * - ``make fix-netlist-checks``
+     - scan shift on the traced chains, reset and BIST pass on the final netlist, and their bad inputs fail
+   * - ``make fix-layout-checks``
+     - clock insertion, trunk width (200 trunk wires, 4 stubs), seal ring, views and their bad inputs pass
+   * - EM, typical / worst corner at 1.25 times
+     - 73.5% / 81.7% of the derated limit on VDD (a Metal1 cell pin)
+   * - Static drop at 1.25 times, typical / worst corner
+     - 0.61% / 0.61%
+   * - Idle standard-cell power
+     - 6.9% of the read's
+   * - ``make fix-crossings``, ``fix-crossings-fails``
+     - pass in every run; the stray edge and the fast read fail
 
 What was not checked
 ====================

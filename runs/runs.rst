@@ -440,3 +440,14 @@ built; the clk column excludes them.
      - 0 router violations
      - 31,939
      - 58.8%
+   * - :doc:`r39_release_1_5`
+     - 6c5126c
+     - release 1.5: functional change on release 1.4, eight defects mended, GDS, sign-off at both power corners
+     - +0.133
+     - +0.133
+     - 0.0
+     - +0.117
+     - -
+     - 0 router violations
+     - 32,121
+     - 59.4%

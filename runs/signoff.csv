@@ -43,6 +43,50 @@ holmium_rdc-eco,setup_slack_ns,0.163292
 holmium_rdc-eco,synth_cells,33087
 holmium_rdc-eco,timed_endpoints,48239
 holmium_rdc-eco,wire_length_um,1.93127e+06
+holmium_rdc-fix,bench_bits_per_cycle,1.4252
+holmium_rdc-fix,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-fix,bench_cycles,20428
+holmium_rdc-fix,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-fix,bench_idle_end_ns,98348
+holmium_rdc-fix,bench_idle_start_ns,68354
+holmium_rdc-fix,bench_read_end_ns,146638
+holmium_rdc-fix,bench_read_start_ns,54724
+holmium_rdc-fix,cell_area_um2,637912
+holmium_rdc-fix,core_area_um2,2.08138e+06
+holmium_rdc-fix,die_area_um2,4.80925e+06
+holmium_rdc-fix,excepted_endpoints,2536
+holmium_rdc-fix,exceptions,27
+holmium_rdc-fix,hold_slack_ns,0.117391
+holmium_rdc-fix,max_delays_ns,7.5
+holmium_rdc-fix,multicycles,3
+holmium_rdc-fix,period_ns,7.5
+holmium_rdc-fix,power_mw,76.9032
+holmium_rdc-fix,setup_slack_ns,0.133473
+holmium_rdc-fix,synth_cells,33346
+holmium_rdc-fix,timed_endpoints,48235
+holmium_rdc-fix,wire_length_um,1.97239e+06
+holmium_rdc-fix-worst,bench_bits_per_cycle,1.4252
+holmium_rdc-fix-worst,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-fix-worst,bench_cycles,20428
+holmium_rdc-fix-worst,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-fix-worst,bench_idle_end_ns,98348
+holmium_rdc-fix-worst,bench_idle_start_ns,68354
+holmium_rdc-fix-worst,bench_read_end_ns,146638
+holmium_rdc-fix-worst,bench_read_start_ns,54724
+holmium_rdc-fix-worst,cell_area_um2,637912
+holmium_rdc-fix-worst,core_area_um2,2.08138e+06
+holmium_rdc-fix-worst,die_area_um2,4.80925e+06
+holmium_rdc-fix-worst,excepted_endpoints,2536
+holmium_rdc-fix-worst,exceptions,27
+holmium_rdc-fix-worst,hold_slack_ns,0.117391
+holmium_rdc-fix-worst,max_delays_ns,7.5
+holmium_rdc-fix-worst,multicycles,3
+holmium_rdc-fix-worst,period_ns,7.5
+holmium_rdc-fix-worst,power_mw,93.5966
+holmium_rdc-fix-worst,setup_slack_ns,0.133473
+holmium_rdc-fix-worst,synth_cells,33346
+holmium_rdc-fix-worst,timed_endpoints,48235
+holmium_rdc-fix-worst,wire_length_um,1.97239e+06
 holmium_rdc-metal,bench_bits_per_cycle,1.4252
 holmium_rdc-metal,bench_capacity_bits_per_cycle,1.5002
 holmium_rdc-metal,bench_cycles,20428

@@ -6,7 +6,7 @@ timing with an interpolating loop, equalizes toward a PR(1,2,2,2,1) target with
 an LMS-adapted FIR, detects the bits with a radix-4 Viterbi detector on the
 10-state d=1 trellis and sends them out as bytes with a forwarded 66.67 MHz
 clock. The core runs at 133.33 MHz. It is one flat level, `holmium_rdc`, with a
-71-pad ring on a 2,193 um square die, eight SRAMs and about 31,800
+71-pad ring on a 2,193 um square die, eight SRAMs and about 32,100
 instances.
 
 ![Routed layout of release 1.5](doc/layout_fix.png)
@@ -22,21 +22,37 @@ soft reset in READ, the AGC's first tracking word, a padded last byte in the
 `dec_clk` period after the byte before it, and the BIST select's switching,
 which no 7.5 ns mode timed. The [release notes](doc/release.rst) give each
 cause and mend. The results come from run r39: the layout that commit
-@LAYOUT@ builds, its sign-off runs at commits @TYPCOMMIT@ (typical) and
-@WORSTCOMMIT@ (worst-case current corner, the fast 1.32 V libraries).
+6c5126c builds, its sign-off runs at commits eb16e80 (typical) and
+2462d83 (worst-case current corner, the fast 1.32 V libraries).
 
-@TARGETS@
+| Target | Set | Result (run r39) |
+|---|---|---|
+| The eight defects | each mended, with a bench case that fails on release 1.4 | all eight; `make fix-bench-release-fails` shows each on release 1.4's RTL |
+| Long read at the reset `mu_shift` of 7 | holds lock at 5 and 11 taps | 48,000 of 48,000 bits at 5 taps (bench) and at 11 taps (`rdc_core` unit bench); release 1.4 slips at both |
+| Slack in every mode and corner, BIST select timed | positive | +0.133 ns setup, +0.117 ns hold (sign-off); the select +6.58 ns in its two cycles |
+| Board windows of the forwarded outputs | 0.8 ns of setup and hold | +1.014 ns setup (gain code), +0.892 ns hold (decision bus) |
+| Cells added, removed, resized, moved | the change's cones only | 6,311, 4,805, 0, 0; placement and clock tree kept (frozen check) |
+| Equivalence of the final netlist with the patched RTL | pass | pass (sign-off and `make fix-equivalence`) |
+| Static drop per rail | at most 2% | 0.61% typical, 0.61% worst corner |
+| Core supply wires and vias | at most half the LEF limit | 73.5% typical, 81.7% worst corner |
+| Idle standard-cell power | at most 15% of the read's | 6.9% |
+| Workload power, typical, worst corner | estimate | 76.9 mW, 93.6 mW (release 1.4: 75.1 mW, 91.4 mW) |
+| Sustained read, capacity | 1.42 bits a cycle or more | 1.4252, 1.5002 bits a cycle |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 98.77% lines, 97.73% branches; 26 of 30, 19 of 20, the two survivors in the new logic caught by the equalizer's unit bench |
+| DRC, LVS, antennas | pass | pass |
 
-Release 1.5 is **not signed off**. Its sign-off runs ended `@VERDICT@`, and
+Release 1.5 is **not signed off**. Its typical sign-off run ended
+`SIGNOFF OPEN holmium_rdc-fix (not signed off): 30 passed; open: routing`, and
 the run of [signoff/holmium_rdc_fix_worst.toml](signoff/holmium_rdc_fix_worst.toml)
-ended `@WORSTVERDICT@`. Releases 1.1 to 1.4 were built and judged by
+ended `SIGNOFF OPEN holmium_rdc-fix-worst (not signed off): 30 passed; open:
+routing`. Releases 1.1 to 1.4 were built and judged by
 `make signoff` at commit 22c84b7; their scripts, patches and configurations
 stay in the tree, and `make signoff` and CI now judge release 1.5 alone.
 
 ## Closed and open
 
-The figures on this page come from run r39 (commits @LAYOUT@, @TYPCOMMIT@ and
-@WORSTCOMMIT@). @CI@
+The figures on this page come from run r39 (commits 6c5126c, eb16e80 and
+2462d83). @CI@
 
 Closed are the eight defects with a bench case each that fails on release
 1.4's RTL, the long read at 11 taps, release 1.5's frozen check, equivalence,
@@ -49,7 +65,7 @@ DRC, LVS, views and supply figures.
 | Bounce at 5 nH: `check-io-bounce`, `pads-io-bounce` and the ring model's 0.368 V | release 1.4's pad ring, unchanged in release 1.5 and not judged again (run r38); listed in signoff/pending |
 | I1, an old read's words after a datapath soft reset and a quick read gate | no bench case reaches the window; the bits are dropped by the reset |
 | I2, the LMS timing rule checked through counts and the model's long read | no cycle-exact reference |
-| Release 1.4's own checks of the pad ring (ring noise, I/O supply, SDF bench, GDS comparison) | not run on release 1.5, which keeps the pads, chains and launches within 0.2 ns (run r39) |
+| Release 1.4's own checks of the pad ring (ring noise, I/O supply, SDF bench, GDS comparison) | not run on release 1.5, which keeps the pads and delay chains, with the board windows within 0.17 ns of release 1.4's (run r39) |
 | Kit's extra DRC rules | not run on release 1.5 (release 1.4: 703 markers, pad recommendations and memory row decoders) |
 | F7, E14, B6, B9, E9, G6, G9, H4 to H6, H10, H11, H17 | limits carried from releases 1.2 to 1.4, in the design review |
 
