@@ -52,7 +52,9 @@ stay in the tree, and `make signoff` and CI now judge release 1.5 alone.
 ## Closed and open
 
 The figures on this page come from run r39 (commits 6c5126c, eb16e80 and
-2462d83). @CI@
+2462d83). CI (`.ci/run` in a fresh clone with an empty
+HOME) passed 24 of 24 steps at b9dd56e in 15 minutes. No `make signoff` from
+an empty build folder has been run on release 1.5.
 
 Closed are the eight defects with a bench case each that fails on release
 1.4's RTL, the long read at 11 taps, release 1.5's frozen check, equivalence,
