@@ -21,6 +21,7 @@ include eco/eco.mk $(filter-out eco/eco.mk,$(sort $(wildcard eco/*.mk)))
 include metal/metal.mk metal/bench.mk
 include pads/pads.mk pads/xor.mk
 include fix/fix.mk
+include settle/settle.mk
 include tests/worst.mk tests/leakage.mk tests/glitch.mk tests/io_supply.mk tests/pad_arrivals.mk tests/io_ring.mk tests/pad_timing.mk
 
 .PHONY: all cases bench function ci early check-floorplan check-floorplan-fails signoff own-checks picture check-signal-layers check-signal-layers-fails \
@@ -89,15 +90,16 @@ OWN_CHECKS_FAIL := check-clock-insertion-fails check-trunk-width-fails check-em-
 	check-read-phases-fails
 
 # The hand-off views come first, because the sign-off holds the committed ones to them
-# Release 1.5 is judged at the typical and at the worst-case current corner, each with its own checks. Its
-# layout is built through releases 1.1 to 1.4, which were judged at commit 22c84b7.
-signoff: $(FIX_SIGNOFF_INPUTS)
-	@signoff run $(FIX_SIGNOFF); release=$$?; \
-		$(MAKE) -k fix-own-checks; own=$$?; \
-		signoff run $(FIX_WORST_SIGNOFF); worst=$$?; \
-		$(MAKE) -k fix-worst-checks; worst_own=$$?; \
-		echo "signoff: release 1.5: sign-off command exit $$release, own checks exit $$own"; \
-		echo "signoff: release 1.5 at the worst-case current corner: sign-off command exit $$worst, own checks exit $$worst_own"; \
+# Release 1.6 is judged at the typical and at the worst-case current corner, each with its own checks. Its
+# layout is built through releases 1.1 to 1.5, which were judged at commits 22c84b7 (1.1 to 1.4) and
+# 2ae0381 (1.5).
+signoff: $(SETTLE_SIGNOFF_INPUTS)
+	@signoff run $(SETTLE_SIGNOFF); release=$$?; \
+		$(MAKE) -k settle-own-checks; own=$$?; \
+		signoff run $(SETTLE_WORST_SIGNOFF); worst=$$?; \
+		$(MAKE) -k settle-worst-checks; worst_own=$$?; \
+		echo "signoff: release 1.6: sign-off command exit $$release, own checks exit $$own"; \
+		echo "signoff: release 1.6 at the worst-case current corner: sign-off command exit $$worst, own checks exit $$worst_own"; \
 		[ $$release -eq 0 ] && [ $$own -eq 0 ] && [ $$worst -eq 0 ] && [ $$worst_own -eq 0 ]
 
 own-checks: $(OWN_CHECKS) $(OWN_CHECKS_FAIL)

@@ -391,12 +391,15 @@ fix-crossings-fails: fix-src
 # Survivors 8 and 102 of the sign-off's draw alter the queue of LMS results that wait for a pushed pair; the
 # chip bench's held levels give every waiting result the same sign, while the unit bench checks that each
 # result reaches the accumulators once and in order.
+# Release 1.6 runs the same survivors on its own RTL.
 FIX_MUTANTS := $(sort $(wildcard fix/mutants/*.patch))
+FIX_MUTANT_RTL ?= $(FIX_SRC)/rtl
+FIX_MUTANT_DIR ?= $(FIX_BUILD)/mutants
 .PHONY: fix-mutant-survivors
 fix-mutant-survivors: fix-src
 	@for mutant in $(FIX_MUTANTS); do \
-		name=$$(basename $$mutant .patch); copy=$(FIX_BUILD)/mutants/$$name; \
-		rm -rf $$copy && mkdir -p $$copy && cp -r $(FIX_SRC)/rtl $$copy/; \
+		name=$$(basename $$mutant .patch); copy=$(FIX_MUTANT_DIR)/$$name; \
+		rm -rf $$copy && mkdir -p $$copy && cp -r $(FIX_MUTANT_RTL) $$copy/; \
 		patch -p1 --forward --no-backup-if-mismatch --reject-file=- -d $$copy < $$mutant > $$copy/patch.log 2>&1 \
 			|| { cat $$copy/patch.log; echo "fix: $$mutant does not apply"; exit 1; }; \
 		echo "fix: mutant $$name must fail the equalizer's unit bench"; \

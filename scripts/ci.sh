@@ -23,19 +23,19 @@ step() {
     fi
 }
 
-# Check release 1.5's patched copy: lock, design and bench with coverage and mutants, its unit benches,
-# the loop latency, the long read at 11 taps, and the SPI crossings in every run; see release 1.4's RTL
-# fail the new cases, and the long read and crossing checks fail on their bad inputs
-step fix-function make fix-function
-step fix-unit make fix-unit
-step fix-mutant-survivors make fix-mutant-survivors
+# Check release 1.6's patched copy: lock, design and bench with coverage and mutants, its unit benches,
+# the loop latency, the long read at 11 taps, and the SPI crossings in every run; see release 1.5's RTL
+# fail the new case and the host's unit bench, and the crossing checks fail on their bad inputs
+step settle-function make settle-function
+step settle-unit make settle-unit
+step settle-unit-release-bad make settle-unit-release-fails
+step settle-mutant-survivors make settle-mutant-survivors
 step fix-mutant-survivors-bad make fix-mutant-survivors-fails
-step fix-loop-latency make fix-loop-latency
-step fix-core-longread make fix-core-longread
-step fix-core-longread-bad make fix-core-longread-fails
-step fix-bench-release-bad make fix-bench-release-fails
-step fix-crossings make fix-crossings
-step fix-crossings-bad make fix-crossings-fails
+step settle-loop-latency make settle-loop-latency
+step settle-core-longread make settle-core-longread
+step settle-bench-release-bad make settle-bench-release-fails
+step settle-crossings make settle-crossings
+step settle-crossings-bad make settle-crossings-fails
 
 # Read the envelope with the reference model, and see it fail on old presets
 step envelope make check-envelope
@@ -66,7 +66,7 @@ step em-bad make check-em-fails
 # See the seal ring clearance check fail on a bad layout
 step seal-clearance-bad make check-seal-clearance-fails
 step strict-antenna-bad make strict-antenna-fails
-# See release 1.4's output slack check, which release 1.5's timing uses, fail on a short hold
+# See release 1.4's output slack check, which the timing of releases 1.5 and 1.6 uses, fail on a short hold
 step pads-timing-bad make pads-timing-fails
 
 if [ ${#failures[@]} -gt 0 ]; then

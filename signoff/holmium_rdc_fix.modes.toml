@@ -1,4 +1,4 @@
-# Modes of release 1.5
+# Modes of releases 1.5 and 1.6
 
 [[mode]]
 name = "func"
