@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="change commands to write")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco")
+    parser.add_argument("--fresh-register-nets", action="store_true",
+                        help="name a new register's output afresh where the layout has a net of its name")
     parser.add_argument("--copy", nargs="*", default=[], metavar="REGISTER",
                         help="registers whose input cones are copied whole from the new netlist, as patterns")
     parser.add_argument("--depth-allowance", type=float, default=DEPTH_ALLOWANCE,
@@ -353,7 +355,7 @@ def main():
         inverse = (~value & MASK, support)
         source = new.driver.get(net)
         if source is not None and source[0] in added_registers:
-            result = net
+            result = register_nets[net]
         elif support == 0:
             result = add_cell("sg13g2_tiehi" if value else "sg13g2_tielo", [], "L_HI" if value else "L_LO")
         elif (value, support) in by_value and by_value[(value, support)][2] <= new.level(net) + options.depth_allowance:
@@ -384,7 +386,7 @@ def main():
         if source is None:
             result = net
         elif source[0] in added_registers:
-            result = net
+            result = register_nets[net]
         elif new.kind(source[0]) in ("register", "block"):
             result = layout.instances[source[0]][1][source[1]]
         elif support == 0:
@@ -417,6 +419,11 @@ def main():
         sys.exit("eco: no register matches the cones to copy")
 
     # Make the new registers, clocked from the leaf net of a register on the same clock
+    # With --fresh-register-nets an output takes a fresh name where the layout already has a net of the new
+    # netlist's name, which synthesis numbers afresh in each run, so that the register does not drive that
+    # net as well. Without it the layout's net is taken, and its old driver goes if nothing else loads it.
+    layout_nets = set(layout.driver) | set(layout.loads) | set(layout.ports) if options.fresh_register_nets else set()
+    register_nets = {}
     for name in added_registers:
         master, pins = new.instances[name]
         clock_value = new.value(pins["CLK"])
@@ -431,9 +438,10 @@ def main():
         created.append((name, master))
         for pin, net in sorted(pins.items()):
             if net is not None and new.direction(master, pin) == "output":
-                lines.append(f"eco_net {{{net}}}")
-                lines.append(f"eco_connect {{{name}}} {pin} {{{net}}}")
-                built[net] = net
+                register_nets[net] = fresh("net") if net in layout_nets else net
+                lines.append(f"eco_net {{{register_nets[net]}}}")
+                lines.append(f"eco_connect {{{name}}} {pin} {{{register_nets[net]}}}")
+                built[net] = register_nets[net]
         lines.append(f"eco_connect {{{name}}} CLK {{{layout.instances[siblings[0]][1]['CLK']}}}")
         for pin, net in sorted(pins.items()):
             if net is not None and pin != "CLK" and new.direction(master, pin) == "input":

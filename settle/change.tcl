@@ -56,6 +56,7 @@ proc eco_cell {name master} {
     odb::dbInst_create $::block [$::db findMaster $master] $name
 }
 proc eco_net {name} {
+    if {[$::block findNet $name] ne "NULL"} { error "settle: the layout has a net $name already" }
     odb::dbNet_create $::block $name
 }
 proc eco_connect {inst_name pin_name net_name} {

@@ -74,9 +74,12 @@ settle-gds: $(SETTLE_BUILD)/final/$(TOP).gds
 
 # Find the inputs whose logic changed, and write the cells and wires that give them the new logic
 # The comparison runs as for release 1.5: the spare flip-flops are compared under their registers' names or
-# left out, and a second pass copies the whole cone of every register whose input changed.
+# left out, and a second pass copies the whole cone of every register whose input changed. The new
+# registers' outputs are named afresh where synthesis gave them the name of a layout net: the first
+# counter bit's output took the name of unit_clock_enable[0]'s, and equivalence found the net driven twice.
+# The change stage now stops on a net name that the layout has already.
 SETTLE_COMPARE = $(PYTHON) eco/netlist_change.py --new $(SETTLE_SYNTH)/$(TOP).v --layout $(@D)/layout.v --liberty $(ECO_LIBERTY) \
-	--skip "u_pad_scan_out_*/c2p" --prefix settle
+	--skip "u_pad_scan_out_*/c2p" --prefix settle --fresh-register-nets
 $(SETTLE_BUILD)/netlist/change.tcl: $(SETTLE_SYNTH)/$(TOP).v $(FIX_BUILD)/final/$(TOP).def eco/netlist_change.py fix/layout_netlist.py
 	@mkdir -p $(@D)
 	@echo "settle: netlist change"
