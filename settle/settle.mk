@@ -185,6 +185,12 @@ settle-picture: $(SETTLE_BUILD)/final/$(TOP).gds
 # before column.
 .PHONY: settle-timing settle-before
 
+# Extract a timed layout's wires as release 1.4's timing does
+$(SETTLE_BUILD)/%.spef: $(SETTLE_BUILD)/%.odb pads/extract.tcl flow/settings.tcl
+	@echo "settle: extracting $<"
+	@DRV_EXTRACT_ODB=$< DRV_EXTRACT_SPEF=$@ $(PNR_RUN) pads/extract.tcl > $(@:.spef=_extract.log) 2>&1 \
+		|| { tail -20 $(@:.spef=_extract.log); exit 1; }
+
 settle-timing: $(SETTLE_BUILD)/final/$(TOP).openroad.odb settle-before
 	@mkdir -p $(SETTLE_BUILD)/timed
 	@ln -sf $(abspath $(SETTLE_BUILD)/final/$(TOP).odb) $(SETTLE_BUILD)/timed/$(TOP).odb
@@ -255,11 +261,16 @@ settle-unit: settle-src
 	@$(MAKE) --no-print-directory unit-tests $(SETTLE_UNIT_VARS) UNIT_BENCHES="host" UNIT_TESTS=settle/unit
 	@$(MAKE) --no-print-directory unit-tests $(SETTLE_UNIT_VARS) UNIT_BENCHES="equalizer timing preset_memory" UNIT_TESTS=fix/unit
 
-# Release 1.5's host must fail release 1.6's host bench on the read that waits for the capture
-settle-unit-release-fails: fix-src
-	@echo "settle: release 1.6's host bench must fail on release 1.5's RTL"
-	@$(call expect_failure,$(MAKE) --no-print-directory unit-tests UNIT_DIR=$(SETTLE_UNIT)/release UNIT_RTL=$(FIX_SRC)/rtl \
-		UNIT_BENCHES=host UNIT_TESTS=settle/unit,$(SETTLE_HOST_SIGN))
+# The host's bench must fail on a sequencer that starts a read without waiting for the capture, as
+# release 1.5's did
+SETTLE_HOST_SIGN := read started while the capture was busy
+settle-unit-release-fails: settle-src
+	@rm -rf $(SETTLE_UNIT)/no_wait && mkdir -p $(SETTLE_UNIT)/no_wait && cp -r $(SETTLE_SRC)/rtl $(SETTLE_UNIT)/no_wait/
+	@patch -p1 --forward --no-backup-if-mismatch --reject-file=- -d $(SETTLE_UNIT)/no_wait < settle/unit/bad/no_wait.patch \
+		> $(SETTLE_UNIT)/no_wait/patch.log 2>&1 || { cat $(SETTLE_UNIT)/no_wait/patch.log; exit 1; }
+	@echo "settle: the host's unit bench must fail on a sequencer without the wait"
+	@$(call expect_failure,$(MAKE) --no-print-directory unit-tests UNIT_DIR=$(SETTLE_UNIT)/no_wait/unit \
+		UNIT_RTL=$(SETTLE_UNIT)/no_wait/rtl UNIT_BENCHES=host UNIT_TESTS=settle/unit,$(SETTLE_HOST_SIGN))
 
 # Hold the patched timing loop to 10 cycles, and see the check fail at 9
 settle-loop-latency: settle-src
@@ -307,6 +318,7 @@ settle-bench-release: settle-src $(SETTLE_RELEASE_SRC)/patched $(SETTLE_RELEASE_
 		--probe $(SETTLE_RELEASE_SRC)/tb/rdc_tb_half_moves.sv --work $(SETTLE_RUNS_DIR)/release
 
 # Release 1.5's RTL must fail the bench on the read that starts after an ended drain
+SETTLE_BENCH_SIGN := vga_gain fell from [0-9]* to [0-9]* in the read after a gate gap
 settle-bench-release-fails:
 	@echo "settle bench: make settle-bench-release must fail on release 1.5's RTL"
 	@mkdir -p $(SETTLE_RUNS_DIR)
