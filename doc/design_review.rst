@@ -21,8 +21,9 @@ with the requirements, the power guide, the run record and the scripts to
 hand. H1 to H12 were found in a review of run r36's pad ring noise model, its
 receiver criteria and its levers, with the scripts, the cases and the runs'
 traces to hand. H13 to H17 were found while release 1.4 was built and
-judged, in its frozen check, GDS comparison and own checks, and I1 to I8
-while release 1.5's mends were written and its change was built. Bench runs are named by their ``+test=`` argument to the
+judged, in its frozen check, GDS comparison and own checks, I1 to I8
+while release 1.5's mends were written and its change was built, and I9 while
+release 1.6's change was built. Bench runs are named by their ``+test=`` argument to the
 top-level testbench.
 
 .. list-table::
@@ -848,12 +849,15 @@ top-level testbench.
      - A datapath soft reset that ends a drain, followed within about 20
        cycles by a rising read gate, can still pass up to about six words of
        the old read to the new read's AGC and baseline loops before the
-       capture's gate has popped them. The bits are dropped by the reset.
+       capture's gate has popped them. The new read's gain then steps the
+       wrong way for two or three words.
      - minor
-     - Open: the datapath soft reset's 20-cycle minimum covers the pops, and
-       two SPI writes keep any soft reset far longer. No bench case reaches
-       the window.
-     - not covered
+     - Fixed in release 1.6: a read starts only after ``capture_enable`` has
+       been low and ``capture_busy`` 0 for 15 cycles in a row, and the
+       capture's gate stays open until then. The read starts up to 25 cycles
+       later.
+     - ``drain`` (reads after gate gaps of 3 to 9 cycles; release 1.5 fails
+       at gaps of 3 to 7), release 1.6's host unit bench, run r40
    * - I2
      - The LMS update's timing rule (``y`` of final pair ``m`` uses the taps
        left by the updates up to ``m-3``) is checked only through the update
@@ -917,3 +921,13 @@ top-level testbench.
      - Fixed: each port register hands its new loads to a buffer kept beside
        it; the hold is +0.892 ns at the slow corner.
      - ``make fix-timing``, run r39
+   * - I9
+     - The netlist comparison named a new register's output as synthesis
+       did. In release 1.6 that name (``_00092_``) was already the layout's
+       net of ``unit_clock_enable[0]``, so both registers drove it.
+     - serious
+     - Fixed: with ``--fresh-register-nets`` such an output gets a name of
+       the change's own, and the change stage stops on any net name that the
+       layout already has.
+     - equivalence (rejected the double driver), the change stage's stop,
+       run r40

@@ -589,6 +589,12 @@ Where requests meet
        drain from the fall of the read gate, and 2,600 cycles (19.5 us) for
        the BIST. Keep the read gate low for at least 4.0 us between sectors to
        avoid a deferral.
+   * - Read gate rises within 26 clk cycles of a datapath soft reset ending
+       a drain
+     - The read starts once the capture holds no word of the read before, up
+       to 25 clk cycles (0.19 us) later than it would otherwise.
+       ``read_deferred`` is not set. If the read gate falls again before then,
+       no read starts.
    * - Read gate rise and a zone load or BIST start reaching IDLE in the
        same clk cycle
      - The read starts, and the zone load or BIST start is refused and
@@ -664,7 +670,9 @@ Resets at the ports
      - ignored
      - seen after its synchronizer
      - a read may start, the capture takes part when the reset ends
-     - a read may start, the datapath takes part when the reset ends
+     - a read may start, the datapath takes part when the reset ends. After
+       a drain that the reset ended, the read start waits for the capture (see
+       Where requests meet)
    * - SPI
      - no bit taken, ``spi_miso`` 0
      - a frame open at release is ignored until ``spi_cs_n`` rises
@@ -676,7 +684,8 @@ with the reset working values, so keep ``read_gate`` low until the disc's zone
 is loaded. A soft reset lasts from the SPI write that sets its CONTROL bit to
 the write that clears it. The capture soft reset needs adc_clk running. A
 datapath soft reset during DRAIN ends the drain at once, and the bits not yet
-sent are dropped, together with the read's ADC words still in the chip. A soft
+sent are dropped, together with the read's ADC words still in the chip. A read
+gate that rises soon after starts its read only once those words are gone. A soft
 reset of either kind in READ restarts the timing loop's detector, filter and
 hang-up tests, and you lose the bits of
 the ADC words that it drops. The specification's Resets section gives the bit

@@ -510,8 +510,9 @@ domain, and the SPI frame logic on spi_sclk. Its states are:
      - Left
    * - IDLE
      - after reset, or when the activity below ends
-     - to READ when the synchronized read gate is high, to LOAD on an
-       accepted zone load, to BIST on an accepted BIST start
+     - to READ when the synchronized read gate is high and the capture has
+       settled, to LOAD on an accepted zone load, to BIST on an accepted BIST
+       start
    * - READ
      - from IDLE, or when a deferred read gate is still high at the end of
        LOAD, DRAIN or BIST
@@ -531,6 +532,35 @@ If the read gate rises and IDLE sees a zone load or BIST start in the same
 cycle, the read starts and the command is refused. A read gate that rises
 during LOAD, DRAIN or BIST is deferred. The read starts when that activity ends
 if the read gate is still high, and the sticky ``read_deferred`` flag is set.
+
+A read starts only when the capture holds no word of the read before. The
+sequencer counts the cycles in which ``capture_enable`` is low and
+``capture_busy`` is 0, and IDLE leaves for READ only after 15 of them in a row.
+The capture's gate stays open until then. The count covers the words still in
+flight when ``capture_enable`` falls, because the last of them is popped and
+has left the baseline stage 11 cycles later at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14
+
+   * - Step after ``capture_enable`` falls
+     - Cycles
+   * - adc-side synchronizer (three adc_clk edges, one lost to it) and the
+       last word's write (one more), 40 ns
+     - 6
+   * - Write pointer crossing, with one edge lost to the synchronizer
+     - 2
+   * - Pop, the FIFO's output register and the baseline's
+     - 3
+
+After a drain that ends normally the count is full long before the drain
+ends, so the read starts one cycle after the synchronized gate. Only
+a drain that a datapath soft reset ends can leave the count running. A read
+whose gate then returns after the shortest low time starts at most 26 cycles
+after its synchronized gate (11 cycles, the 15 of the count, and the cycle into
+READ, less the one cycle that the synchronized gate takes to return after
+``capture_enable`` fell). ``read_deferred`` is not set by this wait.
 
 In DRAIN the capture takes no more ADC words, the pipeline empties, and the
 detector runs its last traceback and sends every remaining bit. It reports
@@ -740,9 +770,10 @@ detector (metrics, step count, traceback, reorder buffer, packer), but not the
 divider or the port registers. Data of a memory read issued before the reset is
 discarded. While a soft reset is active the unit takes no transfer, and its
 clock gate is held open so the synchronous reset acts. The capture's gate is
-also held open while the datapath soft reset is active, so that the words of a
-read whose drain the reset ended are popped and dropped, and none is left in the
-FIFO for the next read. Both soft resets together act as each alone, and their
+also held open while the datapath soft reset is active and until the capture
+has settled (see Host), so that the words of a read whose drain the reset ended
+are popped and dropped. The next read starts only after that, so none reaches
+it. Both soft resets together act as each alone, and their
 order of release is free. A datapath soft reset in READ leaves the read running.
 The capture's words are dropped until it ends, and step 0 is the first pair
 after it.
@@ -781,7 +812,9 @@ clears:
        capture needs one cycle from CONTROL, four (three adc_clk cycles) for
        the last ADC word to reach the FIFO after ``capture_enable`` falls,
        three for its write pointer to cross, eight pops, two to clear its
-       output registers and one for its gate to close, 19 in all
+       output registers and one for its gate to close, 19 in all. The gate
+       stays open for these pops after a shorter reset too, until the capture
+       has settled (see Host)
    * - spi_cs_n high
      - 40 ns (one spi_sclk period)
      - the asynchronous clear of the frame logic needs a few ns. The held word
