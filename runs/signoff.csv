@@ -175,3 +175,47 @@ holmium_rdc-pads-worst,setup_slack_ns,0.169268
 holmium_rdc-pads-worst,synth_cells,33145
 holmium_rdc-pads-worst,timed_endpoints,48247
 holmium_rdc-pads-worst,wire_length_um,1.9328e+06
+holmium_rdc-settle,bench_bits_per_cycle,1.4252
+holmium_rdc-settle,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-settle,bench_cycles,20428
+holmium_rdc-settle,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-settle,bench_idle_end_ns,98348
+holmium_rdc-settle,bench_idle_start_ns,68354
+holmium_rdc-settle,bench_read_end_ns,146638
+holmium_rdc-settle,bench_read_start_ns,54724
+holmium_rdc-settle,cell_area_um2,638798
+holmium_rdc-settle,core_area_um2,2.08138e+06
+holmium_rdc-settle,die_area_um2,4.80925e+06
+holmium_rdc-settle,excepted_endpoints,2544
+holmium_rdc-settle,exceptions,27
+holmium_rdc-settle,hold_slack_ns,0.117475
+holmium_rdc-settle,max_delays_ns,7.5
+holmium_rdc-settle,multicycles,3
+holmium_rdc-settle,period_ns,7.5
+holmium_rdc-settle,power_mw,76.9643
+holmium_rdc-settle,setup_slack_ns,0.127217
+holmium_rdc-settle,synth_cells,33502
+holmium_rdc-settle,timed_endpoints,48271
+holmium_rdc-settle,wire_length_um,1.97816e+06
+holmium_rdc-settle-worst,bench_bits_per_cycle,1.4252
+holmium_rdc-settle-worst,bench_capacity_bits_per_cycle,1.5002
+holmium_rdc-settle-worst,bench_cycles,20428
+holmium_rdc-settle-worst,bench_full_capacity_bits_per_cycle,2
+holmium_rdc-settle-worst,bench_idle_end_ns,98348
+holmium_rdc-settle-worst,bench_idle_start_ns,68354
+holmium_rdc-settle-worst,bench_read_end_ns,146638
+holmium_rdc-settle-worst,bench_read_start_ns,54724
+holmium_rdc-settle-worst,cell_area_um2,638798
+holmium_rdc-settle-worst,core_area_um2,2.08138e+06
+holmium_rdc-settle-worst,die_area_um2,4.80925e+06
+holmium_rdc-settle-worst,excepted_endpoints,2544
+holmium_rdc-settle-worst,exceptions,27
+holmium_rdc-settle-worst,hold_slack_ns,0.117475
+holmium_rdc-settle-worst,max_delays_ns,7.5
+holmium_rdc-settle-worst,multicycles,3
+holmium_rdc-settle-worst,period_ns,7.5
+holmium_rdc-settle-worst,power_mw,93.6698
+holmium_rdc-settle-worst,setup_slack_ns,0.127217
+holmium_rdc-settle-worst,synth_cells,33502
+holmium_rdc-settle-worst,timed_endpoints,48271
+holmium_rdc-settle-worst,wire_length_um,1.97816e+06
