@@ -570,8 +570,12 @@ corners in ``make pads-layout-checks`` (run r38). Release 1.5's views are in
 them equal to the rebuilt ones, and ``make check-views`` passed on them at
 all three corners in ``make fix-layout-checks`` (run r39). Its memory test
 SDC is written from fix/bist.sdc, which leaves the BIST select free and gives
-its paths two cycles. The LEF files of releases 1.1 to 1.5 are equal to
-release 1.0's, because the changes keep the die, pins and blockages.
+its paths two cycles. Release 1.6's views are in ``views/settle/``, from
+``make settle-update-views``, with the same memory test SDC. Its two sign-off
+runs found them equal to the rebuilt ones, and ``make check-views`` passed on
+them at all three corners in ``make settle-layout-checks`` (run r40). The LEF
+files of releases 1.1 to 1.6 are equal to release 1.0's, because the changes
+keep the die, pins and blockages.
 
 .. list-table::
    :header-rows: 1

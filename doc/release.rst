@@ -2,6 +2,99 @@
 Holmium-RDC releases
 =====================
 
+Release 1.6
+===========
+
+Release 1.6 is a functional change on release 1.5's routed database, built by
+``make settle-eco`` from settle/. It mends one defect of release 1.5's capture,
+found by simulating release 1.5 at its ports against the specification. Its
+layout is the one that commit 9a67944 builds, and its sign-off runs and
+records are run r40. The patches of settle/ apply to release 1.5's patched
+copy, so the RTL of rtl/ and the patches of eco/, metal/, pads/ and fix/ stay
+as they are.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Defect in release 1.5
+     - Cause
+     - Mend (patch)
+   * - A read that started 3 to 7 clk cycles after a datapath soft reset
+       ended the drain took the earlier read's last ADC words into its AGC and
+       baseline.
+     - In READ the FIFO keeps one word back, and words of the earlier read
+       were still in it or on their way from the adc side when the new read
+       started. Nothing marked them as the earlier read's.
+     - A read starts only after ``capture_enable`` has been low and
+       ``capture_busy`` 0 for 15 cycles in a row, and the capture's gate stays
+       open until then (10). Such a read starts up to 25 cycles later.
+
+The drain test's new reads fail on release 1.5's RTL and pass on release
+1.6's (``make settle-bench-release-fails``). The host's unit bench checks the
+wait cycle by cycle and fails on a sequencer without it (``make
+settle-unit-release-fails``).
+
+Layout change
+-------------
+
+The change runs release 1.5's flow on release 1.5's routed database. The
+netlist comparison copies the cones of 20 registers: 13 of the sequencer,
+four of them the new count, and seven equalizer product bits whose new logic
+differs from the layout's on the comparison's random values although their RTL
+is unchanged. It names the new registers' outputs afresh where the layout has a net of the
+same name (design review I9). The new registers get a leaf buffer of their own
+on the core clock's tree. Repair aims for 0.4 ns of setup without touching a
+cell of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Result (run r40)
+     - Release 1.6
+     - Release 1.5 (r39)
+   * - Sign-off, typical and worst-case current corner
+     - ``SIGNOFF OPEN``, 31 and 30 passed, open: routing
+     - ``SIGNOFF OPEN``, 30 and 30 passed, open: routing
+   * - Worst setup and hold (sign-off)
+     - +0.127 ns, +0.117 ns
+     - +0.133 ns, +0.117 ns
+   * - Memory test mode at the slow corner, select timed
+     - +0.059 ns; the select +6.56 ns in two cycles
+     - +0.064 ns; the select +6.58 ns in two cycles
+   * - Board windows, setup and hold
+     - +1.014 ns, +0.892 ns
+     - +1.014 ns, +0.892 ns
+   * - Cells added, removed, resized, moved
+     - 141, 63, 0, 0
+     - 6,311, 4,805, 0, 0
+   * - Power, typical and worst corner
+     - 77.0 mW, 93.7 mW
+     - 76.9 mW, 93.6 mW
+   * - Supply EM at 1.25 times, typical and worst corner
+     - 73.7%, 81.8%
+     - 73.5%, 81.7%
+   * - Static drop at 1.25 times, typical and worst corner
+     - 0.62%, 0.63%
+     - 0.61%, 0.61%
+   * - Idle standard-cell power
+     - 7.0%
+     - 6.9%
+   * - Coverage, mutants
+     - 98.77%, 98.03%; 26 of 30, 19 of 20
+     - 98.77%, 97.73%; 26 of 30, 19 of 20
+
+The sign-off's mutant draw leaves release 1.5's survivors, and the
+equalizer's unit bench still catches the two in the LMS result queue
+(``make settle-mutant-survivors``). Release 1.6 is **not signed off**: the
+open item is routing's ``top_layer`` ``tool:`` row, as in every release.
+Release 1.4's own checks of the pad ring and the kit's extra DRC rules were
+not run on release 1.6.
+
 Release 1.5
 ===========
 

@@ -451,3 +451,14 @@ built; the clk column excludes them.
      - 0 router violations
      - 32,121
      - 59.4%
+   * - :doc:`r40_release_1_6`
+     - 9a67944
+     - release 1.6: functional change on release 1.5, a read waits for the capture to settle, GDS, sign-off at both power corners
+     - +0.127
+     - +0.127
+     - 0.0
+     - +0.117
+     - -
+     - 0 router violations
+     - 32,243
+     - 59.5%
