@@ -52,7 +52,8 @@ change builds release 1.6's start, and `make signoff` and CI now judge release
 ## Closed and open
 
 The figures on this page come from run r40 (commits 9a67944 and 4f49fb0).
-CI has not been run on release 1.6 yet. No `make signoff` from an empty build
+CI (`.ci/run` in a fresh clone with an empty
+HOME) passed 24 of 24 steps at 01bd0d8 in 15 minutes. No `make signoff` from an empty build
 folder has been run on release 1.6.
 
 Closed are the defect with its bench case that fails on release 1.5's RTL and
