@@ -68,7 +68,7 @@ LVS, views and supply figures.
 | I2, the LMS timing rule checked through counts and the model's long read | no cycle-exact reference |
 | Release 1.4's own checks of the pad ring (ring noise, I/O supply, SDF bench, GDS comparison) | not run on releases 1.5 and 1.6, which keep the pads and delay chains, with the board windows within 0.17 ns of release 1.4's (runs r39, r40) |
 | Kit's extra DRC rules | not run on releases 1.5 and 1.6 (release 1.4: 703 markers, pad recommendations and memory row decoders) |
-| Read start delay of up to 25 cycles | derived in the specification's Host section; the bench saw at most 22 more than release 1.5 in a sweep of 400 reads, which is not a bench run |
+| Read start delay of up to 25 cycles | derived in the specification's Host section, not measured; a probe sweep of 400 reads outside the bench saw at most 22 cycles more than release 1.5 |
 | F7, E14, B6, B9, E9, G6, G9, H4 to H6, H10, H11, H17 | limits carried from releases 1.2 to 1.4, in the design review |
 
 ## Building
