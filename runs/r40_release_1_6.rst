@@ -169,6 +169,23 @@ Own checks:
    * - ``make settle-crossings``, ``settle-crossings-fails``
      - pass in every run; the stray edge and the fast read fail
 
+From an empty build folder
+==========================
+
+In a fresh clone at commit 16e9829, ``make settle-eco`` rebuilt releases 1.1
+to 1.6 in 36 minutes. Every final DEF, release 1.6's final netlist and its
+change list are equal byte for byte to those of this run, and ``strmcmp``
+finds release 1.6's GDS equal. ``make signoff`` then ran in 76 minutes::
+
+    SIGNOFF OPEN holmium_rdc-settle (not signed off): 30 passed; open: routing; not applicable: lock, levels, faults
+    settle: every own check passed
+    SIGNOFF OPEN holmium_rdc-settle-worst (not signed off): 30 passed; open: routing; not applicable: lock, levels, faults
+    signoff: release 1.6: sign-off command exit 0, own checks exit 0
+    signoff: release 1.6 at the worst-case current corner: sign-off command exit 0, own checks exit 0
+
+The lock check has nothing to compare outside the workspace, and the record
+check compared both runs' figures with runs/signoff.csv.
+
 What was not checked
 ====================
 
@@ -183,4 +200,3 @@ What was not checked
 - The new registers' own inputs are still built by value matching, and the
   seven product bits' new cones come from a comparison on random values;
   equivalence covers both.
-- No ``make signoff`` from an empty build folder was run on release 1.6.

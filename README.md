@@ -53,8 +53,12 @@ change builds release 1.6's start, and `make signoff` and CI now judge release
 
 The figures on this page come from run r40 (commits 9a67944 and 4f49fb0).
 CI (`.ci/run` in a fresh clone with an empty
-HOME) passed 24 of 24 steps at 01bd0d8 in 15 minutes. No `make signoff` from an empty build
-folder has been run on release 1.6.
+HOME) passed 24 of 24 steps at 01bd0d8 in 15 minutes. In a fresh clone
+at 16e9829, `make settle-eco` rebuilt every layout from release 1.1 to 1.6 in
+an empty build folder, equal to run r40's (DEF and netlist byte for byte, GDS
+by `strmcmp`), and `make signoff` then exited 0 in 76 minutes: both
+configurations `SIGNOFF OPEN` with 30 passed (lock not applicable outside the
+workspace, the record compared), and every own check passed.
 
 Closed are the defect with its bench case that fails on release 1.5's RTL and
 the host's unit bench, release 1.6's frozen check, equivalence, netlist
