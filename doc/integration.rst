@@ -327,8 +327,9 @@ at 25 MHz misses this by 2 ns plus its own delay, so either launch on the
 rising edge or slow spi_sclk. dec_clk is clk divided by two and runs whenever
 clk runs and rst_n is high.
 
-adc_clk may stop in idle, because the capture gates it there. It must run
-during a read and during a capture soft reset. clk must run whenever you use
+adc_clk must run during a read and its drain, for 0.2 us after the drain
+ends, and during a capture soft reset. At other times in idle it may stop,
+because the capture has then closed its gate. clk must run whenever you use
 the SPI port.
 
 Start-up sequence

@@ -590,11 +590,11 @@ Where requests meet
        the BIST. Keep the read gate low for at least 4.0 us between sectors to
        avoid a deferral.
    * - Read gate rises within 26 clk cycles of a datapath soft reset ending
-       a drain
+       a drain, or of a capture soft reset being applied
      - The read starts once the capture holds no word of the read before, up
        to 25 clk cycles (0.19 us) later than it would otherwise.
-       ``read_deferred`` is not set. If the read gate falls again before then,
-       no read starts.
+       ``read_deferred`` is not set by this wait. If the read gate falls again
+       before then, no read starts.
    * - Read gate rise and a zone load or BIST start reaching IDLE in the
        same clk cycle
      - The read starts, and the zone load or BIST start is refused and
@@ -669,7 +669,9 @@ Resets at the ports
    * - read_gate
      - ignored
      - seen after its synchronizer
-     - a read may start, the capture takes part when the reset ends
+     - a read may start, the capture takes part when the reset ends. Just
+       after the reset is applied, the read start waits for the capture (see
+       Where requests meet)
      - a read may start, the datapath takes part when the reset ends. After
        a drain that the reset ended, the read start waits for the capture (see
        Where requests meet)

@@ -555,12 +555,17 @@ has left the baseline stage 11 cycles later at most:
      - 3
 
 After a drain that ends normally the count is full long before the drain
-ends, so the read starts one cycle after the synchronized gate. Only
-a drain that a datapath soft reset ends can leave the count running. A read
-whose gate then returns after the shortest low time starts at most 26 cycles
-after its synchronized gate (11 cycles, the 15 of the count, and the cycle into
-READ, less the one cycle that the synchronized gate takes to return after
-``capture_enable`` fell). ``read_deferred`` is not set by this wait.
+ends, so the read starts one cycle after the synchronized gate. A drain that a
+datapath soft reset ends leaves the count running, and so does a capture soft
+reset, which clears the FIFO's read pointer a few cycles before the write
+pointer's clear has crossed. A read whose gate then returns after the shortest
+low time starts at most 26 cycles after its synchronized gate (11 cycles, the
+15 of the count, and the cycle into READ, less the one cycle that the
+synchronized gate takes to return after ``capture_enable`` fell). The write
+pointer's clear takes the path of the table's first two steps, so it has
+crossed at most 8 cycles after a capture soft reset is applied, and a read
+whose gate rises during that wait starts within the same bound.
+``read_deferred`` is not set by this wait.
 
 In DRAIN the capture takes no more ADC words, the pipeline empties, and the
 detector runs its last traceback and sends every remaining bit. It reports
